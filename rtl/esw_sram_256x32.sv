@@ -1,0 +1,44 @@
+// One 256x32 two-port SRAM macro with byte write mask and a registered read port.
+module esw_sram_256x32 (
+  input  logic        clock,
+  input  logic        test_mode,
+  input  logic        write_enable,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic [3:0]  write_mask,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  logic        read_pending;
+  logic [31:0] macro_data;
+
+  // MACRO
+  sky130_sram_1kbyte_1rw1r_32x256_8 macro (
+    .clk0   (clock),
+    .csb0   (!write_enable || test_mode),
+    .web0   (1'b0),
+    .wmask0 (write_mask),
+    .addr0  (write_address),
+    .din0   (write_data),
+    .dout0  (),
+    .clk1   (clock),
+    .csb1   (!read_enable || test_mode),
+    .addr1  (read_address),
+    .dout1  (macro_data)
+  );
+
+  // READ DATA REGISTER
+  // These flops have no reset: the wrapper has no reset pin, and read_pending is defined one cycle after the clock starts.
+  always_ff @(posedge clock) begin
+    read_pending <= read_enable && !test_mode;
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_pending) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
