@@ -1,0 +1,934 @@
+Ethernet switch block: specification
+====================================
+
+The block is the zonal gateway's only Ethernet switch. It links seven 100BASE-T1 PHYs, each over RMII, and the
+zone processor, over a 32-bit valid/ready host port, through a store-and-forward shared buffer. A sleep and wake
+unit on the always-on clock runs the TC10 sleep handshake with each PHY and forwards wake events. An AXI4-Lite slave
+holds the configuration, the wake maps and the port counters.
+
+We build it in sky130 with the sky130_fd_sc_hd cells and nine sky130 SRAM macros, at 75 MHz, with about 38,000
+standard cells. It is one level, ``esw``, placed flat.
+
+This document is the plan of the block: what it does, how it is sized, and how it is placed, clocked, powered and
+tested. Everything seen at the ports and registers, with the numbers that verification needs, is in
+``doc/interface.rst``. The review of this plan is kept in ``doc/design_review.rst``, and the notes for the
+top-level owner in ``doc/integration.rst``.
+
+No synthesis, placement or clock-tree run has been made yet. Every cell count, delay and margin below is an
+estimate, taken from our first figures and the kit's Liberty files, and it stays marked as one until a run
+replaces it.
+
+
+The design
+----------
+
+.. list-table:: Names used unchanged by the RTL, the constraints, the flow and sign-off
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module and sign-off level
+     - ``esw`` (one level, placed flat)
+   * - modes
+     - ``func``, ``shift``
+   * - clocks (SDC name = port name)
+     - ``core_clk``, ``axi_clk``, ``rmii_ref``, ``aon_clk``, ``scan_clk``
+   * - resets, active low
+     - ``core_rst_n``, ``axi_rst_n``, ``rmii_rst_n``, ``aon_rst_n``
+   * - sizing parameter
+     - ``MAC_FIFO_DEPTH``, planned 6, allowed 4 to 8
+   * - package
+     - ``esw_pkg`` (sizes, limits and the 72-bit ``frame_word_t``)
+
+Ports 0 to 6 are the MACs and port 7 is the host port. Frames are stored and carried inside the switch without
+their FCS. The MAC receiver checks and strips it, and the MAC transmitter appends a fresh one.
+
+.. list-table:: Clock domains
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - logic
+   * - ``core_clk``
+     - 13.333 ns
+     - chip clock unit
+     - ingress, arbiters, buffer, lookup, queue manager, egress, host port, counters
+   * - ``axi_clk``
+     - 26.666 ns
+     - same unit, ``core_clk`` divided by 2, rising edges aligned
+     - AXI slave, register file, AXI half of the aon bridge
+   * - ``rmii_ref``
+     - 20 ns
+     - board oscillator shared with the PHYs
+     - MAC receive and transmit, line half of the MAC FIFOs
+   * - ``aon_clk``
+     - 1,000 ns
+     - always-on oscillator, runs in vehicle sleep
+     - sleep and wake unit, wake maps, aon half of the bridges
+   * - ``scan_clk``
+     - 40 ns
+     - test controller
+     - every register in ``shift``, through the domain clock muxes
+
+Units
+~~~~~
+
+One module per file. SRAMs, clock gates, clock muxes and synchronizers are used only through their wrappers
+(``esw_sram_512x32``, ``esw_sram_256x32``, ``esw_clock_gate``, ``esw_clock_mux``, ``esw_sync``,
+``esw_reset_sync``).
+
+.. list-table:: Units and planned cells (estimates, at ``MAC_FIFO_DEPTH`` = 6)
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - copies
+     - job
+     - cells each
+     - cells
+   * - ``esw_rmii_rx``
+     - rmii_ref
+     - 7
+     - pin registers, preamble and SFD, dibits to 64-bit words, CRC-32 and length checks, cut at 1,522 bytes
+     - 600
+     - 4,200
+   * - ``esw_rmii_tx``
+     - rmii_ref
+     - 7
+     - words to dibits, preamble and SFD, FCS, inter-frame gap, registered ``tx_en`` and ``txd``
+     - 500
+     - 3,500
+   * - ``esw_async_fifo``
+     - both
+     - 14
+     - ``MAC_FIFO_DEPTH`` entries of 72 bits, Gray pointers, gated entries, two-sided flush
+     - 750
+     - 10,500
+   * - ``esw_host_port``
+     - core
+     - 1
+     - 32 to 64-bit packing in, 64 to 32 out, framing rules, padding
+     - 500
+     - 500
+   * - ``esw_ingress``
+     - core
+     - 8
+     - cell allocation, buffer writes, header capture, lookup request, frame end
+     - 550
+     - 4,400
+   * - ``esw_write_arbiter``
+     - core
+     - 1
+     - one 64-bit write per cycle, bank select and steering in the same cycle
+     - 500
+     - 500
+   * - ``esw_buffer``
+     - core
+     - 1
+     - six 512x32 macros as three banks of 512 x 64 bits
+     - 400
+     - 400
+   * - ``esw_lookup``
+     - core
+     - 1
+     - hash, DA lookup, learning, aging, static entries, clear after reset
+     - 1,500
+     - 1,500
+   * - ``esw_queue_manager``
+     - core
+     - 1
+     - free-cell bitmap, links and descriptors, 16 queues, admission, reference counts, free engine
+     - 3,000
+     - 3,000
+   * - ``esw_read_arbiter``
+     - core
+     - 1
+     - one 64-bit read per cycle
+     - 300
+     - 300
+   * - ``esw_egress``
+     - core
+     - 8
+     - strict priority, cell walk, feed to the TX FIFO or the host port
+     - 350
+     - 2,800
+   * - ``esw_axi_slave``, ``esw_registers``, ``esw_aon_bridge``
+     - axi, aon
+     - 1
+     - AXI4-Lite, register file, aon handshakes
+     - 1,500
+     - 1,500
+   * - ``esw_counters``
+     - core
+     - 1
+     - 32 counters of 32 bits
+     - 2,500
+     - 2,500
+   * - ``esw_sleep_wake``
+     - aon
+     - 1
+     - seven sleep supervisors, eight wake filters, forwarding pulses
+     - 1,500
+     - 1,500
+   * - ``esw_queue_status``, clock muxes, reset synchronizers
+     - several
+     - 1
+     - pending flags and their handshake, four muxes, four synchronizers
+     - 150
+     - 150
+
+The sum is about 37,250 cells. The first synthesis replaces these figures and sets ``MAC_FIFO_DEPTH``, as derived
+under *Sizes and margins*.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - organisation
+   * - shared buffer
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.5 um)
+     - 6
+     - three banks of 512 x 64 bits (bank = address[10:9]), 1,536 words, 192 cells of 8 words (64 bytes)
+   * - links and descriptors
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.8 x 397.5 um)
+     - 1
+     - words 0 to 47 hold the 192 8-bit cell links, four to a word, written with the byte mask. Words 48 to 255
+       hold 208 descriptors (first cell, length in bytes, next descriptor)
+   * - address table
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 2
+     - 256 entries of 64 bits, MAC[31:0] in one macro, MAC[47:32], port, age, static and valid in the other
+
+Port 0 of every macro writes and port 1 reads. A macro registers its inputs on the rising edge and gives read data
+after the falling edge. A register next to the macro captures it at the next rising edge, so a buffer read issued
+in cycle t is on the shared read bus in cycle t+2.
+
+A read and a write of one macro word in the same cycle give undefined data. We keep them apart in three ways:
+
+- The address table takes every write (learning, aging, static command, clear) through one update pipeline, which
+  forwards each write to a read of the same entry in flight, or holds that read.
+- The link and descriptor scheduler compares word addresses and holds a read for one cycle when it meets a write to
+  the same word, because four links share a word and a write carries only its own byte.
+- A buffer cell returns to the free list only after its last read has been issued, so a write into a reused cell
+  comes many cycles after that read.
+
+The RTL asserts the first two rules at the macro ports.
+
+
+Normal operation
+----------------
+
+Receive
+~~~~~~~
+
+A MAC assembles a frame into 64-bit words in the ``rmii_ref`` domain and writes them into its receive FIFO with a
+first-word flag. The FCS is checked and not written. The core side of each port (its ingress) takes a word, writes
+it into the buffer through the write arbiter and, at the second word, when DA and SA are complete, requests a
+lookup. The host port packs two 32-bit words into each 64-bit word and applies its framing rules (length limits,
+padding to 60 bytes, first-word handling) before its ingress sees the frame.
+
+A frame fills cells of 8 words. Each ingress holds one prefetched spare cell, which becomes the frame's first cell,
+and takes the spare as the next cell at words 9, 17 and so on, writing the link from the previous cell.
+
+Lookup and admission
+~~~~~~~~~~~~~~~~~~~~
+
+The address table is direct-mapped with 256 entries, indexed by the XOR of the six MAC bytes. A multicast or
+broadcast DA, or a miss, floods the frame to every port with transmit enabled except the source. A hit sends it to
+the entry's port, unless that is the source or its transmit is disabled, in which case the frame goes nowhere.
+
+The lookup takes one request every 4 cycles, round-robin over the ports, and its result reaches the queue manager
+within 8 cycles of the second word when no other request waits. The frame is admitted then, target by target:
+
+- A target whose PHY is asleep is refused.
+- A target is accepted only while its queue holds fewer than ``QUEUE_CELL_LIMIT`` cells and fewer than
+  ``QUEUE_DESC_LIMIT`` descriptors, while all admitted frames together hold fewer than ``TOTAL_CELL_LIMIT`` cells,
+  and while a free descriptor remains for it. All targets are checked at once.
+- Each refused target counts one transmit drop.
+
+From admission on, every cell of the frame counts against each accepted queue. A frame that no target takes stops
+taking cells and buffer writes, its remaining words are discarded as they arrive, and its cells are freed at its
+last word. An admitted frame becomes visible in its queues at its last word, and only if it has no error. Its
+reference count (the number of targets) is set before the first descriptor is visible. A frame with an error at its
+last word is freed.
+
+Queues and transmit
+~~~~~~~~~~~~~~~~~~~
+
+Each port has two queues, high and low, 16 in all, kept as linked lists of descriptors. A tagged frame (TPID
+0x8100) with PCP of 4 or more goes to the high queue. Other frames go to the queue that ``PORT_PRIORITY`` sets for
+their source port.
+
+Egress takes one frame at a time, high queue first, walks its cells (fetching each next link ahead of time), reads
+the buffer through the read arbiter when its output has room, and feeds the transmit FIFO or the host port. It
+releases its reference at the end of the frame, and the free engine frees the cells when the count reaches zero.
+The transmitter sends preamble, SFD, the frame and a fresh FCS, then at least 96 bit times of gap.
+
+Learning and aging
+~~~~~~~~~~~~~~~~~~
+
+The SA, its hash and the source port are kept by the ingress, and the learning write is issued only for a frame
+committed at its last word, so a damaged frame never moves a station. Learning does not overwrite a static entry.
+When aging is enabled, one entry is visited every ``aging_period`` x 256 core cycles, and a visited entry that has
+gone three visits without being learned again is removed. After a core reset the table is cleared in 256 cycles,
+and every lookup meanwhile is a miss.
+
+Sleep and wake
+~~~~~~~~~~~~~~
+
+The unit runs on ``aon_clk`` at 1 MHz, so every window is a cycle count. For each PHY it starts the 16 ms request
+window on a command from the register file, starts the 8 ms acknowledge window when the partner's request
+(``phy_lps_rx``) rises, aborts either window while frames are pending for that port, and reports sleep, failure and
+abort as interrupts. Each of the eight wake inputs passes a filter that never accepts a pulse under 10 us and always
+accepts one over 40 us, with an optional 10 ms filter, and an accepted wake is forwarded through the source's map as
+a 50 us pulse. These follow *TC10 Sleep and Wake-Up: How It Works and Why It Fails*, sections "SLEEP_ACK,
+SLEEP_REQUEST, SLEEP_SILENT, and what a failed handshake does", "WUP and WUR, the two wake commands" and "Wake
+forwarding across a zone".
+
+Frames pending for a port are seen through a sticky flag per port in ``core_clk``. It is set by every enqueue and
+cleared only when the ``aon_clk`` side has acknowledged it through a handshake and the port's queues are empty, so a
+64-byte frame that passes through a queue in 40 ns is still seen by a unit that samples once a microsecond.
+
+Configuration and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file is in ``axi_clk``. Core logic reads its configuration flops directly over timed paths, since
+``core_clk`` and ``axi_clk`` are synchronous. The 32 port counters are in ``core_clk``, so that no one-cycle core
+event is lost, and the AXI side reads them over the timed core-to-axi path. The wake maps and filter enables are
+registers in the aon domain, written through the aon bridge's handshake.
+
+
+Special cases
+-------------
+
+Errors and lengths
+~~~~~~~~~~~~~~~~~~
+
+- A MAC frame with a bad FCS, a length outside 64 to 1,522 bytes or ``rx_er`` is discarded at its last word and
+  counted as a receive discard.
+- A MAC frame longer than 1,522 bytes is ended there with a length error, and the receiver ignores the line until
+  ``crs_dv`` falls. A stuck ``crs_dv`` (jabber) therefore holds at most one frame's cells and returns them.
+- A host frame over 1,518 bytes is ended at byte 1,518 with a length error and the rest is discarded up to
+  ``host_rx_last``, so a runaway frame from the processor can't hold more than 24 cells. A host frame under 14
+  bytes is discarded, and one of 14 to 59 bytes is padded with zero bytes to 60, so no runt leaves a MAC.
+- A frame that ends before its second word never looks up and is freed.
+
+Partial frames
+~~~~~~~~~~~~~~
+
+The MAC FIFOs and the host port both carry a first-word flag. A first word while a frame is open ends the open
+frame with an error, and words before any first word are discarded. On transmit, a frame that egress abandons ends
+with the complement of its FCS on a MAC, or with ``host_tx_last`` and an empty keep on the host port. After any
+reset or flush the transmitter waits for the next first word, so a frame is never sent without its head.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+Each domain can be reset alone while the others run. In short:
+
+- ``core_rst_n``: host port closed, queues, free list and table emptied, each MAC drops the frame it receives and
+  aborts the one it sends, core registers answer SLVERR, counters clear, and the sleep unit sees no pending frames.
+- ``axi_rst_n``: AXI channels closed, axi registers return to their reset values (every port forwards), wake maps
+  and filter enables keep their values.
+- ``rmii_rst_n``: MAC outputs low and inputs ignored, both sides of every MAC FIFO flushed, partial frames dropped
+  in the core, and egress drains frames for the MACs without sending them.
+- ``aon_rst_n``: every sleep request, abort and wake pulse ends, wake maps return to their defaults, aon registers
+  answer SLVERR.
+
+What each port does during each reset and in the first cycle after it is in ``doc/interface.rst``.
+
+Limits of the sleep handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A frame enqueued less than about 3 us before the sleep unit sees ``phy_sleep`` is not seen in time. The PHY
+  sleeps and the frame is sent to it and lost. The crossing takes that long, and the higher layer retries.
+- Frames for a port whose PHY sleeps are refused at admission and counted as transmit drops. Frames already queued
+  when the PHY goes to sleep are sent to it.
+- Window lengths and filter thresholds are exact counts of ``aon_clk``, so their accuracy is the oscillator's (see
+  *Sleep and wake timing margins* below).
+
+Races
+~~~~~
+
+Wherever two requests meet on one address or resource, ``doc/interface.rst`` gives the outcome or states that the
+order is free. The ones that shaped the design are the learning, aging and static writes against lookups of one
+table entry, the link write and read of one macro word, a hardware set and a software clear of one interrupt bit,
+and a sleep abort against a window expiry.
+
+
+Sizes and margins
+-----------------
+
+Cell count and FIFO depth
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit table sums to about 37,250 cells at ``MAC_FIFO_DEPTH`` = 6. One FIFO entry is 72 flops, one clock gate
+and its share of the read multiplexer, about 107 cells, so one step of depth over the fourteen FIFOs is about 1,500
+cells.
+
+.. list-table:: Estimated total against FIFO depth
+   :header-rows: 1
+
+   * - ``MAC_FIFO_DEPTH``
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - cells
+     - 34,250
+     - 35,750
+     - 37,250
+     - 38,750
+     - 40,250
+
+Depths 6 and 7 both lie within 1,000 cells of 38,000 by this estimate, so the count of the first synthesis decides.
+
+Throughput is the same at every depth from 4 to 8:
+
+- Receive. A MAC writes one word every 32 ``rmii_ref`` cycles (640 ns). The ingress waits at most 8 cycles
+  (107 ns) for a write grant and never for a cell while it holds its spare, so a receive FIFO holds at most two
+  words.
+- Transmit. The MAC takes one word every 640 ns. Egress refills within about 200 ns (at most 8 cycles for a read
+  grant, 2 cycles of read, 3 ``rmii_ref`` cycles across the FIFO), with the next link fetched ahead of the cell
+  boundary. Depth 4 keeps three words (1.9 us) ahead of the line.
+- Frame start. A descriptor read and the first buffer read take about 20 cycles (270 ns), hidden behind the
+  96-bit gap and the preamble (1.6 us).
+
+Buffer and lookup bandwidth
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer takes one 64-bit write and one 64-bit read per core cycle, 4.8 Gb/s each way.
+
+.. list-table:: Offered load, in 64-bit words per core cycle
+   :header-rows: 1
+
+   * - source
+     - rate
+     - words per cycle
+   * - seven MACs at 100 Mb/s
+     - 0.7 Gb/s
+     - 7 x 0.0208 = 0.146
+   * - host port, 32 bits per cycle
+     - 2.4 Gb/s
+     - 0.500
+   * - total
+     - 3.1 Gb/s
+     - 0.646
+
+The write and read ports are therefore busy at most 65% of cycles. Cell allocation (one per cycle) is needed for
+0.08 cells a cycle, and the link and descriptor macro sees about 0.1 writes and 0.2 reads a cycle.
+
+The lookup resolves one frame every 4 cycles, 0.25 a cycle. The most it can be asked is 0.14 a cycle: the host port
+at one minimum frame every 8 cycles (a frame of 14 bytes padded to 60 is 8 words, and its ingress writes at most one
+word per cycle) and seven MACs at 148,800 minimum frames a second each (0.014 a cycle together). Frames under 60
+bytes from the host cost ingress cycles for their padding, so ``host_rx_ready`` is low about half the time when the
+host sends only such frames.
+
+The sustained workload offers all eight ports at full rate with frames that we name here:
+
+- Each MAC sends 1,518-byte frames (with FCS) at line rate with the minimum gap, unicast to the host.
+- The host sends 1,514-byte frames (1,518 bytes once the MAC appends the FCS) a word every cycle, unicast to the
+  seven MACs in turn.
+
+``FIGURE ingress_mbps`` counts the frame data the receive ports took in: host words taken while
+``host_rx_ready`` was high, and MAC frames not dropped for lack of cells. At full rate that is 2,400 Mb/s from the
+host and 7 x 100 x 1,514 / 1,538 = 689 Mb/s from the MACs, 3,089 Mb/s, against the target of 3,000. The margin of
+89 Mb/s allows ``host_rx_ready`` to be low in at most 3.7% of cycles. The host's traffic oversubscribes the MAC
+outputs 3.4 times, so most host frames are refused at admission, which costs the receive side nothing. The risk is
+the back-pressure analysed below, because in this pattern the free cells sit near the reserve (see the next
+section).
+
+Cell budget and drop rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Sizes from ``esw_pkg``
+   :header-rows: 1
+
+   * - constant
+     - value
+     - meaning
+   * - ``CELLS``
+     - 192
+     - cells of 8 words (64 bytes), 12,288 bytes
+   * - ``MAX_FRAME_CELLS``
+     - 24
+     - a 1,514 or 1,518-byte frame stored without FCS is 190 words
+   * - ``QUEUE_CELL_LIMIT``
+     - 48
+     - two maximum frames
+   * - ``QUEUE_DESC_LIMIT``
+     - 32
+     - 32 frames, reached before the cell limit by frames of up to one cell
+   * - ``TOTAL_CELL_LIMIT``
+     - 120
+     - five maximum frames, leaving 72 cells (three maximum frames) at that point
+   * - ``MAC_RESERVE_CELLS``
+     - 32
+     - one maximum frame and one spare cell for each of the eight ports
+   * - ``DESCRIPTORS``
+     - 208
+     - shared by the 16 queues (16 x 32 = 512 would be needed to fill every queue)
+
+A 1,514-byte frame (the longest untagged frame without FCS) needs 189.25 words and a 1,518-byte frame 189.75
+words. Both take 190 words, which is 23.75 cells, so 24 cells. A frame cut at 1,522 bytes also fits in 24 cells.
+While a frame is in reception its ingress also holds the spare, so a port holds at most 25 cells.
+
+What these limits guarantee:
+
+- No frame holds more than 24 cells, whatever the line or the processor does, and a jabber or a runaway host frame
+  returns its cells at its end.
+- A congested queue stops admitting at 48 cells or 32 descriptors. It can pass 48 cells only by the frames admitted
+  below the limit that are still arriving, at most 23 more cells each. With one source overloading one output, the
+  queue holds at most 47 + 23 = 70 cells and the other 122 stay for the other ports. This answers the
+  review's first case (R1), where one congested queue emptied the pool.
+- Admission stops for every queue once admitted frames hold 120 cells, and 72 cells (three maximum frames) are then
+  not held by admitted frames.
+- The host never takes one of the last 32 free cells. It is back-pressured (``host_rx_ready`` low) and never loses
+  a frame for lack of cells. The 32 cells serve the MAC frames in progress.
+- A MAC frame that finds no cell is dropped whole and counted as a receive discard of its port. No frame is
+  truncated, and no part of a frame is ever sent.
+- No descriptor is reused while live: admission reserves one per accepted target, and a frame is refused for the
+  targets beyond the free descriptors.
+- When every queue is empty and no frame is in reception, 184 cells are free (each of the eight ingresses holds its
+  spare) and 208 descriptors.
+
+What they don't guarantee:
+
+- Limits are checked at the second word, not at the end, so they don't reserve room for every frame in reception.
+  The admitted total can pass 120 by 23 cells for each frame admitted below it and still arriving.
+- Eight maximum frames in reception need 8 x 25 = 200 cells even with empty queues, more than the pool.
+- The reserve covers one maximum MAC frame, not seven. When the pool is at the reserve and several MACs start long
+  frames, the frames that ask for a cell when none is free are dropped.
+- ``TOTAL_CELL_LIMIT`` and the descriptors are shared. While congested queues hold 120 cells, frames for idle
+  outputs are refused too, and 29 queued broadcasts (7 descriptors each) use up the descriptors of every queue.
+  Such drops are counted per target.
+- In the sustained workload the admitted total sits near 120 + 24, the spares take 8 cells and refused MAC frames
+  hold one cell each until their end (7), which leaves about 33 free cells against the reserve of 32. The host is
+  therefore stalled at times, and the run tells how often.
+- If the processor stops taking frames on ``host_tx``, frames for the host fill its queues up to the limits, and the
+  pool can sit at the reserve, stalling the host's receive direction until it takes them.
+
+When every port sends maximum frames, the pool can't hold them all, and only these drops may happen:
+
+1. At admission, for each target whose queue is at its cell or descriptor limit, when the admitted total is at 120
+   cells, when descriptors run short, or when the target's PHY sleeps, counted in ``TX_DROPS`` of the target.
+2. MAC frames that ask for a cell when none is free, dropped whole and counted in ``RX_DISCARDS`` of the source.
+
+Host frames are only delayed, committed frames are always sent (unless their MAC is reset), and after the traffic
+stops and the queues drain, 184 cells and 208 descriptors are free again. The stress run checks exactly this.
+
+Sleep and wake timing margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below take ``aon_clk`` at exactly 1 MHz. A synchronized input can gain or lose one sample at each edge
+of a pulse.
+
+- The wake filter accepts at 25 consecutive high samples. A pulse shorter than 23 us never gets there and one of 27
+  us or more always does, so the thresholds of 10 us and 40 us hold with 13 us of margin each. They still hold for
+  an ``aon_clk`` between 0.68 and 2.3 MHz.
+- The forwarding pulse is 50 cycles, at least 40 us for an ``aon_clk`` up to 1.25 MHz.
+- The long filter accepts at 10,000 samples, so no pulse shorter than 9,998 us is accepted, against the minimum of
+  10 ms.
+- The 8,000 and 16,000-cycle windows are as accurate as the oscillator. The 100BASE-T1 document expects 1% on its
+  timers (*TC10 Sleep and Wake-Up: How It Works and Why It Fails*, section "The timing budget"), so ``aon_clk``
+  must be within 1% for the windows to meet it.
+- An accepted wake reaches the target pins about 28 us after the source pin rises (synchronizer, 25 samples,
+  output register), far inside the forwarding budget of that section.
+
+
+Clocks and resets
+-----------------
+
+Each domain clock passes an ``esw_clock_mux`` at the top, which selects ``scan_clk`` when ``test_mode`` is 1. We
+use 13.333 ns and 26.666 ns exactly so the two synchronous clocks stay at 2:1 in the timer. Setup uncertainty is 3%
+of each period (0.40, 0.80, 0.60, 30 and 1.2 ns) and hold uncertainty 0.05 ns.
+
+``core_clk`` and ``axi_clk`` are synchronous, and paths between them are timed single-cycle paths in both
+directions. An axi signal that must act once in ``core_clk`` is a toggle, because an axi level lasts two core
+cycles. Every other crossing goes through ``esw_sync`` (levels independent bit by bit, Gray pointers, handshakes) or
+the asynchronous FIFO.
+
+Resets:
+
+- Each domain has its own active-low reset input. ``esw_reset_sync`` synchronizes both its assertion and its release
+  with two flops in the domain clock, so a reset takes effect and ends on that domain's clock edges. The domain
+  clock must run for a reset to take effect.
+- The synchronized reset drives the asynchronous reset pins of the domain's registers. No register changes state
+  asynchronously to its own clock, which matters because core and axi registers share timed paths and every other
+  crossing must see a reset only through a synchronizer.
+- In ``test_mode`` the synchronizer is bypassed and the raw port drives the reset pins.
+
+Each asynchronous FIFO is reset from both domains through a flush handshake. A side that is reset (or sees the other
+side's flush request) raises its hold output and stops transferring. The request and acknowledge each pass an
+``esw_sync``, a pointer is cleared only while the other side holds, and neither side transfers again until both have
+cleared and the pointer synchronizers have settled. On the core side, hold tells the ingress to drop its partial
+frame (receive FIFO) and egress to abandon its frame and drain (transmit FIFO).
+
+The FIFO pointers count over 2 x ``MAC_FIFO_DEPTH`` values of the 4-bit reflected Gray code, from index 8 - depth to
+7 + depth. That range is symmetric about the middle of the code, so one bit changes at every step and at the wrap
+for every depth from 4 to 8.
+
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+RMII is timed against the clock at the pin, because the PHYs share the board oscillator and see the same edge. The
+host port and AXI are timed from the mean clock arrival at the block's registers, which the top level balances.
+
+.. list-table:: Port budgets at ss (estimates for the internal delays)
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - what is left inside the block
+   * - RMII inputs
+     - valid 3 ns min, 9 ns max after ``rmii_ref``
+     - setup: about 12 ns of slack. Hold: 3.0 + 0.3 (pin to register) - insertion - 0.05, so the ``rmii_ref``
+       insertion to the receive registers must stay below about 3.2 ns. With the planned 2.5 ns the slack is
+       0.7 ns, and with the estimated 1.7 ns it is 1.5 ns.
+   * - RMII outputs
+     - PHY needs 8 ns setup, 2.5 ns hold
+     - outputs must change between 2.55 and 11.4 ns after the edge at the pin. At ff the path gives about 1.1 ns
+       (insertion 0.75, clock to output 0.22, pin 0.1), so about 1.5 ns of delay cells go after the registers. At ss
+       those cells cost about 4.4 ns and the path is about 7.1 ns, 4.3 ns inside the setup budget.
+   * - host inputs
+     - 6 ns after the clock
+     - 13.333 - 6 - 0.4 - 0.3 (setup) = 6.6 ns for pin to register, about 6 ns of slack
+   * - host outputs
+     - 5.3 ns
+     - 13.333 - 5.3 - 0.4 = 7.6 ns for clock to output and the pin path, about 6 ns of slack
+   * - host input to output
+     - 6 + 5.3 ns
+     - 1.6 ns, less than the wiring in and out, so every host output comes from a register
+   * - AXI inputs
+     - 13 ns
+     - 26.666 - 13 - 0.8 - 0.3 = 12.6 ns, about 12 ns of slack
+   * - AXI outputs
+     - 13 ns
+     - 26.666 - 13 - 0.8 = 12.9 ns, about 11.7 ns of slack
+   * - AXI input to output
+     - 13 + 13 ns
+     - -0.13 ns, so every AXI output comes from a register and no path runs from an input to an output
+   * - scan
+     - 12 ns each way against ``scan_clk``
+     - 40 ns period, ample
+
+Host and AXI inputs have a minimum delay of 0 ns. A register whose clock arrives up to 0.3 ns after the mean needs
+0.35 ns of input path at ff, so we expect a few hold buffers of the I/O class there. RMII input hold is worst at ss,
+not ff, because the 3 ns outside is fixed while the tree is slowest at ss.
+
+Paths between ``core_clk`` and ``axi_clk`` get one core period, 13.333 ns, less the uncertainty and the insertion
+difference of at most 0.3 ns. For hold, that difference plus 0.05 ns must be covered by the data path, and short
+flop-to-flop paths will take cross-domain hold buffers.
+
+SRAM read and write margins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros have typical Liberty only (1.8 V, 25 C). We time them at every corner with that view and a 10% derate,
+so every macro figure below is an estimate (R14).
+
+.. list-table:: Half-cycle read at ss (estimate)
+   :header-rows: 1
+
+   * - item
+     - ns
+   * - half period (50% duty cycle)
+     - 6.667
+   * - ``dout1`` after the falling edge, typical view 0.38 to 0.53, derated
+     - -0.58
+   * - wire to the read register next to the macro
+     - -0.10
+   * - register setup at ss
+     - -0.30
+   * - setup uncertainty
+     - -0.40
+   * - skew between the macro clock pin and the register
+     - -0.10
+   * - slack
+     - 5.19
+
+The read fails only if the real macro at ss is about ten times slower after the falling edge than its typical view,
+so we accept the estimate. Any duty-cycle error of ``core_clk`` comes straight off the half period. The write
+steering path (arbiter, bank select, steering, macro setup of 0.11 ns derated) takes about 9 of the 12.8 ns at ss.
+Hold at the macro inputs has no fast view at all, and the typical view gives -0.06 ns. We report macro hold at ff
+as an estimate with the margin that view leaves.
+
+Clock-tree budget
+~~~~~~~~~~~~~~~~~
+
+All clocks enter at the southwest corner. The farthest ``core_clk`` sinks are the clock pins of the east macro in
+the top bank row. With the macro oriented so that its port 1 pin faces south, the pin is about 4.6 mm from the entry
+(Manhattan). Our first figure was 4.5 mm, and the budget below uses it.
+
+Our first ss figures were 0.5 ns a millimetre for a ``clkbuf_16`` trunk and about 1.2 ns for the clock mux, clock
+gate and leaf stages. We split the trunk as 0.4 ns of repeater and 0.1 ns of wire per millimetre, scale the cells to
+tt and ff by the kit's Liberty (``clkbuf_16``, ``mux2_2``, ``sdlclkp_2``, ``clkbuf_4``), and keep the wire part
+constant. All of it is an estimate until the clock-tree run.
+
+.. list-table:: ``core_clk`` insertion, farthest sink (ns, estimates)
+   :header-rows: 1
+
+   * - stage
+     - ss
+     - tt
+     - ff
+   * - pin to clock mux
+     - 0.05
+     - 0.04
+     - 0.03
+   * - clock mux (``mux2_2``)
+     - 0.49
+     - 0.28
+     - 0.19
+   * - trunk, 4.5 mm of ``clkbuf_16`` on met4 and met3
+     - 2.25
+     - 1.53
+     - 1.22
+   * - clock gate (``sdlclkp_2``)
+     - 0.47
+     - 0.26
+     - 0.18
+   * - leaf buffer and local wire
+     - 0.38
+     - 0.24
+     - 0.17
+   * - total through a clock gate
+     - 3.64
+     - 2.35
+     - 1.79
+   * - total without a clock gate
+     - 3.17
+     - 2.09
+     - 1.61
+
+Through a clock gate, the farthest sink would miss the 3.5 ns limit at ss by 0.14 ns. The kit's cells are slower
+than the first figure of 1.2 ns for the three stages. The review's worse trunk figure of 0.7 ns a millimetre would add 0.9 ns
+more. We close the budget with these rules:
+
+- No clock gate on the far branch. The buffer macros take no gate, and the read registers next to them use a data
+  enable, not a clock gate, so the farthest sinks total about 3.17 ns at ss.
+- Gated sinks lie in the centre logic and the west band, within about 3.6 mm, and total about 3.2 ns at ss.
+- The trunk runs on met4 and met3 with a wide non-default rule, and clock gates sit at the leaves only.
+- We aim at 0.3 ns of skew at ss. Near sinks are padded mostly with cells, while the far branch carries about
+  0.45 ns of wire, which changes little across corners. That mix adds about 0.26 ns of skew at ff, which stays
+  within 0.6 ns only if ss starts near 0.3 ns.
+- ``axi_clk`` reaches about 3.6 mm (the southeast block) and would give about 3.0 ns. We build it to the
+  ``core_clk`` insertion with the same stage types, within 0.1 ns at ss, so that the difference stays within
+  0.3 ns at tt and ff.
+
+.. list-table:: Other domains at ss (estimates)
+   :header-rows: 1
+
+   * - domain
+     - sinks
+     - reach
+     - insertion
+   * - ``rmii_ref``
+     - MACs and FIFO line sides, south part of the west band
+     - about 1.4 mm
+     - 1.2 ns to the receive pin registers, 1.7 ns to the gated FIFO entries, balanced to 1.7 ns (limit 2.5 ns for
+       receive hold)
+   * - ``aon_clk``
+     - sleep and wake unit, north part of the west band
+     - about 2.5 mm
+     - about 2.2 ns
+   * - ``axi_clk``
+     - southeast block, configuration flops
+     - about 3.6 mm
+     - built to the ``core_clk`` insertion
+
+In ``shift`` the four trees run from ``scan_clk`` and differ in depth by up to about 2 ns, which is why the scan
+chains take lockup latches where they change domain.
+
+
+Floorplan
+---------
+
+The die is a rectangle of 1.5 to 1 at 44% utilization, counting cells and macros over the core. The estimated
+0.56 mm2 of cells after scan and 2.28 mm2 of macros (6 x 0.2845 + 3 x 0.1907 mm2) give a core of about 6.45 mm2,
+3,110 x 2,070 um. The outline is derived again from the first synthesis and then fixed.
+
+The macros block met1 to met4, so signals route around them. Every macro has pins on all four edges (port 0 at its
+lower left, port 1 at its upper right), so each needs a channel on every side.
+
+.. list-table:: Regions (core coordinates, origin at the southwest corner)
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - west band
+     - 0 to 700
+     - 0 to 2,070
+     - seven MAC line sides and their FIFOs in the south, beside their pins, and the sleep and wake unit in the north,
+       beside the sideband pins
+   * - centre column
+     - 700 to 1,300
+     - about 300 to 1,750
+     - the three 256x32 macros stacked (address table pair, then links and descriptors), 480 um wide with 60-um
+       channels
+   * - centre logic
+     - 1,300 to 1,560, and around the column
+     - 0 to 2,070
+     - ingress, lookup, queue manager, arbiters, egress, counters
+   * - buffer
+     - 1,560 to 3,110
+     - about 460 to 2,070
+     - three bank rows of two 512x32 macros, 1,546 x 1,611 um, with 60-um side channels, 100-um channels between
+       rows and about 80 um above and below
+   * - southeast block
+     - 1,560 to 3,110
+     - 0 to 460
+     - host port, AXI slave and register file, beside their pins
+
+The buffer's width is 2 x 683.1 + 3 x 60 = 1,546 um, and the centre column's height is 3 x 397.5 um with its
+channels. The write steering and the read registers sit at the west side of the buffer stack and at the channel
+mouths. Soft blockages keep cells out of the channels between bank rows, which carry about 145 nets each. A 100-um
+channel gives about 147 met3 tracks, against 88 in the 60 um of the first plan (R9).
+
+Pin sides
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+   * - west, south part (within 700 um of the corner)
+     - RMII: ``rmii_rxd``, ``rmii_crs_dv``, ``rmii_rx_er``, ``rmii_txd``, ``rmii_tx_en``
+     - 49
+   * - west, north part
+     - PHY sideband: ``phy_sleep_req``, ``phy_sleep_abort``, ``phy_wake_fwd``, ``phy_lps_rx``, ``phy_sleep``,
+       ``phy_wake``
+     - 42
+   * - east, south of the buffer
+     - host port (80) and AXI4-Lite with ``irq`` (107)
+     - 187
+   * - south
+     - ``wake_in``, ``wake_out``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 36
+   * - southwest corner
+     - the five clocks and four resets
+     - 9
+
+The 187 east pins fit in the 460 um south of the buffer at a pitch of about 2.5 um on met3. The RMII pins stay near
+the corner so that the ``rmii_ref`` tree to the receive registers stays short.
+
+Power grid
+~~~~~~~~~~
+
+Straps run vertically on met4 and horizontally on met5, and the met5 straps cross each macro's met4 ring. Signals
+route on met1 to met4. The grid's figures are derived in the flow, from the measured power and the IR-drop budget,
+and entered here.
+
+.. list-table:: Grid figures (entered from the power-grid run)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - met4 strap width and pitch
+     - derived in the flow
+   * - met5 strap width and pitch
+     - derived in the flow
+   * - macro ring connection
+     - derived in the flow
+   * - worst static drop, VPWR and VGND
+     - not yet measured
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail, 54 mV at 1.80 V and 48 mV at the slow corner's 1.60 V, taken separately for VPWR and
+VGND. The analysis counts 5 mW for each active SRAM. We count all nine as active, 45 mW or 25 mA at 1.8 V, because
+the banks change every cycle and a static analysis has no time. The standard cells' power comes from the sustained
+workload's activity.
+
+In a hierarchy the limit would be shared out between the levels, because their drops add. This block is flat, so
+the whole 3% is spent inside it, from its power pins to every cell. The top level's own drop to those pins adds to
+it, and ``doc/integration.rst`` says so for the top-level owner.
+
+
+Test
+----
+
+- Full scan. Every register is a scan flop, and the 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``) are stitched
+  by location after a first global placement. The RTL holds the scan ports, with ``scan_in`` unread and
+  ``scan_out`` tied low.
+- Every clock gate is ``esw_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_2``) with its test enable on ``scan_en``, so
+  every gated clock runs in shift. ``scan_en`` gets its own buffer tree.
+- In ``test_mode`` the four domain clock muxes select ``scan_clk``, the reset synchronizers pass the raw reset
+  ports, and the SRAM chip selects are held off.
+- Where a chain passes from one domain to another, a lockup latch is inserted, because the trees differ in depth by
+  up to about 2 ns. No chain ends on a synchronizer's first stage.
+- The SRAM arrays are outside the chains and are not tested by this block's scan.
+- ``shift`` is timed at 40 ns with 12 ns budgets on the test pins. Capture cycles run on ``scan_clk`` with
+  ``scan_en`` low and are not a mode of their own. Their cross-domain paths are not timed for hold in either mode.
+
+A simulation of our own shifts a pattern through every chain of the final netlist and checks it at the outputs.
+
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - how it is measured
+     - measured
+   * - setup
+     - no violation, ss 1.60 V 100 C, 5% OCV, ``func`` and ``shift``
+     - sign-off timing
+     - not yet run
+   * - hold
+     - no violation at ss, tt and ff, both modes
+     - sign-off timing
+     - not yet run
+   * - hold buffers
+     - under 8% of standard-cell area, by class (I/O, cross-domain, macro, scan)
+     - our hold-buffer report
+     - not yet run
+   * - clock skew
+     - 0.6 ns in each domain, every corner
+     - our clock report
+     - not yet run
+   * - clock insertion
+     - 3.5 ns at most, every corner
+     - our clock report
+     - not yet run
+   * - ``core_clk`` against ``axi_clk`` insertion
+     - within 0.3 ns, every corner
+     - our clock report
+     - not yet run
+   * - lookup latency
+     - result enqueued within 8 core cycles of the second header word, without contention
+     - RTL assertion and the lookup unit test
+     - not yet run
+   * - sustained ingress
+     - ``FIGURE ingress_mbps`` at least 3,000
+     - the workload run
+     - not yet run
+   * - static IR drop
+     - 3% per rail, 5 mW per active SRAM
+     - sign-off power grid
+     - not yet run
+   * - utilization
+     - 44% at the first floorplan, then fixed
+     - floorplan check
+     - not yet run
+
+The block is one flat level, so flat timing across a hierarchy does not apply to it. Timing figures that involve
+the SRAM macros rest on their typical view and are reported as estimates.
