@@ -142,7 +142,7 @@ module esw_rmii_rx
   logic [2:0]  last_count;
 
   assign lose = (write_valid && !write_ready) || (receiving && write_hold);
-  assign last_count = 3'(word_bytes - 4'd1);
+  assign last_count = (word_bytes == 4'd0) ? 3'd0 : 3'(word_bytes - 4'd1);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -200,17 +200,16 @@ module esw_rmii_rx
           end
         end
       end else if (receiving && frame_end) begin
+        // A runt of four bytes or less still gets a last word, so that the core counts it as a discard.
         receiving <= 1'b0;
-        if (word_bytes != 4'd0) begin
-          write_valid <= 1'b1;
-          write_word.data <= word_data;
-          write_word.first <= first_pending;
-          write_word.last <= 1'b1;
-          write_word.count <= last_count;
-          write_word.crc_error <= !crc_good;
-          write_word.length_error <= byte_count < MIN_BYTES;
-          write_word.phy_error <= phy_error;
-        end
+        write_valid <= 1'b1;
+        write_word.data <= word_data;
+        write_word.first <= first_pending;
+        write_word.last <= 1'b1;
+        write_word.count <= last_count;
+        write_word.crc_error <= !crc_good;
+        write_word.length_error <= byte_count < MIN_BYTES;
+        write_word.phy_error <= phy_error;
       end
     end
   end
