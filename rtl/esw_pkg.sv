@@ -20,7 +20,7 @@ package esw_pkg;
   localparam int DESC_BITS = 8;
   localparam int QUEUE_CELL_LIMIT = 48;
   localparam int QUEUE_DESC_LIMIT = 32;
-  localparam int TOTAL_CELL_LIMIT = 120;
+  localparam int TOTAL_CELL_LIMIT = 160;
   localparam int MAC_RESERVE_CELLS = 32;
 
   // ADDRESS TABLE

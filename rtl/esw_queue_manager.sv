@@ -170,11 +170,20 @@ module esw_queue_manager
 
   assign asleep = {1'b0, phy_asleep};
 
+  // A queue may hold at most a quarter of the free cells, so congested outputs leave room for the others.
+  logic [7:0] share_limit;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) share_limit <= 8'(CELLS / 4);
+    else share_limit <= free_cell_count >> 2;
+  end
+
   always_comb begin
     for (int t = 0; t < 8; t++) begin
       target_ok[t] = result_mask[t]
                      && !asleep[t]
                      && cell_count[{3'(t), result_high}] < 8'(QUEUE_CELL_LIMIT)
+                     && cell_count[{3'(t), result_high}] < share_limit
                      && list_count[{3'(t), result_high}] < 6'(QUEUE_DESC_LIMIT);
     end
     target_total = popcount8(target_ok);
