@@ -1,0 +1,25 @@
+source flow/setup.tcl
+open_stage stitch
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# GLOBAL PLACEMENT
+# Timing-driven from the places of the first placement, with the ports timed against an estimate of the clock tree.
+global_placement -timing_driven -virtual_cts -skip_initial_place -density 0.55
+
+# REPAIR
+# This also builds the buffer tree of scan_en, which reaches every register.
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+# conb_1 beside some cells breaks a spacing rule of the kit, so it gets a site of room on each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+improve_placement
+check_placement -verbose
+
+save_stage place
+
+estimate_parasitics -placement
+source flow/report_timing.tcl

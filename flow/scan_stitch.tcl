@@ -1,0 +1,202 @@
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+# CLOCK DOMAINS
+# A register's domain is the port on A0 of the clock mux that its clock comes from, traced back through clock gates,
+# buffers and inverters; an odd number of inverters, or a falling-edge register, puts it on the falling edge.
+proc clock_domain {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    set inverted [string match "*sdf?tn*" [[$flop getMaster] getName]]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "*__mux2_*" $master]} {
+            set functional [[[$inst findITerm A0] getNet] getBTerms]
+            if {[llength $functional] != 1} {
+                break
+            }
+            return [list [[lindex $functional 0] getName] [expr {$inverted ? "fall" : "rise"}]]
+        }
+        if {[string match "*lclkp*" $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match "*__clkinv*" $master] || [string match "*__inv_*" $master]} {
+            set inverted [expr {!$inverted}]
+            set net [[$inst findITerm A] getNet]
+        } elseif {[string match "*__clkbuf*" $master] || [string match "*__buf_*" $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    error "[$flop getName]: clock does not lead back to a clock mux"
+}
+
+# SCAN REGISTERS
+# A register whose data comes straight from a port or from a register of another domain is the first stage of a
+# synchronizer; a chain may pass through it but never ends on it.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        lappend flops $inst
+        set domain($inst) [clock_domain $inst]
+        set location($inst) [$inst getLocation]
+    }
+}
+foreach flop $flops {
+    set first_stage($flop) 0
+    set data [[$flop findITerm D] getNet]
+    if {$data eq "NULL"} {
+        continue
+    }
+    if {[llength [$data getBTerms]] > 0} {
+        set first_stage($flop) 1
+        continue
+    }
+    set source [driver_of $data]
+    if {$source ne "NULL" && [info exists domain([$source getInst])] && $domain([$source getInst]) ne $domain($flop)} {
+        set first_stage($flop) 1
+    }
+}
+
+# CHAINS BY LOCATION
+# The registers are cut into vertical bands of equal count and each band into chains of equal count, so every chain
+# covers one compact region of the block.
+set columns 4
+set rows [expr {$chain_count / $columns}]
+set by_x [lsort -integer -command {apply {{a b} {expr {[lindex $::location($a) 0] - [lindex $::location($b) 0]}}}} $flops]
+set chains {}
+set total [llength $by_x]
+for {set column 0} {$column < $columns} {incr column} {
+    set band [lrange $by_x [expr {$column * $total / $columns}] [expr {($column + 1) * $total / $columns - 1}]]
+    set band [lsort -integer -command {apply {{a b} {expr {[lindex $::location($a) 1] - [lindex $::location($b) 1]}}}} $band]
+    set count [llength $band]
+    for {set row 0} {$row < $rows} {incr row} {
+        lappend chains [lrange $band [expr {$row * $count / $rows}] [expr {($row + 1) * $count / $rows - 1}]]
+    }
+}
+
+# ORDER IN A CHAIN
+# Registers of one domain stay together, in the order rmii_ref, core_clk, axi_clk, aon_clk, so a chain changes clock
+# at most three times, and only between clocks that the functional paths already join (the crossings of the
+# constraints). Inside a domain the chain snakes through rows of 40 um. The last domain is one that has a register
+# other than a synchronizer's first stage, and such a register ends the chain; a domain of first stages alone moves
+# ahead of it.
+proc snake_key {flop} {
+    lassign $::location($flop) x y
+    set row [expr {int($y / [dbu 40.0])}]
+    return [expr {$row * 100000000 + ($row % 2 ? -$x : $x)}]
+}
+
+set domain_order {{rmii_ref rise} {rmii_ref fall} {core_clk rise} {core_clk fall} {axi_clk rise} {axi_clk fall} {aon_clk rise} {aon_clk fall}}
+set clock_steps {rmii_ref-core_clk core_clk-rmii_ref core_clk-axi_clk axi_clk-core_clk core_clk-aon_clk aon_clk-core_clk axi_clk-aon_clk aon_clk-axi_clk}
+set ordered_chains {}
+foreach chain $chains {
+    set groups {}
+    foreach key $domain_order {
+        set group {}
+        foreach flop $chain {
+            if {$domain($flop) eq $key} {
+                lappend group [list [snake_key $flop] $flop]
+            }
+        }
+        if {[llength $group]} {
+            lappend groups [lmap pair [lsort -integer -index 0 $group] {lindex $pair 1}]
+        }
+    }
+    for {set index [expr {[llength $groups] - 1}]} {$index >= 0} {incr index -1} {
+        set group [lindex $groups $index]
+        set ends [lmap flop $group {expr {$first_stage($flop) ? [continue] : $flop}}]
+        if {[llength $ends]} {
+            set last [lindex $ends end]
+            set group [concat [lsearch -all -inline -not -exact $group $last] [list $last]]
+            set groups [concat [lreplace $groups $index $index] [list $group]]
+            break
+        }
+    }
+    lappend ordered_chains [concat {*}$groups]
+}
+
+# STITCHING
+# Each register's Q feeds the next one's SCD. Where the clock changes, a latch that is open while the source clock is
+# low holds the bit over the source's next rising edge, since the four domain trees differ in depth by up to 2 ns.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set lockup_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
+set lockups 0
+set report [open $build/reports/scan_chains.txt w]
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set members [lindex $ordered_chains $chain]
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous_domain ""
+    set changes 0
+    foreach flop $members {
+        if {[$flop findITerm SCE] ne "NULL"} {
+            [$flop findITerm SCE] connect $scan_enable
+        }
+        if {$previous_domain ne "" && [lindex $domain($flop) 0] ne [lindex $previous_domain 0]} {
+            lassign $previous_domain clock edge
+            if {$edge ne "rise"} {
+                error "chain $chain changes clock after a falling-edge register of $clock, which needs an open-high latch"
+            }
+            set step $clock-[lindex $domain($flop) 0]
+            if {$step ni $clock_steps} {
+                error "chain $chain steps from $clock to [lindex $domain($flop) 0], a crossing that the constraints do not bound"
+            }
+            set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$changes"]
+            $latch setLocation {*}$location($source_flop)
+            $latch setPlacementStatus PLACED
+            [$latch findITerm D] connect $previous
+            [$latch findITerm GATE_N] connect [[$source_flop findITerm CLK] getNet]
+            set previous [output_net $latch Q]
+            incr changes
+            incr lockups
+        }
+        [$flop findITerm SCD] connect $previous
+        set previous [output_net $flop Q]
+        set previous_domain $domain($flop)
+        set source_flop $flop
+    }
+
+    # The RTL ties scan_out low through a buffer; the buffer now takes the chain's last Q.
+    set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set out_driver [driver_of $out_net]
+    if {$out_driver eq "NULL" || [$out_driver getInst] eq "NULL" || [[$out_driver getInst] findITerm A] eq "NULL"} {
+        error "scan_out\[$chain\] is not driven by a buffer"
+    }
+    set tie_net [[[$out_driver getInst] findITerm A] getNet]
+    [[$out_driver getInst] findITerm A] connect $previous
+    if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbNet_destroy $tie_net
+        if {[llength [lmap iterm [$tie getITerms] {expr {[$iterm getNet] ne "NULL" && ![$iterm isSpecial] ? $iterm : [continue]}}]] == 0} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    puts $report [format "chain %2d  registers %5d  clock changes %d  first %s  last %s" $chain [llength $members] $changes \
+        [[lindex $members 0] getName] [[lindex $members end] getName]]
+}
+close $report
+puts "scan chains: $chain_count chains, [llength $flops] registers, $lockups lockup latches"
