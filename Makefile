@@ -1,0 +1,109 @@
+include tools/tools.mk
+
+# DESIGN
+DESIGN := esw
+BUILD ?= build/$(DESIGN)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/esw_func.sdc
+SHIFT_SDC := constraints/esw_shift.sdc
+COMMON_SDC := constraints/esw_common.sdc
+
+# KIT
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SLOW_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(BUILD)/views/$(macro).lef)
+export MACRO_LIBS := $(foreach macro,$(MACROS),$(BUILD)/views/$(macro).lib)
+export RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL := $(PLATFORM_DIR)/make_tracks.tcl
+export DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
+
+# FLOW SETTINGS
+export DESIGN BUILD FUNC_SDC SHIFT_SDC
+export CORE_UTILIZATION := 0.44
+export CORE_ASPECT := 1.5
+export SCAN_CHAINS := 16
+
+.PHONY: all views synth floorplan stitch place ci versions clean FORCE
+all: place
+
+# MACRO VIEWS
+# Run-time copies under build/: the gate area on the SRAM input pins lets antenna repair see those nets, and the
+# Liberty copy drops the 0.04 ns pin slew limit that stops repair at the slow corner.
+views: $(MACRO_LEFS) $(MACRO_LIBS)
+$(BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef scripts/macro_views.py
+	python3 scripts/macro_views.py lef $< $@
+$(BUILD)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib scripts/macro_views.py
+	python3 scripts/macro_views.py lib $< $@
+
+# CONTENT STAMPS
+# Each stage depends on a stamp of the content of its inputs, rewritten only when that content changes.
+SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl tools/tools.mk $(MACRO_LIBS) Makefile
+FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(COMMON_SDC) $(MACRO_LEFS) flow/setup.tcl flow/floorplan.tcl \
+                   flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl Makefile
+STITCH_INPUTS = $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/stitch.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD)/stitch/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/report_timing.tcl
+CI_INPUTS = $(BUILD)/stitch/$(DESIGN).odb $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) flow/setup.tcl flow/checks.tcl scripts/check_log.py
+
+$(BUILD)/stamps/synth: FORCE | views
+	@scripts/content_hash.sh $@ $(SYNTH_INPUTS)
+$(BUILD)/stamps/floorplan: $(BUILD)/synth/$(DESIGN).v FORCE
+	@scripts/content_hash.sh $@ $(FLOORPLAN_INPUTS)
+$(BUILD)/stamps/stitch: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	@scripts/content_hash.sh $@ $(STITCH_INPUTS)
+$(BUILD)/stamps/place: $(BUILD)/stitch/$(DESIGN).odb FORCE
+	@scripts/content_hash.sh $@ $(PLACE_INPUTS)
+$(BUILD)/stamps/ci: $(BUILD)/stitch/$(DESIGN).odb FORCE
+	@scripts/content_hash.sh $@ $(CI_INPUTS)
+
+# SYNTHESIS
+synth: $(BUILD)/synth/$(DESIGN).v
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
+	mkdir -p $(BUILD)/logs $(BUILD)/synth
+	SYNTH_TOP=$(DESIGN) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_LIBERTY="$(SLOW_LIB) $(MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(DONT_USE)" \
+	$(SYNTHESIZE) $@.tmp > $(BUILD)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/logs/synth.log; exit 1; }
+	mv $@.tmp $@
+	python3 scripts/cell_count.py $@ > $(BUILD)/synth/cells.txt
+	cat $(BUILD)/synth/cells.txt
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before it and leaves its own database and DEF.
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
+	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
+
+stitch: $(BUILD)/stitch/$(DESIGN).odb
+$(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/stamps/stitch
+	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/stitch.log flow/stitch.tcl
+
+place: $(BUILD)/place/$(DESIGN).odb
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place
+	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/place.log flow/place.tcl
+
+# CI
+# The flow through global placement, then the setup, placement and grid checks. The log is read line by line and
+# any message that is not known to be harmless fails the target.
+ci: $(BUILD)/ci.pass
+$(BUILD)/ci.pass: $(BUILD)/stamps/ci
+	rm -f $@
+	CHECK_SDC=$(FUNC_SDC) $(PLACE_AND_ROUTE) -log $(BUILD)/logs/checks_func.log flow/checks.tcl > /dev/null
+	python3 scripts/check_log.py $(BUILD)/logs/checks_func.log
+	CHECK_SDC=$(SHIFT_SDC) $(PLACE_AND_ROUTE) -log $(BUILD)/logs/checks_shift.log flow/checks.tcl > /dev/null
+	python3 scripts/check_log.py $(BUILD)/logs/checks_shift.log
+	touch $@
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
