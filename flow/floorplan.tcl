@@ -24,12 +24,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
+# Once the outline is frozen, CORE_WIDTH and CORE_HEIGHT hold it whatever the netlist.
 set site_width 0.46
 set row_height 2.72
 set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
 set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set sites [expr {int(ceil($core_height * $::env(CORE_ASPECT) / $site_width))}]
+set core_width [expr {$core_height * $::env(CORE_ASPECT)}]
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+}
+set rows [expr {int(ceil($core_height / $row_height - 1e-6))}]
+set sites [expr {int(ceil($core_width / $site_width - 1e-6))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
