@@ -7,6 +7,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC := constraints/esw_func.sdc
 SHIFT_SDC := constraints/esw_shift.sdc
 COMMON_SDC := constraints/esw_common.sdc
+export DESIGN BUILD FUNC_SDC SHIFT_SDC
 
 # KIT
 PDK_ROOT ?= /opt/pdk
@@ -19,16 +20,21 @@ MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export SLOW_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(BUILD)/views/$(macro).lef)
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(BUILD)/views/$(macro).lib)
 export RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL := $(PLATFORM_DIR)/make_tracks.tcl
-export DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
+export DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
-# FLOW SETTINGS
-export DESIGN BUILD FUNC_SDC SHIFT_SDC
+# FLOORPLAN
+# The core is derived from the netlist at 44% and 1.5:1 until the outline is frozen by CORE_WIDTH and CORE_HEIGHT.
 export CORE_UTILIZATION := 0.44
 export CORE_ASPECT := 1.5
+export CORE_WIDTH :=
+export CORE_HEIGHT :=
+
+# SCAN
 export SCAN_CHAINS := 16
 
 .PHONY: all views synth floorplan stitch place ci versions clean FORCE
