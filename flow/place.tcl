@@ -8,9 +8,10 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 global_placement -timing_driven -virtual_cts -skip_initial_place -density 0.55
 
 # REPAIR
-# This also builds the buffer tree of scan_en, which reaches every register.
+# scan_en reaches every register and is held by case analysis in the functional constraints, so its net is named
+# for repair, which else leaves such nets alone.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # LEGALIZATION
 # conb_1 beside some cells breaks a spacing rule of the kit, so it gets a site of room on each side.

@@ -15,7 +15,7 @@ proc driver_of {net} {
 # buffers and inverters; an odd number of inverters, or a falling-edge register, puts it on the falling edge.
 proc clock_domain {flop} {
     set net [[$flop findITerm CLK] getNet]
-    set inverted [string match "*sdf?tn*" [[$flop getMaster] getName]]
+    set inverted [regexp {n_\d+$} [[$flop getMaster] getName]]
     while {$net ne "NULL"} {
         set driver [driver_of $net]
         if {$driver eq "NULL"} {
