@@ -128,3 +128,188 @@ foreach net {VDD VSS} {
         verdict grid_$net {}
     }
 }
+
+# FLOORPLAN TARGETS
+# Cells, counted at their scan twins, and macros fill 44% of the core, within a point; the core is 1.5:1.
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set filled 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match "*tapvpwrvgnd*" [$master getName]]} {
+        set filled [expr {$filled + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set utilization [expr {100.0 * $filled / ($core_width * $core_height)}]
+set findings {}
+if {abs($utilization - 100.0 * $::env(CORE_UTILIZATION)) > 1.0} {
+    lappend findings [format "utilization %.1f%%" $utilization]
+}
+if {abs($core_width / $core_height - $::env(CORE_ASPECT)) > 0.01} {
+    lappend findings [format "core %.1f x %.1f um" $core_width $core_height]
+}
+verdict utilization $findings
+
+# Every macro is mirrored about the x axis, which keeps its clock pins off the corner farthest from the clock entry.
+set findings {}
+foreach macro $macros {
+    if {[$macro getOrient] ne "MX"} {
+        lappend findings "[$macro getName] is [$macro getOrient]"
+    }
+}
+verdict macro_orientation $findings
+
+# Pins by edge: clocks, resets and RMII on the west within 700 um of the southwest corner, the sideband north of
+# RMII, test and wake pins on the south, host and AXI on the east below the lowest buffer macro.
+set die [$block getDieArea]
+set buffer_bottom [$die yMax]
+foreach macro $macros {
+    if {[string match "u_buffer*" [$macro getName]]} {
+        set buffer_bottom [expr {min($buffer_bottom, [[$macro getBBox] yMin])}]
+    }
+}
+set rmii_top 0
+set findings {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set edge [expr {$x <= [$die xMin] + 1000 ? "west" : $x >= [$die xMax] - 1000 ? "east" :
+                    $y <= [$die yMin] + 1000 ? "south" : "north"}]
+    if {[regexp {^(core_clk|axi_clk|rmii_ref|aon_clk|scan_clk|\w+_rst_n|rmii_\w+\[\d+\])$} $name]} {
+        set wanted west
+        set limit [dbu 700.0]
+        if {[string match "rmii_*\\\[*" $name]} {
+            set rmii_top [expr {max($rmii_top, $y)}]
+        }
+    } elseif {[string match "phy_*" $name]} {
+        set wanted west
+        set limit [$die yMax]
+        lappend sideband $y
+    } elseif {[regexp {^(test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]|wake_in|wake_out)$} $name]} {
+        set wanted south
+        set limit [$die xMax]
+    } elseif {[regexp {^(host_|s_axi_|irq)} $name]} {
+        set wanted east
+        set limit $buffer_bottom
+    } else {
+        lappend findings "$name has no edge in the plan"
+        continue
+    }
+    set along [expr {$wanted eq "south" ? $x : $y}]
+    if {$edge ne $wanted || $along > $limit} {
+        lappend findings [format "%s at (%.1f, %.1f) um, wanted on the %s edge" $name [microns $x] [microns $y] $wanted]
+    }
+}
+foreach y $sideband {
+    if {$y <= $rmii_top} {
+        lappend findings "a sideband pin lies south of the RMII pins"
+        break
+    }
+}
+verdict pin_sides [lrange $findings 0 19]
+
+# SCAN TARGETS
+# Each chain is traced back from its scan_out through SCD pins and lockup latches to its scan_in. Every scan register
+# lies on exactly one chain, every clock change passes a lockup latch open on the low phase of the clock it leaves,
+# no chain ends on a synchronizer's first stage, and every scan enable hangs on the buffer tree of scan_en.
+set findings {}
+array unset on_chain
+set lengths {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set buffer [driver_of $net]
+    if {$buffer eq "NULL" || [[$buffer getInst] findITerm A] eq "NULL"} {
+        lappend findings "scan_out\[$chain\] has no chain buffer"
+        continue
+    }
+    set net [[[$buffer getInst] findITerm A] getNet]
+    set members {}
+    set latch_domain ""
+    while {$net ne $head} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            lappend findings "chain $chain breaks at net [$net getName]"
+            break
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            if {[info exists on_chain($inst)]} {
+                lappend findings "[$inst getName] lies on chains $on_chain($inst) and $chain"
+                break
+            }
+            set on_chain($inst) $chain
+            set this_domain [clock_domain $inst]
+            if {[llength $members]} {
+                set next_domain [clock_domain [lindex $members 0]]
+                if {[lindex $this_domain 0] ne [lindex $next_domain 0] && [lindex $latch_domain 0] ne [lindex $this_domain 0]} {
+                    lappend findings "chain $chain leaves [lindex $this_domain 0] at [$inst getName] without a lockup latch"
+                }
+            } elseif {[synchronizer_first_stage $inst]} {
+                lappend findings "chain $chain ends on [$inst getName], a synchronizer's first stage"
+            }
+            set members [linsert $members 0 $inst]
+            set latch_domain ""
+            set net [[$inst findITerm SCD] getNet]
+        } elseif {[string match "*__dlxtn_*" [[$inst getMaster] getName]]} {
+            set latch_domain [clock_domain $inst]
+            set net [[$inst findITerm D] getNet]
+        } elseif {[$inst findITerm A] ne "NULL" && [string match "*__buf_*" [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            lappend findings "chain $chain passes [$inst getName], which is neither a register, a lockup latch nor a buffer"
+            break
+        }
+    }
+    lappend lengths [llength $members]
+}
+
+set scan_enable_pins 0
+set waiting [list [[$block findBTerm scan_en] getNet]]
+while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr scan_enable_pins
+        } elseif {[regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out getIoType] eq "OUTPUT"} {
+                    lappend waiting [$out getNet]
+                }
+            }
+        }
+    }
+}
+
+set scan_registers 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        incr scan_registers
+        if {![info exists on_chain($inst)]} {
+            lappend findings "[$inst getName] lies on no chain"
+        }
+    }
+}
+set scan_enables 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCE] ne "NULL"} {
+        incr scan_enables
+    }
+}
+if {$scan_enable_pins != $scan_enables} {
+    lappend findings "scan_en reaches $scan_enable_pins of $scan_enables scan enable pins"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    lappend findings "chain lengths range from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+}
+puts "scan: [llength $lengths] chains of [join $lengths { }] registers, $scan_registers scan registers"
+verdict chains [lrange $findings 0 19]

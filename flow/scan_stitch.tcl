@@ -1,49 +1,6 @@
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return $iterm
-        }
-    }
-    return "NULL"
-}
-
-# CLOCK DOMAINS
-# A register's domain is the port on A0 of the clock mux that its clock comes from, traced back through clock gates,
-# buffers and inverters; an odd number of inverters, or a falling-edge register, puts it on the falling edge.
-proc clock_domain {flop} {
-    set net [[$flop findITerm CLK] getNet]
-    set inverted [regexp {n_\d+$} [[$flop getMaster] getName]]
-    while {$net ne "NULL"} {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match "*__mux2_*" $master]} {
-            set functional [[[$inst findITerm A0] getNet] getBTerms]
-            if {[llength $functional] != 1} {
-                break
-            }
-            return [list [[lindex $functional 0] getName] [expr {$inverted ? "fall" : "rise"}]]
-        }
-        if {[string match "*lclkp*" $master]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[string match "*__clkinv*" $master] || [string match "*__inv_*" $master]} {
-            set inverted [expr {!$inverted}]
-            set net [[$inst findITerm A] getNet]
-        } elseif {[string match "*__clkbuf*" $master] || [string match "*__buf_*" $master]} {
-            set net [[$inst findITerm A] getNet]
-        } else {
-            break
-        }
-    }
-    error "[$flop getName]: clock does not lead back to a clock mux"
-}
-
 # SCAN REGISTERS
 # A register whose data comes straight from a port or from a register of another domain is the first stage of a
 # synchronizer; a chain may pass through it but never ends on it.
@@ -56,19 +13,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach flop $flops {
-    set first_stage($flop) 0
-    set data [[$flop findITerm D] getNet]
-    if {$data eq "NULL"} {
-        continue
-    }
-    if {[llength [$data getBTerms]] > 0} {
-        set first_stage($flop) 1
-        continue
-    }
-    set source [driver_of $data]
-    if {$source ne "NULL" && [info exists domain([$source getInst])] && $domain([$source getInst]) ne $domain($flop)} {
-        set first_stage($flop) 1
-    }
+    set first_stage($flop) [synchronizer_first_stage $flop]
 }
 
 # CHAINS BY LOCATION
