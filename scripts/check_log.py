@@ -4,7 +4,7 @@ anything else fails the run."""
 import re
 import sys
 
-CHECKS = {"setup", "macros", "supply_pins", "grid_VDD", "grid_VSS"}
+CHECKS = {"setup", "macros", "supply_pins", "grid_VDD", "grid_VSS", "utilization", "macro_orientation", "pin_sides", "chains"}
 
 KNOWN = [
     r"^generated-by: ",
@@ -13,6 +13,7 @@ KNOWN = [
     r"^\[INFO [A-Z]+-\d+\] ",
     r"^CHECK \w+ (PASS|FAIL)$",
     r"^FINDING \w+: ",
+    r"^scan: \d+ chains of [\d ]+ registers, \d+ scan registers$",
     r"^\s*$",
 ]
 # Messages that are known and harmless here, with the reason.
