@@ -84,22 +84,26 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 # Each stage reads the database of the one before it and leaves its own database and DEF.
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
+	mkdir -p $(BUILD)/logs
 	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
 
 stitch: $(BUILD)/stitch/$(DESIGN).odb
 $(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/stamps/stitch
+	mkdir -p $(BUILD)/logs
 	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/stitch.log flow/stitch.tcl
 
 place: $(BUILD)/place/$(DESIGN).odb
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place
+	mkdir -p $(BUILD)/logs
 	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/place.log flow/place.tcl
 
 # CI
-# The flow through global placement, then the setup, placement and grid checks. The log is read line by line and
-# any message that is not known to be harmless fails the target.
+# The flow through global placement and scan stitching, then the checks of constraints, macros, supplies, floorplan
+# and chains in both modes. The log is read line by line and any line that is not known fails the target.
 ci: $(BUILD)/ci.pass
 $(BUILD)/ci.pass: $(BUILD)/stamps/ci
 	rm -f $@
+	mkdir -p $(BUILD)/logs
 	CHECK_SDC=$(FUNC_SDC) $(PLACE_AND_ROUTE) -log $(BUILD)/logs/checks_func.log flow/checks.tcl > /dev/null
 	python3 scripts/check_log.py $(BUILD)/logs/checks_func.log
 	CHECK_SDC=$(SHIFT_SDC) $(PLACE_AND_ROUTE) -log $(BUILD)/logs/checks_shift.log flow/checks.tcl > /dev/null
