@@ -18,7 +18,7 @@ proc find_macros {master_name path_pattern count} {
     return [lsort -dictionary $found]
 }
 
-# Macro tops sit 0.8 um above a multiple of 6.9 um, which leaves the pins on their top edges on a good track offset.
+# Macro tops sit 0.8 um above a multiple of 6.9 um: SRAM pins on the top edge routed there, and overflowed at others.
 proc macro_bottom {top height} {
     set top [expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8}]
     return [expr {round(($top - $height) * 200) / 200.0}]
