@@ -1,0 +1,208 @@
+source flow/corners.tcl
+
+# The tree is built under the functional constraints alone: scan_clk reaches the trees only through the clock muxes.
+read_db $build/place/$::env(DESIGN).odb
+read_sdc -mode func $::env(FUNC_SDC)
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+set clock_report $build/reports/cts_clocks.txt
+set timing_report $build/reports/cts_timing.txt
+close [open $clock_report w]
+close [open $timing_report w]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc is_clock_gate {inst} {
+    return [string match "*lclkp*" [[$inst getMaster] getName]]
+}
+
+proc is_repeater {inst} {
+    return [regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+# DOMAIN ROOTS
+# Each domain clock leaves its esw_clock_mux on one net; the trees are built below these nets.
+set domain_roots {}
+foreach inst [$block getInsts] {
+    if {![string match "*__mux2_*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set functional [[$inst findITerm A0] getNet]
+    if {$functional eq "NULL" || [llength [$functional getBTerms]] != 1} {
+        continue
+    }
+    dict set domain_roots [[lindex [$functional getBTerms] 0] getName] [[$inst findITerm X] getNet]
+}
+puts "clock roots: [dict keys $domain_roots]"
+
+# CLOCK MUXES
+# Each domain's clock mux stands beside the clock pins at the southwest corner. The tree builder and the repairs
+# would pull it towards the middle of its registers and run the clock to the centre and back, so it is locked.
+dict for {clock root} $domain_roots {
+    set mux [[driver_of $root] getInst]
+    $mux setPlacementStatus LOCKED
+    lassign [$mux getLocation] x y
+    puts [format "%s mux %s locked at %.1f %.1f um" $clock [$mux getName] [microns $x] [microns $y]]
+}
+
+# TREES
+# clkbuf_16 carries the trunk from the southwest corner; the leaves take the smaller clock buffers. Leaf clusters of
+# up to 24 registers let each clock gate of a FIFO entry (72 registers) drive its leaf buffers directly, so a gated
+# branch is one stage deeper than a free one and no more.
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 100 \
+    -apply_ndr none {*}[hook_options clock_tree_synthesis]
+
+# A domain of a few registers can be left without a tree, which leaves its root unbuffered; one buffer mends it.
+dict for {clock root} $domain_roots {
+    set buffered 0
+    foreach load [$root getITerms] {
+        set inst [$load getInst]
+        if {[$load getIoType] eq "INPUT" && [is_repeater $inst]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -net [$root getName] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+            -buffer_name ${clock}_root_buffer -net_name ${clock}_root
+        puts "$clock had no tree: one buffer inserted at its root"
+    }
+}
+
+estimate_parasitics -placement
+hook_step tree_built
+
+# CORE AND AXI INSERTION
+# The two clocks share timed paths, so the earlier tree is delayed at its root by clock buffers until the mean
+# arrivals at ss meet within half a buffer; the same cells keep the two within the limit at the other corners.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+estimate_parasitics -placement
+set pad_cell sky130_fd_sc_hd__clkbuf_2
+set balanced 0
+for {set pad 0} {$pad < 30} {incr pad} {
+    set core [mean_clock_arrival core_clk func_slow]
+    set axi [mean_clock_arrival axi_clk func_slow]
+    set earlier [expr {$core > $axi ? "axi_clk" : "core_clk"}]
+    puts [format "mean arrival at ss: core_clk %.3f ns, axi_clk %.3f ns" $core $axi]
+    if {abs($core - $axi) < 0.08} {
+        set balanced 1
+        break
+    }
+    set root [dict get $domain_roots $earlier]
+    set driver [[driver_of $root] getInst]
+    lassign [$driver getLocation] x y
+    set buffer [insert_buffer -net [$root getName] -buffer_cell $pad_cell -buffer_name ${earlier}_balance \
+        -net_name ${earlier}_balanced -location [list [microns $x] [microns $y]]]
+    dict set domain_roots $earlier [[$buffer findITerm X] getNet]
+    detailed_placement
+    estimate_parasitics -placement
+    set now [mean_clock_arrival $earlier func_slow]
+    set before [expr {$earlier eq "core_clk" ? $core : $axi}]
+    if {$now - $before > abs($core - $axi) * 2} {
+        error "a balance buffer on $earlier overshoots: [format %.3f [expr {$now - $before}]] ns for a gap of [format %.3f [expr {abs($core - $axi)}]] ns"
+    }
+}
+if {!$balanced} {
+    error "core_clk and axi_clk are still [format %.3f [expr {abs($core - $axi)}]] ns apart after $pad balance buffers"
+}
+
+# TRUNK RULE
+# Nets of the tree that feed only repeaters and clock gates are the trunk; they take the wide rule on met3 and met4.
+set trunk_nets 0
+dict for {clock root} $domain_roots {
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set trunk 1
+        foreach load [$net getITerms] {
+            if {[$load getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$load getInst]
+            if {[is_repeater $inst]} {
+                lappend queue [[$inst findITerm X] getNet]
+            } elseif {![is_clock_gate $inst]} {
+                set trunk 0
+            }
+        }
+        if {$trunk} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunk_nets
+        }
+    }
+}
+puts "trunk nets on the wide rule: $trunk_nets"
+
+# TIMING REPAIR
+# Port budgets now count from the registers' mean arrival, so both modes are read again before the repair.
+read_modes
+estimate_parasitics -placement
+report_scenes "after the tree" $timing_report
+repair_timing -setup -setup_margin 0.1 {*}[hook_options repair_timing]
+repair_timing -hold -hold_margin 0.1 {*}[hook_options repair_timing]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_scenes "after repair" $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+# CLOCK REPORT
+# Latency of every register clock pin per clock and scene: least, mean and most, then the spread; SRAM pins apart.
+proc clock_figures {clock scene macros} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set is_macro [[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster] isBlock]
+        if {$is_macro != $macros} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+        if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            lappend times [expr {($early + $late) / 2}]
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    return [format "%-9s %-10s %-9s pins %5d  least %.3f  mean %.3f  most %.3f  spread %.3f" $clock $scene \
+        [expr {$macros ? "SRAMs" : "registers"}] [llength $times] $least $mean $most [expr {$most - $least}]]
+}
+
+set report [open $clock_report a]
+puts $report "==== clock arrival at sinks (ns)"
+foreach scene {func_slow func_fast} {
+    foreach clock {core_clk axi_clk rmii_ref aon_clk} {
+        foreach macros {0 1} {
+            set line [clock_figures $clock $scene $macros]
+            if {$line ne ""} {
+                puts $report $line
+                puts $line
+            }
+        }
+    }
+    puts $report [format "core_clk - axi_clk mean at %s: %.3f ns" $scene \
+        [expr {[mean_clock_arrival core_clk $scene] - [mean_clock_arrival axi_clk $scene]}]]
+}
+close $report
+report_clock_latency -digits 3 >> $clock_report
+report_clock_skew -digits 3 >> $clock_report
+report_clock_skew -hold -digits 3 >> $clock_report
+report_cts -out_file $build/reports/cts_tree.txt
+
+save_stage cts

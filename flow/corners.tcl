@@ -1,0 +1,113 @@
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+
+# CORNERS
+# Setup is repaired at ss and hold at ss and ff, in both modes. The SRAMs have a typical view only, which both
+# corners read under the constraints' derate. The corners defined here belong to the first mode read, func; shift
+# gets scenes of its own on the same libraries.
+define_corners func_slow func_fast
+read_liberty -corner func_slow $::env(SLOW_LIB)
+read_liberty -corner func_fast $::env(FAST_LIB)
+foreach liberty $::env(MACRO_LIBS) {
+    read_liberty -corner func_slow $liberty
+    read_liberty -corner func_fast $liberty
+}
+
+# STAGE FILES
+set build $::env(BUILD)
+file mkdir $build/reports
+
+proc save_stage {name} {
+    global build
+    file mkdir $build/$name
+    write_db $build/$name/$::env(DESIGN).odb
+    write_def $build/$name/$::env(DESIGN).def
+    write_verilog $build/$name/$::env(DESIGN).v
+}
+
+# Both modes, with the port budgets taken from the tree once it is built. The shift scenes come first, since the
+# tester's budget counts from the mean arrival of scan_clk, which is measured in those scenes.
+proc read_modes {} {
+    read_sdc -mode func $::env(FUNC_SDC)
+    if {"shift_slow" ni [lmap scene [sta::scenes] {$scene name}]} {
+        set_mode shift
+        define_scene shift_slow -mode shift -liberty [concat $::env(SLOW_LIB) $::env(MACRO_LIBS)]
+        define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB) $::env(MACRO_LIBS)]
+    }
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set_mode func
+}
+
+proc open_stage {name} {
+    global build
+    read_db $build/$name/$::env(DESIGN).odb
+    set ::clock_tree_built 1
+    read_modes
+    source $::env(RC_TCL)
+    set_dont_use $::env(DONT_USE)
+    set_routing_layers -signal met1-met4 -clock met3-met4
+}
+
+# EXTRACTION
+# The kit's rules: maximum RC for the slow corner, minimum for the fast one and nominal for typical views. Each
+# corner's SPEF is written to the directory given, then read back for the scenes of both modes.
+proc extract_spef {rc file} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
+    write_spef $file
+}
+
+proc time_extracted {directory} {
+    file mkdir $directory
+    extract_spef max $directory/$::env(DESIGN)_slow.spef
+    extract_spef min $directory/$::env(DESIGN)_fast.spef
+    foreach corner {slow fast} {
+        foreach mode {func shift} {
+            read_spef -corner ${mode}_$corner $directory/$::env(DESIGN)_$corner.spef
+        }
+    }
+}
+
+# ROUTER HOOKS
+# Options and steps that only the router of tools/ knows come from the hook file; without one they are left out.
+proc hook_options {step} {
+    return {}
+}
+
+proc hook_step {step} {
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
+# REPORTS
+proc microns {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {microns} {
+    return [ord::microns_to_dbu $microns]
+}
+
+# Worst setup and hold slack and setup TNS of each scene, one line each, into the file and the log.
+proc report_scenes {heading file} {
+    set report [open $file a]
+    puts $report "==== $heading"
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+        set hold_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
+        set line [format "%-10s setup %8.3f ns  tns %9.3f ns  hold %8.3f ns  tns %9.3f ns" $name $setup $total $hold $hold_total]
+        puts $report $line
+        puts "$heading: $line"
+    }
+    close $report
+    report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3 >> $file
+    report_checks -path_delay min -group_path_count 2 -digits 3 >> $file
+}

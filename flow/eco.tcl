@@ -1,0 +1,103 @@
+source flow/corners.tcl
+open_stage route
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+set timing_report $build/reports/eco_timing.txt
+close [open $timing_report w]
+
+# The repair runs on the routed wires of both corners, extracted afresh.
+time_extracted $build/eco/spef_before
+report_scenes "routed" $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+# SNAPSHOT
+# Each instance's master and place, and each net's pins, so that the cells and nets that the repair touches can be
+# told from the rest afterwards.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+remove_fillers
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        set pins_before([$net getName]) [net_pins $net]
+    }
+}
+
+# REPAIR
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05 {*}[hook_options repair_timing]
+repair_timing -hold -hold_margin 0.08 {*}[hook_options repair_timing]
+
+# Only new and resized cells may move: the rest are locked while the rows are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] &&
+        [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# A net whose pins changed, or whose cells were resized or moved, loses its wires and is routed again.
+set touched 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        set moved($name) 1
+        incr changed_cells
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set redo [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+    if {!$redo} {
+        foreach iterm [$net getITerms] {
+            if {[info exists moved([[$iterm getInst] getName])]} {
+                set redo 1
+                break
+            }
+        }
+    }
+    if {$redo && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+    }
+}
+puts "eco: $changed_cells cells new, resized or moved; wires of $touched nets removed"
+global_route -end_incremental
+
+# ROUTE AND FILL
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    -verbose 1 {*}[hook_options detailed_route]
+check_antennas -report_file $build/reports/antenna_eco.txt
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement -verbose
+
+save_stage final
+
+time_extracted $build/final/spef
+report_scenes "final, extracted" $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report

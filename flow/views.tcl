@@ -1,0 +1,47 @@
+# The views of one corner, each in a session of its own: with several corners loaded, the fast model would take
+# the slow corner's clock-to-output and hide hold misses at the top level.
+set corner $::env(VIEW_CORNER)
+set liberty [dict get {slow SLOW_LIB typical TYPICAL_LIB fast FAST_LIB} $corner]
+set rc [dict get {slow max typical nom fast min} $corner]
+set build $::env(BUILD)
+set handoff $build/handoff
+file mkdir $handoff
+
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_liberty $::env($liberty)
+foreach macro_liberty $::env(MACRO_LIBS) {
+    read_liberty $macro_liberty
+}
+read_db $build/final/$::env(DESIGN).odb
+
+# The functional constraints without the driving cells, whose delay would enter every arc of the model; port budgets
+# count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc -mode model $handoff/$::env(DESIGN)_model.sdc
+source $::env(RC_TCL)
+
+# PARASITICS
+extract_parasitics -ext_model_file $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
+write_spef $handoff/$::env(DESIGN)_$corner.spef
+read_spef $handoff/$::env(DESIGN)_$corner.spef
+
+# TIMING MODEL
+write_timing_model -library_name $::env(DESIGN)_$corner $handoff/$::env(DESIGN)_$corner.lib
+
+if {$corner eq "typical"} {
+    # ABSTRACT, NETLIST AND CONSTRAINTS
+    # Written once, in the typical session. The netlist keeps the antenna diodes and leaves out fill, decap and taps,
+    # which have no logic. The constraints of both modes are written resolved, with the port budgets' reference pins.
+    write_abstract_lef $handoff/$::env(DESIGN).lef
+    write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
+        $handoff/$::env(DESIGN).v
+    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    write_sdc -mode func $handoff/$::env(DESIGN)_func.sdc
+    write_sdc -mode shift $handoff/$::env(DESIGN)_shift.sdc
+}
