@@ -1,0 +1,96 @@
+include tools/checks.mk
+
+# PROJECT CHECKS
+BUILD ?= build/esw
+DESIGN ?= esw
+PDK_ROOT ?= /opt/pdk
+CHECK_DIR = $(BUILD)/checks
+CHECK_RTL ?= rtl/esw_pkg.sv $(filter-out rtl/esw_pkg.sv,$(wildcard rtl/*.sv))
+CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+CELL_MODELS := $(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
+SRAM_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+WRAPPER_MODELS := tb/models/sky130_fd_sc_hd__mux2_2.v tb/models/sky130_fd_sc_hd__sdlclkp_2.v
+CHECK_OPENROAD ?= openroad -no_init -no_splash -threads 2 -exit
+CHECK_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+# Stages that each check reads. The hold buffers are told by their names unless a stage before repair is given.
+XCHECK_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+SCAN_STAGE ?= place
+CLOCK_STAGE ?= final
+HOLD_STAGE ?= final
+HOLD_BEFORE_STAGE ?=
+
+# A variable that the Makefile must give; the check stops when it is empty.
+need = $(if $($(1)),,$(error $(1) is not set: include checks.mk from the Makefile, after tools/tools.mk))
+
+.PHONY: xcheck xcheck-netlist scan-sim clock-report hold-report floorplan-check
+
+# X AFTER RESET
+xcheck:
+	$(call need,SIMULATE)
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_SIMULATE) esw_reset_x_tb $(CHECK_RTL) $(WRAPPER_MODELS) $(SRAM_MODELS) tests/cases/esw_reset_x_tb.sv \
+	    > $(CHECK_DIR)/xcheck_rtl.log 2>&1 || { grep -v warning $(CHECK_DIR)/xcheck_rtl.log | tail -20; exit 1; }
+	grep '^XCHECK' $(CHECK_DIR)/xcheck_rtl.log
+	grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck_rtl.log
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	$(call need,SIMULATE)
+	mkdir -p $(CHECK_DIR)
+	$(CHECK_SIMULATE) esw_reset_x_tb $(CELL_MODELS_ZERO_DELAY) $(CELL_MODELS) $(SRAM_MODELS) $(XCHECK_NETLIST) \
+	    tests/cases/esw_reset_x_tb.sv > $(CHECK_DIR)/xcheck_netlist.log 2>&1 \
+	    || { grep -v warning $(CHECK_DIR)/xcheck_netlist.log | tail -20; exit 1; }
+	grep '^XCHECK' $(CHECK_DIR)/xcheck_netlist.log
+	grep -q '^XCHECK PASS' $(CHECK_DIR)/xcheck_netlist.log
+
+# SCAN SHIFT
+# The chains are traced in the stitched netlist first; their lengths and polarities drive the shift bench.
+scan-sim: $(BUILD)/$(SCAN_STAGE)/$(DESIGN).odb
+	$(call need,SIMULATE)
+	$(call need,CELL_LEF)
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/scan_chains.py $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v $(BUILD)/reports/scan_chains.txt $(SCAN_CHAINS) \
+	    $(CHECK_DIR)/scan_chains.plusargs $(CELL_LEF) $(MACRO_LEFS)
+	$(CHECK_SIMULATE) esw_scan_shift_tb $(CELL_MODELS_UNIT_DELAY) $(CHECK_ARGUMENT_FILE) $(CHECK_DIR)/scan_chains.plusargs \
+	    $(CELL_MODELS) $(SRAM_MODELS) $(BUILD)/$(SCAN_STAGE)/$(DESIGN).v tests/cases/esw_scan_shift_tb.sv \
+	    > $(CHECK_DIR)/scan_shift.log 2>&1 || { grep -v warning $(CHECK_DIR)/scan_shift.log | tail -30; exit 1; }
+	grep '^SCAN' $(CHECK_DIR)/scan_shift.log
+	grep -q '^SCAN SHIFT PASS' $(CHECK_DIR)/scan_shift.log
+
+# CLOCK TREES
+# One session for each corner, then the figures of all three against the specification's targets.
+clock-report:
+	$(call need,TECH_LEF)
+	mkdir -p $(CHECK_DIR)
+	test -f $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def || { echo "clock-report: no $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def"; exit 1; }
+	status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    CHECK_DEF=$(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def CHECK_SPEF_DIR=$(BUILD)/$(CLOCK_STAGE)/spef CORNER=$$corner \
+	    CORNER_LIB=$(CHECK_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib CLOCK_FIGURES=$(CHECK_DIR)/clock_$$corner.txt \
+	    $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECK_DIR)/clock_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECK_DIR)/clock_$$corner.log; status=1; }; \
+	done; \
+	python3 scripts/clock_targets.py doc/specification.rst $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).txt) \
+	    && exit $$status
+
+# HOLD BUFFERS
+hold-report:
+	$(call need,TECH_LEF)
+	mkdir -p $(CHECK_DIR)
+	test -f $(BUILD)/$(HOLD_STAGE)/$(DESIGN).def || { echo "hold-report: no $(BUILD)/$(HOLD_STAGE)/$(DESIGN).def"; exit 1; }
+	CHECK_DEF=$(BUILD)/$(HOLD_STAGE)/$(DESIGN).def \
+	BEFORE_DEF=$(if $(HOLD_BEFORE_STAGE),$(BUILD)/$(HOLD_BEFORE_STAGE)/$(DESIGN).def) \
+	CORNER_LIB=$(CHECK_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib SPECIFICATION=doc/specification.rst \
+	    $(CHECK_OPENROAD) scripts/hold_report.tcl > $(CHECK_DIR)/hold_report.log 2>&1 \
+	    || { grep -v '^\[' $(CHECK_DIR)/hold_report.log | tail -30; exit 1; }
+	grep -v '^\[' $(CHECK_DIR)/hold_report.log
+
+# FLOORPLAN
+floorplan-check: $(BUILD)/place/$(DESIGN).odb
+	$(call need,TECH_LEF)
+	mkdir -p $(CHECK_DIR)
+	PLACED_DEF=$(BUILD)/place/$(DESIGN).def FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def FLOW_MAKEFILE=Makefile \
+	SPECIFICATION=doc/specification.rst $(CHECK_OPENROAD) scripts/floorplan_check.tcl > $(CHECK_DIR)/floorplan_check.log 2>&1 \
+	    || { grep -v '^\[' $(CHECK_DIR)/floorplan_check.log | tail -30; exit 1; }
+	grep -v '^\[' $(CHECK_DIR)/floorplan_check.log

@@ -1,0 +1,77 @@
+# LIBRARIES AND DESIGN
+# One corner per session: the cells' Liberty of the corner, and the SRAMs' typical views, which are all they have.
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_liberty $::env(CORNER_LIB)
+foreach liberty $::env(MACRO_LIBS) {
+    read_liberty $liberty
+}
+read_def $::env(CHECK_DEF)
+read_sdc $::env(FUNC_SDC)
+
+# The tree is judged at the corner's nominal delays; the derates belong to the timing sign-off.
+unset_timing_derate
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The flow's extraction for the corner (maximum RC for the slow one, minimum for the fast one) when it wrote one,
+# else an estimate from the placement.
+set corner $::env(CORNER)
+set parasitics "estimated from placement"
+set extraction [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
+foreach name [list $::env(DESIGN)_$corner.spef $::env(DESIGN)_$extraction.spef] {
+    set spef [file join $::env(CHECK_SPEF_DIR) $name]
+    if {[file exists $spef]} {
+        read_spef $spef
+        set parasitics "extracted ($spef)"
+        break
+    }
+}
+if {$parasitics eq "estimated from placement"} {
+    source $::env(RC_TCL)
+    estimate_parasitics -placement
+}
+
+# INSERTION DELAY
+# A domain's sinks are the clock pins of its registers: flip-flops, latches (lockup latches count with the clock
+# that opens them) and the SRAMs' clock pins. Insertion is the late arrival of the rising edge at the pin.
+set figures [open $::env(CLOCK_FIGURES) w]
+puts $figures "corner $corner"
+puts $figures "parasitics $parasitics"
+puts "corner $corner, parasitics $parasitics"
+foreach clock {core_clk axi_clk rmii_ref aon_clk} {
+    set sinks [all_registers -clock $clock -clock_pins]
+    if {[llength $sinks] == 0} {
+        error "$clock reaches no register"
+    }
+    set count 0
+    set total 0.0
+    set earliest ""
+    set latest ""
+    foreach pin $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "$clock: no arrival at [get_full_name $pin]"
+        }
+        if {$earliest eq "" || $arrival < $earliest} {
+            set earliest $arrival
+            set earliest_pin [get_full_name $pin]
+        }
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    set mean [expr {$total / $count}]
+    set skew [expr {$latest - $earliest}]
+    puts $figures [format "clock %s sinks %d min %.4f max %.4f mean %.4f skew %.4f" $clock $count $earliest $latest $mean $skew]
+    puts [format "%-8s %5d sinks  insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $clock $count $earliest $latest $mean $skew]
+    puts "         earliest $earliest_pin"
+    puts "         latest   $latest_pin"
+}
+close $figures

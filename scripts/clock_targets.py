@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+import re
+import sys
+
+DOMAINS = ["core_clk", "axi_clk", "rmii_ref", "aon_clk"]
+
+
+def target(specification, row):
+    # The first figure of the targets table's row, such as '0.6 ns in each domain, every corner'.
+    match = re.search(r"\* - " + re.escape(row) + r"\s*\n\s+- (?:[^\d\n]*?)(\d+(?:\.\d+)?) ns", specification)
+    if not match:
+        sys.exit(f"CLOCK FAIL: can't find the target '{row}' in the specification")
+    return float(match.group(1))
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit("CLOCK FAIL: usage: clock_targets.py SPECIFICATION FIGURES...")
+    with open(sys.argv[1]) as document:
+        specification = document.read()
+    skew_limit = target(specification, "clock skew")
+    insertion_limit = target(specification, "clock insertion")
+    pair_limit = target(specification, "``core_clk`` against ``axi_clk`` insertion")
+
+    misses = []
+    print(f"targets: skew {skew_limit} ns, insertion {insertion_limit} ns, core_clk against axi_clk {pair_limit} ns")
+    print(f"{'corner':<14} {'clock':<9} {'sinks':>6} {'min':>7} {'max':>7} {'mean':>7} {'skew':>7}")
+    for path in sys.argv[2:]:
+        try:
+            with open(path) as figures_file:
+                text = figures_file.read()
+        except OSError:
+            misses.append(f"{path} was not written")
+            continue
+        corner_match = re.search(r"^corner (\S+)", text, re.M)
+        corner = corner_match.group(1) if corner_match else path
+        parasitics = re.search(r"^parasitics (.*)$", text, re.M)
+        figures = {}
+        for match in re.finditer(r"^clock (\S+) sinks (\d+) min (\S+) max (\S+) mean (\S+) skew (\S+)$", text, re.M):
+            figures[match.group(1)] = [int(match.group(2))] + [float(value) for value in match.groups()[2:]]
+        for domain in DOMAINS:
+            if domain not in figures:
+                misses.append(f"{corner}: no figures for {domain}")
+                continue
+            sinks, earliest, latest, mean, skew = figures[domain]
+            print(f"{corner:<14} {domain:<9} {sinks:>6} {earliest:>7.3f} {latest:>7.3f} {mean:>7.3f} {skew:>7.3f}")
+            if skew > skew_limit:
+                misses.append(f"{corner}: {domain} skew {skew:.3f} ns is over {skew_limit} ns")
+            if latest > insertion_limit:
+                misses.append(f"{corner}: {domain} insertion {latest:.3f} ns is over {insertion_limit} ns")
+        if "core_clk" in figures and "axi_clk" in figures:
+            difference = abs(figures["core_clk"][3] - figures["axi_clk"][3])
+            print(f"{corner:<14} core_clk against axi_clk mean insertion: {difference:.3f} ns")
+            if difference > pair_limit:
+                misses.append(f"{corner}: core_clk and axi_clk mean insertion differ by {difference:.3f} ns, over {pair_limit} ns")
+        if parasitics:
+            print(f"{corner:<14} parasitics {parasitics.group(1)}")
+
+    for miss in misses:
+        print(f"CLOCK FAIL: {miss}")
+    if misses:
+        sys.exit(1)
+    print("CLOCK REPORT PASS")
+
+
+if __name__ == "__main__":
+    main()
