@@ -71,4 +71,7 @@ source flow/power_grid.tcl
 # SCAN SWAP
 source flow/scan_swap.tcl
 
+# REGIONS
+source flow/regions.tcl
+
 save_stage floorplan

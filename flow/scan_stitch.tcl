@@ -33,45 +33,113 @@ for {set column 0} {$column < $columns} {incr column} {
     }
 }
 
+# LINKS BETWEEN CLOCKS
+# A chain steps only between clocks that functional paths already join, so the crossings of the constraints cover its
+# lockup paths too: rmii_ref and core_clk, core_clk and axi_clk, core_clk and aon_clk, axi_clk and aon_clk. A chain
+# that holds rmii_ref registers beside axi_clk or aon_clk ones but no core_clk register trades one of the latter for
+# the nearest core_clk register of another chain, so lengths stay equal.
+set clock_steps {rmii_ref-core_clk core_clk-rmii_ref core_clk-axi_clk axi_clk-core_clk core_clk-aon_clk aon_clk-core_clk
+                 axi_clk-aon_clk aon_clk-axi_clk}
+
+proc clocks_of {chain} {
+    return [lsort -unique [lmap flop $chain {lindex $::domain($flop) 0}]]
+}
+
+proc distance {a b} {
+    lassign $::location($a) ax ay
+    lassign $::location($b) bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    set clocks [clocks_of $chain]
+    if {"rmii_ref" ni $clocks || "core_clk" in $clocks || ("axi_clk" ni $clocks && "aon_clk" ni $clocks)} {
+        continue
+    }
+    set given [lindex [lmap flop $chain {expr {[lindex $domain($flop) 0] in {axi_clk aon_clk} ? $flop : [continue]}}] 0]
+    set best ""
+    for {set other 0} {$other < $chain_count} {incr other} {
+        foreach flop [lindex $chains $other] {
+            if {[lindex $domain($flop) 0] eq "core_clk" && ($best eq "" || [distance $flop $given] < [distance $best $given])} {
+                set best $flop
+                set best_chain $other
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "chain $index needs a core_clk register between rmii_ref and the other clocks, and there is none"
+    }
+    lset chains $index [lreplace $chain [lsearch -exact $chain $given] [lsearch -exact $chain $given] $best]
+    set other_chain [lindex $chains $best_chain]
+    lset chains $best_chain [lreplace $other_chain [lsearch -exact $other_chain $best] [lsearch -exact $other_chain $best] $given]
+}
+
 # ORDER IN A CHAIN
-# Registers of one domain stay together, in the order rmii_ref, core_clk, axi_clk, aon_clk, so a chain changes clock
-# at most three times, and only between clocks that the functional paths already join (the crossings of the
-# constraints). Inside a domain the chain snakes through rows of 40 um. The last domain is one that has a register
-# other than a synchronizer's first stage, and such a register ends the chain; a domain of first stages alone moves
-# ahead of it.
+# Registers of one clock stay together, falling-edge ones first, so a chain changes clock at most three times and
+# always leaves a clock from a rising-edge register. Inside a clock the chain snakes through rows of 40 um. The clocks
+# follow the first order of rmii_ref, core_clk, axi_clk, aon_clk and its permutations whose steps are all allowed and
+# whose last clock has a register other than a synchronizer's first stage; such a register ends the chain.
 proc snake_key {flop} {
     lassign $::location($flop) x y
     set row [expr {int($y / [dbu 40.0])}]
     return [expr {$row * 100000000 + ($row % 2 ? -$x : $x)}]
 }
 
-set domain_order {{rmii_ref rise} {rmii_ref fall} {core_clk rise} {core_clk fall} {axi_clk rise} {axi_clk fall} {aon_clk rise} {aon_clk fall}}
-set clock_steps {rmii_ref-core_clk core_clk-rmii_ref core_clk-axi_clk axi_clk-core_clk core_clk-aon_clk aon_clk-core_clk axi_clk-aon_clk aon_clk-axi_clk}
-set ordered_chains {}
-foreach chain $chains {
-    set groups {}
-    foreach key $domain_order {
-        set group {}
-        foreach flop $chain {
-            if {$domain($flop) eq $key} {
-                lappend group [list [snake_key $flop] $flop]
-            }
-        }
-        if {[llength $group]} {
-            lappend groups [lmap pair [lsort -integer -index 0 $group] {lindex $pair 1}]
+proc permutations {items} {
+    if {[llength $items] <= 1} {
+        return [list $items]
+    }
+    set found {}
+    foreach item $items {
+        foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+            lappend found [concat [list $item] $rest]
         }
     }
-    for {set index [expr {[llength $groups] - 1}]} {$index >= 0} {incr index -1} {
-        set group [lindex $groups $index]
-        set ends [lmap flop $group {expr {$first_stage($flop) ? [continue] : $flop}}]
-        if {[llength $ends]} {
-            set last [lindex $ends end]
-            set group [concat [lsearch -all -inline -not -exact $group $last] [list $last]]
-            set groups [concat [lreplace $groups $index $index] [list $group]]
+    return $found
+}
+
+set ordered_chains {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set chain [lindex $chains $index]
+    set present {}
+    foreach clock {rmii_ref core_clk axi_clk aon_clk} {
+        set group {}
+        foreach edge {fall rise} {
+            set part {}
+            foreach flop $chain {
+                if {$domain($flop) eq [list $clock $edge]} {
+                    lappend part [list [snake_key $flop] $flop]
+                }
+            }
+            lappend group {*}[lmap pair [lsort -integer -index 0 $part] {lindex $pair 1}]
+        }
+        if {[llength $group]} {
+            set group_of($clock) $group
+            lappend present $clock
+        }
+    }
+    set chosen ""
+    foreach order [permutations $present] {
+        set allowed 1
+        foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+            if {"$from-$to" ni $clock_steps} {
+                set allowed 0
+            }
+        }
+        set ends [lmap flop $group_of([lindex $order end]) {expr {$first_stage($flop) ? [continue] : $flop}}]
+        if {$allowed && [llength $ends]} {
+            set chosen $order
             break
         }
     }
-    lappend ordered_chains [concat {*}$groups]
+    if {$chosen eq ""} {
+        error "chain $index: no order of its clocks [join $present {, }] is allowed"
+    }
+    set last [lindex $ends end]
+    set group_of([lindex $chosen end]) [concat [lsearch -all -inline -not -exact $group_of([lindex $chosen end]) $last] [list $last]]
+    lappend ordered_chains [concat {*}[lmap clock $chosen {set group_of($clock)}]]
+    array unset group_of
 }
 
 # STITCHING
@@ -105,10 +173,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lassign $previous_domain clock edge
             if {$edge ne "rise"} {
                 error "chain $chain changes clock after a falling-edge register of $clock, which needs an open-high latch"
-            }
-            set step $clock-[lindex $domain($flop) 0]
-            if {$step ni $clock_steps} {
-                error "chain $chain steps from $clock to [lindex $domain($flop) 0], a crossing that the constraints do not bound"
             }
             set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$changes"]
             $latch setLocation {*}$location($source_flop)
