@@ -37,13 +37,13 @@ export CORE_HEIGHT :=
 # SCAN
 export SCAN_CHAINS := 16
 
-.PHONY: all views synth floorplan stitch place ci versions clean FORCE
+.PHONY: all sram_views synth floorplan stitch place ci versions clean FORCE
 all: place
 
 # MACRO VIEWS
 # Run-time copies under build/: the gate area on the SRAM input pins lets antenna repair see those nets, and the
 # Liberty copy drops the 0.04 ns pin slew limit that stops repair at the slow corner.
-views: $(MACRO_LEFS) $(MACRO_LIBS)
+sram_views: $(MACRO_LEFS) $(MACRO_LIBS)
 $(BUILD)/views/%.lef: $(SRAM_DIR)/lef/%.lef scripts/macro_views.py
 	python3 scripts/macro_views.py lef $< $@
 $(BUILD)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib scripts/macro_views.py
@@ -58,7 +58,7 @@ STITCH_INPUTS = $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/stitch.tcl 
 PLACE_INPUTS = $(BUILD)/stitch/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/report_timing.tcl
 CI_INPUTS = $(BUILD)/stitch/$(DESIGN).odb $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) flow/setup.tcl flow/checks.tcl scripts/check_log.py
 
-$(BUILD)/stamps/synth: FORCE | views
+$(BUILD)/stamps/synth: FORCE | sram_views
 	@scripts/content_hash.sh $@ $(SYNTH_INPUTS)
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/$(DESIGN).v FORCE
 	@scripts/content_hash.sh $@ $(FLOORPLAN_INPUTS)
@@ -117,3 +117,7 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# BACK END AND PROJECT CHECKS
+include backend.mk
+include checks.mk
