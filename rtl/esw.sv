@@ -2,7 +2,7 @@
 module esw
   import esw_pkg::*;
 #(
-  parameter int MAC_FIFO_DEPTH = 6
+  parameter int MAC_FIFO_DEPTH = 4
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,
