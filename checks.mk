@@ -94,3 +94,31 @@ floorplan-check: $(BUILD)/place/$(DESIGN).odb
 	SPECIFICATION=doc/specification.rst $(CHECK_OPENROAD) scripts/floorplan_check.tcl > $(CHECK_DIR)/floorplan_check.log 2>&1 \
 	    || { grep -v '^\[' $(CHECK_DIR)/floorplan_check.log | tail -30; exit 1; }
 	grep -v '^\[' $(CHECK_DIR)/floorplan_check.log
+
+# UNIT BENCHES
+# Each bench prints UNIT PASS as its last line; an assertion that fires ends the run with an error instead.
+UNIT_WRAPPERS := tb/models/sky130_fd_sc_hd__sdlclkp_2.v tb/models/sky130_fd_sc_hd__mux2_2.v
+UNIT_BENCHES := esw_async_fifo_tb esw_rmii_tb esw_frame_path_tb esw_ingress_tb esw_lookup_tb esw_sleep_wake_tb \
+                esw_host_port_tb esw_registers_tb
+esw_async_fifo_tb_FILES := $(UNIT_WRAPPERS) rtl/esw_pkg.sv rtl/esw_clock_gate.sv rtl/esw_sync.sv rtl/esw_reset_sync.sv \
+                           rtl/esw_async_fifo.sv
+esw_rmii_tb_FILES := rtl/esw_pkg.sv rtl/esw_reset_sync.sv rtl/esw_rmii_rx.sv rtl/esw_rmii_tx.sv
+esw_frame_path_tb_FILES := rtl/esw_pkg.sv rtl/esw_round_robin.sv rtl/esw_free_list.sv rtl/esw_free_engine.sv \
+                           rtl/esw_queue_manager.sv rtl/esw_egress.sv rtl/esw_read_arbiter.sv rtl/esw_sram_256x32.sv \
+                           $(SRAM_MODELS)
+esw_ingress_tb_FILES := rtl/esw_pkg.sv rtl/esw_ingress.sv
+esw_lookup_tb_FILES := rtl/esw_lookup.sv rtl/esw_lookup_hash.sv rtl/esw_lookup_aging.sv rtl/esw_sram_256x32.sv $(SRAM_MODELS)
+esw_sleep_wake_tb_FILES := rtl/esw_pkg.sv rtl/esw_sync.sv rtl/esw_sleep_supervisor.sv rtl/esw_wake_filter.sv \
+                           rtl/esw_wake_pulse.sv rtl/esw_sleep_wake.sv
+esw_host_port_tb_FILES := rtl/esw_pkg.sv rtl/esw_host_port.sv
+esw_registers_tb_FILES := rtl/esw_sync.sv rtl/esw_axi_slave.sv rtl/esw_registers.sv rtl/esw_aon_bridge.sv rtl/esw_counters.sv
+
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	$(call need,SIMULATE)
+	mkdir -p $(CHECK_DIR)/unit
+	$(CHECK_SIMULATE) $* $($*_FILES) tb/unit/$*.sv > $(CHECK_DIR)/unit/$*.log 2>&1 \
+	    || { grep -v warning $(CHECK_DIR)/unit/$*.log | tail -20; exit 1; }
+	test "$$(tail -1 $(CHECK_DIR)/unit/$*.log)" = "UNIT PASS" || { tail -20 $(CHECK_DIR)/unit/$*.log; exit 1; }
+	echo "$*: UNIT PASS"

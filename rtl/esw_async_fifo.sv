@@ -177,10 +177,10 @@ module esw_async_fifo #(
     end
   end
 
-  write_gray_step : assert property (@(posedge write_clock) disable iff (!write_reset_n)
+  write_gray_step : assert property (@(posedge write_clock) disable iff (write_reset_n !== 1'b1)
     write_fire |-> $onehot(write_gray ^ to_gray(write_index_next)));
 
-  read_pointer_in_code : assert property (@(posedge write_clock) disable iff (!write_reset_n)
+  read_pointer_in_code : assert property (@(posedge write_clock) disable iff (write_reset_n !== 1'b1)
     !write_hold |-> (read_index_synced >= FIRST_INDEX) && (read_index_synced <= LAST_INDEX));
 
   // ENTRIES
@@ -278,10 +278,10 @@ module esw_async_fifo #(
     end
   end
 
-  read_gray_step : assert property (@(posedge read_clock) disable iff (!read_reset_n)
+  read_gray_step : assert property (@(posedge read_clock) disable iff (read_reset_n !== 1'b1)
     read_fire |-> $onehot(read_gray ^ to_gray(read_index_next)));
 
-  write_pointer_in_code : assert property (@(posedge read_clock) disable iff (!read_reset_n)
+  write_pointer_in_code : assert property (@(posedge read_clock) disable iff (read_reset_n !== 1'b1)
     !read_hold |-> (to_index(write_gray_synced) >= FIRST_INDEX) && (to_index(write_gray_synced) <= LAST_INDEX));
 
 endmodule

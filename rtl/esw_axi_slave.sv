@@ -135,7 +135,7 @@ module esw_axi_slave (
 
   // Address and data are taken in the cycle after the valids were seen, which AXI allows because a valid
   // stays asserted until its handshake.
-  assert property (@(posedge clock) disable iff (!reset_n) state == WRITE_ACCEPT |-> s_axi_awvalid && s_axi_wvalid);
-  assert property (@(posedge clock) disable iff (!reset_n) state == READ_ACCEPT |-> s_axi_arvalid);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) state == WRITE_ACCEPT |-> s_axi_awvalid && s_axi_wvalid);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) state == READ_ACCEPT |-> s_axi_arvalid);
 
 endmodule

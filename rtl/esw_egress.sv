@@ -198,11 +198,11 @@ module esw_egress
   end
 
   // CHECKS
-  data_only_when_asked: assert property (@(posedge clock) disable iff (!reset_n)
+  data_only_when_asked: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     read_data_valid |-> read_in_flight);
-  link_only_when_asked: assert property (@(posedge clock) disable iff (!reset_n)
+  link_only_when_asked: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     link_read_valid |-> link_pending);
-  dequeue_only_when_idle: assert property (@(posedge clock) disable iff (!reset_n)
+  dequeue_only_when_idle: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     dequeue_valid |-> !busy);
 
 endmodule

@@ -90,7 +90,7 @@ module esw_free_engine (
   end
 
   // CHECKS
-  no_empty_chain: assert property (@(posedge clock) disable iff (!reset_n) push_valid |-> push_cells != '0);
-  link_answers_own_read: assert property (@(posedge clock) disable iff (!reset_n) read_valid |-> pending);
+  no_empty_chain: assert property (@(posedge clock) disable iff (reset_n !== 1'b1) push_valid |-> push_cells != '0);
+  link_answers_own_read: assert property (@(posedge clock) disable iff (reset_n !== 1'b1) read_valid |-> pending);
 
 endmodule

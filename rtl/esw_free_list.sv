@@ -112,8 +112,8 @@ module esw_free_list #(
   end
 
   // CHECKS
-  picked_group_has_entry: assert property (@(posedge clock) disable iff (!reset_n) push |-> group_bits != '0);
-  take_only_when_available: assert property (@(posedge clock) disable iff (!reset_n) take |-> available);
-  no_double_free: assert property (@(posedge clock) disable iff (!reset_n) put_valid |-> !free_map[8'(put_index - OFFSET)]);
+  picked_group_has_entry: assert property (@(posedge clock) disable iff (reset_n !== 1'b1) push |-> group_bits != '0);
+  take_only_when_available: assert property (@(posedge clock) disable iff (reset_n !== 1'b1) take |-> available);
+  no_double_free: assert property (@(posedge clock) disable iff (reset_n !== 1'b1) put_valid |-> !free_map[8'(put_index - OFFSET)]);
 
 endmodule

@@ -354,8 +354,8 @@ module esw_ingress
   end
 
   // ASSERTIONS
-  assert property (@(posedge clock) disable iff (!reset_n) admit_valid |-> lookup_state == LOOKUP_WAIT);
-  assert property (@(posedge clock) disable iff (!reset_n) write_grant |-> write_request);
-  assert property (@(posedge clock) disable iff (!reset_n) alloc_grant |-> alloc_request);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) admit_valid |-> lookup_state == LOOKUP_WAIT);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) write_grant |-> write_request);
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) alloc_grant |-> alloc_request);
 
 endmodule

@@ -378,7 +378,7 @@ module esw_lookup (
   );
 
   // ASSERTIONS
-  assert property (@(posedge clock) disable iff (!reset_n)
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     !(table_read_enable && table_write_enable && table_read_index == table_write_index));
 
   // Uncontended latency: a request that rises while no other request waits has its result within 7 cycles.
@@ -386,7 +386,7 @@ module esw_lookup (
 
   assign answered = result_valid ? 8'd1 << result_port : 8'd0;
 
-  assert property (@(posedge clock) disable iff (!reset_n)
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     ($past(lookup_request & ~$past(lookup_request) & {8{$onehot(lookup_request)}}, 7)
       & ~(answered | $past(answered) | $past(answered, 2) | $past(answered, 3) | $past(answered, 4)
           | $past(answered, 5) | $past(answered, 6))) == 8'd0);

@@ -739,31 +739,31 @@ module esw_queue_manager
 
   // CHECKS
   // The macro gives undefined data when a read and a write meet on one word.
-  macro_word_exclusive: assert property (@(posedge clock) disable iff (!reset_n)
+  macro_word_exclusive: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     !(read_issue && write_valid_q && read_address_q == write_address_q));
   // Joins are tied to buffer writes, of which there is one per cycle.
-  one_join_per_cycle: assert property (@(posedge clock) disable iff (!reset_n)
+  one_join_per_cycle: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     (cell_join & (cell_join - 1'b1)) == '0);
   // Admission reads counts that the previous admission updates one cycle after its result.
-  lookup_spacing: assert property (@(posedge clock) disable iff (!reset_n)
+  lookup_spacing: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     result_valid |-> !$past(result_valid));
-  end_without_join: assert property (@(posedge clock) disable iff (!reset_n)
+  end_without_join: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     (end_grant & cell_join) == '0);
-  end_after_admission: assert property (@(posedge clock) disable iff (!reset_n)
+  end_after_admission: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     !(result_valid && end_grant[result_port]));
-  end_cells_match_joins: assert property (@(posedge clock) disable iff (!reset_n)
+  end_cells_match_joins: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     end_grant != '0 |-> end_cells[end_index] == joined[end_index]);
-  commit_has_targets: assert property (@(posedge clock) disable iff (!reset_n)
+  commit_has_targets: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     end_grant != '0 && end_commit[end_index] |-> port_targets[end_index] != '0);
-  one_head_writer: assert property (@(posedge clock) disable iff (!reset_n)
+  one_head_writer: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     (head_from_enqueue & head_from_dequeue) == '0);
-  reference_ports_apart: assert property (@(posedge clock) disable iff (!reset_n)
+  reference_ports_apart: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     !(reference_set && release_valid && !release_last && end_first == release_cell));
-  dequeue_from_filled_queue: assert property (@(posedge clock) disable iff (!reset_n)
+  dequeue_from_filled_queue: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     dequeue_grant |-> list_count[select_queue] != '0);
-  list_in_range: assert property (@(posedge clock) disable iff (!reset_n)
+  list_in_range: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     enqueue_commit |-> list_count[enqueue_queue] != 6'd63);
-  total_in_range: assert property (@(posedge clock) disable iff (!reset_n)
+  total_in_range: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     total_cells <= 8'(CELLS));
 
 endmodule

@@ -172,7 +172,7 @@ module esw_registers (
   always_ff @(posedge clock or negedge core_reset_n) begin
     if (!core_reset_n) begin
       table_command_toggle <= 1'b0;
-    end else if (write_now && select_table_command && bus_write_data[0] && !core_in_reset) begin
+    end else if (write_now && select_table_command && bus_write_data[0] && !core_in_reset && !table_busy) begin
       table_command_toggle <= !table_command_toggle;
     end
   end

@@ -130,7 +130,7 @@ module esw_sleep_supervisor (
   end
 
   // The pin registers follow the state exactly.
-  assert property (@(posedge clock) disable iff (!reset_n) phy_sleep_req == (state == REQUEST || state == SLEEP));
-  assert property (@(posedge clock) disable iff (!reset_n) !(phy_sleep_req && phy_sleep_abort));
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) phy_sleep_req == (state == REQUEST || state == SLEEP));
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) !(phy_sleep_req && phy_sleep_abort));
 
 endmodule
