@@ -2,8 +2,9 @@
 proc hook_options {step} {
     switch -- $step {
         clock_tree_synthesis {
-            # Without a bound the tree builder spends skew on timing. No gate of the clock network is copied, so every
-            # domain keeps its single clock mux.
+            # Without a bound the tree builder spends skew on timing. The slew aim at ss stays under the 150 ps clock
+            # pin limit at tt. Each clock gate is copied for the leaf clusters it drives, so the gates sit at the leaf
+            # level and a gated branch is no deeper than a free one; the flow keeps the clock muxes from being copied.
             return {-max_skew 0.4 -max_slew 0.24 -clone_clock_gates}
         }
         default {
