@@ -45,12 +45,35 @@ foreach inst [$block getInsts] {
 }
 puts "clock roots: [dict keys $domain_roots]"
 
+# PLACEMENT REGIONS
+# The regions that kept the MACs and the sleep and wake unit in the west band have done their work. The legalizer
+# keeps every cell outside a group out of a region, so the tree's buffers, the clock muxes and later repair buffers
+# would all stand east of the band, 700 um from the registers they drive; the regions go before the tree is built.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # CLOCK MUXES
-# Each domain's clock mux stands beside the clock pins at the southwest corner. The tree builder and the repairs
-# would pull it towards the middle of its registers and run the clock to the centre and back, so it is locked.
+# The placer and the tree builder pull each domain's clock mux towards the middle of its registers, which runs the
+# clock from the pin to the centre and back. Each mux is put beside its clock pin, on the core's edge, and locked;
+# while the tree is built it is also kept from being copied with the clock gates.
+set core [$block getCoreArea]
+dict for {clock root} $domain_roots {
+    set mux [[driver_of $root] getInst]
+    set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
+    $mux setPlacementStatus PLACED
+    $mux setLocation $x $y
+}
+detailed_placement
 dict for {clock root} $domain_roots {
     set mux [[driver_of $root] getInst]
     $mux setPlacementStatus LOCKED
+    set_dont_touch [get_cells [$mux getName]]
     lassign [$mux getLocation] x y
     puts [format "%s mux %s locked at %.1f %.1f um" $clock [$mux getName] [microns $x] [microns $y]]
 }
@@ -62,8 +85,11 @@ dict for {clock root} $domain_roots {
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 100 \
+    -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
     -apply_ndr none {*}[hook_options clock_tree_synthesis]
+dict for {clock root} $domain_roots {
+    unset_dont_touch [get_cells [[[driver_of $root] getInst] getName]]
+}
 
 # A domain of a few registers can be left without a tree, which leaves its root unbuffered; one buffer mends it.
 dict for {clock root} $domain_roots {
@@ -80,6 +106,22 @@ dict for {clock root} $domain_roots {
         puts "$clock had no tree: one buffer inserted at its root"
     }
 }
+
+# CLOCK PIN BUFFERS
+# Every clock pin that switches gets a buffer of its own. The tree is built in func, so scan_clk would still drive the
+# four clock muxes straight from its pin.
+foreach clock {core_clk axi_clk rmii_ref aon_clk scan_clk} {
+    set net [[$block findBTerm $clock] getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]]} {
+        continue
+    }
+    set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name ${clock}_pin_buffer \
+        -net_name ${clock}_buffered -location [list [microns [expr {[$pin xMax] + 2000}]] [microns [$pin yMin]]]
+    puts "$clock: buffer inserted at its pin"
+}
+detailed_placement
 
 estimate_parasitics -placement
 hook_step tree_built
