@@ -68,9 +68,9 @@ $(BUILD)/handoff/$(DESIGN)_%.lib: $(BUILD)/stamps/views $(BUILD)/handoff/$(DESIG
 
 # GDS
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/stamps/gds
-	$(GDS_PYTHON) scripts/merge_gds.py $(LAYER_TECH) $(BUILD)/final/$(DESIGN).def $@.tmp \
+	$(GDS_PYTHON) scripts/merge_gds.py $(LAYER_TECH) $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).partial.gds \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS)
-	mv $@.tmp $@
+	mv $(BUILD)/final/$(DESIGN).partial.gds $@
 
 # PICTURES
 $(BUILD)/pictures/$(DESIGN).png $(BUILD)/pictures/congestion.png: $(BUILD)/stamps/picture
