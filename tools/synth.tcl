@@ -23,7 +23,8 @@ read_rtl -top $top {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SYNTHESIS
-synthesize -effort high
+# The inner stages go beside the netlist as hints for the equivalence check; they leave the netlist as it is.
+synthesize -effort high -stages [file join [file dirname $netlist] stages]
 report_results
 report_cell_usage
 write_netlist $netlist
