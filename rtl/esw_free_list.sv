@@ -51,8 +51,15 @@ module esw_free_list #(
   end
 
   // STAGE B: FIRST FREE ENTRY OF THE GROUP
+  logic [GROUPS-1:0][7:0] group_map;
+
+  assign group_map = free_map;
+
   always_comb begin
-    group_bits = free_map[8*search_group +: 8];
+    group_bits = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (search_group == 5'(g)) group_bits = group_map[g];
+    end
     bit_first = '0;
     for (int b = 7; b >= 0; b--) begin
       if (group_bits[b]) begin

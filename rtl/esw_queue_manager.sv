@@ -410,8 +410,18 @@ module esw_queue_manager
 
   assign release_index = index_of(release_grant);
 
+  // Cells past the last one read as zero, so an index that no cell has never reads an undefined count.
+  logic [2:0] release_reference;
+
   always_comb begin
-    release_last = reference[release_cell] == '0;
+    release_reference = '0;
+    for (int c = 0; c < CELLS; c++) begin
+      if (release_cell == 8'(c)) release_reference = reference[c];
+    end
+  end
+
+  always_comb begin
+    release_last = release_reference == '0;
     release_push = release_valid && release_last && !end_free_push && free_push_ready;
     release_done = release_valid && (!release_last || release_push);
   end
@@ -427,7 +437,7 @@ module esw_queue_manager
         reference[end_first] <= 3'(popcount8(end_targets) - 4'd1);
       end
       if (release_valid && !release_last) begin
-        reference[release_cell] <= reference[release_cell] - 1'b1;
+        reference[release_cell] <= release_reference - 1'b1;
       end
       if (release_grant != '0) begin
         release_valid <= 1'b1;
