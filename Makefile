@@ -37,7 +37,7 @@ export CORE_HEIGHT :=
 # SCAN
 export SCAN_CHAINS := 16
 
-.PHONY: all sram_views synth floorplan stitch place ci versions clean FORCE
+.PHONY: all sram_views synth floorplan stitch place layout-check versions clean FORCE
 all: place
 
 # MACRO VIEWS
@@ -100,7 +100,7 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place
 # CI
 # The flow through global placement and scan stitching, then the checks of constraints, macros, supplies, floorplan
 # and chains in both modes. The log is read line by line and any line that is not known fails the target.
-ci: $(BUILD)/ci.pass
+layout-check: $(BUILD)/ci.pass
 $(BUILD)/ci.pass: $(BUILD)/stamps/ci
 	rm -f $@
 	mkdir -p $(BUILD)/logs
@@ -121,3 +121,24 @@ FORCE:
 # BACK END AND PROJECT CHECKS
 include backend.mk
 include checks.mk
+include tools/equivalence.mk
+
+# TEST
+# What CI runs on every landing: the unit benches, the reset X check, the sign-off function checks, the flow
+# through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: test signoff-function signoff-early signoff
+test: unit xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+signoff-early: $(BUILD)/place/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
+
+# The whole sign-off on the final layout, then the project's own checks of what the command does not measure.
+signoff: final gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	$(MAKE) clock-report hold-report xcheck-netlist scan-sim SCAN_STAGE=final
