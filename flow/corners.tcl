@@ -71,6 +71,19 @@ proc time_extracted {directory} {
     }
 }
 
+# Violations that the router's report lists.
+proc routing_violations {report} {
+    set count 0
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+
 # ROUTER HOOKS
 # Options and steps that only the router of tools/ knows come from the hook file; without one they are left out.
 proc hook_options {step} {

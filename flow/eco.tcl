@@ -98,6 +98,13 @@ check_placement -verbose
 
 save_stage final
 
+# A route with violations is kept for inspection, but goes no further.
+set violations [routing_violations $build/reports/eco_drc.rpt]
+puts "routing violations: $violations"
+if {$violations} {
+    error "$violations routing violations remain"
+}
+
 time_extracted $build/final/spef
 report_scenes "final, extracted" $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report

@@ -57,6 +57,13 @@ check_placement -verbose
 
 save_stage route
 
+# A route with violations is kept for inspection, but goes no further.
+set violations [routing_violations $build/reports/route_drc.rpt]
+puts "routing violations: $violations"
+if {$violations} {
+    error "$violations routing violations remain"
+}
+
 # TIMING ON EXTRACTED WIRES
 # The database is written first: extraction drops the router's patches.
 time_extracted $build/route/spef
