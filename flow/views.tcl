@@ -30,6 +30,13 @@ extract_parasitics -ext_model_file $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$
 write_spef $handoff/$::env(DESIGN)_$corner.spef
 read_spef $handoff/$::env(DESIGN)_$corner.spef
 
+# CLOCKS
+# Insertion and skew of each domain at this corner, on the extracted wires of the final database.
+set clock_report $build/reports/clocks_$corner.txt
+report_clock_latency -digits 3 > $clock_report
+report_clock_skew -digits 3 >> $clock_report
+report_clock_skew -hold -digits 3 >> $clock_report
+
 # TIMING MODEL
 write_timing_model -library_name $::env(DESIGN)_$corner $handoff/$::env(DESIGN)_$corner.lib
 
@@ -37,7 +44,9 @@ if {$corner eq "typical"} {
     # ABSTRACT, NETLIST AND CONSTRAINTS
     # Written once, in the typical session. The netlist keeps the antenna diodes and leaves out fill, decap and taps,
     # which have no logic. The constraints of both modes are written resolved, with the port budgets' reference pins.
-    write_abstract_lef $handoff/$::env(DESIGN).lef
+    # Each layer that the block uses is blocked over the whole die, pins aside, so the abstract stays small and the
+    # top routes nothing through the block.
+    write_abstract_lef -bloat_occupied_layers $handoff/$::env(DESIGN).lef
     write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
         $handoff/$::env(DESIGN).v
     read_sdc -mode func $::env(FUNC_SDC)
