@@ -34,7 +34,7 @@ GDS_INPUTS = $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py $(MACRO_LEFS) $(L
 PICTURE_INPUTS = $(BUILD)/final/$(DESIGN).def $(BUILD)/route/$(DESIGN)_global.def $(BUILD)/reports/congestion.rpt \
                  scripts/layout_picture.tcl $(MACRO_LEFS) backend.mk
 
-$(BUILD)/stamps/cts: $(BUILD)/place/$(DESIGN).odb FORCE
+$(BUILD)/stamps/cts: $(BUILD)/place/$(DESIGN).odb FORCE | sram_views
 	@scripts/content_hash.sh $@ $(CTS_INPUTS)
 $(BUILD)/stamps/route: $(BUILD)/cts/$(DESIGN).odb FORCE
 	@scripts/content_hash.sh $@ $(ROUTE_INPUTS)
