@@ -1,0 +1,100 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is the worst of the scenes named, in ns;
+setup is judged at ss (func), hold at ff. Overflow is global routing's count of tracks over the adjusted capacity,
+with the count over the real capacity in brackets. Area is the standard-cell area after the stage, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - tree1
+     - clock tree, trial placement
+     - +0.004
+     - 0
+     - -1.720 (shift)
+     - 
+     - 
+     - 
+     - tree1.rst
+   * - tree2
+     - clock tree, trial placement
+     - +0.035
+     - 0
+     - +0.100
+     - 
+     - 
+     - 
+     - tree2.rst
+   * - tree4
+     - clock tree, trial placement
+     - +1.474
+     - 0
+     - +0.101
+     - 
+     - 
+     - 799,790
+     - tree2.rst
+   * - route1
+     - detailed route, trial placement
+     - +1.191
+     - 0
+     - +0.009
+     - 1,304 (0)
+     - 0
+     - 
+     - route1.rst
+   * - eco1
+     - ECO, final database, trial placement
+     - +1.190
+     - 0
+     - +0.140
+     - 
+     - 0
+     - 
+     - route1.rst
+   * - tree8
+     - clock tree, placement with regions
+     - +1.718
+     - 0
+     - +0.101
+     - 
+     - 
+     - 
+     - tree6.rst
+   * - route2
+     - global route failed (GRT-0116), placement with regions
+     - 
+     - 
+     - 
+     - 175,670 (42,780 edges short of real tracks)
+     - 
+     - 
+     - route3.rst
+   * - tree9
+     - clock tree, present netlist without regions (scratch)
+     - +0.725
+     - 0
+     - +0.101
+     - 
+     - 
+     - 
+     - tree9.rst
+   * - route3
+     - detailed route stopped, present netlist without regions (scratch)
+     - +0.119 (global route)
+     - 0
+     - +0.097 (global route)
+     - 5,154 tracks over 115% (1,106 edges short)
+     - 4,059
+     - 
+     - route3.rst
