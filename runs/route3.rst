@@ -35,3 +35,32 @@ two address table macros:
 With congestion allowed for this scratch run only, detailed routing started from 25,132 violations and was at
 9,440 after six iterations (four minutes). The same channel was the tightest spot of the trial placement too (113%),
 so the channels of the centre column need the same soft blockages as the buffer rows.
+
+Soft blockages over the column's channels (scratch)
+---------------------------------------------------
+
+Soft blockages over the two 58 um channels between the column's macros, placed again by the same script and routed
+globally on the placement (no clock tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - die over capacity
+     - tightest gcell
+   * - regions, no channel blockages
+     - 13%
+     - 1,466% at 772.8, 414.0 um
+   * - regions, channel blockages
+     - 14%
+     - 2,041% at 772.8, 414.0 um
+   * - no regions, no channel blockages
+     - 1.1%
+     - 208% at 1,214.4, 869.4 um
+   * - no regions, channel blockages
+     - 2%
+     - 203% at 1,186.8, 1,324.8 um
+
+Keeping cells out of the channels does not help: the demand is the nets that pass the column from west to east, and
+with the regions the strip under the column (417 um high) is the only way out of the west band. The fix lies in the
+floorplan (wider channels in the column, or fewer nets across it), which was not tried further here.
