@@ -81,7 +81,7 @@ dict for {clock root} $domain_roots {
 # TREES
 # clkbuf_16 carries the trunk from the southwest corner; the leaves take the smaller clock buffers. Leaves of up to
 # 40 registers within 150 um keep the tree two levels shallower than the builder's own clusters of 6 to 9. The wide
-# rule goes on the trunk after the tree is built, since a tree built under it breaks later repairs.
+# rule goes on the trunk after the tree is built, since timing repair has been seen to stop on a tree built under it.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
