@@ -775,9 +775,9 @@ lower left, port 1 at its upper right), so each needs a channel on every side.
        beside the sideband pins
    * - centre column
      - 700 to 1,300
-     - about 300 to 1,750
-     - the three 256x32 macros stacked (address table pair, then links and descriptors), 480 um wide with 60-um
-       channels
+     - about 700 to 2,010
+     - the three 256x32 macros stacked against the north edge (address table pair, then links and descriptors),
+       480 um wide with 60-um channels
    * - centre logic
      - 1,300 to 1,560, and around the column
      - 0 to 2,070
@@ -793,7 +793,9 @@ lower left, port 1 at its upper right), so each needs a channel on every side.
      - host port, AXI slave and register file, beside their pins
 
 The buffer's width is 2 x 683.1 + 3 x 60 = 1,546 um, and the centre column's height is 3 x 397.5 um with its
-channels. The write steering and the read registers sit at the west side of the buffer stack and at the channel
+channels. The column stands against the north edge rather than in the middle of the height: the MACs' FIFO words
+and the buses of the centre logic then cross below it, where the first global route of a centred column found
+about 3,600 nets against 2,600 tracks. The write steering and the read registers sit at the west side of the buffer stack and at the channel
 mouths. Soft blockages keep cells out of the channels between bank rows, which carry about 145 nets each. A 100-um
 channel gives about 147 met3 tracks, against 88 in the 60 um of the first plan (R9).
 

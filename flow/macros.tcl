@@ -66,7 +66,9 @@ foreach name $buffer_macros {
 
 # CENTRE COLUMN
 # The address table pair and, north of it, the link and descriptor macro, stacked 700 um from the west edge beside
-# the lookup and the queue manager, centred in height with 60-um channels.
+# the lookup and the queue manager, with 60-um channels. The stack stands against the north edge, level with the
+# buffer's top row, so that the buses between the MACs in the southwest and the core logic cross below it: centred
+# in height, it left 2,600 tracks for 3,600 nets across the column.
 set column_master sky130_sram_1kbyte_1rw1r_32x256_8
 set column_macros [concat [find_macros $column_master u_lookup* 2] [find_macros $column_master u_queue_manager* 1]]
 set column_width 479.78
@@ -74,7 +76,7 @@ set column_height 397.5
 set column_channel 60.0
 set column_x [site_x [expr {$core_left + 700.0 + $column_channel}]]
 set column_span [expr {3 * $column_height + 2 * $column_channel}]
-set column_bottom [expr {$core_bottom + ($core_top - $core_bottom - $column_span) / 2}]
+set column_bottom [expr {$core_top - $side_channel - $column_span}]
 set index 0
 foreach name $column_macros {
     set top [expr {$column_bottom + ($index + 1) * $column_height + $index * $column_channel}]
@@ -106,3 +108,16 @@ set gap_east [lindex $buffer_columns 1]
 soft_blockage $gap_west [lindex $buffer_rows 0] $gap_east [expr {[lindex $buffer_rows 2] + $buffer_height}]
 soft_blockage $stack_east [lindex $buffer_rows 0] $core_right $core_top
 soft_blockage [expr {$stack_west + $side_channel}] [expr {[lindex $buffer_rows 2] + $buffer_height}] $stack_east $core_top
+
+# The channels between the centre column's macros carry the table and link buses to the lookup and the queue
+# manager, so they are kept free of logic too.
+set column_spans {}
+foreach name $column_macros {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    lappend column_spans [list [microns [$box yMin]] [microns [$box yMax]]]
+}
+set column_spans [lsort -real -index 0 $column_spans]
+for {set index 0} {$index < [llength $column_spans] - 1} {incr index} {
+    soft_blockage $column_x [lindex $column_spans $index 1] [expr {$column_x + $column_width}] \
+        [lindex $column_spans [expr {$index + 1}] 0]
+}

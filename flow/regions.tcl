@@ -3,9 +3,10 @@
 # the RMII pins, aon_clk registers in its north beside the sideband pins, and the host port and the axi_clk registers
 # in the southeast block beside their pins, under the buffer stack. Left free, the placer pulls the MAC FIFO entries
 # towards the ingress in the centre, which stretches the rmii_ref tree over half the die and puts the RMII input hold
-# at risk, and it takes the host port away from its pins. The core halves of the FIFOs stay free, so the crossing
-# wires are long rather than the core paths to the buffer. The regions bind only these registers; their logic follows
-# them, and other cells may still use the regions.
+# at risk, and it takes the host port away from its pins. The core halves of the MAC FIFOs go into the band too, so
+# that only the 72-bit read and write words of each FIFO cross to the core logic, not its four entries: with the
+# entries left free, 3,600 nets crossed the centre column. The regions bind only these registers; their logic
+# follows them, and other cells may still use the regions.
 set west_band 700.0
 set mac_band_top 1300.0
 
@@ -17,7 +18,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     set clock [lindex [clock_domain $inst] 0]
-    if {$clock eq "rmii_ref"} {
+    if {$clock eq "rmii_ref" || [string match "gen_mac*" [$inst getName]]} {
         lappend members(rmii_band) $inst
     } elseif {$clock eq "aon_clk"} {
         lappend members(aon_band) $inst
