@@ -98,3 +98,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 4,059
      - 
      - route3.rst
+   * - tree10
+     - clock tree, column at the north edge
+     - +1.491
+     - 0
+     - +0.101
+     - 
+     - 
+     - 
+     - tree10.rst
