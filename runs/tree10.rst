@@ -30,7 +30,7 @@ tree9 (leaves of 40 within 150 um, 210 ps slew aim, gate copies, regions dropped
 ``core_clk`` against ``axi_clk`` mean: +0.04 ns at ss, +0.05 ns at ff. The tree builder copied 174 clock gates.
 After repair both modes meet setup and hold at both corners: func setup +1.491 ns at ss, hold +0.101 ns at ff,
 shift hold +0.113 ns at ff, with 774 hold buffers. ``core_clk`` and ``axi_clk`` still miss 3.5 ns at ss, by 0.82
-and 0.65 ns; ``rmii_ref`` meets it, and its 3.06 ns mean leaves the RMII receive hold to a few delay cells.
+and 0.65 ns; ``rmii_ref`` meets it: ``rmii_rxd[0]`` and ``rmii_rxd[5]`` reach their pin registers with no hold cell.
 
 Global routing of this placement, before the tree, still overflowed: 8% of the die over capacity, up to 1,545% at
 772.8, 745.2 um (the southwest corner of the column).
