@@ -73,7 +73,7 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/stamps/gds
 	mv $(BUILD)/final/$(DESIGN).partial.gds $@
 
 # PICTURES
-$(BUILD)/pictures/$(DESIGN).png $(BUILD)/pictures/congestion.png: $(BUILD)/stamps/picture
+$(BUILD)/pictures/$(DESIGN).png $(BUILD)/pictures/congestion.png &: $(BUILD)/stamps/picture
 	mkdir -p $(BUILD)/pictures
 	PICTURE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=$(BUILD)/pictures/$(DESIGN).png \
 	    $(DRAW) scripts/layout_picture.tcl > $(BUILD)/logs/picture.log 2>&1
