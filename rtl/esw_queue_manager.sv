@@ -734,6 +734,18 @@ module esw_queue_manager
   end
 
   // STATUS
+  // Each port holds one prefetched cell that is in no frame yet. The status counts those cells as free, so an idle
+  // switch shows the whole pool.
+  logic [3:0] spare_cells;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      spare_cells <= '0;
+    end else begin
+      spare_cells <= spare_cells + 4'(cell_take) - 4'(cell_join != '0);
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       queue_busy <= '0;
@@ -744,7 +756,7 @@ module esw_queue_manager
     end
   end
 
-  assign free_cells = free_cell_count;
+  assign free_cells = free_cell_count + 8'(spare_cells);
   assign free_descriptors = desc_free_count;
 
   // CHECKS

@@ -32,16 +32,12 @@ module esw_rmii_rx
   logic       crs_dv_pin;
   logic       rx_er_pin;
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      rxd_pin <= 2'b00;
-      crs_dv_pin <= 1'b1;
-      rx_er_pin <= 1'b0;
-    end else begin
-      rxd_pin <= rxd;
-      crs_dv_pin <= crs_dv;
-      rx_er_pin <= rx_er;
-    end
+  // The pin registers have no reset and sample the line during reset too, so the receiver knows as it leaves
+  // reset whether a frame is already on the line.
+  always_ff @(posedge clock) begin
+    rxd_pin <= rxd;
+    crs_dv_pin <= crs_dv;
+    rx_er_pin <= rx_er;
   end
 
   // LINE: PREAMBLE, SFD AND DIBITS TO BYTES
@@ -62,8 +58,8 @@ module esw_rmii_rx
   logic [7:0]  byte_data;
   logic        phy_error;
 
-  // The receiver leaves reset in LINE_DISCARD with crs_dv_pin set, so it waits for a real low on crs_dv
-  // and never takes up a frame that was already on the line.
+  // The receiver leaves reset in LINE_DISCARD and waits for a low on crs_dv, so it never takes up a frame that was
+  // already on the line, and takes one that starts in the first cycle after reset.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       line_state <= LINE_DISCARD;
