@@ -88,13 +88,29 @@
   "bench": {
     "top": "esw_tb",
     "files": [
+      "tb/esw_model_pkg.sv",
+      "tb/esw_rmii_phy.sv",
+      "tb/esw_host_bfm.sv",
+      "tb/esw_axi_master.sv",
+      "tb/esw_phy_sideband.sv",
       "tb/esw_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=forward +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_axi +seed=1",
+      "+test=reset_rmii +seed=1",
+      "+test=reset_aon +seed=1",
+      "+test=sleep +seed=1",
+      "+test=stress +seed=1",
+      "+test=broadcast +seed=1",
+      "+test=host_frames +seed=1",
+      "+test=registers +seed=1",
+      "+test=reset_core +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
