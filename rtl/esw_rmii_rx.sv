@@ -191,7 +191,11 @@ module esw_rmii_rx
             word_data[7:0] <= fcs_delay[7:0];
             word_bytes <= 4'd1;
           end else begin
-            word_data[word_bytes[2:0]*8 +: 8] <= fcs_delay[7:0];
+            for (int lane = 0; lane < 8; lane++) begin
+              if (word_bytes[2:0] == 3'(lane)) begin
+                word_data[8*lane +: 8] <= fcs_delay[7:0];
+              end
+            end
             word_bytes <= word_bytes + 4'd1;
           end
         end
