@@ -17,7 +17,7 @@ if {[info exists ::env(CONGESTION)] && $::env(CONGESTION)} {
     set_global_routing_layer_adjustment met4 0.10
     global_route -allow_congestion
     save_image -resolution 3 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-        -display_option {Nets/Signal false} -display_option {Heat Maps/Routing Congestion true} $::env(PICTURE)
+        -display_option {Nets/Signal false} -display_option [list "Heat Maps/Routing Congestion" true] $::env(PICTURE)
 } else {
     # The supply grid is left out, since its met1 rails would cover the cells.
     save_image -resolution 3 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)
