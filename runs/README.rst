@@ -107,3 +107,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 
      - 
      - tree10.rst
+   * - final1
+     - final database, views, GDS
+     - +1.366
+     - 0
+     - +0.128
+     - 43 (0)
+     - 0
+     - 
+     - final1.rst
