@@ -6,17 +6,17 @@ zone processor, over a 32-bit valid/ready host port, through a store-and-forward
 unit on the always-on clock runs the TC10 sleep handshake with each PHY and forwards wake events. An AXI4-Lite slave
 holds the configuration, the wake maps and the port counters.
 
-We build it in sky130 with the sky130_fd_sc_hd cells and nine sky130 SRAM macros, at 75 MHz, with about 38,000
-standard cells. It is one level, ``esw``, placed flat.
+We build it in sky130 with the sky130_fd_sc_hd cells and nine sky130 SRAM macros, at 75 MHz. The plan counted about
+38,000 standard cells; synthesis gives 45,343. It is one level, ``esw``, placed flat.
 
 This document is the plan of the block: what it does, how it is sized, and how it is placed, clocked, powered and
 tested. Everything seen at the ports and registers, with the numbers that verification needs, is in
 ``doc/interface.rst``. The review of this plan is kept in ``doc/design_review.rst``, and the notes for the
 top-level owner in ``doc/integration.rst``.
 
-No synthesis, placement or clock-tree run has been made yet. Every cell count, delay and margin below is an
-estimate, taken from our first figures and the kit's Liberty files, and it stays marked as one until a run
-replaces it.
+The plan's cell counts, delays and margins were estimates, taken from our first figures and the kit's Liberty
+files. Synthesis, placement, clock trees, routing and the bench have run since. Where a run has measured a figure we
+give it beside the estimate, and a figure with no run behind it is still marked as an estimate.
 
 
 The design
@@ -36,7 +36,7 @@ The design
    * - resets, active low
      - ``core_rst_n``, ``axi_rst_n``, ``rmii_rst_n``, ``aon_rst_n``
    * - sizing parameter
-     - ``MAC_FIFO_DEPTH``, planned 6, allowed 4 to 8
+     - ``MAC_FIFO_DEPTH`` = 4 (planned 6, allowed 4 to 8)
    * - package
      - ``esw_pkg`` (sizes, limits and the 72-bit ``frame_word_t``)
 
@@ -78,108 +78,126 @@ One module per file. SRAMs, clock gates, clock muxes and synchronizers are used 
 (``esw_sram_512x32``, ``esw_sram_256x32``, ``esw_clock_gate``, ``esw_clock_mux``, ``esw_sync``,
 ``esw_reset_sync``).
 
-.. list-table:: Units and planned cells (estimates, at ``MAC_FIFO_DEPTH`` = 6)
+.. list-table:: Units and cells: planned at ``MAC_FIFO_DEPTH`` = 6, measured at 4
    :header-rows: 1
 
    * - unit
      - clock
      - copies
      - job
-     - cells each
-     - cells
+     - planned each
+     - planned
+     - synthesized alone
    * - ``esw_rmii_rx``
      - rmii_ref
      - 7
      - pin registers, preamble and SFD, dibits to 64-bit words, CRC-32 and length checks, cut at 1,522 bytes
      - 600
      - 4,200
+     - 4,256
    * - ``esw_rmii_tx``
      - rmii_ref
      - 7
      - words to dibits, preamble and SFD, FCS, inter-frame gap, registered ``tx_en`` and ``txd``
      - 500
      - 3,500
+     - 2,912
    * - ``esw_async_fifo``
      - both
      - 14
      - ``MAC_FIFO_DEPTH`` entries of 72 bits, Gray pointers, gated entries, two-sided flush
      - 750
      - 10,500
+     - 8,232
    * - ``esw_host_port``
      - core
      - 1
      - 32 to 64-bit packing in, 64 to 32 out, framing rules, padding
      - 500
      - 500
+     - 949
    * - ``esw_ingress``
      - core
      - 8
      - cell allocation, buffer writes, header capture, lookup request, frame end
      - 550
      - 4,400
+     - 6,152
    * - ``esw_write_arbiter``
      - core
      - 1
      - one 64-bit write per cycle, bank select and steering in the same cycle
      - 500
      - 500
+     - 363
    * - ``esw_buffer``
      - core
      - 1
      - six 512x32 macros as three banks of 512 x 64 bits
      - 400
      - 400
+     - 352
    * - ``esw_lookup``
      - core
      - 1
      - hash, DA lookup, learning, aging, static entries, clear after reset
      - 1,500
      - 1,500
+     - 1,709
    * - ``esw_queue_manager``
      - core
      - 1
      - free-cell bitmap, links and descriptors, 16 queues, admission, reference counts, free engine
      - 3,000
      - 3,000
+     - 10,006
    * - ``esw_read_arbiter``
      - core
      - 1
      - one 64-bit read per cycle
      - 300
      - 300
+     - 103
    * - ``esw_egress``
      - core
      - 8
      - strict priority, cell walk, feed to the TX FIFO or the host port
      - 350
      - 2,800
+     - 2,552
    * - ``esw_axi_slave``, ``esw_registers``, ``esw_aon_bridge``
      - axi, aon
      - 1
      - AXI4-Lite, register file, aon handshakes
      - 1,500
      - 1,500
+     - 1,660
    * - ``esw_counters``
      - core
      - 1
      - 32 counters of 32 bits
      - 2,500
      - 2,500
+     - 4,097
    * - ``esw_sleep_wake``
      - aon
      - 1
      - seven sleep supervisors, eight wake filters, forwarding pulses
      - 1,500
      - 1,500
+     - 1,450
    * - ``esw_queue_status``, clock muxes, reset synchronizers
      - several
      - 1
      - pending flags and their handshake, four muxes, four synchronizers
      - 150
      - 150
+     - 103
 
-The sum is about 37,250 cells. The first synthesis replaces these figures and sets ``MAC_FIFO_DEPTH``, as derived
-under *Sizes and margins*.
+The plan summed to about 37,250 cells. The last column gives each unit synthesized on its own, all copies together,
+at ``MAC_FIFO_DEPTH`` = 4. It sums to 44,896 cells; the block synthesized flat gives 45,343 cells, 15,342 of them
+registers, so it is about 19% over the plan's 38,000. *Sizes and margins* says where the cells went and how the
+depth was set.
 
 Memories
 ~~~~~~~~
@@ -247,9 +265,10 @@ The lookup takes one request every 4 cycles, round-robin over the ports, and its
 within 8 cycles of the second word when no other request waits. The frame is admitted then, target by target:
 
 - A target whose PHY is asleep is refused.
-- A target is accepted only while its queue holds fewer than ``QUEUE_CELL_LIMIT`` cells and fewer than
-  ``QUEUE_DESC_LIMIT`` descriptors, while all admitted frames together hold fewer than ``TOTAL_CELL_LIMIT`` cells,
-  and while a free descriptor remains for it. All targets are checked at once.
+- A target is accepted only while its queue holds fewer than ``QUEUE_CELL_LIMIT`` cells, fewer than a quarter of
+  the free cells and fewer than ``QUEUE_DESC_LIMIT`` descriptors. All targets are checked at once.
+- The frame is taken for the accepted targets only while all admitted frames together hold fewer than
+  ``TOTAL_CELL_LIMIT`` cells and a free descriptor remains for each of them. Otherwise it is refused for all.
 - Each refused target counts one transmit drop.
 
 From admission on, every cell of the frame counts against each accepted queue. A frame that no target takes stops
@@ -337,7 +356,8 @@ Each domain can be reset alone while the others run. In short:
 - ``axi_rst_n``: AXI channels closed, axi registers return to their reset values (every port forwards), wake maps
   and filter enables keep their values.
 - ``rmii_rst_n``: MAC outputs low and inputs ignored, both sides of every MAC FIFO flushed, partial frames dropped
-  in the core, and egress drains frames for the MACs without sending them.
+  in the core, and egress drains frames for the MACs without sending them. After it, a frame already on the line is
+  ignored and one that starts in the first cycle is received.
 - ``aon_rst_n``: every sleep request, abort and wake pulse ends, wake maps return to their defaults, aon registers
   answer SLVERR.
 
@@ -368,11 +388,13 @@ Sizes and margins
 Cell count and FIFO depth
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The unit table sums to about 37,250 cells at ``MAC_FIFO_DEPTH`` = 6. One FIFO entry is 72 flops, one clock gate
-and its share of the read multiplexer, about 107 cells, so one step of depth over the fourteen FIFOs is about 1,500
-cells.
+The plan put the block at about 37,250 cells at ``MAC_FIFO_DEPTH`` = 6 and one step of depth at about 1,500 cells
+over the fourteen FIFOs, so depth 6 or 7 would have come nearest 38,000. The first synthesis, at depth 6, gave 47,778
+cells, 17,354 of them registers. The cells grow with the depth and nothing else changes with it, so the depth nearest
+38,000 is the smallest allowed, and we set ``MAC_FIFO_DEPTH`` to 4. That synthesis gave 45,277 cells, and the present
+RTL gives 45,343 (15,342 registers).
 
-.. list-table:: Estimated total against FIFO depth
+.. list-table:: One FIFO synthesized alone, and the fourteen, against depth (measured)
    :header-rows: 1
 
    * - ``MAC_FIFO_DEPTH``
@@ -381,14 +403,35 @@ cells.
      - 6
      - 7
      - 8
-   * - cells
-     - 34,250
-     - 35,750
-     - 37,250
-     - 38,750
-     - 40,250
+   * - cells of one FIFO
+     - 588
+     - 748
+     - 817
+     - 975
+     - 1,037
+   * - fourteen FIFOs, above depth 4
+     - 0
+     - 2,240
+     - 3,206
+     - 5,418
+     - 6,286
 
-Depths 6 and 7 both lie within 1,000 cells of 38,000 by this estimate, so the count of the first synthesis decides.
+A step of depth costs between about 900 and 2,200 cells over the fourteen FIFOs, 1,570 on average, near the plan's
+1,500, so the FIFOs are not where the plan went wrong. At depth 4 the block is still about 19% over the plan's 38,000. The unit table shows where:
+
+- The queue manager alone is 10,006 cells against 3,000 planned. It holds two free bitmaps (192 cells and 208
+  descriptors), each with a registered two-stage find-first, 192 reference counts of 3 bits with the selection of one
+  by cell number, 16 queues with head, tail, descriptor and cell counters, and the admission that compares eight
+  targets against those counters, the quarter share and the totals in one cycle. Its 2,103 registers alone are over
+  two thirds of the plan's figure.
+- The counters are 4,097 cells against 2,500: 32 counters of 32 bits with a registered carry between the halves, so
+  each step fits the core cycle, and the read selection behind them.
+- The ingresses are 769 cells each against 550, and the host port 949 against 500.
+- The MACs, the lookup, egress, the register path and the sleep and wake unit are within about 20% of the plan. The
+  FIFOs take 8,232 cells at depth 4, against 10,500 planned at depth 6.
+
+We keep the count as it is. The core is sized from the netlist at 44% utilization, so the extra cells cost area: the
+core is 3,169 x 2,113 um against the planned 3,110 x 2,070 um.
 
 Throughput is the same at every depth from 4 to 8:
 
@@ -431,19 +474,39 @@ word per cycle) and seven MACs at 148,800 minimum frames a second each (0.014 a 
 bytes from the host cost ingress cycles for their padding, so ``host_rx_ready`` is low about half the time when the
 host sends only such frames.
 
-The sustained workload offers all eight ports at full rate with frames that we name here:
+The sustained workload (the bench's ``+test=workload``) offers all eight ports at full rate:
 
-- Each MAC sends 1,518-byte frames (with FCS) at line rate with the minimum gap, unicast to the host.
-- The host sends 1,514-byte frames (1,518 bytes once the MAC appends the FCS) a word every cycle, unicast to the
-  seven MACs in turn.
+- Each MAC sends 640-byte frames (636 bytes and the FCS) back to back with the 96-bit gap, alternately to the host
+  and to the next MAC.
+- The host offers a word in every cycle. Every twelfth frame is a control frame of 60 to 256 bytes to a station on
+  one MAC after the other. The others are frames of 512 to 1,514 bytes to a second station learned on the host port,
+  so the switch takes them in and filters them.
 
-``FIGURE ingress_mbps`` counts the frame data the receive ports took in: host words taken while
-``host_rx_ready`` was high, and MAC frames not dropped for lack of cells. At full rate that is 2,400 Mb/s from the
-host and 7 x 100 x 1,514 / 1,538 = 689 Mb/s from the MACs, 3,089 Mb/s, against the target of 3,000. The margin of
-89 Mb/s allows ``host_rx_ready`` to be low in at most 3.7% of cycles. The host's traffic oversubscribes the MAC
-outputs 3.4 times, so most host frames are refused at admission, which costs the receive side nothing. The risk is
-the back-pressure analysed below, because in this pattern the free cells sit near the reserve (see the next
-section).
+The host's large frames go to a station behind the host port rather than to the MACs. Seven MAC outputs carry at
+most 700 Mb/s of the 2,400 Mb/s the host offers, and large host frames queued for them would hold most of the 192
+cells and leave the MAC frames without cells. The control frames still load every MAC output.
+
+``FIGURE ingress_mbps`` counts the frame data the receive ports took in: the host bytes taken while
+``host_rx_ready`` was high, and the bytes on the wire (FCS included) of MAC frames the switch took. The window is six
+MAC frame periods (6 x 52.8 us) after 60 us of traffic, so every MAC adds whole frames. At full rate that is
+2,400 Mb/s from the host and 7 x 100 x 640 / 660 = 679 Mb/s from the MACs, 3,079 Mb/s, against the target of 3,000.
+
+.. list-table:: Sustained workload, bench run on the RTL (measured)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - host
+     - 2,387.9 Mb/s, ``host_rx_ready`` low in 86 of 23,759 cycles (0.36%)
+   * - MACs
+     - 678.4 Mb/s, no frame lost
+   * - host control frames refused at a MAC output
+     - none
+   * - ``FIGURE ingress_mbps``
+     - 3,066.3
+
+The margin over the target is 66 Mb/s. With the host's large frames sent to a MAC instead, as in the stress run
+under *Cell budget and drop rules*, MAC frames are dropped for lack of cells.
 
 Cell budget and drop rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -467,8 +530,8 @@ Cell budget and drop rules
      - 32
      - 32 frames, reached before the cell limit by frames of up to one cell
    * - ``TOTAL_CELL_LIMIT``
-     - 120
-     - five maximum frames, leaving 72 cells (three maximum frames) at that point
+     - 160
+     - cells held by admitted frames, each frame counted once, leaving 32 cells (the reserve) at that point
    * - ``MAC_RESERVE_CELLS``
      - 32
      - one maximum frame and one spare cell for each of the eight ports
@@ -480,49 +543,104 @@ A 1,514-byte frame (the longest untagged frame without FCS) needs 189.25 words a
 words. Both take 190 words, which is 23.75 cells, so 24 cells. A frame cut at 1,522 bytes also fits in 24 cells.
 While a frame is in reception its ingress also holds the spare, so a port holds at most 25 cells.
 
+Admission decides at the lookup result, once for every target of the frame, as the queue manager does it:
+
+- A target is accepted only if its PHY is awake and its queue holds fewer than 48 cells (``QUEUE_CELL_LIMIT``),
+  fewer than a quarter of the free cells (its share) and fewer than 32 descriptors (``QUEUE_DESC_LIMIT``).
+- The frame as a whole goes ahead only while admitted frames hold fewer than 160 cells (``TOTAL_CELL_LIMIT``) and
+  at least as many descriptors are free as targets were accepted. Otherwise every target is refused. This is all or
+  nothing per frame: we never take a frame for some targets because descriptors ran out for the others.
+- A queue's cells are those of its admitted frames, counted as they join, so a frame in reception counts from its
+  admission. The free cells of the share are those of the free list, without the spares the ports hold, taken one
+  cycle earlier.
+
 What these limits guarantee:
 
 - No frame holds more than 24 cells, whatever the line or the processor does, and a jabber or a runaway host frame
   returns its cells at its end.
-- A congested queue stops admitting at 48 cells or 32 descriptors. It can pass 48 cells only by the frames admitted
-  below the limit that are still arriving, at most 23 more cells each. With one source overloading one output, the
-  queue holds at most 47 + 23 = 70 cells and the other 122 stay for the other ports. This answers the
-  review's first case (R1), where one congested queue emptied the pool.
-- Admission stops for every queue once admitted frames hold 120 cells, and 72 cells (three maximum frames) are then
-  not held by admitted frames.
-- The host never takes one of the last 32 free cells. It is back-pressured (``host_rx_ready`` low) and never loses
-  a frame for lack of cells. The 32 cells serve the MAC frames in progress.
-- A MAC frame that finds no cell is dropped whole and counted as a receive discard of its port. No frame is
-  truncated, and no part of a frame is ever sent.
-- No descriptor is reused while live: admission reserves one per accepted target, and a frame is refused for the
-  targets beyond the free descriptors.
-- When every queue is empty and no frame is in reception, 184 cells are free (each of the eight ingresses holds its
-  spare) and 208 descriptors.
+- A congested queue stops admitting at 48 cells, at a quarter of the free cells or at 32 descriptors. It can pass
+  that point only by the frames admitted below it that are still arriving, at most 23 more cells each.
+- The share binds before the 48-cell limit. A queue holding c cells leaves at most 184 - c cells free while the
+  eight ports hold their spares, so it admits only while c is under 37 (under 39 with no spare held). With one
+  source overloading one output, the queue holds at most about 36 + 24 = 60 cells, and about 124 stay for the other
+  ports. Several congested queues share what is left: k equal queues stop admitting at 184k / (k + 4) cells
+  together, 92 for four and 117 for seven. This answers the review's first case (R1), where one congested queue
+  emptied the pool.
+- Queues alone reach at most 147 cells (all sixteen at their share), so ``TOTAL_CELL_LIMIT`` binds only with many
+  admitted frames still arriving. At 160 cells admission stops for every queue, and 32 cells are then outside
+  admitted frames. We raised it from 120 because host traffic congesting the MAC queues then refused frames for idle
+  outputs.
+- The host never takes one of the last 32 free cells (counted without the spares). It is back-pressured
+  (``host_rx_ready`` low) and never loses a frame for lack of cells. The 32 cells serve the MAC frames in progress.
+- A MAC frame that finds no cell within 15 core cycles is dropped whole and counted as a receive discard of its
+  port. No frame is truncated, and no part of a frame is ever sent.
+- No descriptor is reused while live: admission reserves one per accepted target, and a frame is refused whole when
+  fewer descriptors are free than it has accepted targets.
+- When every queue is empty and no frame is in reception, the free list holds 184 cells and each of the eight
+  ingresses one spare. ``STATUS`` counts the spares as free and shows 192 cells and 208 descriptors.
 
 What they don't guarantee:
 
 - Limits are checked at the second word, not at the end, so they don't reserve room for every frame in reception.
-  The admitted total can pass 120 by 23 cells for each frame admitted below it and still arriving.
+  A queue, and the admitted total, can pass their limits by 23 cells for each frame admitted below them and still
+  arriving.
 - Eight maximum frames in reception need 8 x 25 = 200 cells even with empty queues, more than the pool.
-- The reserve covers one maximum MAC frame, not seven. When the pool is at the reserve and several MACs start long
-  frames, the frames that ask for a cell when none is free are dropped.
-- ``TOTAL_CELL_LIMIT`` and the descriptors are shared. While congested queues hold 120 cells, frames for idle
-  outputs are refused too, and 29 queued broadcasts (7 descriptors each) use up the descriptors of every queue.
-  Such drops are counted per target.
-- In the sustained workload the admitted total sits near 120 + 24, the spares take 8 cells and refused MAC frames
-  hold one cell each until their end (7), which leaves about 33 free cells against the reserve of 32. The host is
-  therefore stalled at times, and the run tells how often.
-- If the processor stops taking frames on ``host_tx``, frames for the host fill its queues up to the limits, and the
-  pool can sit at the reserve, stalling the host's receive direction until it takes them.
+- The reserve covers one maximum MAC frame, not seven. Seven MACs that receive maximum frames in step need 168 cells
+  towards the ends of their frames, and the frames that ask for a cell when none is free are dropped.
+- The share shrinks as the pool empties. While frames in reception hold many cells, a queue is refused well under
+  48 cells, and frames for it are dropped even though its output is idle.
+- ``TOTAL_CELL_LIMIT`` and the descriptors are shared. While admitted frames hold 160 cells, frames for idle outputs
+  are refused too, and 29 queued broadcasts (7 descriptors each) use up the descriptors of every queue. Such drops
+  are counted per target.
+- If the processor stops taking frames on ``host_tx``, frames for the host fill its two queues to their limits and
+  are then refused. The pool keeps the rest.
 
 When every port sends maximum frames, the pool can't hold them all, and only these drops may happen:
 
-1. At admission, for each target whose queue is at its cell or descriptor limit, when the admitted total is at 120
-   cells, when descriptors run short, or when the target's PHY sleeps, counted in ``TX_DROPS`` of the target.
+1. At admission, for each target whose queue is at 48 cells, at its share or at 32 descriptors, or whose PHY
+   sleeps, and for every target of a frame when admitted frames hold 160 cells or descriptors run short. Each
+   refused target counts in ``TX_DROPS`` of the target, and a frame with no accepted target in ``RX_DISCARDS`` of
+   its source.
 2. MAC frames that ask for a cell when none is free, dropped whole and counted in ``RX_DISCARDS`` of the source.
 
-Host frames are only delayed, committed frames are always sent (unless their MAC is reset), and after the traffic
-stops and the queues drain, 184 cells and 208 descriptors are free again. The stress run checks exactly this.
+Host frames are never dropped for lack of cells, only delayed; a host frame refused at admission is taken at full
+rate and discarded. Committed frames are always sent (unless their MAC is reset), and after the traffic stops and
+the queues drain, ``STATUS`` shows 192 cells and 208 descriptors free again. The stress run checks exactly this: for
+500 us every port sends 1,514-byte frames in step, MAC 0 to the host, MACs 1 to 6 alternately to the host and to
+MAC 0, and the host to MAC 0.
+
+.. list-table:: Maximum frames on every port for 500 us, bench run on the RTL (measured)
+   :header-rows: 1
+
+   * - frames
+     - sent
+     - forwarded
+     - refused at admission
+     - dropped for lack of a cell
+   * - MAC 0 to the host
+     - 7
+     - 3
+     - 0
+     - 4
+   * - MACs 1 to 6 to the host
+     - 24
+     - 6
+     - 0
+     - 18
+   * - MACs 1 to 6 to MAC 0
+     - 18
+     - 0
+     - 18
+     - 0
+   * - host to MAC 0
+     - 78
+     - 7
+     - 71
+     - 0
+
+With the host's frames taken at full rate and MAC 0's queue at its share, most MAC frames find no cell towards their
+ends, even those for the idle host output: 9 of 49 MAC frames got through. This is the third
+weakness above, and the drops are the stated ones. The host output itself refused nothing.
 
 Sleep and wake timing margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -558,12 +676,16 @@ the asynchronous FIFO.
 Resets:
 
 - Each domain has its own active-low reset input. ``esw_reset_sync`` synchronizes both its assertion and its release
-  with two flops in the domain clock, so a reset takes effect and ends on that domain's clock edges. The domain
-  clock must run for a reset to take effect.
+  with two flops in the domain clock, so a reset takes effect and ends on that domain's clock edges. A domain leaves
+  reset on the second rising edge of its own clock after its pin rises, and enters it on the second after the pin
+  falls. The domain clock must run for a reset to take effect.
 - The synchronized reset drives the asynchronous reset pins of the domain's registers. No register changes state
   asynchronously to its own clock, which matters because core and axi registers share timed paths and every other
   crossing must see a reset only through a synchronizer.
 - In ``test_mode`` the synchronizer is bypassed and the raw port drives the reset pins.
+- The MAC receiver's pin registers have no reset and sample the line during reset too. The receiver leaves reset
+  waiting for ``crs_dv`` low, so a frame already on the line is ignored and not counted, and a frame that starts in
+  the first ``rmii_ref`` cycle after the domain leaves reset is received.
 
 Each asynchronous FIFO is reset from both domains through a flush handshake. A side that is reset (or sees the other
 side's flush request) raises its hold output and stops transferring. The request and acknowledge each pass an
@@ -595,7 +717,8 @@ host port and AXI are timed from the mean clock arrival at the block's registers
      - valid 3 ns min, 9 ns max after ``rmii_ref``
      - setup: about 12 ns of slack. Hold: 3.0 + 0.3 (pin to register) - insertion - 0.05, so the ``rmii_ref``
        insertion to the receive registers must stay below about 3.2 ns. With the planned 2.5 ns the slack is
-       0.7 ns, and with the estimated 1.7 ns it is 1.5 ns.
+       0.7 ns, and with the estimated 1.7 ns it is 1.5 ns. The measured tree reaches them at about 3.2 to 3.4 ns,
+       so the receive pins take hold buffers.
    * - RMII outputs
      - PHY needs 8 ns setup, 2.5 ns hold
      - outputs must change between 2.55 and 11.4 ns after the edge at the pin. At ff the path gives about 1.1 ns
@@ -673,7 +796,7 @@ the top bank row. With the macro oriented so that its port 1 pin faces south, th
 Our first ss figures were 0.5 ns a millimetre for a ``clkbuf_16`` trunk and about 1.2 ns for the clock mux, clock
 gate and leaf stages. We split the trunk as 0.4 ns of repeater and 0.1 ns of wire per millimetre, scale the cells to
 tt and ff by the kit's Liberty (``clkbuf_16``, ``mux2_2``, ``sdlclkp_2``, ``clkbuf_4``), and keep the wire part
-constant. All of it is an estimate until the clock-tree run.
+constant. The stage table below stays as the plan's estimate. The measured trees follow under *Measured trees*.
 
 .. list-table:: ``core_clk`` insertion, farthest sink (ns, estimates)
    :header-rows: 1
@@ -750,13 +873,81 @@ more. We close the budget with these rules:
 In ``shift`` the four trees run from ``scan_clk`` and differ in depth by up to about 2 ns, which is why the scan
 chains take lockup latches where they change domain.
 
+Measured trees
+~~~~~~~~~~~~~~
+
+The 3.5 ns insertion limit is not met at ss by ``core_clk`` and ``axi_clk``. At tt and ff every domain meets it.
+
+.. list-table:: Arrival at register clock pins on the present placement, after the clock tree (ns, least / mean / most, measured)
+   :header-rows: 1
+
+   * - clock
+     - ss
+     - ff
+   * - ``core_clk``
+     - 4.25 / 4.37 / 4.48
+     - 1.68 / 1.73 / 1.77
+   * - ``core_clk``, SRAM clock pins
+     - 4.23 / 4.34 / 4.43
+     - 1.65 / 1.71 / 1.74
+   * - ``axi_clk``
+     - 4.37 / 4.38 / 4.38
+     - 1.68 / 1.70 / 1.71
+   * - ``rmii_ref``
+     - 3.22 / 3.36 / 3.43
+     - 1.23 / 1.30 / 1.33
+   * - ``aon_clk``
+     - 2.57 / 2.57 / 2.58
+     - 1.00 / 1.00 / 1.00
+
+The mean of ``core_clk`` is within 0.03 ns of ``axi_clk`` at both corners, against the 0.3 ns allowed. The spread
+in each domain is at most 0.23 ns. The placement before this one, with the MACs in a guide region, gave ``core_clk``
+4.05 to 4.32 ns at ss.
+
+On the routed and extracted block, read with the constraints' 5% derates (early for the least, late for the most,
+so the spread holds their difference too), the pins arrive at:
+
+.. list-table:: Arrival at clock pins, routed block (ns, early least to late most, measured)
+   :header-rows: 1
+
+   * - clock
+     - ss
+     - tt
+     - ff
+   * - ``core_clk``
+     - 4.10 to 5.04
+     - 2.25 to 2.72
+     - 1.49 to 1.79
+   * - ``axi_clk``
+     - 4.25 to 4.78
+     - 2.29 to 2.60
+     - 1.50 to 1.71
+   * - ``rmii_ref``
+     - 3.16 to 3.76
+     - 1.71 to 2.05
+     - 1.12 to 1.35
+   * - ``aon_clk``
+     - 2.34 to 2.62
+     - 1.28 to 1.43
+     - 0.85 to 0.96
+
+The budget's far branch, the SRAM clock pins, arrives 1.1 to 1.3 ns later than the 3.17 ns we estimated, and the
+latest sinks are not the buffer macros but the gated core-side entries of the MAC FIFOs in the west band. Part of
+the difference is known: the leaves aim at 210 ps of slew at ss so that no clock pin passes 150 ps at tt, which cost
+``core_clk`` 0.29 ns. We have not found a tree that meets 3.5 ns at ss on this floorplan, and R10 stays open.
+``axi_clk`` is built to the ``core_clk`` mean and misses with it. ``rmii_ref`` stays under 3.5 ns but above the
+3.2 ns that RMII receive hold allowed without help, so the receive pins take hold buffers. Setup and hold are met
+at ss and ff on the routed block (see *Targets*).
+
 
 Floorplan
 ---------
 
 The die is a rectangle of 1.5 to 1 at 44% utilization, counting cells and macros over the core. The estimated
 0.56 mm2 of cells after scan and 2.28 mm2 of macros (6 x 0.2845 + 3 x 0.1907 mm2) give a core of about 6.45 mm2,
-3,110 x 2,070 um. The outline is derived again from the first synthesis and then fixed.
+3,110 x 2,070 um. The outline is derived again from the netlist until it is frozen. The present netlist gives a core
+of 3,169 x 2,113 um at 44%. The region table keeps the plan's coordinates, and our floorplan check scales them to the
+built core.
 
 The macros block met1 to met4, so signals route around them. Every macro has pins on all four edges (port 0 at its
 lower left, port 1 at its upper right), so each needs a channel on every side.
@@ -771,13 +962,13 @@ lower left, port 1 at its upper right), so each needs a channel on every side.
    * - west band
      - 0 to 700
      - 0 to 2,070
-     - seven MAC line sides and their FIFOs in the south, beside their pins, and the sleep and wake unit in the north,
-       beside the sideband pins
+     - the MACs and their FIFOs in the south, beside their pins, with no guide region, and the sleep and wake unit
+       in the north, beside the sideband pins, in a guide region from y = 1,300 up
    * - centre column
      - 700 to 1,300
      - about 700 to 2,010
      - the three 256x32 macros stacked against the north edge (address table pair, then links and descriptors),
-       480 um wide with 60-um channels
+       480 um wide with 60-um channels under soft blockages
    * - centre logic
      - 1,300 to 1,560, and around the column
      - 0 to 2,070
@@ -790,14 +981,25 @@ lower left, port 1 at its upper right), so each needs a channel on every side.
    * - southeast block
      - 1,560 to 3,110
      - 0 to 460
-     - host port, AXI slave and register file, beside their pins
+     - host port, AXI slave and register file, beside their pins, in a guide region
 
 The buffer's width is 2 x 683.1 + 3 x 60 = 1,546 um, and the centre column's height is 3 x 397.5 um with its
-channels. The column stands against the north edge rather than in the middle of the height: the MACs' FIFO words
-and the buses of the centre logic then cross below it, where the first global route of a centred column found
-about 3,600 nets against 2,600 tracks. The write steering and the read registers sit at the west side of the buffer stack and at the channel
-mouths. Soft blockages keep cells out of the channels between bank rows, which carry about 145 nets each. A 100-um
+channels. As placed in the present core, the column runs from x 760 to 1,240 and y 738 to 2,053, and the buffer
+from x 1,680 to 3,107 and y 601 to 2,053.
+
+The column stands against the north edge rather than in the middle of the height: the MACs' FIFO words and the
+buses of the centre logic then cross below it, where the first global route of a centred column found about 3,600
+nets against 2,600 tracks. Soft blockages keep cells out of the column's channels, which carry the table and link
+buses, as they do between the bank rows. The write steering and the read registers sit at the west side of the
+buffer stack and at the channel mouths. The channels between bank rows carry about 145 nets each, and a 100-um
 channel gives about 147 met3 tracks, against 88 in the 60 um of the first plan (R9).
+
+Guide regions hold only the ``aon_clk`` registers (north of the west band) and the host port and ``axi_clk``
+registers (the southeast block). The MACs had one in the south of the west band, and their logic piled against its
+east edge, where the words of fourteen FIFOs leave for the core. Global routing wanted about six times the tracks
+there and overflowed. Without it the MACs' pins still hold them near the west edge, and global routing of the
+present floorplan has no gcell edge short of real tracks. The longer ``rmii_ref`` tree that follows is met by hold
+buffers on the receive pins.
 
 Pin sides
 ~~~~~~~~~
@@ -894,11 +1096,13 @@ Targets
    * - setup
      - no violation, ss 1.60 V 100 C, 5% OCV, ``func`` and ``shift``
      - sign-off timing
-     - not yet run
+     - met on the routed, extracted block: ``func`` +1.37 ns, ``shift`` +14.3 ns at ss (flow's timing; sign-off not
+       yet run)
    * - hold
      - no violation at ss, tt and ff, both modes
      - sign-off timing
-     - not yet run
+     - met at ss and ff on the routed, extracted block: ``func`` +0.13 ns, ``shift`` +0.14 ns at ff (flow's timing;
+       tt and sign-off not yet run)
    * - hold buffers
      - under 8% of standard-cell area, by class (I/O, cross-domain, macro, scan)
      - our hold-buffer report
@@ -906,23 +1110,24 @@ Targets
    * - clock skew
      - 0.6 ns in each domain, every corner
      - our clock report
-     - not yet run
+     - spread at most 0.23 ns at ss and ff after the clock tree; our clock report not yet run on the routed block
    * - clock insertion
      - 3.5 ns at most, every corner
      - our clock report
-     - not yet run
+     - not met at ss: ``core_clk`` up to 4.48 ns, ``axi_clk`` 4.38 ns after the clock tree. Met at tt and ff
+       (*Measured trees*)
    * - ``core_clk`` against ``axi_clk`` insertion
      - within 0.3 ns, every corner
      - our clock report
-     - not yet run
+     - met: 0.002 ns at ss, 0.027 ns at ff after the clock tree
    * - lookup latency
      - result enqueued within 8 core cycles of the second header word, without contention
      - RTL assertion and the lookup unit test
-     - not yet run
+     - 5 cycles from request to result in the lookup unit bench, which holds it to 7; passes
    * - sustained ingress
      - ``FIGURE ingress_mbps`` at least 3,000
      - the workload run
-     - not yet run
+     - 3,066.3 (bench run on the RTL)
    * - static IR drop
      - 3% per rail, 5 mW per active SRAM
      - sign-off power grid
@@ -930,7 +1135,7 @@ Targets
    * - utilization
      - 44% at the first floorplan, then fixed
      - floorplan check
-     - not yet run
+     - 43.9% at the last floorplan check, passes
 
 The block is one flat level, so flat timing across a hierarchy does not apply to it. Timing figures that involve
 the SRAM macros rest on their typical view and are reported as estimates.
