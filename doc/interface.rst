@@ -18,10 +18,11 @@ Conventions
 - A valid/ready transfer happens at a rising edge where both are high. Every output of the block that is not an
   asynchronous pulse or level comes straight from a register, and no combinational path runs from an input port to
   an output port.
-- Resets are active low and asynchronous at the pins. A reset takes effect 2 to 3 cycles of its domain clock after
-  the pin falls and ends 2 to 3 cycles after it rises. The pin must stay low for at least 3 cycles of that clock,
-  and the clock must run. The first cycle after a reset is the first rising edge of the domain clock after the pin
-  rises.
+- Resets are active low and asynchronous at the pins. Each passes a two-flop synchronizer in its domain clock, for
+  assertion and release alike. A domain enters reset on the second rising edge of its clock after the pin falls and
+  leaves it on the second rising edge after the pin rises (one edge later if the pin changes within the setup window
+  of an edge). The pin must stay low for at least 3 cycles of that clock, and the clock must run. The first cycle
+  after a reset is the first rising edge after the domain has left reset, the third after the pin rises.
 - AXI responses: OKAY is 2'b00, SLVERR 2'b10, DECERR 2'b11.
 
 
@@ -394,8 +395,9 @@ Receive, from the processor (``host_rx_*``):
      - ended with a length error at byte 1,518, the rest is taken and discarded up to ``host_rx_last``, and the frame
        is counted once in ``RX_DISCARDS``
 
-``host_rx_ready`` is low while the core domain is in reset, while no cell above the MAC reserve is free (more than
-32 free cells are needed), and while the port's two-word buffer can't drain. Otherwise it stays high at one word per
+``host_rx_ready`` is low while the core domain is in reset, while no cell above the MAC reserve is free (the host
+needs more than 32 free cells, not counting the spares the ports hold), and while the port's two-word buffer can't
+drain. Otherwise it stays high at one word per
 cycle. A frame refused at admission is still taken at full rate and discarded. The switch does not check the
 EtherType or the tag, so a 1,518-byte host frame leaves a MAC as 1,522 bytes.
 
@@ -434,9 +436,11 @@ high queue before its low queue. Frames from one source to one target in one que
 Admission and drops, for each target of a frame, at its lookup result:
 
 - A target whose PHY sleeps (``SLEEP_REQUEST[8+t]``) is refused.
-- A target is accepted only while its queue holds fewer than 48 cells and fewer than 32 frames, while all admitted
-  frames hold fewer than 120 cells, and while a descriptor is free for it. When fewer descriptors are free than
-  targets that pass the other checks, which of those targets get them is free.
+- A target is accepted only while its queue holds fewer than 48 cells, fewer than a quarter of the free cells (free
+  cells counted without the ports' spares, one cycle before) and fewer than 32 frames. A queue's cells are those of
+  its admitted frames, including frames still in reception.
+- The frame is taken for its accepted targets only while all admitted frames hold fewer than 160 cells and at least
+  as many descriptors are free as it has accepted targets. Otherwise every target is refused.
 - Each refused target counts one ``TX_DROPS``. A frame with no accepted target counts one ``RX_DISCARDS`` and is
   not forwarded.
 - A MAC frame that finds no free cell is dropped whole and counts one ``RX_DISCARDS``. A host frame is never
@@ -444,7 +448,7 @@ Admission and drops, for each target of a frame, at its lookup result:
 - An accepted frame is forwarded to every accepted target, whole, unless an error shows at its last word (then it
   counts in ``RX_DISCARDS`` and goes nowhere).
 
-With every queue empty and no frame in reception, ``STATUS`` shows 184 free cells and 208 free descriptors.
+With every queue empty and no frame in reception, ``STATUS`` shows 192 free cells and 208 free descriptors.
 
 Learning: a frame that is forwarded writes {SA, source port, age 0, valid} at the SA's entry, when learning is
 enabled, unless that entry is static. A frame that is not forwarded never learns.
@@ -483,7 +487,7 @@ Counter k of port p is at 0x100 + 16p + 4k. Each is 32 bits, wraps at 2^32 and i
      - frame written whole towards the port (its transmit FIFO, or the host port for port 7)
    * - 3
      - ``TX_DROPS``
-     - frame refused for this port at admission (queue limits, total limit, descriptors, PHY asleep)
+     - frame refused for this port at admission (queue cell, share or descriptor limit, total limit, descriptors short, PHY asleep)
 
 Frames that egress reads and discards while their MAC is in reset count in neither ``TX_FRAMES`` nor ``TX_DROPS``.
 A read returns one whole 32-bit value taken in one core cycle.
@@ -545,7 +549,8 @@ Register map
      -
      - axi
      - [0] core domain in reset, [1] aon domain in reset, [2] table clearing, [3] table command busy, [15:8] free
-       cells, [23:16] free descriptors. Both counts read 0 while the core is in reset.
+       cells, counting the cells the eight ports hold as prefetched spares as free (192 when idle), [23:16] free
+       descriptors. Both counts read 0 while the core is in reset.
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
@@ -632,8 +637,9 @@ Field notes:
   command.
 - ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered, so it follows a change of either one ``axi_clk``
   cycle later.
-- An ``IRQ_STATUS`` bit is set within 3 us of its event in the sleep and wake unit, and stays set until written
-  with 1.
+- Events of the sleep and wake unit cross to ``axi_clk`` by a four-phase handshake, batched: events raised while a
+  batch is in flight go with the next one. An ``IRQ_STATUS`` bit is set within 10 us of its event, or of ``axi_clk``
+  restarting if it was stopped, and stays set until written with 1.
 - A write to an aon register has taken effect in the aon domain when its OKAY response is given. Reads of
   ``SLEEP_REQUEST`` and ``STATUS[1]`` return values carried from ``aon_clk``, at most 3 us old.
 - The configuration is applied per frame. Receive enable is sampled at a frame's first word, transmit enable and
@@ -733,7 +739,7 @@ domains running. No port accepts a transfer while the logic behind it is in rese
      - as before
    * - contents
      - queues, cells, descriptors, table (static entries too) and counters are cleared
-     - 184 free cells and 208 free descriptors once the ingresses hold their spares
+     - ``STATUS`` shows 192 free cells and 208 free descriptors
 
 ``axi_rst_n``:
 
@@ -769,10 +775,10 @@ domains running. No port accepts a transfer while the logic behind it is in rese
      - ``rmii_tx_en`` and ``rmii_txd`` low. A frame in progress is cut and fails its FCS at the partner.
      - idle. The first frame sent starts with its preamble and is whole.
    * - RMII receive
-     - pins ignored, the frame in progress is lost. A partial frame that had reached the core counts one
+     - pins sampled but ignored, the frame in progress is lost. A partial frame that had reached the core counts one
        ``RX_DISCARDS``.
-     - a frame whose ``crs_dv`` rises in the first cycle after the reset or later is received. A frame already on the
-       line is not forwarded and may count one ``RX_DISCARDS``.
+     - the receiver waits for ``crs_dv`` low. A frame already on the line when the domain leaves reset is ignored and
+       not counted. A frame whose ``crs_dv`` rises in the first cycle after the reset or later is received.
    * - core side
      - frames for the MACs are still admitted, and egress reads and discards them
      - as before
