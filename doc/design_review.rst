@@ -7,6 +7,9 @@ review and rows S1 to S5 from a second review of the plan. Each fix is in the sp
 (``doc/specification.rst``) or the interface (``doc/interface.rst``).
 
 A row is open until the test or run that covers it has passed. Bench runs are named by their ``+test=`` argument.
+The status below is that of the present RTL and layout: the twelve bench runs (every test with seed 1, and
+``reset_core`` again with seed 2) pass in Verilator, the eight unit benches pass, and the present floorplan has been
+routed with no violation. Sign-off has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,12 +27,13 @@ A row is open until the test or run that covers it has passed. Bench runs are na
        took a cell every 8 words until none was left.
      - serious
      - Frames cut at 1,522 bytes. Admission at the lookup result, and a refused frame stops taking cells. Queued
-       cells capped per queue (48) and in total (120). The last 32 cells kept for MAC frames, a MAC frame without a
+       cells capped per queue (48, and a quarter of the free cells) and in total (160). The last 32 cells kept for MAC frames, a MAC frame without a
        cell dropped whole, the host back-pressured. The specification derives what this guarantees and what it
        does not.
-     - ``+test=stress``: maximum frames on every port and a jabber, only the stated drops, 184 free cells and 208
-       free descriptors after draining
-     - open
+     - ``+test=stress``: maximum frames on every port and a jabber, only the stated drops, 192 free cells (spares
+       counted) and 208 free descriptors after draining
+     - closed: ``stress`` passes. With maximum frames everywhere 40 of 49 MAC frames are still dropped for lack of
+       cells, which is one of the stated drops
    * - R2
      - A broadcast meets one full target queue. The plan either dropped it for the six other ports or queued it past
        the limit. A storm of small broadcasts used up the 208 descriptors and a live one was reused.
@@ -38,7 +42,7 @@ A row is open until the test or run that covers it has passed. Bench runs are na
        counted per target. The reference count is set before the first descriptor is visible.
      - ``+test=broadcast``: storm with one congested port, delivery to the others, drop counters and free
        descriptors after draining
-     - open
+     - closed: ``broadcast`` passes
    * - R3
      - A 64-byte frame for port 3 stays in its queue for about 40 ns during the 8 ms acknowledge window. The aon side
        samples once a microsecond and misses it about 96% of the time, so the PHY sleeps with traffic pending.
@@ -47,7 +51,7 @@ A row is open until the test or run that covers it has passed. Bench runs are na
        acknowledged it.
      - ``+test=sleep``: one minimum frame at a random point of the acknowledge window and of the request window,
        each giving an abort
-     - open
+     - closed: ``sleep`` passes
    * - R4
      - Ingress writes the link of cell 5 (word 1, byte 1) while egress reads word 1 for the link of cell 6. The
        macro returns undefined data, egress follows a wrong link and sends another frame's cell under a valid FCS.
@@ -56,7 +60,7 @@ A row is open until the test or run that covers it has passed. Bench runs are na
        to the same word.
      - assertion in ``esw_queue_manager``, ``tb/unit/esw_frame_path_tb.sv`` and ``+test=forward`` with frames on
        neighbouring cells
-     - open
+     - closed: the frame path unit bench and ``forward`` pass
    * - R5
      - Counters on ``axi_clk`` miss a one-cycle core event launched between two AXI edges, so half the events are
        lost while timing passes.
@@ -64,7 +68,7 @@ A row is open until the test or run that covers it has passed. Bench runs are na
      - Counters in ``core_clk``, read over the timed core-to-axi path.
      - ``+test=forward`` with back-to-back frames on one port, and ``+test=registers``, counters against the frames
        sent
-     - open
+     - closed: ``forward`` and ``registers`` pass
    * - R6
      - ``rmii_rst_n`` pulses while egress 3 is at word 50 of 190. The FIFO flushes, egress goes on with words 51 to
        190, and the transmitter sends them as a frame with a fresh, valid FCS.
@@ -72,7 +76,7 @@ A row is open until the test or run that covers it has passed. Bench runs are na
      - A first-word flag in every FIFO entry. The flush is reported to egress, which abandons the frame, and the
        transmitter discards words up to the next first word after any reset.
      - ``+test=reset_rmii``: reset alone in mid-transmit, no partial frame leaves any port
-     - open
+     - closed: ``reset_rmii`` passes
    * - R7
      - A frame with a bad FCS, or a runt, reaches its second word and its damaged SA is learned, moving a station or
        evicting a good entry.
@@ -80,23 +84,26 @@ A row is open until the test or run that covers it has passed. Bench runs are na
      - DA read at the second word. The learning write is issued only for a frame committed at its last word.
      - ``+test=forward``: a bad-FCS frame whose SA is a station on another port, then traffic to that station still
        reaches its own port
-     - open
+     - closed: ``forward`` passes
    * - R8
      - Two 683-um buffer macros per row need 1,546 um against a 1,250-um east band, and three 480-um macros in a row
        need 1,639 um against an 850-um centre band. The bands added to 4,195 um in a 3,110-um core.
      - serious
-     - New floorplan: the 256x32 macros stacked in a centre column, the buffer stack of 1,546 x 1,611 um in the
-       east, host and AXI in a southeast block.
+     - New floorplan: the 256x32 macros stacked in a centre column against the north edge, the buffer stack of
+       1,546 x 1,611 um in the east, host and AXI in a southeast block.
      - first floorplan run: macros legal, inside their regions, channels as stated
-     - open
+     - closed: macros legal and inside their regions in the floorplan check, and the present floorplan routes
+       with 0 violations
    * - R9
      - The channel between two bank rows carries about 145 nets at its west end, against 88 met3 tracks in 60 um,
        with met1 taken by cells there.
      - serious
-     - Channels of 100 um between bank rows (about 147 tracks), with soft blockages. Write steering and read
-       registers at the stack's west side.
+     - Channels of 100 um between bank rows (about 147 tracks), with soft blockages, and soft blockages in the
+       centre column's channels. Write steering and read registers at the stack's west side. No guide region for
+       the MACs, whose logic piled against its edge and overflowed global routing.
      - first global route: no overflow in the buffer channels
-     - open
+     - closed: global routing of the present floorplan has no gcell edge short of real tracks (43 tracks over
+       the adjusted capacity on 40 edges), and detailed routing ends with 0 violations
    * - R10
      - The top bank row is over 4.3 mm from the clock entry. At 0.5 to 0.7 ns a millimetre the trunk alone takes
        insertion to 3.7 to 5 ns against the 3.5 ns limit.
@@ -104,9 +111,11 @@ A row is open until the test or run that covers it has passed. Bench runs are na
      - Insertion and skew judged at every corner, the tree budgeted stage by stage, a wide met4 and met3 trunk,
        clock gates at the leaves only, clock pins kept off the far corner, ``axi_clk`` built to match. The
        budget shows that a clock gate on the farthest branch still misses at ss (3.64 ns), so the buffer's read
-       registers use a data enable and the far branch has no gate (3.17 ns).
+       registers use a data enable and the far branch has no gate (3.17 ns estimated). The trees as built reach
+       the SRAM pins at 4.23 to 4.43 ns at ss.
      - clock-tree report: insertion and skew per domain and corner, and the ``core_clk`` to ``axi_clk`` difference
-     - open
+     - open: missed at ss. ``core_clk`` reaches 4.48 ns and ``axi_clk`` 4.38 ns after the clock tree, against
+       3.5 ns. Met at tt and ff, and ``core_clk`` is within 0.03 ns of ``axi_clk``
    * - R11
      - Binary-to-Gray pointers over 0 to 11 (depth 6) or 0 to 13 (depth 7) change three bits at the wrap, so a
        synchronizer can decode a wrong level.
@@ -114,7 +123,7 @@ A row is open until the test or run that covers it has passed. Bench runs are na
      - Pointers in the 4-bit reflected Gray code from index 8 - depth to 7 + depth, one bit per step and at the wrap
        for depths 4 to 8.
      - ``tb/unit/esw_async_fifo_tb.sv`` at depths 4 to 8, and the crossing check at the chosen depth
-     - open
+     - closed: the FIFO unit bench passes at depths 4 to 8
    * - R12
      - Nothing clears the address table. At power-up about a quarter of the entries read valid and static and never
        age out.
@@ -123,21 +132,21 @@ A row is open until the test or run that covers it has passed. Bench runs are na
        core reset.
      - gate-level simulation from random and all-ones start states, and ``+test=reset_core`` with a frame in the
        first cycle after the reset
-     - open
+     - open: ``reset_core`` passes with both seeds. The gate-level start-state runs are not yet recorded
    * - R13
      - 13 ns in and 13 ns out leave nothing of the 26.666 ns AXI cycle for a path from an input to an output, and the
        host port's 6 and 5.3 ns leave 1.6 ns.
      - minor
      - Every host and AXI output comes from a register, and no path runs from an input port to an output port.
      - sign-off timing in ``func``, and the port budgets at the first placement
-     - open
+     - open: the flow's timing of the routed block meets setup and hold in both modes; sign-off not yet run
    * - R14
      - The macros have typical timing views only, so the half-cycle read and macro hold at ff rest on them.
      - minor
      - Timed with a 10% derate and reported as estimates with the margin the typical view leaves (5.19 ns on the
        half-cycle read at ss).
      - sign-off timing at ss and ff, with the estimate stated in the run record
-     - open
+     - open: sign-off not yet run
    * - R15
      - The plan's text gave the sideband as two outputs and four inputs, its name list as three and three.
      - minor
@@ -152,7 +161,7 @@ A row is open until the test or run that covers it has passed. Bench runs are na
      - The host port ends frames over 1,518 bytes with a length error and discards the rest up to ``last``, drops
        frames under 14 bytes and pads the others to 60.
      - ``+test=host_frames``: 13,000, 1,519, 1,518, 60, 42, 14, 13 and 8-byte frames
-     - open
+     - closed: fixed; ``host_frames`` and the host port unit bench pass
    * - S2
      - ``core_rst_n`` falls just before a ``rmii_ref`` edge. A FIFO reset from both domains clears its line-side
        pointers asynchronously, and the transmitter, not reset, samples a mix of old and new values and can lock up.
@@ -160,11 +169,11 @@ A row is open until the test or run that covers it has passed. Bench runs are na
        off clean.
      - serious
      - Each reset synchronized in its own domain for assertion and release, so no register changes asynchronously
-       to its clock. FIFOs reset from both sides through a flush handshake that clears a pointer only while the
+       to its clock; a domain leaves reset on the second edge of its clock after the pin rises. FIFOs reset from both sides through a flush handshake that clears a pointer only while the
        other side holds.
      - ``+test=reset_core``, ``reset_axi``, ``reset_rmii`` and ``reset_aon``, each alone in mid-traffic with an
        access in the first cycle after, the four-state reset simulation and the crossing check
-     - open
+     - closed: fixed; the four reset runs pass. The four-state reset simulation is not yet recorded
    * - S3
      - Aging reads entry 17, learning rewrites it a cycle later, and aging then writes back its stale copy and
        removes the station. A lookup that reads an entry in the cycle of an aging write gets undefined data, because
@@ -175,7 +184,7 @@ A row is open until the test or run that covers it has passed. Bench runs are na
        read is held.
      - assertion in ``esw_lookup`` that no read and write meet on one entry, and ``+test=forward`` with the
        shortest aging period and stations learned again while aged
-     - open
+     - closed: fixed; the lookup unit bench and ``forward`` pass
    * - S4
      - A core reset after 100 of 380 host words. After the reset the switch takes word 101 as a new frame, learns a
        false station and forwards the tail with a valid FCS. The other way, the processor joins the head of a cut
@@ -184,7 +193,7 @@ A row is open until the test or run that covers it has passed. Bench runs are na
      - ``host_rx_first`` and ``host_tx_first``. After a reset the switch discards words until a first word, and a
        first word without a preceding last tells either side to discard the partial frame.
      - ``+test=reset_core`` with host frames cut both ways, and ``+test=host_frames``
-     - open
+     - closed: fixed; ``reset_core`` (both seeds) and ``host_frames`` pass
    * - S5
      - A wake-map write is stored on the aon side when ``axi_rst_n`` pulses for 100 ns. The next write raises the
        request again before any ``aon_clk`` edge has seen it low, the old acknowledge answers OKAY, and the new map is
@@ -194,4 +203,4 @@ A row is open until the test or run that covers it has passed. Bench runs are na
        handshake there and been acknowledged back. Wake maps are unchanged by an axi reset.
      - ``+test=reset_axi`` with a wake-map write in flight and a write in the first cycle after, then a forwarded
        wake checked against the new map
-     - open
+     - closed: fixed; ``reset_axi`` and the registers unit bench pass
