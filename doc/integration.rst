@@ -6,8 +6,8 @@ Ethernet switch block: integration notes
 macros. These notes are for the top-level owner. The ports and registers are specified in ``doc/interface.rst``,
 and the plan with its floorplan and clocking in ``doc/specification.rst``.
 
-No layout run has been made yet. Every figure below that depends on one is marked "not yet measured", and we fill
-it in from the run that measures it.
+The figures below come from the present netlist placed, clock-treed, routed and extracted by our flow. Sign-off
+has not run yet, and a figure that no run has measured is marked "not yet measured".
 
 
 Hand-off views
@@ -61,7 +61,7 @@ Pins
      - RMII of the seven PHYs
    * - west, north of the RMII pins
      - PHY sideband
-   * - east, south of the buffer (lowest 460 um)
+   * - east, south of the buffer (lowest 600 um)
      - host port, AXI4-Lite, ``irq``
    * - south
      - ``wake_in``, ``wake_out``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
@@ -83,60 +83,60 @@ Clocks
   so the top must bring ``rmii_ref`` to the pin with the same edge the PHYs see.
 - ``aon_clk`` must run whenever the block is powered. The 8 ms and 16 ms windows are exact counts of it, so it must
   be within 1% of 1 MHz for the TC10 timers. The wake filter thresholds hold for 0.68 to 2.3 MHz.
+- ``axi_clk`` may be stopped while ``aon_clk`` runs. Sleep and wake events then wait in the block, and each reaches
+  ``IRQ_STATUS`` within 10 us of its event, or of ``axi_clk`` restarting.
 - Host and AXI budgets (6 and 5.3 ns, 13 and 13 ns) are counted from the mean clock arrival at the block's
   registers. The top balances its own tree to the insertion figures below.
 
-.. list-table:: Clock insertion to balance against (ns, from the clock-tree run)
+.. list-table:: Clock insertion to balance against (ns, routed and extracted block, early least to late most)
    :header-rows: 1
 
    * - clock
-     - corner
-     - mean insertion
-     - minimum
-     - maximum
-     - skew
+     - ss
+     - tt
+     - ff
    * - ``core_clk``
-     - ss / tt / ff
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 4.10 to 5.04
+     - 2.25 to 2.72
+     - 1.49 to 1.79
    * - ``axi_clk``
-     - ss / tt / ff
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 4.25 to 4.78
+     - 2.29 to 2.60
+     - 1.50 to 1.71
    * - ``rmii_ref``
-     - ss / tt / ff
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 3.16 to 3.76
+     - 1.71 to 2.05
+     - 1.12 to 1.35
    * - ``aon_clk``
-     - ss / tt / ff
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 2.34 to 2.62
+     - 1.28 to 1.43
+     - 0.85 to 0.96
    * - ``scan_clk`` (through each domain's mux)
-     - ss / tt / ff
-     - not yet measured
      - not yet measured
      - not yet measured
      - not yet measured
 
-The specification estimates about 3.2 ns for ``core_clk`` and ``axi_clk`` at ss, 2.1 ns at tt and 1.6 ns at ff, and
-about 1.7 ns for ``rmii_ref`` at ss. Limits: at most 3.5 ns insertion and 0.6 ns skew in each domain at every corner.
+These ranges carry the constraints' 5% derates, early for the least and late for the most, so they are wider than
+the trees themselves. Without derates, after the clock tree, the means at ss are 4.37 ns for ``core_clk``, 4.38 ns
+for ``axi_clk``, 3.36 ns for ``rmii_ref`` and 2.57 ns for ``aon_clk`` (1.73, 1.70, 1.30 and 1.00 ns at ff), with at
+most 0.23 ns between the least and the most in any domain. ``core_clk`` and ``axi_clk`` means are within 0.03 ns of
+each other.
+
+The limit of 3.5 ns insertion is not met at ss by ``core_clk`` and ``axi_clk``. Every domain meets it at tt and ff.
+The plan's estimate was about 3.2 ns for ``core_clk`` and ``axi_clk`` at ss, 2.1 ns at tt and 1.6 ns at ff, and
+1.7 ns for ``rmii_ref`` at ss. The top should balance its own tree to the measured figures, not to the plan's.
 
 
 Resets
 ------
 
 - The four resets are active low and may be asserted and released at any time, each alone. Inside the block each
-  is synchronized by two flops in its own domain clock, for assertion and for release.
+  is synchronized by two flops in its own domain clock, for assertion and for release. A domain enters reset on the
+  second rising edge of its clock after the pin falls and leaves it on the second after the pin rises.
 - A reset takes effect only while its clock runs. A reset must stay low for at least 3 cycles of its clock (core
-  40 ns, axi 80 ns, rmii 60 ns, aon 3 us), and takes effect 2 to 3 cycles after it falls.
+  40 ns, axi 80 ns, rmii 60 ns, aon 3 us).
+- The RMII receive pins are sampled during an rmii reset too. A frame already on the line when the domain leaves
+  reset is ignored, and one that starts in the first cycle after is received.
 - At power-up, hold every reset low until its clock has run at least 3 cycles. Until then the synchronizers and the
   logic behind them are undefined.
 - With ``test_mode`` high the synchronizers are bypassed and the reset pins act directly on the registers.
@@ -172,9 +172,9 @@ The SRAM arrays are not in the chains and are not tested by scan.
    * - item
      - value
    * - flops per chain, shortest and longest
-     - not yet measured
+     - 958 and 959 (15,342 in all)
    * - lockup latches
-     - not yet measured
+     - 17
 
 
 Power and IR drop
