@@ -110,7 +110,7 @@
       "+test=broadcast +seed=1",
       "+test=host_frames +seed=1",
       "+test=registers +seed=1",
-      "+test=reset_core +seed=2"
+      "+test=test_mode +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
