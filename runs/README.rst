@@ -107,6 +107,15 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 
      - 
      - tree10.rst
+   * - floorplan2
+     - global route after the clock tree, column north, no MAC region
+     - 
+     - 
+     - 
+     - 43 (0)
+     - 
+     - 
+     - floorplan2.rst
    * - final1
      - final database, views, GDS
      - +1.366
