@@ -7,6 +7,10 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # Timing-driven from the places of the first placement, with the ports timed against an estimate of the clock tree.
 global_placement -timing_driven -virtual_cts -skip_initial_place -density 0.55
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own, so that the pin's load and the outside driver's slew stop there.
+buffer_ports -inputs -outputs
+
 # REPAIR
 # scan_en reaches every register and is held by case analysis in the functional constraints, so its net is named
 # for repair, which else leaves such nets alone.
