@@ -161,6 +161,35 @@ if {!$balanced} {
     error "core_clk and axi_clk are still [format %.3f [expr {abs($core - $axi)}]] ns apart after $pad balance buffers"
 }
 
+# SHIFT BALANCE
+# In shift every domain runs from scan_clk, and the tester times every pin against it, so the registers at the ports
+# of all four domains must arrive near one mean. The rmii_ref and aon_clk trees are shorter than core_clk's: each is
+# delayed at its root until its mean arrival at ss lies within 0.5 ns of core_clk's. The functional cost is a later
+# rmii_ref clock at the receive pins, which hold repair meets on the input paths.
+foreach clock {rmii_ref aon_clk} {
+    set balanced 0
+    for {set pad 0} {$pad < 40} {incr pad} {
+        set core [mean_clock_arrival core_clk func_slow]
+        set own [mean_clock_arrival $clock func_slow]
+        if {$core - $own < 0.5} {
+            set balanced 1
+            break
+        }
+        set root [dict get $domain_roots $clock]
+        set driver [[driver_of $root] getInst]
+        lassign [$driver getLocation] x y
+        set buffer [insert_buffer -net [$root getName] -buffer_cell $pad_cell -buffer_name ${clock}_balance \
+            -net_name ${clock}_balanced -location [list [microns $x] [microns $y]]]
+        dict set domain_roots $clock [[$buffer findITerm X] getNet]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "mean arrival at ss: core_clk %.3f ns, %s %.3f ns after %d balance buffers" $core $clock $own $pad]
+    if {!$balanced} {
+        error "$clock is still [format %.3f [expr {$core - $own}]] ns before core_clk after $pad balance buffers"
+    }
+}
+
 # TRUNK RULE
 # Nets of the tree that feed only repeaters and clock gates are the trunk; they take the wide rule on met3 and met4.
 set trunk_nets 0
