@@ -69,7 +69,7 @@ $(BUILD)/handoff/$(DESIGN)_%.lib: $(BUILD)/stamps/views $(BUILD)/handoff/$(DESIG
 # GDS
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/stamps/gds
 	$(GDS_PYTHON) scripts/merge_gds.py $(LAYER_TECH) $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).partial.gds \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --gds $(CELL_GDS) $(MACRO_GDS)
+	    --lef $(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)) --gds $(abspath $(CELL_GDS) $(MACRO_GDS))
 	mv $(BUILD)/final/$(DESIGN).partial.gds $@
 
 # PICTURES
