@@ -6,12 +6,13 @@ patience = 4
 related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
+build = "build/esw"
 stage = "final"
 
 [files]
-synth = "build/esw/synth/esw.v"
-def = "build/esw/$stage/esw.def"
-gds = "build/esw/$stage/esw.gds"
+synth = "$build/synth/esw.v"
+def = "$build/$stage/esw.def"
+gds = "$build/$stage/esw.gds"
 
 # MODES
 [[mode]]
@@ -37,6 +38,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched in the layout; functional mode holds the scan enable and test mode low"
+
+# POWER
+[power]
+# Made by scripts/power_sources.py from the final DEF: both ends of every met5 strap that spans the core,
+# where the top level's ring and straps join the block.
+sources.VDD = [["met5", 11.12, 2118.88], ["met5", 3178.06, 2118.88], ["met5", 11.12, 2050.88], ["met5", 3178.06, 2050.88], ["met5", 11.12, 1982.88], ["met5", 3178.06, 1982.88], ["met5", 11.12, 1914.88], ["met5", 3178.06, 1914.88], ["met5", 11.12, 1846.88], ["met5", 3178.06, 1846.88], ["met5", 11.12, 1778.88], ["met5", 3178.06, 1778.88], ["met5", 11.12, 1710.88], ["met5", 3178.06, 1710.88], ["met5", 11.12, 1642.88], ["met5", 3178.06, 1642.88], ["met5", 11.12, 1574.88], ["met5", 3178.06, 1574.88], ["met5", 11.12, 1506.88], ["met5", 3178.06, 1506.88], ["met5", 11.12, 1438.88], ["met5", 3178.06, 1438.88], ["met5", 11.12, 1370.88], ["met5", 3178.06, 1370.88], ["met5", 11.12, 1302.88], ["met5", 3178.06, 1302.88], ["met5", 11.12, 1234.88], ["met5", 3178.06, 1234.88], ["met5", 11.12, 1166.88], ["met5", 3178.06, 1166.88], ["met5", 11.12, 1098.88], ["met5", 3178.06, 1098.88], ["met5", 11.12, 1030.88], ["met5", 3178.06, 1030.88], ["met5", 11.12, 962.88], ["met5", 3178.06, 962.88], ["met5", 11.12, 894.88], ["met5", 3178.06, 894.88], ["met5", 11.12, 826.88], ["met5", 3178.06, 826.88], ["met5", 11.12, 758.88], ["met5", 3178.06, 758.88], ["met5", 11.12, 690.88], ["met5", 3178.06, 690.88], ["met5", 11.12, 622.88], ["met5", 3178.06, 622.88], ["met5", 11.12, 554.88], ["met5", 3178.06, 554.88], ["met5", 11.12, 486.88], ["met5", 3178.06, 486.88], ["met5", 11.12, 418.88], ["met5", 3178.06, 418.88], ["met5", 11.12, 350.88], ["met5", 3178.06, 350.88], ["met5", 11.12, 282.88], ["met5", 3178.06, 282.88], ["met5", 11.12, 214.88], ["met5", 3178.06, 214.88], ["met5", 11.12, 146.88], ["met5", 3178.06, 146.88], ["met5", 11.12, 78.88], ["met5", 3178.06, 78.88]]
+sources.VSS = [["met5", 11.12, 2084.88], ["met5", 3178.06, 2084.88], ["met5", 11.12, 2016.88], ["met5", 3178.06, 2016.88], ["met5", 11.12, 1948.88], ["met5", 3178.06, 1948.88], ["met5", 11.12, 1880.88], ["met5", 3178.06, 1880.88], ["met5", 11.12, 1812.88], ["met5", 3178.06, 1812.88], ["met5", 11.12, 1744.88], ["met5", 3178.06, 1744.88], ["met5", 11.12, 1676.88], ["met5", 3178.06, 1676.88], ["met5", 11.12, 1608.88], ["met5", 3178.06, 1608.88], ["met5", 11.12, 1540.88], ["met5", 3178.06, 1540.88], ["met5", 11.12, 1472.88], ["met5", 3178.06, 1472.88], ["met5", 11.12, 1404.88], ["met5", 3178.06, 1404.88], ["met5", 11.12, 1336.88], ["met5", 3178.06, 1336.88], ["met5", 11.12, 1268.88], ["met5", 3178.06, 1268.88], ["met5", 11.12, 1200.88], ["met5", 3178.06, 1200.88], ["met5", 11.12, 1132.88], ["met5", 3178.06, 1132.88], ["met5", 11.12, 1064.88], ["met5", 3178.06, 1064.88], ["met5", 11.12, 996.88], ["met5", 3178.06, 996.88], ["met5", 11.12, 928.88], ["met5", 3178.06, 928.88], ["met5", 11.12, 860.88], ["met5", 3178.06, 860.88], ["met5", 11.12, 792.88], ["met5", 3178.06, 792.88], ["met5", 11.12, 724.88], ["met5", 3178.06, 724.88], ["met5", 11.12, 656.88], ["met5", 3178.06, 656.88], ["met5", 11.12, 588.88], ["met5", 3178.06, 588.88], ["met5", 11.12, 520.88], ["met5", 3178.06, 520.88], ["met5", 11.12, 452.88], ["met5", 3178.06, 452.88], ["met5", 11.12, 384.88], ["met5", 3178.06, 384.88], ["met5", 11.12, 316.88], ["met5", 3178.06, 316.88], ["met5", 11.12, 248.88], ["met5", 3178.06, 248.88], ["met5", 11.12, 180.88], ["met5", 3178.06, 180.88], ["met5", 11.12, 112.88], ["met5", 3178.06, 112.88], ["met5", 11.12, 44.88], ["met5", 3178.06, 44.88]]
 
 # CROSSINGS
 [[crossing]]
@@ -98,3 +106,14 @@ reason = "registers are 32 bits wide and accessed whole, so the byte offset with
 what = "unread_input"
 names = ["host_rx_keep[0]"]
 reason = "keep is contiguous from byte 0 and a last word holds at least one byte, so the count comes from the highest set bit"
+
+# SRAM PINS
+# The SRAMs' Liberty sets 0.04 ns on the address and mask pins, which no cell of the kit drives over the wires of a
+# macro's pin field; these pins are held to the constraints' 1.5 ns instead.
+[[timing.macro_pin]]
+name = ["u_buffer.bank[*].*.macro/addr0[*]", "u_buffer.bank[*].*.macro/addr1[*]", "u_buffer.bank[*].*.macro/wmask0[*]"]
+reason = "the 512x32 SRAMs' 0.04 ns limit on address and mask pins is met by no cell; held to the constraints' limit"
+
+[[timing.macro_pin]]
+name = ["u_lookup.table_*.macro/addr0[*]", "u_lookup.table_*.macro/addr1[*]", "u_lookup.table_*.macro/wmask0[*]", "u_queue_manager.link_memory.macro/addr0[*]", "u_queue_manager.link_memory.macro/addr1[*]", "u_queue_manager.link_memory.macro/wmask0[*]"]
+reason = "the 256x32 SRAMs' 0.04 ns limit on address and mask pins is met by no cell; held to the constraints' limit"
