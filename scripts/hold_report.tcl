@@ -195,12 +195,16 @@ if {$unpathed} {
 }
 
 # AREA SHARES
-# Shares of the standard-cell area of this stage: every cell but the macros, taps and fillers included.
+# Shares of the standard-cell area of this stage: the logic cells, the clock tree and the repair buffers. Macros,
+# taps, fillers and decaps are left out, since they fill the rows whatever the logic is.
 set standard_area 0.0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        set standard_area [expr {$standard_area + [cell_area $inst]}]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}
+        || [regexp {__(fill|decap|tapvpwrvgnd)} [$master getName]]} {
+        continue
     }
+    set standard_area [expr {$standard_area + [cell_area $inst]}]
 }
 if {$standard_area <= 0} {
     error "no standard cell in $::env(CHECK_DEF)"
