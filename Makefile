@@ -127,7 +127,7 @@ include tools/equivalence.mk
 # What CI runs on every landing: the unit benches, the reset X check, the sign-off function checks, the flow
 # through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test signoff-function signoff-early signoff
 test: unit xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early
