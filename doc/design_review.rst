@@ -7,9 +7,9 @@ review and rows S1 to S5 from a second review of the plan. Each fix is in the sp
 (``doc/specification.rst``) or the interface (``doc/interface.rst``).
 
 A row is open until the test or run that covers it has passed. Bench runs are named by their ``+test=`` argument.
-The status below is that of the present RTL and layout: the twelve bench runs (every test with seed 1, and
-``reset_core`` again with seed 2) pass in Verilator, the eight unit benches pass, and the present floorplan has been
-routed with no violation. Sign-off has not run yet.
+The status below is that of the RTL and layout of sign-off run signoff2 (runs/signoff2.rst): the twelve bench runs
+pass in Verilator on the RTL and at gate level from random and all-ones starts, the eight unit benches pass, and
+setup and hold pass in both modes at ss, tt and ff on the extracted layout.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +114,9 @@ routed with no violation. Sign-off has not run yet.
        registers use a data enable and the far branch has no gate (3.17 ns estimated). The trees as built reach
        the SRAM pins at 4.23 to 4.43 ns at ss.
      - clock-tree report: insertion and skew per domain and corner, and the ``core_clk`` to ``axi_clk`` difference
-     - open: missed at ss. ``core_clk`` reaches 4.48 ns and ``axi_clk`` 4.38 ns after the clock tree, against
-       3.5 ns. Met at tt and ff, and ``core_clk`` is within 0.03 ns of ``axi_clk``
+     - open: missed. On the extracted final layout (make clock-report) ``core_clk`` reaches 5.92 ns at ss, 3.59 ns at
+       tt and 2.06 ns at ff, against 3.5 ns; skew 0.61 ns at ss against 0.6; ``core_clk`` and ``axi_clk`` differ by
+       0.38 ns at ss against 0.3. The tree is nine buffer levels deep. Listed in signoff/pending
    * - R11
      - Binary-to-Gray pointers over 0 to 11 (depth 6) or 0 to 13 (depth 7) change three bits at the wrap, so a
        synchronizer can decode a wrong level.
@@ -132,21 +133,23 @@ routed with no violation. Sign-off has not run yet.
        core reset.
      - gate-level simulation from random and all-ones start states, and ``+test=reset_core`` with a frame in the
        first cycle after the reset
-     - open: ``reset_core`` passes with both seeds. The gate-level start-state runs are not yet recorded
+     - closed: ``reset_core`` passes, and every bench run passes at gate level from three random starts and from all
+       ones (signoff2 and its gate-level rerun)
    * - R13
      - 13 ns in and 13 ns out leave nothing of the 26.666 ns AXI cycle for a path from an input to an output, and the
        host port's 6 and 5.3 ns leave 1.6 ns.
      - minor
      - Every host and AXI output comes from a register, and no path runs from an input port to an output port.
      - sign-off timing in ``func``, and the port budgets at the first placement
-     - open: the flow's timing of the routed block meets setup and hold in both modes; sign-off not yet run
+     - closed: sign-off timing passes setup and hold in both modes at every corner (signoff2)
    * - R14
      - The macros have typical timing views only, so the half-cycle read and macro hold at ff rest on them.
      - minor
      - Timed with a 10% derate and reported as estimates with the margin the typical view leaves (5.19 ns on the
        half-cycle read at ss).
      - sign-off timing at ss and ff, with the estimate stated in the run record
-     - open: sign-off not yet run
+     - closed as an estimate: sign-off timing at ss and ff passes with the SRAM views' 10% derate; paths through
+       the SRAMs rest on their typical view (signoff2)
    * - R15
      - The plan's text gave the sideband as two outputs and four inputs, its name list as three and three.
      - minor
@@ -173,7 +176,7 @@ routed with no violation. Sign-off has not run yet.
        other side holds.
      - ``+test=reset_core``, ``reset_axi``, ``reset_rmii`` and ``reset_aon``, each alone in mid-traffic with an
        access in the first cycle after, the four-state reset simulation and the crossing check
-     - closed: fixed; the four reset runs pass. The four-state reset simulation is not yet recorded
+     - closed: fixed; the four reset runs pass. The four-state reset simulation (make xcheck) passes
    * - S3
      - Aging reads entry 17, learning rewrites it a cycle later, and aging then writes back its stale copy and
        removes the station. A lookup that reads an entry in the cycle of an aging write gets undefined data, because

@@ -6,8 +6,8 @@ Ethernet switch block: integration notes
 macros. These notes are for the top-level owner. The ports and registers are specified in ``doc/interface.rst``,
 and the plan with its floorplan and clocking in ``doc/specification.rst``.
 
-The figures below come from the present netlist placed, clock-treed, routed and extracted by our flow. Sign-off
-has not run yet, and a figure that no run has measured is marked "not yet measured".
+The figures below come from the final layout of sign-off run signoff2 (runs/signoff2.rst), placed, clock-treed,
+routed and extracted by our flow. A figure that no run has measured is marked "not yet measured".
 
 
 Hand-off views
@@ -88,43 +88,42 @@ Clocks
 - Host and AXI budgets (6 and 5.3 ns, 13 and 13 ns) are counted from the mean clock arrival at the block's
   registers. The top balances its own tree to the insertion figures below.
 
-.. list-table:: Clock insertion to balance against (ns, routed and extracted block, early least to late most)
+.. list-table:: Clock insertion to balance against (ns, final layout, least / mean / most over each domain's sinks)
    :header-rows: 1
 
    * - clock
-     - ss
-     - tt
-     - ff
+     - ss (extracted)
+     - tt (placement estimate)
+     - ff (extracted)
    * - ``core_clk``
-     - 4.10 to 5.04
-     - 2.25 to 2.72
-     - 1.49 to 1.79
+     - 5.31 / 5.76 / 5.92
+     - 3.41 / 3.52 / 3.59
+     - 1.87 / 2.01 / 2.05
    * - ``axi_clk``
-     - 4.25 to 4.78
-     - 2.29 to 2.60
-     - 1.50 to 1.71
+     - 5.35 / 5.38 / 5.39
+     - 3.06 / 3.08 / 3.09
+     - 1.91 / 1.92 / 1.93
    * - ``rmii_ref``
-     - 3.16 to 3.76
-     - 1.71 to 2.05
-     - 1.12 to 1.35
+     - 5.06 / 5.20 / 5.29
+     - 2.94 / 3.06 / 3.12
+     - 1.79 / 1.84 / 1.87
    * - ``aon_clk``
-     - 2.34 to 2.62
-     - 1.28 to 1.43
-     - 0.85 to 0.96
+     - 4.76 / 4.77 / 4.78
+     - 2.81 / 2.82 / 2.84
+     - 1.73 / 1.74 / 1.74
    * - ``scan_clk`` (through each domain's mux)
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - as the domain's own clock, from the same tree
+     - as the domain's own clock
+     - as the domain's own clock
 
-These ranges carry the constraints' 5% derates, early for the least and late for the most, so they are wider than
-the trees themselves. Without derates, after the clock tree, the means at ss are 4.37 ns for ``core_clk``, 4.38 ns
-for ``axi_clk``, 3.36 ns for ``rmii_ref`` and 2.57 ns for ``aon_clk`` (1.73, 1.70, 1.30 and 1.00 ns at ff), with at
-most 0.23 ns between the least and the most in any domain. ``core_clk`` and ``axi_clk`` means are within 0.03 ns of
-each other.
+These are the late arrivals at the corner's nominal delays, without the constraints' derates (make clock-report).
+The ``rmii_ref`` and ``aon_clk`` trees are delayed at their roots to within 0.5 ns of ``core_clk``, because in shift
+all four trees run from ``scan_clk`` and the tester times every pin against it.
 
-The limit of 3.5 ns insertion is not met at ss by ``core_clk`` and ``axi_clk``. Every domain meets it at tt and ff.
-The plan's estimate was about 3.2 ns for ``core_clk`` and ``axi_clk`` at ss, 2.1 ns at tt and 1.6 ns at ff, and
-1.7 ns for ``rmii_ref`` at ss. The top should balance its own tree to the measured figures, not to the plan's.
+The limit of 3.5 ns insertion is not met at ss by any domain, nor by ``core_clk`` at tt; skew of ``core_clk`` at ss
+is 0.61 ns against 0.6 ns, and ``core_clk`` and ``axi_clk`` differ by 0.38 ns at ss against 0.3 ns. These stand as
+open items in the block's pending list. The plan's estimate was about 3.2 ns for ``core_clk`` and ``axi_clk`` at ss,
+2.1 ns at tt and 1.6 ns at ff. The top should balance its own tree to the measured figures, not to the plan's.
 
 
 Resets
