@@ -7,7 +7,10 @@ unit on the always-on clock runs the TC10 sleep handshake with each PHY and forw
 holds the configuration, the wake maps and the port counters.
 
 We build it in sky130 with the sky130_fd_sc_hd cells and nine sky130 SRAM macros, at 75 MHz. The plan counted about
-38,000 standard cells; synthesis gives 45,343. It is one level, ``esw``, placed flat.
+38,000 standard cells; synthesis gives 45,334. It is one level, ``esw``, placed flat.
+
+The RTL is frozen at commit cb94ec5, after the first whole sign-off run. A later change of the RTL needs a reason
+from a report, a review or a failing test, and is recorded in the commit that makes it.
 
 This document is the plan of the block: what it does, how it is sized, and how it is placed, clocked, powered and
 tested. Everything seen at the ports and registers, with the numbers that verification needs, is in
