@@ -501,7 +501,8 @@ verdict routing_layers $findings
 
 # SCAN CHAINS
 # Each scan_in reaches a scan flop's SCD through buffers and inverters, and each scan_out is driven from a register's
-# Q through them, not from a tie cell. The polarity is left to the shift simulation.
+# Q through them, not from a tie cell. The polarity is left to the shift simulation. Repair may string a dozen
+# buffers and inverters on a chain's end, so up to 40 are followed.
 set findings {}
 if {$chain_count != $specified_chains} {
     lappend findings "the flow builds $chain_count chains, the specification $specified_chains"
@@ -520,7 +521,7 @@ proc buffer_output {inst} {
     return "NULL"
 }
 proc reaches_scan_data {net depth} {
-    if {$depth > 8} {
+    if {$depth > 40} {
         return 0
     }
     foreach iterm [$net getITerms] {
@@ -539,7 +540,7 @@ proc reaches_scan_data {net depth} {
     return 0
 }
 proc driven_by_register {net depth} {
-    if {$depth > 8} {
+    if {$depth > 40} {
         return 0
     }
     foreach iterm [$net getITerms] {
