@@ -25,7 +25,9 @@ export MACRO_LEFS := $(foreach macro,$(MACROS),$(BUILD)/views/$(macro).lef)
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(BUILD)/views/$(macro).lib)
 export RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL := $(PLATFORM_DIR)/make_tracks.tcl
-export DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+# and2_0 is left out: its implant edge breaks npc.2 beside decaps and several other cells (seven markers in the
+# second sign-off run's DRC).
+export DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0
 
 # FLOORPLAN
 # The core is derived from the netlist at 44% and 1.5:1 until the outline is frozen by CORE_WIDTH and CORE_HEIGHT.
