@@ -125,3 +125,21 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 
      - final1.rst
+   * - signoff1
+     - whole sign-off, stopped in DRC
+     - slack passed
+     - 0
+     - slack passed
+     - 
+     - not run
+     - 
+     - signoff1.rst
+   * - signoff2
+     - whole sign-off
+     - +1.188 (ss)
+     - 0
+     - +0.108
+     - 43 (0)
+     - 7 (npc.2)
+     - 752,520
+     - signoff2.rst
