@@ -136,8 +136,16 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {$chosen eq ""} {
         error "chain $index: no order of its clocks [join $present {, }] is allowed"
     }
-    set last [lindex $ends end]
-    set group_of([lindex $chosen end]) [concat [lsearch -all -inline -not -exact $group_of([lindex $chosen end]) $last] [list $last]]
+    # Every clock's group ends on a register other than a synchronizer's first stage: at the chain's end, and where a
+    # lockup latch follows, whose input would be a second load on that stage.
+    foreach clock $chosen {
+        set ends [lmap flop $group_of($clock) {expr {$first_stage($flop) ? [continue] : $flop}}]
+        if {![llength $ends]} {
+            error "chain $index: every $clock register is a synchronizer's first stage"
+        }
+        set last [lindex $ends end]
+        set group_of($clock) [concat [lsearch -all -inline -not -exact $group_of($clock) $last] [list $last]]
+    }
     lappend ordered_chains [concat {*}[lmap clock $chosen {set group_of($clock)}]]
     array unset group_of
 }
