@@ -31,10 +31,11 @@ export DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130
 
 # FLOORPLAN
 # The core is derived from the netlist at 44% and 1.5:1 until the outline is frozen by CORE_WIDTH and CORE_HEIGHT.
+# The outline is frozen at the RTL freeze (cb94ec5): 44.0% at the floorplan of that netlist.
 export CORE_UTILIZATION := 0.44
 export CORE_ASPECT := 1.5
-export CORE_WIDTH :=
-export CORE_HEIGHT :=
+export CORE_WIDTH := 3168.94
+export CORE_HEIGHT := 2113.44
 
 # SCAN
 export SCAN_CHAINS := 16

@@ -75,6 +75,38 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lset chains $best_chain [lreplace $other_chain [lsearch -exact $other_chain $best] [lsearch -exact $other_chain $best] $given]
 }
 
+# A chain whose registers of one clock are all first stages of synchronizers could end that clock's part on none
+# other; it trades one of them for the nearest register of the same clock, not a first stage, of another chain.
+for {set index 0} {$index < $chain_count} {incr index} {
+    foreach clock [clocks_of [lindex $chains $index]] {
+        set chain [lindex $chains $index]
+        set own [lmap flop $chain {expr {[lindex $domain($flop) 0] eq $clock ? $flop : [continue]}}]
+        if {[llength [lmap flop $own {expr {$first_stage($flop) ? [continue] : $flop}}]]} {
+            continue
+        }
+        set given [lindex $own 0]
+        set best ""
+        for {set other 0} {$other < $chain_count} {incr other} {
+            if {$other == $index} {
+                continue
+            }
+            foreach flop [lindex $chains $other] {
+                if {[lindex $domain($flop) 0] eq $clock && !$first_stage($flop)
+                    && ($best eq "" || [distance $flop $given] < [distance $best $given])} {
+                    set best $flop
+                    set best_chain $other
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "chain $index: every $clock register is a synchronizer's first stage, and no other chain has another"
+        }
+        lset chains $index [lreplace $chain [lsearch -exact $chain $given] [lsearch -exact $chain $given] $best]
+        set other_chain [lindex $chains $best_chain]
+        lset chains $best_chain [lreplace $other_chain [lsearch -exact $other_chain $best] [lsearch -exact $other_chain $best] $given]
+    }
+}
+
 # ORDER IN A CHAIN
 # Registers of one clock stay together, falling-edge ones first, so a chain changes clock at most three times and
 # always leaves a clock from a rising-edge register. Inside a clock the chain snakes through rows of 40 um. The clocks
