@@ -143,3 +143,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 7 (npc.2)
      - 752,520
      - signoff2.rst
+   * - signoff3
+     - whole sign-off, stopped in DRC
+     - slack passed
+     - 0
+     - slack passed
+     - 
+     - not run
+     - 748,185
+     - signoff3.rst
