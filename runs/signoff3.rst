@@ -2,7 +2,7 @@ signoff3: third whole sign-off run, stopped
 ===========================================
 
 Run with ``--record`` on the final layout of commit 771da08, the first without ``and2_0``. It was stopped after
-13 minutes, in DRC, mutants and LVS, once two faults of the layout were seen that needed a new layout.
+20 minutes, in DRC, mutants and LVS, once two faults of the layout were seen that needed a new layout.
 
 .. code-block:: text
 
