@@ -44,6 +44,12 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 {*}[hook_options repair_timing]
 repair_timing -hold -hold_margin 0.08 {*}[hook_options repair_timing]
 
+# Hold buffers go in last, and a small one can land in front of a long wire (190 fF on one in signoff4), so the
+# design rules are repaired once more after them.
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
+
 # Only new and resized cells may move: the rest are locked while the rows are legalized.
 set locked {}
 foreach inst [$block getInsts] {
