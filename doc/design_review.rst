@@ -7,7 +7,7 @@ review and rows S1 to S5 from a second review of the plan. Each fix is in the sp
 (``doc/specification.rst``) or the interface (``doc/interface.rst``).
 
 A row is open until the test or run that covers it has passed. Bench runs are named by their ``+test=`` argument.
-The status below is that of the RTL and layout of sign-off run signoff2 (runs/signoff2.rst): the twelve bench runs
+The status below is that of the RTL and layout of sign-off run signoff4 (runs/signoff4.rst): the twelve bench runs
 pass in Verilator on the RTL and at gate level from random and all-ones starts, the eight unit benches pass, and
 setup and hold pass in both modes at ss, tt and ff on the extracted layout.
 
@@ -114,9 +114,9 @@ setup and hold pass in both modes at ss, tt and ff on the extracted layout.
        registers use a data enable and the far branch has no gate (3.17 ns estimated). The trees as built reach
        the SRAM pins at 4.23 to 4.43 ns at ss.
      - clock-tree report: insertion and skew per domain and corner, and the ``core_clk`` to ``axi_clk`` difference
-     - open: missed. On the extracted final layout (make clock-report) ``core_clk`` reaches 5.92 ns at ss, 3.59 ns at
-       tt and 2.06 ns at ff, against 3.5 ns; skew 0.61 ns at ss against 0.6; ``core_clk`` and ``axi_clk`` differ by
-       0.38 ns at ss against 0.3. The tree is nine buffer levels deep. Listed in signoff/pending
+     - open: insertion missed at ss. On the extracted final layout (make clock-report) ``core_clk`` reaches 4.79 ns at
+       ss, 2.90 ns at tt and 1.70 ns at ff, against 3.5 ns, and ``core_clk`` and ``axi_clk`` differ by 0.39 ns at ss
+       against 0.3. Skew (0.39 ns at most) meets its limit. Listed in signoff/pending
    * - R11
      - Binary-to-Gray pointers over 0 to 11 (depth 6) or 0 to 13 (depth 7) change three bits at the wrap, so a
        synchronizer can decode a wrong level.
@@ -134,14 +134,14 @@ setup and hold pass in both modes at ss, tt and ff on the extracted layout.
      - gate-level simulation from random and all-ones start states, and ``+test=reset_core`` with a frame in the
        first cycle after the reset
      - closed: ``reset_core`` passes, and every bench run passes at gate level from three random starts and from all
-       ones (signoff2 and its gate-level rerun)
+       ones (signoff4)
    * - R13
      - 13 ns in and 13 ns out leave nothing of the 26.666 ns AXI cycle for a path from an input to an output, and the
        host port's 6 and 5.3 ns leave 1.6 ns.
      - minor
      - Every host and AXI output comes from a register, and no path runs from an input port to an output port.
      - sign-off timing in ``func``, and the port budgets at the first placement
-     - closed: sign-off timing passes setup and hold in both modes at every corner (signoff2)
+     - closed: sign-off timing passes setup and hold in both modes at every corner (signoff4)
    * - R14
      - The macros have typical timing views only, so the half-cycle read and macro hold at ff rest on them.
      - minor
@@ -149,7 +149,7 @@ setup and hold pass in both modes at ss, tt and ff on the extracted layout.
        half-cycle read at ss).
      - sign-off timing at ss and ff, with the estimate stated in the run record
      - closed as an estimate: sign-off timing at ss and ff passes with the SRAM views' 10% derate; paths through
-       the SRAMs rest on their typical view (signoff2)
+       the SRAMs rest on their typical view (signoff4)
    * - R15
      - The plan's text gave the sideband as two outputs and four inputs, its name list as three and three.
      - minor

@@ -6,7 +6,7 @@ Ethernet switch block: integration notes
 macros. These notes are for the top-level owner. The ports and registers are specified in ``doc/interface.rst``,
 and the plan with its floorplan and clocking in ``doc/specification.rst``.
 
-The figures below come from the final layout of sign-off run signoff2 (runs/signoff2.rst), placed, clock-treed,
+The figures below come from the final layout of sign-off run signoff4 (runs/signoff4.rst), placed, clock-treed,
 routed and extracted by our flow. A figure that no run has measured is marked "not yet measured".
 
 
@@ -96,21 +96,21 @@ Clocks
      - tt (placement estimate)
      - ff (extracted)
    * - ``core_clk``
-     - 5.31 / 5.76 / 5.92
-     - 3.41 / 3.52 / 3.59
-     - 1.87 / 2.01 / 2.05
+     - 4.39 / 4.61 / 4.79
+     - 2.61 / 2.72 / 2.90
+     - 1.59 / 1.66 / 1.70
    * - ``axi_clk``
-     - 5.35 / 5.38 / 5.39
-     - 3.06 / 3.08 / 3.09
-     - 1.91 / 1.92 / 1.93
+     - 4.15 / 4.22 / 4.25
+     - 2.58 / 2.60 / 2.62
+     - 1.48 / 1.51 / 1.53
    * - ``rmii_ref``
-     - 5.06 / 5.20 / 5.29
-     - 2.94 / 3.06 / 3.12
-     - 1.79 / 1.84 / 1.87
+     - 4.61 / 4.75 / 4.87
+     - 2.67 / 2.79 / 2.86
+     - 1.59 / 1.66 / 1.70
    * - ``aon_clk``
-     - 4.76 / 4.77 / 4.78
-     - 2.81 / 2.82 / 2.84
-     - 1.73 / 1.74 / 1.74
+     - 3.88 / 3.90 / 3.92
+     - 2.32 / 2.33 / 2.34
+     - 1.40 / 1.41 / 1.42
    * - ``scan_clk`` (through each domain's mux)
      - as the domain's own clock, from the same tree
      - as the domain's own clock
@@ -120,9 +120,9 @@ These are the late arrivals at the corner's nominal delays, without the constrai
 The ``rmii_ref`` and ``aon_clk`` trees are delayed at their roots to within 0.5 ns of ``core_clk``, because in shift
 all four trees run from ``scan_clk`` and the tester times every pin against it.
 
-The limit of 3.5 ns insertion is not met at ss by any domain, nor by ``core_clk`` at tt; skew of ``core_clk`` at ss
-is 0.61 ns against 0.6 ns, and ``core_clk`` and ``axi_clk`` differ by 0.38 ns at ss against 0.3 ns. These stand as
-open items in the block's pending list. The plan's estimate was about 3.2 ns for ``core_clk`` and ``axi_clk`` at ss,
+The limit of 3.5 ns insertion is not met at ss by any domain; tt and ff meet it. Skew is at most 0.39 ns
+(``core_clk`` at ss). ``core_clk`` and ``axi_clk`` means differ by 0.39 ns at ss, over the 0.3 ns limit, and by
+0.13 ns at tt and 0.14 ns at ff. Both misses stand as open items in the block's pending list. The plan's estimate was about 3.2 ns for ``core_clk`` and ``axi_clk`` at ss,
 2.1 ns at tt and 1.6 ns at ff. The top should balance its own tree to the measured figures, not to the plan's.
 
 
