@@ -152,3 +152,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - not run
      - 748,185
      - signoff3.rst
+   * - signoff4
+     - whole sign-off, with --record
+     - +1.000
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 751,367
+     - signoff4.rst
