@@ -75,16 +75,32 @@ clock-report:
 	    && exit $$status
 
 # HOLD BUFFERS
+# One session for each corner on its own extraction of the stage, then the buffers' classes over all corners. The
+# final stage writes no typical extraction yet; HOLD_TYPICAL_REQUIRED=1 adds tt, which then fails without one.
+HOLD_SPEF_DIR ?= $(BUILD)/$(HOLD_STAGE)/spef
+HOLD_TYPICAL_REQUIRED ?= 0
+HOLD_CORNERS = ss $(if $(filter 1,$(HOLD_TYPICAL_REQUIRED)),tt) ff
+HOLD_AREA_LIMIT ?=
 hold-report:
 	$(call need,TECH_LEF)
+	$(call need,PLACE_AND_ROUTE)
 	mkdir -p $(CHECK_DIR)
-	test -f $(BUILD)/$(HOLD_STAGE)/$(DESIGN).def || { echo "hold-report: no $(BUILD)/$(HOLD_STAGE)/$(DESIGN).def"; exit 1; }
-	CHECK_DEF=$(BUILD)/$(HOLD_STAGE)/$(DESIGN).def \
-	BEFORE_DEF=$(if $(HOLD_BEFORE_STAGE),$(BUILD)/$(HOLD_BEFORE_STAGE)/$(DESIGN).def) \
-	CORNER_LIB=$(CHECK_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib SPECIFICATION=doc/specification.rst \
-	    $(CHECK_OPENROAD) scripts/hold_report.tcl > $(CHECK_DIR)/hold_report.log 2>&1 \
-	    || { grep -v '^\[' $(CHECK_DIR)/hold_report.log | tail -30; exit 1; }
-	grep -v '^\[' $(CHECK_DIR)/hold_report.log
+	rm -f $(CHECK_DIR)/hold_buffers.txt $(CHECK_DIR)/hold_buffers.csv $(CHECK_DIR)/hold_paths_*.tsv
+	test -f $(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb || { echo "hold-report: no $(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb"; exit 1; }
+	for corner in $(HOLD_CORNERS); do \
+	    HOLD_CORNER=$$corner HOLD_DB=$(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb HOLD_SPEF_DIR=$(HOLD_SPEF_DIR) \
+	    BEFORE_DEF=$(if $(HOLD_BEFORE_STAGE),$(BUILD)/$(HOLD_BEFORE_STAGE)/$(DESIGN).def) \
+	    HOLD_PATHS=$(CHECK_DIR)/hold_paths_$$corner.tsv \
+	        $(PLACE_AND_ROUTE) scripts/hold_report.tcl > $(CHECK_DIR)/hold_paths_$$corner.log 2>&1 \
+	        || { grep -v '^\[' $(CHECK_DIR)/hold_paths_$$corner.log | tail -20; echo "hold-report: $$corner failed"; exit 1; }; \
+	    grep '^hold paths' $(CHECK_DIR)/hold_paths_$$corner.log; \
+	done
+	HOLD_CORNERS="$(HOLD_CORNERS)" HOLD_CHECK_DIR=$(CHECK_DIR) HOLD_DB=$(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb \
+	HOLD_TYPICAL_REQUIRED=$(HOLD_TYPICAL_REQUIRED) HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) SPECIFICATION=doc/specification.rst \
+	HOLD_REPORT=$(CHECK_DIR)/hold_buffers.txt HOLD_TABLE=$(CHECK_DIR)/hold_buffers.csv \
+	    tclsh scripts/hold_report.tcl > $(CHECK_DIR)/hold_report.log 2>&1 \
+	    || { cat $(CHECK_DIR)/hold_report.log; test -f $(CHECK_DIR)/hold_buffers.txt && cat $(CHECK_DIR)/hold_buffers.txt; exit 1; }
+	cat $(CHECK_DIR)/hold_buffers.txt
 
 # FLOORPLAN
 floorplan-check: $(BUILD)/place/$(DESIGN).odb

@@ -1,244 +1,408 @@
-# LIBRARIES AND DESIGN
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-foreach lef $::env(MACRO_LEFS) {
-    read_lef $lef
-}
-read_liberty $::env(CORNER_LIB)
-foreach liberty $::env(MACRO_LIBS) {
-    read_liberty $liberty
-}
-read_def $::env(CHECK_DEF)
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-source $::env(RC_TCL)
-estimate_parasitics -placement
+if {[info exists ::env(HOLD_CORNER)]} {
+    # LIBRARIES AND DESIGN
+    # One corner per session, both modes on it. The SRAMs have a typical view only, which every corner reads.
+    set start_time [clock seconds]
+    set corner $::env(HOLD_CORNER)
+    set liberty $::env([dict get {ss SLOW_LIB tt TYPICAL_LIB ff FAST_LIB} $corner])
+    set spef [file join $::env(HOLD_SPEF_DIR) $::env(DESIGN)_[dict get {ss slow tt typical ff fast} $corner].spef]
+    if {![file exists $spef]} {
+        error "no $spef: hold paths are timed on the extracted wires of the corner only"
+    }
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    define_corners func_$corner
+    read_liberty -corner func_$corner $liberty
+    foreach macro_liberty $::env(MACRO_LIBS) {
+        read_liberty -corner func_$corner $macro_liberty
+    }
+    read_db $::env(HOLD_DB)
+    set block [ord::get_db_block]
 
-set block [ord::get_db_block]
+    # MODES
+    # Port budgets count from the tree's mean arrival, as in the flow.
+    set ::clock_tree_built 1
+    read_sdc -mode func $::env(FUNC_SDC)
+    set_mode shift
+    define_scene shift_$corner -mode shift -liberty [concat $liberty $::env(MACRO_LIBS)]
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set_mode func
+    set_cmd_units -time ns
 
-proc microns {dbu} {
-    return [ord::dbu_to_microns $dbu]
-}
+    # HOLD BUFFERS
+    # Repair names its buffers hold<N>. Given the stage before repair, the buffers that are new in this stage count
+    # instead, whatever their names.
+    set delay_cell {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$}
+    set hold_buffers {}
+    if {$::env(BEFORE_DEF) ne ""} {
+        set before [open $::env(BEFORE_DEF)]
+        set in_components 0
+        while {[gets $before line] >= 0} {
+            if {[regexp {^COMPONENTS } $line]} {
+                set in_components 1
+            } elseif {[regexp {^END COMPONENTS} $line]} {
+                break
+            } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+                set existed([string map {\\ ""} $name]) 1
+            }
+        }
+        close $before
+        if {[array size existed] == 0} {
+            error "no component in $::env(BEFORE_DEF)"
+        }
+        foreach inst [$block getInsts] {
+            if {![info exists existed([$inst getName])] && [regexp $delay_cell [[$inst getMaster] getName]]} {
+                lappend hold_buffers $inst
+            }
+        }
+        set found "new since $::env(BEFORE_DEF)"
+    } else {
+        foreach inst [$block getInsts] {
+            if {[regexp {^hold\d+$} [$inst getName]]} {
+                if {![regexp $delay_cell [[$inst getMaster] getName]]} {
+                    error "[$inst getName] is a [[$inst getMaster] getName], not a buffer"
+                }
+                lappend hold_buffers $inst
+            }
+        }
+        set found "named hold<N>"
+    }
+    if {[llength $hold_buffers] == 0} {
+        error "no hold buffer found ($found) in $::env(HOLD_DB)"
+    }
+    puts "hold paths $corner: [llength $hold_buffers] buffers $found"
 
-proc cell_area {inst} {
-    set master [$inst getMaster]
-    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
-# HOLD BUFFERS
-# Repair names its buffers hold<N>. Given the stage before repair, the buffers that are new in this stage count
-# instead, whatever their names.
-set delay_cell {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$}
-set hold_buffers {}
-if {$::env(BEFORE_DEF) ne ""} {
-    set before [open $::env(BEFORE_DEF)]
-    set in_components 0
-    while {[gets $before line] >= 0} {
-        if {[regexp {^COMPONENTS } $line]} {
-            set in_components 1
-        } elseif {[regexp {^END COMPONENTS} $line]} {
+    # PARASITICS
+    # An extraction of another layout reads with warnings only, so every hold buffer must be in its name map.
+    set file [open $spef]
+    set in_name_map 0
+    while {[gets $file line] >= 0} {
+        if {[string match {\*NAME_MAP*} $line]} {
+            set in_name_map 1
+        } elseif {[regexp {^\*(PORTS|D_NET|POWER_NETS|GROUND_NETS)} $line]} {
             break
-        } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
-            set existed([string map {\\ ""} $name]) 1
+        } elseif {$in_name_map && [regexp {^\*\d+\s+(\S+)} $line -> name]} {
+            set in_spef([string map {\\ ""} $name]) 1
         }
     }
-    close $before
-    if {[array size existed] == 0} {
-        error "no component in $::env(BEFORE_DEF)"
+    close $file
+    if {!$in_name_map} {
+        error "$spef has no name map to hold against the layout"
     }
+    set missing [lmap inst $hold_buffers {
+        if {[info exists in_spef([$inst getName])]} continue
+        $inst getName
+    }]
+    if {[llength $missing]} {
+        error "$spef lacks [llength $missing] of the hold buffers ([lrange $missing 0 4] ...): it is not this layout's extraction"
+    }
+    array unset in_spef
+    foreach scene [list func_$corner shift_$corner] {
+        read_spef -corner $scene $spef
+    }
+    puts "hold paths $corner: parasitics $spef"
+
+    # STANDARD-CELL AREA
+    # The logic cells, the clock tree and the repair buffers. Macros, taps, fillers and decaps are left out, since
+    # they fill the rows whatever the logic is.
+    set standard_area 0.0
     foreach inst [$block getInsts] {
-        if {![info exists existed([$inst getName])] && [regexp $delay_cell [[$inst getMaster] getName]]} {
-            lappend hold_buffers $inst
-        }
-    }
-    puts "hold buffers: [llength $hold_buffers] buffers new since $::env(BEFORE_DEF)"
-} else {
-    foreach inst [$block getInsts] {
-        if {[regexp {^hold\d+$} [$inst getName]]} {
-            if {![regexp $delay_cell [[$inst getMaster] getName]]} {
-                error "[$inst getName] is a [[$inst getMaster] getName], not a buffer"
-            }
-            lappend hold_buffers $inst
-        }
-    }
-    puts "hold buffers: [llength $hold_buffers] instances named hold<N>"
-}
-
-# DOMAINS
-foreach clock {core_clk axi_clk rmii_ref aon_clk} {
-    foreach register [all_registers -clock $clock] {
-        set domain([get_full_name $register]) $clock
-    }
-}
-
-proc is_macro {inst_name} {
-    set inst [[ord::get_db_block] findInst $inst_name]
-    return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
-}
-
-# CLASSES
-# Each buffer takes the class of the worst hold path through it, checked in this order: I/O (the path starts at an
-# input port or ends at an output port), cross-domain (launch and capture clocks differ), macro (it starts or ends
-# at an SRAM pin), scan (it ends at a scan data input or passes a lockup latch), other. A buffer that no functional
-# path passes (case analysis holds scan_en low, so shift paths are not timed here) is classed by what it drives.
-foreach buffer $hold_buffers {
-    set is_hold([$buffer getName]) 1
-}
-set through {}
-foreach buffer $hold_buffers {
-    lappend through [get_pins [$buffer getName]/A]
-}
-
-proc path_class {pins target_clock} {
-    set end_pin [lindex $pins 0]
-    set start_pin [lindex $pins end]
-    set end_name [get_full_name $end_pin]
-    set start_name [get_full_name $start_pin]
-    set start_port [expr {[get_property $start_pin is_port]}]
-    set end_port [expr {[get_property $end_pin is_port]}]
-    if {$start_port || $end_port} {
-        return io
-    }
-    set start_inst [get_full_name [$start_pin instance]]
-    set end_inst [get_full_name [$end_pin instance]]
-    if {[info exists ::domain($start_inst)] && $::domain($start_inst) ne $target_clock} {
-        return cross_domain
-    }
-    if {[is_macro $start_inst] || [is_macro $end_inst]} {
-        return macro
-    }
-    if {[string match */SCD $end_name] || [string match */SCE $end_name]} {
-        return scan
-    }
-    foreach pin $pins {
-        if {[string match scan_lockup_* [get_full_name $pin]]} {
-            return scan
-        }
-    }
-    return other
-}
-
-set start [clock milliseconds]
-set paths 0
-if {[llength $through]} {
-    foreach path_end [find_timing_paths -through $through -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        incr paths
-        set pins [[$path_end path] pins]
-        set class [path_class $pins [get_name [$path_end target_clk]]]
-        foreach pin $pins {
-            set name [get_full_name [$pin instance]]
-            if {[info exists is_hold($name)] && ![info exists buffer_class($name)]} {
-                set buffer_class($name) $class
-            }
-        }
-    }
-}
-puts "hold paths: $paths, [expr {([clock milliseconds] - $start) / 1000}] s"
-
-proc driven_loads {inst} {
-    set loads {}
-    set out [$inst findITerm X]
-    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-        return $loads
-    }
-    foreach iterm [[$out getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set load [$iterm getInst]
-            if {[info exists ::is_hold([$load getName])]} {
-                set loads [concat $loads [driven_loads $load]]
-            } else {
-                lappend loads "[$load getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    foreach bterm [[$out getNet] getBTerms] {
-        lappend loads port:[$bterm getName]
-    }
-    return $loads
-}
-
-# A buffer off every endpoint's worst path gets the worst path through itself. Each such search costs about 0.2 s,
-# so past the first 200 buffers the rest are classed by their loads.
-set unpathed 0
-set searches 0
-foreach buffer $hold_buffers {
-    set name [$buffer getName]
-    if {[info exists buffer_class($name)]} {
-        continue
-    }
-    if {$searches < 200} {
-        incr searches
-        set path_end [lindex [find_timing_paths -through [get_pins $name/A] -path_delay min -group_path_count 1] 0]
-        if {$path_end ne ""} {
-            set buffer_class($name) [path_class [[$path_end path] pins] [get_name [$path_end target_clk]]]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set macro_cell([$master getName]) 1
             continue
         }
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [regexp {__(fill|decap|tapvpwrvgnd)} [$master getName]]} {
+            continue
+        }
+        set standard_area [expr {$standard_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
-    incr unpathed
-    set loads [driven_loads $buffer]
-    set class other
-    if {[llength [lsearch -all -glob $loads port:*]]} {
-        set class io
-    } elseif {[llength $loads] && [llength [lsearch -all -regexp $loads {/SC[DE]$|^scan_lockup_}]] == [llength $loads]} {
-        set class scan
-    } else {
-        foreach load $loads {
-            if {[is_macro [file dirname $load]]} {
-                set class macro
+    if {$standard_area <= 0} {
+        error "no standard cell in $::env(HOLD_DB)"
+    }
+
+    # CLASSES
+    # Checked in the order scan, I/O, macro, cross-domain, within-domain, so a chain that starts at a scan_in port
+    # counts as scan. The scan flops check hold at SCD whatever SCE is, so func mode times the chain wires too, and
+    # they count as scan in both modes.
+    proc clock_name {path_end property} {
+        set clock [get_property $path_end $property]
+        if {$clock eq "" || $clock eq "NULL"} {
+            return ""
+        }
+        return [get_name $clock]
+    }
+
+    proc path_class {path_end} {
+        set start [get_property $path_end startpoint]
+        set end [get_property $path_end endpoint]
+        foreach point [get_property $path_end points] {
+            set name [get_full_name [get_property $point pin]]
+            if {[regexp {^(scan_in\[\d+\]|scan_out\[\d+\]|scan_en)$|/(SCD|SCE)$|^scan_lockup_} $name]} {
+                return scan
+            }
+        }
+        if {[get_property $start is_port] || [get_property $end is_port]} {
+            return I/O
+        }
+        foreach pin [list $start $end] {
+            if {[info exists ::macro_cell([get_property [get_cells -of_objects $pin] ref_name])]} {
+                return macro
+            }
+        }
+        if {[clock_name $path_end startpoint_clock] ne [clock_name $path_end endpoint_clock]} {
+            return cross-domain
+        }
+        return within-domain
+    }
+
+    # WORST HOLD PATH THROUGH EACH BUFFER
+    # A search through the buffer's input in each mode; the path with the least slack is the one it repairs.
+    set paths [open $::env(HOLD_PATHS).tmp w]
+    puts $paths "corner\t$corner"
+    puts $paths "parasitics\t$spef"
+    puts $paths "found\t[llength $hold_buffers] $found"
+    puts $paths "standard_area\t[format %.3f $standard_area]"
+    set search_time [clock milliseconds]
+    set pathless 0
+    foreach inst $hold_buffers {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        set input [get_pins -of_objects [get_cells [string map {[ \\[ ] \\] * \\* ? \\?} $name]] -filter "direction == input"]
+        if {[llength $input] != 1} {
+            error "$name ([$master getName]) has [llength $input] inputs"
+        }
+        set worst ""
+        foreach mode {func shift} {
+            foreach path_end [find_timing_paths -through $input -path_delay min -group_path_count 1 -scenes ${mode}_$corner] {
+                set slack [get_property $path_end slack]
+                if {![string is double -strict $slack]} {
+                    error "$name: slack '$slack' in $mode"
+                }
+                if {$worst eq "" || $slack < [lindex $worst 1]} {
+                    set worst [list $mode $slack [path_class $path_end] \
+                                   [get_full_name [get_property $path_end startpoint]] [clock_name $path_end startpoint_clock] \
+                                   [get_full_name [get_property $path_end endpoint]] [clock_name $path_end endpoint_clock]]
+                }
+            }
+        }
+        set fields [list buffer $name [$master getName] [format %.3f $area]]
+        if {$worst eq ""} {
+            incr pathless
+        } else {
+            lassign $worst mode slack class start start_clock end end_clock
+            lappend fields $mode [format %.4f $slack] $class $start $start_clock $end $end_clock
+        }
+        puts $paths [join $fields \t]
+    }
+    puts $paths "end\t[llength $hold_buffers]"
+    close $paths
+    puts "hold paths $corner: searched in both modes in [expr {([clock milliseconds] - $search_time) / 1000.0}] s"
+    puts "hold paths $corner: $pathless buffers with no hold path"
+    if {$pathless == [llength $hold_buffers]} {
+        error "no hold path through any of the [llength $hold_buffers] buffers at $corner"
+    }
+    file rename -force $::env(HOLD_PATHS).tmp $::env(HOLD_PATHS)
+    puts "hold paths $corner: done in [expr {[clock seconds] - $start_time}] s"
+    exit 0
+}
+
+# GATHER THE CORNERS
+# Each buffer takes the path with the least slack over every mode and corner timed.
+set class_order {scan I/O macro cross-domain within-domain {no path}}
+set corners $::env(HOLD_CORNERS)
+set timed {}
+set buffers {}
+set parasitics {}
+foreach corner $corners {
+    set file [open $::env(HOLD_CHECK_DIR)/hold_paths_$corner.tsv]
+    set ended 0
+    set count 0
+    while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        if {$ended} {
+            error "hold_paths_$corner.tsv: line after the end: $line"
+        }
+        switch -- [lindex $fields 0] {
+            corner {
+                if {[lindex $fields 1] ne $corner} {
+                    error "hold_paths_$corner.tsv: corner [lindex $fields 1]"
+                }
+            }
+            parasitics {
+                lappend parasitics [lindex $fields 1]
+            }
+            found {
+                set found [lindex $fields 1]
+            }
+            standard_area {
+                set area_here [lindex $fields 1]
+                if {[info exists standard_area] && abs($area_here - $standard_area) > 0.01} {
+                    error "standard-cell area $area_here at $corner, $standard_area before"
+                }
+                set standard_area $area_here
+            }
+            buffer {
+                if {[llength $fields] != 4 && [llength $fields] != 11} {
+                    error "hold_paths_$corner.tsv: unparsed line: $line"
+                }
+                lassign $fields - name cell area mode slack class start start_clock end end_clock
+                if {![string is double -strict $area] || ([llength $fields] == 11
+                    && (![string is double -strict $slack] || $class ni $class_order || $mode ni {func shift}))} {
+                    error "hold_paths_$corner.tsv: unparsed line: $line"
+                }
+                if {[info exists buffer_cell($name)]} {
+                    if {$buffer_cell($name) ne $cell} {
+                        error "$name is a $cell at $corner, a $buffer_cell($name) before"
+                    }
+                } elseif {[llength $timed]} {
+                    error "$name is a hold buffer at $corner only"
+                } else {
+                    lappend buffers $name
+                    set buffer_cell($name) $cell
+                    set buffer_area($name) $area
+                }
+                set seen($corner,$name) 1
+                incr count
+                if {[llength $fields] == 11 && (![info exists worst($name)] || $slack < [lindex $worst($name) 0])} {
+                    set worst($name) [list $slack $class $mode $corner $start $start_clock $end $end_clock]
+                }
+            }
+            end {
+                if {[lindex $fields 1] != $count} {
+                    error "hold_paths_$corner.tsv: $count buffers, [lindex $fields 1] at the end"
+                }
+                set ended 1
+            }
+            default {
+                error "hold_paths_$corner.tsv: unparsed line: $line"
             }
         }
     }
-    set buffer_class($name) $class
-}
-if {$unpathed} {
-    puts "hold buffers classed by their loads, with no hold path found or searched: $unpathed"
-}
-
-# AREA SHARES
-# Shares of the standard-cell area of this stage: the logic cells, the clock tree and the repair buffers. Macros,
-# taps, fillers and decaps are left out, since they fill the rows whatever the logic is.
-set standard_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}
-        || [regexp {__(fill|decap|tapvpwrvgnd)} [$master getName]]} {
-        continue
+    close $file
+    if {!$ended || ![info exists standard_area]} {
+        error "hold_paths_$corner.tsv is cut short"
     }
-    set standard_area [expr {$standard_area + [cell_area $inst]}]
-}
-if {$standard_area <= 0} {
-    error "no standard cell in $::env(CHECK_DEF)"
-}
-set classes {io cross_domain macro scan other}
-foreach class $classes {
-    set count($class) 0
-    set area($class) 0.0
-}
-foreach buffer $hold_buffers {
-    set class $buffer_class([$buffer getName])
-    incr count($class)
-    set area($class) [expr {$area($class) + [cell_area $buffer]}]
+    if {[llength $timed] && $count != [llength $buffers]} {
+        error "$count hold buffers at $corner, [llength $buffers] before"
+    }
+    lappend timed $corner
 }
 
+# LIMIT
+# The specification's figure; a lower one can be given to see the margin.
 set specification [open $::env(SPECIFICATION)]
 set text [read $specification]
 close $specification
 if {![regexp {\* - hold buffers\s*\n\s+- under (\d+(?:\.\d+)?)% of standard-cell area} $text -> limit]} {
-    error "can't find the hold-buffer target in the specification"
+    error "can't find the hold-buffer target in $::env(SPECIFICATION)"
+}
+set limit_source "specification"
+if {$::env(HOLD_AREA_LIMIT) ne ""} {
+    if {![string is double -strict $::env(HOLD_AREA_LIMIT)] || $::env(HOLD_AREA_LIMIT) > $limit} {
+        error "HOLD_AREA_LIMIT=$::env(HOLD_AREA_LIMIT) is not a figure at or under the specification's $limit%"
+    }
+    set limit $::env(HOLD_AREA_LIMIT)
+    set limit_source "HOLD_AREA_LIMIT, under the specification's figure"
 }
 
-puts [format "%-13s %7s %12s %8s" class buffers "area um2" share]
-set total_count 0
+# TABLES
+foreach class $class_order {
+    set class_count($class) 0
+    set class_area($class) 0.0
+}
+set pathless {}
+set csv [open $::env(HOLD_TABLE).tmp w]
+puts $csv "name,cell,area_um2,class,mode,corner,startpoint,start_clock,endpoint,end_clock,slack_ns"
+proc csv_field {value} {
+    if {[regexp {[",\n]} $value]} {
+        return "\"[string map {\" \"\"} $value]\""
+    }
+    return $value
+}
+foreach name $buffers {
+    if {[info exists worst($name)]} {
+        lassign $worst($name) slack class mode corner start start_clock end end_clock
+        set scene "$mode $corner"
+        incr scene_count($scene)
+        incr scene_count($class,$scene)
+        set scene_area($scene) [expr {([info exists scene_area($scene)] ? $scene_area($scene) : 0.0) + $buffer_area($name)}]
+    } else {
+        lassign {"" {no path} "" "" "" "" "" ""} slack class mode corner start start_clock end end_clock
+        lappend pathless $name
+    }
+    incr class_count($class)
+    set class_area($class) [expr {$class_area($class) + $buffer_area($name)}]
+    puts $csv [join [lmap value [list $name $buffer_cell($name) $buffer_area($name) $class $mode $corner \
+                                      $start $start_clock $end $end_clock $slack] {csv_field $value}] ,]
+}
+close $csv
+
+set report [open $::env(HOLD_REPORT).tmp w]
+puts $report "Hold buffers of $::env(HOLD_DB)"
+puts $report ""
+puts $report "Hold buffers: $found."
+puts $report "Corners timed: [join $timed {, }], each in its own session with both modes (func, shift)."
+foreach corner {ss tt ff} {
+    if {$corner ni $timed} {
+        puts $report "Corner $corner: not timed (HOLD_TYPICAL_REQUIRED=$::env(HOLD_TYPICAL_REQUIRED))."
+    }
+}
+puts $report "Parasitics: [join $parasitics {, }]."
+puts $report "Each buffer is classed by the hold path with the least slack through it, over both modes and every"
+puts $report "corner timed. Precedence: scan (the path passes a scan_in or scan_out port, scan_en, an SCD or SCE pin or a"
+puts $report "lockup latch, in either mode), then I/O (starts at an input port or ends at an output port), macro (starts"
+puts $report "or ends at an SRAM pin), cross-domain (start and end clocks differ), within-domain."
+puts $report "A buffer gets no path when no timed scene constrains a hold path through it, for example when every path"
+puts $report "through it is false for hold. Such buffers are listed below by name."
+puts $report "The SRAMs have typical views only, so the macro class at ss and ff is an estimate."
+puts $report ""
+set scenes {}
+foreach mode {func shift} {
+    foreach corner $timed {
+        lappend scenes "$mode $corner"
+    }
+}
+puts $report "[format {%-14s %8s %12s %8s} class buffers {area um2} share][join [lmap scene $scenes {format %10s $scene}] {}]"
 set total_area 0.0
-foreach class $classes {
-    puts [format "%-13s %7d %12.1f %7.2f%%" $class $count($class) $area($class) [expr {100.0 * $area($class) / $standard_area}]]
-    incr total_count $count($class)
-    set total_area [expr {$total_area + $area($class)}]
+foreach class $class_order {
+    set line [format "%-14s %8d %12.1f %7.3f%%" $class $class_count($class) $class_area($class) [expr {100.0 * $class_area($class) / $standard_area}]]
+    foreach scene $scenes {
+        append line [format %10d [expr {[info exists scene_count($class,$scene)] ? $scene_count($class,$scene) : 0}]]
+    }
+    puts $report $line
+    set total_area [expr {$total_area + $class_area($class)}]
 }
 set share [expr {100.0 * $total_area / $standard_area}]
-puts [format "%-13s %7d %12.1f %7.2f%%  of %.0f um2 of standard cells" total $total_count $total_area $share $standard_area]
+set line [format "%-14s %8d %12.1f %7.3f%%" total [llength $buffers] $total_area $share]
+foreach scene $scenes {
+    append line [format %10d [expr {[info exists scene_count($scene)] ? $scene_count($scene) : 0}]]
+}
+puts $report $line
+set line [format "%-14s %8s %12s %8s" "area um2" "" "" ""]
+foreach scene $scenes {
+    append line [format %10.1f [expr {[info exists scene_area($scene)] ? $scene_area($scene) : 0.0}]]
+}
+puts $report $line
+puts $report ""
+puts $report [format "Standard-cell area %.1f um2 (logic, clock tree and repair cells, without macros, taps, fillers and decaps)." $standard_area]
+puts $report "Buffers with no path: [llength $pathless]"
+foreach name $pathless {
+    puts $report "  $name"
+}
+puts $report ""
 if {$share >= $limit} {
-    puts [format "HOLD REPORT FAIL: hold buffers take %.2f%% of the standard-cell area, the limit is %s%%" $share $limit]
+    set verdict [format "HOLD REPORT FAIL: hold buffers take %.3f%% of the standard-cell area, the limit is %s%% (%s)" $share $limit $limit_source]
+} else {
+    set verdict [format "HOLD REPORT PASS: hold buffers take %.3f%% of the standard-cell area, under %s%% (%s)" $share $limit $limit_source]
+}
+puts $report $verdict
+close $report
+file rename -force $::env(HOLD_TABLE).tmp $::env(HOLD_TABLE)
+file rename -force $::env(HOLD_REPORT).tmp $::env(HOLD_REPORT)
+if {[string match "HOLD REPORT FAIL*" $verdict]} {
     exit 1
 }
-puts [format "HOLD REPORT PASS: %.2f%% under %s%%" $share $limit]
