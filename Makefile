@@ -125,6 +125,7 @@ FORCE:
 include backend.mk
 include checks.mk
 include tools/equivalence.mk
+include handoff.mk
 
 # TEST
 # What CI runs on every landing: the unit benches, the reset X check, the sign-off function checks, the flow

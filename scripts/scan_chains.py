@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import sys
 
@@ -114,12 +115,35 @@ def split_statements(text):
     return statements
 
 
+def write_description(path, netlist_path, chains):
+    with open(path, "w") as description:
+        description.write(f"# scan chains of {netlist_path}, from scan_in to scan_out\n")
+        description.write("# inverted: 1 where the bit held there is the complement of the bit shifted in\n")
+        for chain in chains:
+            registers = sum(1 for kind, _, _, _ in chain["elements"] if kind == "flop")
+            latches = len(chain["elements"]) - registers
+            description.write(f"\nchain {chain['index']}  scan_in {chain['start']}  scan_out {chain['end']}  "
+                              f"registers {registers}  lockup_latches {latches}  inverted_at_out {chain['inverted']}\n")
+            description.write(f"{'position':>8}  {'kind':<6}  {'inverted':>8}  {'cell':<32}  instance\n")
+            position = 0
+            for kind, name, master, inverted in chain["elements"]:
+                label = "lockup" if kind == "latch" else "flop"
+                description.write(f"{position:>8}  {label:<6}  {inverted:>8}  {master:<32}  {name}\n")
+                position += 1
+
+
 def main():
-    if len(sys.argv) < 6:
-        fail("usage: scan_chains.py NETLIST REPORT CHAINS PLUSARGS LEF...")
-    netlist_path, report_path, chain_count, plusargs_path = sys.argv[1:5]
-    chain_count = int(chain_count)
-    directions = read_lef_pins(sys.argv[5:])
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("report")
+    parser.add_argument("chains", type=int)
+    parser.add_argument("plusargs")
+    parser.add_argument("lef", nargs="+")
+    parser.add_argument("--description", help="also write each chain's order, lockup latches and ports to this file")
+    arguments = parser.parse_args()
+    netlist_path, report_path, chain_count, plusargs_path = (arguments.netlist, arguments.report, arguments.chains,
+                                                             arguments.plusargs)
+    directions = read_lef_pins(arguments.lef)
     ports, instances, aliases = read_netlist(netlist_path)
 
     # CONNECTIVITY
@@ -212,6 +236,7 @@ def main():
 
     # TRACE
     chains = []
+    traced = []
     on_chain = {}
     problems = []
     for chain in range(chain_count):
@@ -220,6 +245,7 @@ def main():
             fail(f"the netlist has no input port {start}")
         net = resolve(start)
         members = []
+        elements = []
         latches = 0
         inverted = 0
         end = None
@@ -237,6 +263,7 @@ def main():
                 break
             if kind == "latch":
                 latches += 1
+                elements.append(("latch", name, masters[name], inverted))
                 net = pins[name].get("Q")
                 continue
             if name in on_chain:
@@ -244,6 +271,7 @@ def main():
                 break
             on_chain[name] = chain
             members.append(name)
+            elements.append(("flop", name, masters[name], inverted))
             if not from_scan_enable(pins[name].get("SCE", "")):
                 problems.append(f"chain {chain}: SCE of {name} does not come from scan_en")
             net = pins[name].get("Q")
@@ -253,6 +281,7 @@ def main():
         if end is not None and end != f"scan_out[{chain}]":
             problems.append(f"chain {chain} ends at {end}")
         chains.append((len(members), latches, inverted))
+        traced.append({"index": chain, "start": start, "end": end or "-", "elements": elements, "inverted": inverted})
 
     missing = [name for name in scan_flops if name not in on_chain]
     if missing:
@@ -279,6 +308,9 @@ def main():
     with open(plusargs_path, "w") as plusargs:
         for chain, (length, _, inverted) in enumerate(chains):
             plusargs.write(f"+chain_length_{chain}={length}\n+chain_inverted_{chain}={inverted}\n")
+
+    if arguments.description:
+        write_description(arguments.description, netlist_path, traced)
 
     if problems:
         for problem in problems[:20]:

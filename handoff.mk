@@ -1,0 +1,103 @@
+# HAND-OFF SET
+# The views, the GDS, the chains and the hold-buffer report gathered in one folder with a manifest, after the
+# abstract and the timing models have passed the integration check.
+HANDOFF_SET = $(BUILD)/handoff_set
+INTEGRATION_DIR = $(CHECK_DIR)/integration
+INTEGRATION_CORNERS := slow typical fast
+VIEW_FILES := $(DESIGN).v $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
+              $(foreach corner,$(INTEGRATION_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
+
+.PHONY: handoff handoff-hold integration-check integration-check-bad
+
+handoff: $(HANDOFF_SET)/MANIFEST.txt
+
+# VIEWS AND GDS
+# The abstract, netlist and constraints come from the typical session, the models and parasitics from each
+# corner's own.
+$(foreach file,$(DESIGN).v $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc,$(HANDOFF_SET)/$(file)): \
+        $(BUILD)/handoff/$(DESIGN)_typical.lib
+$(foreach corner,$(INTEGRATION_CORNERS),$(HANDOFF_SET)/$(DESIGN)_$(corner).spef): \
+        $(HANDOFF_SET)/%.spef: $(BUILD)/handoff/%.lib
+$(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)):
+	mkdir -p $(HANDOFF_SET)
+	test -s $(BUILD)/handoff/$(notdir $@) || { echo "handoff: $(BUILD)/handoff/$(notdir $@) is missing or empty"; exit 1; }
+	cp $(BUILD)/handoff/$(notdir $@) $@
+
+$(HANDOFF_SET)/$(DESIGN)_slow.lib $(HANDOFF_SET)/$(DESIGN)_typical.lib $(HANDOFF_SET)/$(DESIGN)_fast.lib: \
+        $(HANDOFF_SET)/%.lib: $(BUILD)/handoff/%.lib
+
+$(HANDOFF_SET)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+	mkdir -p $(HANDOFF_SET)
+	cp $< $@
+
+# SCAN CHAINS
+# Traced again in the netlist that is handed off, so the order matches it rather than the stitching stage.
+$(HANDOFF_SET)/$(DESIGN)_scan_chains.txt: $(HANDOFF_SET)/$(DESIGN).v scripts/scan_chains.py
+	mkdir -p $(INTEGRATION_DIR)
+	python3 scripts/scan_chains.py $< $(BUILD)/reports/scan_chains.txt $(SCAN_CHAINS) $(INTEGRATION_DIR)/scan_chains.plusargs \
+	    $(CELL_LEF) $(MACRO_LEFS) --description $@.tmp > $(INTEGRATION_DIR)/scan_chains.log \
+	    || { cat $(INTEGRATION_DIR)/scan_chains.log; exit 1; }
+	mv $@.tmp $@
+
+# HOLD BUFFERS
+# The report is rerun on the final stage at every hand-off, and what it leaves in the check folder is taken: the
+# hold_buffers*.txt files written in this run (or those already there if the target found them up to date) with any
+# hold_buffers*.csv table beside them, or else the log of this run without the tool's message lines.
+handoff-hold: $(BUILD)/final/$(DESIGN).odb
+	mkdir -p $(HANDOFF_SET) $(CHECK_DIR)
+	rm -f $(HANDOFF_SET)/$(DESIGN)_hold_buffers*
+	touch $(CHECK_DIR)/handoff_hold.start
+	$(MAKE) --no-print-directory hold-report
+	found=$$(find $(CHECK_DIR) -maxdepth 1 -name 'hold_buffers*.txt' -newer $(CHECK_DIR)/handoff_hold.start); \
+	[ -n "$$found" ] || found=$$(find $(CHECK_DIR) -maxdepth 1 -name 'hold_buffers*.txt'); \
+	[ -z "$$found" ] || found="$$found $$(find $(CHECK_DIR) -maxdepth 1 -name 'hold_buffers*.csv')"; \
+	if [ -n "$$found" ]; then \
+	    for file in $$found; do cp $$file $(HANDOFF_SET)/$(DESIGN)_$$(basename $$file); done; \
+	elif [ $(CHECK_DIR)/hold_report.log -nt $(CHECK_DIR)/handoff_hold.start ]; then \
+	    grep -v '^\[' $(CHECK_DIR)/hold_report.log > $(HANDOFF_SET)/$(DESIGN)_hold_buffers.txt; \
+	else \
+	    echo "handoff: hold-report left no report in $(CHECK_DIR)"; exit 1; \
+	fi
+
+# INTEGRATION CHECK
+# Each corner in a session of its own, then the pins and arcs of the three corners against each other.
+INTEGRATION_VIEWS ?= $(HANDOFF_SET)
+INTEGRATION_OUT ?= $(INTEGRATION_DIR)/handoff
+integration-check: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES))
+	$(call need,TECH_LEF)
+	rm -rf $(INTEGRATION_OUT)
+	mkdir -p $(INTEGRATION_OUT)
+	for corner in $(INTEGRATION_CORNERS); do \
+	    INTEGRATION_VIEWS=$(INTEGRATION_VIEWS) INTEGRATION_OUT=$(INTEGRATION_OUT) INTEGRATION_CORNER=$$corner \
+	    $(CHECK_OPENROAD) scripts/integration_check.tcl > $(INTEGRATION_OUT)/$$corner.log 2>&1 \
+	        || { grep -v '^\[' $(INTEGRATION_OUT)/$$corner.log | tail -30; exit 1; }; \
+	    grep '^INTEGRATION' $(INTEGRATION_OUT)/$$corner.log; \
+	done
+	INTEGRATION_VIEWS=$(INTEGRATION_VIEWS) INTEGRATION_OUT=$(INTEGRATION_OUT) INTEGRATION_COMPARE="$(INTEGRATION_CORNERS)" \
+	    $(CHECK_OPENROAD) scripts/integration_check.tcl > $(INTEGRATION_OUT)/compare.log 2>&1 \
+	    || { grep -v '^\[' $(INTEGRATION_OUT)/compare.log | tail -30; exit 1; }
+	grep '^INTEGRATION' $(INTEGRATION_OUT)/compare.log
+	cat $(foreach corner,$(INTEGRATION_CORNERS) compare,$(INTEGRATION_OUT)/$(corner).log) | grep '^INTEGRATION' \
+	    > $(INTEGRATION_OUT)/summary.txt
+
+# A copy of the views with one output pin renamed in the fast model must fail the check, and fail on that pin.
+BAD_PIN ?= host_tx_valid
+integration-check-bad: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES))
+	rm -rf $(INTEGRATION_DIR)/bad_views
+	mkdir -p $(INTEGRATION_DIR)/bad_views
+	cp $(addprefix $(HANDOFF_SET)/,$(filter-out %.spef,$(VIEW_FILES))) $(INTEGRATION_DIR)/bad_views
+	sed -i '0,/pin *( *"\?$(BAD_PIN)"\? *)/s//pin ($(BAD_PIN)_renamed)/' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_fast.lib
+	grep -q '$(BAD_PIN)_renamed' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_fast.lib
+	if $(MAKE) --no-print-directory integration-check INTEGRATION_VIEWS=$(INTEGRATION_DIR)/bad_views \
+	        INTEGRATION_OUT=$(INTEGRATION_DIR)/bad > $(INTEGRATION_DIR)/bad.log 2>&1; then \
+	    echo "integration-check-bad: the check passed a model with $(BAD_PIN) renamed"; exit 1; \
+	fi
+	grep '^INTEGRATION FAIL' $(INTEGRATION_DIR)/bad.log | head -10
+	grep -q '^INTEGRATION FAIL.*$(BAD_PIN)' $(INTEGRATION_DIR)/bad.log
+	echo "integration-check-bad: the check failed on the renamed pin, as it must"
+
+# MANIFEST
+$(HANDOFF_SET)/MANIFEST.txt: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES) $(DESIGN).gds $(DESIGN)_scan_chains.txt) \
+        handoff-hold integration-check scripts/handoff_manifest.py
+	cp $(INTEGRATION_OUT)/summary.txt $(HANDOFF_SET)/integration_check.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF_SET) --design $(DESIGN) --build $(BUILD)

@@ -1,0 +1,409 @@
+set design $::env(DESIGN)
+set views $::env(INTEGRATION_VIEWS)
+set out $::env(INTEGRATION_OUT)
+set problems 0
+
+proc problem {text} {
+    incr ::problems
+    if {$::problems <= 40} {
+        puts "INTEGRATION FAIL: $text"
+    }
+}
+
+proc finish {what} {
+    if {$::problems > 40} {
+        puts "INTEGRATION FAIL: [expr {$::problems - 40}] more problems"
+    }
+    if {$::problems} {
+        exit 1
+    }
+    puts "INTEGRATION PASS: $what"
+}
+
+proc read_lines {path} {
+    set file [open $path]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+    return $lines
+}
+
+proc write_lines {path lines} {
+    set file [open $path w]
+    puts $file [join [lsort -unique $lines] "\n"]
+    close $file
+}
+
+# CORNERS AGAINST EACH OTHER
+# The pins and arcs written by each corner's session must agree, and the latest and earliest clock-to-output of the
+# models must fall from ss to tt to ff. A model written with several corners' Liberty loaded would break the last rule.
+if {[info exists ::env(INTEGRATION_COMPARE)]} {
+    set corners $::env(INTEGRATION_COMPARE)
+    set reference [lindex $corners 0]
+    foreach kind {pins arcs} {
+        set expected [read_lines $out/${kind}_$reference.txt]
+        if {![llength $expected]} {
+            problem "$out/${kind}_$reference.txt is empty"
+        }
+        foreach corner [lrange $corners 1 end] {
+            set found [read_lines $out/${kind}_$corner.txt]
+            foreach line $expected {
+                if {$line ni $found} {
+                    problem "$kind: '$line' of the $reference model is missing at $corner"
+                }
+            }
+            foreach line $found {
+                if {$line ni $expected} {
+                    problem "$kind: '$line' of the $corner model is missing at $reference"
+                }
+            }
+        }
+    }
+    set previous ""
+    foreach corner $corners {
+        lassign [read_lines $out/clock_to_output_$corner.txt] late early
+        puts [format "INTEGRATION %-8s clock to output, latest %.3f ns, earliest %.3f ns" $corner $late $early]
+        if {$previous ne "" && !($late < $previous_late && $early < $previous_early)} {
+            problem "the $corner model's clock to output ($late, $early ns) is not below the $previous model's\
+                     ($previous_late, $previous_early ns)"
+        }
+        set previous $corner
+        set previous_late $late
+        set previous_early $early
+    }
+    finish "pins and arcs agree at $corners, clock to output falls from $reference to $previous"
+    exit 0
+}
+
+set corner $::env(INTEGRATION_CORNER)
+set cell_liberty [dict get {slow SLOW_LIB typical TYPICAL_LIB fast FAST_LIB} $corner]
+
+# NETLIST PORTS
+# Read from the text, since the block's own model names the same module.
+set file [open $views/$design.v]
+set text [read $file]
+close $file
+if {![regexp -indices "\\mmodule\\s+$design\\M" $text module_start]} {
+    error "no module $design in $views/$design.v"
+}
+set body [string range $text [lindex $module_start 1] end]
+set body [string range $body 0 [string first endmodule $body]-1]
+set netlist_bits {}
+set netlist_buses {}
+foreach {match direction range high low names} \
+        [regexp -all -inline {\m(input|output|inout)\s+(\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);} $body] {
+    foreach name [split $names ,] {
+        set name [string trim $name]
+        if {$range eq ""} {
+            dict set netlist_bits $name $direction
+        } else {
+            dict set netlist_buses $name "\[$high:$low\]"
+            for {set index [expr {min($high, $low)}]} {$index <= max($high, $low)} {incr index} {
+                dict set netlist_bits "$name\[$index\]" $direction
+            }
+        }
+    }
+}
+if {![dict size $netlist_bits]} {
+    error "no port declared in module $design of $views/$design.v"
+}
+
+# Nets that some instance or assignment uses, to tell an unloaded input from a missing arc. The port list and the
+# declarations are left out first.
+set statements [string range $body [string first ";" $body]+1 end]
+regsub -all {\m(input|output|inout|wire)\s[^;]*;} $statements {} statements
+set used {}
+foreach {match net} [regexp -all -inline {[(\{,=]\s*([^\s()\{\},;=]+)} $statements] {
+    dict set used [string trimleft $net \\] 1
+}
+
+# ABSTRACT
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $views/$design.lef
+set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL"} {
+    error "$views/$design.lef has no macro $design"
+}
+set power_pins 0
+set lef_bits {}
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+        incr power_pins
+        continue
+    }
+    dict set lef_bits [$mterm getName] [string tolower [$mterm getIoType]]
+}
+if {!$power_pins} {
+    problem "abstract: no power or ground pin"
+}
+
+# TIMING MODEL
+read_liberty $::env($cell_liberty)
+read_liberty $views/${design}_$corner.lib
+set model [lindex [get_lib_cells ${design}_$corner/$design] 0]
+if {$model eq ""} {
+    error "$views/${design}_$corner.lib has no cell $design in library ${design}_$corner"
+}
+set liberty_bits {}
+set liberty_buses {}
+foreach pin [get_lib_pins ${design}_$corner/$design/*] {
+    if {[$pin is_pwr_gnd]} {
+        continue
+    }
+    set direction [string map {bidirect inout} [get_property $pin direction]]
+    if {[$pin is_bus]} {
+        regexp {^([^\[]+)(\[.*\])$} [$pin bus_name] -> name range
+        dict set liberty_buses $name $range
+    } else {
+        dict set liberty_bits [get_name $pin] $direction
+    }
+}
+
+# PINS
+# Bit by bit with directions, then each bus's range.
+foreach {view bits} [list abstract $lef_bits "$corner model" $liberty_bits] {
+    dict for {name direction} $netlist_bits {
+        if {![dict exists $bits $name]} {
+            problem "$view: netlist port $name is missing"
+        } elseif {[dict get $bits $name] ne $direction} {
+            problem "$view: $name is [dict get $bits $name], the netlist's port is $direction"
+        }
+    }
+    dict for {name direction} $bits {
+        if {![dict exists $netlist_bits $name]} {
+            problem "$view: pin $name is no port of the netlist"
+        }
+    }
+}
+dict for {name range} $netlist_buses {
+    if {![dict exists $liberty_buses $name]} {
+        problem "$corner model: bus $name$range of the netlist is no bus"
+    } elseif {[dict get $liberty_buses $name] ne $range} {
+        problem "$corner model: bus $name is [dict get $liberty_buses $name], the netlist's is $range"
+    }
+}
+dict for {name range} $liberty_buses {
+    if {![dict exists $netlist_buses $name]} {
+        problem "$corner model: bus $name$range is no bus of the netlist"
+    }
+}
+set pin_lines {}
+dict for {name direction} $liberty_bits {
+    lappend pin_lines "$name $direction"
+}
+dict for {name range} $liberty_buses {
+    lappend pin_lines "$name$range bus"
+}
+write_lines $out/pins_$corner.txt $pin_lines
+
+# ARCS
+# Setup and hold checks on the inputs and clock-to-output on the outputs, with the clock of each.
+set arc_lines {}
+set roles {}
+set related {}
+foreach arc_set [$model timing_arc_sets] {
+    set from [expr {[$arc_set from] eq "NULL" ? "-" : [get_name [$arc_set from]]}]
+    set to [get_name [$arc_set to]]
+    set role [$arc_set role]
+    lappend arc_lines "$from $to $role"
+    dict lappend roles $to $role
+    if {$role in {setup {Reg Clk to Q}}} {
+        dict lappend related $to $from
+    }
+}
+write_lines $out/arcs_$corner.txt $arc_lines
+
+# Constants, clocks and hold exceptions of the functional constraints, taken by running them in an interpreter of
+# their own in which every other command does nothing.
+set constraints [interp create -safe]
+$constraints eval {
+    set constant {}
+    set clocks {}
+    set no_hold {}
+    set count 0
+    proc unknown {args} {}
+    proc get_ports {names} { lmap name $names { set ::port([incr ::count]) $name; string cat port $::count } }
+    proc ports {objects} { lmap handle [regexp -all -inline {port\d+} $objects] { set ::port([string range $handle 4 end]) } }
+    proc set_case_analysis {value objects} { lappend ::constant {*}[ports $objects] }
+    proc create_clock {args} { lappend ::clocks {*}[ports [lindex $args end]] }
+    proc set_false_path {args} {
+        if {"-hold" in $args && [set at [lsearch $args -from]] >= 0} {
+            lappend ::no_hold {*}[ports [lindex $args $at+1]]
+        }
+    }
+}
+foreach mode {func shift} {
+    set file [open $views/${design}_$mode.sdc]
+    $constraints eval [read $file]
+    close $file
+    set mode_clocks($mode) [$constraints eval {set clocks}]
+    $constraints eval {set clocks {}}
+}
+set constant [$constraints eval {set constant}]
+set no_hold [$constraints eval {set no_hold}]
+interp delete $constraints
+set clocks $mode_clocks(func)
+if {![llength $clocks]} {
+    problem "$views/${design}_func.sdc creates no clock"
+}
+
+# Every input that the functional mode uses needs a setup check, and a hold check unless the constraints waive hold
+# from it. Constants, the shift clock and unloaded inputs have none.
+set launched {}
+set captured {}
+set untimed {}
+dict for {name direction} $liberty_bits {
+    if {![dict exists $netlist_bits $name] || $name in $clocks} {
+        continue
+    }
+    set pin_roles [expr {[dict exists $roles $name] ? [dict get $roles $name] : {}}]
+    if {$direction eq "input"} {
+        if {$name in $constant || $name in $mode_clocks(shift) || ![dict exists $used $name]} {
+            lappend untimed $name
+            if {[llength $pin_roles]} {
+                problem "$corner model: $name has arcs, though the functional mode holds it constant or leaves it unused"
+            }
+            continue
+        }
+        if {"setup" ni $pin_roles} {
+            problem "$corner model: input $name has no setup arc"
+            continue
+        }
+        if {"hold" ni $pin_roles && $name ni $no_hold} {
+            problem "$corner model: input $name has no hold arc and the constraints do not waive its hold"
+        }
+        dict set launched $name [lindex [dict get $related $name] 0]
+    } else {
+        if {"Reg Clk to Q" ni $pin_roles} {
+            problem "$corner model: output $name has no clock-to-output arc"
+            continue
+        }
+        dict set captured $name [lindex [dict get $related $name] 0]
+    }
+}
+foreach clock $clocks {
+    if {![dict exists $liberty_bits $clock]} {
+        continue
+    }
+    set from_clock [lsearch -all -inline -glob $arc_lines "$clock *"]
+    if {![llength $from_clock]} {
+        problem "$corner model: clock $clock starts no arc"
+    }
+}
+
+# WRAPPER
+# Each clocked input is driven by a register on its clock at the top, each output is caught by one, and the other
+# pins are driven from top ports directly. Buses are connected whole, most significant bit first.
+set ports {}
+set body {}
+set bit_nets {}
+set capture_pins {}
+foreach clock $clocks {
+    lappend ports "input $clock" "input ${clock}_data"
+}
+set register 0
+dict for {name clock} $launched {
+    dict set bit_nets $name launch_$register
+    lappend body "  wire launch_$register;" \
+        "  sky130_fd_sc_hd__dfxtp_1 launch_reg_$register (.CLK($clock), .D(${clock}_data), .Q(launch_$register));"
+    incr register
+}
+dict for {name clock} $captured {
+    dict set bit_nets $name capture_$register
+    lappend body "  wire capture_$register;" \
+        "  sky130_fd_sc_hd__dfxtp_1 capture_reg_$register (.CLK($clock), .D(capture_$register), .Q());"
+    dict set capture_pins $name capture_reg_$register/D
+    incr register
+}
+dict for {name direction} $liberty_bits {
+    if {![dict exists $netlist_bits $name] || [dict exists $bit_nets $name]} {
+        continue
+    }
+    if {$name in $clocks} {
+        dict set bit_nets $name $name
+    } else {
+        set top top_[regsub -all {\W} $name _]
+        lappend ports "$direction $top"
+        dict set bit_nets $name $top
+    }
+}
+set connections {}
+dict for {name net} $bit_nets {
+    if {![regexp {^(.+)\[\d+\]$} $name -> bus] || ![dict exists $liberty_buses $bus]} {
+        lappend connections "    .$name\($net\)"
+    }
+}
+dict for {bus range} $liberty_buses {
+    scan $range {[%d:%d]} high low
+    set step [expr {$high >= $low ? -1 : 1}]
+    set nets {}
+    for {set index $high} {$index != $low + $step} {incr index $step} {
+        if {[dict exists $bit_nets "$bus\[$index\]"]} {
+            lappend nets [dict get $bit_nets "$bus\[$index\]"]
+        } else {
+            lappend nets "1'b0"
+        }
+    }
+    lappend connections "    .$bus\({[join $nets {, }]}\)"
+}
+set wrapper $out/wrapper_$corner.v
+set file [open $wrapper w]
+puts $file "module ${design}_wrapper ([join [lmap port $ports {lindex $port 1}] {, }]);"
+foreach port $ports {
+    puts $file "  $port;"
+}
+puts $file [join $body "\n"]
+puts $file "  $design u_block ("
+puts $file "[join $connections ",\n"]);"
+puts $file "endmodule"
+close $file
+
+read_verilog $wrapper
+link_design ${design}_wrapper
+
+# TIMING
+# The block's clocks as the functional constraints create them, propagated so the model's insertion counts.
+set file [open $views/${design}_func.sdc]
+foreach line [split [read $file] "\n"] {
+    if {[string match "create_clock *" $line]} {
+        eval $line
+    }
+}
+close $file
+set_propagated_clock [all_clocks]
+foreach clock $clocks {
+    set_input_delay 0.0 -clock $clock [get_ports ${clock}_data]
+}
+
+set infinite 1e29
+dict for {name clock} $launched {
+    set pin [get_pins "u_block/$name"]
+    if {[get_property $pin slack_max] > $infinite} {
+        problem "$corner: setup at input $name is unconstrained"
+    }
+    if {$name ni $no_hold && [get_property $pin slack_min] > $infinite} {
+        problem "$corner: hold at input $name is unconstrained"
+    }
+}
+set late 0.0
+set early 1e30
+dict for {name clock} $captured {
+    set pin [get_pins [dict get $capture_pins $name]]
+    if {[get_property $pin slack_max] > $infinite || [get_property $pin slack_min] > $infinite} {
+        problem "$corner: the register that catches output $name is unconstrained"
+    }
+    set block_pin [get_pins "u_block/$name"]
+    set late [expr {max($late, [get_property $block_pin arrival_max_rise], [get_property $block_pin arrival_max_fall])}]
+    set early [expr {min($early, [get_property $block_pin arrival_min_rise], [get_property $block_pin arrival_min_fall])}]
+}
+set file [open $out/clock_to_output_$corner.txt w]
+puts $file [format "%.4f\n%.4f" $late $early]
+close $file
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "INTEGRATION %-8s %d pins, %d arcs, %d inputs and %d outputs timed, worst setup %.3f ns, worst hold %.3f ns" \
+    $corner [dict size $liberty_bits] [llength $arc_lines] [dict size $launched] [dict size $captured] \
+    $setup $hold]
+puts "INTEGRATION $corner inputs held constant, shift clock or unloaded, so untimed: [lsort -dictionary $untimed]"
+finish "$corner: abstract and model match the netlist's [dict size $netlist_bits] ports, every used pin timed"
