@@ -78,15 +78,107 @@ dict for {clock root} $domain_roots {
     puts [format "%s mux %s locked at %.1f %.1f um" $clock [$mux getName] [microns $x] [microns $y]]
 }
 
+# CLOCK GATES AS LEAVES
+# A clock gate drives the registers of one FIFO entry, spread by the placer over several hundred microns, and the
+# tree builder put two buffer levels behind each gate. Each gate is split into copies that drive compact clusters of
+# at most 16 registers directly, so the gate is the last stage before its registers. The clusters come from halving
+# the sinks across their longer side until each is small enough; each copy stands at its cluster's centre.
+set gate_cluster_size 16
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+
+proc sink_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+proc split_sinks {sinks size} {
+    if {[llength $sinks] <= $size} {
+        return [list $sinks]
+    }
+    set xs [lmap iterm $sinks {lindex [sink_xy $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [sink_xy $iterm] 1}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set keyed [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [sink_xy $iterm] $axis] $iterm}]]
+    set half [expr {[llength $keyed] / 2}]
+    set low [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
+    set high [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
+    return [concat [split_sinks $low $size] [split_sinks $high $size]]
+}
+
+set gate_copies 0
+foreach gate [$block getInsts] {
+    if {![is_clock_gate $gate]} {
+        continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks [lmap iterm [$gated getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    set clusters [split_sinks $sinks $gate_cluster_size]
+    $gate swapMaster $gate_master
+    set index 0
+    foreach cluster $clusters {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $cluster {
+            lassign [sink_xy $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $cluster]}]
+        set y [expr {$sum_y / [llength $cluster]}]
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy$index]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$gated getName]_copy$index]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach iterm $cluster {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock gates: $gate_copies copies made, at most $gate_cluster_size registers behind each"
+detailed_placement
+
 # TREES
-# clkbuf_16 carries the trunk from the southwest corner; the leaves take the smaller clock buffers. Leaves of up to
-# 40 registers within 150 um keep the tree two levels shallower than the builder's own clusters of 6 to 9. The wide
-# rule goes on the trunk after the tree is built, since timing repair has been seen to stop on a tree built under it.
+# A trunk of strong clock buffers carries each domain from its mux to taps at the centres of its sink groups, and
+# the tree builder works below the taps only. Leaves of up to 40 registers within 150 um keep the local trees
+# shallow. The wide rule goes on the trunk after the tree is built, since timing repair has been seen to stop on a
+# tree built under it.
+source flow/clock_trunk.tcl
+set tree_nets {}
+set domain_taps {}
+dict for {clock root} $domain_roots {
+    set taps [build_trunk $clock $root]
+    dict set domain_taps $clock [lmap net $taps {$net getName}]
+    set tree_nets [concat $tree_nets $taps]
+}
+detailed_placement
+set trunk_cells [lmap inst [$block getInsts] {
+    expr {[string match "*_trunk_*" [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set_dont_touch [get_cells $trunk_cells]
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
+    -sink_clustering_size 40 -sink_clustering_max_diameter 150 -distance_between_buffers 1000 \
+    -clk_nets [lmap net $tree_nets {$net getName}] \
     -apply_ndr none {*}[hook_options clock_tree_synthesis]
+unset_dont_touch [get_cells $trunk_cells]
 dict for {clock root} $domain_roots {
     unset_dont_touch [get_cells [[[driver_of $root] getInst] getName]]
 }
@@ -125,6 +217,23 @@ detailed_placement
 
 estimate_parasitics -placement
 hook_step tree_built
+
+# TAPS
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FUNC_SDC)
+estimate_parasitics -placement
+foreach round {1 2} {
+    set pads 0
+    dict for {clock root} $domain_roots {
+        set nets [lmap name [dict get $domain_taps $clock] {$block findNet $name}]
+        incr pads [balance_taps $clock $nets sky130_fd_sc_hd__clkbuf_2 0.16]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    if {$pads == 0} {
+        break
+    }
+}
 
 # CORE AND AXI INSERTION
 # The two clocks share timed paths, so the earlier tree is delayed at its root by clock buffers until the mean
