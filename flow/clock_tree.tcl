@@ -155,30 +155,26 @@ puts "clock gates: $gate_copies copies made, at most $gate_cluster_size register
 detailed_placement
 
 # TREES
-# A trunk of strong clock buffers carries each domain from its mux to taps at the centres of its sink groups, and
-# the tree builder works below the taps only. Leaves of up to 40 registers within 150 um keep the local trees
-# shallow. The wide rule goes on the trunk after the tree is built, since timing repair has been seen to stop on a
-# tree built under it.
+# Each domain's tree is laid out here rather than by the tree builder, whose binary levels put eleven stages between
+# the corner and the farthest registers. From the clock mux: a root buffer, a trunk of strong buffers to taps at the
+# centres of groups of branches, branch buffers over clusters of leaves and clock gates, and leaf buffers over
+# clusters of registers. Leaves of up to 24 registers within 120 um and branches of up to 10 leaves within 500 um
+# keep each stage's load near what a clkbuf_8 or a clkbuf_16 drives at ss.
 source flow/clock_trunk.tcl
-set tree_nets {}
+set leaf_size 24
+set leaf_span 120.0
+set branch_size 10
+set branch_span 500.0
+set tap_size 6
+set tap_span 1200.0
 set domain_taps {}
 dict for {clock root} $domain_roots {
-    set taps [build_trunk $clock $root]
+    set taps [build_own_tree $clock $root]
     dict set domain_taps $clock [lmap net $taps {$net getName}]
-    set tree_nets [concat $tree_nets $taps]
 }
 detailed_placement
-set trunk_cells [lmap inst [$block getInsts] {
-    expr {[string match "*_trunk_*" [$inst getName]] ? [$inst getName] : [continue]}
-}]
-set_dont_touch [get_cells $trunk_cells]
+set_propagated_clock [all_clocks]
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_size 40 -sink_clustering_max_diameter 150 -distance_between_buffers 1000 \
-    -clk_nets [lmap net $tree_nets {$net getName}] \
-    -apply_ndr none {*}[hook_options clock_tree_synthesis]
-unset_dont_touch [get_cells $trunk_cells]
 dict for {clock root} $domain_roots {
     unset_dont_touch [get_cells [[[driver_of $root] getInst] getName]]
 }
@@ -234,6 +230,10 @@ foreach round {1 2} {
         break
     }
 }
+set clock_cells [lmap inst [$block getInsts] {
+    expr {[regexp {_(trunk|branch|leaf|pad)} [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set_dont_touch [get_cells $clock_cells]
 
 # CORE AND AXI INSERTION
 # The two clocks share timed paths, so the earlier tree is delayed at its root by clock buffers until the mean

@@ -246,3 +246,84 @@ proc balance_taps {clock tap_nets pad_cell pad_delay} {
     return $pads
 }
 
+# LEAVES AND BRANCHES
+# Below the trunk the tree has two levels of its own: leaf buffers at the centres of clusters of registers, and
+# branch buffers at the centres of clusters of leaves and clock gates. Clock gates drive their registers directly,
+# so they stand at the leaf level.
+proc place_clock_cell {master_name name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [microns [$core xMin]]), [microns [$core xMax]] - 10)}]
+    set y [expr {min(max($y, [microns [$core yMin]]), [microns [$core yMax]] - 10)}]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Each cluster of terms gets a driver of its own at its centre; returns the drivers' input terms.
+proc drive_clusters {clock level items size span master_of} {
+    set inputs {}
+    set index 0
+    foreach cluster [halve $items $size $span] {
+        set iterms [lmap item $cluster {lindex $item 2}]
+        lassign [centroid $iterms] x y
+        set inst [place_clock_cell [{*}$master_of [llength $iterms]] ${clock}_${level}_[incr index] $x $y]
+        set net [[$inst findITerm X] getNet]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend inputs [$inst findITerm A]
+    }
+    puts "$clock: $index $level buffers"
+    return $inputs
+}
+
+proc leaf_master {count} {
+    return [expr {$count > 8 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+}
+
+proc branch_master {count} {
+    return sky130_fd_sc_hd__clkbuf_16
+}
+
+proc located {iterms} {
+    return [lmap iterm $iterms {concat [sink_location $iterm] [list $iterm]}]
+}
+
+# The whole tree of one domain below its root net; returns the tap nets.
+proc build_own_tree {clock root} {
+    global leaf_size leaf_span branch_size branch_span tap_size tap_span
+    global trunk_count trunk_boxes
+    set registers {}
+    set gates {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        if {[is_clock_gate [$iterm getInst]]} {
+            lappend gates $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    set leaves [drive_clusters $clock leaf [located $registers] $leaf_size $leaf_span leaf_master]
+    set branches [drive_clusters $clock branch [located [concat $leaves $gates]] $branch_size $branch_span branch_master]
+    set groups [lmap group [halve [located $branches] $tap_size $tap_span] {lmap item $group {lindex $item 2}}]
+
+    set trunk_count 0
+    set trunk_boxes [trunk_macro_boxes]
+    lassign [[[driver_of $root] getInst] getLocation] x0 y0
+    set x0 [microns $x0]
+    set y0 [microns $y0]
+    set first [place_trunk_buffer ${clock}_trunk_root $x0 $y0]
+    [$first findITerm A] connect $root
+    set taps {}
+    trunk_branch $clock [[$first findITerm X] getNet] $x0 $y0 $groups taps
+    puts "$clock trunk: $trunk_count buffers and the root buffer, [llength $taps] taps"
+    return $taps
+}
