@@ -3,8 +3,9 @@ proc hook_options {step} {
     switch -- $step {
         clock_tree_synthesis {
             # Without a bound the tree builder spends skew on timing. The slew aim at ss stays under the 150 ps clock
-            # pin limit at tt. The flow copies the clock gates itself, so the tree builder copies none.
-            return {-max_skew 0.4 -max_slew 0.21 -no_gate_clones}
+            # pin limit at tt. Each clock gate is copied for the leaf clusters it drives, so the gates sit at the leaf
+            # level and a gated branch is no deeper than a free one; the flow keeps the clock muxes from being copied.
+            return {-max_skew 0.4 -max_slew 0.21 -clone_clock_gates}
         }
         default {
             return {}
