@@ -78,103 +78,15 @@ dict for {clock root} $domain_roots {
     puts [format "%s mux %s locked at %.1f %.1f um" $clock [$mux getName] [microns $x] [microns $y]]
 }
 
-# CLOCK GATES AS LEAVES
-# A clock gate drives the registers of one FIFO entry, spread by the placer over several hundred microns, and the
-# tree builder put two buffer levels behind each gate. Each gate is split into copies that drive compact clusters of
-# at most 16 registers directly, so the gate is the last stage before its registers. The clusters come from halving
-# the sinks across their longer side until each is small enough; each copy stands at its cluster's centre.
-set gate_cluster_size 16
-set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
-
-proc sink_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-    }
-    return [list $x $y]
-}
-
-proc split_sinks {sinks size} {
-    if {[llength $sinks] <= $size} {
-        return [list $sinks]
-    }
-    set xs [lmap iterm $sinks {lindex [sink_xy $iterm] 0}]
-    set ys [lmap iterm $sinks {lindex [sink_xy $iterm] 1}]
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$span_x >= $span_y ? 0 : 1}]
-    set keyed [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [sink_xy $iterm] $axis] $iterm}]]
-    set half [expr {[llength $keyed] / 2}]
-    set low [lmap pair [lrange $keyed 0 [expr {$half - 1}]] {lindex $pair 1}]
-    set high [lmap pair [lrange $keyed $half end] {lindex $pair 1}]
-    return [concat [split_sinks $low $size] [split_sinks $high $size]]
-}
-
-set gate_copies 0
-foreach gate [$block getInsts] {
-    if {![is_clock_gate $gate]} {
-        continue
-    }
-    set gated [[$gate findITerm GCLK] getNet]
-    set sinks [lmap iterm [$gated getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-    set clusters [split_sinks $sinks $gate_cluster_size]
-    $gate swapMaster $gate_master
-    set index 0
-    foreach cluster $clusters {
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $cluster {
-            lassign [sink_xy $iterm] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set x [expr {$sum_x / [llength $cluster]}]
-        set y [expr {$sum_y / [llength $cluster]}]
-        if {$index == 0} {
-            set copy $gate
-        } else {
-            set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy$index]
-            foreach pin {CLK GATE SCE} {
-                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set net [odb::dbNet_create $block [$gated getName]_copy$index]
-            $net setSigType CLOCK
-            [$copy findITerm GCLK] connect $net
-            foreach iterm $cluster {
-                $iterm disconnect
-                $iterm connect $net
-            }
-            incr gate_copies
-        }
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        incr index
-    }
-}
-puts "clock gates: $gate_copies copies made, at most $gate_cluster_size registers behind each"
-detailed_placement
-
 # TREES
-# Each domain's tree is laid out here rather than by the tree builder, whose binary levels put eleven stages between
-# the corner and the farthest registers. From the clock mux: a root buffer, a trunk of strong buffers to taps at the
-# centres of groups of branches, branch buffers over clusters of leaves and clock gates, and leaf buffers over
-# clusters of registers. Leaves of up to 24 registers within 120 um and branches of up to 10 leaves within 500 um
-# keep each stage's load near what a clkbuf_8 or a clkbuf_16 drives at ss.
-source flow/clock_trunk.tcl
-set leaf_size 24
-set leaf_span 120.0
-set branch_size 10
-set branch_span 500.0
-set tap_size 6
-set tap_span 1200.0
-set domain_taps {}
-dict for {clock root} $domain_roots {
-    set taps [build_own_tree $clock $root]
-    dict set domain_taps $clock [lmap net $taps {$net getName}]
-}
-detailed_placement
-set_propagated_clock [all_clocks]
+# clkbuf_16 carries the trunk from the southwest corner; the leaves take the smaller clock buffers. Leaves of up to
+# 40 registers within 150 um keep the tree two levels shallower than the builder's own clusters of 6 to 9. The wide
+# rule goes on the trunk after the tree is built, since timing repair has been seen to stop on a tree built under it.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
+    -apply_ndr none {*}[hook_options clock_tree_synthesis]
 dict for {clock root} $domain_roots {
     unset_dont_touch [get_cells [[[driver_of $root] getInst] getName]]
 }
@@ -213,27 +125,6 @@ detailed_placement
 
 estimate_parasitics -placement
 hook_step tree_built
-
-# TAPS
-set ::clock_tree_built 1
-read_sdc -mode func $::env(FUNC_SDC)
-estimate_parasitics -placement
-foreach round {1 2} {
-    set pads 0
-    dict for {clock root} $domain_roots {
-        set nets [lmap name [dict get $domain_taps $clock] {$block findNet $name}]
-        incr pads [balance_taps $clock $nets sky130_fd_sc_hd__clkbuf_2 0.16]
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    if {$pads == 0} {
-        break
-    }
-}
-set clock_cells [lmap inst [$block getInsts] {
-    expr {[regexp {_(trunk|branch|leaf|pad)} [$inst getName]] ? [$inst getName] : [continue]}
-}]
-set_dont_touch [get_cells $clock_cells]
 
 # CORE AND AXI INSERTION
 # The two clocks share timed paths, so the earlier tree is delayed at its root by clock buffers until the mean
