@@ -75,10 +75,10 @@ clock-report:
 	    && exit $$status
 
 # HOLD BUFFERS
-# One session for each corner on its own extraction of the stage, then the buffers' classes over all corners. The
-# final stage writes no typical extraction yet; HOLD_TYPICAL_REQUIRED=1 adds tt, which then fails without one.
+# One session for each corner on its own extraction of the stage, then the buffers' classes over all corners.
+# HOLD_TYPICAL_REQUIRED=0 leaves tt out, for a stage that has no typical extraction.
 HOLD_SPEF_DIR ?= $(BUILD)/$(HOLD_STAGE)/spef
-HOLD_TYPICAL_REQUIRED ?= 0
+HOLD_TYPICAL_REQUIRED ?= 1
 HOLD_CORNERS = ss $(if $(filter 1,$(HOLD_TYPICAL_REQUIRED)),tt) ff
 HOLD_AREA_LIMIT ?=
 hold-report:

@@ -53,8 +53,8 @@ proc open_stage {name} {
 }
 
 # EXTRACTION
-# The kit's rules: maximum RC for the slow corner, minimum for the fast one and nominal for typical views. Each
-# corner's SPEF is written to the directory given, then read back for the scenes of both modes.
+# The kit's rules: maximum RC for the slow corner, minimum for the fast one and nominal for typical. Each corner's
+# SPEF is written to the directory given; slow and fast are read back for the scenes of both modes.
 proc extract_spef {rc file} {
     extract_parasitics -ext_model_file $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
     write_spef $file
@@ -64,6 +64,7 @@ proc time_extracted {directory} {
     file mkdir $directory
     extract_spef max $directory/$::env(DESIGN)_slow.spef
     extract_spef min $directory/$::env(DESIGN)_fast.spef
+    extract_spef nom $directory/$::env(DESIGN)_typical.spef
     foreach corner {slow fast} {
         foreach mode {func shift} {
             read_spef -corner ${mode}_$corner $directory/$::env(DESIGN)_$corner.spef

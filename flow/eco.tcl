@@ -34,6 +34,27 @@ foreach net [$block getNets] {
     }
 }
 
+# CORE AND AXI INSERTION
+# The two trees are balanced on placement estimates when they are built and drift apart in routing (0.39 ns at ss in
+# signoff4, core_clk the later). On the extracted wires the axi_clk tree gets clock buffers after its mux until the
+# mean arrivals at ss lie within about 0.1 ns. A clkbuf_2 there adds about 0.16 ns at ss and 0.06 ns at ff, where
+# the two differ by less to begin with, so the difference stays under the limit at ff and tt as well.
+set core_axi [expr {[mean_clock_arrival core_clk func_slow] - [mean_clock_arrival axi_clk func_slow]}]
+set core_axi_fast [expr {[mean_clock_arrival core_clk func_fast] - [mean_clock_arrival axi_clk func_fast]}]
+set pads [expr {$core_axi > 0.2 ? round(($core_axi - 0.05) / 0.16) : 0}]
+puts [format "core_clk - axi_clk on the routed wires: %.3f ns at ss, %.3f ns at ff; %d buffers added to axi_clk" \
+    $core_axi $core_axi_fast $pads]
+if {$core_axi < -0.2} {
+    error [format "axi_clk arrives %.3f ns after core_clk at ss" [expr {-$core_axi}]]
+}
+set axi_mux [$block findInst u_axi_clock_mux.mux_cell]
+lassign [$axi_mux getLocation] mux_x mux_y
+for {set pad 0} {$pad < $pads} {incr pad} {
+    insert_buffer -net [[[$axi_mux findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+        -buffer_name axi_clk_routed_balance -net_name axi_clk_routed_balanced \
+        -location [list [microns $mux_x] [microns $mux_y]]
+}
+
 # REPAIR
 global_route -start_incremental
 # The scan enable is held by case analysis in both modes, which hides its tree from repair, and timing repair

@@ -17,23 +17,16 @@ unset_timing_derate
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The flow's extraction for the corner (maximum RC for the slow one, minimum for the fast one) when it wrote one,
-# else an estimate from the placement.
+# The flow's extraction for the corner: maximum RC for the slow one, nominal for typical, minimum for the fast one.
+# A corner without its extraction fails; placement estimates would read some 0.3 ns early at ss.
 set corner $::env(CORNER)
-set parasitics "estimated from placement"
 set extraction [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
-foreach name [list $::env(DESIGN)_$corner.spef $::env(DESIGN)_$extraction.spef] {
-    set spef [file join $::env(CHECK_SPEF_DIR) $name]
-    if {[file exists $spef]} {
-        read_spef $spef
-        set parasitics "extracted ($spef)"
-        break
-    }
+set spef [file join $::env(CHECK_SPEF_DIR) $::env(DESIGN)_$extraction.spef]
+if {![file exists $spef]} {
+    error "no extraction for $corner: $spef"
 }
-if {$parasitics eq "estimated from placement"} {
-    source $::env(RC_TCL)
-    estimate_parasitics -placement
-}
+read_spef $spef
+set parasitics "extracted ($spef)"
 
 # INSERTION DELAY
 # A domain's sinks are the clock pins of its registers: flip-flops, latches (lockup latches count with the clock

@@ -55,6 +55,8 @@ def main():
                 misses.append(f"{corner}: core_clk and axi_clk mean insertion differ by {difference:.3f} ns, over {pair_limit} ns")
         if parasitics:
             print(f"{corner:<14} parasitics {parasitics.group(1)}")
+        if not parasitics or not parasitics.group(1).startswith("extracted"):
+            misses.append(f"{corner}: the figures do not rest on an extraction")
 
     for miss in misses:
         print(f"CLOCK FAIL: {miss}")
