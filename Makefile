@@ -143,6 +143,11 @@ signoff-early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 # The whole sign-off on the final layout, then the project's own checks of what the command does not measure.
+# Every check runs, whatever an earlier one gave; the target fails if any of them failed. The run is recorded in
+# runs/signoff.csv unless SIGNOFF_RECORD is emptied.
+SIGNOFF_RECORD ?= --record
 signoff: final gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
-	$(MAKE) clock-report hold-report xcheck-netlist scan-sim SCAN_STAGE=final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k clock-report hold-report xcheck-netlist scan-sim SCAN_STAGE=final || status=1; \
+	exit $$status
