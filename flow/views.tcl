@@ -17,6 +17,10 @@ read_liberty $::env($liberty)
 foreach macro_liberty $::env(MACRO_LIBS) {
     read_liberty $macro_liberty
 }
+set cell_libraries [get_libs sky130_fd_sc_hd__*]
+if {[llength $cell_libraries] != 1} {
+    error "the $corner view needs one cell library, found [llength $cell_libraries]"
+}
 read_db $build/final/$::env(DESIGN).odb
 
 # The functional constraints without the driving cells, whose delay would enter every arc of the model; port budgets

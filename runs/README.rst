@@ -161,3 +161,39 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 751,367
      - signoff4.rst
+   * - tree11
+     - final, trunk to taps and tree builder below
+     - +0.901
+     - 0
+     - +0.140
+     - 78 (0)
+     - 0
+     - 
+     - tree11.rst
+   * - tree12
+     - final, tree laid out by the flow
+     - +1.071
+     - 0
+     - +0.132
+     - 74 (0)
+     - 0
+     - 
+     - tree12.rst
+   * - tree13
+     - final, gate copies on the stock tree
+     - +1.022
+     - 0
+     - +0.134
+     - 170 (0)
+     - 0
+     - 
+     - tree13.rst
+   * - eco2
+     - final, core_clk and axi_clk balanced on routed wires
+     - +0.860
+     - 0
+     - +0.142
+     - 164 (0)
+     - 0
+     - 
+     - eco2.rst
