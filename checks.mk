@@ -138,3 +138,30 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	    || { grep -v warning $(CHECK_DIR)/unit/$*.log | tail -20; exit 1; }
 	test "$$(tail -1 $(CHECK_DIR)/unit/$*.log)" = "UNIT PASS" || { tail -20 $(CHECK_DIR)/unit/$*.log; exit 1; }
 	echo "$*: UNIT PASS"
+
+# KNOWN RISKS
+# One session for each corner on its own extraction of the final layout, then the corners side by side.
+RISK_STAGE ?= final
+RISK_SPEF_DIR ?= $(BUILD)/$(RISK_STAGE)/spef
+RISK_CORNERS = ss tt ff
+RISK_SCAN_LOG ?= $(BUILD)/checks/scan_shift.log
+.PHONY: risk-report
+risk-report:
+	$(call need,TECH_LEF)
+	$(call need,PLACE_AND_ROUTE)
+	$(call need,COMMON_SDC)
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/risk_summary.txt $(foreach corner,$(RISK_CORNERS),$(CHECK_DIR)/risk_$(corner).txt)
+	test -f $(BUILD)/$(RISK_STAGE)/$(DESIGN).odb || { echo "risk-report: no $(BUILD)/$(RISK_STAGE)/$(DESIGN).odb"; exit 1; }
+	for corner in $(RISK_CORNERS); do \
+	    RISK_CORNER=$$corner RISK_DB=$(BUILD)/$(RISK_STAGE)/$(DESIGN).odb RISK_SPEF_DIR=$(RISK_SPEF_DIR) \
+	    RISK_DERATE_SDC=$(COMMON_SDC) RISK_FIGURES=$(CHECK_DIR)/risk_$$corner.txt \
+	        $(PLACE_AND_ROUTE) scripts/risk_report.tcl > $(CHECK_DIR)/risk_$$corner.log 2>&1 \
+	        || { grep -v '^\[' $(CHECK_DIR)/risk_$$corner.log | tail -20; echo "risk-report: $$corner failed"; exit 1; }; \
+	    grep '^risk figures' $(CHECK_DIR)/risk_$$corner.log; \
+	done
+	RISK_CORNERS="$(RISK_CORNERS)" RISK_CHECK_DIR=$(CHECK_DIR) RISK_SUMMARY=$(CHECK_DIR)/risk_summary.txt \
+	RISK_RUN="$(RISK_STAGE) layout of commit $$(git rev-parse --short HEAD)" RISK_SCAN_LOG=$(RISK_SCAN_LOG) \
+	RISK_SCAN_CHAINS=$(BUILD)/reports/scan_chains.txt \
+	    tclsh scripts/risk_report.tcl > $(CHECK_DIR)/risk_summary.log 2>&1 || { cat $(CHECK_DIR)/risk_summary.log; exit 1; }
+	cat $(CHECK_DIR)/risk_summary.txt
