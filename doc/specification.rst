@@ -925,8 +925,10 @@ extracted wires have added 0.3 to 0.5 ns on every tree we built. The 3.5 ns limi
 for ``core_clk`` with this library and outline. tt and ff meet it with a wide margin.
 
 ``rmii_ref`` and ``aon_clk`` are delayed on purpose at their roots until their mean arrival at ss lies within
-0.5 ns of ``core_clk``'s. In ``shift`` all four trees run from ``scan_clk`` and the tester times the port
-registers against its mean, so their arrivals have to lie within 0.8 ns of each other (2% of the 40 ns period).
+0.5 ns of ``core_clk``'s on placement estimates. In ``shift`` all four trees run from ``scan_clk`` and the tester
+times the port registers against its mean, so those registers have to lie within 0.8 ns of it (2% of the 40 ns
+period). On the extracted final layout the domain means in ``shift`` lie 0.86 ns apart at ss, ``aon_clk`` the
+earliest, and 0.42 ns at tt; the port registers themselves stay within the 0.8 ns.
 The price in ``func`` is a later ``rmii_ref`` at the receive pins, which hold buffers on those inputs pay (see the
 integration notes). ``axi_clk`` is built to the ``core_clk`` mean when the tree is built, and the ECO round pads it
 again on the routed, extracted wires, where the two had drifted 0.39 ns apart at ss.
