@@ -101,3 +101,46 @@ $(HANDOFF_SET)/MANIFEST.txt: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES) $(DESIGN)
         handoff-hold integration-check scripts/handoff_manifest.py
 	cp $(INTEGRATION_OUT)/summary.txt $(HANDOFF_SET)/integration_check.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF_SET) --design $(DESIGN) --build $(BUILD)
+
+# PORT TABLES
+# The pins of the final layout by edge, and the setup and hold slack left at each port group in both modes, one
+# session a corner. Neither target rebuilds the layout it reads.
+PORT_STAGE ?= final
+PORT_CORNERS := ss tt ff
+PORT_SPEF_DIR ?= $(BUILD)/$(PORT_STAGE)/spef
+PORT_COMMIT = $(shell git rev-parse --short HEAD)
+.PHONY: pin-table port-report
+
+pin-table:
+	test -f $(BUILD)/$(PORT_STAGE)/$(DESIGN).def || { echo "pin-table: no $(BUILD)/$(PORT_STAGE)/$(DESIGN).def"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/pin_table.py $(BUILD)/$(PORT_STAGE)/$(DESIGN).def --commit $(PORT_COMMIT) > $(CHECK_DIR)/pins.rst.tmp
+	mv $(CHECK_DIR)/pins.rst.tmp $(CHECK_DIR)/pins.rst
+
+port-report:
+	$(call need,TECH_LEF)
+	$(call need,PLACE_AND_ROUTE)
+	test -f $(BUILD)/$(PORT_STAGE)/$(DESIGN).odb || { echo "port-report: no $(BUILD)/$(PORT_STAGE)/$(DESIGN).odb"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CHECK_DIR)/port_margins.rst $(foreach corner,$(PORT_CORNERS),$(CHECK_DIR)/port_margins_$(corner).txt)
+	for corner in $(PORT_CORNERS); do \
+	    PORT_CORNER=$$corner PORT_DB=$(BUILD)/$(PORT_STAGE)/$(DESIGN).odb PORT_SPEF_DIR=$(PORT_SPEF_DIR) \
+	    PORT_MARGINS=$(CHECK_DIR)/port_margins_$$corner.txt \
+	        $(PLACE_AND_ROUTE) scripts/port_report.tcl > $(CHECK_DIR)/port_margins_$$corner.log 2>&1 \
+	        || { grep -v '^\[' $(CHECK_DIR)/port_margins_$$corner.log | tail -20; echo "port-report: $$corner failed"; exit 1; }; \
+	    grep '^port margins' $(CHECK_DIR)/port_margins_$$corner.log; \
+	done
+	PORT_CORNERS="$(PORT_CORNERS)" PORT_MARGINS_PATTERN=$(CHECK_DIR)/port_margins_%s.txt PORT_COMMIT=$(PORT_COMMIT) \
+	PORT_TABLE=$(CHECK_DIR)/port_margins.rst tclsh scripts/port_report.tcl
+	cat $(CHECK_DIR)/port_margins.rst
+
+# The two tables join the hand-off set, taken from the check folder after each target has run again.
+$(HANDOFF_SET)/$(DESIGN)_pins.rst: pin-table
+	mkdir -p $(HANDOFF_SET)
+	cp $(CHECK_DIR)/pins.rst $@
+
+$(HANDOFF_SET)/$(DESIGN)_port_margins.rst: port-report
+	mkdir -p $(HANDOFF_SET)
+	cp $(CHECK_DIR)/port_margins.rst $@
+
+$(HANDOFF_SET)/MANIFEST.txt: $(HANDOFF_SET)/$(DESIGN)_pins.rst $(HANDOFF_SET)/$(DESIGN)_port_margins.rst

@@ -38,6 +38,10 @@ CONTENTS = [
      "make hold-report on the final stage", False),
     ("{design}_hold_buffers*.csv", "hold buffers by class, as a table", "see file", "make hold-report on the final stage",
      True),
+    ("{design}_pins.rst", "pins by edge with layer and position, as a reStructuredText table", "-",
+     "make pin-table on the final stage (scripts/pin_table.py)", False),
+    ("{design}_port_margins.rst", "worst setup and hold slack of each port group with its budget", "ss, tt, ff",
+     "make port-report on the final stage (scripts/port_report.tcl)", False),
     ("integration_check.txt", "summary of the integration check of the abstract and timing models", "ss, tt, ff",
      "make integration-check", True),
 ]
