@@ -144,3 +144,11 @@ $(HANDOFF_SET)/$(DESIGN)_port_margins.rst: port-report
 	cp $(CHECK_DIR)/port_margins.rst $@
 
 $(HANDOFF_SET)/MANIFEST.txt: $(HANDOFF_SET)/$(DESIGN)_pins.rst $(HANDOFF_SET)/$(DESIGN)_port_margins.rst
+
+# DOCUMENT TABLES
+# The integration notes include the pin table and the port margins as written by the two reports above; this copies
+# the present ones into doc/generated/, to be committed with the layout that they describe.
+.PHONY: doc-tables
+doc-tables: pin-table port-report
+	cp $(CHECK_DIR)/pins.rst doc/generated/$(DESIGN)_pins.rst
+	cp $(CHECK_DIR)/port_margins.rst doc/generated/$(DESIGN)_port_margins.rst

@@ -1109,22 +1109,26 @@ Power grid
 ~~~~~~~~~~
 
 Straps run vertically on met4 and horizontally on met5, and the met5 straps cross each macro's met4 ring. Signals
-route on met1 to met4. The grid's figures are derived in the flow, from the measured power and the IR-drop budget,
-and entered here.
+route on met1 to met4. The met5 straps carry the current in from the block's east and west edges, so their
+resistance sets the drop: at 3.2 um every 68 um it is about 7 mV at the middle of the core for 100 mW, an eighth
+of the 3% limit. The met4 straps only feed the rails between two met5 straps and are kept sparse, since met4 also
+carries signals.
 
-.. list-table:: Grid figures (entered from the power-grid run)
+.. list-table:: Grid figures
    :header-rows: 1
 
    * - item
      - value
-   * - met4 strap width and pitch
-     - derived in the flow
-   * - met5 strap width and pitch
-     - derived in the flow
-   * - macro ring connection
-     - derived in the flow
-   * - worst static drop, VPWR and VGND
-     - not yet measured
+   * - met1 rails
+     - 0.48 um, along every row
+   * - met4 straps
+     - 1.6 um wide every 55.2 um, vertical
+   * - met5 straps
+     - 3.2 um wide every 68 um, horizontal, the block's power pins
+   * - macro connection
+     - met5 straps joined to each SRAM's met4 ring where they cross it
+   * - worst static drop
+     - 0.47% on VDD, 0.46% on VSS (8.5 mV), fed at both ends of every met5 strap
 
 IR drop
 ~~~~~~~
@@ -1134,9 +1138,9 @@ VGND. The analysis counts 5 mW for each active SRAM. We count all nine as active
 the banks change every cycle and a static analysis has no time. The standard cells' power comes from the sustained
 workload's activity.
 
-In a hierarchy the limit would be shared out between the levels, because their drops add. This block is flat, so
-the whole 3% is spent inside it, from its power pins to every cell. The top level's own drop to those pins adds to
-it, and ``doc/integration.rst`` says so for the top-level owner.
+In a hierarchy the limit is shared out between the levels, because their drops add. The block is one flat level
+inside the gateway, so we give it half of the 3%, from its power pins to every cell, and leave the other half to
+the top from its supply to the block's pins. The block measures 0.47%.
 
 
 Test
@@ -1157,9 +1161,20 @@ Test
 
 A simulation of our own shifts a pattern through every chain of the final netlist and checks it at the outputs.
 
+The top-level testbench catches 28 of the 30 mutants that sign-off draws over all modules and 17 of the 20 in
+control logic. Two survivors of the first draw have no test at the ports. Synthesis reduced the aging case item of
+the table update to the nine spare bits of a table entry, which every write and the clear after reset set to 0, so
+no output can see it. The other is a read of an idle buffer bank whose data no output uses; a test would have to
+watch the macro pins inside the block, which the bench does not do. The control draw's three survivors, a FIFO flush
+acknowledge in the write-side clear, the always-on bridge's link acknowledge and bit 5 of a port counter's high
+half, have no test yet; that draw meets its bar of 14 with 17.
+
 
 Targets
 -------
+
+The measured figures are those of the final layout of release 1.0. The run that gave them is named in
+``runs/README.rst`` and in the README.
 
 .. list-table::
    :header-rows: 1
@@ -1171,30 +1186,28 @@ Targets
    * - setup
      - no violation, ss 1.60 V 100 C, 5% OCV, ``func`` and ``shift``
      - sign-off timing
-     - met on the routed, extracted block: ``func`` +1.37 ns, ``shift`` +14.3 ns at ss (flow's timing; sign-off not
-       yet run)
+     - met in both modes at ss, tt and ff; ``func`` +0.86 ns at ss on the flow's extraction
    * - hold
      - no violation at ss, tt and ff, both modes
      - sign-off timing
-     - met at ss and ff on the routed, extracted block: ``func`` +0.13 ns, ``shift`` +0.14 ns at ff (flow's timing;
-       tt and sign-off not yet run)
+     - met in both modes at every corner; +0.14 ns at ff on the flow's extraction
    * - hold buffers
      - under 8% of standard-cell area, by class (I/O, cross-domain, macro, scan)
      - our hold-buffer report
-     - not yet run
+     - 2.50% (scan 0.38, I/O 0.42, macro 0, cross-domain 0.00, within-domain 1.71)
    * - clock skew
      - 0.6 ns in each domain, every corner
      - our clock report
-     - spread at most 0.23 ns at ss and ff after the clock tree; our clock report not yet run on the routed block
+     - 0.39 ns at most (``core_clk`` at ss)
    * - clock insertion
      - 3.5 ns at most, every corner
      - our clock report
-     - not met at ss: ``core_clk`` up to 4.48 ns, ``axi_clk`` 4.38 ns after the clock tree. Met at tt and ff
-       (*Measured trees*)
+     - not met at ss: ``core_clk`` 4.79 ns, ``axi_clk`` 4.59, ``rmii_ref`` 4.87, ``aon_clk`` 3.92. Met at tt
+       (2.61 ns at most) and ff (1.70 ns) (*Measured trees*)
    * - ``core_clk`` against ``axi_clk`` insertion
      - within 0.3 ns, every corner
      - our clock report
-     - met: 0.002 ns at ss, 0.027 ns at ff after the clock tree
+     - met: 0.05 ns at ss, 0.03 ns at tt, 0.02 ns at ff
    * - lookup latency
      - result enqueued within 8 core cycles of the second header word, without contention
      - RTL assertion and the lookup unit test
@@ -1206,7 +1219,7 @@ Targets
    * - static IR drop
      - 3% per rail, 5 mW per active SRAM
      - sign-off power grid
-     - not yet run
+     - 0.47% on VDD, 0.46% on VSS
    * - utilization
      - 44% at the first floorplan, then fixed
      - floorplan check
