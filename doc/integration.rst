@@ -60,8 +60,9 @@ The integration check reads the LEF and each Liberty back in a fresh session. It
 and bus widths with the netlist's ports and with each other across the corners, and requires a setup and a hold
 arc on every used input and a clock-to-output arc on every output. It then times a small wrapper that puts a
 register on the matching top clock before each input and after each output, and fails on any unconstrained
-endpoint. It also requires clock-to-output to fall from ss to tt to ff, which catches a fast model written with the
-slow cells loaded. ``make integration-check-bad`` renames one pin in a copy and passes only if the check fails.
+endpoint. The wrapper's registers are clocked without a tree, so its hold slack is negative by about the block's
+insertion (-2.94 ns at ss, -1.12 ns at ff); the check reports it and does not fail on it. It also requires
+clock-to-output to fall from ss to tt to ff, which catches a fast model written with the slow cells loaded. ``make integration-check-bad`` renames one pin in a copy and passes only if the check fails.
 
 The models need care in four points:
 

@@ -206,3 +206,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 751,270
      - signoff5.rst
+   * - signoff6
+     - release run from a clean checkout, SIGNOFF PASS; own clock report fails on insertion at ss
+     - +1.000
+     - 0
+     - +0.129
+     - 164 (0)
+     - 0
+     - 751,267
+     - signoff6.rst

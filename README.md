@@ -16,21 +16,22 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-The block is **not signed off**. The sign-off command passes: the last whole run, signoff5
-([runs/signoff5.rst](runs/signoff5.rst)), on the final layout built by the flow of commit ba88b06, ends
-**SIGNOFF PASS** with 30 checks passed, and the project's hold-buffer, reset X and scan checks pass on the same
-layout. The project's clock report fails on one target, which stands in [signoff/pending](signoff/pending) with its
-figures and cause: clock insertion at ss is 4.79 ns for `core_clk` (4.59, 4.87 and 3.92 ns for `axi_clk`,
-`rmii_ref` and `aon_clk`) against 3.5 ns. It is met at tt and ff. Three other clock trees were built and routed and
-came out later; the specification's clocking section derives the floor and says what limits it.
+The block is **not signed off**. Release 1.0 is commit 39aa9d3. Its release run, signoff6
+([runs/signoff6.rst](runs/signoff6.rst)), ran `make signoff` from a clean checkout of that commit into an empty
+build folder: the sign-off command gives **SIGNOFF PASS** (29 checks passed), and the project's hold-buffer, reset X
+and scan checks pass. `signoff run signoff/esw.toml --release` on the same build also gives **SIGNOFF PASS** (30 checks passed). The project's
+clock report fails on one target, which stands in [signoff/pending](signoff/pending) with its figures and cause:
+clock insertion at ss is 4.79 ns for `core_clk` (4.59, 4.87 and 3.92 ns for `axi_clk`, `rmii_ref` and `aon_clk`)
+against 3.5 ns. It is met at tt and ff. Three other clock trees were built and routed and came out later; the
+specification's clocking section derives the floor and says what limits it.
 
 The RTL is frozen at commit cb94ec5 and the outline with it: later RTL changes need a reason from a report, a review
 or a failing test.
 
 ## Targets and results
 
-Figures are from sign-off run signoff5 and the project's checks on the final layout of commit ba88b06, except where
-a row names another source.
+Figures are from the release run signoff6 and the project's checks on the final layout of commit 39aa9d3, except
+where a row names another source.
 
 | target (specification) | limit | measured | status |
 |---|---|---|---|
