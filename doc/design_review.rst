@@ -116,8 +116,8 @@ setup and hold pass in both modes at ss, tt and ff on the extracted layout.
      - clock-tree report: insertion and skew per domain and corner, and the ``core_clk`` to ``axi_clk`` difference
      - open: insertion missed at ss. On the final layout, extracted at each corner (make clock-report),
        ``core_clk`` reaches 4.79 ns at ss, 2.58 ns at tt and 1.70 ns at ff against 3.5 ns; skew is 0.39 ns at most.
-       ``core_clk`` and ``axi_clk`` now differ by 0.05 ns at ss, 0.03 at tt and 0.02 at ff (eco2). Three other
-       trees missed too (tree11 to tree13), and the specification's budget puts the floor near 3.9 ns before
+       ``core_clk`` and ``axi_clk`` now differ by 0.05 ns at ss, 0.03 at tt and 0.02 at ff (eco2). Four other
+       trees missed too (tree11 to tree14), and the specification's budget puts the floor near 3.9 ns before
        routing. Listed in signoff/pending
    * - R11
      - Binary-to-Gray pointers over 0 to 11 (depth 6) or 0 to 13 (depth 7) change three bits at the wrap, so a

@@ -1011,9 +1011,10 @@ behind the gate. Three other trees were built and routed, and each came out late
      - 0.63
 
 The flow's own tree had the fewest stages, but its trunk and tap buffers drove four to six long wires each, at 0.6
-to 0.8 ns a stage, and its taps were balanced only to the latest one. Moving the buffer array within the outline
-was judged by query and not built: the array spans 1.5 mm in height wherever it stands, so its farthest clock pin
-stays 4.1 to 4.6 mm from the corner, which is worth at most 0.15 ns.
+to 0.8 ns a stage, and its taps were balanced only to the latest one. A fourth trial moved the buffer array against
+the south edge, with the host and AXI block north of it (tree14). The farthest ``core_clk`` pin came 0.25 mm nearer,
+but the ``axi_clk`` registers went 1.2 mm farther, the tree kept its depth, and every domain's insertion rose by
+0.15 to 0.4 ns at the clock tree on placement, so it was not routed.
 
 Floorplan
 ---------

@@ -215,3 +215,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 751,267
      - signoff6.rst
+   * - tree14
+     - clock tree, buffer array against the south edge
+     - +0.984
+     - 0
+     - +0.100
+     - 
+     - 
+     - 
+     - tree14.rst

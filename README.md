@@ -22,8 +22,9 @@ build folder: the sign-off command gives **SIGNOFF PASS** (29 checks passed), an
 and scan checks pass. `signoff run signoff/esw.toml --release` on the same build also gives **SIGNOFF PASS** (30 checks passed). The project's
 clock report fails on one target, which stands in [signoff/pending](signoff/pending) with its figures and cause:
 clock insertion at ss is 4.79 ns for `core_clk` (4.59, 4.87 and 3.92 ns for `axi_clk`, `rmii_ref` and `aon_clk`)
-against 3.5 ns. It is met at tt and ff. Three other clock trees were built and routed and came out later; the
-specification's clocking section derives the floor and says what limits it.
+against 3.5 ns. It is met at tt and ff. Three other clock trees were built and routed, and a floorplan with the buffer array in the
+south was built to the clock tree; all came out later. The specification's clocking section derives the floor and
+says what limits it.
 
 The RTL is frozen at commit cb94ec5 and the outline with it: later RTL changes need a reason from a report, a review
 or a failing test.
