@@ -800,8 +800,8 @@ registers lie within 3.5 mm, and those behind a clock gate are the MAC FIFO entr
 The floor below follows one path from the pin to the farthest sink through the fewest stages that the loads allow:
 the pin buffer and the clock mux, ``clkbuf_16`` trunk buffers every 1.5 mm, a tap driving six branches within
 400 um, a branch driving four clock gates, and a clock gate driving 24 registers. Delays and slews come from the ss
-Liberty's tables at each stage's load. The wire is met4 at the flow's 148 fF and 157 ohm a millimetre, so a 1.5 mm
-hop adds 0.22 pF and about 0.02 ns of wire delay: the trunk costs about 0.35 ns a millimetre, almost all of it in
+Liberty's tables at each stage's load. The wire is met4 at its default width and spacing, with the flow's 148 fF
+and 157 ohm a millimetre, so a 1.5 mm hop adds 0.22 pF and about 0.02 ns of wire delay: the trunk costs about 0.35 ns a millimetre, almost all of it in
 the buffers driving the wire. make rebuilds nothing here; the tables are regenerated with the command in the
 comment above them.
 
