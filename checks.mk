@@ -121,9 +121,10 @@ esw_async_fifo_tb_FILES := $(UNIT_WRAPPERS) rtl/esw_pkg.sv rtl/esw_clock_gate.sv
 esw_rmii_tb_FILES := rtl/esw_pkg.sv rtl/esw_reset_sync.sv rtl/esw_rmii_rx.sv rtl/esw_rmii_tx.sv
 esw_frame_path_tb_FILES := rtl/esw_pkg.sv rtl/esw_round_robin.sv rtl/esw_free_list.sv rtl/esw_free_engine.sv \
                            rtl/esw_queue_manager.sv rtl/esw_egress.sv rtl/esw_read_arbiter.sv rtl/esw_sram_256x32.sv \
-                           $(SRAM_MODELS)
+                           rtl/esw_clock_gate.sv $(UNIT_WRAPPERS) $(SRAM_MODELS)
 esw_ingress_tb_FILES := rtl/esw_pkg.sv rtl/esw_ingress.sv
-esw_lookup_tb_FILES := rtl/esw_lookup.sv rtl/esw_lookup_hash.sv rtl/esw_lookup_aging.sv rtl/esw_sram_256x32.sv $(SRAM_MODELS)
+esw_lookup_tb_FILES := rtl/esw_lookup.sv rtl/esw_lookup_hash.sv rtl/esw_lookup_aging.sv rtl/esw_sram_256x32.sv \
+                       rtl/esw_clock_gate.sv $(UNIT_WRAPPERS) $(SRAM_MODELS)
 esw_sleep_wake_tb_FILES := rtl/esw_pkg.sv rtl/esw_sync.sv rtl/esw_sleep_supervisor.sv rtl/esw_wake_filter.sv \
                            rtl/esw_wake_pulse.sv rtl/esw_sleep_wake.sv
 esw_host_port_tb_FILES := rtl/esw_pkg.sv rtl/esw_host_port.sv
@@ -138,6 +139,50 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	    || { grep -v warning $(CHECK_DIR)/unit/$*.log | tail -20; exit 1; }
 	test "$$(tail -1 $(CHECK_DIR)/unit/$*.log)" = "UNIT PASS" || { tail -20 $(CHECK_DIR)/unit/$*.log; exit 1; }
 	echo "$*: UNIT PASS"
+
+# SRAM CLOCK GATE
+# The bench runs on both wrappers as they are, then on broken copies of them that it must reject on the named check:
+# the gate held open, no gate at all, and one gate for each port enabled by that port's chip select.
+SRAM_GATE_DIR = $(CHECK_DIR)/sram_gate
+SRAM_GATE_FILES = rtl/esw_clock_gate.sv $(UNIT_WRAPPERS) $(SRAM_MODELS) tests/cases/esw_sram_gate_tb.sv
+SRAM_GATE_WRAPPERS := esw_sram_512x32 esw_sram_256x32
+SRAM_GATE_MUTANTS := open bypass split
+
+sram_gate_open_SED := -e "s/\(\.enable *\)(.*),/\1(1'b1),/"
+sram_gate_open_CHECK := clock
+sram_gate_bypass_SED := -e '/\.clk[01] /s/macro_clock/clock/'
+sram_gate_bypass_CHECK := clock
+sram_gate_split_SED := -e 's/(write_enable || read_enable)/write_enable/' -e '/\.clk1 /s/macro_clock/read_clock/' \
+    -e "s/^  esw_clock_gate u_macro_clock_gate (/  wire read_clock;\n  esw_clock_gate u_read_clock_gate (clock, read_enable \&\& !test_mode, 1'b0, read_clock);\n\n&/"
+sram_gate_split_CHECK := read data
+
+.PHONY: sram-gate sram-gate-mutants $(addprefix sram-gate-,$(SRAM_GATE_MUTANTS))
+sram-gate:
+	$(call need,SIMULATE)
+	mkdir -p $(SRAM_GATE_DIR)
+	$(CHECK_SIMULATE) esw_sram_gate_tb $(addprefix rtl/,$(addsuffix .sv,$(SRAM_GATE_WRAPPERS))) $(SRAM_GATE_FILES) \
+	    > $(SRAM_GATE_DIR)/wrappers.log 2>&1 || { grep -v warning $(SRAM_GATE_DIR)/wrappers.log | tail -30; exit 1; }
+	test "$$(tail -1 $(SRAM_GATE_DIR)/wrappers.log)" = "TEST PASS" || { tail -20 $(SRAM_GATE_DIR)/wrappers.log; exit 1; }
+	grep '^traffic' $(SRAM_GATE_DIR)/wrappers.log
+	echo "sram-gate: TEST PASS"
+
+# A copy passes here only when the bench fails and both wrappers show errors of the expected check.
+sram-gate-mutants: $(addprefix sram-gate-,$(SRAM_GATE_MUTANTS))
+$(addprefix sram-gate-,$(SRAM_GATE_MUTANTS)): sram-gate-%:
+	$(call need,SIMULATE)
+	mkdir -p $(SRAM_GATE_DIR)/$*
+	for wrapper in $(SRAM_GATE_WRAPPERS); do \
+	    sed $(sram_gate_$*_SED) rtl/$$wrapper.sv > $(SRAM_GATE_DIR)/$*/$$wrapper.sv || exit 1; \
+	    if cmp -s rtl/$$wrapper.sv $(SRAM_GATE_DIR)/$*/$$wrapper.sv; then echo "$*: $$wrapper not changed"; exit 1; fi; \
+	done
+	if $(CHECK_SIMULATE) esw_sram_gate_tb $(addprefix $(SRAM_GATE_DIR)/$*/,$(addsuffix .sv,$(SRAM_GATE_WRAPPERS))) \
+	    $(SRAM_GATE_FILES) > $(SRAM_GATE_DIR)/$*.log 2>&1; then \
+	    echo "sram-gate-$*: the bench passed a broken wrapper"; exit 1; \
+	fi
+	grep '^SRAM' $(SRAM_GATE_DIR)/$*.log
+	test "$$(grep -Ec '^SRAM .*$(sram_gate_$*_CHECK) errors [1-9]' $(SRAM_GATE_DIR)/$*.log)" = 2 \
+	    || { grep -v warning $(SRAM_GATE_DIR)/$*.log | tail -30; echo "sram-gate-$*: no $(sram_gate_$*_CHECK) errors"; exit 1; }
+	echo "sram-gate-$*: rejected on $(sram_gate_$*_CHECK)"
 
 # KNOWN RISKS
 # One session for each corner on its own extraction of the final layout, then the corners side by side.

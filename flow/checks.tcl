@@ -299,9 +299,23 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# A clock gate that clocks only SRAM macros keeps its test enable low: nothing behind it shifts.
+proc clocks_only_macros {gate} {
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    foreach load [[$output getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT" && ![[[$load getInst] getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set scan_enables 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} {
+    if {[$inst findITerm SCE] ne "NULL" && ![clocks_only_macros $inst]} {
         incr scan_enables
     }
 }

@@ -13,17 +13,29 @@ module esw_sram_256x32 (
 
   logic        read_pending;
   logic [31:0] macro_data;
+  logic        macro_clock;
+
+  // MACRO CLOCK GATE
+  // The macro's clock pins draw the same energy whether it is selected or not, so both ports are clocked only in a
+  // cycle that reads or writes it. One gate serves both ports: the macro compares a read against the write of the
+  // same cycle by the state that each port registered at its last clock.
+  esw_clock_gate u_macro_clock_gate (
+    .clock       (clock),
+    .enable      ((write_enable || read_enable) && !test_mode),
+    .test_enable (1'b0),
+    .gated_clock (macro_clock)
+  );
 
   // MACRO
   sky130_sram_1kbyte_1rw1r_32x256_8 macro (
-    .clk0   (clock),
+    .clk0   (macro_clock),
     .csb0   (!write_enable || test_mode),
     .web0   (1'b0),
     .wmask0 (write_mask),
     .addr0  (write_address),
     .din0   (write_data),
     .dout0  (),
-    .clk1   (clock),
+    .clk1   (macro_clock),
     .csb1   (!read_enable || test_mode),
     .addr1  (read_address),
     .dout1  (macro_data)
