@@ -7,7 +7,7 @@ INTEGRATION_CORNERS := slow typical fast
 VIEW_FILES := $(DESIGN).v $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
               $(foreach corner,$(INTEGRATION_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
 
-.PHONY: handoff handoff-hold integration-check integration-check-bad
+.PHONY: handoff handoff-hold integration-check integration-check-bad integration-check-nolatency
 
 handoff: $(HANDOFF_SET)/MANIFEST.txt
 
@@ -60,19 +60,33 @@ handoff-hold: $(BUILD)/final/$(DESIGN).odb
 	fi
 
 # INTEGRATION CHECK
-# Each corner in a session of its own, then the pins and arcs of the three corners against each other.
+# Each corner in a session of its own, then the pins and arcs of the three corners against each other. The wrapper's
+# registers are balanced to the mean clock insertion that each corner's views session writes beside its model, and
+# the top's derate applies to every arc.
 INTEGRATION_VIEWS ?= $(HANDOFF_SET)
 INTEGRATION_OUT ?= $(INTEGRATION_DIR)/handoff
-integration-check: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES))
+INTEGRATION_INSERTION ?= $(BUILD)/handoff
+INTEGRATION_LATENCY ?= balanced
+INTEGRATION_DERATE ?= 0.05
+INSERTION_FILES := $(foreach corner,$(INTEGRATION_CORNERS),$(BUILD)/handoff/$(DESIGN)_$(corner)_insertion.txt)
+
+$(INSERTION_FILES): $(BUILD)/handoff/$(DESIGN)_%_insertion.txt: $(BUILD)/handoff/$(DESIGN)_%.lib
+	test -s $@ || { echo "handoff: the $* views session wrote no $@"; exit 1; }
+
+integration-check: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(INSERTION_FILES)
 	$(call need,TECH_LEF)
 	rm -rf $(INTEGRATION_OUT)
 	mkdir -p $(INTEGRATION_OUT)
+	failed=0; \
 	for corner in $(INTEGRATION_CORNERS); do \
 	    INTEGRATION_VIEWS=$(INTEGRATION_VIEWS) INTEGRATION_OUT=$(INTEGRATION_OUT) INTEGRATION_CORNER=$$corner \
+	    INTEGRATION_INSERTION=$(INTEGRATION_INSERTION) INTEGRATION_LATENCY=$(INTEGRATION_LATENCY) \
+	    INTEGRATION_DERATE=$(INTEGRATION_DERATE) \
 	    $(CHECK_OPENROAD) scripts/integration_check.tcl > $(INTEGRATION_OUT)/$$corner.log 2>&1 \
-	        || { grep -v '^\[' $(INTEGRATION_OUT)/$$corner.log | tail -30; exit 1; }; \
+	        || { grep -v '^\[' $(INTEGRATION_OUT)/$$corner.log | grep -v '^INTEGRATION' | tail -30; failed=1; }; \
 	    grep '^INTEGRATION' $(INTEGRATION_OUT)/$$corner.log; \
-	done
+	done; \
+	[ $$failed = 0 ]
 	INTEGRATION_VIEWS=$(INTEGRATION_VIEWS) INTEGRATION_OUT=$(INTEGRATION_OUT) INTEGRATION_COMPARE="$(INTEGRATION_CORNERS)" \
 	    $(CHECK_OPENROAD) scripts/integration_check.tcl > $(INTEGRATION_OUT)/compare.log 2>&1 \
 	    || { grep -v '^\[' $(INTEGRATION_OUT)/compare.log | tail -30; exit 1; }
@@ -95,6 +109,17 @@ integration-check-bad: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES))
 	grep '^INTEGRATION FAIL' $(INTEGRATION_DIR)/bad.log | head -10
 	grep -q '^INTEGRATION FAIL.*$(BAD_PIN)' $(INTEGRATION_DIR)/bad.log
 	echo "integration-check-bad: the check failed on the renamed pin, as it must"
+
+# Without the block's insertion at the wrapper's registers the check must fail, and fail on hold.
+integration-check-nolatency: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(INSERTION_FILES)
+	mkdir -p $(INTEGRATION_DIR)
+	if $(MAKE) --no-print-directory integration-check INTEGRATION_LATENCY=none \
+	        INTEGRATION_OUT=$(INTEGRATION_DIR)/nolatency > $(INTEGRATION_DIR)/nolatency.log 2>&1; then \
+	    echo "integration-check-nolatency: the check passed a wrapper clocked without the block's insertion"; exit 1; \
+	fi
+	grep '^INTEGRATION.*\(worst\|FAIL\)' $(INTEGRATION_DIR)/nolatency.log
+	grep -q '^INTEGRATION FAIL: .*misses hold' $(INTEGRATION_DIR)/nolatency.log
+	echo "integration-check-nolatency: the check failed on hold, as it must"
 
 # MANIFEST
 $(HANDOFF_SET)/MANIFEST.txt: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES) $(DESIGN).gds $(DESIGN)_scan_chains.txt) \

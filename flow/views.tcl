@@ -23,10 +23,11 @@ if {[llength $cell_libraries] != 1} {
 }
 read_db $build/final/$::env(DESIGN).odb
 
-# The functional constraints without the driving cells, whose delay would enter every arc of the model; port budgets
-# count from the tree's mean arrival.
+# The functional constraints without driving cells, derates and uncertainty, which the top applies itself to every
+# arc of the model. Each arc carries the extracted tree from the block's clock pin to its registers.
 set ::clock_tree_built 1
 read_sdc -mode model $handoff/$::env(DESIGN)_model.sdc
+set_propagated_clock [all_clocks]
 source $::env(RC_TCL)
 
 # PARASITICS
@@ -40,6 +41,22 @@ set clock_report $build/reports/clocks_$corner.txt
 report_clock_latency -digits 3 > $clock_report
 report_clock_skew -digits 3 >> $clock_report
 report_clock_skew -hold -digits 3 >> $clock_report
+
+# The mean arrival at each domain's register and SRAM clock pins is what the top balances its own registers to, so it
+# is written beside the model for the integration check.
+set insertion [open $handoff/$::env(DESIGN)_${corner}_insertion.txt w]
+puts $insertion "corner $corner"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals [lmap pin [all_registers -clock $name -clock_pins] {get_property $pin arrival_max_rise}]
+    if {![llength $arrivals]} {
+        error "$name reaches no register"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $insertion [format "clock %s sinks %d least %.4f mean %.4f most %.4f" $name [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+}
+close $insertion
 
 # TIMING MODEL
 write_timing_model -library_name $::env(DESIGN)_$corner $handoff/$::env(DESIGN)_$corner.lib

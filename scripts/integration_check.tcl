@@ -292,26 +292,27 @@ foreach clock $clocks {
 }
 
 # WRAPPER
-# Each clocked input is driven by a register on its clock at the top, each output is caught by one, and the other
-# pins are driven from top ports directly. Buses are connected whole, most significant bit first.
+# Each clocked input is driven by a register at the top, each output is caught by one, and the other pins are driven
+# from top ports directly. The top's registers take each clock from a port of their own, so that they can be timed
+# with the top's latency. Buses are connected whole, most significant bit first.
 set ports {}
 set body {}
 set bit_nets {}
 set capture_pins {}
 foreach clock $clocks {
-    lappend ports "input $clock" "input ${clock}_data"
+    lappend ports "input $clock" "input ${clock}_top" "input ${clock}_data"
 }
 set register 0
 dict for {name clock} $launched {
     dict set bit_nets $name launch_$register
     lappend body "  wire launch_$register;" \
-        "  sky130_fd_sc_hd__dfxtp_1 launch_reg_$register (.CLK($clock), .D(${clock}_data), .Q(launch_$register));"
+        "  sky130_fd_sc_hd__dfxtp_1 launch_reg_$register (.CLK(${clock}_top), .D(${clock}_data), .Q(launch_$register));"
     incr register
 }
 dict for {name clock} $captured {
     dict set bit_nets $name capture_$register
     lappend body "  wire capture_$register;" \
-        "  sky130_fd_sc_hd__dfxtp_1 capture_reg_$register (.CLK($clock), .D(capture_$register), .Q());"
+        "  sky130_fd_sc_hd__dfxtp_1 capture_reg_$register (.CLK(${clock}_top), .D(capture_$register), .Q());"
     dict set capture_pins $name capture_reg_$register/D
     incr register
 }
@@ -362,17 +363,68 @@ read_verilog $wrapper
 link_design ${design}_wrapper
 
 # TIMING
-# The block's clocks as the functional constraints create them, propagated so the model's insertion counts.
+# The block's clocks as the functional constraints create them, propagated. With ideal clocks the timer takes the
+# model's clock tree paths off its arcs, and the block's own tree would be lost.
 set file [open $views/${design}_func.sdc]
+set uncertainties {}
 foreach line [split [read $file] "\n"] {
     if {[string match "create_clock *" $line]} {
         eval $line
+    } elseif {[string match "set_clock_uncertainty *" $line]} {
+        if {![regexp {^set_clock_uncertainty (-setup|-hold) (\S+) \{?(\w+)\}?$} $line -> check value clock]} {
+            error "$views/${design}_func.sdc: can't read '$line'"
+        }
+        lappend uncertainties $check $value $clock
     }
 }
 close $file
-set_propagated_clock [all_clocks]
+set derate $::env(INTEGRATION_DERATE)
+set latency $::env(INTEGRATION_LATENCY)
+if {$latency ni {balanced none}} {
+    error "INTEGRATION_LATENCY is '$latency', not balanced or none"
+}
+
+# The top balances its registers to the block's mean insertion in each domain at this corner, which the views session
+# wrote beside the model. Each clock's copy for the wrapper's registers takes that insertion as source latency,
+# derated as the top's own tree would be. With INTEGRATION_LATENCY=none the registers are clocked as at the pin.
+set insertion_file $::env(INTEGRATION_INSERTION)/${design}_${corner}_insertion.txt
+set means {}
+foreach line [read_lines $insertion_file] {
+    if {[regexp {^corner (\S+)$} $line -> written]} {
+        if {$written ne $corner} {
+            error "$insertion_file is written for $written, not $corner"
+        }
+    } elseif {[regexp {^clock (\S+) sinks \d+ least \S+ mean (\S+) most \S+$} $line -> clock mean] \
+              && [string is double -strict $mean]} {
+        dict set means $clock $mean
+    } else {
+        error "$insertion_file: can't read '$line'"
+    }
+}
+set balance {}
 foreach clock $clocks {
-    set_input_delay 0.0 -clock $clock [get_ports ${clock}_data]
+    if {![dict exists $means $clock]} {
+        error "$insertion_file gives no mean insertion for $clock"
+    }
+    set source [get_clocks $clock]
+    create_clock -name ${clock}_top -period [sta::time_sta_ui [$source period]] \
+        -waveform [lmap edge [$source waveform] {sta::time_sta_ui $edge}] [get_ports ${clock}_top]
+    if {$latency eq "balanced"} {
+        set mean [dict get $means $clock]
+        set_clock_latency -source -early [expr {(1.0 - $derate) * $mean}] [get_clocks ${clock}_top]
+        set_clock_latency -source -late [expr {(1.0 + $derate) * $mean}] [get_clocks ${clock}_top]
+        lappend balance [format "%s %.3f" $clock $mean]
+    }
+}
+foreach {check value clock} $uncertainties {
+    set_clock_uncertainty $check $value [get_clocks "$clock ${clock}_top"]
+}
+set_propagated_clock [all_clocks]
+
+# The data ports feed only the wrapper's launch registers, which are no part of the boundary.
+foreach clock $clocks {
+    set_input_delay 0.0 -clock ${clock}_top [get_ports ${clock}_data]
+    set_false_path -from [get_ports ${clock}_data]
 }
 
 set infinite 1e29
@@ -400,10 +452,31 @@ set file [open $out/clock_to_output_$corner.txt w]
 puts $file [format "%.4f\n%.4f" $late $early]
 close $file
 
+# The top's own derate applies once to every arc: early and late on the cells, wires and the model's clock-to-output,
+# and upward on every setup and hold check. An early factor below one would shrink the model's hold checks.
+foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early $kind [expr {1.0 - $derate}]
+    set_timing_derate -late $kind [expr {1.0 + $derate}]
+}
+set_timing_derate -early -cell_check [expr {1.0 + $derate}]
+set_timing_derate -late -cell_check [expr {1.0 + $derate}]
+
+# The wrapper fails on any violation at the boundary, setup or hold.
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+report_checks -path_delay max -format full_clock_expanded -digits 3
+report_checks -path_delay min -format full_clock_expanded -digits 3
 puts [format "INTEGRATION %-8s %d pins, %d arcs, %d inputs and %d outputs timed, worst setup %.3f ns, worst hold %.3f ns" \
     $corner [dict size $liberty_bits] [llength $arc_lines] [dict size $launched] [dict size $captured] \
     $setup $hold]
+puts [format "INTEGRATION %-8s wrapper registers at %s, derate %.0f%%" $corner \
+    [expr {$latency eq "balanced" ? "the mean insertion ([join $balance {, }] ns)" : "no latency"}] [expr {100 * $derate}]]
+foreach {check slack} [list setup $setup hold $hold] {
+    if {$slack > $infinite} {
+        problem "$corner: the wrapper has no $check check"
+    } elseif {$slack < 0.0} {
+        problem [format "%s: the wrapper misses %s by %.3f ns" $corner $check [expr {-$slack}]]
+    }
+}
 puts "INTEGRATION $corner inputs held constant, shift clock or unloaded, so untimed: [lsort -dictionary $untimed]"
 finish "$corner: abstract and model match the netlist's [dict size $netlist_bits] ports, every used pin timed"
