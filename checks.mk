@@ -152,8 +152,8 @@ sram_gate_open_SED := -e "s/\(\.enable *\)(.*),/\1(1'b1),/"
 sram_gate_open_CHECK := clock
 sram_gate_bypass_SED := -e '/\.clk[01] /s/macro_clock/clock/'
 sram_gate_bypass_CHECK := clock
-sram_gate_split_SED := -e 's/(write_enable || read_enable)/write_enable/' -e '/\.clk1 /s/macro_clock/read_clock/' \
-    -e "s/^  esw_clock_gate u_macro_clock_gate (/  wire read_clock;\n  esw_clock_gate u_read_clock_gate (clock, read_enable \&\& !test_mode, 1'b0, read_clock);\n\n&/"
+sram_gate_split_SED := -e 's/(write_enable || read_enable)/(write_enable)/' -e '/\.clk1 /s/macro_clock/read_clock/' \
+    -e "s/^  esw_clock_gate u_macro_clock_gate (/  wire read_clock;\n  esw_clock_gate u_read_clock_gate (clock, read_enable, test_mode, read_clock);\n\n&/"
 sram_gate_split_CHECK := read data
 
 .PHONY: sram-gate sram-gate-mutants $(addprefix sram-gate-,$(SRAM_GATE_MUTANTS))

@@ -18,11 +18,12 @@ module esw_sram_256x32 (
   // MACRO CLOCK GATE
   // The macro's clock pins draw the same energy whether it is selected or not, so both ports are clocked only in a
   // cycle that reads or writes it. One gate serves both ports: the macro compares a read against the write of the
-  // same cycle by the state that each port registered at its last clock.
+  // same cycle by the state that each port registered at its last clock. In test mode the clock runs, with both
+  // chip selects off, so the macro pins stay timed in shift.
   esw_clock_gate u_macro_clock_gate (
     .clock       (clock),
-    .enable      ((write_enable || read_enable) && !test_mode),
-    .test_enable (1'b0),
+    .enable      (write_enable || read_enable),
+    .test_enable (test_mode),
     .gated_clock (macro_clock)
   );
 

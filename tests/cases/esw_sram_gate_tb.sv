@@ -101,7 +101,7 @@ module esw_sram_gate_tb;
   logic pulse_expected = 1'b0;
   int   pulses [2][2];
 
-  always @(posedge clock) pulse_expected <= (write_enable || read_enable) && !test_mode;
+  always @(posedge clock) pulse_expected <= write_enable || read_enable || test_mode;
 
   for (genvar index = 0; index < 2; index++) begin : count_gen
     for (genvar pin = 0; pin < 2; pin++) begin : pin_gen
