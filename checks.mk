@@ -122,13 +122,14 @@ esw_rmii_tb_FILES := rtl/esw_pkg.sv rtl/esw_reset_sync.sv rtl/esw_rmii_rx.sv rtl
 esw_frame_path_tb_FILES := rtl/esw_pkg.sv rtl/esw_round_robin.sv rtl/esw_free_list.sv rtl/esw_free_engine.sv \
                            rtl/esw_queue_manager.sv rtl/esw_egress.sv rtl/esw_read_arbiter.sv rtl/esw_sram_256x32.sv \
                            rtl/esw_clock_gate.sv $(UNIT_WRAPPERS) $(SRAM_MODELS)
-esw_ingress_tb_FILES := rtl/esw_pkg.sv rtl/esw_ingress.sv
+esw_ingress_tb_FILES := rtl/esw_pkg.sv rtl/esw_ingress.sv rtl/esw_clock_gate.sv $(UNIT_WRAPPERS)
 esw_lookup_tb_FILES := rtl/esw_lookup.sv rtl/esw_lookup_hash.sv rtl/esw_lookup_aging.sv rtl/esw_sram_256x32.sv \
                        rtl/esw_clock_gate.sv $(UNIT_WRAPPERS) $(SRAM_MODELS)
 esw_sleep_wake_tb_FILES := rtl/esw_pkg.sv rtl/esw_sync.sv rtl/esw_sleep_supervisor.sv rtl/esw_wake_filter.sv \
                            rtl/esw_wake_pulse.sv rtl/esw_sleep_wake.sv
 esw_host_port_tb_FILES := rtl/esw_pkg.sv rtl/esw_host_port.sv
-esw_registers_tb_FILES := rtl/esw_sync.sv rtl/esw_axi_slave.sv rtl/esw_registers.sv rtl/esw_aon_bridge.sv rtl/esw_counters.sv
+esw_registers_tb_FILES := rtl/esw_sync.sv rtl/esw_axi_slave.sv rtl/esw_registers.sv rtl/esw_aon_bridge.sv rtl/esw_counters.sv \
+                          rtl/esw_clock_gate.sv $(UNIT_WRAPPERS)
 
 .PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
 unit: $(addprefix unit-,$(UNIT_BENCHES))

@@ -286,7 +286,8 @@ module esw
       .learn_grant      (learn_grant[port]),
       .learn_sa         (learn_sa[port]),
       .count_rx_frame   (count_rx_frame[port]),
-      .count_rx_discard (count_rx_discard[port])
+      .count_rx_discard (count_rx_discard[port]),
+      .scan_en          (scan_en)
     );
   end
 
@@ -426,7 +427,8 @@ module esw
     .enqueue_event      (enqueue_event),
     .count_tx_drop      (count_tx_drop),
     .free_cells         (free_cells),
-    .free_descriptors   (free_descriptors)
+    .free_descriptors   (free_descriptors),
+    .scan_en            (scan_en)
   );
 
   // EGRESS
@@ -485,7 +487,8 @@ module esw
     .count_tx_frame   (count_tx_frame),
     .count_tx_drop    (count_tx_drop),
     .read_index       (counter_index),
-    .read_value       (counter_value)
+    .read_value       (counter_value),
+    .scan_en          (scan_en)
   );
 
   // SLEEP AND WAKE

@@ -7,7 +7,8 @@ module esw_counters (
   input  logic [7:0]  count_tx_frame,
   input  logic [7:0]  count_tx_drop,
   input  logic [4:0]  read_index,
-  output logic [31:0] read_value
+  output logic [31:0] read_value,
+  input  logic        scan_en = 1'b0   // left open where the block is used without scan
 );
 
   localparam int COUNTERS = 32;
@@ -36,20 +37,47 @@ module esw_counters (
   // half needs more than a 16-bit increment in one core cycle.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        low[i] <= '0;
-        high[i] <= '0;
-      end
       carry <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
-        if (event_q[i]) begin
-          low[i] <= low[i] + 16'd1;
-        end
         carry[i] <= event_q[i] && (&low[i]);
-        if (carry[i]) begin
-          high[i] <= high[i] + 16'd1;
-        end
+      end
+    end
+  end
+
+  // COUNTER HALVES
+  // Each half has its own clock gate: the low half is clocked only on its event, the high half only on its carry.
+  for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
+    logic low_clock;
+    logic high_clock;
+
+    esw_clock_gate low_gate (
+      .clock       (clock),
+      .enable      (event_q[i]),
+      .test_enable (scan_en),
+      .gated_clock (low_clock)
+    );
+
+    esw_clock_gate high_gate (
+      .clock       (clock),
+      .enable      (carry[i]),
+      .test_enable (scan_en),
+      .gated_clock (high_clock)
+    );
+
+    always_ff @(posedge low_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        low[i] <= '0;
+      end else begin
+        low[i] <= low[i] + 16'd1;
+      end
+    end
+
+    always_ff @(posedge high_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        high[i] <= '0;
+      end else begin
+        high[i] <= high[i] + 16'd1;
       end
     end
   end

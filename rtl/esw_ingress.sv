@@ -40,7 +40,8 @@ module esw_ingress
   input  logic        learn_grant,
   output logic [47:0] learn_sa,
   output logic        count_rx_frame,
-  output logic        count_rx_discard
+  output logic        count_rx_discard,
+  input  logic        scan_en = 1'b0   // left open where the block is used without scan
 );
 
   localparam bit STALL_FOR_CELL = PORT == HOST_PORT;   // the host port waits for a cell, a MAC port drops the frame
@@ -145,17 +146,35 @@ module esw_ingress
 
   // WORD STAGE REGISTERS
   // rx_hold leaves the staged word in place: a word of the cut frame is then dropped as a stray, and a first word starts a frame that the next first word cuts, so it is counted once.
+  logic stage_load;
+  logic stage_clock;
+
+  assign stage_load = rx_valid && rx_ready;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       stage_valid <= 1'b0;
-      stage_word <= '0;
-      stage_index <= 8'd0;
-    end else if (rx_valid && rx_ready) begin
+    end else if (stage_load) begin
       stage_valid <= 1'b1;
-      stage_word <= rx_word;
-      stage_index <= rx_word.first ? 8'd0 : stage_index + 8'd1;
     end else if (stage_leaving) begin
       stage_valid <= 1'b0;
+    end
+  end
+
+  esw_clock_gate stage_gate (
+    .clock       (clock),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gated_clock (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      stage_word <= '0;
+      stage_index <= 8'd0;
+    end else begin
+      stage_word <= rx_word;
+      stage_index <= rx_word.first ? 8'd0 : stage_index + 8'd1;
     end
   end
 
@@ -190,29 +209,25 @@ module esw_ingress
   end
 
   // CELL CHAIN
+  logic chain_load;
+  logic chain_clock;
+
+  assign chain_load = stage_write && write_grant && stage_boundary;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      first_cell <= 8'd0;
-      current_cell <= 8'd0;
       cells <= 5'd0;
       cell_join <= 1'b0;
       link_request <= 1'b0;
-      link_cell <= 8'd0;
-      link_next <= 8'd0;
     end else begin
-      cell_join <= stage_write && write_grant && stage_boundary;
+      cell_join <= chain_load;
       if (link_grant) begin
         link_request <= 1'b0;
       end
-      if (stage_write && write_grant && stage_boundary) begin
-        current_cell <= spare_cell;
+      if (chain_load) begin
         cells <= cells + 5'd1;
-        if (frame_state == FRAME_IDLE) begin
-          first_cell <= spare_cell;
-        end else begin
+        if (frame_state != FRAME_IDLE) begin
           link_request <= 1'b1;
-          link_cell <= current_cell;
-          link_next <= spare_cell;
         end
       end else if (finish_done) begin
         cells <= 5'd0;
@@ -220,20 +235,71 @@ module esw_ingress
     end
   end
 
+  esw_clock_gate chain_gate (
+    .clock       (clock),
+    .enable      (chain_load),
+    .test_enable (scan_en),
+    .gated_clock (chain_clock)
+  );
+
+  always_ff @(posedge chain_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      first_cell <= 8'd0;
+      current_cell <= 8'd0;
+      link_cell <= 8'd0;
+      link_next <= 8'd0;
+    end else begin
+      current_cell <= spare_cell;
+      if (frame_state == FRAME_IDLE) begin
+        first_cell <= spare_cell;
+      end else begin
+        link_cell <= current_cell;
+        link_next <= spare_cell;
+      end
+    end
+  end
+
   // HEADER
-  always_ff @(posedge clock or negedge reset_n) begin
+  // The first word loads the DA and the low SA bytes, the second word the rest, each through its own gate.
+  logic header_first_load;
+  logic header_second_load;
+  logic header_first_clock;
+  logic header_second_clock;
+
+  assign header_first_load = stage_write && write_grant && frame_state == FRAME_IDLE;
+  assign header_second_load = stage_write && write_grant && frame_state != FRAME_IDLE && stage_index == 8'd1;
+
+  esw_clock_gate header_first_gate (
+    .clock       (clock),
+    .enable      (header_first_load),
+    .test_enable (scan_en),
+    .gated_clock (header_first_clock)
+  );
+
+  esw_clock_gate header_second_gate (
+    .clock       (clock),
+    .enable      (header_second_load),
+    .test_enable (scan_en),
+    .gated_clock (header_second_clock)
+  );
+
+  always_ff @(posedge header_first_clock or negedge reset_n) begin
     if (!reset_n) begin
       header_da <= 48'd0;
-      header_sa <= 48'd0;
+      header_sa[15:0] <= 16'd0;
+    end else begin
+      header_da <= stage_word.data[47:0];
+      header_sa[15:0] <= stage_word.data[63:48];
+    end
+  end
+
+  always_ff @(posedge header_second_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      header_sa[47:16] <= 32'd0;
       header_high <= 1'b0;
-    end else if (stage_write && write_grant) begin
-      if (frame_state == FRAME_IDLE) begin
-        header_da <= stage_word.data[47:0];
-        header_sa[15:0] <= stage_word.data[63:48];
-      end else if (stage_index == 8'd1) begin
-        header_sa[47:16] <= stage_word.data[31:0];
-        header_high <= stage_high;
-      end
+    end else begin
+      header_sa[47:16] <= stage_word.data[31:0];
+      header_high <= stage_high;
     end
   end
 
@@ -335,21 +401,39 @@ module esw_ingress
   assign end_cells = cells;
 
   // LEARNING AND COUNTERS
+  logic learn_load;
+  logic learn_clock;
+
+  assign learn_load = finish_done && commit;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       learn_request <= 1'b0;
-      learn_sa <= 48'd0;
       count_rx_frame <= 1'b0;
       count_rx_discard <= 1'b0;
     end else begin
-      count_rx_frame <= finish_done && commit;
+      count_rx_frame <= learn_load;
       count_rx_discard <= finish_done && !commit;
-      if (finish_done && commit) begin
+      if (learn_load) begin
         learn_request <= 1'b1;
-        learn_sa <= header_sa;
       end else if (learn_grant) begin
         learn_request <= 1'b0;
       end
+    end
+  end
+
+  esw_clock_gate learn_gate (
+    .clock       (clock),
+    .enable      (learn_load),
+    .test_enable (scan_en),
+    .gated_clock (learn_clock)
+  );
+
+  always_ff @(posedge learn_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      learn_sa <= 48'd0;
+    end else begin
+      learn_sa <= header_sa;
     end
   end
 

@@ -47,7 +47,8 @@ module esw_queue_manager
   output logic [7:0]       enqueue_event,
   output logic [7:0]       count_tx_drop,
   output logic [7:0]       free_cells,
-  output logic [7:0]       free_descriptors
+  output logic [7:0]       free_descriptors,
+  input  logic             scan_en = 1'b0   // left open where the block is used without scan
 );
 
   localparam int DESCRIPTOR_BASE = 48;  // macro word of descriptor 0
@@ -342,28 +343,25 @@ module esw_queue_manager
     end_free_push = abort_ready && end_cell_total != '0;
   end
 
+  logic end_load;
+  logic end_clock;
+
+  assign end_load = end_grant != '0;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       end_valid <= 1'b0;
       end_enqueue <= 1'b0;
       end_started <= 1'b0;
-      end_first <= '0;
-      end_cell_total <= '0;
-      end_length <= '0;
       end_targets <= '0;
-      end_high <= 1'b0;
       enqueue_link_step <= 1'b0;
       enqueue_descriptor <= '0;
     end else begin
-      if (end_grant != '0) begin
+      if (end_load) begin
         end_valid <= 1'b1;
         end_enqueue <= end_commit[end_index] && port_targets[end_index] != '0;
         end_started <= 1'b0;
-        end_first <= end_first_cell[end_index];
-        end_cell_total <= end_cells[end_index];
-        end_length <= end_bytes[end_index];
         end_targets <= port_targets[end_index];
-        end_high <= port_high[end_index];
       end else begin
         if (enqueue_active) begin
           end_started <= 1'b1;
@@ -383,6 +381,27 @@ module esw_queue_manager
           end_valid <= 1'b0;
         end
       end
+    end
+  end
+
+  esw_clock_gate end_gate (
+    .clock       (clock),
+    .enable      (end_load),
+    .test_enable (scan_en),
+    .gated_clock (end_clock)
+  );
+
+  always_ff @(posedge end_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      end_first <= '0;
+      end_cell_total <= '0;
+      end_length <= '0;
+      end_high <= 1'b0;
+    end else begin
+      end_first <= end_first_cell[end_index];
+      end_cell_total <= end_cells[end_index];
+      end_length <= end_bytes[end_index];
+      end_high <= port_high[end_index];
     end
   end
 
