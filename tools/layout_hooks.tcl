@@ -7,6 +7,12 @@ proc hook_options {step} {
             # level and a gated branch is no deeper than a free one; the flow keeps the clock muxes from being copied.
             return {-max_skew 0.4 -max_slew 0.21 -clone_clock_gates}
         }
+        repair_hold {
+            # The repair keeps extra hold slack in hand at ends that already meet the margin unless told not to;
+            # that took 700 buffers in one ECO round that had two ends below the margin. Only ends that miss the
+            # margin are padded.
+            return {-hold_missed_only}
+        }
         default {
             return {}
         }
