@@ -161,35 +161,6 @@ if {!$balanced} {
     error "core_clk and axi_clk are still [format %.3f [expr {abs($core - $axi)}]] ns apart after $pad balance buffers"
 }
 
-# SHIFT BALANCE
-# In shift every domain runs from scan_clk, and the tester times every pin against it, so the registers at the ports
-# of all four domains must arrive near one mean. The rmii_ref and aon_clk trees are shorter than core_clk's: each is
-# delayed at its root until its mean arrival at ss lies within 0.5 ns of core_clk's. The functional cost is a later
-# rmii_ref clock at the receive pins, which hold repair meets on the input paths.
-foreach clock {rmii_ref aon_clk} {
-    set balanced 0
-    for {set pad 0} {$pad < 40} {incr pad} {
-        set core [mean_clock_arrival core_clk func_slow]
-        set own [mean_clock_arrival $clock func_slow]
-        if {$core - $own < 0.5} {
-            set balanced 1
-            break
-        }
-        set root [dict get $domain_roots $clock]
-        set driver [[driver_of $root] getInst]
-        lassign [$driver getLocation] x y
-        set buffer [insert_buffer -net [$root getName] -buffer_cell $pad_cell -buffer_name ${clock}_balance \
-            -net_name ${clock}_balanced -location [list [microns $x] [microns $y]]]
-        dict set domain_roots $clock [[$buffer findITerm X] getNet]
-        detailed_placement
-        estimate_parasitics -placement
-    }
-    puts [format "mean arrival at ss: core_clk %.3f ns, %s %.3f ns after %d balance buffers" $core $clock $own $pad]
-    if {!$balanced} {
-        error "$clock is still [format %.3f [expr {$core - $own}]] ns before core_clk after $pad balance buffers"
-    }
-}
-
 # TRUNK RULE
 # Nets of the tree that feed only repeaters and clock gates are the trunk; they take the wide rule on met3 and met4.
 set trunk_nets 0
@@ -222,9 +193,60 @@ puts "trunk nets on the wide rule: $trunk_nets"
 # Port budgets now count from the registers' mean arrival, so both modes are read again before the repair.
 read_modes
 estimate_parasitics -placement
+
+# SHIFT BALANCE
+# In shift every domain runs from scan_clk, and the tester times every pin against it, so the registers at the ports
+# of all four domains must arrive near one mean. A domain whose tree is shorter than core_clk's is delayed on its
+# own scan_clk branch, between the pin buffer and its clock mux, until its mean arrival in shift at ss lies within
+# 0.15 ns of core_clk's. The functional trees keep only what their own sinks need.
+proc shift_mean {clock} {
+    set times {}
+    set pins [all_registers -clock $clock -clock_pins]
+    set step [expr {max(1, [llength $pins] / 400)}]
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        set pin [lindex $pins $index]
+        if {[[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -scene shift_slow -digits 4 $pin]
+        if {[regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            lappend times [expr {($early + $late) / 2}]
+        }
+    }
+    if {![llength $times]} {
+        error "no register of $clock is reached by scan_clk in shift"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set scan_pad_cell sky130_fd_sc_hd__clkbuf_2
+foreach clock {axi_clk rmii_ref aon_clk} {
+    set mux [[driver_of [dict get $domain_roots $clock]] getInst]
+    set mux_pin [get_pins [$mux getName]/A1]
+    lassign [$mux getLocation] x y
+    set balanced 0
+    for {set pad 0} {$pad < 40} {incr pad} {
+        set core [shift_mean core_clk]
+        set own [shift_mean $clock]
+        if {$core - $own < 0.15} {
+            set balanced 1
+            break
+        }
+        insert_buffer -load_pins $mux_pin -buffer_cell $scan_pad_cell -buffer_name ${clock}_scan_balance \
+            -net_name ${clock}_scan_balanced -location [list [microns $x] [microns $y]]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts [format "mean arrival in shift at ss: core_clk %.3f ns, %s %.3f ns after %d scan branch buffers" \
+        $core $clock $own $pad]
+    if {!$balanced} {
+        error "$clock is still [format %.3f [expr {$core - $own}]] ns before core_clk in shift after $pad buffers"
+    }
+}
+
 report_scenes "after the tree" $timing_report
 repair_timing -setup -setup_margin 0.1 {*}[hook_options repair_timing]
-repair_timing -hold -hold_margin 0.1 {*}[hook_options repair_timing]
+repair_timing -hold -hold_margin 0.1 {*}[hook_options repair_hold]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

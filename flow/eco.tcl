@@ -55,6 +55,64 @@ for {set pad 0} {$pad < $pads} {incr pad} {
         -location [list [microns $mux_x] [microns $mux_y]]
 }
 
+# RMII RECEIVE HOLD
+# Hold repair on the global routes pads the receive pins about four times over: 4 to 7 delay cells a pin, 4.9 ns at
+# ss where func at ss needs 1.4 ns. The hold cells between each receive pin and its register are taken out, the
+# port buffer gets its plain size back, and delay cells go in one at a time in front of the register until the pin
+# meets the repair's margin in every scene: a large one while more than 0.6 ns is missing, else a small one.
+set receive_hold {}
+set receive_ends {}
+foreach port [get_ports {rmii_rxd[*] rmii_crs_dv[*] rmii_rx_er[*]}] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && ![string match "*__diode_*" [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "rmii receive pin [get_full_name $port] does not lead through single loads to one register"
+        }
+        set inst [[lindex $loads 0] getInst]
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            lappend receive_ends "[$inst getName]/[[[lindex $loads 0] getMTerm] getName]"
+            break
+        }
+        if {[string match "hold*" [$inst getName]]} {
+            lappend receive_hold [$inst getName]
+        } elseif {[string match "input*" [$inst getName]]} {
+            replace_cell [get_cells [$inst getName]] sky130_fd_sc_hd__buf_2
+        }
+        set net [$output getNet]
+    }
+}
+if {[llength $receive_hold]} {
+    remove_buffers {*}$receive_hold
+}
+
+set receive_margin 0.08
+set receive_cells 0
+foreach end $receive_ends {
+    set pin [get_pins $end]
+    set location [[$block findInst [get_full_name [$pin instance]]] getLocation]
+    for {set step 0} {$step < 12} {incr step} {
+        set slack [get_property $pin slack_min]
+        if {$slack >= $receive_margin} {
+            break
+        }
+        set cell [expr {$receive_margin - $slack > 0.6 ? "sky130_fd_sc_hd__dlygate4sd3_1" : "sky130_fd_sc_hd__dlygate4sd1_1"}]
+        insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name hold -net_name hold_net \
+            -location [list [microns [lindex $location 0]] [microns [lindex $location 1]]]
+        incr receive_cells
+    }
+    if {[get_property $pin slack_min] < $receive_margin} {
+        error "$end still misses hold after $step delay cells"
+    }
+}
+puts "rmii receive pins: [llength $receive_hold] hold cells taken out, $receive_cells delay cells put in for [llength $receive_ends] registers"
+
 # REPAIR
 global_route -start_incremental
 # The scan enable is held by case analysis in both modes, which hides its tree from repair, and timing repair
@@ -63,7 +121,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 {*}[hook_options repair_timing]
-repair_timing -hold -hold_margin 0.08 {*}[hook_options repair_timing]
+repair_timing -hold -hold_margin 0.08 {*}[hook_options repair_hold]
 
 # Hold buffers go in last, and a small one can land in front of a long wire (190 fF on one in signoff4), so the
 # design rules are repaired once more after them.
