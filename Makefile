@@ -58,7 +58,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl tools/tool
 FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(COMMON_SDC) $(MACRO_LEFS) flow/setup.tcl flow/floorplan.tcl \
                    flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl flow/regions.tcl Makefile
 STITCH_INPUTS = $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/stitch.tcl flow/scan_stitch.tcl
-PLACE_INPUTS = $(BUILD)/stitch/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/report_timing.tcl
+PLACE_INPUTS = $(BUILD)/stitch/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/spares.tcl flow/report_timing.tcl
 CI_INPUTS = $(BUILD)/stitch/$(DESIGN).odb $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) flow/setup.tcl flow/checks.tcl scripts/check_log.py
 
 $(BUILD)/stamps/synth: FORCE | sram_views

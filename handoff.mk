@@ -134,13 +134,21 @@ PORT_STAGE ?= final
 PORT_CORNERS := ss tt ff
 PORT_SPEF_DIR ?= $(BUILD)/$(PORT_STAGE)/spef
 PORT_COMMIT = $(shell git rev-parse --short HEAD)
-.PHONY: pin-table port-report
+.PHONY: pin-table port-report spare-table
 
 pin-table:
 	test -f $(BUILD)/$(PORT_STAGE)/$(DESIGN).def || { echo "pin-table: no $(BUILD)/$(PORT_STAGE)/$(DESIGN).def"; exit 1; }
 	mkdir -p $(CHECK_DIR)
 	python3 scripts/pin_table.py $(BUILD)/$(PORT_STAGE)/$(DESIGN).def --commit $(PORT_COMMIT) > $(CHECK_DIR)/pins.rst.tmp
 	mv $(CHECK_DIR)/pins.rst.tmp $(CHECK_DIR)/pins.rst
+
+# The spare groups with their positions; the table is written only if every group is whole, fixed and tied off.
+spare-table: | sram_views
+	test -f $(BUILD)/$(PORT_STAGE)/$(DESIGN).def || { echo "spare-table: no $(BUILD)/$(PORT_STAGE)/$(DESIGN).def"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/spare_table.py $(BUILD)/$(PORT_STAGE)/$(DESIGN).def $(CELL_LEF) $(MACRO_LEFS) --commit $(PORT_COMMIT) \
+	    > $(CHECK_DIR)/spares.rst.tmp
+	mv $(CHECK_DIR)/spares.rst.tmp $(CHECK_DIR)/spares.rst
 
 port-report:
 	$(call need,TECH_LEF)
@@ -171,9 +179,10 @@ $(HANDOFF_SET)/$(DESIGN)_port_margins.rst: port-report
 $(HANDOFF_SET)/MANIFEST.txt: $(HANDOFF_SET)/$(DESIGN)_pins.rst $(HANDOFF_SET)/$(DESIGN)_port_margins.rst
 
 # DOCUMENT TABLES
-# The integration notes include the pin table and the port margins as written by the two reports above; this copies
-# the present ones into doc/generated/, to be committed with the layout that they describe.
+# The pin table, the port margins and the spare groups for the integration notes, as written by the reports above;
+# this copies the present ones into doc/generated/, to be committed with the layout that they describe.
 .PHONY: doc-tables
-doc-tables: pin-table port-report
+doc-tables: pin-table port-report spare-table
 	cp $(CHECK_DIR)/pins.rst doc/generated/$(DESIGN)_pins.rst
 	cp $(CHECK_DIR)/port_margins.rst doc/generated/$(DESIGN)_port_margins.rst
+	cp $(CHECK_DIR)/spares.rst doc/generated/$(DESIGN)_spares.rst

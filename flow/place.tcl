@@ -2,6 +2,7 @@ source flow/setup.tcl
 open_stage stitch
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal met1-met4 -clock met3-met4
+source flow/spares.tcl
 
 # GLOBAL PLACEMENT
 # Timing-driven from the places of the first placement, with the ports timed against an estimate of the clock tree.

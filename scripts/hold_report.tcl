@@ -33,7 +33,7 @@ if {[info exists ::env(HOLD_CORNER)]} {
 
     # HOLD BUFFERS
     # Repair names its buffers hold<N>. Given the stage before repair, the buffers that are new in this stage count
-    # instead, whatever their names.
+    # instead, whatever their names. Spare cells (spare_<row>_<column>_*) are never hold buffers.
     set delay_cell {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$}
     set hold_buffers {}
     if {$::env(BEFORE_DEF) ne ""} {
@@ -53,7 +53,8 @@ if {[info exists ::env(HOLD_CORNER)]} {
             error "no component in $::env(BEFORE_DEF)"
         }
         foreach inst [$block getInsts] {
-            if {![info exists existed([$inst getName])] && [regexp $delay_cell [[$inst getMaster] getName]]} {
+            if {![info exists existed([$inst getName])] && [regexp $delay_cell [[$inst getMaster] getName]]
+                && ![regexp {^spare_\d+_\d+_} [$inst getName]]} {
                 lappend hold_buffers $inst
             }
         }
@@ -105,8 +106,8 @@ if {[info exists ::env(HOLD_CORNER)]} {
     puts "hold paths $corner: parasitics $spef"
 
     # STANDARD-CELL AREA
-    # The logic cells, the clock tree and the repair buffers. Macros, taps, fillers and decaps are left out, since
-    # they fill the rows whatever the logic is.
+    # The logic cells, the clock tree and the repair buffers. Macros, taps, fillers, decaps and spare cells are left
+    # out, since they fill the rows whatever the logic is.
     set standard_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -114,7 +115,8 @@ if {[info exists ::env(HOLD_CORNER)]} {
             set macro_cell([$master getName]) 1
             continue
         }
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [regexp {__(fill|decap|tapvpwrvgnd)} [$master getName]]} {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP} || [regexp {__(fill|decap|tapvpwrvgnd)} [$master getName]]
+            || [regexp {^spare_\d+_\d+_} [$inst getName]]} {
             continue
         }
         set standard_area [expr {$standard_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -388,7 +390,7 @@ foreach scene $scenes {
 }
 puts $report $line
 puts $report ""
-puts $report [format "Standard-cell area %.1f um2 (logic, clock tree and repair cells, without macros, taps, fillers and decaps)." $standard_area]
+puts $report [format "Standard-cell area %.1f um2 (logic, clock tree and repair cells, without macros, taps, fillers, decaps and spare cells)." $standard_area]
 puts $report "Buffers with no path: [llength $pathless]"
 foreach name $pathless {
     puts $report "  $name"

@@ -264,6 +264,10 @@ if {[info exists ::env(RISK_CORNER)]} {
         if {[$inst findITerm SCD] eq "NULL" && ![regexp {^scan_lockup_} [$inst getName]]} {
             continue
         }
+        # Spare flip-flops are on no chain and have their clock tied low.
+        if {[regexp {^spare_\d+_\d+_} [$inst getName]]} {
+            continue
+        }
         set name [string map {\\ ""} [$inst getName]]
         set pin [get_pins -of_objects [get_cells [sta_name $name]] -filter is_register_clock]
         if {[llength $pin] != 1} {

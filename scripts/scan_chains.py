@@ -6,6 +6,9 @@ import sys
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 LATCH = re.compile(r"__dl[xr][tb][np]_\d+$")
+# Spare flops are tied off outside the chains until a metal-only change uses them. The name is anchored at the start,
+# since the RTL has registers called spare_cell.
+SPARE = re.compile(r"spare_\d+_\d+_")
 
 
 def fail(message):
@@ -187,7 +190,7 @@ def main():
         if direction == "output":
             output_ports.setdefault(port, []).append(port)
 
-    scan_flops = sorted(name for name, master in masters.items() if "SCD" in directions[master])
+    scan_flops = sorted(name for name, master in masters.items() if "SCD" in directions[master] and not SPARE.match(name))
     if not scan_flops:
         fail("no scan flop in the netlist")
 
