@@ -134,7 +134,7 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test signoff-function signoff-early signoff
-test: unit sram-gate sram-gate-mutants xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early
+test: unit sram-gate sram-gate-mutants priority-test priority-test-mutant xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function

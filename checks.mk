@@ -185,6 +185,43 @@ $(addprefix sram-gate-,$(SRAM_GATE_MUTANTS)): sram-gate-%:
 	    || { grep -v warning $(SRAM_GATE_DIR)/$*.log | tail -30; echo "sram-gate-$*: no $(sram_gate_$*_CHECK) errors"; exit 1; }
 	echo "sram-gate-$*: rejected on $(sram_gate_$*_CHECK)"
 
+# PRIORITY QUEUES
+# The bench runs on the RTL, then on a copy whose queue manager puts every frame for a high queue on the low queue of
+# the same port as well. The copy passes here only when the bench runs to its verdict and rejects it.
+PRIORITY_DIR = $(CHECK_DIR)/priority
+PRIORITY_BENCH = tb/esw_model_pkg.sv tb/esw_rmii_phy.sv tb/esw_host_bfm.sv tb/esw_axi_master.sv tb/esw_phy_sideband.sv \
+                 tests/cases/esw_priority_tb.sv
+PRIORITY_MUTANT_SED := -e 's/queues\[2\*t\] = targets\[t\] && !high;/queues[2*t] = targets[t];/'
+
+.PHONY: priority-test priority-test-mutant
+priority-test:
+	$(call need,SIMULATE)
+	mkdir -p $(PRIORITY_DIR)
+	$(CHECK_SIMULATE) esw_priority_tb $(CHECK_RTL) $(WRAPPER_MODELS) $(SRAM_MODELS) $(PRIORITY_BENCH) \
+	    > $(PRIORITY_DIR)/rtl.log 2>&1 || { grep -v warning $(PRIORITY_DIR)/rtl.log | tail -30; exit 1; }
+	grep -q '^TEST PASS' $(PRIORITY_DIR)/rtl.log || { tail -20 $(PRIORITY_DIR)/rtl.log; exit 1; }
+	test "$$(tail -1 $(PRIORITY_DIR)/rtl.log)" = "BENCH PASS" || { tail -20 $(PRIORITY_DIR)/rtl.log; exit 1; }
+	grep ' frames sent, ' $(PRIORITY_DIR)/rtl.log
+	echo "priority-test: TEST PASS"
+
+priority-test-mutant:
+	$(call need,SIMULATE)
+	rm -rf $(PRIORITY_DIR)/mutant
+	mkdir -p $(PRIORITY_DIR)/mutant
+	cp $(CHECK_RTL) $(PRIORITY_DIR)/mutant/
+	sed $(PRIORITY_MUTANT_SED) rtl/esw_queue_manager.sv > $(PRIORITY_DIR)/mutant/esw_queue_manager.sv
+	if cmp -s rtl/esw_queue_manager.sv $(PRIORITY_DIR)/mutant/esw_queue_manager.sv; then \
+	    echo "priority-test-mutant: the queue manager was not changed"; exit 1; \
+	fi
+	if $(CHECK_SIMULATE) esw_priority_tb $(addprefix $(PRIORITY_DIR)/mutant/,$(notdir $(CHECK_RTL))) $(WRAPPER_MODELS) \
+	    $(SRAM_MODELS) $(PRIORITY_BENCH) > $(PRIORITY_DIR)/mutant.log 2>&1; then \
+	    echo "priority-test-mutant: the bench passed the mutated queue manager"; exit 1; \
+	fi
+	grep -q '^BENCH FAIL' $(PRIORITY_DIR)/mutant.log \
+	    || { grep -v warning $(PRIORITY_DIR)/mutant.log | tail -30; echo "priority-test-mutant: no verdict"; exit 1; }
+	grep ' ns FAIL ' $(PRIORITY_DIR)/mutant.log | head -5
+	echo "priority-test-mutant: rejected"
+
 # KNOWN RISKS
 # One session for each corner on its own extraction of the final layout, then the corners side by side.
 RISK_STAGE ?= final

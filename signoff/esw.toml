@@ -32,6 +32,13 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+# BENCHES
+# Strict priority at a stalled host output and a busy MAC, each frame once per target, low queues after long high traffic.
+[[extra_bench]]
+top = "esw_priority_tb"
+files = ["tb/esw_model_pkg.sv", "tb/esw_rmii_phy.sv", "tb/esw_host_bfm.sv", "tb/esw_axi_master.sv", "tb/esw_phy_sideband.sv", "tests/cases/esw_priority_tb.sv"]
+plusargs = ["+seed=1"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
