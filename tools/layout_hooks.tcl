@@ -3,9 +3,9 @@ proc hook_options {step} {
     switch -- $step {
         clock_tree_synthesis {
             # Without a bound the tree builder spends skew on timing. The slew aim at ss stays under the 150 ps clock
-            # pin limit at tt. Each clock gate is copied for the leaf clusters it drives, so the gates sit at the leaf
-            # level and a gated branch is no deeper than a free one; the flow keeps the clock muxes from being copied.
-            return {-max_skew 0.4 -max_slew 0.21 -clone_clock_gates}
+            # pin limit at tt. Clock gates are not copied to the leaf clusters: with 142 gates in core_clk the copies
+            # (860 of them) sat below a trunk slowed to match them, 5.95 ns at ss against 4.84 ns without copies.
+            return {-max_skew 0.4 -max_slew 0.21}
         }
         repair_hold {
             # The repair keeps extra hold slack in hand at ends that already meet the margin unless told not to;
