@@ -59,7 +59,7 @@ foreach region [$block getRegions] {
 # CLOCK MUXES
 # The placer and the tree builder pull each domain's clock mux towards the middle of its registers, which runs the
 # clock from the pin to the centre and back. Each mux is put beside its clock pin, on the core's edge, and locked;
-# while the tree is built it is also kept from being copied with the clock gates.
+# while the tree is built it is also kept from being resized or copied.
 set core [$block getCoreArea]
 dict for {clock root} $domain_roots {
     set mux [[driver_of $root] getInst]
