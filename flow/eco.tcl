@@ -115,19 +115,19 @@ puts "rmii receive pins: [llength $receive_hold] hold cells taken out, $receive_
 
 # REPAIR
 global_route -start_incremental
-# The scan enable is held by case analysis in both modes, which hides its tree from repair, and timing repair
-# rebuffers its branches; the hold is lifted for this call so that their slew is repaired too.
-unset_case_analysis [get_ports scan_en]
+# The scan enable and the test mode are held by case analysis in both modes, which hides their trees from repair, and
+# timing repair rebuffers their branches; the hold is lifted for this call so that their slew is repaired too.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05 {*}[hook_options repair_timing]
 repair_timing -hold -hold_margin 0.08 {*}[hook_options repair_hold]
 
 # Hold buffers go in last, and a small one can land in front of a long wire (190 fF on one in signoff4), so the
 # design rules are repaired once more after them.
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Only new and resized cells may move: the rest are locked while the rows are legalized.
 set locked {}
