@@ -248,3 +248,36 @@ risk-report:
 	RISK_SCAN_CHAINS=$(BUILD)/reports/scan_chains.txt \
 	    tclsh scripts/risk_report.tcl > $(CHECK_DIR)/risk_summary.log 2>&1 || { cat $(CHECK_DIR)/risk_summary.log; exit 1; }
 	cat $(CHECK_DIR)/risk_summary.txt
+
+# POWER BREAKDOWN
+# The sign-off command's power check runs the workload on the final layout, and its instances are then put in
+# classes. POWER_RUN names the output folder of an earlier run to read instead, such as the release run's.
+POWER_RUN ?=
+POWER_DIR = $(or $(POWER_RUN),$(BUILD)/signoff/power)
+POWER_OPENROAD ?= openroad -no_init -no_splash -threads 4 -exit
+POWER_REPORT = python3 scripts/power_report.py --config $(SIGNOFF_CONFIG) --cell-liberty-dir $(CHECK_LIB_DIR) \
+    --macro-liberty $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_TT_1p8V_25C.lib) --openroad "$(POWER_OPENROAD)"
+.PHONY: power-report power-report-bad
+power-report:
+	$(call need,SIGNOFF_CONFIG)
+	$(call need,MACROS)
+	$(if $(POWER_RUN),,signoff run $(SIGNOFF_CONFIG) --only power -j 4 -D build=$(BUILD) --out $(POWER_DIR))
+	$(POWER_REPORT) --run $(POWER_DIR) --work $(CHECK_DIR)/power --out $(BUILD)/reports
+
+# The same run with its instances.tsv cut short must fail.
+POWER_BAD_DIR = $(CHECK_DIR)/power_bad
+power-report-bad:
+	$(call need,SIGNOFF_CONFIG)
+	test -f $(POWER_DIR)/power/instances.tsv || { echo "power-report-bad: no $(POWER_DIR)/power/instances.tsv"; exit 1; }
+	rm -rf $(POWER_BAD_DIR)
+	mkdir -p $(POWER_BAD_DIR)/power
+	for folder in activity layout parasitics; do ln -s $(abspath $(POWER_DIR))/$$folder $(POWER_BAD_DIR)/$$folder; done
+	cp $(POWER_DIR)/report.json $(POWER_BAD_DIR)
+	head -n 300000 $(POWER_DIR)/power/instances.tsv > $(POWER_BAD_DIR)/power/instances.tsv
+	if $(POWER_REPORT) --run $(POWER_BAD_DIR) --work $(POWER_BAD_DIR)/work --out $(POWER_BAD_DIR)/reports \
+	        > $(POWER_BAD_DIR)/bad.log 2>&1; then \
+	    echo "power-report-bad: the report passed an instances.tsv cut short"; exit 1; \
+	fi
+	grep '^power_report:' $(POWER_BAD_DIR)/bad.log
+	grep -q '^power_report: .*instances.tsv' $(POWER_BAD_DIR)/bad.log
+	echo "power-report-bad: the report failed on the cut instances.tsv, as it must"
