@@ -144,6 +144,12 @@ def budget(cells, wire, distance, spacing, gated, macro):
     for index in range(trunk_stages):
         stages.append(Stage("trunk %d (%.0f um)" % (index + 1, hop), "sky130_fd_sc_hd__clkbuf_16", "A", hop,
                             ("sky130_fd_sc_hd__clkbuf_16", "A"), 1))
+    if macro and gated:
+        stages.append(Stage("tap to SRAM clock gate", "sky130_fd_sc_hd__clkbuf_16", "A", local_reach,
+                            ("sky130_fd_sc_hd__sdlclkp_4", "CLK"), 1))
+        stages.append(Stage("SRAM clock gate", "sky130_fd_sc_hd__sdlclkp_4", "CLK", 60,
+                            ("sram", SRAM_CLOCK_PIN), 2))
+        return stages
     if macro:
         stages.append(Stage("tap to SRAM clock pin", "sky130_fd_sc_hd__clkbuf_16", "A", local_reach,
                             ("sky130_fd_sc_hd__clkbuf_16", "A"), 1))
@@ -179,7 +185,7 @@ def main():
     parser.add_argument("--layer", default="met4")
     parser.add_argument("--spacing", type=float, default=1500.0)
     parser.add_argument("--sink", action="append", default=[],
-                        help="LABEL:DISTANCE_UM[:gated|:macro], the farthest sink of a domain from the corner")
+                        help="LABEL:DISTANCE_UM[:gated|:macro|:gated_macro], the farthest sink of a domain from the corner")
     parser.add_argument("--input-slew", type=float, default=0.1)
     args = parser.parse_args()
 
@@ -193,7 +199,8 @@ def main():
         fields = sink.split(":")
         label, distance = fields[0], float(fields[1])
         kind = fields[2] if len(fields) > 2 else ""
-        rows = walk(cells, wire, budget(cells, wire, distance, args.spacing, kind == "gated", kind == "macro"),
+        rows = walk(cells, wire, budget(cells, wire, distance, args.spacing, kind in ("gated", "gated_macro"),
+                                        kind in ("macro", "gated_macro")),
                     args.input_slew)
         if index == 0:
             print_table("%s, %.0f um from the corner, stage by stage at ss (ns)" % (label, distance),
