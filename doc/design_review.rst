@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it and reported the faults they could show. Rows R1 to R15 come from that
-review and rows S1 to S5 from a second review of the plan. Each fix is in the specification
+review and rows S1 to S5 from a second review of the plan. Rows T1 to T5 come from a review of the changes of
+release 1.1 (clock gates of the SRAMs and registers, the shift balance on the ``scan_clk`` branch, spare cells and
+the power targets). Each fix is in the specification
 (``doc/specification.rst``) or the interface (``doc/interface.rst``).
 
 A row is open until the test or run that covers it has passed. Bench runs are named by their ``+test=`` argument.
@@ -114,11 +116,12 @@ setup and hold pass in both modes at ss, tt and ff on the extracted layout.
        registers use a data enable and the far branch has no gate (3.17 ns estimated). The trees as built reach
        the SRAM pins at 4.23 to 4.43 ns at ss.
      - clock-tree report: insertion and skew per domain and corner, and the ``core_clk`` to ``axi_clk`` difference
-     - open: insertion missed at ss. On the final layout, extracted at each corner (make clock-report),
-       ``core_clk`` reaches 4.79 ns at ss, 2.58 ns at tt and 1.70 ns at ff against 3.5 ns; skew is 0.39 ns at most.
-       ``core_clk`` and ``axi_clk`` now differ by 0.05 ns at ss, 0.03 at tt and 0.02 at ff (eco2). Four other
-       trees missed too (tree11 to tree14), and the specification's budget puts the floor near 3.9 ns before
-       routing. Listed in signoff/pending
+     - open: insertion missed at ss in ``core_clk`` and ``axi_clk``. On the final layout of release 1.1,
+       extracted at each corner (make clock-report), ``core_clk`` reaches 4.86 ns at ss, 2.61 ns at tt and 1.70 ns
+       at ff against 3.5 ns; ``axi_clk`` 4.72 ns at ss; ``rmii_ref`` (3.46 ns) and ``aon_clk`` (2.34 ns) now meet
+       it. Skew is 0.50 ns at most. In release 1.1 every SRAM clock pin is behind its own clock gate for power; the
+       budget gives that branch 3.01 ns. Four other trees missed too (tree11 to tree14), and the specification's
+       budget puts the floor near 3.9 ns before routing. Listed in signoff/pending
    * - R11
      - Binary-to-Gray pointers over 0 to 11 (depth 6) or 0 to 13 (depth 7) change three bits at the wrap, so a
        synchronizer can decode a wrong level.
@@ -209,3 +212,43 @@ setup and hold pass in both modes at ss, tt and ff on the extracted layout.
      - ``+test=reset_axi`` with a wake-map write in flight and a write in the first cycle after, then a forwarded
        wake checked against the new map
      - closed: fixed; ``reset_axi`` and the registers unit bench pass
+   * - T1
+     - The power section sets the 10% target and the area target but shows no figure of release 1.1, and the
+       integration notes still give 137 mW as the power that the IR-drop figure was taken at.
+     - serious
+     - The lever table and the targets carry the measured power and area of the final layout; the integration notes
+       give the release 1.1 power and drop.
+     - make power-report on the sign-off's power run; sign-off power and ir checks
+     - closed: fixed in the specification and the integration notes
+   * - T2
+     - The plan counted all 26.3 mW of ``core_clk`` clock pins as recoverable, though 20.7% of those registers were
+       gated already, and called the host ingress staging word rarely loaded, while the host offers a word in
+       every cycle.
+     - minor
+     - The power section speaks of the wide registers that load on few cycles, and the lever table gives the
+       measured change of the register clock-pin class (26.35 to 15.46 mW on ``core_clk``).
+     - make power-report on r12 and r18
+     - closed: fixed in the specification
+   * - T3
+     - The clock-tree floor of the SRAM clock pin has no clock gate, though every macro now has one, and the text
+       said that only the MAC FIFO entries were gated.
+     - minor
+     - The budget script takes a gated SRAM pin, and the table and text are regenerated: 3.01 ns at ss for that
+       branch.
+     - scripts/clock_budget.py, the floor table of the specification
+     - closed: fixed
+   * - T4
+     - The shift balance is said to hold the domain means in shift within 0.15 ns of ``core_clk``, but on the
+       routed layout ``aon_clk`` lies 0.46 ns before it, since only the clock-tree stage balances.
+     - minor
+     - The 0.15 ns is stated as the goal on placement estimates, and the routed spread (0.47 ns at ss) against the
+       0.8 ns that the port registers may lie from the mean. Lockup latches keep every domain step's hold.
+     - risk report (scan_clk into each domain, lockup latches); sign-off clocks check in shift
+     - closed: text fixed; the spread passes
+   * - T5
+     - The plan gave the spare groups' reach as 220 um and 106 um, while the spare table of the same layout gives
+       228 um and 126 um.
+     - minor
+     - The plan quotes the spare table's figures.
+     - make spare-table
+     - closed: fixed

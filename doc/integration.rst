@@ -6,7 +6,7 @@ Ethernet switch block: integration notes
 macros. These notes are for the top-level owner. The ports and registers are specified in ``doc/interface.rst``,
 and the plan with its floorplan and clocking in ``doc/specification.rst``.
 
-The figures come from the final layout of release 1.0 and its reports (``make clock-report``, ``hold-report``,
+The figures come from the final layout of release 1.1 and its reports (``make clock-report``, ``hold-report``,
 ``risk-report``, ``port-report`` and ``pin-table``), each corner timed in its own session on its own extraction.
 The run that signed the layout off is named in ``runs/README.rst``. Figures that rest on the SRAMs' typical-only
 views are marked as estimates.
@@ -58,20 +58,67 @@ made it, its size and checksum, and the commit.
 
 The integration check reads the LEF and each Liberty back in a fresh session. It compares their pins, directions
 and bus widths with the netlist's ports and with each other across the corners, and requires a setup and a hold
-arc on every used input and a clock-to-output arc on every output. It then times a small wrapper that puts a
-register on the matching top clock before each input and after each output, and fails on any unconstrained
-endpoint. The wrapper's registers are clocked without a tree, so its hold slack is negative by about the block's
-insertion (-2.94 ns at ss, -1.12 ns at ff); the check reports it and does not fail on it. It also requires
-clock-to-output to fall from ss to tt to ff, which catches a fast model written with the slow cells loaded. ``make integration-check-bad`` renames one pin in a copy and passes only if the check fails.
+arc on every used input and a clock-to-output arc on every output. It also requires clock-to-output to fall from ss
+to tt to ff, which catches a fast model written with the slow cells loaded. It then times a small wrapper that puts
+a register at the top before each input and after each output. The wrapper's registers are clocked with the
+block's mean insertion of their domain at the corner, taken from a file that each corner's views session writes
+beside its model, as a balanced top tree would clock them. The top's 5% derate applies to that latency and to every
+arc, and the uncertainty of the functional constraints to every check. The check fails on any unconstrained
+endpoint and on any setup or hold violation of the wrapper at ss, tt or ff. ``make integration-check-bad`` renames
+one pin in a copy, and ``make integration-check-nolatency`` clocks the wrapper without the block's insertion; each
+passes only if the check fails, the second on hold.
 
-The models need care in four points:
+.. list-table:: Integration check on the release 1.1 views, worst slack of the wrapper (ns)
+   :header-rows: 1
+
+   * - corner
+     - wrapper insertion, ``core_clk`` / ``axi_clk`` / ``rmii_ref`` / ``aon_clk``
+     - setup
+     - hold
+     - hold without the insertion
+   * - ss
+     - 4.61 / 4.62 / 3.30 / 2.27
+     - 7.51
+     - 0.99
+     - -3.12
+   * - tt
+     - 2.50 / 2.53 / 1.79 / 1.25
+     - 10.03
+     - 0.44
+     - -1.81
+   * - ff
+     - 1.64 / 1.68 / 1.18 / 0.83
+     - 11.09
+     - 0.24
+     - -1.26
+
+The wrapper's insertion is the mean over each domain's registers with a sharp edge at the pin, so it lies a few
+hundredths below the table under *Clocks*, which has the ``clkbuf_8`` driver on the pin.
+
+The three Liberty models are written without derate, clock uncertainty or driving cell. Each arc carries the
+block's own clock tree from the clock pin to the register it starts or ends at, extracted at the model's corner and
+not derated. The top must time the models with propagated clocks: with ideal clocks the timer takes the models'
+clock-tree paths off their arcs, and the block's insertion is lost. The top adds to every arc of the models what it
+adds to its own:
+
+- its 5% OCV derate, as 0.95 and 1.05 on the clock-to-output arcs and 1.05 on the setup and hold checks (in
+  OpenSTA ``-cell_check -late 1.05`` and ``-cell_check -early 1.05``, because an early factor below one shrinks the
+  hold checks)
+- its clock uncertainty, since neither the checks nor the ``minimum_period`` of each clock carry any
+- the clock at its registers balanced to the block's mean insertion of the domain at each corner (*Clocks*)
+
+Note that a derate on a check arc scales the block's tree and its data path in the same direction, while OCV moves
+them apart. Against the models of release 1.0, whose checks carried the block's own derates, the same layout's
+models read up to 0.45 ns more setup slack and 0.70 ns more hold slack at the block's inputs at ss, 0.25 and
+0.37 ns at tt, and 0.16 and 0.24 ns at ff. A port with less margin than that in the port margins below is timed
+flat, from ``esw.v``, the corner's SPEF and ``esw_func.sdc``.
+
+The models need care in three more points:
 
 - They cover the functional mode. Scan shift is timed flat from the netlist, SPEF and ``esw_shift.sdc``.
 - The model writer leaves out exceptions with ``-to`` or ``-through``. The sideband, wake and ``scan_out`` outputs
   appear as ordinary clock-to-output arcs of their registers, which is tighter than their 10 ns and 13.333 ns
   bounds.
-- The models' setup and hold checks include the block's own 5% derates, while their clock-to-output arcs do not.
-  A top that derates the model again counts the derate twice on the checks.
 - The constraints' port budgets resolve their reference pins against tt arrivals in the typical session.
 
 Five inputs are unloaded and have no arcs: ``host_rx_keep[0]``, ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``.
@@ -82,7 +129,7 @@ Pins
 ----
 
 The pins lie on the west, south and east edges and the southwest corner. The north edge has none. The RMII pins
-of the seven ports are interleaved between 203 and 699 um on the west edge, the sideband at 760 to 922 um, and the
+of the seven ports are interleaved between 245 and 699 um on the west edge, the sideband at 760 to 1,079 um, and the
 host port, AXI4-Lite and ``irq`` in the lowest 612 um of the east edge, south of the buffer array. All signal pins
 are on met3 (west and east) or met2 (south).
 
@@ -118,30 +165,35 @@ the mean arrival at the block's registers, so the top sees the block's ports at 
      - tt
      - ff
    * - ``core_clk``
-     - 4.39 / 4.61 / 4.79
-     - 2.41 / 2.51 / 2.58
-     - 1.59 / 1.66 / 1.70
+     - 4.35 / 4.67 / 4.86
+     - 2.37 / 2.53 / 2.61
+     - 1.56 / 1.66 / 1.70
    * - ``axi_clk``
-     - 4.48 / 4.56 / 4.59
-     - 2.43 / 2.48 / 2.49
-     - 1.60 / 1.63 / 1.64
+     - 4.57 / 4.68 / 4.72
+     - 2.50 / 2.56 / 2.58
+     - 1.66 / 1.70 / 1.71
    * - ``rmii_ref``
-     - 4.61 / 4.75 / 4.87
-     - 2.46 / 2.54 / 2.61
-     - 1.59 / 1.66 / 1.70
+     - 3.18 / 3.35 / 3.45
+     - 1.72 / 1.82 / 1.88
+     - 1.13 / 1.20 / 1.24
    * - ``aon_clk``
-     - 3.88 / 3.90 / 3.92
-     - 2.11 / 2.12 / 2.13
-     - 1.40 / 1.41 / 1.42
+     - 2.32 / 2.33 / 2.34
+     - 1.27 / 1.28 / 1.29
+     - 0.85 / 0.85 / 0.86
 
-``core_clk`` and ``axi_clk`` means differ by 0.05 ns at ss, 0.03 ns at tt and 0.02 ns at ff, against the 0.3 ns
-allowed. Skew is 0.39 ns at most (``core_clk`` at ss). The 3.5 ns insertion limit is met at tt and ff and missed at
-ss in every domain, and the miss stands in the block's pending list. The specification's clocking section gives
-the stage-by-stage budget and the trees that were tried.
+``core_clk`` and ``axi_clk`` means differ by 0.01 ns at ss, 0.03 ns at tt and 0.04 ns at ff, against the 0.3 ns
+allowed. Skew is 0.50 ns at most (``core_clk`` at ss). The 3.5 ns insertion limit is met at every corner by
+``rmii_ref`` and ``aon_clk``, and at tt and ff by all four; ``core_clk`` and ``axi_clk`` miss it at ss, and the
+miss stands in the block's pending list. Against release 1.0, ``rmii_ref`` arrives 1.4 ns earlier at ss and
+``aon_clk`` 1.6 ns earlier, since the shift balance now sits on the ``scan_clk`` branch and the ``rmii_ref`` tree
+is shallower; ``core_clk`` is 0.07 ns later, with 3,105 more registers behind clock gates, and ``axi_clk``,
+balanced to it, 0.13 ns later. The specification's clocking section gives the
+stage-by-stage budget and the trees that were tried.
 
-In ``shift`` the four trees run from ``scan_clk``; its mean insertion into each domain is 4.70 ns (``core_clk``),
-4.65 (``axi_clk``), 4.84 (``rmii_ref``) and 3.97 (``aon_clk``) at ss, and 1.44 to 1.69 ns at ff. The tester's
-budgets count from the mean arrival of ``scan_clk``.
+In ``shift`` the four trees run from ``scan_clk``; its mean insertion into each domain at ss is 4.83 ns
+(``core_clk``), 4.84 (``axi_clk``), 4.70 (``rmii_ref``) and 4.37 (``aon_clk``), within 0.47 ns of each other, and
+1.57 to 1.75 ns at ff. ``rmii_ref`` and ``aon_clk`` reach that by buffers on their own ``scan_clk`` branch in front
+of their clock muxes, which act in shift only. The tester's budgets count from the mean arrival of ``scan_clk``.
 
 
 Budgets and port margins
@@ -179,10 +231,10 @@ Budgets and port margins
      - ``scan_clk``, mean arrival at the registers
      - 12.0 / 0 each way
 
-The margins that the block leaves at its ports, worst over each group, are below. The tightest is RMII transmit
-setup at ss (0.86 ns): the whole ``rmii_ref`` tree counts against the PHY's budget, and the path carries about
-3.3 ns of delay cells for the PHY's 2.5 ns hold. Host input setup at ss keeps 1.31 ns and AXI input hold at ff
-0.16 ns.
+The margins that the block leaves at its ports, worst over each group, are below. In ``func`` the tightest are RMII
+transmit hold at ff (0.08 ns) and host input hold at ff (0.16 ns); RMII transmit setup at ss keeps 2.25 ns, against
+0.86 ns in release 1.0, since the ``rmii_ref`` tree is 1.4 ns shorter. In ``shift`` the RMII receive pins keep
+0.03 ns of hold at ff and the AXI inputs 0.07 ns, the repair's margin less what extraction added.
 
 .. include:: generated/esw_port_margins.rst
 
@@ -215,18 +267,18 @@ Scan
    * - port
      - use
    * - ``test_mode``
-     - 1 in test: every domain on ``scan_clk``, reset synchronizers bypassed, SRAMs disabled. Tie or drive to 0 in
-       functional use.
+     - 1 in test: every domain on ``scan_clk``, reset synchronizers bypassed, SRAM chip selects off and their clock
+       gates open. Tie or drive to 0 in functional use.
    * - ``scan_en``
-     - 1 to shift. It also enables every clock gate.
+     - 1 to shift. It also opens every clock gate of registers.
    * - ``scan_clk``
      - 25 MHz shift clock
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 16 chains, 12 ns budgets each way against ``scan_clk``
 
-The chains are stitched by location: 15,342 flops in 16 chains of 958 and 959, with 19 ``dlxtn`` lockup latches
-where a chain changes domain. Every chain has one at its step from ``rmii_ref`` to ``core_clk``; two chains step on
-to ``axi_clk`` and one to ``aon_clk``. The SRAM arrays are not in the chains and are not tested by scan. The shift
+The chains are stitched by location: 15,342 flops in 16 chains of 958 and 959, with 16 ``dlxtn`` lockup latches
+where a chain changes domain. Thirteen chains have one at their step from ``rmii_ref`` to ``core_clk``, two step on
+to ``axi_clk`` and one to ``aon_clk``; two chains stay in ``core_clk``. The spare flip-flops are on no chain. The SRAM arrays are not in the chains and are not tested by scan. The shift
 simulation of the final netlist (``make scan-sim SCAN_STAGE=final``) shifts 2,925 cycles through all 16 chains
 with no wrong bit. Only shift is signed off; the capture cycle with ``scan_en`` low is not a mode of the
 constraints.
@@ -238,7 +290,7 @@ Hold buffers
 Every hold buffer is classed by the hold path with the least slack through it, over both modes and the three
 corners, each timed on its own extraction. Scan comes first, then I/O, macro, cross-domain and within-domain.
 
-.. list-table:: Hold buffers, final layout (share of 751,000 um2 of standard-cell area; limit 8%)
+.. list-table:: Hold buffers, final layout (share of 717,633 um2 of standard-cell area without spares; limit 8%)
    :header-rows: 1
 
    * - class
@@ -247,40 +299,41 @@ corners, each timed on its own extraction. Scan comes first, then I/O, macro, cr
      - share
      - needed in func / shift (at ff)
    * - scan
-     - 649
-     - 2,857
-     - 0.38%
-     - 613 / 36
+     - 40
+     - 155
+     - 0.02%
+     - 33 / 7
    * - I/O
-     - 390
-     - 3,124
-     - 0.42%
-     - 91 / 299
+     - 96
+     - 857
+     - 0.12%
+     - 62 / 34
    * - macro
      - 0
      - 0
      - 0
      -
    * - cross-domain
-     - 1
-     - 4
-     - 0.00%
-     - 1 / 0
+     - 0
+     - 0
+     - 0
+     -
    * - within-domain
-     - 2,130
-     - 12,831
-     - 1.71%
-     - 122 / 2,008
+     - 558
+     - 4,642
+     - 0.65%
+     - 7 / 551
    * - total
-     - 3,170
-     - 18,816
-     - 2.50%
-     - 827 / 2,343
+     - 694
+     - 5,654
+     - 0.79%
+     - 102 / 592
 
-Every buffer's least slack lies at ff. The scan class counts functional-mode paths into the flops' SCD pins too,
-because the scan flops check hold on SCD whatever SCE holds. Most within-domain buffers sit on paths that are timed
-only in ``shift``, where all four domains run from one ``scan_clk`` with trees that differ by up to 0.86 ns; they
-also keep the capture cycle safe.
+Every buffer's least slack lies at ff. Release 1.0 had 3,170 hold buffers (2.50%). The repair now pads only the
+ends that miss its margin, and the RMII receive pins carry only what ss needs (*Known risks*). Most within-domain
+buffers sit on paths that are timed only in ``shift``, where all four domains run from one ``scan_clk``; they also
+keep the capture cycle safe. The scan class counts functional-mode paths into the flops' SCD pins too, because the
+scan flops check hold on SCD whatever SCE holds.
 
 
 Known risks, measured
@@ -289,53 +342,57 @@ Known risks, measured
 These figures come from ``make risk-report``, with the constraints' derates (cells and nets 0.95 and 1.05, SRAM
 macros 0.90 and 1.10).
 
-RMII receive hold
-~~~~~~~~~~~~~~~~~
+RMII receive and transmit
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 28 receive pins (``rmii_rxd``, ``rmii_crs_dv``, ``rmii_rx_er``) are timed against ``rmii_ref`` at the pin, so
-the tree's insertion comes straight off their 3 ns minimum input delay. At ss the tree reaches the pin registers at
-4.9 to 5.0 ns, and without delay cells the pins would miss hold by 1.2 to 1.6 ns. Repair put 7 or 8 delay cells on
-every pin (223 in all, mostly ``dlygate4sd3_1`` and ``clkdlybuf4s50_1``), about four times what ss needs. Hold is met
-with over 3.3 ns at every corner and setup keeps 7 ns at ss, so the excess costs area only. tt and ff would meet
-hold without a delay cell. ``core_clk`` did not come down, so the ``rmii_ref`` padding for shift stayed as it was.
+the tree's insertion comes straight off their 3 ns minimum input delay, and func at ss is their worst corner. In
+release 1.0 the tree reached the pin registers at 4.9 to 5.0 ns at ss, and repair on the global routes put 7 or 8
+delay cells on every pin (223 in all), about four times what ss needed. Now the tree reaches them at 3.4 to 3.6 ns,
+and the ECO round takes out whatever hold cells the earlier repairs left on a receive path and puts back delay
+cells one at a time until the pin meets the repair's margin in every scene. 15 pins carry one ``dlygate4sd1_1`` and
+13 none. No pin carries more than its worst corner needs: the one cell is the smallest delay cell, and the worst
+slack left is 0.18 ns at ss.
 
-.. list-table:: RMII receive pins (ns)
+.. list-table:: RMII receive pins, func (ns)
    :header-rows: 1
 
    * - corner
-     - ``rmii_ref`` at the pin registers
-     - delay cells per pin
-     - their delay
-     - worst hold slack
-     - hold slack without them
-     - worst setup slack
+     - ``rmii_ref`` at the pin registers, 1.0 / 1.1
+     - delay cells per pin, 1.0 / 1.1
+     - worst hold slack, 1.0 / 1.1
+     - worst setup slack, 1.0 / 1.1
    * - ss
-     - 4.88 to 5.01
-     - 7 to 8
-     - 5.58 to 6.11
-     - 4.26
-     - -1.58 to -1.21
-     - 6.97
+     - 4.88 to 5.01 / 3.44 to 3.56
+     - 7 to 8 / 0 to 1
+     - 4.26 / 0.18
+     - 6.97 / 11.39
    * - tt
-     - 2.62 to 2.69
-     - 7 to 8
-     - 2.90 to 3.24
-     - 3.55
-     - +0.50 to +0.71
-     - 8.73
+     - 2.62 to 2.69 / 1.87 to 1.93
+     - 7 to 8 / 0 to 1
+     - 3.55 / 1.41
+     - 8.73 / 11.03
    * - ff
-     - 1.71 to 1.76
-     - 7 to 8
-     - 1.90 to 2.11
-     - 3.39
-     - +1.39 to +1.49
-     - 9.26
+     - 1.71 to 1.76 / 1.23 to 1.27
+     - 7 to 8 / 0 to 1
+     - 3.39 / 1.92
+     - 9.26 / 10.87
+
+In ``shift`` the receive pins are timed against ``scan_clk`` and keep 0.35, 0.09 and 0.03 ns of hold at ss, tt and
+ff (1.96 ns at ff in release 1.0).
+
+The transmit pins carry delay cells after their registers for the PHY's 2.5 ns hold, and the whole ``rmii_ref`` tree
+counts against the PHY's 8 ns setup. With the tree 1.4 ns shorter, setup at ss keeps 2.25 ns against 0.86 ns in
+release 1.0, and hold keeps 4.89, 1.45 and 0.08 ns at ss, tt and ff (6.43, 2.26 and 0.57 ns in 1.0).
 
 Scan across four domains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In shift a lockup latch holds each bit for half a ``scan_clk`` period, so the next domain sees at least 19.98 ns
-of hold slack. The tightest check is the last flop of a domain into its own latch, 0.22 ns at ff.
+In shift a lockup latch holds each bit for half a ``scan_clk`` period, so the next domain sees at least 19.93 ns
+of hold slack. The tightest check is the last flop of a domain into its own latch, 0.24 ns at ff. The port
+registers of every domain lie within the sign-off's spread of the ``scan_clk`` mean at every corner (sign-off
+clocks check), and the domain means lie within 0.47 ns of each other at ss, 0.27 ns at tt and 0.18 ns at ff
+(0.86 ns at ss in release 1.0).
 
 .. list-table:: Domain steps in the chains (ns)
    :header-rows: 1
@@ -346,23 +403,25 @@ of hold slack. The tightest check is the last flop of a domain into its own latc
      - hold from the latch to the next domain
      - tree difference at ss
    * - ``rmii_ref`` to ``core_clk``
-     - 16
-     - 0.79 / 0.38 / 0.22
-     - 19.98
-     - -0.35 to -0.12
+     - 13
+     - 0.86 / 0.41 / 0.24
+     - 19.94
+     - +0.02 to +0.27
    * - ``core_clk`` to ``axi_clk``
      - 2
-     - 0.94 / 0.46 / 0.27
-     - 20.00
-     - -0.02 to +0.11
+     - 1.69 / 0.87 / 0.55
+     - 19.93
+     - +0.06 to +0.09
    * - ``core_clk`` to ``aon_clk``
      - 1
-     - 1.79 / 0.89 / 0.56
-     - 20.46
-     - -0.73
+     - 1.83 / 0.93 / 0.56
+     - 20.25
+     - -0.41
 
-From ``scan_clk`` the trees take 11 to 12 stages into ``core_clk``, 13 to 14 into ``axi_clk``, 10 to 11 into
-``rmii_ref`` and 16 into ``aon_clk``, whose balance buffers make up for its small tree.
+From ``scan_clk`` the trees take 10 to 13 stages into ``core_clk``, 16 into ``axi_clk``, 14 to 16 into
+``rmii_ref`` and 18 into ``aon_clk``. The ``axi_clk`` count holds the balance buffers that keep it with
+``core_clk`` in function; those of ``rmii_ref`` and ``aon_clk`` sit on their ``scan_clk`` branches and make up for
+their shorter trees in shift only.
 
 Typical-only SRAM views (estimates)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -378,26 +437,28 @@ arc, not their setup and hold checks, so the margin into a macro is the slack on
      - slack
      - what the margin covers
    * - hold at ff, into a macro
-     - link memory ``din0[30]``
-     - 0.34
-     - a real hold time up to 0.28 ns (typical -0.06)
+     - link memory ``din0[18]``
+     - 0.40
+     - a real hold time up to 0.34 ns (typical -0.06)
    * - hold at ff, from a macro
-     - address table ``dout1[19]``
-     - 6.92
+     - address table ``dout1[16]``
+     - 6.93
      - any clock-to-output delay
    * - setup at ss, into a macro
-     - bank 0 ``addr0[4]``
-     - 1.15
-     - a real setup time up to 1.25 ns (typical 0.10)
+     - bank 1 ``csb1``
+     - 0.89
+     - a real setup time up to 0.99 ns (typical 0.10)
    * - half-cycle read at ss
-     - bank 2 ``dout1[26]``
-     - 2.58
-     - a clock-to-output up to 3.05 ns, 7.2 times typical
+     - bank 2 ``dout1[6]``
+     - 3.29
+     - a clock-to-output up to 3.77 ns, 8.7 times typical
 
-The half-cycle read keeps about half the 5.19 ns that the plan estimated: five buffers between the macro and the
-read register take 2.06 ns, and the read enable's setup takes 0.87 ns. The top should keep the macro derate, treat
-these figures as estimates, and not count on the 0.28 ns of hold or 1.15 ns of setup at the macro pins until ss and
-ff views of the macros exist.
+The half-cycle read keeps 3.29 ns of the 5.19 ns that the plan estimated. Each macro's clock now passes its own
+clock gate, whose enable is the macro's read or write: that enable has to be ready at the gate one gate delay before
+the chip select reaches the macro, and the gate check on a buffer bank's gate is the block's tightest setup path at
+ss (0.53 ns on the flow's extraction, from a MAC FIFO pointer through the read arbiter). The top should keep the
+macro derate, treat these figures as estimates, and not count on the 0.34 ns of hold or 0.89 ns of setup at the
+macro pins until ss and ff views of the macros exist.
 
 Arbitration, steering and read data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,19 +477,34 @@ into the six bank macros or from their read data, so hold delay costs these path
      - hold buffers
    * - write (``csb0``, ``addr0``, ``din0``)
      - 252
-     - 1.15
-     - 0.50
+     - 1.14
+     - 0.45
      - 0
    * - read address (``csb1``, ``addr1``)
      - 60
-     - 1.47
-     - 0.57
+     - 0.89
+     - 0.58
      - 0
    * - read data (``dout1`` to the read registers)
      - 192
-     - 2.58 (estimate)
-     - 7.03
+     - 3.29 (estimate)
+     - 6.97
      - 0
+
+
+Spare cells
+-----------
+
+129 spare groups are spread over the core for metal-only changes, one to each tile of a 15 x 10 grid where the tile
+is not under a macro. Each holds two ``inv_2``, two ``nand2_2``, two ``nor2_2``, a ``mux2_2``, an ``sdfrtp_1`` and a
+``buf_4``, all inputs tied to the group's ``conb_1`` (low, and high on the flop's reset) and all outputs open. They
+are on no scan chain, locked and ``dont_touch``, and count in the standard-cell area (11,137 um2). A change finds
+them by name: ``spare_<row>_<column>_<function><n>``, the tie ``spare_<row>_<column>_tie`` and its nets
+``spare_<row>_<column>_low`` and ``_high``. A patch disconnects the inputs it needs from the tie net and takes the
+outputs it needs; the flop's clock must then be joined to a clock net of its domain, with the hold and tree
+effects timed again.
+
+.. include:: generated/esw_spares.rst
 
 
 Power and IR drop
@@ -440,8 +516,11 @@ Power and IR drop
   feeds them. The SRAMs' met4 rings (``vccd1``, ``vssd1``) are joined to the met5 straps that cross them.
 - The static drop limit is 3% per rail, counting 5 mW for each of the nine SRAMs. In a hierarchy the drops of the
   levels add, so the limit is shared out. We give the block 1.5% and leave 1.5% to the top, from its supply to the
-  ends of the block's met5 straps. The block drops 0.47% on VDD and 0.46% on VSS (8.5 mV worst) at 137 mW.
-- Power on the sustained workload's activity at tt is 137 mW.
+  ends of the block's met5 straps. The block drops 0.31% on VDD and 0.30% on VSS (5.6 mV worst) at 88.7 mW.
+- Power on the sustained workload's activity at tt is 88.7 mW (136.7 mW in release 1.0), 47.2 mW of it in the
+  SRAMs, of which 45 mW is the specification's 5 mW a macro. Each SRAM is clocked only in a cycle that reads or
+  writes it, and 53.5% of the ``core_clk`` registers sit behind clock gates, so the block's current follows its
+  traffic more than in release 1.0.
 
 
 SRAM macros

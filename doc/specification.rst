@@ -241,6 +241,31 @@ A read and a write of one macro word in the same cycle give undefined data. We k
 
 The RTL asserts the first two rules at the macro ports.
 
+Each macro is selected, and clocked, only in a cycle in which it is read or written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - written when
+     - read when
+   * - buffer bank *b* (two macros)
+     - the write arbiter grants an ingress word whose address has ``address[10:9]`` = *b*
+     - the read arbiter grants an egress word read whose address has ``address[10:9]`` = *b*
+   * - links and descriptors
+     - the scheduler writes a link byte or a descriptor
+     - the scheduler issues a descriptor, egress link or free link read
+   * - address table (two macros)
+     - the clear after reset, or the update pipeline writes a learned, aged or static entry
+     - a lookup reaches its table stage without a forwarded write, or the update pipeline reads an entry
+
+The macro's clock pins take the same energy on every edge whether the macro is selected or not, so each wrapper
+clocks both ports through one ``esw_clock_gate`` whose enable is the read or write of that cycle. One gate serves
+both ports because the macro checks a read against the write of the same cycle by the state that each port
+registered at its last clock; a port that had stopped after a write would see that write again. In ``test_mode`` the
+gate is open and both chip selects are off, so the macro pins stay timed in shift. On the bench workload the buffer
+banks are written in 1.3 to 6.4% of cycles and read in 1.1 to 7.0%, the other macros in under 3%.
+
 
 Normal operation
 ----------------
@@ -671,6 +696,46 @@ Each domain clock passes an ``esw_clock_mux`` at the top, which selects ``scan_c
 use 13.333 ns and 26.666 ns exactly so the two synchronous clocks stay at 2:1 in the timer. Setup uncertainty is 3%
 of each period (0.40, 0.80, 0.60, 30 and 1.2 ns) and hold uncertainty 0.05 ns.
 
+Wide registers that load on few cycles sit behind an ``esw_clock_gate`` whose enable is their load condition and
+whose test enable is ``scan_en``:
+
+.. list-table:: Clock gates of the RTL
+   :header-rows: 1
+
+   * - unit
+     - gated group
+     - enable
+     - gates
+     - bits
+   * - MAC FIFOs
+     - each FIFO entry
+     - write of that entry
+     - 56
+     - 72 each
+   * - counters
+     - low and high half of each counter
+     - its event, its carry
+     - 64
+     - 1,024
+   * - ingress, each of eight
+     - staging word and index, cell chain, both header halves, learned source address
+     - the word's acceptance, its write at a cell boundary, its header word, the learning commit
+     - 40
+     - 2,056
+   * - queue manager
+     - end-of-frame record
+     - an end grant
+     - 1
+     - 25
+   * - SRAM wrappers
+     - the macro's clock pins
+     - a read or write of that macro
+     - 9
+     - 9 macros
+
+Of the 9,465 ``core_clk`` registers of the final netlist, 5,065 are behind a gate, against 1,961 in release 1.0;
+of the 4,922 ``rmii_ref`` registers, 2,021 as before. ``axi_clk`` and ``aon_clk`` registers load often or are few, and have none.
+
 ``core_clk`` and ``axi_clk`` are synchronous, and paths between them are timed single-cycle paths in both
 directions. An axi signal that must act once in ``core_clk`` is a toggle, because an axi level lasts two core
 cycles. Every other crossing goes through ``esw_sync`` (levels independent bit by bit, Gray pointers, handshakes) or
@@ -720,8 +785,8 @@ host port and AXI are timed from the mean clock arrival at the block's registers
      - valid 3 ns min, 9 ns max after ``rmii_ref``
      - setup: about 12 ns of slack. Hold: 3.0 + 0.3 (pin to register) - insertion - 0.05, so the ``rmii_ref``
        insertion to the receive registers must stay below about 3.2 ns. With the planned 2.5 ns the slack is
-       0.7 ns, and with the estimated 1.7 ns it is 1.5 ns. The measured tree reaches them at about 3.2 to 3.4 ns,
-       so the receive pins take hold buffers.
+       0.7 ns, and with the estimated 1.7 ns it is 1.5 ns. The tree of release 1.1 reaches them at 3.4 to 3.6 ns
+       at ss with derates, so half of the receive pins take one small delay cell.
    * - RMII outputs
      - PHY needs 8 ns setup, 2.5 ns hold
      - outputs must change between 2.55 and 11.4 ns after the edge at the pin. At ff the path gives about 1.1 ns
@@ -794,7 +859,8 @@ Clock-tree budget
 
 All clocks enter at the southwest corner. Measured on the placement by query, the farthest ``core_clk`` sink is the
 port 1 clock pin of the east macro in the middle bank row, 4.64 mm from the entry (Manhattan); the farthest
-registers lie within 3.5 mm, and those behind a clock gate are the MAC FIFO entries. ``axi_clk`` reaches 3.57 mm
+registers lie within 3.5 mm, and since release 1.1 every SRAM clock pin and about half of the registers sit behind a
+clock gate. ``axi_clk`` reaches 3.57 mm
 (the southeast block), ``rmii_ref`` 3.18 mm (FIFO entries in the centre logic) and ``aon_clk`` 2.16 mm.
 
 The floor below follows one path from the pin to the farthest sink through the fewest stages that the loads allow:
@@ -808,7 +874,7 @@ comment above them.
 ..
    python3 scripts/clock_budget.py $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
    $FLOW_HOME/platforms/sky130hd/setRC.tcl --sink "core_clk register behind a clock gate:3500:gated"
-   --sink "core_clk SRAM clock pin:4640:macro" --sink "core_clk register without a gate:3500"
+   --sink "core_clk SRAM clock pin behind its clock gate:4640:gated_macro" --sink "core_clk register without a gate:3500"
    --sink "axi_clk register:3570" --sink "rmii_ref register behind a clock gate:3180:gated"
    --sink "aon_clk register:2160"
 
@@ -893,10 +959,10 @@ comment above them.
      - 3500
      - 7
      - 3.00
-   * - core_clk SRAM clock pin
+   * - core_clk SRAM clock pin behind its clock gate
      - 4640
      - 7
-     - 2.90
+     - 3.01
    * - core_clk register without a gate
      - 3500
      - 6
@@ -924,13 +990,14 @@ four long wires costs 0.45 to 0.8 ns at ss, and two of them bring the floor to a
 extracted wires have added 0.3 to 0.5 ns on every tree we built. The 3.5 ns limit at ss is therefore out of reach
 for ``core_clk`` with this library and outline. tt and ff meet it with a wide margin.
 
-``rmii_ref`` and ``aon_clk`` are delayed on purpose at their roots until their mean arrival at ss lies within
-0.5 ns of ``core_clk``'s on placement estimates. In ``shift`` all four trees run from ``scan_clk`` and the tester
-times the port registers against its mean, so those registers have to lie within 0.8 ns of it (2% of the 40 ns
-period). On the extracted final layout the domain means in ``shift`` lie 0.86 ns apart at ss, ``aon_clk`` the
-earliest, and 0.42 ns at tt; the port registers themselves stay within the 0.8 ns.
-The price in ``func`` is a later ``rmii_ref`` at the receive pins, which hold buffers on those inputs pay (see the
-integration notes). ``axi_clk`` is built to the ``core_clk`` mean when the tree is built, and the ECO round pads it
+In ``shift`` all four trees run from ``scan_clk`` and the tester times the port registers against its mean, so those
+registers have to lie within 0.8 ns of it (2% of the 40 ns period). The ``rmii_ref`` and ``aon_clk`` trees are
+shorter than ``core_clk``'s, so each is delayed on its own ``scan_clk`` branch in front of its clock mux until its
+mean arrival in shift at ss lies within 0.15 ns of ``core_clk``'s on placement estimates; the ECO round does not
+balance them again, and on the routed layout the four means lie within 0.47 ns at ss. The functional trees keep
+only what their own sinks need. In release 1.0 the ``aon_clk`` delay stood after the mux, where it held the
+functional tree back too (3.92 ns at ss against 2.34 ns now).
+``axi_clk`` is built to the ``core_clk`` mean when the tree is built, and the ECO round pads it
 again on the routed, extracted wires, where the two had drifted 0.39 ns apart at ss.
 
 Measured trees
@@ -939,7 +1006,7 @@ Measured trees
 Figures are from ``make clock-report`` on the final layout, each corner on its own extraction. Insertion is the
 latest rising arrival at a register or SRAM clock pin without derates, and skew is the latest minus the earliest.
 
-.. list-table:: Clock insertion and skew, final layout (ns, measured)
+.. list-table:: Clock insertion and skew, final layout of release 1.1 (ns, measured)
    :header-rows: 1
 
    * - clock
@@ -950,41 +1017,47 @@ latest rising arrival at a register or SRAM clock pin without derates, and skew 
      - ff insertion
      - ff skew
    * - ``core_clk``
-     - 4.79
-     - 0.39
-     - 2.58
-     - 0.17
-     - 1.70
-     - 0.11
-   * - ``axi_clk``
-     - 4.59
-     - 0.10
-     - 2.49
-     - 0.06
-     - 1.64
-     - 0.04
-   * - ``rmii_ref``
-     - 4.87
-     - 0.26
+     - 4.86
+     - 0.50
      - 2.61
-     - 0.15
+     - 0.24
      - 1.70
-     - 0.10
+     - 0.14
+   * - ``axi_clk``
+     - 4.72
+     - 0.15
+     - 2.57
+     - 0.08
+     - 1.71
+     - 0.06
+   * - ``rmii_ref``
+     - 3.46
+     - 0.28
+     - 1.88
+     - 0.17
+     - 1.24
+     - 0.11
    * - ``aon_clk``
-     - 3.92
-     - 0.04
-     - 2.13
+     - 2.34
      - 0.02
-     - 1.42
-     - 0.02
+     - 1.29
+     - 0.01
+     - 0.86
+     - 0.01
 
-The mean insertions of ``core_clk`` and ``axi_clk`` differ by 0.05 ns at ss, 0.03 ns at tt and 0.02 ns at ff,
-against the 0.3 ns allowed. Skew stays within 0.6 ns in every domain at every corner. Insertion misses 3.5 ns at ss
-in every domain, and the miss stands in the pending list.
+The mean insertions of ``core_clk`` and ``axi_clk`` differ by 0.01 ns at ss, 0.03 ns at tt and 0.04 ns at ff,
+against the 0.3 ns allowed. Skew stays within 0.6 ns in every domain at every corner. ``rmii_ref`` and ``aon_clk``
+meet 3.5 ns at ss; ``core_clk`` and ``axi_clk`` miss it, and the miss stands in the pending list. Release 1.0 had
+4.79, 4.59, 4.87 and 3.92 ns at ss with skews up to 0.39 ns. ``rmii_ref`` came down because its tree no longer
+copies the FIFO clock gates to its leaf clusters, and ``aon_clk`` because its shift balance moved to the
+``scan_clk`` branch. ``core_clk`` holds 3,105 more registers behind clock gates than in 1.0 and is 0.07 ns later;
+with the gates copied to the leaf clusters as in 1.0 it came out at 5.95 ns (run r19), so the gates are left where
+placement puts them (run xb).
 
 The stock tree builder puts eleven to twelve stages between the corner and the registers behind clock gates: pin
 buffer, mux, a root buffer, five or six levels of a binary tree, a leaf, the clock gate, and one or two buffers
-behind the gate. Three other trees were built and routed, and each came out later (runs tree11 to tree13):
+behind the gate. In release 1.0 three other trees were built and routed, and each came out later (runs tree11 to
+tree13). The two rows for release 1.1 are the tree with its gates copied to the leaf clusters and the one kept:
 
 .. list-table:: Clock trees tried, ``core_clk`` at ss on the routed block (ns, measured)
    :header-rows: 1
@@ -993,10 +1066,18 @@ behind the gate. Three other trees were built and routed, and each came out late
      - stages to the latest sink
      - insertion
      - skew
-   * - tree builder from the clock muxes (kept)
+   * - tree builder from the clock muxes, gates copied to the leaf clusters (release 1.0)
      - 11 to 12
      - 4.79
      - 0.39
+   * - the same with the clock gates of release 1.1 (run r19)
+     - 11 to 12
+     - 5.95
+     - 0.49
+   * - tree builder, gates left where placement puts them (release 1.1, run xb)
+     - 10 to 13
+     - 4.86
+     - 0.50
    * - trunk to 80 taps, tree builder below the taps, taps padded to the latest
      - 11
      - 5.28
@@ -1106,6 +1187,40 @@ Pin sides
 The 187 east pins fit in the 460 um south of the buffer at a pitch of about 2.5 um on met3. The RMII pins stay near
 the corner so that the ``rmii_ref`` tree to the receive registers stays short.
 
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change needs gates close to the logic it patches. We place one spare group in each tile of a 15 x 10
+grid over the core, so the tiles are about 211 um square and a patch finds a whole group within about half a tile.
+The 21 tiles that lie wholly under macros and their halos get none, which leaves 129 groups.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - cells
+     - names
+     - why
+   * - two ``inv_2``, two ``nand2_2``, two ``nor2_2``
+     - ``spare_<row>_<column>_inv0`` ... ``nor1``
+     - any small function, with drive for a few hundred um of new wire
+   * - one ``mux2_2``
+     - ``spare_<row>_<column>_mux0``
+     - a changed select or a bypass
+   * - one ``sdfrtp_1``
+     - ``spare_<row>_<column>_flop0``
+     - a register with reset, since most of the block's registers have one
+   * - one ``buf_4``
+     - ``spare_<row>_<column>_buf0``
+     - a long wire or a slew repair
+   * - one ``conb_1``
+     - ``spare_<row>_<column>_tie``
+     - holds every input: low on data, clock, select and scan pins, high on the flop's reset
+
+The groups go in after the chains are stitched, so no chain reaches them, and are locked and ``dont_touch`` before
+the last global placement, so neither placement nor repair moves or resizes them. Outputs are left open. The 1,290
+cells take 11,137 um2, 1.5% of the standard-cell area, and count in it. No logic cell's centre lies more than
+126 um in x or y, or 228 um in x plus y, from a group's centre (``make spare-table`` on the final layout). The integration notes list the groups with their positions.
+
 Power grid
 ~~~~~~~~~~
 
@@ -1129,7 +1244,8 @@ carries signals.
    * - macro connection
      - met5 straps joined to each SRAM's met4 ring where they cross it
    * - worst static drop
-     - 0.47% on VDD, 0.46% on VSS (8.5 mV), fed at both ends of every met5 strap
+     - 0.31% on VDD, 0.30% on VSS (5.6 mV) in release 1.1 (0.47% and 0.46% in 1.0), fed at both ends of every met5
+       strap
 
 IR drop
 ~~~~~~~
@@ -1141,7 +1257,162 @@ workload's activity.
 
 In a hierarchy the limit is shared out between the levels, because their drops add. The block is one flat level
 inside the gateway, so we give it half of the 3%, from its power pins to every cell, and leave the other half to
-the top from its supply to the block's pins. The block measures 0.47%.
+the top from its supply to the block's pins. The block measures 0.31% at release 1.1's 88.7 mW.
+
+
+Power
+-----
+
+The sign-off's power check runs the bench's sustained workload (``+test=workload``, 720 us) on the final netlist,
+with its extracted parasitics, in ``func`` at tt, and adds the specification's 5 mW for each SRAM. ``make
+power-report`` reads that run's instance table and activity and breaks the total down by class: the clock network
+of each domain (tree buffers with the wires and sink pins they drive, clock gates, muxes and balance buffers), the
+clock pins of the registers, the registers' data, each SRAM, combinational logic, hold and delay cells, leakage and
+the spare and physical cells. A register's clock-pin share is its power with its other pins held still, in an
+OpenSTA session on the run's database, extraction and activity.
+
+Where the power went in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-report`` on the sign-off output of run signoff6 (commit 39aa9d3) gives:
+
+.. list-table:: Power of release 1.0 on the workload, tt (mW)
+   :header-rows: 1
+
+   * - class
+     - mW
+     - share
+     - what it is made of
+   * - SRAM
+     - 78.49
+     - 57.4%
+     - 45.00 fixed (nine macros at 5 mW) and 33.49 of Liberty clock-pin power, the same on every edge; the macros
+       are read or written in 0.5 to 7.0% of cycles but clocked in all of them
+   * - register clock pins
+     - 33.73
+     - 24.7%
+     - ``core_clk`` 26.33, ``rmii_ref`` 6.64, ``axi_clk`` 0.72; 20.7% of ``core_clk`` registers behind a clock gate
+   * - clock network
+     - 20.07
+     - 14.7%
+     - ``core_clk`` tree 14.42 and gates 0.39, ``rmii_ref`` tree 4.49 and gates 0.22, ``axi_clk`` 0.52
+   * - combinational logic
+     - 2.95
+     - 2.2%
+     - gates 0.76, buffers and inverters 2.19
+   * - register data
+     - 1.17
+     - 0.9%
+     -
+   * - hold and delay cells
+     - 0.19
+     - 0.1%
+     - 3,170 cells
+   * - leakage
+     - 0.14
+     - 0.1%
+     -
+   * - total
+     - 136.73
+     -
+     -
+
+The recovery we set per class follows from it. The fixed 45 mW of the SRAMs stays, whatever the design does. Their
+33.5 mW of clock-pin power can nearly all go, since a macro that is neither read nor written needs no clock edge.
+The register clock pins and the tree that drives them follow how many registers are clocked in a cycle: of the
+26.3 mW on ``core_clk`` clock pins, the part on wide registers that load on few cycles (ingress staging, cell chain,
+headers and learned address, the counters, the queue end record) can go behind gates. Combinational logic, data, hold cells and leakage add up to under 4.5 mW, so sizing there is an
+area lever rather than a power one.
+
+Targets: power on the same workload and corner at least 10% below 136.7 mW, so at most 123.0 mW; standard-cell area,
+spare cells included, no larger than release 1.0's 751,267 um2.
+
+Levers
+~~~~~~
+
+Each lever was judged at placement or at the clock tree and then routed; the figures are ``make power-report`` on
+the sign-off's power run of each layout and the standard-cell area that the placement check reports (spares
+included), at the runs named (records in ``runs/``).
+
+.. list-table:: Power and area levers (power on the workload at tt)
+   :header-rows: 1
+
+   * - lever
+     - runs
+     - power
+     - area
+     - kept
+   * - SRAM macros clocked only in a cycle that reads or writes them
+     - signoff6 to r12
+     - SRAM class 78.49 to 47.20 mW (Liberty part 33.49 to 2.20)
+     - nine clock gates, about 200 um2
+     - yes
+   * - clock gates in the RTL for wide registers that load on few cycles (table under *Clocks and resets*)
+     - r12 to r18
+     - register clock pins 33.74 to 22.85 mW (``core_clk`` 26.35 to 15.46)
+     - 13,676 um2 less after synthesis, the enable multiplexers gone
+     - yes
+   * - clock gates left where placement puts them instead of copied to the leaf clusters (a leaner tree)
+     - r18 to trial12
+     - clock network 18.32 to 14.50 mW
+     - clock gates 18,145 to 3,352 um2
+     - yes
+   * - hold repair only at ends that miss the margin; RMII receive pins repaired to their worst corner alone
+     - r11 and r12 to trial12
+     - hold and delay cells 0.16 to 0.04 mW
+     - hold buffers 23,339 to 5,654 um2
+     - yes
+   * - sizing with the setup slack (``repair_timing -recover_power``)
+     - r12 to r13
+     - not measured; combinational and data classes hold under 4 mW
+     - 2,899 um2 less, setup at ss 0.24 ns lower
+     - no
+   * - clock buffers without ``clkbuf_4`` (xa, xc), judged at the tree
+     - r19 to xa and xc
+     - not routed
+     - 
+     - no: ``core_clk`` 0.46 ns later at ss than without
+
+.. list-table:: Power of release 1.1 on the workload, tt (mW, trial12, the layout of the release)
+   :header-rows: 1
+
+   * - class
+     - release 1.0
+     - release 1.1
+   * - SRAM (45.00 fixed)
+     - 78.49
+     - 47.20
+   * - register clock pins
+     - 33.73
+     - 22.86
+   * - clock network
+     - 20.07
+     - 14.50
+   * - combinational logic
+     - 2.95
+     - 2.84
+   * - register data
+     - 1.17
+     - 1.16
+   * - hold and delay cells
+     - 0.19
+     - 0.04
+   * - leakage
+     - 0.14
+     - 0.14
+   * - spare cells
+     -
+     - 0.00
+   * - total
+     - 136.73
+     - 88.72
+
+Power falls by 35.1%, against the 10% asked. The clock network of release 1.1 is 9.96 mW of ``core_clk`` tree and
+0.30 mW of its gates, 3.67 and 0.04 mW for ``rmii_ref``, 0.47 mW for ``axi_clk`` and 0.01 mW for ``aon_clk``. Of
+the 9,465 ``core_clk`` registers, 5,065 (53.5%) are behind a gate in the run, against 1,961 (20.7%) in release 1.0;
+of the 4,922 ``rmii_ref`` registers 2,021 (41.1%), as before. The standard-cell area, spares included, is 728,770
+um2 against 751,267 um2 (3.0% less). What is left is mostly fixed: 45 mW of the SRAMs' specified power, and the
+clock pins of registers that load often or are few.
 
 
 Test
@@ -1150,8 +1421,16 @@ Test
 - Full scan. Every register is a scan flop, and the 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``) are stitched
   by location after a first global placement. The RTL holds the scan ports, with ``scan_in`` unread and
   ``scan_out`` tied low.
-- Every clock gate is ``esw_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_2``) with its test enable on ``scan_en``, so
-  every gated clock runs in shift. ``scan_en`` gets its own buffer tree.
+- Every clock gate is ``esw_clock_gate`` (``sky130_fd_sc_hd__sdlclkp_2``). Those of registers have their test enable
+  on ``scan_en``, so every gated register clock runs in shift; those of the SRAM macros have it on ``test_mode``.
+  ``scan_en`` gets its own buffer tree.
+- In shift every domain runs from ``scan_clk`` and the tester times every pin against it, so the registers at the
+  ports of all four domains must arrive near one mean. The trees of ``rmii_ref`` and ``aon_clk`` are shorter than
+  that of ``core_clk``, so each of them is delayed on its own ``scan_clk`` branch, between the pin buffer and its
+  clock mux, until its mean arrival in shift at ss lies within 0.15 ns of ``core_clk``'s on placement estimates. On the
+  routed layout the domain means in shift lie within 0.47 ns of each other at ss, inside the 0.8 ns that the port
+  registers may lie from the mean. In release 1.0 the delay stood after the mux and held the functional ``aon_clk``
+  tree back by about 1.6 ns as well.
 - In ``test_mode`` the four domain clock muxes select ``scan_clk``, the reset synchronizers pass the raw reset
   ports, and the SRAM chip selects are held off.
 - Where a chain passes from one domain to another, a lockup latch is inserted, because the trees differ in depth by
@@ -1162,20 +1441,23 @@ Test
 
 A simulation of our own shifts a pattern through every chain of the final netlist and checks it at the outputs.
 
-The top-level testbench catches 28 of the 30 mutants that sign-off draws over all modules and 17 of the 20 in
-control logic. Two survivors of the first draw have no test at the ports. Synthesis reduced the aging case item of
-the table update to the nine spare bits of a table entry, which every write and the clear after reset set to 0, so
-no output can see it. The other is a read of an idle buffer bank whose data no output uses; a test would have to
-watch the macro pins inside the block, which the bench does not do. The control draw's three survivors, a FIFO flush
-acknowledge in the write-side clear, the always-on bridge's link acknowledge and bit 5 of a port counter's high
-half, have no test yet; that draw meets its bar of 14 with 17.
+The top-level testbench and the priority bench (``tests/cases/esw_priority_tb.sv``, an extra bench of the
+sign-off) catch 28 of the 30 mutants that sign-off draws over all modules and 18 of the 20 in control logic; the
+locked testbench alone catches 27 and 18, against bars of 26 and 14. The priority bench was written for a survivor
+of the first draw on the clock-gated RTL: the low-queue bit of an admitted frame's queue set stuck on, which charges
+port 3's low queue for every high frame until its share limit refuses low frames. Two survivors have no test at the
+ports. Synthesis reduced the aging case item of the table update to the nine spare bits of a table entry, which
+every write and the clear after reset set to 0, so no output can see it. The other is a read of an idle buffer bank
+whose data no output uses; a test would have to watch the macro pins inside the block, which the bench does not do.
+The control draw's two survivors, a FIFO flush acknowledge in the write-side clear and the always-on bridge's link
+acknowledge, have no test yet.
 
 
 Targets
 -------
 
-The measured figures are those of the final layout of release 1.0. The run that gave them is named in
-``runs/README.rst`` and in the README.
+The measured figures are those of the final layout of release 1.1, from the sign-off run trial12 and the project's
+reports on that layout; the release run that repeats them is named in ``runs/README.rst`` and in the README.
 
 .. list-table::
    :header-rows: 1
@@ -1187,28 +1469,28 @@ The measured figures are those of the final layout of release 1.0. The run that 
    * - setup
      - no violation, ss 1.60 V 100 C, 5% OCV, ``func`` and ``shift``
      - sign-off timing
-     - met in both modes at ss, tt and ff; ``func`` +0.86 ns at ss on the flow's extraction
+     - met in both modes at ss, tt and ff; ``func`` +0.74 ns at ss
    * - hold
      - no violation at ss, tt and ff, both modes
      - sign-off timing
-     - met in both modes at every corner; +0.14 ns at ff on the flow's extraction
+     - met in both modes at every corner; +0.056 ns at ff (``shift``)
    * - hold buffers
      - under 8% of standard-cell area, by class (I/O, cross-domain, macro, scan)
      - our hold-buffer report
-     - 2.50% (scan 0.38, I/O 0.42, macro 0, cross-domain 0.00, within-domain 1.71)
+     - 0.79% (scan 0.02, I/O 0.12, macro 0, cross-domain 0, within-domain 0.65)
    * - clock skew
      - 0.6 ns in each domain, every corner
      - our clock report
-     - 0.39 ns at most (``core_clk`` at ss)
+     - 0.50 ns at most (``core_clk`` at ss)
    * - clock insertion
      - 3.5 ns at most, every corner
      - our clock report
-     - not met at ss: ``core_clk`` 4.79 ns, ``axi_clk`` 4.59, ``rmii_ref`` 4.87, ``aon_clk`` 3.92. Met at tt
-       (2.61 ns at most) and ff (1.70 ns) (*Measured trees*)
+     - not met at ss by ``core_clk`` (4.86 ns) and ``axi_clk`` (4.72). Met by ``rmii_ref`` (3.46) and ``aon_clk``
+       (2.34) at ss, and by all four at tt (2.61 ns at most) and ff (1.71 ns) (*Measured trees*)
    * - ``core_clk`` against ``axi_clk`` insertion
      - within 0.3 ns, every corner
      - our clock report
-     - met: 0.05 ns at ss, 0.03 ns at tt, 0.02 ns at ff
+     - met: 0.01 ns at ss, 0.03 ns at tt, 0.04 ns at ff
    * - lookup latency
      - result enqueued within 8 core cycles of the second header word, without contention
      - RTL assertion and the lookup unit test
@@ -1220,7 +1502,15 @@ The measured figures are those of the final layout of release 1.0. The run that 
    * - static IR drop
      - 3% per rail, 5 mW per active SRAM
      - sign-off power grid
-     - 0.47% on VDD, 0.46% on VSS
+     - 0.31% on VDD, 0.30% on VSS (5.6 mV)
+   * - power on the workload, tt
+     - at least 10% below release 1.0's 136.7 mW
+     - sign-off power and ``make power-report``
+     - 88.7 mW, 35.1% below
+   * - standard-cell area, spares included
+     - no larger than release 1.0's 751,267 um2
+     - sign-off placement
+     - 728,770 um2
    * - utilization
      - 44% at the first floorplan, then fixed
      - floorplan check

@@ -224,3 +224,75 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 
      - 
      - tree14.rst
+   * - r12
+     - final, SRAM clocks gated by access, shift balance on the scan branch
+     - +0.462
+     - 0
+     - +0.137
+     - 
+     - 0
+     - 761,031
+     - r12.rst
+   * - r13
+     - final, sizing with the setup slack (not kept)
+     - +0.222
+     - 0
+     - +0.138
+     - 
+     - 0
+     - 758,132
+     - r13.rst
+   * - r15
+     - ECO round of r14, RMII receive hold rebuilt
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r15.rst
+   * - r18
+     - final, clock gates in the RTL, hold repair on missed ends only
+     - +0.455
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 744,579
+     - r18.rst
+   * - r19
+     - final, as r18 without reset-synchronizer skew; gates copied to leaves
+     - +0.265
+     - 0
+     - +0.087
+     - 
+     - 0
+     - 744,620
+     - r18.rst
+   * - xb
+     - final, clock gates not copied to the leaf clusters
+     - +0.509
+     - 0
+     - +0.050
+     - 
+     - 0
+     - 728,686
+     - xb.rst
+   * - trial11
+     - whole sign-off on d6ce118: electrical (test_mode slew) and record fail
+     - +0.752
+     - 0
+     - +0.059
+     - 
+     - 0
+     - 728,690
+     - signoff7.rst
+   * - trial12
+     - whole sign-off on the flow of a119614: all pass but record
+     - +0.743
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 728,770
+     - signoff7.rst
