@@ -296,3 +296,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 728,770
      - signoff7.rst
+   * - signoff7
+     - release run of 1.1 from a clean checkout, SIGNOFF PASS and --release SIGNOFF PASS; own clock report fails on insertion at ss (core_clk, axi_clk)
+     - +0.743
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 728,770
+     - signoff7.rst

@@ -58,3 +58,36 @@ against 136.73, cell area 728,770 against 751,267 um2, synthesis cells 43,519 ag
 The project's checks on the same layout: the clock report fails on insertion at ss in ``core_clk`` (4.86 ns) and
 ``axi_clk`` (4.72 ns), the listed miss; the hold-buffer report passes (0.79%), the scan shift simulation passes on
 16 chains, and the integration check of the hand-off passes at ss, tt and ff.
+
+Release run
+-----------
+
+``make signoff`` from a clean checkout of commit cd2fffd (tag v1.1) into an empty build folder, recorded with
+``--record`` in ``runs/signoff.csv``, then ``signoff run signoff/esw.toml --release`` and ``make handoff`` on the
+same build. The final DEF is byte for byte that of trial12.
+
+.. code-block:: text
+
+   figures: bench_ingress_mbps=3066.3 synth_cells=43519 cell_area_um2=7.2877e+05 wire_length_um=3.9261e+06
+            power_mw=88.724 setup_slack_ns=0.7429 hold_slack_ns=0.056043
+   SIGNOFF PASS esw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   CLOCK FAIL: ss_100C_1v60: core_clk insertion 4.859 ns is over 3.5 ns
+   CLOCK FAIL: ss_100C_1v60: axi_clk insertion 4.718 ns is over 3.5 ns
+   HOLD REPORT PASS: hold buffers take 0.788% of the standard-cell area, under 8% (specification)
+   XCHECK PASS: 600 samples, every control output known
+   SCAN SHIFT PASS: 16 chains
+
+   (signoff run --release)
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS esw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   (make handoff)
+   INTEGRATION slow     323 pins, 603 arcs, 170 inputs and 141 outputs timed, worst setup 7.512 ns, worst hold 0.985 ns
+   INTEGRATION typical  323 pins, 603 arcs, 170 inputs and 141 outputs timed, worst setup 10.027 ns, worst hold 0.444 ns
+   INTEGRATION fast     323 pins, 603 arcs, 170 inputs and 141 outputs timed, worst setup 11.092 ns, worst hold 0.244 ns
+   build/esw/handoff_set/MANIFEST.txt: 17 files
+
+The sign-off command signs the layout off; the project's clock report fails on clock insertion at ss in
+``core_clk`` and ``axi_clk``, the miss listed in ``signoff/pending``, so the block is not signed off as a whole.
+``make signoff`` ends with an error for that reason. CI (``.ci/run``, which calls ``make test``) passed on a fresh
+clone of v1.1 with an empty home folder in about 20 minutes.

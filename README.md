@@ -22,15 +22,18 @@ target is met.
 
 | release | commit | release run | verdict |
 |---|---|---|---|
-| 1.1 | this README's release commit (tag v1.1) | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)), preceded by the trial run trial12 on the same layout | see the run record |
+| 1.1 | cd2fffd (tag v1.1) | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)) | SIGNOFF PASS (29 checks, recorded), `--release` SIGNOFF PASS (30); `make handoff` passes; insertion at ss listed |
 | 1.0 | 39aa9d3 (tag v1.0) | signoff6 ([runs/signoff6.rst](runs/signoff6.rst)) | SIGNOFF PASS, `--release` SIGNOFF PASS; insertion at ss listed |
 
 Release 1.1 recovers power and area from 1.0 without giving up a target: the SRAMs are clocked only when read or
 written, wide registers that load on few cycles sit behind clock gates, the shift balance moved onto the test clock,
 hold repair pads only what misses, spare cells are placed for metal-only changes, and the timing models carry no
 derate so that a top applies its own once. The trial run trial12 of the final layout (`signoff run`, all checks)
-passes every check but `record`, which compares with release 1.0's recorded figures and is written anew by the
-release run.
+passes every check but `record`, which compared with release 1.0's recorded figures. The release run signoff7
+made the same final layout, byte for byte, from a clean checkout of cd2fffd into an empty build folder: `make
+signoff` gives **SIGNOFF PASS** (recorded in runs/signoff.csv), `signoff run signoff/esw.toml --release` gives
+**SIGNOFF PASS**, and the project's hold-buffer, reset X and scan checks and the hand-off's integration check pass.
+The project's clock report fails on the listed insertion at ss.
 
 The RTL is frozen: a change needs a reason from a report, a review or a failing test. Release 1.1 changed it for the
 power report's reason (clock gates of the SRAM wrappers and of the wide core registers).
@@ -38,7 +41,8 @@ power report's reason (clock gates of the SRAM wrappers and of the wide core reg
 ## Targets and results
 
 Figures for 1.1 come from trial12 and the project's reports on the final layout built by the flow of commit
-a119614, which later commits leave unchanged; figures for 1.0 from signoff6 on commit 39aa9d3. A row that names
+a119614, which later commits leave unchanged; the release run signoff7 of commit cd2fffd gave the same layout and
+figures. Figures for 1.0 come from signoff6 on commit 39aa9d3. A row that names
 another source says so.
 
 | target (specification) | limit | 1.0 (signoff6) | 1.1 (trial12) | status 1.1 |
