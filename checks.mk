@@ -222,6 +222,46 @@ priority-test-mutant:
 	grep ' ns FAIL ' $(PRIORITY_DIR)/mutant.log | head -5
 	echo "priority-test-mutant: rejected"
 
+# CLOCK STOP AFTER A CORE RESET
+# The bench runs on the RTL, then on a copy whose asynchronous FIFOs clear the write pointer in the flush release, from
+# one cycle after the acknowledge, instead of on it. A core clock that stops between the two leaves the old pointer,
+# and MAC 0 then sends a stale frame. The copy passes here only when the bench rejects it on that check.
+CLOCK_STOP_DIR = $(CHECK_DIR)/clock_stop
+CLOCK_STOP_BENCH = tb/esw_model_pkg.sv tb/esw_host_bfm.sv tb/esw_axi_master.sv tb/esw_phy_sideband.sv \
+                   tests/cases/esw_clock_stop_tb.sv
+CLOCK_STOP_MUTANT_SED := -e 's/^    if (write_clear) begin/    if (write_state != WRITE_REQUEST \&\& acknowledge_synced) begin/'
+
+.PHONY: clock-stop-test clock-stop-test-mutant
+clock-stop-test:
+	$(call need,SIMULATE)
+	mkdir -p $(CLOCK_STOP_DIR)
+	$(CHECK_SIMULATE) esw_clock_stop_tb $(CHECK_RTL) $(WRAPPER_MODELS) $(SRAM_MODELS) $(CLOCK_STOP_BENCH) \
+	    > $(CLOCK_STOP_DIR)/rtl.log 2>&1 || { grep -v warning $(CLOCK_STOP_DIR)/rtl.log | tail -30; exit 1; }
+	grep -q '^TEST PASS' $(CLOCK_STOP_DIR)/rtl.log || { tail -20 $(CLOCK_STOP_DIR)/rtl.log; exit 1; }
+	test "$$(tail -1 $(CLOCK_STOP_DIR)/rtl.log)" = "BENCH PASS" || { tail -20 $(CLOCK_STOP_DIR)/rtl.log; exit 1; }
+	grep ' frames sent, ' $(CLOCK_STOP_DIR)/rtl.log
+	echo "clock-stop-test: TEST PASS"
+
+clock-stop-test-mutant:
+	$(call need,SIMULATE)
+	rm -rf $(CLOCK_STOP_DIR)/mutant
+	mkdir -p $(CLOCK_STOP_DIR)/mutant
+	cp $(CHECK_RTL) $(CLOCK_STOP_DIR)/mutant/
+	sed $(CLOCK_STOP_MUTANT_SED) rtl/esw_async_fifo.sv > $(CLOCK_STOP_DIR)/mutant/esw_async_fifo.sv
+	if cmp -s rtl/esw_async_fifo.sv $(CLOCK_STOP_DIR)/mutant/esw_async_fifo.sv; then \
+	    echo "clock-stop-test-mutant: the FIFO was not changed"; exit 1; \
+	fi
+	if $(CHECK_SIMULATE) esw_clock_stop_tb $(addprefix $(CLOCK_STOP_DIR)/mutant/,$(notdir $(CHECK_RTL))) \
+	    $(WRAPPER_MODELS) $(SRAM_MODELS) $(CLOCK_STOP_BENCH) > $(CLOCK_STOP_DIR)/mutant.log 2>&1; then \
+	    echo "clock-stop-test-mutant: the bench passed the mutated FIFO"; exit 1; \
+	fi
+	grep -q '^BENCH FAIL' $(CLOCK_STOP_DIR)/mutant.log \
+	    || { grep -v warning $(CLOCK_STOP_DIR)/mutant.log | tail -30; echo "clock-stop-test-mutant: no verdict"; exit 1; }
+	grep ' ns FAIL ' $(CLOCK_STOP_DIR)/mutant.log | head -5
+	grep -q ' ns FAIL .*: MAC 0 started [0-9]* frames with no frame queued' $(CLOCK_STOP_DIR)/mutant.log \
+	    || { echo "clock-stop-test-mutant: rejected, but not for a frame started with none queued"; exit 1; }
+	echo "clock-stop-test-mutant: rejected"
+
 # KNOWN RISKS
 # One session for each corner on its own extraction of the final layout, then the corners side by side.
 RISK_STAGE ?= final

@@ -39,6 +39,12 @@ top = "esw_priority_tb"
 files = ["tb/esw_model_pkg.sv", "tb/esw_rmii_phy.sv", "tb/esw_host_bfm.sv", "tb/esw_axi_master.sv", "tb/esw_phy_sideband.sv", "tests/cases/esw_priority_tb.sv"]
 plusargs = ["+seed=1"]
 
+# A core reset cuts a frame to MAC 0 and core_clk stops a few edges after it: no MAC starts a frame with none queued.
+[[extra_bench]]
+top = "esw_clock_stop_tb"
+files = ["tb/esw_model_pkg.sv", "tb/esw_host_bfm.sv", "tb/esw_axi_master.sv", "tb/esw_phy_sideband.sv", "tests/cases/esw_clock_stop_tb.sv"]
+plusargs = ["+seed=1"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
