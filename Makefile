@@ -126,15 +126,17 @@ include backend.mk
 include checks.mk
 include tools/equivalence.mk
 include handoff.mk
+include eco.mk
 
 # TEST
-# What CI runs on every landing: the unit benches, the reset X check, the sign-off function checks, the flow
-# through placement with its checks, equivalence of the placed netlist with the RTL, and the early sign-off run.
+# What CI runs on every landing: the unit benches, the benches for single faults, the patched bench of release 1.2,
+# the reset X check, the sign-off function checks, the flow through placement with its checks, equivalence of the
+# placed netlist with the RTL, and the early sign-off run.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test signoff-function signoff-early signoff
-test: unit sram-gate sram-gate-mutants priority-test priority-test-mutant xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early
+test: unit sram-gate sram-gate-mutants priority-test priority-test-mutant clock-stop-test clock-stop-test-mutant eco-bench xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
@@ -142,12 +144,16 @@ signoff-function:
 signoff-early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
-# The whole sign-off on the final layout, then the project's own checks of what the command does not measure.
-# Every check runs, whatever an earlier one gave; the target fails if any of them failed. The run is recorded in
-# runs/signoff.csv unless SIGNOFF_RECORD is emptied.
+# The whole sign-off of release 1.1's layout and of the ECO's, one after the other, then the project's own checks
+# of what the command does not measure, on the ECO layout. Every check runs, whatever an earlier one gave; the target
+# fails if any of them failed. Both runs are recorded in runs/signoff.csv unless SIGNOFF_RECORD is emptied.
 SIGNOFF_RECORD ?= --record
-signoff: final gds
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_CHECKS := clock-report hold-report xcheck-netlist scan-sim
+signoff: final gds eco-layout eco-gds eco-synth
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) -k clock-report hold-report xcheck-netlist scan-sim SCAN_STAGE=final || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(ECO_BUILD)/signoff/full || status=1; \
+	$(MAKE) -k BUILD=$(ECO_BUILD) -o $(ECO_FINAL).odb -o $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_CHECKS) \
+	    SCAN_STAGE=final XCHECK_NETLIST=$(ECO_FINAL).v || status=1; \
 	exit $$status

@@ -562,7 +562,8 @@ Register map
      - RW
      - 0
      - axi
-     - same bits as ``IRQ_STATUS``
+     - [23:0] same bits as ``IRQ_STATUS``. [31] ``IRQ_TEST``, which raises ``irq`` without an event (from release
+       1.2). Bits [30:24] read 0.
    * - 0x010
      - ``PORT_ENABLE``
      - RW
@@ -635,8 +636,13 @@ Field notes:
 - ``TABLE_COMMAND``. A write with bit 0 = 1 while not busy starts a command, and busy (also ``STATUS[3]``) stays 1
   until the entry is written. A write while busy is ignored. The table is written within 16 core cycles of the
   command.
-- ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE``, registered, so it follows a change of either one ``axi_clk``
-  cycle later.
+- ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE[23:0]`` and ``IRQ_ENABLE[31]`` (``IRQ_TEST``), registered, so it
+  follows a change of either register one ``axi_clk`` cycle later. A write to ``IRQ_ENABLE`` takes effect one cycle
+  before its ``bvalid`` rises, so ``irq`` shows a written ``IRQ_TEST`` on the edge on which ``bvalid`` rises. With
+  ``IRQ_TEST`` = 1, ``irq`` is high whatever ``IRQ_STATUS`` holds, and a write of 0 releases it unless an enabled
+  ``IRQ_STATUS`` bit is set. The top level uses it to check the interrupt line at start-up (release 1.2; in 1.1 bit
+  31 reads 0 and has no effect).
+- ``IRQ_TEST`` is cleared by a reset of the axi domain, like the rest of ``IRQ_ENABLE``, and by nothing else.
 - Events of the sleep and wake unit cross to ``axi_clk`` by a four-phase handshake, batched: events raised while a
   batch is in flight go with the next one. An ``IRQ_STATUS`` bit is set within 10 us of its event, or of ``axi_clk``
   restarting if it was stopped, and stays set until written with 1.
