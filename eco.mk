@@ -34,9 +34,10 @@ eco-synth: $(ECO_BUILD)/design.json
 # edited DEF, which the last session reads as the ECO's final stage. The spare flop stays off the scan chains, so
 # the chain description is release 1.1's.
 ECO_START := $(BUILD)/final/$(DESIGN).odb
+ECO_START_SPEF := $(BUILD)/final/spef/$(DESIGN)_typical.spef
 ECO_LAYOUT := $(ECO_BUILD)/layout
 ECO_FINAL := $(ECO_BUILD)/final/$(DESIGN)
-ECO_LAYOUT_INPUTS = $(ECO_START) $(BUILD)/reports/scan_chains.txt eco/irq_test.tcl eco/route.tcl eco/finish.tcl scripts/def_splice.py $(BACKEND_SETUP)
+ECO_LAYOUT_INPUTS = $(ECO_START) $(ECO_START_SPEF) $(BUILD)/reports/scan_chains.txt eco/irq_test.tcl eco/route.tcl eco/finish.tcl scripts/def_splice.py $(BACKEND_SETUP)
 
 .PHONY: eco-layout eco-gds
 eco-layout: $(ECO_FINAL).odb
@@ -48,7 +49,8 @@ $(ECO_BUILD)/stamps/layout: $(ECO_START) FORCE | sram_views
 $(ECO_FINAL).odb: $(ECO_BUILD)/stamps/layout
 	rm -rf $(ECO_LAYOUT) $(ECO_BUILD)/final
 	mkdir -p $(ECO_LAYOUT)/scratch $(ECO_BUILD)/logs
-	ECO_START_DB=$(ECO_START) ECO_NET_LIST=$(ECO_LAYOUT)/nets.txt ECO_EDIT_DEF=$(ECO_LAYOUT)/edit.def \
+	ECO_START_DB=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) ECO_TYPICAL_LIB=$(TYPICAL_LIB) ECO_SDC=$(FUNC_SDC) \
+	ECO_NET_LIST=$(ECO_LAYOUT)/nets.txt ECO_EDIT_DEF=$(ECO_LAYOUT)/edit.def \
 	    $(PLACE_AND_ROUTE) -log $(ECO_BUILD)/logs/eco_edit.log eco/irq_test.tcl
 	ECO_EDIT_DEF=$(ECO_LAYOUT)/edit.def ECO_NET_LIST=$(ECO_LAYOUT)/nets.txt ECO_SCRATCH=$(ECO_LAYOUT)/scratch \
 	    $(PLACE_AND_ROUTE) -log $(ECO_BUILD)/logs/eco_route.log eco/route.tcl

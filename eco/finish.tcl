@@ -23,3 +23,13 @@ save_stage final
 time_extracted $build/final/spef
 report_scenes "ECO, extracted" $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing_report
+
+# The new wires must keep to the library's and the constraints' limits at every corner.
+set electrical [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+                    fanout [sta::max_fanout_violation_count]]
+puts "electrical violations: $electrical"
+foreach {limit count} $electrical {
+    if {$count} {
+        error "$count pins over their $limit limit after the ECO (see $timing_report)"
+    }
+}

@@ -1,6 +1,7 @@
 # Release 1.2: IRQ_ENABLE[31] (IRQ_TEST) on the spare cells of the release 1.1 layout. Only connections change: the
-# spare flop holds the bit, the spare mux loads it, a spare NOR and inverter OR it into irq, and the read
-# multiplexer's term for IRQ_ENABLE[31] takes it in place of the constant register that synthesis kept there.
+# spare flop holds the bit, the spare mux loads it, a spare NOR and inverter OR it into irq, spare buffers repeat
+# the long wires, and the read multiplexer's term for IRQ_ENABLE[31] takes it in place of the constant register
+# that synthesis kept there.
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
 
@@ -267,76 +268,180 @@ proc nearest_group {point functions} {
     return $best
 }
 
-# The register and its mux go to the group nearest the load enable's driver and the read term, the OR to the
-# group nearest irq's register.
-set register_point [list \
-    [expr {([lindex [centre [driver $load_enable]] 0] + [lindex [centre [$read_term getInst]] 0]) / 2}] \
-    [expr {([lindex [centre [driver $load_enable]] 1] + [lindex [centre [$read_term getInst]] 1]) / 2}]]
-set register_group [nearest_group $register_point {flop0 mux0}]
-set spare_flop [$block findInst ${register_group}_flop0]
-set spare_mux [$block findInst ${register_group}_mux0]
-set or_group [nearest_group [centre $irq_register] {nor0 inv0}]
-set spare_nor [$block findInst ${or_group}_nor0]
-set spare_inverter [$block findInst ${or_group}_inv0]
-puts "eco: register in $register_group at [microns_at [centre $spare_flop]], OR in $or_group at [microns_at [centre $spare_nor]]"
+# CLOCK
+# Every axi_clk leaf by the register bank had under 30 ps of clock slew to spare at tt, and a branch of 40 um to a
+# spare flop there took 37 ps. So the flop goes to the free group nearest the leaf with the least slew of those
+# that have a free group within 100 um, and the signals travel to it through spare buffers. The tree names its
+# leaves after the root, so the axi_clk leaves are those named like the IRQ_ENABLE registers' own.
+read_liberty $::env(ECO_TYPICAL_LIB)
+foreach liberty $::env(MACRO_LIBS) {
+    read_liberty $liberty
+}
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_START_SPEF)
 
-# CLOCK AND RESET
-# Of the axi_clk leaf nets that clock the IRQ_ENABLE registers, the one with a register nearest the spare flop;
-# the reset likewise.
-proc nearest_net {registers pin point} {
+proc pins_within {net point} {
     set best ""
-    set best_distance 0
-    foreach register $registers {
-        set gap [distance $point [centre $register]]
-        if {$best eq "" || $gap < $best_distance} {
-            set best [pin_net $register $pin]
-            set best_distance $gap
+    foreach iterm [$net getITerms] {
+        set gap [distance $point [centre [$iterm getInst]]]
+        if {$best eq "" || $gap < $best} {
+            set best $gap
         }
     }
     return $best
 }
 
-set leaf [nearest_net $enable_registers CLK [centre $spare_flop]]
-set reset [nearest_net $enable_registers RESET_B [centre $spare_flop]]
-puts "eco: clock [plain [$leaf getName]], reset [plain [$reset getName]]"
+proc free_groups {functions} {
+    set groups {}
+    foreach tie [$::block getInsts] {
+        if {![regexp {^(spare_\d+_\d+)_tie$} [$tie getName] -> prefix]} {
+            continue
+        }
+        set free 1
+        foreach function $functions {
+            if {[free_member $prefix $function] eq ""} {
+                set free 0
+            }
+        }
+        if {$free} {
+            lappend groups $prefix
+        }
+    }
+    return $groups
+}
+
+set enable_leaf [plain [[pin_net $enable_register(0) CLK] getName]]
+if {![regexp {^clknet_leaf_\d+_(.+)$} $enable_leaf -> root]} {
+    error "the IRQ_ENABLE registers' clock $enable_leaf is not a leaf of the tree"
+}
+set register_groups [free_groups {flop0 mux0 buf0}]
+set leaf ""
+foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_\d+_(.+)$} [plain [$net getName]] -> net_root] || $net_root ne $root} {
+        continue
+    }
+    set slew 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    foreach group $register_groups {
+        set gap [pins_within $net [centre [$block findInst ${group}_flop0]]]
+        if {$gap > 100000} {
+            continue
+        }
+        if {$leaf eq "" || $slew < $leaf_slew || $slew == $leaf_slew && $gap < $leaf_distance} {
+            set leaf $net
+            set leaf_slew $slew
+            set leaf_distance $gap
+            set register_group $group
+        }
+    }
+}
+if {$leaf eq ""} {
+    error "no axi_clk leaf has a free register group within 100 um"
+}
+set spare_flop [$block findInst ${register_group}_flop0]
+set spare_mux [$block findInst ${register_group}_mux0]
+puts "eco: register in $register_group at [microns_at [centre $spare_flop]] on [plain [$leaf getName]],\
+      [format "%.1f ps of slew at tt, a pin %.1f um away" [expr {$leaf_slew * 1000}] [expr {$leaf_distance / 1000.0}]]"
+
+# RESET
+# The IRQ_ENABLE registers' reset traced back through its buffer tree, and the branch of the same tree with a pin
+# nearest the spare flop.
+proc reset_source {net} {
+    set inversions 0
+    while {1} {
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq "" || ![regexp {__(buf|inv)_\d+$} [[$source getMaster] getName] -> kind]} {
+            return [list [$net getName] [expr {$inversions % 2}]]
+        }
+        if {$kind eq "inv"} {
+            incr inversions
+        }
+        set net [pin_net $source A]
+    }
+}
+
+set enable_reset [reset_source [pin_net $enable_register(0) RESET_B]]
+set reset ""
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    set gap [distance [centre $spare_flop] [centre $inst]]
+    if {$reset ne "" && $gap >= $reset_distance} {
+        continue
+    }
+    if {[reset_source [$iterm getNet]] eq $enable_reset} {
+        set reset [$iterm getNet]
+        set reset_distance $gap
+    }
+}
+puts "eco: reset [plain [$reset getName]] from [plain [lindex $enable_reset 0]]"
+
+# OR
+set or_group [nearest_group [centre $irq_register] {nor0 inv0}]
+set spare_nor [$block findInst ${or_group}_nor0]
+set spare_inverter [$block findInst ${or_group}_inv0]
+puts "eco: OR in $or_group at [microns_at [centre $spare_nor]]"
 
 # SIGNALS
-lassign [nearest_copy $load_enable [centre $spare_mux]] load_select load_inverted
-lassign [nearest_copy [pin_net $write_data_register Q] [centre $spare_mux]] write_data write_inverted
-if {$write_inverted} {
-    error "the nearest copy of the write data, [plain [$write_data getName]], is inverted"
+# A signal whose nearest copy ends more than 200 um from its new load is repeated by the buffer of the free group
+# nearest that copy, so no driver of the block sees the long wire.
+proc far_copy {net point name} {
+    lassign [nearest_copy $net $point] copy inverted
+    set gap [pins_within $copy $point]
+    if {$gap <= 200000} {
+        return [list $copy $inverted]
+    }
+    set nearest ""
+    foreach iterm [$copy getITerms] {
+        set pin_gap [distance $point [centre [$iterm getInst]]]
+        if {$nearest eq "" || $pin_gap < $nearest_gap} {
+            set nearest [$iterm getInst]
+            set nearest_gap $pin_gap
+        }
+    }
+    set group [nearest_group [centre $nearest] {buf0}]
+    set buffer [$::block findInst ${group}_buf0]
+    set repeated [odb::dbNet_create $::block $name]
+    reconnect $buffer A $copy
+    reconnect $buffer X $repeated
+    puts "eco: [plain [$copy getName]] repeated by ${group}_buf0 at [microns_at [centre $buffer]] as $name,\
+          [format "%.0f um" [expr {$gap / 1000.0}]] from its load"
+    return [list $repeated $inverted]
 }
-puts "eco: mux select [plain [$load_select getName]] ([expr {$load_inverted ? "inverted" : "true"}]),\
-      write data [plain [$write_data getName]]"
 
-# CONNECTIONS
-set old_irq_next [pin_net $irq_register D]
-set low_nets [list [pin_net $spare_flop CLK] [pin_net $spare_nor A]]
-set high_nets [list [pin_net $spare_flop RESET_B]]
-
-foreach inst [list $spare_flop $spare_mux $spare_nor $spare_inverter] {
-    $inst setDoNotTouch 0
-}
-foreach net [concat $low_nets $high_nets] {
-    $net setDoNotTouch 0
-}
-
-set irq_test [odb::dbNet_create $block u_registers.irq_test]
-set irq_test_next [odb::dbNet_create $block eco_irq_test_next]
-set irq_any_n [odb::dbNet_create $block eco_irq_any_n]
-set irq_next [odb::dbNet_create $block eco_irq_next]
-
+# A spare's dont_touch is cleared where it is connected, and every net that gains or loses a pin is routed again.
 proc reconnect {inst pin net} {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
     set iterm [$inst findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
         $iterm disconnect
+        lappend ::touched [$old getName]
     }
     $iterm connect $net
     lappend ::touched [$net getName]
 }
+set touched {}
 
-set touched [concat [lmap net $low_nets {$net getName}] [lmap net $high_nets {$net getName}] \
-                    [list [$constant_net getName] [$old_irq_next getName]]]
+# CONNECTIONS
+set old_irq_next [pin_net $irq_register D]
+set irq_test [odb::dbNet_create $block u_registers.irq_test]
+set irq_test_next [odb::dbNet_create $block eco_irq_test_next]
+set irq_any_n [odb::dbNet_create $block eco_irq_any_n]
+set irq_next [odb::dbNet_create $block eco_irq_next]
 
 # IRQ_TEST register
 reconnect $spare_flop CLK $leaf
@@ -345,21 +450,28 @@ reconnect $spare_flop D $irq_test_next
 reconnect $spare_flop Q $irq_test
 
 # load on a write to IRQ_ENABLE
+lassign [far_copy $load_enable [centre $spare_mux] eco_load_enable_far] load_select load_inverted
+lassign [far_copy [pin_net $write_data_register Q] [centre $spare_mux] eco_write_data_far] write_data write_inverted
+if {$write_inverted} {
+    error "the nearest copy of the write data, [plain [$write_data getName]], is inverted"
+}
 reconnect $spare_mux A[expr {$load_inverted ? 1 : 0}] $irq_test
 reconnect $spare_mux A[expr {$load_inverted ? 0 : 1}] $write_data
 reconnect $spare_mux S $load_select
 reconnect $spare_mux X $irq_test_next
 
 # irq = old OR term | IRQ_TEST
+lassign [far_copy $irq_test [centre $spare_nor] eco_irq_test_far] irq_test_or
 reconnect $spare_nor A $old_irq_next
-reconnect $spare_nor B $irq_test
+reconnect $spare_nor B $irq_test_or
 reconnect $spare_nor Y $irq_any_n
 reconnect $spare_inverter A $irq_any_n
 reconnect $spare_inverter Y $irq_next
 reconnect $irq_register D $irq_next
 
 # read back
-reconnect [$read_term getInst] [[$read_term getMTerm] getName] $irq_test
+lassign [far_copy $irq_test_or [centre [$read_term getInst]] eco_irq_test_read] irq_test_read
+reconnect [$read_term getInst] [[$read_term getMTerm] getName] $irq_test_read
 
 # WIRES
 # Every net whose pins changed loses its wires and is routed again; nothing else is touched.

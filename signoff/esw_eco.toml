@@ -25,8 +25,8 @@ gds = "$build/$stage/esw.gds"
 start = "$start/esw.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["via3", "met4", "via4", "met5"]
-except = ["spare_1_7_flop0"]
-reason = "the IRQ_TEST register is the spare flop of group 1_7, clocked from an axi_clk leaf of the IRQ_ENABLE registers"
+except = ["spare_2_13_flop0"]
+reason = "the IRQ_TEST register is the spare flop of group 2_13, on the axi_clk leaf with the most clock slew to spare near a free group"
 
 [[goal]]
 figure = "cells_added"
@@ -44,10 +44,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Four new nets and the nine whose pins change (specification, Release 1.2 ECO).
+# Eight new nets and the eleven whose pins change (specification, Release 1.2 ECO).
 [[goal]]
 figure = "nets_rerouted"
-max = 13
+max = 19
 
 # MODES
 [[mode]]
