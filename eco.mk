@@ -7,6 +7,11 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_PATCHED := $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES))
 ECO_SOURCE_DIR := $(ECO_BUILD)/src
 ECO_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(ECO_PATCHED)),$(ECO_SOURCE_DIR)/$(file),$(file)))
+ECO_FINAL := $(ECO_BUILD)/final/$(DESIGN)
+
+# The ECO's rules stand only in the make of release 1.1's build. The sub-makes that synthesize, check and hand off
+# in the ECO's folder leave them out, since there the flow's own rules name the same files.
+ifneq ($(BUILD),$(ECO_BUILD))
 
 .PHONY: eco-sources
 eco-sources: $(ECO_BUILD)/design.json
@@ -36,7 +41,6 @@ eco-synth: $(ECO_BUILD)/design.json
 ECO_START := $(BUILD)/final/$(DESIGN).odb
 ECO_START_SPEF := $(BUILD)/final/spef/$(DESIGN)_typical.spef
 ECO_LAYOUT := $(ECO_BUILD)/layout
-ECO_FINAL := $(ECO_BUILD)/final/$(DESIGN)
 ECO_LAYOUT_INPUTS = $(ECO_START) $(ECO_START_SPEF) $(BUILD)/reports/scan_chains.txt eco/irq_test.tcl eco/route.tcl eco/finish.tcl scripts/def_splice.py $(BACKEND_SETUP)
 
 .PHONY: eco-layout eco-gds
@@ -72,4 +76,24 @@ eco-equiv: $(ECO_FINAL).odb eco-synth
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_NETLIST=$(ECO_FINAL).v \
 	    -o $(ECO_BUILD)/place/$(DESIGN).odb equiv
 
+
+# LAYER COMPARISON
+# The XOR of 1.2's GDS against 1.1's, layer by layer, for the specification's table of changed masks.
+.PHONY: eco-layers
+eco-layers: $(ECO_BUILD)/reports/layer_diff.txt
+
+$(ECO_BUILD)/reports/layer_diff.txt: $(BUILD)/final/$(DESIGN).gds $(ECO_FINAL).gds scripts/layer_diff.py
+	$(GDS_PYTHON) scripts/layer_diff.py $(BUILD)/final/$(DESIGN).gds $(ECO_FINAL).gds > $@.partial
+	mv $@.partial $@
+
+# HAND-OFF
+# Release 1.2's hand-off set comes from the ECO's final database. The flow's own rules for that folder's layout
+# must never run, so every call of make below takes those files as they are.
+ECO_KEEP = -o $(ECO_FINAL).odb -o $(ECO_FINAL).def -o $(ECO_FINAL).gds
+.PHONY: eco-handoff
+eco-handoff: eco-layout eco-gds
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) HANDOFF_MAKE_FLAGS="$(ECO_KEEP)" $(ECO_KEEP) handoff
+
 include eco/tests.mk
+
+endif

@@ -4,37 +4,57 @@
 HANDOFF_SET = $(BUILD)/handoff_set
 INTEGRATION_DIR = $(CHECK_DIR)/integration
 INTEGRATION_CORNERS := slow typical fast
-VIEW_FILES := $(DESIGN).v $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
-              $(foreach corner,$(INTEGRATION_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
+MODEL_FILES := $(foreach corner,$(INTEGRATION_CORNERS),$(DESIGN)_$(corner)_late.lib $(DESIGN)_$(corner)_early.lib)
+VIEW_FILES := $(DESIGN).v $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(MODEL_FILES) \
+              $(foreach corner,$(INTEGRATION_CORNERS),$(DESIGN)_$(corner).spef)
 
-.PHONY: handoff handoff-hold integration-check integration-check-bad integration-check-nolatency
+.PHONY: handoff handoff-hold integration-check integration-check-bad integration-check-nolatency \
+        integration-check-nominal
 
 handoff: $(HANDOFF_SET)/MANIFEST.txt
 
+# Options for the nested calls of make, such as files that a sub-make must take as they are.
+HANDOFF_MAKE_FLAGS ?=
+
+# LATE AND EARLY MODELS
+# Each library in a session of its own, on the parasitics that the corner's session extracted, with the block's
+# derates and, for the early library's input capacitance, its driving cells, which view_sdc.py writes beside the
+# model SDC. The late library serves the top's setup analysis and the early one its hold analysis.
+LATE_MODELS := $(foreach corner,$(INTEGRATION_CORNERS),$(BUILD)/handoff/$(DESIGN)_$(corner)_late.lib)
+EARLY_MODELS := $(foreach corner,$(INTEGRATION_CORNERS),$(BUILD)/handoff/$(DESIGN)_$(corner)_early.lib)
+
+$(LATE_MODELS): $(BUILD)/handoff/$(DESIGN)_%_late.lib: $(BUILD)/handoff/$(DESIGN)_%.lib \
+        $(BUILD)/handoff/$(DESIGN)_model.sdc
+	VIEW_CORNER=$* VIEW_BOUND=late $(PLACE_AND_ROUTE) -log $(BUILD)/logs/views_$*_late.log flow/views.tcl
+
+$(EARLY_MODELS): $(BUILD)/handoff/$(DESIGN)_%_early.lib: $(BUILD)/handoff/$(DESIGN)_%.lib \
+        $(BUILD)/handoff/$(DESIGN)_model.sdc
+	VIEW_CORNER=$* VIEW_BOUND=early $(PLACE_AND_ROUTE) -log $(BUILD)/logs/views_$*_early.log flow/views.tcl
+
 # VIEWS AND GDS
-# The abstract, netlist and constraints come from the typical session, the models and parasitics from each
-# corner's own.
+# The abstract, netlist and constraints come from the typical session, the parasitics from each corner's session
+# and the models from their own.
 $(foreach file,$(DESIGN).v $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc,$(HANDOFF_SET)/$(file)): \
         $(BUILD)/handoff/$(DESIGN)_typical.lib
 $(foreach corner,$(INTEGRATION_CORNERS),$(HANDOFF_SET)/$(DESIGN)_$(corner).spef): \
         $(HANDOFF_SET)/%.spef: $(BUILD)/handoff/%.lib
+$(addprefix $(HANDOFF_SET)/,$(MODEL_FILES)): $(HANDOFF_SET)/%.lib: $(BUILD)/handoff/%.lib
 $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)):
 	mkdir -p $(HANDOFF_SET)
 	test -s $(BUILD)/handoff/$(notdir $@) || { echo "handoff: $(BUILD)/handoff/$(notdir $@) is missing or empty"; exit 1; }
 	cp $(BUILD)/handoff/$(notdir $@) $@
-
-$(HANDOFF_SET)/$(DESIGN)_slow.lib $(HANDOFF_SET)/$(DESIGN)_typical.lib $(HANDOFF_SET)/$(DESIGN)_fast.lib: \
-        $(HANDOFF_SET)/%.lib: $(BUILD)/handoff/%.lib
 
 $(HANDOFF_SET)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 	mkdir -p $(HANDOFF_SET)
 	cp $< $@
 
 # SCAN CHAINS
-# Traced again in the netlist that is handed off, so the order matches it rather than the stitching stage.
+# Traced again in the netlist that is handed off, so the order matches it rather than the stitching stage. The ECO
+# keeps release 1.1's chains, and its build has no stitching report of its own: give it that build's.
+SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
 $(HANDOFF_SET)/$(DESIGN)_scan_chains.txt: $(HANDOFF_SET)/$(DESIGN).v scripts/scan_chains.py
 	mkdir -p $(INTEGRATION_DIR)
-	python3 scripts/scan_chains.py $< $(BUILD)/reports/scan_chains.txt $(SCAN_CHAINS) $(INTEGRATION_DIR)/scan_chains.plusargs \
+	python3 scripts/scan_chains.py $< $(SCAN_REPORT) $(SCAN_CHAINS) $(INTEGRATION_DIR)/scan_chains.plusargs \
 	    $(CELL_LEF) $(MACRO_LEFS) --description $@.tmp > $(INTEGRATION_DIR)/scan_chains.log \
 	    || { cat $(INTEGRATION_DIR)/scan_chains.log; exit 1; }
 	mv $@.tmp $@
@@ -47,7 +67,7 @@ handoff-hold: $(BUILD)/final/$(DESIGN).odb
 	mkdir -p $(HANDOFF_SET) $(CHECK_DIR)
 	rm -f $(HANDOFF_SET)/$(DESIGN)_hold_buffers*
 	touch $(CHECK_DIR)/handoff_hold.start
-	$(MAKE) --no-print-directory hold-report
+	$(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS) hold-report
 	found=$$(find $(CHECK_DIR) -maxdepth 1 -name 'hold_buffers*.txt' -newer $(CHECK_DIR)/handoff_hold.start); \
 	[ -n "$$found" ] || found=$$(find $(CHECK_DIR) -maxdepth 1 -name 'hold_buffers*.txt'); \
 	[ -z "$$found" ] || found="$$found $$(find $(CHECK_DIR) -maxdepth 1 -name 'hold_buffers*.csv')"; \
@@ -60,50 +80,68 @@ handoff-hold: $(BUILD)/final/$(DESIGN).odb
 	fi
 
 # INTEGRATION CHECK
-# Each corner in a session of its own, then the pins and arcs of the three corners against each other. The wrapper's
+# Each corner in sessions of its own. A small wrapper with a register at the top before each input and after each
+# output is timed on the late and early models, then flat with its registers in the block's netlist, the corner's
+# parasitics and the block's derates, and the models' setup and hold slack at every boundary pin must not exceed the
+# flat slack by more than the tolerance. Then the pins and arcs of the three corners are compared. The wrapper's
 # registers are balanced to the mean clock insertion that each corner's views session writes beside its model, and
-# the top's derate applies to every arc.
+# the top's derate applies to the wrapper alone.
 INTEGRATION_VIEWS ?= $(HANDOFF_SET)
 INTEGRATION_OUT ?= $(INTEGRATION_DIR)/handoff
 INTEGRATION_INSERTION ?= $(BUILD)/handoff
 INTEGRATION_LATENCY ?= balanced
 INTEGRATION_DERATE ?= 0.05
+INTEGRATION_TOLERANCE ?= 0.020
+INTEGRATION_FLAT ?= yes
 INSERTION_FILES := $(foreach corner,$(INTEGRATION_CORNERS),$(BUILD)/handoff/$(DESIGN)_$(corner)_insertion.txt)
+INTEGRATION_ENV = INTEGRATION_VIEWS=$(INTEGRATION_VIEWS) INTEGRATION_OUT=$(INTEGRATION_OUT) \
+                  INTEGRATION_INSERTION=$(INTEGRATION_INSERTION) INTEGRATION_LATENCY=$(INTEGRATION_LATENCY) \
+                  INTEGRATION_DERATE=$(INTEGRATION_DERATE) INTEGRATION_TOLERANCE=$(INTEGRATION_TOLERANCE)
 
 $(INSERTION_FILES): $(BUILD)/handoff/$(DESIGN)_%_insertion.txt: $(BUILD)/handoff/$(DESIGN)_%.lib
 	test -s $@ || { echo "handoff: the $* views session wrote no $@"; exit 1; }
 
-integration-check: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(INSERTION_FILES)
+integration-check: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(INSERTION_FILES) | sram_views
 	$(call need,TECH_LEF)
 	rm -rf $(INTEGRATION_OUT)
 	mkdir -p $(INTEGRATION_OUT)
 	failed=0; \
 	for corner in $(INTEGRATION_CORNERS); do \
-	    INTEGRATION_VIEWS=$(INTEGRATION_VIEWS) INTEGRATION_OUT=$(INTEGRATION_OUT) INTEGRATION_CORNER=$$corner \
-	    INTEGRATION_INSERTION=$(INTEGRATION_INSERTION) INTEGRATION_LATENCY=$(INTEGRATION_LATENCY) \
-	    INTEGRATION_DERATE=$(INTEGRATION_DERATE) \
+	    $(INTEGRATION_ENV) INTEGRATION_CORNER=$$corner \
 	    $(CHECK_OPENROAD) scripts/integration_check.tcl > $(INTEGRATION_OUT)/$$corner.log 2>&1 \
 	        || { grep -v '^\[' $(INTEGRATION_OUT)/$$corner.log | grep -v '^INTEGRATION' | tail -30; failed=1; }; \
 	    grep '^INTEGRATION' $(INTEGRATION_OUT)/$$corner.log; \
+	    [ $(INTEGRATION_FLAT) = yes ] || continue; \
+	    if [ ! -s $(INTEGRATION_OUT)/boundary_$$corner.txt ]; then \
+	        echo "INTEGRATION FAIL: $$corner: the model run wrote no boundary slack, so nothing was timed flat"; \
+	        failed=1; continue; \
+	    fi; \
+	    $(INTEGRATION_ENV) INTEGRATION_CORNER=$$corner \
+	    $(CHECK_OPENROAD) scripts/integration_flat.tcl > $(INTEGRATION_OUT)/flat_$$corner.log 2>&1 \
+	        || { grep -v '^\[' $(INTEGRATION_OUT)/flat_$$corner.log | grep -v '^INTEGRATION' | tail -30; failed=1; }; \
+	    grep '^INTEGRATION' $(INTEGRATION_OUT)/flat_$$corner.log \
+	        || { echo "INTEGRATION FAIL: $$corner: the flat run reported nothing"; failed=1; }; \
 	done; \
 	[ $$failed = 0 ]
 	INTEGRATION_VIEWS=$(INTEGRATION_VIEWS) INTEGRATION_OUT=$(INTEGRATION_OUT) INTEGRATION_COMPARE="$(INTEGRATION_CORNERS)" \
 	    $(CHECK_OPENROAD) scripts/integration_check.tcl > $(INTEGRATION_OUT)/compare.log 2>&1 \
 	    || { grep -v '^\[' $(INTEGRATION_OUT)/compare.log | tail -30; exit 1; }
 	grep '^INTEGRATION' $(INTEGRATION_OUT)/compare.log
-	cat $(foreach corner,$(INTEGRATION_CORNERS) compare,$(INTEGRATION_OUT)/$(corner).log) | grep '^INTEGRATION' \
+	echo "INTEGRATION build $(BUILD), views $(INTEGRATION_VIEWS), commit $$(git rev-parse --short HEAD)" \
 	    > $(INTEGRATION_OUT)/summary.txt
+	cat $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_OUT)/$(corner).log $(INTEGRATION_OUT)/flat_$(corner).log) \
+	    $(INTEGRATION_OUT)/compare.log | grep '^INTEGRATION' >> $(INTEGRATION_OUT)/summary.txt
 
-# A copy of the views with one output pin renamed in the fast model must fail the check, and fail on that pin.
+# A copy of the views with one output pin renamed in the fast late model must fail the check, and fail on that pin.
 BAD_PIN ?= host_tx_valid
 integration-check-bad: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES))
 	rm -rf $(INTEGRATION_DIR)/bad_views
 	mkdir -p $(INTEGRATION_DIR)/bad_views
 	cp $(addprefix $(HANDOFF_SET)/,$(filter-out %.spef,$(VIEW_FILES))) $(INTEGRATION_DIR)/bad_views
-	sed -i '0,/pin *( *"\?$(BAD_PIN)"\? *)/s//pin ($(BAD_PIN)_renamed)/' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_fast.lib
-	grep -q '$(BAD_PIN)_renamed' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_fast.lib
-	if $(MAKE) --no-print-directory integration-check INTEGRATION_VIEWS=$(INTEGRATION_DIR)/bad_views \
-	        INTEGRATION_OUT=$(INTEGRATION_DIR)/bad > $(INTEGRATION_DIR)/bad.log 2>&1; then \
+	sed -i '0,/pin *( *"\?$(BAD_PIN)"\? *)/s//pin ($(BAD_PIN)_renamed)/' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_fast_late.lib
+	grep -q '$(BAD_PIN)_renamed' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_fast_late.lib
+	if $(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS) integration-check INTEGRATION_VIEWS=$(INTEGRATION_DIR)/bad_views \
+	        INTEGRATION_OUT=$(INTEGRATION_DIR)/bad INTEGRATION_FLAT=no > $(INTEGRATION_DIR)/bad.log 2>&1; then \
 	    echo "integration-check-bad: the check passed a model with $(BAD_PIN) renamed"; exit 1; \
 	fi
 	grep '^INTEGRATION FAIL' $(INTEGRATION_DIR)/bad.log | head -10
@@ -113,13 +151,36 @@ integration-check-bad: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES))
 # Without the block's insertion at the wrapper's registers the check must fail, and fail on hold.
 integration-check-nolatency: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(INSERTION_FILES)
 	mkdir -p $(INTEGRATION_DIR)
-	if $(MAKE) --no-print-directory integration-check INTEGRATION_LATENCY=none \
+	if $(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS) integration-check INTEGRATION_LATENCY=none INTEGRATION_FLAT=no \
 	        INTEGRATION_OUT=$(INTEGRATION_DIR)/nolatency > $(INTEGRATION_DIR)/nolatency.log 2>&1; then \
 	    echo "integration-check-nolatency: the check passed a wrapper clocked without the block's insertion"; exit 1; \
 	fi
 	grep '^INTEGRATION.*\(worst\|FAIL\)' $(INTEGRATION_DIR)/nolatency.log
 	grep -q '^INTEGRATION FAIL: .*misses hold' $(INTEGRATION_DIR)/nolatency.log
 	echo "integration-check-nolatency: the check failed on hold, as it must"
+
+# The nominal models, written without the block's derates as release 1.1 handed them off, stand in for both the late
+# and the early library of each corner. The comparison with the flat timing must reject them as optimistic.
+NOMINAL_MODELS := $(foreach corner,$(INTEGRATION_CORNERS),$(BUILD)/handoff/$(DESIGN)_$(corner).lib)
+integration-check-nominal: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(NOMINAL_MODELS) $(INSERTION_FILES)
+	rm -rf $(INTEGRATION_DIR)/nominal_views
+	mkdir -p $(INTEGRATION_DIR)/nominal_views
+	cp $(addprefix $(HANDOFF_SET)/,$(filter-out %.lib,$(VIEW_FILES))) $(INTEGRATION_DIR)/nominal_views
+	for corner in $(INTEGRATION_CORNERS); do \
+	    for bound in late early; do \
+	        model=$(INTEGRATION_DIR)/nominal_views/$(DESIGN)_$${corner}_$$bound.lib; \
+	        sed "0,/^library *( *$(DESIGN)_$$corner *)/s//library ($(DESIGN)_$${corner}_$$bound)/" \
+	            $(BUILD)/handoff/$(DESIGN)_$$corner.lib > $$model; \
+	        grep -q "^library ($(DESIGN)_$${corner}_$$bound)" $$model || { echo "$$model: library not renamed"; exit 1; }; \
+	    done; \
+	done
+	if $(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS) integration-check INTEGRATION_VIEWS=$(INTEGRATION_DIR)/nominal_views \
+	        INTEGRATION_OUT=$(INTEGRATION_DIR)/nominal > $(INTEGRATION_DIR)/nominal.log 2>&1; then \
+	    echo "integration-check-nominal: the check passed models written without the block's derates"; exit 1; \
+	fi
+	grep '^INTEGRATION \(.*pessimism\|FAIL\)' $(INTEGRATION_DIR)/nominal.log | head -20
+	grep -q '^INTEGRATION FAIL: .*the models are optimistic' $(INTEGRATION_DIR)/nominal.log
+	echo "integration-check-nominal: the check rejected the models without derate as optimistic, as it must"
 
 # MANIFEST
 $(HANDOFF_SET)/MANIFEST.txt: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES) $(DESIGN).gds $(DESIGN)_scan_chains.txt) \

@@ -17,7 +17,8 @@ Hand-off views
 
 ``make handoff`` builds the whole set from a clean checkout into ``build/esw/handoff_set/``, runs the integration
 check on it and writes ``MANIFEST.txt``, which gives each file's content, corner or mode, the stage and log that
-made it, its size and checksum, and the commit.
+made it, its size and checksum, and the commit. Release 1.2's set is built by ``make eco-handoff``, which runs
+``make handoff`` on the ECO's final database in ``build/eco/handoff_set/``.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +41,10 @@ made it, its size and checksum, and the commit.
    * - ``esw.lef``
      - abstract: outline, pins, every layer the block uses blocked over the die, power pins
      - serves every corner
-   * - ``esw_slow.lib``, ``esw_typical.lib``, ``esw_fast.lib``
-     - timing models of the functional mode at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff (1.95 V, -40 C)
-     - each written in a session that loads its corner's cells alone
+   * - ``esw_CORNER_late.lib``, ``esw_CORNER_early.lib``
+     - late and early timing models of the functional mode at ``slow`` (ss, 1.60 V, 100 C), ``typical`` (tt,
+       1.80 V, 25 C) and ``fast`` (ff, 1.95 V, -40 C)
+     - each written in a session of its own that loads its corner's cells alone
    * - ``esw_slow.spef``, ``esw_typical.spef``, ``esw_fast.spef``
      - parasitics with maximum, nominal and minimum RC
      - for flat timing of the netlist
@@ -53,65 +55,34 @@ made it, its size and checksum, and the commit.
      - the two tables under *Pins* and *Port margins*
      -
    * - ``integration_check.txt``
-     - the check described below
+     - the check described below, headed by the build, views and commit it ran on
      -
 
-The integration check reads the LEF and each Liberty back in a fresh session. It compares their pins, directions
-and bus widths with the netlist's ports and with each other across the corners, and requires a setup and a hold
-arc on every used input and a clock-to-output arc on every output. It also requires clock-to-output to fall from ss
-to tt to ff, which catches a fast model written with the slow cells loaded. It then times a small wrapper that puts
-a register at the top before each input and after each output. The wrapper's registers are clocked with the
-block's mean insertion of their domain at the corner, taken from a file that each corner's views session writes
-beside its model, as a balanced top tree would clock them. The top's 5% derate applies to that latency and to every
-arc, and the uncertainty of the functional constraints to every check. The check fails on any unconstrained
-endpoint and on any setup or hold violation of the wrapper at ss, tt or ff. ``make integration-check-bad`` renames
-one pin in a copy, and ``make integration-check-nolatency`` clocks the wrapper without the block's insertion; each
-passes only if the check fails, the second on hold.
+Timing models
+~~~~~~~~~~~~~
 
-.. list-table:: Integration check on the release 1.1 views, worst slack of the wrapper (ns)
-   :header-rows: 1
+The models carry the block's own OCV, as its sign-off applies it: 0.95 and 1.05 on cells and wires, 0.90 and 1.10
+on the SRAMs. Each arc also carries the block's clock tree from the clock pin to its registers, extracted at the
+model's corner.
 
-   * - corner
-     - wrapper insertion, ``core_clk`` / ``axi_clk`` / ``rmii_ref`` / ``aon_clk``
-     - setup
-     - hold
-     - hold without the insertion
-   * - ss
-     - 4.61 / 4.62 / 3.30 / 2.27
-     - 7.51
-     - 0.99
-     - -3.12
-   * - tt
-     - 2.50 / 2.53 / 1.79 / 1.25
-     - 10.03
-     - 0.44
-     - -1.81
-   * - ff
-     - 1.64 / 1.68 / 1.18 / 0.83
-     - 11.09
-     - 0.24
-     - -1.26
+- The setup and hold checks at the inputs take the data path late and the tree early for setup, and the reverse
+  for hold. Both libraries hold the same checks.
+- Every output has a late and an early clock-to-output arc, from its slowest and its fastest path. The late
+  library scales both by the late derate and the early library by the early one.
+- The late library gives each input its whole capacitance of wire and pins. The early library gives a long input
+  less, because a lumped load overstates the delay of the top's driver where the wire's resistance hides part of
+  it. The value is the one at which the constraints' ``buf_4``, timed into the lumped load and through the model's
+  hold check, gets no more hold slack than on the extracted wire (``host_rx_data[6]`` at ss: 0.126 of 0.165 pF,
+  which would otherwise have given it 0.077 ns more).
+- The clock-tree arcs give the nominal insertion, for balancing.
+- There is no clock uncertainty and no driving cell.
 
-The wrapper's insertion is the mean over each domain's registers with a sharp edge at the pin, so it lies a few
-hundredths below the table under *Clocks*, which has the ``clkbuf_8`` driver on the pin.
-
-The three Liberty models are written without derate, clock uncertainty or driving cell. Each arc carries the
-block's own clock tree from the clock pin to the register it starts or ends at, extracted at the model's corner and
-not derated. The top must time the models with propagated clocks: with ideal clocks the timer takes the models'
-clock-tree paths off their arcs, and the block's insertion is lost. The top adds to every arc of the models what it
-adds to its own:
-
-- its 5% OCV derate, as 0.95 and 1.05 on the clock-to-output arcs and 1.05 on the setup and hold checks (in
-  OpenSTA ``-cell_check -late 1.05`` and ``-cell_check -early 1.05``, because an early factor below one shrinks the
-  hold checks)
-- its clock uncertainty, since neither the checks nor the ``minimum_period`` of each clock carry any
-- the clock at its registers balanced to the block's mean insertion of the domain at each corner (*Clocks*)
-
-Note that a derate on a check arc scales the block's tree and its data path in the same direction, while OCV moves
-them apart. Against the models of release 1.0, whose checks carried the block's own derates, the same layout's
-models read up to 0.45 ns more setup slack and 0.70 ns more hold slack at the block's inputs at ss, 0.25 and
-0.37 ns at tt, and 0.16 and 0.24 ns at ff. A port with less margin than that in the port margins below is timed
-flat, from ``esw.v``, the corner's SPEF and ``esw_func.sdc``.
+The top reads the late library with ``read_liberty -max`` and the early one with ``-min``, and times them with
+propagated clocks, since with ideal clocks the timer takes the models' clock-tree paths off their arcs and the
+block's insertion is lost. It adds no derate to the models' arcs. Its own OCV goes on its own cells, wires and
+clock latency, its clock uncertainty on every check, and its registers are balanced to the block's mean insertion
+of each domain at each corner (*Clocks*). The early capacitances hold for drivers no stronger than ``buf_4``. A
+stronger driver on a long input is timed flat.
 
 The models need care in three more points:
 
@@ -123,6 +94,74 @@ The models need care in three more points:
 
 Five inputs are unloaded and have no arcs: ``host_rx_keep[0]``, ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``.
 Keep is contiguous from byte 0, and the registers are accessed whole.
+
+Integration check
+~~~~~~~~~~~~~~~~~
+
+The check reads the LEF and both libraries of each corner in a fresh session. It compares their pins, directions,
+bus widths and arcs with the netlist's ports, with each other and across the corners, and requires a setup and a
+hold arc on every used input and a clock-to-output arc on every output. Clock-to-output must fall from ss to tt to
+ff, which catches a fast model written with the slow cells loaded.
+
+It then builds a small wrapper with a register at the top before each input and after each output, clocked with
+the block's mean insertion of its domain at the corner and the top's 5% derate on that latency and on the
+wrapper's registers. The functional constraints' uncertainty applies to every check. Each corner's wrapper is
+timed twice:
+
+- on the late and early models
+- flat, with the wrapper's registers put into the block's netlist on its port nets, the corner's SPEF, the
+  derates of ``esw_func.sdc`` and the functional mode's constants, as the block's own sign-off times the layout
+
+We put the registers into the block's module, rather than time it as an instance, because read through a
+hierarchy the port nets lose the wire between the top's register and the block's first cell. The check fails on
+any violation in either run, and wherever the models' setup or hold slack at a boundary pin exceeds the flat slack
+by more than 20 ps (``INTEGRATION_TOLERANCE``). One line a corner gives the worst slack of both runs and the
+largest pessimism and optimism of the models.
+
+Three targets show the check failing as designed. Each passes only if the check fails:
+
+- ``make integration-check-bad`` renames one pin in a copy of the fast late model.
+- ``make integration-check-nolatency`` clocks the wrapper without the block's insertion, and must fail on hold.
+- ``make integration-check-nominal`` takes the models written without derate, as release 1.1 handed them off,
+  for both libraries, and must find them optimistic.
+
+.. list-table:: Integration check of release 1.2 by ``make eco-handoff``, on the ECO layout of trial14 (ns)
+   :header-rows: 1
+
+   * - corner
+     - setup, models / flat
+     - hold, models / flat
+     - largest pessimism
+     - largest optimism
+     - hold without the insertion
+     - release 1.1 models, largest optimism
+   * - ss
+     - 7.317 / 7.317
+     - 0.974 / 0.976
+     - 0.222 (``host_rx_data[6]`` hold)
+     - 0.005
+     - -3.220
+     - 0.461 (``scan_out[13]`` setup)
+   * - tt
+     - 10.031 / 10.036
+     - 0.442 / 0.441
+     - 0.120 (``host_rx_data[6]`` hold)
+     - 0.002
+     - -1.859
+     - 0.245 (``scan_out[13]`` setup)
+   * - ff
+     - 11.094 / 11.095
+     - 0.243 / 0.243
+     - 0.073 (``host_rx_data[6]`` hold)
+     - 0.001
+     - -1.287
+     - 0.160 (``scan_out[13]`` setup)
+
+The models agree with flat timing within 14 ps at every pin but the host and AXI inputs with long wires, where
+they are pessimistic, most at ``host_rx_data[6]`` (0.165 pF): 0.22 ns of hold and 0.12 ns of setup at ss. There
+the early capacitance is set for a ``buf_4``, which is stronger than the wrapper's register, and the late one is
+lumped. The release 1.1 models, from that release's final database, read up to 0.41 ns more setup slack and
+0.39 ns more hold slack at the inputs at ss than flat timing, and 0.46 and 0.45 ns at the outputs.
 
 
 Pins
@@ -503,6 +542,11 @@ them by name: ``spare_<row>_<column>_<function><n>``, the tie ``spare_<row>_<col
 ``spare_<row>_<column>_low`` and ``_high``. A patch disconnects the inputs it needs from the tie net and takes the
 outputs it needs; the flop's clock must then be joined to a clock net of its domain, with the hold and tree
 effects timed again.
+
+Release 1.2 takes eight of these cells for ``IRQ_TEST`` (specification, *Release 1.2 ECO*), which are no longer
+free: the flop, the mux and the buffer of ``spare_2_13``, the NOR, the first inverter and the buffer of
+``spare_2_11``, and the buffers of ``spare_1_7`` and ``spare_0_10``. The table below is that of release 1.1's
+layout. ``make spare-table`` writes no table for the ECO layout, since it requires every group whole and tied off.
 
 .. include:: generated/esw_spares.rst
 

@@ -22,12 +22,24 @@ CONTENTS = [
      "views, typical session (flow/views.tcl, logs/views_typical.log)", False),
     ("{design}.lef", "abstract: outline, pins and obstructions", "-",
      "views, typical session (flow/views.tcl, logs/views_typical.log)", False),
-    ("{design}_slow.lib", "timing model of the functional mode (paths through the SRAMs are estimates)", "ss 1.60 V 100 C",
-     "views, slow session (flow/views.tcl, logs/views_slow.log)", False),
-    ("{design}_typical.lib", "timing model of the functional mode (paths through the SRAMs are estimates)", "tt 1.80 V 25 C",
-     "views, typical session (flow/views.tcl, logs/views_typical.log)", False),
-    ("{design}_fast.lib", "timing model of the functional mode (paths through the SRAMs are estimates)", "ff 1.95 V -40 C",
-     "views, fast session (flow/views.tcl, logs/views_fast.log)", False),
+    ("{design}_slow_late.lib", "late timing model of the functional mode with the block's derates, for setup "
+     "(paths through the SRAMs are estimates)", "ss 1.60 V 100 C",
+     "views, slow late session (flow/views.tcl, logs/views_slow_late.log)", False),
+    ("{design}_slow_early.lib", "early timing model of the functional mode with the block's derates, for hold "
+     "(paths through the SRAMs are estimates)", "ss 1.60 V 100 C",
+     "views, slow early session (flow/views.tcl, logs/views_slow_early.log)", False),
+    ("{design}_typical_late.lib", "late timing model of the functional mode with the block's derates, for setup "
+     "(paths through the SRAMs are estimates)", "tt 1.80 V 25 C",
+     "views, typical late session (flow/views.tcl, logs/views_typical_late.log)", False),
+    ("{design}_typical_early.lib", "early timing model of the functional mode with the block's derates, for hold "
+     "(paths through the SRAMs are estimates)", "tt 1.80 V 25 C",
+     "views, typical early session (flow/views.tcl, logs/views_typical_early.log)", False),
+    ("{design}_fast_late.lib", "late timing model of the functional mode with the block's derates, for setup "
+     "(paths through the SRAMs are estimates)", "ff 1.95 V -40 C",
+     "views, fast late session (flow/views.tcl, logs/views_fast_late.log)", False),
+    ("{design}_fast_early.lib", "early timing model of the functional mode with the block's derates, for hold "
+     "(paths through the SRAMs are estimates)", "ff 1.95 V -40 C",
+     "views, fast early session (flow/views.tcl, logs/views_fast_early.log)", False),
     ("{design}_slow.spef", "parasitics of the routed block, maximum RC", "ss",
      "views, slow session (flow/views.tcl, logs/views_slow.log)", False),
     ("{design}_typical.spef", "parasitics of the routed block, nominal RC", "tt",

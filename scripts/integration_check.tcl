@@ -137,26 +137,38 @@ if {!$power_pins} {
     problem "abstract: no power or ground pin"
 }
 
-# TIMING MODEL
+# TIMING MODELS
+# The late library is read for setup and the early one for hold, as the top reads them.
 read_liberty $::env($cell_liberty)
-read_liberty $views/${design}_$corner.lib
-set model [lindex [get_lib_cells ${design}_$corner/$design] 0]
-if {$model eq ""} {
-    error "$views/${design}_$corner.lib has no cell $design in library ${design}_$corner"
+read_liberty -max $views/${design}_${corner}_late.lib
+read_liberty -min $views/${design}_${corner}_early.lib
+foreach bound {late early} {
+    set library ${design}_${corner}_$bound
+    set models($bound) [lindex [get_lib_cells $library/$design] 0]
+    if {$models($bound) eq ""} {
+        error "$views/$library.lib has no cell $design in library $library"
+    }
+    set model_bits($bound) {}
+    set model_buses($bound) {}
+    foreach pin [get_lib_pins $library/$design/*] {
+        if {[$pin is_pwr_gnd]} {
+            continue
+        }
+        set direction [string map {bidirect inout} [get_property $pin direction]]
+        if {[$pin is_bus]} {
+            regexp {^([^\[]+)(\[.*\])$} [$pin bus_name] -> name range
+            dict set model_buses($bound) $name $range
+        } else {
+            dict set model_bits($bound) [get_name $pin] $direction
+        }
+    }
 }
-set liberty_bits {}
-set liberty_buses {}
-foreach pin [get_lib_pins ${design}_$corner/$design/*] {
-    if {[$pin is_pwr_gnd]} {
-        continue
-    }
-    set direction [string map {bidirect inout} [get_property $pin direction]]
-    if {[$pin is_bus]} {
-        regexp {^([^\[]+)(\[.*\])$} [$pin bus_name] -> name range
-        dict set liberty_buses $name $range
-    } else {
-        dict set liberty_bits [get_name $pin] $direction
-    }
+set model $models(late)
+set liberty_bits $model_bits(late)
+set liberty_buses $model_buses(late)
+if {[lsort -stride 2 $model_bits(early)] ne [lsort -stride 2 $liberty_bits]
+    || [lsort -stride 2 $model_buses(early)] ne [lsort -stride 2 $liberty_buses]} {
+    problem "$corner models: the early library's pins differ from the late library's"
 }
 
 # PINS
@@ -212,19 +224,29 @@ foreach arc_set [$model timing_arc_sets] {
     }
 }
 write_lines $out/arcs_$corner.txt $arc_lines
+set early_arcs [lmap arc_set [$models(early) timing_arc_sets] {
+    string cat [expr {[$arc_set from] eq "NULL" ? "-" : [get_name [$arc_set from]]}] " " \
+        [get_name [$arc_set to]] " " [$arc_set role]
+}]
+if {[lsort -unique $early_arcs] ne [lsort -unique $arc_lines]} {
+    problem "$corner models: the early library's arcs differ from the late library's"
+}
 
 # Constants, clocks and hold exceptions of the functional constraints, taken by running them in an interpreter of
 # their own in which every other command does nothing.
 set constraints [interp create -safe]
 $constraints eval {
     set constant {}
+    set values {}
     set clocks {}
     set no_hold {}
     set count 0
     proc unknown {args} {}
     proc get_ports {names} { lmap name $names { set ::port([incr ::count]) $name; string cat port $::count } }
     proc ports {objects} { lmap handle [regexp -all -inline {port\d+} $objects] { set ::port([string range $handle 4 end]) } }
-    proc set_case_analysis {value objects} { lappend ::constant {*}[ports $objects] }
+    proc set_case_analysis {value objects} {
+        foreach port [ports $objects] { lappend ::constant $port; dict set ::values $port $value }
+    }
     proc create_clock {args} { lappend ::clocks {*}[ports [lindex $args end]] }
     proc set_false_path {args} {
         if {"-hold" in $args && [set at [lsearch $args -from]] >= 0} {
@@ -237,7 +259,8 @@ foreach mode {func shift} {
     $constraints eval [read $file]
     close $file
     set mode_clocks($mode) [$constraints eval {set clocks}]
-    $constraints eval {set clocks {}}
+    set mode_values($mode) [$constraints eval {set values}]
+    $constraints eval {set clocks {}; set values {}}
 }
 set constant [$constraints eval {set constant}]
 set no_hold [$constraints eval {set no_hold}]
@@ -298,7 +321,7 @@ foreach clock $clocks {
 set ports {}
 set body {}
 set bit_nets {}
-set capture_pins {}
+set boundary_pins {}
 foreach clock $clocks {
     lappend ports "input $clock" "input ${clock}_top" "input ${clock}_data"
 }
@@ -307,13 +330,14 @@ dict for {name clock} $launched {
     dict set bit_nets $name launch_$register
     lappend body "  wire launch_$register;" \
         "  sky130_fd_sc_hd__dfxtp_1 launch_reg_$register (.CLK(${clock}_top), .D(${clock}_data), .Q(launch_$register));"
+    dict set boundary_pins $name launch_reg_$register/Q
     incr register
 }
 dict for {name clock} $captured {
     dict set bit_nets $name capture_$register
     lappend body "  wire capture_$register;" \
         "  sky130_fd_sc_hd__dfxtp_1 capture_reg_$register (.CLK(${clock}_top), .D(capture_$register), .Q());"
-    dict set capture_pins $name capture_reg_$register/D
+    dict set boundary_pins $name capture_reg_$register/D
     incr register
 }
 dict for {name direction} $liberty_bits {
@@ -363,13 +387,17 @@ read_verilog $wrapper
 link_design ${design}_wrapper
 
 # TIMING
-# The block's clocks as the functional constraints create them, propagated. With ideal clocks the timer takes the
-# model's clock tree paths off its arcs, and the block's own tree would be lost.
+# The wrapper's constraints are written to a file of their own, which the flat timing of the same wrapper reads too.
+# The block's clocks are created as the functional constraints create them, and propagated: with ideal clocks the
+# timer takes the model's clock tree paths off its arcs, and the block's own tree would be lost.
 set file [open $views/${design}_func.sdc]
+set sdc {}
+set periods {}
 set uncertainties {}
 foreach line [split [read $file] "\n"] {
-    if {[string match "create_clock *" $line]} {
-        eval $line
+    if {[regexp {^create_clock -name (\S+) -period (\S+)(?: -waveform \{([^\}]*)\})? } $line -> clock period waveform]} {
+        lappend sdc $line
+        dict set periods $clock [list $period $waveform]
     } elseif {[string match "set_clock_uncertainty *" $line]} {
         if {![regexp {^set_clock_uncertainty (-setup|-hold) (\S+) \{?(\w+)\}?$} $line -> check value clock]} {
             error "$views/${design}_func.sdc: can't read '$line'"
@@ -403,47 +431,80 @@ foreach line [read_lines $insertion_file] {
 }
 set balance {}
 foreach clock $clocks {
-    if {![dict exists $means $clock]} {
-        error "$insertion_file gives no mean insertion for $clock"
+    if {![dict exists $means $clock] || ![dict exists $periods $clock]} {
+        error "$clock has no mean insertion in $insertion_file or no create_clock in $views/${design}_func.sdc"
     }
-    set source [get_clocks $clock]
-    create_clock -name ${clock}_top -period [sta::time_sta_ui [$source period]] \
-        -waveform [lmap edge [$source waveform] {sta::time_sta_ui $edge}] [get_ports ${clock}_top]
+    lassign [dict get $periods $clock] period waveform
+    lappend sdc "create_clock -name ${clock}_top -period $period[expr {$waveform eq "" ? "" : " -waveform {$waveform}"}]\
+                 \[get_ports ${clock}_top\]"
     if {$latency eq "balanced"} {
         set mean [dict get $means $clock]
-        set_clock_latency -source -early [expr {(1.0 - $derate) * $mean}] [get_clocks ${clock}_top]
-        set_clock_latency -source -late [expr {(1.0 + $derate) * $mean}] [get_clocks ${clock}_top]
+        lappend sdc [format "set_clock_latency -source -early %.4f \[get_clocks ${clock}_top\]" [expr {(1.0 - $derate) * $mean}]]
+        lappend sdc [format "set_clock_latency -source -late %.4f \[get_clocks ${clock}_top\]" [expr {(1.0 + $derate) * $mean}]]
         lappend balance [format "%s %.3f" $clock $mean]
     }
 }
+
+# The top's clocks carry the top's uncertainty, which the check takes from the block's constraints. It applies once,
+# at every check, the model's included.
 foreach {check value clock} $uncertainties {
-    set_clock_uncertainty $check $value [get_clocks "$clock ${clock}_top"]
+    lappend sdc "set_clock_uncertainty $check $value \[get_clocks {$clock ${clock}_top}\]"
 }
-set_propagated_clock [all_clocks]
+lappend sdc "set_propagated_clock \[all_clocks\]"
 
 # The data ports feed only the wrapper's launch registers, which are no part of the boundary.
 foreach clock $clocks {
-    set_input_delay 0.0 -clock ${clock}_top [get_ports ${clock}_data]
-    set_false_path -from [get_ports ${clock}_data]
+    lappend sdc "set_input_delay 0.0 -clock ${clock}_top \[get_ports ${clock}_data\]" \
+        "set_false_path -from \[get_ports ${clock}_data\]"
 }
 
-set infinite 1e29
-dict for {name clock} $launched {
-    set pin [get_pins "u_block/$name"]
-    if {[get_property $pin slack_max] > $infinite} {
-        problem "$corner: setup at input $name is unconstrained"
-    }
-    if {$name ni $no_hold && [get_property $pin slack_min] > $infinite} {
-        problem "$corner: hold at input $name is unconstrained"
+# Constant inputs as the functional mode holds them, and the inputs whose hold the block's constraints waive.
+dict for {name value} $mode_values(func) {
+    set top top_[regsub -all {\W} $name _]
+    if {$top in [lmap port $ports {lindex $port 1}]} {
+        lappend sdc "set_case_analysis $value \[get_ports $top\]"
     }
 }
+dict for {name pin} $boundary_pins {
+    if {$name in $no_hold} {
+        lappend sdc "set_false_path -hold -from \[get_cells [file dirname $pin]\]"
+    }
+}
+
+# The top's derate applies to the wrapper's registers and its clock latency only. The models carry the block's own
+# derates, so the top adds none to them. The wrapper's nets have no wires.
+lappend sdc "set_timing_derate -early -cell_delay [expr {1.0 - $derate}] \[get_cells {launch_reg_* capture_reg_*}\]" \
+    "set_timing_derate -late -cell_delay [expr {1.0 + $derate}] \[get_cells {launch_reg_* capture_reg_*}\]"
+set file [open $out/wrapper_$corner.sdc w]
+puts $file [join $sdc "\n"]
+close $file
+read_sdc $out/wrapper_$corner.sdc
+
+# BOUNDARY SLACK
+# Taken at the wrapper's launch register output for an input and at its capture register input for an output, each
+# of which sees the paths through that one pin. The flat timing of the wrapper reads the same pins from this file.
+set infinite 1e29
+set boundary {}
+dict for {name pin} $boundary_pins {
+    set direction [expr {[dict exists $launched $name] ? "input" : "output"}]
+    set setup [get_property [get_pins $pin] slack_max]
+    set hold [get_property [get_pins $pin] slack_min]
+    if {$setup > $infinite} {
+        problem "$corner: setup at $direction $name is unconstrained"
+    }
+    if {$hold > $infinite && $name ni $no_hold} {
+        problem "$corner: hold at $direction $name is unconstrained"
+    }
+    lappend boundary [format "%s %s %s %s %s" $name $direction $pin \
+        [expr {$setup > $infinite ? "-" : [format %.4f $setup]}] [expr {$hold > $infinite ? "-" : [format %.4f $hold]}]]
+}
+set file [open $out/boundary_$corner.txt w]
+puts $file [join $boundary "\n"]
+close $file
+
 set late 0.0
 set early 1e30
 dict for {name clock} $captured {
-    set pin [get_pins [dict get $capture_pins $name]]
-    if {[get_property $pin slack_max] > $infinite || [get_property $pin slack_min] > $infinite} {
-        problem "$corner: the register that catches output $name is unconstrained"
-    }
     set block_pin [get_pins "u_block/$name"]
     set late [expr {max($late, [get_property $block_pin arrival_max_rise], [get_property $block_pin arrival_max_fall])}]
     set early [expr {min($early, [get_property $block_pin arrival_min_rise], [get_property $block_pin arrival_min_fall])}]
@@ -451,15 +512,6 @@ dict for {name clock} $captured {
 set file [open $out/clock_to_output_$corner.txt w]
 puts $file [format "%.4f\n%.4f" $late $early]
 close $file
-
-# The top's own derate applies once to every arc: early and late on the cells, wires and the model's clock-to-output,
-# and upward on every setup and hold check. An early factor below one would shrink the model's hold checks.
-foreach kind {-cell_delay -net_delay} {
-    set_timing_derate -early $kind [expr {1.0 - $derate}]
-    set_timing_derate -late $kind [expr {1.0 + $derate}]
-}
-set_timing_derate -early -cell_check [expr {1.0 + $derate}]
-set_timing_derate -late -cell_check [expr {1.0 + $derate}]
 
 # The wrapper fails on any violation at the boundary, setup or hold.
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -469,8 +521,9 @@ report_checks -path_delay min -format full_clock_expanded -digits 3
 puts [format "INTEGRATION %-8s %d pins, %d arcs, %d inputs and %d outputs timed, worst setup %.3f ns, worst hold %.3f ns" \
     $corner [dict size $liberty_bits] [llength $arc_lines] [dict size $launched] [dict size $captured] \
     $setup $hold]
-puts [format "INTEGRATION %-8s wrapper registers at %s, derate %.0f%%" $corner \
-    [expr {$latency eq "balanced" ? "the mean insertion ([join $balance {, }] ns)" : "no latency"}] [expr {100 * $derate}]]
+puts [format "INTEGRATION %-8s late and early models, wrapper registers at %s, top derate %.0f%% on the wrapper only" \
+    $corner [expr {$latency eq "balanced" ? "the mean insertion ([join $balance {, }] ns)" : "no latency"}] \
+    [expr {100 * $derate}]]
 foreach {check slack} [list setup $setup hold $hold] {
     if {$slack > $infinite} {
         problem "$corner: the wrapper has no $check check"
@@ -479,4 +532,4 @@ foreach {check slack} [list setup $setup hold $hold] {
     }
 }
 puts "INTEGRATION $corner inputs held constant, shift clock or unloaded, so untimed: [lsort -dictionary $untimed]"
-finish "$corner: abstract and model match the netlist's [dict size $netlist_bits] ports, every used pin timed"
+finish "$corner: abstract and models match the netlist's [dict size $netlist_bits] ports, every used pin timed"
