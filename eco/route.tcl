@@ -51,9 +51,15 @@ puts "eco route: [llength $held_nets] nets held with $shapes shapes, [llength $e
 # ROUTING
 set_routing_layers -signal met1-met3 -clock met1-met3
 global_route -guide_file $::env(ECO_SCRATCH)/eco.guide -verbose
-# Antennas are cured with metal bridges alone, since the ECO adds no cell.
+# Options that only the router of tools/ knows come from the hook file; without one they are left out.
+proc hook_options {step} {
+    return {}
+}
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
 detailed_route -output_drc $::env(ECO_SCRATCH)/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met3 \
-    -bridge_antennas -verbose 1
+    -verbose 1 {*}[hook_options eco_detailed_route]
 check_antennas -report_file $::env(ECO_SCRATCH)/antenna.txt
 
 # Only the ECO's nets are taken from this copy. Some held shapes are router patches of odd size, which DEF can't
