@@ -13,6 +13,11 @@ proc hook_options {step} {
             # margin are padded.
             return {-hold_missed_only}
         }
+        eco_detailed_route {
+            # A metal-only ECO adds no cell, and the router's antenna cure otherwise placed two new load gates on its
+            # long wires. Bridges alone cured the three violations.
+            return {-bridge_antennas}
+        }
         default {
             return {}
         }
