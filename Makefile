@@ -144,16 +144,24 @@ signoff-function:
 signoff-early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
-# The whole sign-off of release 1.1's layout and of the ECO's, one after the other, then the project's own checks
-# of what the command does not measure, on the ECO layout. Every check runs, whatever an earlier one gave; the target
-# fails if any of them failed. Both runs are recorded in runs/signoff.csv unless SIGNOFF_RECORD is emptied.
+# The whole sign-off of release 1.1's layout and of the ECO's, side by side on seven cores each, then the project's
+# own checks of what the command does not measure, on the ECO layout. Every check runs, whatever an earlier one
+# gave; the target fails if any of them failed. Both runs are recorded in runs/signoff.csv unless SIGNOFF_RECORD is
+# emptied.
 SIGNOFF_RECORD ?= --record
+SIGNOFF_CORES ?= 7
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_CHECKS := clock-report hold-report xcheck-netlist scan-sim
 signoff: final gds eco-layout eco-gds eco-synth
+	mkdir -p $(BUILD)/signoff $(ECO_BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) --out $(ECO_BUILD)/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full \
+	    > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO_BUILD)/signoff/full \
+	    > $(ECO_BUILD)/signoff/full.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff/full.log $(ECO_BUILD)/signoff/full.log; \
 	$(MAKE) -k BUILD=$(ECO_BUILD) -o $(ECO_FINAL).odb -o $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_CHECKS) \
 	    SCAN_STAGE=final XCHECK_NETLIST=$(ECO_FINAL).v || status=1; \
 	exit $$status

@@ -1441,23 +1441,233 @@ Test
 
 A simulation of our own shifts a pattern through every chain of the final netlist and checks it at the outputs.
 
-The top-level testbench and the priority bench (``tests/cases/esw_priority_tb.sv``, an extra bench of the
-sign-off) catch 28 of the 30 mutants that sign-off draws over all modules and 18 of the 20 in control logic; the
-locked testbench alone catches 27 and 18, against bars of 26 and 14. The priority bench was written for a survivor
-of the first draw on the clock-gated RTL: the low-queue bit of an admitted frame's queue set stuck on, which charges
-port 3's low queue for every high frame until its share limit refuses low frames. Two survivors have no test at the
-ports. Synthesis reduced the aging case item of the table update to the nine spare bits of a table entry, which
-every write and the clear after reset set to 0, so no output can see it. The other is a read of an idle buffer bank
-whose data no output uses; a test would have to watch the macro pins inside the block, which the bench does not do.
-The control draw's two survivors, a FIFO flush acknowledge in the write-side clear and the always-on bridge's link
-acknowledge, have no test yet.
+The sign-off draws 30 mutants over all modules and 20 more in control logic. The top-level testbench and two extra
+benches of the sign-off catch 28 and 19 of them, against bars of 26 and 14, and the top-level testbench alone
+catches 27 and 18. Each extra bench was written for a survivor:
+
+- The priority bench answers a survivor of the first draw on the clock-gated RTL: the low-queue bit of an admitted
+  frame's queue set stuck on, which charges port 3's low queue for every high frame until its share limit refuses
+  low frames.
+- The clock-stop bench answers a fault in the write-side flush of MAC 0's transmit FIFO, which clears the write
+  pointer in the cycles after the acknowledge instead of with it. The bench cuts a frame to MAC 0 with a core reset
+  and stops ``core_clk`` (and ``axi_clk`` with it) a few cycles after the reset ends, for each cycle from the first
+  to the fifth. When the clock stops right after the acknowledge the old write pointer stays, the read side leaves
+  its hold, and MAC 0 starts a stale frame with nothing queued. The interface allows none (*Reset of one domain
+  alone*: idle until a frame is queued).
+
+The other three survivors change nothing that a port can show, so they have no test:
+
+- The aging item of the table update, with a constant of its match inverted, changes only the nine spare bits of a
+  written entry. It makes aging write them as 0 and learning copy them from the entry it read, the reverse of the
+  RTL. These bits are read only to be written back into the same field. No lookup, write bypass, register or
+  counter takes them, and the clear after a core reset and every write leave them 0 in either case.
+- A stuck address bit in the read select of bank 0's high macro reads that macro whenever bank 1 is read. The
+  buffer selects its output by the bank of the address two cycles earlier, so the extra data is never selected.
+  Egress takes buffer data only two cycles after a read that it issued, and that read reloads the selected macro
+  first. The extra read shows only at the macro's pins and in its clock gate. Where it meets a write of the same
+  word, only its own unused data is undefined.
+- A stuck match in the link state of the always-on bridge lets the AXI side fall back from link up to release
+  whenever it sees the link acknowledge. It sees it there only when a second ``axi_rst_n`` ends while the first
+  relink's acknowledge is still seen, and the aon side then acknowledges the short request of the second reset
+  after the AXI side is already up. The link stays down for one more ``aon_clk`` cycle, so an aon access that starts
+  then is answered up to 1 us later and an event waits as long. Responses, read data, written values and interrupt
+  bits are the same, and the delays stay well inside the 10 us that the interface allows (*AXI4-Lite behaviour*,
+  *Reset of one domain alone*). Only a test that fixed a latency the interface leaves free could tell them apart.
+
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ``IRQ_TEST``, bit 31 of ``IRQ_ENABLE``, so that the top can check the interrupt line to its
+controller at start-up without a real event (*Register map* and the notes on ``irq`` in the interface). The bit is
+an ``axi_clk`` register with reset 0, cleared by a reset of the AXI domain, loaded like the other bits of
+``IRQ_ENABLE`` and read back. ``irq`` becomes the registered OR of ``IRQ_STATUS & IRQ_ENABLE[23:0]`` and
+``IRQ_TEST``.
+
+The change comes after release 1.1 was signed off, so it is made on 1.1's routed database with the spare cells
+placed for it (*Spare cells*), and changes metal and via masks alone. The frozen RTL, testbench and flow scripts
+stay as they are. The RTL and bench changes are patches that ``make eco-sources`` applies to copies in the build
+folder; synthesis of the patched RTL is the reference for equivalence, and the ECO itself is a script on 1.1's final
+database that finds every cell and net by query. No cell is added, removed, moved or resized, so every layer up to
+li1 is exactly 1.1's, and neither met4, met5 nor the power grid changes.
+
+Logic
+~~~~~
+
+Synthesis kept a register for ``IRQ_ENABLE[31]`` in 1.1, constant 0 after reset, with a term in the read
+multiplexer of ``bus_read_data[31]``. The ECO reuses that term. No spare gate could repeat the read multiplexer's
+address and byte conditions without another dozen cells, and the term already carries them. The constant register
+stays in place with its read load removed.
+
+.. list-table:: Cells used (centres)
+   :header-rows: 1
+
+   * - cell
+     - at (um)
+     - function
+   * - ``spare_2_13_flop0`` (``sdfrtp_1``)
+     - 2872.9, 539.9
+     - ``IRQ_TEST``; clock from the ``axi_clk`` leaf ``clknet_leaf_42__000577_``, reset from a branch of the
+       IRQ_ENABLE registers' reset tree
+   * - ``spare_2_13_mux0`` (``mux2_2``)
+     - 2854.1, 539.9
+     - loads the write data's bit 31 when ``IRQ_ENABLE`` is written, holds otherwise
+   * - ``spare_1_7_buf0`` (``buf_4``)
+     - 1610.5, 327.8
+     - repeats the inverted load enable of ``IRQ_ENABLE`` over 1.34 mm to the mux select
+   * - ``spare_0_10_buf0``
+     - 2245.3, 115.6
+     - repeats bit 31 of the write data over 1.03 mm to the mux
+   * - ``spare_2_13_buf0``
+     - 2880.1, 539.9
+     - repeats ``IRQ_TEST`` over 0.43 mm to the OR
+   * - ``spare_2_11_buf0``
+     - 2449.5, 539.9
+     - repeats ``IRQ_TEST`` over 1.23 mm to the read term
+   * - ``spare_2_11_nor0``, ``spare_2_11_inv0``
+     - 2429.0 and 2424.0, 539.9
+     - the OR of the old next state of ``irq`` and ``IRQ_TEST``, into the D pin of ``irq``'s register
+
+The flop stands far from the register bank because of the clock. Every ``axi_clk`` leaf near the bank had 20 to
+30 ps of clock slew to spare at tt under the 150 ps limit, and a branch of 40 um to a spare flop there took 37 ps
+(the first trial, on ``spare_1_7_flop0``, reached 162 ps). The script therefore takes, of the ``axi_clk`` leaves
+with a free spare group within 100 um, the one with the least slew, and the nearest group to it. That is a leaf of
+one register, 33 ps at tt, and its slew rises to 67 ps. Every signal whose nearest copy lies more than 200 um from
+its new load is repeated by the buffer of the free group nearest that copy, so that no driver of 1.1 sees a long new
+wire. The OR sits in the group nearest ``irq``'s register.
+
+The spare flop stays off the scan chains. Stitching it in would reroute two chain links and add it to the
+``scan_en`` tree, and the chain description, its shift simulation and the lockup latch rules would all change for
+one register. Off the chains, the flop cannot be loaded or observed in shift. The ECO's 22 new pins have 44 stuck-at
+faults. The 20 on the load side (mux, the two buffers that feed it, and the flop's data and clock pins) cannot be
+observed. The 7 stuck-at-0 faults from the flop's output to the OR and the read term, and both faults of its reset
+pin, cannot be excited, since a reset is the only way to set the flop, and it sets 0. The other 15 are tested
+through ``irq``'s register and ``bus_read_data[31]``, which are on chains. The 29 faults given up are the only ones
+that the ECO adds to the block's untested set.
+
+Nets
+~~~~
+
+Each net that gains or loses a pin is routed again whole, on met1 to met3, and no other net is touched. That gives
+the bound of 19 rerouted nets in the ECO's sign-off goals:
+
+- eight new nets: the flop's output, its next state, the four repeated wires, the NOR's output and the inverter's
+  output
+- the ``axi_clk`` leaf and the reset branch that gain the flop's clock and reset pins
+- the inverted load enable and the write data copy that gain a buffer input
+- the old next state of ``irq``, which moves from the register's D pin to the NOR
+- the output of the constant ``IRQ_ENABLE[31]`` register, which loses the read term
+- the tie nets of groups 2_13 (low and high), 2_11, 1_7 and 0_10, which lose the pins now in use
+
+The router cures antennas on these nets with metal bridges alone, since it may add no diode. The finish session
+fails on any routing, antenna, slew, load or fanout violation. Its first run failed on the flop's output, which drove
+1.1 mm unbuffered (2.5 ns of slew, 195 fF), and led to the buffer rule above.
+
+Result
+~~~~~~
+
+The ECO's own goals, from its sign-off run, and the layer comparison of 1.2's GDS against 1.1's (``make
+eco-layers``, the XOR of each layer):
+
+.. list-table:: ECO figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added, removed, moved, resized
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 19 (bound 19)
+   * - spare cells taken
+     - 8 of 1,290, in groups 2_13, 2_11, 1_7 and 0_10
+
+.. list-table:: Changed shapes per layer, 1.2 against 1.1
+   :header-rows: 1
+
+   * - layer
+     - changed shapes
+     - changed area (um2)
+   * - nwell, diff, tap, poly, licon1, implants, li1
+     - 0
+     - 0
+   * - mcon
+     - 33
+     - 0.95
+   * - met1
+     - 704
+     - 343.1
+   * - via
+     - 122
+     - 2.7
+   * - met2
+     - 945
+     - 345.1
+   * - via2
+     - 119
+     - 4.8
+   * - met3
+     - 214
+     - 1,058.2
+   * - via3, met4, via4, met5, pin and boundary layers
+     - 0
+     - 0
+
+The masks that change are mcon and met1 to met3 with their vias. li1 holds seven shapes more, the li1 pads of new
+mcon vias, and each lies inside a cell's own li1 pin, so the li1 mask is unchanged.
+
+Timing, hold and clocks before and after, from release 1.1's sign-off (signoff7) and the project's reports on its
+layout, against the trial run trial14 of the ECO's sign-off configuration and the same reports on the ECO layout:
+
+.. list-table:: Release 1.1 against the ECO
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2 (ECO)
+   * - setup slack, ss, ``func``
+     - +0.743 ns
+     - +0.743 ns
+   * - hold slack, ff, ``shift`` (the worst of every mode and corner)
+     - +0.056 ns
+     - +0.056 ns
+   * - hold slack, ff, ``func``
+     - +0.064 ns
+     - +0.064 ns
+   * - ``core_clk`` insertion and skew, ss
+     - 4.859 / 0.504 ns
+     - 4.859 / 0.504 ns
+   * - ``axi_clk`` insertion and skew, ss
+     - 4.718 / 0.148 ns
+     - 4.718 / 0.144 ns
+   * - ``axi_clk`` insertion and skew, tt and ff
+     - 2.574 / 0.080, 1.710 / 0.055 ns
+     - 2.574 / 0.077, 1.710 / 0.054 ns
+   * - ``rmii_ref``, ``aon_clk`` insertion, ss
+     - 3.456, 2.339 ns
+     - 3.456, 2.339 ns
+   * - worst clock pin slew, tt
+     - 136 ps
+     - 136 ps
+   * - hold buffers
+     - 0.788%
+     - 0.788%
+   * - wire
+     - 3.926 m
+     - 3.931 m
+
+The IRQ_TEST flop joins a leaf that the tree built early for one register, so its clock arrives before the
+domain's mean and the ``axi_clk`` skew falls slightly. The new paths keep at least 17 ns of setup slack at ss and
+0.31 ns of hold slack at ff (the flop's own load loop), and none of them is the worst of its scene. The equivalence
+check proves the ECO's netlist against the synthesized patched RTL, and the rest of the ECO's sign-off passes as
+1.1's did.
 
 
 Targets
 -------
 
 The measured figures are those of the final layout of release 1.1, from the sign-off run trial12 and the project's
-reports on that layout; the release run that repeats them is named in ``runs/README.rst`` and in the README.
+reports on that layout; the release run that repeats them is named in ``runs/README.rst`` and in the README. The
+ECO layout of release 1.2 gives the same figures to the digits shown (*Release 1.2 ECO*).
 
 .. list-table::
    :header-rows: 1
