@@ -305,3 +305,21 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 728,770
      - signoff7.rst
+   * - trial13
+     - ECO sign-off on the first ECO layout (87e771f): clock pin slew at tt, the spare flop's slew and load, and record fail
+     - +0.743
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 728,770
+     - signoff8.rst
+   * - trial14
+     - ECO sign-off on the layout of a232494: all pass but record
+     - +0.743
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 728,770
+     - signoff8.rst
