@@ -1615,8 +1615,9 @@ eco-layers``, the XOR of each layer):
 The masks that change are mcon and met1 to met3 with their vias. li1 holds seven shapes more, the li1 pads of new
 mcon vias, and each lies inside a cell's own li1 pin, so the li1 mask is unchanged.
 
-Timing, hold and clocks before and after, from release 1.1's sign-off (signoff7) and the project's reports on its
-layout, against the trial run trial14 of the ECO's sign-off configuration and the same reports on the ECO layout:
+Timing, hold and clocks before and after, from release 1.1's sign-off (signoff7; the clock pin slew and the
+functional hold at ff from its repeat in signoff8) and the project's reports on its layout, against the trial run
+trial14 of the ECO's sign-off configuration and the same reports on the ECO layout:
 
 .. list-table:: Release 1.1 against the ECO
    :header-rows: 1

@@ -323,3 +323,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 728,770
      - signoff8.rst
+   * - signoff8
+     - release run of 1.2 from a clean checkout: both configurations SIGNOFF PASS and --release SIGNOFF PASS; own clock report fails on insertion at ss (core_clk, axi_clk)
+     - +0.743
+     - 0
+     - +0.056
+     - 
+     - 0
+     - 728,770
+     - signoff8.rst

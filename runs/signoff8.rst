@@ -75,3 +75,50 @@ ECO netlist equivalent to the synthesized patched RTL; ``make eco-bench-netlist`
 bench on the ECO netlist, and ``make eco-bench-old-netlist`` sees the patched bench fail on 1.1's netlist at its
 first ``IRQ_TEST`` check. ``make eco-handoff`` passes its integration check at ss, tt and ff, and ``make
 integration-check-nominal`` rejects 1.1's models as optimistic.
+
+Release run
+-----------
+
+``make signoff`` from a clean checkout of commit efdca52 into an empty build folder, recorded with ``--record`` in
+``runs/signoff.csv``, which built 1.1's layout, the ECO and its GDS, ran both configurations side by side on seven
+cores each and then the project's checks on the ECO layout, in 49 minutes. The final DEFs of 1.1 and of the ECO are
+byte for byte those of trial12 and trial14. The clone stood outside the project's parent folder, so ``lock`` had
+nothing to compare there; it was moved beside it for the ``--release`` runs, where ``lock`` passes.
+
+.. code-block:: text
+
+   (make signoff)
+   SIGNOFF PASS esw: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS esw-eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   CLOCK FAIL: ss_100C_1v60: core_clk insertion 4.859 ns is over 3.5 ns
+   CLOCK FAIL: ss_100C_1v60: axi_clk insertion 4.718 ns is over 3.5 ns
+   HOLD REPORT PASS: hold buffers take 0.788% of the standard-cell area, under 8% (specification)
+   XCHECK PASS: 600 samples, every control output known
+   SCAN SHIFT PASS: 16 chains
+
+   (signoff run signoff/esw.toml --release, signoff run signoff/esw_eco.toml --release, side by side)
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS esw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  frozen       12 of 12 items passed, 430 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS esw-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+   (make eco-handoff)
+   INTEGRATION PASS: slow: no model slack above the flat slack by more than 0.020 ns, no flat violation
+   INTEGRATION PASS: typical: no model slack above the flat slack by more than 0.020 ns, no flat violation
+   INTEGRATION PASS: fast: no model slack above the flat slack by more than 0.020 ns, no flat violation
+   INTEGRATION PASS: pins and arcs agree at slow typical fast, clock to output falls from slow to fast
+   build/eco/handoff_set/MANIFEST.txt: 20 files
+
+   (make integration-check-nominal, 1.1's models without derate)
+   INTEGRATION slow     models against flat at 580 checks: ... largest optimism 0.461 ns (scan_out[13] setup)
+   integration-check-nominal: the check rejected the models without derate as optimistic, as it must
+
+Both configurations are signed off by the command. The project's clock report fails on the listed insertion at ss
+in ``core_clk`` and ``axi_clk``, so the block is not signed off as a whole, and ``make signoff`` ends with an error
+for that reason. The manifest of the hand-off set names the commit with ``-dirty``, since ``--record`` had rewritten
+``runs/signoff.csv`` in the clone, and it gives the GDS as made by the flow's ECO stage, where for release 1.2 it
+comes from the ECO's finish session (``eco/finish.tcl``); that line of ``scripts/handoff_manifest.py`` is not yet
+told which build it describes. CI (``.ci/run``, which calls ``make test``) passed on a fresh clone of commit
+7c0988c with an empty home folder in 9.5 minutes; the release commit changes only documents after it.

@@ -22,15 +22,18 @@ target is met.
 
 | release | commit | release run | verdict |
 |---|---|---|---|
-| 1.2 | the release commit, named in the run record | signoff8 ([runs/signoff8.rst](runs/signoff8.rst)) | written there once the release run has ended |
+| 1.2 | efdca52 (tag v1.2) | signoff8 ([runs/signoff8.rst](runs/signoff8.rst)) | `signoff/esw.toml` and `signoff/esw_eco.toml`: SIGNOFF PASS (recorded), `--release` SIGNOFF PASS (30 and 31 checks); `make eco-handoff` passes at ss, tt and ff; insertion at ss listed |
 | 1.1 | cd2fffd (tag v1.1) | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)) | SIGNOFF PASS (29 checks, recorded), `--release` SIGNOFF PASS (30); `make handoff` passes; insertion at ss listed |
 | 1.0 | 39aa9d3 (tag v1.0) | signoff6 ([runs/signoff6.rst](runs/signoff6.rst)) | SIGNOFF PASS, `--release` SIGNOFF PASS; insertion at ss listed |
 
 Release 1.2 adds `IRQ_TEST` (bit 31 of `IRQ_ENABLE`) as a metal-only ECO on the spare cells of 1.1's routed
 database, signed off by its own configuration ([signoff/esw_eco.toml](signoff/esw_eco.toml)), with timing models
-that carry the block's OCV and an integration check that compares them with flat timing. Its trial run trial14 of
-the ECO configuration passes every check but `record`, which has no row for the new configuration before the
-release run writes it. Release 1.1's text follows under its own heading.
+that carry the block's OCV and an integration check that compares them with flat timing. The release run signoff8
+made 1.1's layout and the ECO layout, byte for byte those of the trial runs, from a clean checkout of efdca52 into
+an empty build folder: `make signoff` gives **SIGNOFF PASS** on both configurations (recorded in runs/signoff.csv),
+`signoff run ... --release` gives **SIGNOFF PASS** on both, and the project's hold-buffer, reset X and scan checks
+and the hand-off's integration check pass. The project's clock report fails on the listed insertion at ss. Release
+1.1's text follows under its own heading.
 
 The RTL is frozen: a change needs a reason from a report, a review or a failing test. Release 1.1 changed it for the
 power report's reason (clock gates of the SRAM wrappers and of the wide core registers). Release 1.2 leaves it and
@@ -41,7 +44,7 @@ the flow as they are and patches copies in the build folder (specification, *Rel
 Figures for 1.1 come from its release run signoff7 and the project's reports on the final layout of commit cd2fffd.
 Figures for 1.2 come from the trial run trial14 of the ECO configuration and the project's reports on the ECO
 layout of commit a232494, which later commits leave unchanged (the release run of 1.2 is named in the status
-table). A row that names another source says so.
+table; signoff8 repeated them). A row that names another source says so.
 
 | target (specification) | limit | 1.1 (signoff7) | 1.2 (trial14) | status 1.2 |
 |---|---|---|---|---|
@@ -52,7 +55,7 @@ table). A row that names another source says so.
 | clock skew per domain | 0.6 ns | 0.50 ns (`core_clk`, ss) | 0.50 ns (`core_clk`, ss); `axi_clk` 0.144 against 0.148 ns | met |
 | clock insertion | 3.5 ns | `core_clk` 4.86 / 2.61 / 1.70 ns, `axi_clk` 4.72 / 2.57 / 1.71 ns at ss / tt / ff; `rmii_ref` 3.46 and `aon_clk` 2.34 ns at ss | the same to 0.001 ns | missed at ss in two domains (listed) |
 | `core_clk` and `axi_clk` insertion | within 0.3 ns | 0.014 / 0.030 / 0.037 ns at ss / tt / ff (means) | 0.015 / 0.030 / 0.037 ns | met |
-| clock pin slew at tt (sign-off) | 150 ps | clocks check passes | 136 ps; the IRQ_TEST flop 67 ps | met |
+| clock pin slew at tt (sign-off) | 150 ps | 136 ps (signoff8, on 1.1's layout) | 136 ps; the IRQ_TEST flop 67 ps | met |
 | lookup result enqueued after the second header word | 8 core cycles | 6 (lookup unit bench) | 6 | met |
 | sustained ingress (bench workload) | 3,000 Mb/s | 3,066.3 Mb/s | 3,066.3 Mb/s | met |
 | static IR drop per rail, 5 mW per active SRAM | 3% | 0.31% on VDD, 0.30% on VSS | 0.31% on VDD, 0.30% on VSS | met |
@@ -130,7 +133,8 @@ after. Open in this release: clock insertion at ss in `core_clk` and `axi_clk`, 
 the bridge's link acknowledge shows only as an access latency inside the interface's bounds; the clock-stop bench
 catches its mutant only when the clock stops five edges after the reset; the early models' input capacitance is set
 for a `buf_4` driver, so a stronger top driver on a long input should be timed flat; the IRQ_TEST logic is checked by
-the patched bench and by broken copies of the patch, since no mutant of the sign-off's draw fell in it. The
+the patched bench and by broken copies of the patch, since no mutant of the sign-off's draw fell in it; the
+hand-off manifest of 1.2 names the flow's ECO stage as the GDS's maker, where the ECO's finish session made it. The
 weaknesses of 1.1 below stand, but for the models, which no longer need the flat timing of tight ports.
 
 To rebuild it from a clean checkout: `make signoff`, then `make eco-handoff`.
