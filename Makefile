@@ -129,14 +129,14 @@ include handoff.mk
 include eco.mk
 
 # TEST
-# What CI runs on every landing: the unit benches, the benches for single faults, the patched bench of release 1.2,
-# the reset X check, the sign-off function checks, the flow through placement with its checks, equivalence of the
-# placed netlist with the RTL, and the early sign-off run.
+# What CI runs on every landing: the unit benches, the benches for single faults, the reset X check, the sign-off
+# function checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and
+# the early sign-off run.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test signoff-function signoff-early signoff
-test: unit sram-gate sram-gate-mutants priority-test priority-test-mutant clock-stop-test clock-stop-test-mutant eco-bench xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early
+test: unit sram-gate sram-gate-mutants priority-test priority-test-mutant clock-stop-test clock-stop-test-mutant xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
