@@ -9,6 +9,10 @@ SHIFT_SDC := constraints/esw_shift.sdc
 COMMON_SDC := constraints/esw_common.sdc
 export DESIGN BUILD FUNC_SDC SHIFT_SDC
 
+# SPEED GRADE
+# One layout serves both grades, and it is built and repaired at the faster, whose constraints are the tighter.
+export SPEED_GRADE := 83
+
 # KIT
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -126,42 +130,41 @@ include backend.mk
 include checks.mk
 include tools/equivalence.mk
 include handoff.mk
-include eco.mk
 
 # TEST
 # What CI runs on every landing: the unit benches, the benches for single faults, the reset X check, the sign-off
-# function checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, and
-# the early sign-off run.
+# function checks of both grades (mutants and coverage once, on the RTL they share), the flow through placement with
+# its checks, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)83.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+GRADE_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: test signoff-function signoff-early signoff
 test: unit sram-gate sram-gate-mutants priority-test priority-test-mutant clock-stop-test clock-stop-test-mutant xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only $(GRADE_FUNCTION_CHECKS) --out $(BUILD)/signoff/function83
 
 signoff-early: $(BUILD)/place/$(DESIGN).odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
-# The whole sign-off of release 1.1's layout and of the ECO's, side by side on seven cores each, then the project's
-# own checks of what the command does not measure, on the ECO layout. Every check runs, whatever an earlier one
-# gave; the target fails if any of them failed. Both runs are recorded in runs/signoff.csv unless SIGNOFF_RECORD is
-# emptied.
+# The whole sign-off of the one layout at both grades, side by side on seven cores each, then the project's own
+# checks of what the command does not measure. Every check runs, whatever an earlier one gave; the target fails if
+# any of them failed. Both runs are recorded in runs/signoff.csv unless SIGNOFF_RECORD is emptied.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_CORES ?= 7
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_CHECKS := clock-report hold-report xcheck-netlist scan-sim
-signoff: final gds eco-layout eco-gds eco-synth
-	mkdir -p $(BUILD)/signoff $(ECO_BUILD)/signoff
+PROJECT_CHECKS := clock-report hold-report xcheck-netlist scan-sim
+signoff: final gds
+	mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full \
 	    > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(ECO_BUILD)/signoff/full \
-	    > $(ECO_BUILD)/signoff/full.log 2>&1 & eco=$$!; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full83 \
+	    > $(BUILD)/signoff/full83.log 2>&1 & grade=$$!; \
 	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	cat $(BUILD)/signoff/full.log $(ECO_BUILD)/signoff/full.log; \
-	$(MAKE) -k BUILD=$(ECO_BUILD) -o $(ECO_FINAL).odb -o $(ECO_BUILD)/synth/$(DESIGN).v $(ECO_CHECKS) \
-	    SCAN_STAGE=final XCHECK_NETLIST=$(ECO_FINAL).v || status=1; \
+	wait $$grade || status=1; \
+	cat $(BUILD)/signoff/full.log $(BUILD)/signoff/full83.log; \
+	$(MAKE) -k $(PROJECT_CHECKS) SCAN_STAGE=final XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	exit $$status

@@ -1,12 +1,33 @@
+# GRADE
+# One layout serves both speed grades, and SPEED_GRADE picks the one timed here. Every value below that follows a
+# clock period is written for each grade.
+switch -- $::env(SPEED_GRADE) {
+    75 {
+        set core_period 13.333
+        set core_setup_uncertainty 0.400
+        set axi_period 26.666
+        set axi_setup_uncertainty 0.800
+    }
+    83 {
+        set core_period 12.000
+        set core_setup_uncertainty 0.360
+        set axi_period 24.000
+        set axi_setup_uncertainty 0.720
+    }
+    default {
+        error "SPEED_GRADE must be 75 or 83, not $::env(SPEED_GRADE)"
+    }
+}
+
 # CLOCKS
-create_clock -name core_clk -period 13.333 [get_ports core_clk]
-set_clock_uncertainty -setup 0.400 [get_clocks core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
 
 # axi_clk is core_clk divided by two in the chip clock unit with rising edges aligned, so both start at 0 and the
 # paths between them are timed as single-cycle paths.
-create_clock -name axi_clk -period 26.666 -waveform {0 13.333} [get_ports axi_clk]
-set_clock_uncertainty -setup 0.800 [get_clocks axi_clk]
+create_clock -name axi_clk -period $axi_period -waveform [list 0 $core_period] [get_ports axi_clk]
+set_clock_uncertainty -setup $axi_setup_uncertainty [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks axi_clk]
 
 create_clock -name rmii_ref -period 20.0 [get_ports rmii_ref]
@@ -79,11 +100,11 @@ set_false_path -hold -from $reset_inputs
 # SCAN PORTS
 # The chains' inputs hold still in functional mode and are timed against scan_clk in shift, so here they are only
 # bounded to keep the first wire of each chain short.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # The chains' outputs are likewise static here and only bounded, to keep the last wire of each chain short.
-set_max_delay 13.333 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # CROSSINGS
@@ -92,25 +113,25 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # chains step between these clock pairs too, through lockup latches.
 
 # Receive FIFOs: write pointers, entries and flush handshake, rmii_ref to core_clk.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks rmii_ref] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rmii_ref] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rmii_ref] -to [get_clocks core_clk]
 
 # Transmit FIFOs: write pointers, entries and flush handshake, core_clk to rmii_ref.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rmii_ref]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rmii_ref]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rmii_ref]
 
 # Queue status requests, core_clk to aon_clk.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks aon_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks aon_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks aon_clk]
 
 # Queue status acknowledges, aon_clk to core_clk.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks aon_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks aon_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks aon_clk] -to [get_clocks core_clk]
 
 # Register bridge requests and write data, axi_clk to aon_clk.
-set_max_delay 26.666 -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clocks aon_clk]
+set_max_delay $axi_period -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clocks aon_clk]
 set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks aon_clk]
 
 # Register bridge acknowledges and status, aon_clk to axi_clk.
-set_max_delay 26.666 -ignore_clock_latency -from [get_clocks aon_clk] -to [get_clocks axi_clk]
+set_max_delay $axi_period -ignore_clock_latency -from [get_clocks aon_clk] -to [get_clocks axi_clk]
 set_false_path -hold -from [get_clocks aon_clk] -to [get_clocks axi_clk]

@@ -18,6 +18,7 @@ gds = "$build/$stage/esw.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/esw_func.sdc"]
+vars = { SPEED_GRADE = "75" }
 
 [[mode]]
 name = "shift"

@@ -1,16 +1,12 @@
-# Release 1.2: the metal-only ECO on release 1.1's routed database. The design and bench are the patched copies,
-# and the layout is held to 1.1's outside the ECO's nets.
-include = "signoff/esw.limits.toml"
-name = "esw-eco"
-design = "build/eco/design.json"
+include = "signoff/esw83.limits.toml"
+design = "design83.json"
 patience = 4
 
 # core_clk and axi_clk come from one source with rising edges aligned, and the constraints time them together.
 related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
-build = "build/eco"
-start = "build/esw/final"
+build = "build/esw"
 stage = "final"
 
 [files]
@@ -18,41 +14,11 @@ synth = "$build/synth/esw.v"
 def = "$build/$stage/esw.def"
 gds = "$build/$stage/esw.gds"
 
-# ECO
-# Only the connections of spare cells and of the nets they join may change. The spare flop that holds IRQ_TEST is
-# the one sink added to the clock tree. The ECO routes on met1 to met3 and leaves met4 and the grid alone.
-[frozen]
-start = "$start/esw.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["via3", "met4", "via4", "met5"]
-except = ["spare_2_13_flop0"]
-reason = "the IRQ_TEST register is the spare flop of group 2_13, on the axi_clk leaf with the most clock slew to spare near a free group"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# Eight new nets and the eleven whose pins change (specification, Release 1.2 ECO).
-[[goal]]
-figure = "nets_rerouted"
-max = 19
-
 # MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/esw_func.sdc"]
+vars = { SPEED_GRADE = "83" }
 
 [[mode]]
 name = "shift"
