@@ -4,8 +4,15 @@
 HANDOFF_SET = $(BUILD)/handoff_set
 INTEGRATION_DIR = $(CHECK_DIR)/integration
 INTEGRATION_CORNERS := slow typical fast
+
+# SPEED GRADES
+# The one layout is sold at 75 MHz and 83.3 MHz, so the set carries the functional constraints of each grade, resolved
+# by the typical views session. The models are written once, under the flow's SPEED_GRADE: their arcs are the same
+# at both grades, and each model names the grade it was written under in its first line.
+export SPEED_GRADES := 75 83
+GRADE_SDC_FILES := $(foreach grade,$(SPEED_GRADES),$(DESIGN)_func_$(grade).sdc)
 MODEL_FILES := $(foreach corner,$(INTEGRATION_CORNERS),$(DESIGN)_$(corner)_late.lib $(DESIGN)_$(corner)_early.lib)
-VIEW_FILES := $(DESIGN).v $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(MODEL_FILES) \
+VIEW_FILES := $(DESIGN).v $(DESIGN).lef $(GRADE_SDC_FILES) $(DESIGN)_shift.sdc $(MODEL_FILES) \
               $(foreach corner,$(INTEGRATION_CORNERS),$(DESIGN)_$(corner).spef)
 
 .PHONY: handoff handoff-hold integration-check integration-check-bad integration-check-nolatency \
@@ -13,7 +20,7 @@ VIEW_FILES := $(DESIGN).v $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $
 
 handoff: $(HANDOFF_SET)/MANIFEST.txt
 
-# Options for the nested calls of make, such as files that a sub-make must take as they are.
+# Options for the nested calls of make, such as -o on a final database that must be taken as it is.
 HANDOFF_MAKE_FLAGS ?=
 
 # LATE AND EARLY MODELS
@@ -34,7 +41,7 @@ $(EARLY_MODELS): $(BUILD)/handoff/$(DESIGN)_%_early.lib: $(BUILD)/handoff/$(DESI
 # VIEWS AND GDS
 # The abstract, netlist and constraints come from the typical session, the parasitics from each corner's session
 # and the models from their own.
-$(foreach file,$(DESIGN).v $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc,$(HANDOFF_SET)/$(file)): \
+$(foreach file,$(DESIGN).v $(DESIGN).lef $(GRADE_SDC_FILES) $(DESIGN)_shift.sdc,$(HANDOFF_SET)/$(file)): \
         $(BUILD)/handoff/$(DESIGN)_typical.lib
 $(foreach corner,$(INTEGRATION_CORNERS),$(HANDOFF_SET)/$(DESIGN)_$(corner).spef): \
         $(HANDOFF_SET)/%.spef: $(BUILD)/handoff/%.lib
@@ -49,12 +56,10 @@ $(HANDOFF_SET)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
 	cp $< $@
 
 # SCAN CHAINS
-# Traced again in the netlist that is handed off, so the order matches it rather than the stitching stage. The ECO
-# keeps release 1.1's chains, and its build has no stitching report of its own: give it that build's.
-SCAN_REPORT ?= $(BUILD)/reports/scan_chains.txt
+# Traced again in the netlist that is handed off, so the order matches it rather than the stitching stage.
 $(HANDOFF_SET)/$(DESIGN)_scan_chains.txt: $(HANDOFF_SET)/$(DESIGN).v scripts/scan_chains.py
 	mkdir -p $(INTEGRATION_DIR)
-	python3 scripts/scan_chains.py $< $(SCAN_REPORT) $(SCAN_CHAINS) $(INTEGRATION_DIR)/scan_chains.plusargs \
+	python3 scripts/scan_chains.py $< $(BUILD)/reports/scan_chains.txt $(SCAN_CHAINS) $(INTEGRATION_DIR)/scan_chains.plusargs \
 	    $(CELL_LEF) $(MACRO_LEFS) --description $@.tmp > $(INTEGRATION_DIR)/scan_chains.log \
 	    || { cat $(INTEGRATION_DIR)/scan_chains.log; exit 1; }
 	mv $@.tmp $@
@@ -80,12 +85,13 @@ handoff-hold: $(BUILD)/final/$(DESIGN).odb
 	fi
 
 # INTEGRATION CHECK
-# Each corner in sessions of its own. A small wrapper with a register at the top before each input and after each
-# output is timed on the late and early models, then flat with its registers in the block's netlist, the corner's
-# parasitics and the block's derates, and the models' setup and hold slack at every boundary pin must not exceed the
-# flat slack by more than the tolerance. Then the pins and arcs of the three corners are compared. The wrapper's
-# registers are balanced to the mean clock insertion that each corner's views session writes beside its model, and
-# the top's derate applies to the wrapper alone.
+# Each grade in a folder of its own, and each corner in sessions of its own. A small wrapper with a register at the
+# top before each input and after each output is timed on the late and early models, then flat with its registers in
+# the block's netlist, the corner's parasitics and the block's derates, and the models' setup and hold slack at every
+# boundary pin must not exceed the flat slack by more than the tolerance. Then the pins and arcs of the three corners
+# are compared. The wrapper takes its clocks and uncertainty from the grade's functional constraints, its registers
+# are balanced to the mean clock insertion that each corner's views session writes beside its model, and the top's
+# derate applies to the wrapper alone.
 INTEGRATION_VIEWS ?= $(HANDOFF_SET)
 INTEGRATION_OUT ?= $(INTEGRATION_DIR)/handoff
 INTEGRATION_INSERTION ?= $(BUILD)/handoff
@@ -94,43 +100,51 @@ INTEGRATION_DERATE ?= 0.05
 INTEGRATION_TOLERANCE ?= 0.020
 INTEGRATION_FLAT ?= yes
 INSERTION_FILES := $(foreach corner,$(INTEGRATION_CORNERS),$(BUILD)/handoff/$(DESIGN)_$(corner)_insertion.txt)
-INTEGRATION_ENV = INTEGRATION_VIEWS=$(INTEGRATION_VIEWS) INTEGRATION_OUT=$(INTEGRATION_OUT) \
+INTEGRATION_GRADE_CHECKS := $(addprefix integration-check-,$(SPEED_GRADES))
+INTEGRATION_ENV = INTEGRATION_VIEWS=$(INTEGRATION_VIEWS) INTEGRATION_OUT=$(INTEGRATION_OUT)/$* INTEGRATION_GRADE=$* \
                   INTEGRATION_INSERTION=$(INTEGRATION_INSERTION) INTEGRATION_LATENCY=$(INTEGRATION_LATENCY) \
                   INTEGRATION_DERATE=$(INTEGRATION_DERATE) INTEGRATION_TOLERANCE=$(INTEGRATION_TOLERANCE)
 
 $(INSERTION_FILES): $(BUILD)/handoff/$(DESIGN)_%_insertion.txt: $(BUILD)/handoff/$(DESIGN)_%.lib
 	test -s $@ || { echo "handoff: the $* views session wrote no $@"; exit 1; }
 
-integration-check: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(INSERTION_FILES) | sram_views
+.PHONY: $(INTEGRATION_GRADE_CHECKS)
+integration-check: $(INTEGRATION_GRADE_CHECKS)
+
+$(INTEGRATION_GRADE_CHECKS): integration-check-%: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(INSERTION_FILES) \
+        | sram_views
 	$(call need,TECH_LEF)
-	rm -rf $(INTEGRATION_OUT)
-	mkdir -p $(INTEGRATION_OUT)
+	rm -rf $(INTEGRATION_OUT)/$*
+	mkdir -p $(INTEGRATION_OUT)/$*
 	failed=0; \
 	for corner in $(INTEGRATION_CORNERS); do \
 	    $(INTEGRATION_ENV) INTEGRATION_CORNER=$$corner \
-	    $(CHECK_OPENROAD) scripts/integration_check.tcl > $(INTEGRATION_OUT)/$$corner.log 2>&1 \
-	        || { grep -v '^\[' $(INTEGRATION_OUT)/$$corner.log | grep -v '^INTEGRATION' | tail -30; failed=1; }; \
-	    grep '^INTEGRATION' $(INTEGRATION_OUT)/$$corner.log; \
+	    $(CHECK_OPENROAD) scripts/integration_check.tcl > $(INTEGRATION_OUT)/$*/$$corner.log 2>&1 \
+	        || { grep -v '^\[' $(INTEGRATION_OUT)/$*/$$corner.log | grep -v '^INTEGRATION' | tail -30; failed=1; }; \
+	    grep '^INTEGRATION' $(INTEGRATION_OUT)/$*/$$corner.log; \
 	    [ $(INTEGRATION_FLAT) = yes ] || continue; \
-	    if [ ! -s $(INTEGRATION_OUT)/boundary_$$corner.txt ]; then \
-	        echo "INTEGRATION FAIL: $$corner: the model run wrote no boundary slack, so nothing was timed flat"; \
+	    if [ ! -s $(INTEGRATION_OUT)/$*/boundary_$$corner.txt ]; then \
+	        echo "INTEGRATION FAIL: grade $*, $$corner: the model run wrote no boundary slack, so nothing was timed flat"; \
 	        failed=1; continue; \
 	    fi; \
 	    $(INTEGRATION_ENV) INTEGRATION_CORNER=$$corner \
-	    $(CHECK_OPENROAD) scripts/integration_flat.tcl > $(INTEGRATION_OUT)/flat_$$corner.log 2>&1 \
-	        || { grep -v '^\[' $(INTEGRATION_OUT)/flat_$$corner.log | grep -v '^INTEGRATION' | tail -30; failed=1; }; \
-	    grep '^INTEGRATION' $(INTEGRATION_OUT)/flat_$$corner.log \
-	        || { echo "INTEGRATION FAIL: $$corner: the flat run reported nothing"; failed=1; }; \
+	    $(CHECK_OPENROAD) scripts/integration_flat.tcl > $(INTEGRATION_OUT)/$*/flat_$$corner.log 2>&1 \
+	        || { grep -v '^\[' $(INTEGRATION_OUT)/$*/flat_$$corner.log | grep -v '^INTEGRATION' | tail -30; failed=1; }; \
+	    grep '^INTEGRATION' $(INTEGRATION_OUT)/$*/flat_$$corner.log \
+	        || { echo "INTEGRATION FAIL: grade $*, $$corner: the flat run reported nothing"; failed=1; }; \
 	done; \
 	[ $$failed = 0 ]
-	INTEGRATION_VIEWS=$(INTEGRATION_VIEWS) INTEGRATION_OUT=$(INTEGRATION_OUT) INTEGRATION_COMPARE="$(INTEGRATION_CORNERS)" \
-	    $(CHECK_OPENROAD) scripts/integration_check.tcl > $(INTEGRATION_OUT)/compare.log 2>&1 \
-	    || { grep -v '^\[' $(INTEGRATION_OUT)/compare.log | tail -30; exit 1; }
-	grep '^INTEGRATION' $(INTEGRATION_OUT)/compare.log
-	echo "INTEGRATION build $(BUILD), views $(INTEGRATION_VIEWS), commit $$(git rev-parse --short HEAD)" \
-	    > $(INTEGRATION_OUT)/summary.txt
-	cat $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_OUT)/$(corner).log $(INTEGRATION_OUT)/flat_$(corner).log) \
-	    $(INTEGRATION_OUT)/compare.log | grep '^INTEGRATION' >> $(INTEGRATION_OUT)/summary.txt
+	$(INTEGRATION_ENV) INTEGRATION_COMPARE="$(INTEGRATION_CORNERS)" \
+	    $(CHECK_OPENROAD) scripts/integration_check.tcl > $(INTEGRATION_OUT)/$*/compare.log 2>&1 \
+	    || { grep -v '^\[' $(INTEGRATION_OUT)/$*/compare.log | tail -30; exit 1; }
+	grep '^INTEGRATION' $(INTEGRATION_OUT)/$*/compare.log
+	echo "INTEGRATION speed grade $*, build $(BUILD), views $(INTEGRATION_VIEWS), commit $$(git rev-parse --short HEAD)" \
+	    > $(INTEGRATION_OUT)/$*/summary.txt
+	cat $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_OUT)/$*/$(corner).log $(INTEGRATION_OUT)/$*/flat_$(corner).log) \
+	    $(INTEGRATION_OUT)/$*/compare.log | grep '^INTEGRATION' >> $(INTEGRATION_OUT)/$*/summary.txt
+
+# The three targets below run the check at one grade, the flow's by default.
+BAD_GRADE ?= $(SPEED_GRADE)
 
 # A copy of the views with one output pin renamed in the fast late model must fail the check, and fail on that pin.
 BAD_PIN ?= host_tx_valid
@@ -140,24 +154,26 @@ integration-check-bad: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES))
 	cp $(addprefix $(HANDOFF_SET)/,$(filter-out %.spef,$(VIEW_FILES))) $(INTEGRATION_DIR)/bad_views
 	sed -i '0,/pin *( *"\?$(BAD_PIN)"\? *)/s//pin ($(BAD_PIN)_renamed)/' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_fast_late.lib
 	grep -q '$(BAD_PIN)_renamed' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_fast_late.lib
-	if $(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS) integration-check INTEGRATION_VIEWS=$(INTEGRATION_DIR)/bad_views \
+	if $(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS) integration-check-$(BAD_GRADE) \
+	        INTEGRATION_VIEWS=$(INTEGRATION_DIR)/bad_views \
 	        INTEGRATION_OUT=$(INTEGRATION_DIR)/bad INTEGRATION_FLAT=no > $(INTEGRATION_DIR)/bad.log 2>&1; then \
 	    echo "integration-check-bad: the check passed a model with $(BAD_PIN) renamed"; exit 1; \
 	fi
 	grep '^INTEGRATION FAIL' $(INTEGRATION_DIR)/bad.log | head -10
 	grep -q '^INTEGRATION FAIL.*$(BAD_PIN)' $(INTEGRATION_DIR)/bad.log
-	echo "integration-check-bad: the check failed on the renamed pin, as it must"
+	echo "integration-check-bad: at grade $(BAD_GRADE), the check failed on the renamed pin, as it must"
 
 # Without the block's insertion at the wrapper's registers the check must fail, and fail on hold.
 integration-check-nolatency: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(INSERTION_FILES)
 	mkdir -p $(INTEGRATION_DIR)
-	if $(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS) integration-check INTEGRATION_LATENCY=none INTEGRATION_FLAT=no \
+	if $(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS) integration-check-$(BAD_GRADE) \
+	        INTEGRATION_LATENCY=none INTEGRATION_FLAT=no \
 	        INTEGRATION_OUT=$(INTEGRATION_DIR)/nolatency > $(INTEGRATION_DIR)/nolatency.log 2>&1; then \
 	    echo "integration-check-nolatency: the check passed a wrapper clocked without the block's insertion"; exit 1; \
 	fi
 	grep '^INTEGRATION.*\(worst\|FAIL\)' $(INTEGRATION_DIR)/nolatency.log
 	grep -q '^INTEGRATION FAIL: .*misses hold' $(INTEGRATION_DIR)/nolatency.log
-	echo "integration-check-nolatency: the check failed on hold, as it must"
+	echo "integration-check-nolatency: at grade $(BAD_GRADE), the check failed on hold, as it must"
 
 # The nominal models, written without the block's derates as release 1.1 handed them off, stand in for both the late
 # and the early library of each corner. The comparison with the flat timing must reject them as optimistic.
@@ -174,23 +190,30 @@ integration-check-nominal: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(NOMINAL_
 	        grep -q "^library ($(DESIGN)_$${corner}_$$bound)" $$model || { echo "$$model: library not renamed"; exit 1; }; \
 	    done; \
 	done
-	if $(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS) integration-check INTEGRATION_VIEWS=$(INTEGRATION_DIR)/nominal_views \
+	if $(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS) integration-check-$(BAD_GRADE) \
+	        INTEGRATION_VIEWS=$(INTEGRATION_DIR)/nominal_views \
 	        INTEGRATION_OUT=$(INTEGRATION_DIR)/nominal > $(INTEGRATION_DIR)/nominal.log 2>&1; then \
 	    echo "integration-check-nominal: the check passed models written without the block's derates"; exit 1; \
 	fi
 	grep '^INTEGRATION \(.*pessimism\|FAIL\)' $(INTEGRATION_DIR)/nominal.log | head -20
 	grep -q '^INTEGRATION FAIL: .*the models are optimistic' $(INTEGRATION_DIR)/nominal.log
-	echo "integration-check-nominal: the check rejected the models without derate as optimistic, as it must"
+	echo "integration-check-nominal: at grade $(BAD_GRADE), the check rejected the models without derate as optimistic," \
+	    "as it must"
 
 # MANIFEST
+# It names the commit, so it is written only from a work tree that matches it, runs/ aside.
 $(HANDOFF_SET)/MANIFEST.txt: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES) $(DESIGN).gds $(DESIGN)_scan_chains.txt) \
         handoff-hold integration-check scripts/handoff_manifest.py
-	cp $(INTEGRATION_OUT)/summary.txt $(HANDOFF_SET)/integration_check.txt
-	python3 scripts/handoff_manifest.py $(HANDOFF_SET) --design $(DESIGN) --build $(BUILD)
+	rm -f $(HANDOFF_SET)/integration_check*.txt $@
+	for grade in $(SPEED_GRADES); do \
+	    cp $(INTEGRATION_OUT)/$$grade/summary.txt $(HANDOFF_SET)/integration_check_$$grade.txt || exit 1; \
+	done
+	python3 scripts/handoff_manifest.py $(HANDOFF_SET) --design $(DESIGN) --build $(BUILD) --grades $(SPEED_GRADES) \
+	    --flow-grade $(SPEED_GRADE)
 
 # PORT TABLES
 # The pins of the final layout by edge, and the setup and hold slack left at each port group in both modes, one
-# session a corner. Neither target rebuilds the layout it reads.
+# session for each grade at each corner. Neither target rebuilds the layout it reads.
 PORT_STAGE ?= final
 PORT_CORNERS := ss tt ff
 PORT_SPEF_DIR ?= $(BUILD)/$(PORT_STAGE)/spef
@@ -216,16 +239,19 @@ port-report:
 	$(call need,PLACE_AND_ROUTE)
 	test -f $(BUILD)/$(PORT_STAGE)/$(DESIGN).odb || { echo "port-report: no $(BUILD)/$(PORT_STAGE)/$(DESIGN).odb"; exit 1; }
 	mkdir -p $(CHECK_DIR)
-	rm -f $(CHECK_DIR)/port_margins.rst $(foreach corner,$(PORT_CORNERS),$(CHECK_DIR)/port_margins_$(corner).txt)
-	for corner in $(PORT_CORNERS); do \
-	    PORT_CORNER=$$corner PORT_DB=$(BUILD)/$(PORT_STAGE)/$(DESIGN).odb PORT_SPEF_DIR=$(PORT_SPEF_DIR) \
-	    PORT_MARGINS=$(CHECK_DIR)/port_margins_$$corner.txt \
-	        $(PLACE_AND_ROUTE) scripts/port_report.tcl > $(CHECK_DIR)/port_margins_$$corner.log 2>&1 \
-	        || { grep -v '^\[' $(CHECK_DIR)/port_margins_$$corner.log | tail -20; echo "port-report: $$corner failed"; exit 1; }; \
-	    grep '^port margins' $(CHECK_DIR)/port_margins_$$corner.log; \
+	rm -f $(CHECK_DIR)/port_margins.rst $(CHECK_DIR)/port_margins_*.txt
+	for grade in $(SPEED_GRADES); do \
+	    for corner in $(PORT_CORNERS); do \
+	        SPEED_GRADE=$$grade PORT_CORNER=$$corner PORT_DB=$(BUILD)/$(PORT_STAGE)/$(DESIGN).odb PORT_SPEF_DIR=$(PORT_SPEF_DIR) \
+	        PORT_MARGINS=$(CHECK_DIR)/port_margins_$${grade}_$$corner.txt \
+	            $(PLACE_AND_ROUTE) scripts/port_report.tcl > $(CHECK_DIR)/port_margins_$${grade}_$$corner.log 2>&1 \
+	            || { grep -v '^\[' $(CHECK_DIR)/port_margins_$${grade}_$$corner.log | tail -20; \
+	                 echo "port-report: grade $$grade at $$corner failed"; exit 1; }; \
+	        grep '^port margins' $(CHECK_DIR)/port_margins_$${grade}_$$corner.log; \
+	    done; \
 	done
-	PORT_CORNERS="$(PORT_CORNERS)" PORT_MARGINS_PATTERN=$(CHECK_DIR)/port_margins_%s.txt PORT_COMMIT=$(PORT_COMMIT) \
-	PORT_TABLE=$(CHECK_DIR)/port_margins.rst tclsh scripts/port_report.tcl
+	PORT_GRADES="$(SPEED_GRADES)" PORT_CORNERS="$(PORT_CORNERS)" PORT_MARGINS_PATTERN=$(CHECK_DIR)/port_margins_%s_%s.txt \
+	PORT_COMMIT=$(PORT_COMMIT) PORT_TABLE=$(CHECK_DIR)/port_margins.rst tclsh scripts/port_report.tcl
 	cat $(CHECK_DIR)/port_margins.rst
 
 # The two tables join the hand-off set, taken from the check folder after each target has run again.

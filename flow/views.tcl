@@ -80,10 +80,32 @@ if {$bound eq "nominal"} {
         write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
         write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
             $handoff/$design.v
-        read_sdc -mode func $::env(FUNC_SDC)
         read_sdc -mode shift $::env(SHIFT_SDC)
-        write_sdc -mode func $handoff/${design}_func.sdc
         write_sdc -mode shift $handoff/${design}_shift.sdc
+
+        # FUNCTIONAL CONSTRAINTS OF EACH GRADE
+        # The top reads no SPEED_GRADE, so each grade's file is written with its own periods resolved. A grade whose
+        # core_clk period equals another's means that SPEED_GRADE was not taken.
+        set flow_grade $::env(SPEED_GRADE)
+        set grade_periods {}
+        foreach grade $::env(SPEED_GRADES) {
+            set ::env(SPEED_GRADE) $grade
+            set grade_sdc $handoff/${design}_func_$grade.sdc
+            read_sdc -mode func_$grade $::env(FUNC_SDC)
+            write_sdc -mode func_$grade $grade_sdc
+            set file [open $grade_sdc]
+            set found [regexp -line {^create_clock -name core_clk -period (\S+) } [read $file] -> period]
+            close $file
+            if {!$found} {
+                error "$grade_sdc creates no core_clk"
+            }
+            if {$period in [dict values $grade_periods]} {
+                error "grades [dict keys $grade_periods] and $grade give core_clk the same $period ns period"
+            }
+            dict set grade_periods $grade $period
+            puts "views typical: $grade_sdc, core_clk period $period ns"
+        }
+        set ::env(SPEED_GRADE) $flow_grade
     }
 } else {
     # PARASITICS
@@ -318,7 +340,10 @@ if {$bound eq "nominal"} {
     }
 
     # Line by line: the pin, then the timing type of each group, then the values of its cell_rise and cell_fall tables.
+    # The first line names the grade whose constraints were read. The arcs are the same at every grade, because the
+    # model writer takes no clock period or bound of the functional constraints into them.
     set output [open $handoff/$library.lib w]
+    puts $output "/* flow/views.tcl, $corner $bound session, functional constraints of speed grade $::env(SPEED_GRADE) */"
     set pin ""
     set type ""
     set factor ""

@@ -1,6 +1,8 @@
 set design $::env(DESIGN)
 set views $::env(INTEGRATION_VIEWS)
 set out $::env(INTEGRATION_OUT)
+set grade $::env(INTEGRATION_GRADE)
+set func_sdc $views/${design}_func_$grade.sdc
 set problems 0
 
 proc problem {text} {
@@ -61,7 +63,7 @@ if {[info exists ::env(INTEGRATION_COMPARE)]} {
     set previous ""
     foreach corner $corners {
         lassign [read_lines $out/clock_to_output_$corner.txt] late early
-        puts [format "INTEGRATION %-8s clock to output, latest %.3f ns, earliest %.3f ns" $corner $late $early]
+        puts [format "INTEGRATION %-8s grade %s, clock to output, latest %.3f ns, earliest %.3f ns" $corner $grade $late $early]
         if {$previous ne "" && !($late < $previous_late && $early < $previous_early)} {
             problem "the $corner model's clock to output ($late, $early ns) is not below the $previous model's\
                      ($previous_late, $previous_early ns)"
@@ -70,7 +72,7 @@ if {[info exists ::env(INTEGRATION_COMPARE)]} {
         set previous_late $late
         set previous_early $early
     }
-    finish "pins and arcs agree at $corners, clock to output falls from $reference to $previous"
+    finish "grade $grade: pins and arcs agree at $corners, clock to output falls from $reference to $previous"
     exit 0
 }
 
@@ -254,8 +256,8 @@ $constraints eval {
         }
     }
 }
-foreach mode {func shift} {
-    set file [open $views/${design}_$mode.sdc]
+foreach {mode path} [list func $func_sdc shift $views/${design}_shift.sdc] {
+    set file [open $path]
     $constraints eval [read $file]
     close $file
     set mode_clocks($mode) [$constraints eval {set clocks}]
@@ -267,7 +269,7 @@ set no_hold [$constraints eval {set no_hold}]
 interp delete $constraints
 set clocks $mode_clocks(func)
 if {![llength $clocks]} {
-    problem "$views/${design}_func.sdc creates no clock"
+    problem "$func_sdc creates no clock"
 }
 
 # Every input that the functional mode uses needs a setup check, and a hold check unless the constraints waive hold
@@ -390,7 +392,7 @@ link_design ${design}_wrapper
 # The wrapper's constraints are written to a file of their own, which the flat timing of the same wrapper reads too.
 # The block's clocks are created as the functional constraints create them, and propagated: with ideal clocks the
 # timer takes the model's clock tree paths off its arcs, and the block's own tree would be lost.
-set file [open $views/${design}_func.sdc]
+set file [open $func_sdc]
 set sdc {}
 set periods {}
 set uncertainties {}
@@ -400,12 +402,14 @@ foreach line [split [read $file] "\n"] {
         dict set periods $clock [list $period $waveform]
     } elseif {[string match "set_clock_uncertainty *" $line]} {
         if {![regexp {^set_clock_uncertainty (-setup|-hold) (\S+) \{?(\w+)\}?$} $line -> check value clock]} {
-            error "$views/${design}_func.sdc: can't read '$line'"
+            error "$func_sdc: can't read '$line'"
         }
         lappend uncertainties $check $value $clock
     }
 }
 close $file
+puts [format "INTEGRATION %-8s grade %s, clocks of %s: %s" $corner $grade [file tail $func_sdc] \
+    [join [lmap {clock timing} $periods {format "%s %s ns" $clock [lindex $timing 0]}] {, }]]
 set derate $::env(INTEGRATION_DERATE)
 set latency $::env(INTEGRATION_LATENCY)
 if {$latency ni {balanced none}} {
@@ -432,7 +436,7 @@ foreach line [read_lines $insertion_file] {
 set balance {}
 foreach clock $clocks {
     if {![dict exists $means $clock] || ![dict exists $periods $clock]} {
-        error "$clock has no mean insertion in $insertion_file or no create_clock in $views/${design}_func.sdc"
+        error "$clock has no mean insertion in $insertion_file or no create_clock in $func_sdc"
     }
     lassign [dict get $periods $clock] period waveform
     lappend sdc "create_clock -name ${clock}_top -period $period[expr {$waveform eq "" ? "" : " -waveform {$waveform}"}]\
@@ -518,8 +522,8 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
-puts [format "INTEGRATION %-8s %d pins, %d arcs, %d inputs and %d outputs timed, worst setup %.3f ns, worst hold %.3f ns" \
-    $corner [dict size $liberty_bits] [llength $arc_lines] [dict size $launched] [dict size $captured] \
+puts [format "INTEGRATION %-8s grade %s, %d pins, %d arcs, %d inputs and %d outputs timed, worst setup %.3f ns, worst hold %.3f ns" \
+    $corner $grade [dict size $liberty_bits] [llength $arc_lines] [dict size $launched] [dict size $captured] \
     $setup $hold]
 puts [format "INTEGRATION %-8s late and early models, wrapper registers at %s, top derate %.0f%% on the wrapper only" \
     $corner [expr {$latency eq "balanced" ? "the mean insertion ([join $balance {, }] ns)" : "no latency"}] \
@@ -532,4 +536,4 @@ foreach {check slack} [list setup $setup hold $hold] {
     }
 }
 puts "INTEGRATION $corner inputs held constant, shift clock or unloaded, so untimed: [lsort -dictionary $untimed]"
-finish "$corner: abstract and models match the netlist's [dict size $netlist_bits] ports, every used pin timed"
+finish "$corner, grade $grade: abstract and models match the netlist's [dict size $netlist_bits] ports, every used pin timed"

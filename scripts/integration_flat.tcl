@@ -2,6 +2,8 @@ set design $::env(DESIGN)
 set views $::env(INTEGRATION_VIEWS)
 set out $::env(INTEGRATION_OUT)
 set corner $::env(INTEGRATION_CORNER)
+set grade $::env(INTEGRATION_GRADE)
+set func_sdc $views/${design}_func_$grade.sdc
 set tolerance $::env(INTEGRATION_TOLERANCE)
 set problems 0
 
@@ -215,10 +217,10 @@ set file [open $out/flat_$corner.sdc w]
 puts $file [join $sdc "\n"]
 close $file
 read_sdc $out/flat_$corner.sdc
-set block_lines [read_lines $views/${design}_func.sdc]
+set block_lines [read_lines $func_sdc]
 set derates [lsearch -all -inline -regexp $block_lines {^set_timing_derate }]
 if {![llength $derates]} {
-    problem "$views/${design}_func.sdc has no set_timing_derate: the block's derates are unknown"
+    problem "$func_sdc has no set_timing_derate: the block's derates are unknown"
 }
 foreach line [concat $derates [lsearch -all -inline -regexp $block_lines {^set_clock_gating_check }]] {
     eval $line
@@ -282,9 +284,9 @@ close $file
 if {!$compared} {
     problem "$corner: no boundary check to compare"
 } else {
-    puts [format "INTEGRATION %-8s models against flat at %d checks: worst setup %.3f / %.3f ns, worst hold %.3f / %.3f ns,\
+    puts [format "INTEGRATION %-8s grade %s, models against flat at %d checks: worst setup %.3f / %.3f ns, worst hold %.3f / %.3f ns,\
                   largest pessimism %.3f ns (%s), largest optimism %.3f ns (%s), tolerance %.3f ns" \
-        $corner $compared [dict get $worst model,setup] [dict get $worst flat,setup] [dict get $worst model,hold] \
+        $corner $grade $compared [dict get $worst model,setup] [dict get $worst flat,setup] [dict get $worst model,hold] \
         [dict get $worst flat,hold] $pessimism $pessimism_at $optimism $optimism_at $tolerance]
 }
 if {$problems > 40} {
@@ -293,4 +295,5 @@ if {$problems > 40} {
 if {$problems} {
     exit 1
 }
-puts "INTEGRATION PASS: $corner: no model slack above the flat slack by more than $tolerance ns, no flat violation"
+puts "INTEGRATION PASS: $corner, grade $grade: no model slack above the flat slack by more than $tolerance ns,\
+      no flat violation"

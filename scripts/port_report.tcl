@@ -130,6 +130,7 @@ if {[info exists ::env(PORT_CORNER)]} {
 
     # WORST PATH OF EACH PORT
     set margins [open $::env(PORT_MARGINS).tmp w]
+    puts $margins "grade\t$::env(SPEED_GRADE)"
     puts $margins "corner\t$corner"
     puts $margins "parasitics\t$spef"
     set count 0
@@ -168,87 +169,109 @@ if {[info exists ::env(PORT_CORNER)]} {
     puts $margins "end\t$count"
     close $margins
     file rename -force $::env(PORT_MARGINS).tmp $::env(PORT_MARGINS)
-    puts "port margins $corner: $count port and mode pairs timed on $spef"
+    puts "port margins $corner, grade $::env(SPEED_GRADE): $count port and mode pairs timed on $spef"
     exit 0
 }
 
-# GATHER THE CORNERS
-# Each group takes its worst port in each mode at each corner, with every budget that its ports carry.
+# GATHER THE GRADES AND CORNERS
+# Each group takes its worst port in each mode at each corner, with every budget that its ports carry. The functional
+# mode is kept apart for each grade. Shift is timed at every grade too, and must give the same figures at each.
+set grades $::env(PORT_GRADES)
 set corners $::env(PORT_CORNERS)
+set rows_of_mode [concat [lmap grade $grades {string cat "func " $grade}] shift]
 set worst {}
 set budgets {}
 set timed {}
-foreach corner $corners {
-    set file [open [format $::env(PORT_MARGINS_PATTERN) $corner]]
-    set ended 0
-    set count 0
-    while {[gets $file line] >= 0} {
-        set fields [split $line \t]
-        if {$ended} {
-            error "$corner: line after the end: $line"
+set shift_fields {}
+foreach grade $grades {
+    foreach corner $corners {
+        set path [format $::env(PORT_MARGINS_PATTERN) $grade $corner]
+        set file [open $path]
+        set ended 0
+        set count 0
+        set names {}
+        while {[gets $file line] >= 0} {
+            set fields [split $line \t]
+            if {$ended} {
+                error "$path: line after the end: $line"
+            }
+            switch -- [lindex $fields 0] {
+                grade {
+                    if {[lindex $fields 1] ne $grade} {
+                        error "$path: file of grade [lindex $fields 1]"
+                    }
+                }
+                corner {
+                    if {[lindex $fields 1] ne $corner} {
+                        error "$path: file of corner [lindex $fields 1]"
+                    }
+                }
+                parasitics {
+                    dict set parasitics $corner [lindex $fields 1]
+                }
+                port {
+                    if {[llength $fields] != 8} {
+                        error "$path: unparsed line: $line"
+                    }
+                    lassign $fields - name group mode setup setup_budget hold hold_budget
+                    if {![dict exists $port_groups $group] || $mode ni $modes} {
+                        error "$path: unparsed line: $line"
+                    }
+                    set row [expr {$mode eq "func" ? "func $grade" : $mode}]
+                    if {$mode eq "shift"} {
+                        set shift_key [list $corner $name]
+                        if {[dict exists $shift_fields $shift_key] && [dict get $shift_fields $shift_key] ne $fields} {
+                            error "$path: $name in shift differs from the first grade's: $line"
+                        }
+                        dict set shift_fields $shift_key $fields
+                    }
+                    foreach {check slack budget} [list setup $setup $setup_budget hold $hold $hold_budget] {
+                        if {$slack eq "-"} {
+                            continue
+                        }
+                        if {![string is double -strict $slack]} {
+                            error "$path: unparsed line: $line"
+                        }
+                        set key [list $group $row $check $corner]
+                        if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
+                            dict set worst $key [list $slack $name]
+                        }
+                        if {![dict exists $budgets [list $group $row $check]]
+                            || $budget ni [dict get $budgets [list $group $row $check]]} {
+                            dict lappend budgets [list $group $row $check] $budget
+                        }
+                    }
+                    dict set names $name 1
+                    if {$setup ne "-" || $hold ne "-"} {
+                        dict set timed $name 1
+                    }
+                    incr count
+                }
+                end {
+                    if {[lindex $fields 1] != $count} {
+                        error "$path: end line counts [lindex $fields 1] pairs, the file holds $count"
+                    }
+                    set ended 1
+                }
+                default {
+                    error "$path: unparsed line: $line"
+                }
+            }
         }
-        switch -- [lindex $fields 0] {
-            corner {
-                if {[lindex $fields 1] ne $corner} {
-                    error "$corner: file of corner [lindex $fields 1]"
-                }
-            }
-            parasitics {
-                dict set parasitics $corner [lindex $fields 1]
-            }
-            port {
-                if {[llength $fields] != 8} {
-                    error "$corner: unparsed line: $line"
-                }
-                lassign $fields - name group mode setup setup_budget hold hold_budget
-                if {![dict exists $port_groups $group] || $mode ni $modes} {
-                    error "$corner: unparsed line: $line"
-                }
-                foreach {check slack budget} [list setup $setup $setup_budget hold $hold $hold_budget] {
-                    if {$slack eq "-"} {
-                        continue
-                    }
-                    if {![string is double -strict $slack]} {
-                        error "$corner: unparsed line: $line"
-                    }
-                    set key [list $group $mode $check $corner]
-                    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
-                        dict set worst $key [list $slack $name]
-                    }
-                    if {![dict exists $budgets [list $group $mode $check]]
-                        || $budget ni [dict get $budgets [list $group $mode $check]]} {
-                        dict lappend budgets [list $group $mode $check] $budget
-                    }
-                }
-                dict set seen $corner $name $mode 1
-                if {$setup ne "-" || $hold ne "-"} {
-                    dict set timed $name 1
-                }
-                incr count
-            }
-            end {
-                if {[lindex $fields 1] != $count} {
-                    error "$corner: end line counts [lindex $fields 1] pairs, the file holds $count"
-                }
-                set ended 1
-            }
-            default {
-                error "$corner: unparsed line: $line"
-            }
+        close $file
+        if {!$ended} {
+            error "$path: the file has no end line"
         }
+        if {[info exists first_seen] && [dict keys $names] ne $first_seen} {
+            error "$path: not the ports of grade [lindex $grades 0] at [lindex $corners 0]"
+        }
+        set first_seen [dict keys $names]
     }
-    close $file
-    if {!$ended} {
-        error "$corner: the file has no end line"
-    }
-    if {[info exists first_seen] && [dict keys [dict get $seen $corner]] ne $first_seen} {
-        error "$corner: not the ports of [lindex $corners 0]"
-    }
-    set first_seen [dict keys [dict get $seen $corner]]
 }
 
 # TABLE
-# One row for each group in each mode; a check that no port of the group has in that mode reads "not timed".
+# One row for each group in each mode, the functional mode once for each grade; a check that no port of the group
+# has in that mode reads "not timed".
 proc simple_table {header rows} {
     set widths {}
     foreach column [lsearch -all $header *] {
@@ -284,16 +307,16 @@ lappend header "Least setup slack at" "Least hold slack at"
 set rows {}
 set negative {}
 dict for {group patterns} $port_groups {
-    foreach mode $modes {
-        set line [list $group $mode]
+    foreach row $rows_of_mode {
+        set line [list $group $row]
         foreach check {setup hold} {
-            set key [list $group $mode $check]
+            set key [list $group $row $check]
             lappend line [expr {[dict exists $budgets $key] ? [join [dict get $budgets $key] ", "] : "none"}]
         }
         foreach check {setup hold} {
             set least($check) ""
             foreach corner $corners {
-                set key [list $group $mode $check $corner]
+                set key [list $group $row $check $corner]
                 if {![dict exists $worst $key]} {
                     lappend line "not timed"
                     continue
@@ -304,7 +327,7 @@ dict for {group patterns} $port_groups {
                     set least($check) [list $slack "$name ($corner)"]
                 }
                 if {$slack < 0} {
-                    lappend negative "$group $mode $check $corner [format %.3f $slack] at $name"
+                    lappend negative "$group $row $check $corner [format %.3f $slack] at $name"
                 }
             }
         }
@@ -316,7 +339,9 @@ dict for {group patterns} $port_groups {
 set table [open $::env(PORT_TABLE).tmp w]
 puts $table ".. Generated by scripts/port_report.tcl from the final layout of commit $::env(PORT_COMMIT) with its\n   extractions ([join [dict values $parasitics] {, }]): make port-report"
 puts $table ""
-puts $table "All slacks are in ns."
+puts $table "All slacks are in ns. The rows [join [lmap grade $grades {string cat "func " $grade}] { and }] time the functional\
+             mode at speed grade [join $grades { and }], each with that grade's constraints and budgets, and shift gives\
+             the same figures at every grade."
 puts $table ""
 puts $table [simple_table $header $rows]
 set untimed [lmap name $first_seen {
@@ -335,4 +360,4 @@ foreach line $negative {
 if {[llength $untimed]} {
     puts "port margins: timed in neither mode: [join $untimed {, }]"
 }
-puts "port margins: [llength $rows] rows over [join $corners {, }], [llength $negative] negative"
+puts "port margins: [llength $rows] rows over [join $corners {, }] at grades [join $grades {, }], [llength $negative] negative"
