@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 plan. They worked concrete cases through it and reported the faults they could show. Rows R1 to R15 come from that
 review and rows S1 to S5 from a second review of the plan. Rows T1 to T5 come from a review of the changes of
 release 1.1 (clock gates of the SRAMs and registers, the shift balance on the ``scan_clk`` branch, spare cells and
-the power targets). Each fix is in the specification
-(``doc/specification.rst``) or the interface (``doc/interface.rst``).
+the power targets). Rows G1 to G6, in the second table, come from a review of the 83.3 MHz speed grade of release
+2.0. Each fix is in the specification (``doc/specification.rst``), the interface (``doc/interface.rst``) or, for G4,
+the functional constraints.
 
 A row is open until the test or run that covers it has passed. Bench runs are named by their ``+test=`` argument.
 The status below is that of the RTL and layout of sign-off run signoff4 (runs/signoff4.rst): the twelve bench runs
@@ -252,3 +253,77 @@ setup and hold pass in both modes at ss, tt and ff on the extracted layout.
      - The plan quotes the spare table's figures.
      - make spare-table
      - closed: fixed
+
+The review of the speed grade had the requirements, the plan with its section on the grade, and the released
+figures of release 1.2. Its rows are open until the run named has passed at 12 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - G1
+     - The host output budget at 12 ns was taken as 12 - 5.3 - 0.36 = 6.34 ns less the whole late-derated tree of
+       about 4.9 ns, and an earlier tree tap for the host port registers was planned. The host budgets count from
+       the tree's mean arrival, so the insertion cancels. The outputs keep about +3.07 ns and the inputs +0.63 ns
+       (``host_tx_ready``). A tap 1 ns earlier would put those registers more than 1 ns from the latest
+       ``core_clk`` sink, over the 0.6 ns skew limit, and outside their window around the ``scan_clk`` mean in
+       shift.
+     - serious
+     - Margins restated as the port report's less 1.293 ns. The tree is kept, and ``host_tx_ready`` is named as
+       the port path to watch.
+     - ``make port-report`` at ss, tt and ff in ``func`` and ``shift`` at both grades, and the port and clock checks
+       of the sign-off at 12 ns (``signoff/esw83.toml``)
+     - open: fixed in the specification
+   * - G2
+     - The power limit scaled all of release 1.1's 88.72 mW by 13.333 / 12, to 98.6 mW. About 55.5 mW (the 45 mW of
+       the SRAMs, the ``rmii_ref`` clock pins, tree and gates, ``aon_clk`` and leakage) does not move with the core
+       clock, so a design whose core-clock energy per cycle had grown by 17% would still pass.
+     - serious
+     - Limit of 92.4 mW: the fixed part, and the ``core_clk`` and ``axi_clk`` share scaled by the clock.
+     - goal ``power_mw`` in the grade's limits, and ``make power-report`` by class and domain on the power run of
+       ``signoff/esw83.toml``
+     - open: fixed in the specification and the grade's limits
+   * - G3
+     - The throughput target was derived from the 3,367 Mb/s offered at 12 ns, which counts the MACs' preamble and
+       gap. The bench never counts them, and what it can count at 12 ns is 3,345.5 Mb/s.
+     - minor
+     - Target derived on the bench's own ceiling, the same fraction as 3,000 of 3,078.8 Mb/s at 75 MHz: 3,260 Mb/s.
+     - goal ``bench_ingress_mbps`` in the grade's limits, on ``+test=workload`` at 12 ns
+     - open: fixed in the specification and the grade's limits
+   * - G4
+     - The functional constraints bound the asynchronous crossings at the faster clock's period, written as 13.333
+       and 26.666 ns. Reused at 83.3 MHz they would check these crossings 1.333 and 2.666 ns looser than their own
+       rule.
+     - minor
+     - Every value of the functional constraints that follows a period is set by ``SPEED_GRADE``, 12.000 and
+       24.000 ns at 83.3 MHz for the crossing bounds and the scan port bounds alike.
+     - the functional constraints of both grades (``SPEED_GRADE`` = 75 and 83), and sign-off timing at 12 ns
+     - open: fixed in the constraints
+   * - G5
+     - The interface gave the aging times for the reset value at 75 MHz only (104.9 to 139.8 s). At 12 ns the same
+       value gives 94.4 to 125.8 s.
+     - minor
+     - Every time that the interface counts in ``core_clk`` or ``axi_clk`` cycles is given for both grades.
+     - the aging phase of ``+test=forward`` at 12 ns (``+period_ns=12.0``)
+     - open: fixed in the interface
+   * - G6
+     - The plan said that AXI keeps its margins. It loses 2.59 ns (inputs 9.59 to about 7.0 ns, ``irq`` 10.67 to
+       about 8.1 ns), which is still ample. The plan also named the paths likely to fail without their deficits.
+     - minor
+     - Wording fixed, and the deficits stated: worst setup -0.55 ns, SRAM clock-gate enables -0.76 ns, read address
+       -0.40 ns, write steering -0.15 ns.
+     - the first placement at 12 ns, with the worst paths by group (run record ``runs/grade1.rst``)
+     - open: fixed in the specification
+
+The review found sound the half-cycle SRAM read at 12 ns (about 2.66 ns left at ss), RMII on its own clock,
+``core_clk`` to ``axi_clk`` at 12 and 24 ns (one core period of setup and a hold relationship of 0 ns), hold checks
+that do not depend on the period, one layout for both grades with no multicycle path, the lookup latency with a
+cycle added, the buffer and lookup bandwidth, IR drop and scan shift. It did not check the slacks of the
+``core_clk`` to ``axi_clk`` paths and of the crossing bounds, clock-gate enables other than those of the SRAMs, the
+duty cycle of ``core_clk``, or the timing, area and power of new RTL.

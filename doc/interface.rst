@@ -12,9 +12,36 @@ A length in bytes counts from the first DA byte, and on a MAC line it includes t
 Conventions
 -----------
 
-- A cycle is a rising edge of the named clock. ``core_clk`` runs at 75 MHz (13.333 ns), ``axi_clk`` at 37.5 MHz
-  (26.666 ns, rising edges aligned with every second ``core_clk`` rising edge), ``rmii_ref`` at 50 MHz (20 ns),
-  ``aon_clk`` at 1 MHz (1 us) and ``scan_clk`` at 25 MHz (40 ns).
+The block is made at two speed grades from one layout. They differ only in the rates of ``core_clk`` and
+``axi_clk``, so the ports, the registers, their reset values and ``ID`` are the same at both.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - 75 MHz grade
+     - 83.3 MHz grade
+   * - ``core_clk``
+     - 75 MHz (13.333 ns)
+     - 83.333 MHz (12.000 ns)
+   * - ``axi_clk``
+     - 37.5 MHz (26.666 ns)
+     - 41.667 MHz (24.000 ns)
+   * - ``rmii_ref``
+     - 50 MHz (20 ns)
+     - 50 MHz (20 ns)
+   * - ``aon_clk``
+     - 1 MHz (1 us)
+     - 1 MHz (1 us)
+   * - ``scan_clk``
+     - 25 MHz (40 ns)
+     - 25 MHz (40 ns)
+
+- A cycle is a rising edge of the named clock. At both grades the rising edges of ``axi_clk`` are aligned with every
+  second rising edge of ``core_clk``.
+- Every rule below, whether it counts cycles of a named clock or gives nanoseconds, holds as written at both grades.
+  A count of ``core_clk`` or ``axi_clk`` cycles is a different time at each grade, given beside the rule or in the
+  table at the end of this section. Times on ``aon_clk`` and ``rmii_ref`` are the same at both grades.
 - A valid/ready transfer happens at a rising edge where both are high. Every output of the block that is not an
   asynchronous pulse or level comes straight from a register, and no combinational path runs from an input port to
   an output port.
@@ -24,6 +51,52 @@ Conventions
   of an edge). The pin must stay low for at least 3 cycles of that clock, and the clock must run. The first cycle
   after a reset is the first rising edge after the domain has left reset, the third after the pin rises.
 - AXI responses: OKAY is 2'b00, SLVERR 2'b10, DECERR 2'b11.
+
+.. list-table:: Counts of ``core_clk`` and ``axi_clk`` cycles as times
+   :header-rows: 1
+
+   * - rule
+     - cycles
+     - 75 MHz
+     - 83.3 MHz
+   * - shortest pulse on ``core_rst_n``
+     - 3 ``core_clk``
+     - 40.0 ns
+     - 36.0 ns
+   * - shortest pulse on ``axi_rst_n``
+     - 3 ``axi_clk``
+     - 80.0 ns
+     - 72.0 ns
+   * - ``host_rx_ready`` high after ``core_rst_n`` rises, at most
+     - 16 ``core_clk``
+     - 213.3 ns
+     - 192.0 ns
+   * - ``STATUS[0]`` low after the core reset ends, at most
+     - 4 ``axi_clk``
+     - 106.7 ns
+     - 96.0 ns
+   * - table clear after a core reset, every lookup a miss (``STATUS[2]`` = 1)
+     - 256 ``core_clk``
+     - 3.41 us
+     - 3.07 us
+   * - AXI channels open after the AXI reset ends, at most
+     - 4 ``axi_clk``
+     - 106.7 ns
+     - 96.0 ns
+   * - AXI response for axi and core registers, at most
+     - 8 ``axi_clk``
+     - 213.3 ns
+     - 192.0 ns
+   * - ``TABLE_COMMAND`` entry written, at most
+     - 16 ``core_clk``
+     - 213.3 ns
+     - 192.0 ns
+   * - ``irq`` following a change of ``IRQ_STATUS`` or ``IRQ_ENABLE``
+     - 1 ``axi_clk``
+     - 26.7 ns
+     - 24.0 ns
+
+The aging times are under *Forwarding*.
 
 
 Ports
@@ -46,7 +119,7 @@ Clocks and resets
      - 1
      -
      -
-     - core clock, 75 MHz
+     - core clock, 75 MHz or 83.3 MHz by grade
    * - ``axi_clk``
      - in
      - 1
@@ -397,9 +470,9 @@ Receive, from the processor (``host_rx_*``):
 
 ``host_rx_ready`` is low while the core domain is in reset, while no cell above the MAC reserve is free (the host
 needs more than 32 free cells, not counting the spares the ports hold), and while the port's two-word buffer can't
-drain. Otherwise it stays high at one word per
-cycle. A frame refused at admission is still taken at full rate and discarded. The switch does not check the
-EtherType or the tag, so a 1,518-byte host frame leaves a MAC as 1,522 bytes.
+drain. Otherwise it stays high at one word per cycle (2,400 Mb/s at 75 MHz, 2,666.7 Mb/s at 83.3 MHz). A frame
+refused at admission is still taken at full rate and discarded. The switch does not check the EtherType or the tag,
+so a 1,518-byte host frame leaves a MAC as 1,522 bytes.
 
 Transmit, to the processor (``host_tx_*``):
 
@@ -455,8 +528,47 @@ enabled, unless that entry is static. A frame that is not forwarded never learns
 
 Aging: when enabled, one entry is visited every ``aging_period`` x 256 core cycles, the whole table every
 ``aging_period`` x 65,536 cycles. A visit raises the age of a valid, non-static entry, and removes it if its age was
-3. A station is therefore removed between 3 and 4 full sweeps after it was last learned (104.9 to 139.8 s at the
-reset value of 40,000). An ``aging_period`` of 0 acts as 1.
+3. A station is therefore removed between 3 and 4 full sweeps after it was last learned. An ``aging_period`` of 0
+acts as 1.
+
+.. list-table:: Aging times
+   :header-rows: 1
+
+   * - ``aging_period``
+     - grade
+     - one entry visited every
+     - full sweep
+     - station removed after
+   * - 0 or 1
+     - 75 MHz
+     - 3.41 us
+     - 873.8 us
+     - 2.62 to 3.50 ms
+   * - 0 or 1
+     - 83.3 MHz
+     - 3.07 us
+     - 786.4 us
+     - 2.36 to 3.15 ms
+   * - 40,000 (reset value)
+     - 75 MHz
+     - 136.5 ms
+     - 34.95 s
+     - 104.9 to 139.8 s
+   * - 40,000 (reset value)
+     - 83.3 MHz
+     - 122.9 ms
+     - 31.46 s
+     - 94.4 to 125.8 s
+   * - 65,535
+     - 75 MHz
+     - 223.7 ms
+     - 57.27 s
+     - 171.8 to 229.1 s
+   * - 65,535
+     - 83.3 MHz
+     - 201.3 ms
+     - 51.54 s
+     - 154.6 to 206.2 s
 
 Static entries: a ``TABLE_COMMAND`` writes {MAC, port, static, valid} from ``TABLE_MAC_LOW`` and
 ``TABLE_MAC_HIGH`` at the MAC's entry, with age 0, replacing whatever was there. A command with valid = 0 removes the
@@ -503,8 +615,8 @@ AXI4-Lite behaviour
 - When a read and a write are offered in the same cycle, the order is free. Each gets its own response.
 - Address bits 1:0 are ignored. ``wstrb`` is ignored except that 4'b0000 writes nothing, and such a write gets the
   response it would otherwise get.
-- Responses are given within 8 ``axi_clk`` cycles for axi and core registers, and within 10 us for aon registers,
-  whose accesses cross to ``aon_clk`` and back.
+- Responses are given within 8 ``axi_clk`` cycles for axi and core registers, and within 10 us at both grades for aon
+  registers, whose accesses cross to ``aon_clk`` and back.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -562,8 +674,8 @@ Register map
      - RW
      - 0
      - axi
-     - [23:0] same bits as ``IRQ_STATUS``. [31] ``IRQ_TEST``, which raises ``irq`` without an event (from release
-       1.2). Bits [30:24] read 0.
+     - [23:0] same bits as ``IRQ_STATUS``. [31] ``IRQ_TEST``, which raises ``irq`` without an event. Bits [30:24]
+       read 0.
    * - 0x010
      - ``PORT_ENABLE``
      - RW
@@ -640,8 +752,7 @@ Field notes:
   follows a change of either register one ``axi_clk`` cycle later. A write to ``IRQ_ENABLE`` takes effect one cycle
   before its ``bvalid`` rises, so ``irq`` shows a written ``IRQ_TEST`` on the edge on which ``bvalid`` rises. With
   ``IRQ_TEST`` = 1, ``irq`` is high whatever ``IRQ_STATUS`` holds, and a write of 0 releases it unless an enabled
-  ``IRQ_STATUS`` bit is set. The top level uses it to check the interrupt line at start-up (release 1.2; in 1.1 bit
-  31 reads 0 and has no effect).
+  ``IRQ_STATUS`` bit is set. The top level uses it to check the interrupt line at start-up.
 - ``IRQ_TEST`` is cleared by a reset of the axi domain, like the rest of ``IRQ_ENABLE``, and by nothing else.
 - Events of the sleep and wake unit cross to ``axi_clk`` by a four-phase handshake, batched: events raised while a
   batch is in flight go with the next one. An ``IRQ_STATUS`` bit is set within 10 us of its event, or of ``axi_clk``
@@ -655,9 +766,10 @@ Field notes:
 Sleep and wake
 --------------
 
-Every count below is in ``aon_clk`` cycles (1 us each). The reaction from an input pin to the state, or from the
-state to an output pin, adds 2 to 5 cycles of synchronizer and register delay, so a pin-to-pin time may exceed the
-stated count by that much. A ``SLEEP_REQUEST`` write has reached the unit when its OKAY response is given.
+Every count below is in ``aon_clk`` cycles (1 us each), so every time here is the same at both grades. The reaction
+from an input pin to the state, or from the state to an output pin, adds 2 to 5 cycles of synchronizer and register
+delay, so a pin-to-pin time may exceed the stated count by that much. A ``SLEEP_REQUEST`` write has reached the unit
+when its OKAY response is given.
 
 Each PHY i has its own supervisor:
 
@@ -725,9 +837,9 @@ domains running. No port accepts a transfer while the logic behind it is in rese
    * - host port
      - ``host_rx_ready`` low, ``host_tx_valid`` and every ``host_tx_*`` output low. A frame half sent to the processor
        stays without its last word.
-     - ``host_rx_ready`` rises within 16 cycles of the pin rising. A word offered in the first cycle is held by the
-       processor until taken, and its frame is forwarded (flooded while the table clears). The processor restarts
-       any cut frame with ``host_rx_first``.
+     - ``host_rx_ready`` rises within 16 ``core_clk`` cycles of the pin rising. A word offered in the first cycle is
+       held by the processor until taken, and its frame is forwarded (flooded while the table clears). The processor
+       restarts any cut frame with ``host_rx_first``.
    * - RMII receive
      - the frame in progress and any frame that starts are lost
      - a frame whose ``crs_dv`` rises in the first cycle after the reset or later is received. A frame already on the
@@ -758,8 +870,8 @@ domains running. No port accepts a transfer while the logic behind it is in rese
    * - AXI
      - every ready and valid output low, responses and read data 0, ``irq`` low. A transaction in progress gets no
        response.
-     - the channels open within 4 cycles. An access in the first cycle is held until taken, then answered normally.
-       Accesses to aon registers are held until the aon bridge has recovered, within 10 us.
+     - the channels open within 4 ``axi_clk`` cycles. An access in the first cycle is held until taken, then
+       answered normally. Accesses to aon registers are held until the aon bridge has recovered, within 10 us.
    * - registers
      - every axi register returns to its reset value, ``IRQ_STATUS`` clears. Traffic goes on with the reset
        configuration (every port enabled, learning and aging on). No table command is issued.

@@ -6,11 +6,15 @@ zone processor, over a 32-bit valid/ready host port, through a store-and-forward
 unit on the always-on clock runs the TC10 sleep handshake with each PHY and forwards wake events. An AXI4-Lite slave
 holds the configuration, the wake maps and the port counters.
 
-We build it in sky130 with the sky130_fd_sc_hd cells and nine sky130 SRAM macros, at 75 MHz. The plan counted about
-38,000 standard cells; synthesis gives 45,334. It is one level, ``esw``, placed flat.
+We build it in sky130 with the sky130_fd_sc_hd cells and nine sky130 SRAM macros. Releases 1.0 to 1.2 are a
+75 MHz part. Release 2.0 cuts new masks, and one layout is signed off at two speed grades, 75 MHz and 83.3 MHz of
+``core_clk`` (*The 83.3 MHz speed grade*). The plan counted about 38,000 standard cells; synthesis gives 45,334. It
+is one level, ``esw``, placed flat.
 
 The RTL is frozen at commit cb94ec5, after the first whole sign-off run. A later change of the RTL needs a reason
-from a report, a review or a failing test, and is recorded in the commit that makes it.
+from a report, a review or a failing test, and is recorded in the commit that makes it. Release 2.0 changes it only
+for ``IRQ_TEST`` (*Release 1.2 ECO*). The 12 ns reports showed no path that placement and sizing could not close, so
+no other change was called for (*Timing at 12 ns*).
 
 This document is the plan of the block: what it does, how it is sized, and how it is placed, clocked, powered and
 tested. Everything seen at the ports and registers, with the numbers that verification needs, is in
@@ -54,11 +58,11 @@ their FCS. The MAC receiver checks and strips it, and the MAC transmitter append
      - source
      - logic
    * - ``core_clk``
-     - 13.333 ns
+     - 13.333 ns at 75 MHz, 12.000 ns at 83.3 MHz
      - chip clock unit
      - ingress, arbiters, buffer, lookup, queue manager, egress, host port, counters
    * - ``axi_clk``
-     - 26.666 ns
+     - 26.666 ns at 75 MHz, 24.000 ns at 83.3 MHz
      - same unit, ``core_clk`` divided by 2, rising edges aligned
      - AXI slave, register file, AXI half of the aon bridge
    * - ``rmii_ref``
@@ -324,7 +328,7 @@ The SA, its hash and the source port are kept by the ingress, and the learning w
 committed at its last word, so a damaged frame never moves a station. Learning does not overwrite a static entry.
 When aging is enabled, one entry is visited every ``aging_period`` x 256 core cycles, and a visited entry that has
 gone three visits without being learned again is removed. After a core reset the table is cleared in 256 cycles,
-and every lookup meanwhile is a miss.
+and every lookup meanwhile is a miss. The interface gives these times at both grades.
 
 Sleep and wake
 ~~~~~~~~~~~~~~
@@ -340,7 +344,8 @@ forwarding across a zone".
 
 Frames pending for a port are seen through a sticky flag per port in ``core_clk``. It is set by every enqueue and
 cleared only when the ``aon_clk`` side has acknowledged it through a handshake and the port's queues are empty, so a
-64-byte frame that passes through a queue in 40 ns is still seen by a unit that samples once a microsecond.
+64-byte frame that passes through a queue in three core cycles (40 ns at 75 MHz, 36 ns at 83.3 MHz) is still seen
+by a unit that samples once a microsecond.
 
 Configuration and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,44 +468,54 @@ core is 3,169 x 2,113 um against the planned 3,110 x 2,070 um.
 
 Throughput is the same at every depth from 4 to 8:
 
-- Receive. A MAC writes one word every 32 ``rmii_ref`` cycles (640 ns). The ingress waits at most 8 cycles
-  (107 ns) for a write grant and never for a cell while it holds its spare, so a receive FIFO holds at most two
-  words.
-- Transmit. The MAC takes one word every 640 ns. Egress refills within about 200 ns (at most 8 cycles for a read
-  grant, 2 cycles of read, 3 ``rmii_ref`` cycles across the FIFO), with the next link fetched ahead of the cell
-  boundary. Depth 4 keeps three words (1.9 us) ahead of the line.
-- Frame start. A descriptor read and the first buffer read take about 20 cycles (270 ns), hidden behind the
-  96-bit gap and the preamble (1.6 us).
+- Receive. A MAC writes one word every 32 ``rmii_ref`` cycles (640 ns). The ingress waits at most 8 cycles (107 ns
+  at 75 MHz, 96 ns at 83.3 MHz) for a write grant and never for a cell while it holds its spare, so a receive FIFO
+  holds at most two words.
+- Transmit. The MAC takes one word every 640 ns. Egress refills within about 200 ns at 75 MHz and 180 ns at
+  83.3 MHz (at most 8 cycles for a read grant, 2 cycles of read, 3 ``rmii_ref`` cycles across the FIFO), with the
+  next link fetched ahead of the cell boundary. Depth 4 keeps three words (1.9 us) ahead of the line.
+- Frame start. A descriptor read and the first buffer read take about 20 cycles (270 ns at 75 MHz, 240 ns at
+  83.3 MHz), hidden behind the 96-bit gap and the preamble (1.6 us).
 
 Buffer and lookup bandwidth
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The buffer takes one 64-bit write and one 64-bit read per core cycle, 4.8 Gb/s each way.
+The buffer takes one 64-bit write and one 64-bit read per core cycle, 4.8 Gb/s each way at 75 MHz and 5.3 Gb/s
+at 83.3 MHz.
 
 .. list-table:: Offered load, in 64-bit words per core cycle
    :header-rows: 1
 
    * - source
-     - rate
-     - words per cycle
+     - rate, 75 MHz
+     - words per cycle, 75 MHz
+     - rate, 83.3 MHz
+     - words per cycle, 83.3 MHz
    * - seven MACs at 100 Mb/s
      - 0.7 Gb/s
      - 7 x 0.0208 = 0.146
+     - 0.7 Gb/s
+     - 7 x 0.0188 = 0.131
    * - host port, 32 bits per cycle
      - 2.4 Gb/s
+     - 0.500
+     - 2.67 Gb/s
      - 0.500
    * - total
      - 3.1 Gb/s
      - 0.646
+     - 3.37 Gb/s
+     - 0.631
 
-The write and read ports are therefore busy at most 65% of cycles. Cell allocation (one per cycle) is needed for
-0.08 cells a cycle, and the link and descriptor macro sees about 0.1 writes and 0.2 reads a cycle.
+The write and read ports are therefore busy at most 65% of cycles (63% at 83.3 MHz). Cell allocation (one per
+cycle) is needed for 0.08 cells a cycle, and the link and descriptor macro sees about 0.1 writes and 0.2 reads a
+cycle, at either grade.
 
 The lookup resolves one frame every 4 cycles, 0.25 a cycle. The most it can be asked is 0.14 a cycle: the host port
 at one minimum frame every 8 cycles (a frame of 14 bytes padded to 60 is 8 words, and its ingress writes at most one
-word per cycle) and seven MACs at 148,800 minimum frames a second each (0.014 a cycle together). Frames under 60
-bytes from the host cost ingress cycles for their padding, so ``host_rx_ready`` is low about half the time when the
-host sends only such frames.
+word per cycle) and seven MACs at 148,800 minimum frames a second each (0.014 a cycle together at 75 MHz, 0.0125 at
+83.3 MHz). Frames under 60 bytes from the host cost ingress cycles for their padding, so ``host_rx_ready`` is low
+about half the time when the host sends only such frames.
 
 The sustained workload (the bench's ``+test=workload``) offers all eight ports at full rate:
 
@@ -511,15 +526,17 @@ The sustained workload (the bench's ``+test=workload``) offers all eight ports a
   so the switch takes them in and filters them.
 
 The host's large frames go to a station behind the host port rather than to the MACs. Seven MAC outputs carry at
-most 700 Mb/s of the 2,400 Mb/s the host offers, and large host frames queued for them would hold most of the 192
-cells and leave the MAC frames without cells. The control frames still load every MAC output.
+most 700 Mb/s of the 2,400 Mb/s (2,666.7 Mb/s at 83.3 MHz) that the host offers, and large host frames queued for
+them would hold most of the 192 cells and leave the MAC frames without cells. The control frames still load every
+MAC output.
 
 ``FIGURE ingress_mbps`` counts the frame data the receive ports took in: the host bytes taken while
 ``host_rx_ready`` was high, and the bytes on the wire (FCS included) of MAC frames the switch took. The window is six
-MAC frame periods (6 x 52.8 us) after 60 us of traffic, so every MAC adds whole frames. At full rate that is
-2,400 Mb/s from the host and 7 x 100 x 640 / 660 = 679 Mb/s from the MACs, 3,079 Mb/s, against the target of 3,000.
+MAC frame periods (6 x 52.8 us) after 60 us of traffic, so every MAC adds whole frames. At full rate and 75 MHz that
+is 2,400 Mb/s from the host and 7 x 100 x 640 / 660 = 679 Mb/s from the MACs, 3,079 Mb/s, against the target of
+3,000. The figures at 83.3 MHz and that grade's target are derived under *The 83.3 MHz speed grade*.
 
-.. list-table:: Sustained workload, bench run on the RTL (measured)
+.. list-table:: Sustained workload at 75 MHz, bench run on the RTL (measured)
    :header-rows: 1
 
    * - item
@@ -692,9 +709,11 @@ of a pulse.
 Clocks and resets
 -----------------
 
-Each domain clock passes an ``esw_clock_mux`` at the top, which selects ``scan_clk`` when ``test_mode`` is 1. We
-use 13.333 ns and 26.666 ns exactly so the two synchronous clocks stay at 2:1 in the timer. Setup uncertainty is 3%
-of each period (0.40, 0.80, 0.60, 30 and 1.2 ns) and hold uncertainty 0.05 ns.
+Each domain clock passes an ``esw_clock_mux`` at the top, which selects ``scan_clk`` when ``test_mode`` is 1. The
+constraints use 13.333 and 26.666 ns at 75 MHz and 12.000 and 24.000 ns at 83.3 MHz, so that the two synchronous
+clocks stay exactly at 2:1 in the timer. Setup uncertainty is 3% of each period: 0.40 and 0.80 ns at 75 MHz, 0.36
+and 0.72 ns at 83.3 MHz, and 0.60, 30 and 1.2 ns for ``rmii_ref``, ``aon_clk`` and ``scan_clk``. Hold uncertainty is
+0.05 ns.
 
 Wide registers that load on few cycles sit behind an ``esw_clock_gate`` whose enable is their load condition and
 whose test enable is ``scan_en``:
@@ -775,7 +794,7 @@ Port budgets
 RMII is timed against the clock at the pin, because the PHYs share the board oscillator and see the same edge. The
 host port and AXI are timed from the mean clock arrival at the block's registers, which the top level balances.
 
-.. list-table:: Port budgets at ss (estimates for the internal delays)
+.. list-table:: Port budgets at ss, worked at 75 MHz (estimates for the internal delays)
    :header-rows: 1
 
    * - interface
@@ -814,13 +833,19 @@ host port and AXI are timed from the mean clock arrival at the block's registers
      - 12 ns each way against ``scan_clk``
      - 40 ns period, ample
 
+At 83.3 MHz the same sums give 12 - 6 - 0.36 - 0.3 = 5.34 ns for the host inputs, 12 - 5.3 - 0.36 = 6.34 ns for the
+host outputs, 24 - 13 - 0.72 - 0.3 = 9.98 ns and 24 - 13 - 0.72 = 10.28 ns for AXI, 0.34 ns from a host input to an
+output and -2.72 ns from an AXI input to an output. Every host and AXI output therefore comes from a register at
+both grades. The RMII and scan rows do not depend on the grade. The margins measured on the layout, and those
+expected at 12 ns, are under *The 83.3 MHz speed grade*.
+
 Host and AXI inputs have a minimum delay of 0 ns. A register whose clock arrives up to 0.3 ns after the mean needs
 0.35 ns of input path at ff, so we expect a few hold buffers of the I/O class there. RMII input hold is worst at ss,
 not ff, because the 3 ns outside is fixed while the tree is slowest at ss.
 
-Paths between ``core_clk`` and ``axi_clk`` get one core period, 13.333 ns, less the uncertainty and the insertion
-difference of at most 0.3 ns. For hold, that difference plus 0.05 ns must be covered by the data path, and short
-flop-to-flop paths will take cross-domain hold buffers.
+Paths between ``core_clk`` and ``axi_clk`` get one core period (13.333 ns, or 12.000 ns at 83.3 MHz), less the
+uncertainty and the insertion difference of at most 0.3 ns. For hold, that difference plus 0.05 ns must be covered
+by the data path, and short flop-to-flop paths will take cross-domain hold buffers.
 
 SRAM read and write margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -828,29 +853,38 @@ SRAM read and write margins
 The macros have typical Liberty only (1.8 V, 25 C). We time them at every corner with that view and a 10% derate,
 so every macro figure below is an estimate (R14).
 
-.. list-table:: Half-cycle read at ss (estimate)
+.. list-table:: Half-cycle read at ss (estimate, ns)
    :header-rows: 1
 
    * - item
-     - ns
+     - 75 MHz
+     - 83.3 MHz
    * - half period (50% duty cycle)
      - 6.667
+     - 6.000
    * - ``dout1`` after the falling edge, typical view 0.38 to 0.53, derated
+     - -0.58
      - -0.58
    * - wire to the read register next to the macro
      - -0.10
+     - -0.10
    * - register setup at ss
+     - -0.30
      - -0.30
    * - setup uncertainty
      - -0.40
+     - -0.36
    * - skew between the macro clock pin and the register
+     - -0.10
      - -0.10
    * - slack
      - 5.19
+     - 4.56
 
 The read fails only if the real macro at ss is about ten times slower after the falling edge than its typical view,
-so we accept the estimate. Any duty-cycle error of ``core_clk`` comes straight off the half period. The write
-steering path (arbiter, bank select, steering, macro setup of 0.11 ns derated) takes about 9 of the 12.8 ns at ss.
+so we accept the estimate. Any duty-cycle error of ``core_clk`` comes straight off the half period. The plan put the
+write steering path (arbiter, bank select, steering, macro setup of 0.11 ns derated) at about 9 of the 12.8 ns at ss
+(11.5 ns at 83.3 MHz). On the layout of release 1.2 it keeps +1.14 ns at 75 MHz, which is not enough at 12 ns.
 Hold at the macro inputs has no fast view at all, and the typical view gives -0.06 ns. We report macro hold at ff
 as an estimate with the margin that view leaves.
 
@@ -993,12 +1027,12 @@ for ``core_clk`` with this library and outline. tt and ff meet it with a wide ma
 In ``shift`` all four trees run from ``scan_clk`` and the tester times the port registers against its mean, so those
 registers have to lie within 0.8 ns of it (2% of the 40 ns period). The ``rmii_ref`` and ``aon_clk`` trees are
 shorter than ``core_clk``'s, so each is delayed on its own ``scan_clk`` branch in front of its clock mux until its
-mean arrival in shift at ss lies within 0.15 ns of ``core_clk``'s on placement estimates; the ECO round does not
-balance them again, and on the routed layout the four means lie within 0.47 ns at ss. The functional trees keep
-only what their own sinks need. In release 1.0 the ``aon_clk`` delay stood after the mux, where it held the
-functional tree back too (3.92 ns at ss against 2.34 ns now).
-``axi_clk`` is built to the ``core_clk`` mean when the tree is built, and the ECO round pads it
-again on the routed, extracted wires, where the two had drifted 0.39 ns apart at ss.
+mean arrival in shift at ss lies within 0.15 ns of ``core_clk``'s on placement estimates; the flow's ECO round after
+routing does not balance them again, and on the routed layout the four means lie within 0.47 ns at ss. The
+functional trees keep only what their own sinks need. In release 1.0 the ``aon_clk`` delay stood after the mux,
+where it held the functional tree back too (3.92 ns at ss against 2.34 ns now). ``axi_clk`` is built to the
+``core_clk`` mean when the tree is built, and the flow's ECO round pads it again on the routed, extracted wires,
+where the two had drifted 0.39 ns apart at ss.
 
 Measured trees
 ~~~~~~~~~~~~~~
@@ -1219,7 +1253,9 @@ The 21 tiles that lie wholly under macros and their halos get none, which leaves
 The groups go in after the chains are stitched, so no chain reaches them, and are locked and ``dont_touch`` before
 the last global placement, so neither placement nor repair moves or resizes them. Outputs are left open. The 1,290
 cells take 11,137 um2, 1.5% of the standard-cell area, and count in it. No logic cell's centre lies more than
-126 um in x or y, or 228 um in x plus y, from a group's centre (``make spare-table`` on the final layout). The integration notes list the groups with their positions.
+126 um in x or y, or 228 um in x plus y, from a group's centre (``make spare-table`` on the final layout). The
+integration notes list the groups with their positions. Release 1.2 took eight of these cells (*Release 1.2 ECO*).
+Release 2.0 keeps the same grid, and every group in it is free.
 
 Power grid
 ~~~~~~~~~~
@@ -1475,192 +1511,264 @@ The other three survivors change nothing that a port can show, so they have no t
   *Reset of one domain alone*). Only a test that fixed a latency the interface leaves free could tell them apart.
 
 
+The 83.3 MHz speed grade
+------------------------
+
+Release 2.0 adds a faster grade of the block on new masks. ``core_clk`` runs at 83.333 MHz (12.000 ns) and
+``axi_clk`` at 41.667 MHz (24.000 ns), still from one source with rising edges aligned. One layout serves both
+grades. A part that passes at 83.3 MHz is also sold at 75 MHz, so the sign-off runs twice on the same database and
+both runs must pass.
+
+.. list-table:: What the grade sets
+   :header-rows: 1
+
+   * - item
+     - 75 MHz
+     - 83.3 MHz
+   * - ``core_clk`` period and setup uncertainty
+     - 13.333 ns, 0.400 ns
+     - 12.000 ns, 0.360 ns
+   * - ``axi_clk`` period and setup uncertainty
+     - 26.666 ns, 0.800 ns
+     - 24.000 ns, 0.720 ns
+   * - bound of the crossings between ``core_clk`` and ``rmii_ref`` or ``aon_clk``
+     - 13.333 ns
+     - 12.000 ns
+   * - bound of the crossings between ``axi_clk`` and ``aon_clk``
+     - 26.666 ns
+     - 24.000 ns
+   * - bound on ``scan_in`` and ``scan_out`` in ``func``
+     - 13.333 ns
+     - 12.000 ns
+   * - functional constraints
+     - ``SPEED_GRADE`` = 75
+     - ``SPEED_GRADE`` = 83
+   * - sign-off configuration
+     - ``signoff/esw.toml``
+     - ``signoff/esw83.toml``, with the grade's limits
+
+The functional constraints open with a switch on ``SPEED_GRADE`` that sets both periods and their setup
+uncertainties, and every value that follows a period is written with them. The flow builds and repairs the layout
+with the 83.3 MHz constraints. Nothing else depends on the grade:
+
+- ``rmii_ref`` (20 ns), ``aon_clk`` (1,000 ns), ``scan_clk`` (40 ns, shift only) and the 50 ps hold uncertainty
+- the modes, the ports and every port budget in nanoseconds
+- the outline (die 3,189.18 x 2,135.20 um), the pins, the macros, the power grid and the spare-cell grid
+- the corners and the shift constraints
+- the RTL, its registers and their reset values, so the interface gives each time that it counts in ``core_clk``
+  or ``axi_clk`` cycles for both grades
+
+Each crossing bound is the faster clock's period at its grade. Reused at 12 ns, the 75 MHz bounds would check these
+crossings 1.333 and 2.666 ns looser than that rule (G4). There is no multicycle path, so the 12 ns constraints are
+tighter than the 75 MHz ones or equal to them everywhere. Hold checks, those of the clock gates included, do not
+depend on the period. A layout that meets 12 ns therefore meets 13.333 ns, and the 75 MHz run checks its own goals
+on the same database.
+
+Timing at 12 ns
+~~~~~~~~~~~~~~~
+
+The core period falls by 1.333 ns and its setup uncertainty by 0.04 ns, so every ``core_clk`` path with less than
+1.293 ns of slack at 13.333 ns fails at 12 ns. An ``axi_clk`` path loses 2.666 - 0.08 = 2.586 ns, and the
+half-cycle SRAM read 0.667 - 0.04 = 0.627 ns. Applied to the figures of release 1.2 at ss, in ``func``:
+
+.. list-table:: Setup slack at ss, release 1.2 at 13.333 ns and expected at 12 ns (ns)
+   :header-rows: 1
+
+   * - path
+     - reported by
+     - 13.333 ns
+     - 12 ns, expected
+   * - worst setup of the sign-off
+     - sign-off timing
+     - +0.743
+     - -0.55
+   * - SRAM clock-gate enables, which must reach each gate one gate delay before the chip select reaches the
+       macro (a MAC FIFO pointer through the read arbiter)
+     - the flow's extraction
+     - +0.53
+     - -0.76
+   * - read address into the buffer (``csb1``, ``addr1``)
+     - buffer paths of the integration notes
+     - +0.89
+     - -0.40
+   * - write arbitration, bank select and steering into ``addr0``, 31 stages in one cycle
+     - buffer paths of the integration notes
+     - +1.14
+     - -0.15
+   * - half-cycle read (``dout1``, estimate)
+     - buffer paths of the integration notes
+     - +3.29
+     - +2.66
+   * - host outputs (``host_tx_data``)
+     - port report
+     - +4.36
+     - +3.07
+   * - host inputs (``host_tx_ready``)
+     - port report
+     - +1.92
+     - +0.63
+   * - AXI inputs (``s_axi_wdata``)
+     - port report
+     - +9.59
+     - +7.00
+   * - AXI outputs (``s_axi_rdata``)
+     - port report
+     - +9.78
+     - +7.20
+   * - ``irq``
+     - port report
+     - +10.67
+     - +8.08
+
+Port budgets are absolute, so the grade takes its whole cut out of the margin at the pins. The host and AXI budgets
+count from the tree's mean arrival, where the insertion cancels, and only each register's offset from the mean and
+its OCV remain. ``host_tx_ready`` is the port path to watch. We keep the clock tree as it is, because a tap 1 ns
+earlier for the host port registers would put them more than 1 ns from the latest ``core_clk`` sink, past the
+0.6 ns skew limit, and move them out of their window around the ``scan_clk`` mean in shift. RMII is timed on its own
+clock and does not change, and AXI keeps about 7 ns.
+
+Placement and sizing at 12 ns come first. Where the 12 ns reports show a path that they cannot close, the RTL is
+changed for that reason. Each of the three buffer groups with a deficit can take its decision one cycle earlier,
+with a registered grant or an enable computed from the request a cycle ahead. That keeps one 64-bit write and one
+64-bit read every cycle and adds a cycle to a frame's latency. The lookup result must still be enqueued within
+8 core cycles of the second header word (106.7 ns at 75 MHz, 96.0 ns at 83.3 MHz), and the lookup unit bench holds
+request to result to 7 cycles.
+
+None of this was needed. Release 1.2's layout, timed with the 12 ns constraints, shows the deficits above to
+0.05 ns (gate enables -0.76, read address -0.35, write steering -0.15 ns), but a layout placed and repaired at 12 ns
+closes every class: the worst setup slack at ss after the ECO round is +0.46 ns on the flow's extraction, the gate
+enables keep +0.67, the read address +0.97, the write steering +1.14 and ``host_tx_ready`` +0.99 ns (run grade1,
+``make path-classes``). The RTL, and with it every latency, is release 1.2's.
+
+We have no figure yet for the ``core_clk`` to ``axi_clk`` paths at 12 and 24 ns, for the crossing bounds, for
+clock-gate enables other than those of the SRAMs, or for the duty cycle of ``core_clk``, whose error comes straight
+off the half-cycle read. The first placement at 12 ns reports the worst paths by group.
+
+Targets of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps every target of the 75 MHz part on the same layout and adds these:
+
+.. list-table:: Targets of the 83.3 MHz grade
+   :header-rows: 1
+
+   * - target
+     - limit
+     - how it is measured
+   * - setup and hold at 12 and 24 ns
+     - no violation in either mode, at every corner
+     - sign-off timing of ``signoff/esw83.toml``
+   * - sustained ingress at 12 ns
+     - ``FIGURE ingress_mbps`` at least 3,260
+     - the workload run, goal ``bench_ingress_mbps``
+   * - power on the workload at 12 ns, tt
+     - at most 92.4 mW
+     - sign-off power and ``make power-report``, goal ``power_mw``
+   * - standard-cell area, spares included
+     - at most 765,200 um2, in the fixed outline
+     - sign-off placement
+   * - ``core_clk`` and ``axi_clk`` insertion at ss
+     - no later than release 1.2's 4.86 ns and 4.72 ns, while the miss of 3.5 ns stays on the pending list
+     - our clock report
+   * - spare cells
+     - the same grid of 129 groups, all free
+     - ``make spare-table``
+
+The bench runs at either grade. ``+period_ns=12.0`` sets ``core_clk`` to 12 ns, and ``axi_clk`` follows at half
+its rate.
+
+The bench counts frame data only: the host bytes taken while ``host_rx_ready`` is high, and the bytes on the wire
+of the MAC frames that the switch took, FCS included, without preamble or gap. At full rate it can count:
+
+.. list-table:: What the workload can count (Mb/s)
+   :header-rows: 1
+
+   * - source
+     - 75 MHz
+     - 83.3 MHz
+   * - host, 32 bits every core cycle
+     - 2,400.0
+     - 2,666.7
+   * - seven MACs, 7 x 100 x 640 / 660
+     - 678.8
+     - 678.8
+   * - ceiling
+     - 3,078.8
+     - 3,345.5
+   * - target
+     - 3,000
+     - 3,260
+
+The 75 MHz target is 97.44% of the ceiling there, and the same fraction of 3,345.5 Mb/s is 3,260 Mb/s. The
+3,367 Mb/s offered at 83.3 MHz counts the MACs' preamble and gap, which the bench never counts, so it is no base for
+the target (G3).
+
+Power at 12 ns is bounded by what release 1.1 spends in each core cycle. Of its 88.72 mW on the workload at tt,
+about 55.5 mW does not move with the core clock. The ``core_clk`` and ``axi_clk`` share, which is the rest, is
+scaled by 13.333 / 12, so that the energy per core cycle does not grow:
+
+.. list-table:: Power limit at 12 ns, from release 1.1 on the workload at tt (mW)
+   :header-rows: 1
+
+   * - part
+     - release 1.1
+     - at 12 ns
+   * - SRAM, the specification's 5 mW for each of the nine macros
+     - 45.00
+     - 45.00
+   * - ``rmii_ref`` register clock pins
+     - 6.64
+     - 6.64
+   * - ``rmii_ref`` tree and clock gates
+     - 3.71
+     - 3.71
+   * - ``aon_clk`` tree
+     - 0.01
+     - 0.01
+   * - leakage
+     - 0.14
+     - 0.14
+   * - ``core_clk`` and ``axi_clk`` share
+     - 33.22
+     - 33.22 x 13.333 / 12 = 36.91
+   * - total
+     - 88.72
+     - 92.41
+
+The ``rmii_ref`` clock-pin figure is release 1.0's, since release 1.1 left that domain's gating as it was (2,021 of
+4,922 registers behind a gate in both). The share that is scaled also holds the data, logic and hold power of the
+``rmii_ref`` and ``aon_clk`` domains, which does not move with the core clock. All data, logic and hold power
+together is 4.04 mW, so scaling it errs by at most 0.45 mW on the generous side. Scaling all of the 88.72 mW would
+give 98.6 mW and pass a design whose core-clock energy per cycle had grown by 17% (G2). Static IR drop grows with
+the power, to about 0.32% at 92.4 mW (0.31% x 92.4 / 88.72, an estimate), inside the block's half of the 3%.
+
+Closing 12 ns costs sizing and perhaps registers, so the grade allows 5% more standard-cell area than release 1.2's
+728,770 um2. That is 765,208 um2, and we take at most 765,200 um2, spares included. The outline stays as it was
+frozen, and cells and macros then fill 45.5% of the core, against 44.9% in release 1.2.
+
+Measured outcome
+~~~~~~~~~~~~~~~~
+
+The figures measured at 12 ns, and the runs that gave them, are in the run records and in *Targets*.
+
+
 Release 1.2 ECO
 ---------------
 
-Release 1.2 adds ``IRQ_TEST``, bit 31 of ``IRQ_ENABLE``, so that the top can check the interrupt line to its
-controller at start-up without a real event (*Register map* and the notes on ``irq`` in the interface). The bit is
-an ``axi_clk`` register with reset 0, cleared by a reset of the AXI domain, loaded like the other bits of
-``IRQ_ENABLE`` and read back. ``irq`` becomes the registered OR of ``IRQ_STATUS & IRQ_ENABLE[23:0]`` and
-``IRQ_TEST``.
+Release 1.2 added ``IRQ_TEST``, bit 31 of ``IRQ_ENABLE``, which raises ``irq`` without an event so that the top can
+check the interrupt line to its controller at start-up. The change came after release 1.1 was signed off, so it was
+made as a metal-only ECO on 1.1's routed database. Eight of the 1,290 spare cells, in groups 2_13, 2_11, 1_7 and
+0_10, made the register, its load multiplexer, four repeaters and the OR into the D pin of ``irq``'s register, and
+the read term that synthesis had kept for the constant ``IRQ_ENABLE[31]`` of 1.1 was reused. No cell was added,
+removed, moved or resized. The 19 nets that gained or lost a pin were routed again on met1 to met3, so only the
+mcon, met1, via, met2, via2 and met3 masks changed. The spare flop stayed off the scan chains, which gave up 29 of
+the 44 stuck-at faults of the ECO's 22 new pins. The new paths kept at least 17 ns of setup slack at ss and 0.31 ns
+of hold slack at ff, and every figure of *Targets* was the same on the ECO layout as on 1.1's to the digits shown.
 
-The change comes after release 1.1 was signed off, so it is made on 1.1's routed database with the spare cells
-placed for it (*Spare cells*), and changes metal and via masks alone. The frozen RTL, testbench and flow scripts
-stay as they are. The RTL and bench changes are patches that ``make eco-sources`` applies to copies in the build
-folder; synthesis of the patched RTL is the reference for equivalence, and the ECO itself is a script on 1.1's final
-database that finds every cell and net by query. No cell is added, removed, moved or resized, so every layer up to
-li1 is exactly 1.1's, and neither met4, met5 nor the power grid changes.
-
-Logic
-~~~~~
-
-Synthesis kept a register for ``IRQ_ENABLE[31]`` in 1.1, constant 0 after reset, with a term in the read
-multiplexer of ``bus_read_data[31]``. The ECO reuses that term. No spare gate could repeat the read multiplexer's
-address and byte conditions without another dozen cells, and the term already carries them. The constant register
-stays in place with its read load removed.
-
-.. list-table:: Cells used (centres)
-   :header-rows: 1
-
-   * - cell
-     - at (um)
-     - function
-   * - ``spare_2_13_flop0`` (``sdfrtp_1``)
-     - 2872.9, 539.9
-     - ``IRQ_TEST``; clock from the ``axi_clk`` leaf ``clknet_leaf_42__000577_``, reset from a branch of the
-       IRQ_ENABLE registers' reset tree
-   * - ``spare_2_13_mux0`` (``mux2_2``)
-     - 2854.1, 539.9
-     - loads the write data's bit 31 when ``IRQ_ENABLE`` is written, holds otherwise
-   * - ``spare_1_7_buf0`` (``buf_4``)
-     - 1610.5, 327.8
-     - repeats the inverted load enable of ``IRQ_ENABLE`` over 1.34 mm to the mux select
-   * - ``spare_0_10_buf0``
-     - 2245.3, 115.6
-     - repeats bit 31 of the write data over 1.03 mm to the mux
-   * - ``spare_2_13_buf0``
-     - 2880.1, 539.9
-     - repeats ``IRQ_TEST`` over 0.43 mm to the OR
-   * - ``spare_2_11_buf0``
-     - 2449.5, 539.9
-     - repeats ``IRQ_TEST`` over 1.23 mm to the read term
-   * - ``spare_2_11_nor0``, ``spare_2_11_inv0``
-     - 2429.0 and 2424.0, 539.9
-     - the OR of the old next state of ``irq`` and ``IRQ_TEST``, into the D pin of ``irq``'s register
-
-The flop stands far from the register bank because of the clock. Every ``axi_clk`` leaf near the bank had 20 to
-30 ps of clock slew to spare at tt under the 150 ps limit, and a branch of 40 um to a spare flop there took 37 ps
-(the first trial, on ``spare_1_7_flop0``, reached 162 ps). The script therefore takes, of the ``axi_clk`` leaves
-with a free spare group within 100 um, the one with the least slew, and the nearest group to it. That is a leaf of
-one register, 33 ps at tt, and its slew rises to 67 ps. Every signal whose nearest copy lies more than 200 um from
-its new load is repeated by the buffer of the free group nearest that copy, so that no driver of 1.1 sees a long new
-wire. The OR sits in the group nearest ``irq``'s register.
-
-The spare flop stays off the scan chains. Stitching it in would reroute two chain links and add it to the
-``scan_en`` tree, and the chain description, its shift simulation and the lockup latch rules would all change for
-one register. Off the chains, the flop cannot be loaded or observed in shift. The ECO's 22 new pins have 44 stuck-at
-faults. The 20 on the load side (mux, the two buffers that feed it, and the flop's data and clock pins) cannot be
-observed. The 7 stuck-at-0 faults from the flop's output to the OR and the read term, and both faults of its reset
-pin, cannot be excited, since a reset is the only way to set the flop, and it sets 0. The other 15 are tested
-through ``irq``'s register and ``bus_read_data[31]``, which are on chains. The 29 faults given up are the only ones
-that the ECO adds to the block's untested set.
-
-Nets
-~~~~
-
-Each net that gains or loses a pin is routed again whole, on met1 to met3, and no other net is touched. That gives
-the bound of 19 rerouted nets in the ECO's sign-off goals:
-
-- eight new nets: the flop's output, its next state, the four repeated wires, the NOR's output and the inverter's
-  output
-- the ``axi_clk`` leaf and the reset branch that gain the flop's clock and reset pins
-- the inverted load enable and the write data copy that gain a buffer input
-- the old next state of ``irq``, which moves from the register's D pin to the NOR
-- the output of the constant ``IRQ_ENABLE[31]`` register, which loses the read term
-- the tie nets of groups 2_13 (low and high), 2_11, 1_7 and 0_10, which lose the pins now in use
-
-The router cures antennas on these nets with metal bridges alone, since it may add no diode. The finish session
-fails on any routing, antenna, slew, load or fanout violation. Its first run failed on the flop's output, which drove
-1.1 mm unbuffered (2.5 ns of slew, 195 fF), and led to the buffer rule above.
-
-Result
-~~~~~~
-
-The ECO's own goals, from its sign-off run, and the layer comparison of 1.2's GDS against 1.1's (``make
-eco-layers``, the XOR of each layer):
-
-.. list-table:: ECO figures
-   :header-rows: 1
-
-   * - figure
-     - value
-   * - cells added, removed, moved, resized
-     - 0, 0, 0, 0
-   * - nets rerouted
-     - 19 (bound 19)
-   * - spare cells taken
-     - 8 of 1,290, in groups 2_13, 2_11, 1_7 and 0_10
-
-.. list-table:: Changed shapes per layer, 1.2 against 1.1
-   :header-rows: 1
-
-   * - layer
-     - changed shapes
-     - changed area (um2)
-   * - nwell, diff, tap, poly, licon1, implants, li1
-     - 0
-     - 0
-   * - mcon
-     - 33
-     - 0.95
-   * - met1
-     - 704
-     - 343.1
-   * - via
-     - 122
-     - 2.7
-   * - met2
-     - 945
-     - 345.1
-   * - via2
-     - 119
-     - 4.8
-   * - met3
-     - 214
-     - 1,058.2
-   * - via3, met4, via4, met5, pin and boundary layers
-     - 0
-     - 0
-
-The masks that change are mcon and met1 to met3 with their vias. li1 holds seven shapes more, the li1 pads of new
-mcon vias, and each lies inside a cell's own li1 pin, so the li1 mask is unchanged.
-
-Timing, hold and clocks before and after, from release 1.1's sign-off (signoff7; the clock pin slew and the
-functional hold at ff from its repeat in signoff8) and the project's reports on its layout, against the trial run
-trial14 of the ECO's sign-off configuration and the same reports on the ECO layout:
-
-.. list-table:: Release 1.1 against the ECO
-   :header-rows: 1
-
-   * - figure
-     - 1.1
-     - 1.2 (ECO)
-   * - setup slack, ss, ``func``
-     - +0.743 ns
-     - +0.743 ns
-   * - hold slack, ff, ``shift`` (the worst of every mode and corner)
-     - +0.056 ns
-     - +0.056 ns
-   * - hold slack, ff, ``func``
-     - +0.064 ns
-     - +0.064 ns
-   * - ``core_clk`` insertion and skew, ss
-     - 4.859 / 0.504 ns
-     - 4.859 / 0.504 ns
-   * - ``axi_clk`` insertion and skew, ss
-     - 4.718 / 0.148 ns
-     - 4.718 / 0.144 ns
-   * - ``axi_clk`` insertion and skew, tt and ff
-     - 2.574 / 0.080, 1.710 / 0.055 ns
-     - 2.574 / 0.077, 1.710 / 0.054 ns
-   * - ``rmii_ref``, ``aon_clk`` insertion, ss
-     - 3.456, 2.339 ns
-     - 3.456, 2.339 ns
-   * - worst clock pin slew, tt
-     - 136 ps
-     - 136 ps
-   * - hold buffers
-     - 0.788%
-     - 0.788%
-   * - wire
-     - 3.926 m
-     - 3.931 m
-
-The IRQ_TEST flop joins a leaf that the tree built early for one register, so its clock arrives before the
-domain's mean and the ``axi_clk`` skew falls slightly. The new paths keep at least 17 ns of setup slack at ss and
-0.31 ns of hold slack at ff (the flop's own load loop), and none of them is the worst of its scene. The equivalence
-check proves the ECO's netlist against the synthesized patched RTL, and the rest of the ECO's sign-off passes as
-1.1's did.
+The ECO's script, its RTL and bench patches, their make targets and its sign-off configuration are kept at tag
+v1.2, from which release 1.2 rebuilds, as releases 1.0 and 1.1 rebuild from v1.0 and v1.1. Release 2.0 cuts new
+masks, so the change is part of its RTL (``esw_registers``) and its testbench. ``IRQ_TEST`` is an ordinary
+``axi_clk`` register on the scan chains, and every spare group is free again.
 
 
 Targets
