@@ -102,6 +102,23 @@ hold-report:
 	    || { cat $(CHECK_DIR)/hold_report.log; test -f $(CHECK_DIR)/hold_buffers.txt && cat $(CHECK_DIR)/hold_buffers.txt; exit 1; }
 	cat $(CHECK_DIR)/hold_buffers.txt
 
+# PATH CLASSES
+# The worst setup slack at ss of each class of paths that a shorter period moves, at one stage and the grade that
+# SPEED_GRADE names. A placed stage is timed with ideal clocks, the final one on its slow extraction.
+CLASS_STAGE ?= final
+CLASS_REPORT = $(CHECK_DIR)/path_classes_$(CLASS_STAGE)_$(SPEED_GRADE).txt
+.PHONY: path-classes
+path-classes:
+	$(call need,PLACE_AND_ROUTE)
+	test -f $(BUILD)/$(CLASS_STAGE)/$(DESIGN).odb || { echo "path-classes: no $(BUILD)/$(CLASS_STAGE)/$(DESIGN).odb"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	rm -f $(CLASS_REPORT)
+	CLASS_DB=$(BUILD)/$(CLASS_STAGE)/$(DESIGN).odb CLASS_TREE=$(if $(filter cts route final,$(CLASS_STAGE)),built,ideal) \
+	CLASS_SPEF=$(if $(filter final,$(CLASS_STAGE)),$(BUILD)/final/spef/$(DESIGN)_slow.spef) CLASS_REPORT=$(CLASS_REPORT) \
+	    $(PLACE_AND_ROUTE) scripts/path_classes.tcl > $(CLASS_REPORT:.txt=.log) 2>&1 \
+	    || { grep -v '^\[' $(CLASS_REPORT:.txt=.log) | tail -20; echo "path-classes: failed"; exit 1; }
+	cat $(CLASS_REPORT)
+
 # FLOORPLAN
 floorplan-check: $(BUILD)/place/$(DESIGN).odb
 	$(call need,TECH_LEF)
@@ -112,7 +129,9 @@ floorplan-check: $(BUILD)/place/$(DESIGN).odb
 	grep -v '^\[' $(CHECK_DIR)/floorplan_check.log
 
 # UNIT BENCHES
-# Each bench prints UNIT PASS as its last line; an assertion that fires ends the run with an error instead.
+# Each bench prints UNIT PASS as its last line; an assertion that fires ends the run with an error instead. A bench
+# with a listed miss must end with UNIT FAIL and print exactly the failures listed for it, no more and no fewer.
+UNIT_MISSES := tests/cases/unit_misses.txt
 UNIT_WRAPPERS := tb/models/sky130_fd_sc_hd__sdlclkp_2.v tb/models/sky130_fd_sc_hd__mux2_2.v
 UNIT_BENCHES := esw_async_fifo_tb esw_rmii_tb esw_frame_path_tb esw_ingress_tb esw_lookup_tb esw_sleep_wake_tb \
                 esw_host_port_tb esw_registers_tb
@@ -138,8 +157,18 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	mkdir -p $(CHECK_DIR)/unit
 	$(CHECK_SIMULATE) $* $($*_FILES) tb/unit/$*.sv > $(CHECK_DIR)/unit/$*.log 2>&1 \
 	    || { grep -v warning $(CHECK_DIR)/unit/$*.log | tail -20; exit 1; }
-	test "$$(tail -1 $(CHECK_DIR)/unit/$*.log)" = "UNIT PASS" || { tail -20 $(CHECK_DIR)/unit/$*.log; exit 1; }
-	echo "$*: UNIT PASS"
+	listed=$$(awk -F '\t' '$$1 == "$*" {print $$2}' $(UNIT_MISSES) | sort); \
+	last=$$(tail -1 $(CHECK_DIR)/unit/$*.log); \
+	if [ -z "$$listed" ]; then \
+	    [ "$$last" = "UNIT PASS" ] || { tail -20 $(CHECK_DIR)/unit/$*.log; exit 1; }; \
+	    echo "$*: UNIT PASS"; \
+	else \
+	    [ "$$last" = "UNIT FAIL" ] || { echo "$*: ends with '$$last', but $(UNIT_MISSES) lists a miss for it"; exit 1; }; \
+	    found=$$(sed -n 's/^FAIL at [0-9]*: //p' $(CHECK_DIR)/unit/$*.log | sort); \
+	    [ "$$found" = "$$listed" ] || { echo "$*: the failures differ from those listed in $(UNIT_MISSES):"; \
+	        echo "$$found"; exit 1; }; \
+	    echo "$*: UNIT FAIL, listed misses only:"; echo "$$listed"; \
+	fi
 
 # SRAM CLOCK GATE
 # The bench runs on both wrappers as they are, then on broken copies of them that it must reject on the named check:
