@@ -1040,7 +1040,7 @@ Measured trees
 Figures are from ``make clock-report`` on the final layout, each corner on its own extraction. Insertion is the
 latest rising arrival at a register or SRAM clock pin without derates, and skew is the latest minus the earliest.
 
-.. list-table:: Clock insertion and skew, final layout of release 1.1 (ns, measured)
+.. list-table:: Clock insertion and skew, final layout of release 2.0 (ns, measured, run trial15)
    :header-rows: 1
 
    * - clock
@@ -1051,42 +1051,49 @@ latest rising arrival at a register or SRAM clock pin without derates, and skew 
      - ff insertion
      - ff skew
    * - ``core_clk``
-     - 4.86
-     - 0.50
-     - 2.61
+     - 4.76
+     - 0.47
+     - 2.59
      - 0.24
-     - 1.70
-     - 0.14
-   * - ``axi_clk``
-     - 4.72
-     - 0.15
-     - 2.57
-     - 0.08
      - 1.71
-     - 0.06
-   * - ``rmii_ref``
-     - 3.46
-     - 0.28
-     - 1.88
-     - 0.17
-     - 1.24
-     - 0.11
-   * - ``aon_clk``
-     - 2.34
+     - 0.16
+   * - ``axi_clk``
+     - 4.53
+     - 0.07
+     - 2.47
+     - 0.03
+     - 1.63
      - 0.02
-     - 1.29
+   * - ``rmii_ref``
+     - 3.79
+     - 0.46
+     - 2.03
+     - 0.24
+     - 1.32
+     - 0.15
+   * - ``aon_clk``
+     - 2.32
+     - 0.02
+     - 1.27
      - 0.01
-     - 0.86
+     - 0.85
      - 0.01
 
-The mean insertions of ``core_clk`` and ``axi_clk`` differ by 0.01 ns at ss, 0.03 ns at tt and 0.04 ns at ff,
-against the 0.3 ns allowed. Skew stays within 0.6 ns in every domain at every corner. ``rmii_ref`` and ``aon_clk``
-meet 3.5 ns at ss; ``core_clk`` and ``axi_clk`` miss it, and the miss stands in the pending list. Release 1.0 had
-4.79, 4.59, 4.87 and 3.92 ns at ss with skews up to 0.39 ns. ``rmii_ref`` came down because its tree no longer
-copies the FIFO clock gates to its leaf clusters, and ``aon_clk`` because its shift balance moved to the
-``scan_clk`` branch. ``core_clk`` holds 3,105 more registers behind clock gates than in 1.0 and is 0.07 ns later;
-with the gates copied to the leaf clusters as in 1.0 it came out at 5.95 ns (run r19), so the gates are left where
-placement puts them (run xb).
+The mean insertions of ``core_clk`` and ``axi_clk`` differ by 0.09 ns at ss, 0.04 ns at tt and 0.02 ns at ff,
+against the 0.3 ns allowed. Skew stays within 0.6 ns in every domain at every corner. ``aon_clk`` meets 3.5 ns at
+ss; ``core_clk``, ``axi_clk`` and ``rmii_ref`` miss it, and the miss stands in the pending list. Release 1.2 had
+4.86, 4.72, 3.46 and 2.34 ns at ss with skews up to 0.50 ns, and release 1.0 4.79, 4.59, 4.87 and 3.92 ns.
+
+Since release 2.0 the tree builder is given no skew bound (``-max_skew 0``), which it reads as no skew on purpose;
+with the bound of 0.4 ns that served release 1.1 it now puts skew on purpose into the tree and keeps a reserve for
+it, and ``core_clk`` came out at 5.36 ns with 0.71 ns of skew (run grade1). The skew is bounded after the tree by
+``repair_clock_tree`` as before. ``rmii_ref`` is 0.33 ns later than in release 1.2: its leaves on this placement are
+mostly small buffers of 7 to 10 registers, which puts two more levels into its trunk, and no option of the builder
+that we tried gave larger leaves and an earlier tree. ``rmii_ref`` came down in release 1.1 because its tree no
+longer copies the FIFO clock gates to its leaf clusters, and ``aon_clk`` because its shift balance moved to the
+``scan_clk`` branch. ``core_clk`` holds 3,105 more registers behind clock gates than in 1.0; with the gates copied
+to the leaf clusters as in 1.0 it came out at 5.95 ns (run r19), so the gates are left where placement puts them
+(run xb).
 
 The stock tree builder puts eleven to twelve stages between the corner and the registers behind clock gates: pin
 buffer, mux, a root buffer, five or six levels of a binary tree, a leaf, the clock gate, and one or two buffers
@@ -1510,6 +1517,14 @@ The other three survivors change nothing that a port can show, so they have no t
   bits are the same, and the delays stay well inside the 10 us that the interface allows (*AXI4-Lite behaviour*,
   *Reset of one domain alone*). Only a test that fixed a latency the interface leaves free could tell them apart.
 
+The unit benches run in CI, and one failure stands as a listed miss (``tests/cases/unit_misses.txt``). The
+registers bench writes all ones to ``IRQ_ENABLE`` and expects ``00ff7f7f`` back, the register of release 1.1. Since
+``IRQ_TEST`` (bit 31) is in the RTL, the register reads ``80ff7f7f``, as the interface requires (*Register map*).
+That bench is part of the locked testbench and can't be changed here, so the target checks that it fails with this
+one failure and no other; a pass or any other failure fails it. ``IRQ_TEST`` itself, its read-back, its reset and
+its effect on ``irq``, is tested by the top-level testbench's ``registers``, ``reset_core`` and ``reset_axi`` runs. Release 1.2 never ran the
+registers bench on the patched RTL, which is why the miss first showed in release 2.0.
+
 
 The 83.3 MHz speed grade
 ------------------------
@@ -1640,9 +1655,10 @@ closes every class: the worst setup slack at ss after the ECO round is +0.46 ns 
 enables keep +0.67, the read address +0.97, the write steering +1.14 and ``host_tx_ready`` +0.99 ns (run grade1,
 ``make path-classes``). The RTL, and with it every latency, is release 1.2's.
 
-We have no figure yet for the ``core_clk`` to ``axi_clk`` paths at 12 and 24 ns, for the crossing bounds, for
-clock-gate enables other than those of the SRAMs, or for the duty cycle of ``core_clk``, whose error comes straight
-off the half-cycle read. The first placement at 12 ns reports the worst paths by group.
+The plan gave no figure for the ``core_clk`` to ``axi_clk`` paths at 12 and 24 ns, for the crossing bounds or for
+clock-gate enables other than those of the SRAMs. Sign-off timing at 12 ns meets all of them at every corner (48 of
+48 slack items, trial15). The duty cycle of ``core_clk``, whose error comes straight off the half-cycle read, is
+taken as 50% by the constraints and is not checked.
 
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~
@@ -1749,7 +1765,13 @@ frozen, and cells and macros then fill 45.5% of the core, against 44.9% in relea
 Measured outcome
 ~~~~~~~~~~~~~~~~
 
-The figures measured at 12 ns, and the runs that gave them, are in the run records and in *Targets*.
+Both configurations pass every check of the sign-off trial trial15 on the one database but the record, which has no
+row for the new layout until the release run writes it. At 83.3 MHz the worst setup slack at ss is +0.66 ns, the
+workload reaches 3,335 Mb/s against 3,260, and the power on it at tt is 92.34 mW against 92.4 (an estimate, since
+the SRAMs' share rests on the specification's 5 mW a macro). The standard-cell area is 736,645 um2 against
+765,200, and the hold buffers take 0.83%. The costs of the grade, against release 1.2 at 75 MHz, are 7,875 um2 of
+standard cells (1.1%) and 3.6 mW at 83.3 MHz (0.44 mW at 75 MHz). Clock
+insertion at ss is listed as before (*Targets*, *Measured trees*), and ``rmii_ref`` joins the list at 3.79 ns.
 
 
 Release 1.2 ECO
@@ -1774,9 +1796,10 @@ masks, so the change is part of its RTL (``esw_registers``) and its testbench. `
 Targets
 -------
 
-The measured figures are those of the final layout of release 1.1, from the sign-off run trial12 and the project's
-reports on that layout; the release run that repeats them is named in ``runs/README.rst`` and in the README. The
-ECO layout of release 1.2 gives the same figures to the digits shown (*Release 1.2 ECO*).
+The measured figures are those of the final layout of release 2.0, from the sign-off trial trial15 of both
+configurations (``signoff/esw.toml`` at 75 MHz and ``signoff/esw83.toml`` at 83.3 MHz, on the one database) and the
+project's reports on that layout (run grade1). The release run that repeats them is named in ``runs/README.rst`` and
+in the README. Release 1.2's figures are in the README beside them.
 
 .. list-table::
    :header-rows: 1
@@ -1786,54 +1809,54 @@ ECO layout of release 1.2 gives the same figures to the digits shown (*Release 1
      - how it is measured
      - measured
    * - setup
-     - no violation, ss 1.60 V 100 C, 5% OCV, ``func`` and ``shift``
-     - sign-off timing
-     - met in both modes at ss, tt and ff; ``func`` +0.74 ns at ss
+     - no violation, ss 1.60 V 100 C, 5% OCV, ``func`` and ``shift``, at 12 and 13.333 ns
+     - sign-off timing of both configurations
+     - met in both modes at ss, tt and ff; ``func`` +0.66 ns at ss at 83.3 MHz and +1.95 ns at 75 MHz
    * - hold
      - no violation at ss, tt and ff, both modes
      - sign-off timing
-     - met in both modes at every corner; +0.056 ns at ff (``shift``)
+     - met in both modes at every corner; +0.071 ns at ff (``func``), +0.080 ns at ff (``shift``)
    * - hold buffers
      - under 8% of standard-cell area, by class (I/O, cross-domain, macro, scan)
      - our hold-buffer report
-     - 0.79% (scan 0.02, I/O 0.12, macro 0, cross-domain 0, within-domain 0.65)
+     - 0.83% (scan 0.03, I/O 0.10, macro 0, cross-domain 0, within-domain 0.70)
    * - clock skew
      - 0.6 ns in each domain, every corner
      - our clock report
-     - 0.50 ns at most (``core_clk`` at ss)
+     - 0.47 ns at most (``core_clk`` at ss)
    * - clock insertion
      - 3.5 ns at most, every corner
      - our clock report
-     - not met at ss by ``core_clk`` (4.86 ns) and ``axi_clk`` (4.72). Met by ``rmii_ref`` (3.46) and ``aon_clk``
-       (2.34) at ss, and by all four at tt (2.61 ns at most) and ff (1.71 ns) (*Measured trees*)
+     - not met at ss by ``core_clk`` (4.76 ns), ``axi_clk`` (4.53) and ``rmii_ref`` (3.79). Met by ``aon_clk``
+       (2.32) at ss, and by all four at tt (2.59 ns at most) and ff (1.71 ns) (*Measured trees*)
    * - ``core_clk`` against ``axi_clk`` insertion
      - within 0.3 ns, every corner
      - our clock report
-     - met: 0.01 ns at ss, 0.03 ns at tt, 0.04 ns at ff
+     - met: 0.09 ns at ss, 0.04 ns at tt, 0.02 ns at ff
    * - lookup latency
      - result enqueued within 8 core cycles of the second header word, without contention
      - RTL assertion and the lookup unit test
      - 5 cycles from request to result in the lookup unit bench, which holds it to 7; passes
    * - sustained ingress
-     - ``FIGURE ingress_mbps`` at least 3,000
+     - ``FIGURE ingress_mbps`` at least 3,000 at 75 MHz and 3,260 at 83.3 MHz
      - the workload run
-     - 3,066.3 (bench run on the RTL)
+     - 3,066.3 and 3,335 (bench runs on the RTL)
    * - static IR drop
      - 3% per rail, 5 mW per active SRAM
      - sign-off power grid
-     - 0.31% on VDD, 0.30% on VSS (5.6 mV)
+     - 0.32% at 83.3 MHz (5.8 mV), 0.31% at 75 MHz
    * - power on the workload, tt
-     - at least 10% below release 1.0's 136.7 mW
+     - at most 92.4 mW at 83.3 MHz; at 75 MHz, at least 10% below release 1.0's 136.7 mW
      - sign-off power and ``make power-report``
-     - 88.7 mW, 35.1% below
+     - 92.34 mW at 83.3 MHz; 89.17 mW at 75 MHz, 34.8% below (release 1.2: 88.73)
    * - standard-cell area, spares included
-     - no larger than release 1.0's 751,267 um2
+     - at most 765,200 um2
      - sign-off placement
-     - 728,770 um2
+     - 736,645 um2 (release 1.2: 728,770)
    * - utilization
      - 44% at the first floorplan, then fixed
      - floorplan check
      - 43.9% at the last floorplan check, passes
 
 The block is one flat level, so flat timing across a hierarchy does not apply to it. Timing figures that involve
-the SRAM macros rest on their typical view and are reported as estimates.
+the SRAM macros rest on their typical view and are reported as estimates, as is the power of the SRAMs.
