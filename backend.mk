@@ -59,7 +59,8 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/eco
 	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/eco.log flow/eco.tcl
 
 # HAND-OFF VIEWS
-# One session a corner; the typical one also writes the abstract, the netlist and the constraints of both modes.
+# One session a corner; the typical one also writes the abstract, the netlist, the shift constraints and the
+# functional constraints of each grade.
 $(BUILD)/handoff/$(DESIGN)_model.sdc: $(BUILD)/stamps/views
 	python3 scripts/view_sdc.py $(FUNC_SDC) $@
 

@@ -255,7 +255,8 @@ setup and hold pass in both modes at ss, tt and ff on the extracted layout.
      - closed: fixed
 
 The review of the speed grade had the requirements, the plan with its section on the grade, and the released
-figures of release 1.2. Its rows are open until the run named has passed at 12 ns.
+figures of release 1.2. Its rows were open until the run named had passed at 12 ns; the sign-off trial trial15 of
+release 2.0's layout passed them all.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +280,7 @@ figures of release 1.2. Its rows are open until the run named has passed at 12 n
        the port path to watch.
      - ``make port-report`` at ss, tt and ff in ``func`` and ``shift`` at both grades, and the port and clock checks
        of the sign-off at 12 ns (``signoff/esw83.toml``)
-     - open: fixed in the specification
+     - closed: fixed (trial15)
    * - G2
      - The power limit scaled all of release 1.1's 88.72 mW by 13.333 / 12, to 98.6 mW. About 55.5 mW (the 45 mW of
        the SRAMs, the ``rmii_ref`` clock pins, tree and gates, ``aon_clk`` and leakage) does not move with the core
@@ -288,14 +289,14 @@ figures of release 1.2. Its rows are open until the run named has passed at 12 n
      - Limit of 92.4 mW: the fixed part, and the ``core_clk`` and ``axi_clk`` share scaled by the clock.
      - goal ``power_mw`` in the grade's limits, and ``make power-report`` by class and domain on the power run of
        ``signoff/esw83.toml``
-     - open: fixed in the specification and the grade's limits
+     - closed: fixed (trial15)
    * - G3
      - The throughput target was derived from the 3,367 Mb/s offered at 12 ns, which counts the MACs' preamble and
        gap. The bench never counts them, and what it can count at 12 ns is 3,345.5 Mb/s.
      - minor
      - Target derived on the bench's own ceiling, the same fraction as 3,000 of 3,078.8 Mb/s at 75 MHz: 3,260 Mb/s.
      - goal ``bench_ingress_mbps`` in the grade's limits, on ``+test=workload`` at 12 ns
-     - open: fixed in the specification and the grade's limits
+     - closed: fixed (trial15)
    * - G4
      - The functional constraints bound the asynchronous crossings at the faster clock's period, written as 13.333
        and 26.666 ns. Reused at 83.3 MHz they would check these crossings 1.333 and 2.666 ns looser than their own
@@ -304,14 +305,14 @@ figures of release 1.2. Its rows are open until the run named has passed at 12 n
      - Every value of the functional constraints that follows a period is set by ``SPEED_GRADE``, 12.000 and
        24.000 ns at 83.3 MHz for the crossing bounds and the scan port bounds alike.
      - the functional constraints of both grades (``SPEED_GRADE`` = 75 and 83), and sign-off timing at 12 ns
-     - open: fixed in the constraints
+     - closed: fixed (trial15)
    * - G5
      - The interface gave the aging times for the reset value at 75 MHz only (104.9 to 139.8 s). At 12 ns the same
        value gives 94.4 to 125.8 s.
      - minor
      - Every time that the interface counts in ``core_clk`` or ``axi_clk`` cycles is given for both grades.
      - the aging phase of ``+test=forward`` at 12 ns (``+period_ns=12.0``)
-     - open: fixed in the interface
+     - closed: fixed (trial15)
    * - G6
      - The plan said that AXI keeps its margins. It loses 2.59 ns (inputs 9.59 to about 7.0 ns, ``irq`` 10.67 to
        about 8.1 ns), which is still ample. The plan also named the paths likely to fail without their deficits.
@@ -319,7 +320,7 @@ figures of release 1.2. Its rows are open until the run named has passed at 12 n
      - Wording fixed, and the deficits stated: worst setup -0.55 ns, SRAM clock-gate enables -0.76 ns, read address
        -0.40 ns, write steering -0.15 ns.
      - the first placement at 12 ns, with the worst paths by group (run record ``runs/grade1.rst``)
-     - open: fixed in the specification
+     - closed: fixed (trial15)
 
 The review found sound the half-cycle SRAM read at 12 ns (about 2.66 ns left at ss), RMII on its own clock,
 ``core_clk`` to ``axi_clk`` at 12 and 24 ns (one core period of setup and a hold relationship of 0 ns), hold checks

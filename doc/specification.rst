@@ -8,7 +8,7 @@ holds the configuration, the wake maps and the port counters.
 
 We build it in sky130 with the sky130_fd_sc_hd cells and nine sky130 SRAM macros. Releases 1.0 to 1.2 are a
 75 MHz part. Release 2.0 cuts new masks, and one layout is signed off at two speed grades, 75 MHz and 83.3 MHz of
-``core_clk`` (*The 83.3 MHz speed grade*). The plan counted about 38,000 standard cells; synthesis gives 45,334. It
+``core_clk`` (*The 83.3 MHz speed grade*). The plan counted about 38,000 standard cells; synthesis gives 44,029. It
 is one level, ``esw``, placed flat.
 
 The RTL is frozen at commit cb94ec5, after the first whole sign-off run. A later change of the RTL needs a reason
@@ -1856,7 +1856,7 @@ in the README. Release 1.2's figures are in the README beside them.
    * - utilization
      - 44% at the first floorplan, then fixed
      - floorplan check
-     - 43.9% at the last floorplan check, passes
+     - 43.8% at the floorplan check of CI on commit 315ce61, passes
 
 The block is one flat level, so flat timing across a hierarchy does not apply to it. Timing figures that involve
 the SRAM macros rest on their typical view and are reported as estimates, as is the power of the SRAMs.

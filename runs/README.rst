@@ -255,7 +255,7 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - final, clock gates in the RTL, hold repair on missed ends only
      - +0.455
      - 0
-     - +0.081
+     - +0.088
      - 
      - 0
      - 744,579
@@ -332,3 +332,30 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 728,770
      - signoff8.rst
+   * - grade1 (r1)
+     - ECO round and GDS at 83.3 MHz, first run of release 2.0; clock report fails on core_clk skew (0.714 ns)
+     - +0.657
+     - 0
+     - +0.081
+     - 
+     - 0
+     - 
+     - grade1.rst
+   * - r2
+     - ECO round and GDS at 83.3 MHz with the tree built without skew on purpose
+     - +0.455
+     - 0
+     - +0.088
+     - 
+     - 0
+     - 
+     - grade1.rst
+   * - trial15
+     - sign-off of r2 at both grades: every check passes but record (no row for the new layout)
+     - +0.662 (12 ns), +1.955 (13.333 ns)
+     - 0
+     - +0.071
+     - 
+     - 0
+     - 736,645
+     - grade1.rst
