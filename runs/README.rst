@@ -359,3 +359,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 736,645
      - grade1.rst
+   * - signoff9
+     - release run of 2.0 from a clean checkout of 8029148: both grades SIGNOFF PASS (recorded) and --release SIGNOFF PASS; make handoff passes at both grades; own clock report fails on insertion at ss (core_clk, axi_clk, rmii_ref)
+     - +0.662 (12 ns), +1.955 (13.333 ns)
+     - 0
+     - +0.071
+     - 
+     - 0
+     - 736,645
+     - signoff9.rst

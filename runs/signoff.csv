@@ -1,18 +1,18 @@
 name,figure,value
 esw,bench_ingress_mbps,3066.3
-esw,cell_area_um2,728770
+esw,cell_area_um2,736645
 esw,core_area_um2,6.69736e+06
 esw,die_area_um2,6.80954e+06
-esw,excepted_endpoints,3768
+esw,excepted_endpoints,3766
 esw,exceptions,26
-esw,hold_slack_ns,0.056043
+esw,hold_slack_ns,0.071036
 esw,max_delays_ns,49.999
 esw,period_ns,13.333
-esw,power_mw,88.7241
-esw,setup_slack_ns,0.742901
-esw,synth_cells,43519
-esw,timed_endpoints,84950
-esw,wire_length_um,3.92614e+06
+esw,power_mw,89.1675
+esw,setup_slack_ns,1.95453
+esw,synth_cells,44029
+esw,timed_endpoints,84956
+esw,wire_length_um,4.02345e+06
 esw-eco,bench_ingress_mbps,3066.3
 esw-eco,cell_area_um2,728770
 esw-eco,core_area_um2,6.69736e+06
@@ -27,3 +27,17 @@ esw-eco,setup_slack_ns,0.742901
 esw-eco,synth_cells,43781
 esw-eco,timed_endpoints,84954
 esw-eco,wire_length_um,3.93069e+06
+esw83,bench_ingress_mbps,3335
+esw83,cell_area_um2,736645
+esw83,core_area_um2,6.69736e+06
+esw83,die_area_um2,6.80954e+06
+esw83,excepted_endpoints,3766
+esw83,exceptions,26
+esw83,hold_slack_ns,0.071036
+esw83,max_delays_ns,46
+esw83,period_ns,12
+esw83,power_mw,92.3369
+esw83,setup_slack_ns,0.661534
+esw83,synth_cells,44029
+esw83,timed_endpoints,84956
+esw83,wire_length_um,4.02345e+06

@@ -24,7 +24,7 @@ target is met at both grades.
 
 | release | commit | release run | verdict |
 |---|---|---|---|
-| 2.0 | the release commit (tag v2.0), named in the run record | signoff9 ([runs/signoff9.rst](runs/signoff9.rst)) | written there once the release run has ended |
+| 2.0 | 8029148 (tag v2.0) | signoff9 ([runs/signoff9.rst](runs/signoff9.rst)) | `signoff/esw.toml` and `signoff/esw83.toml` on the one database: SIGNOFF PASS (29 checks each, recorded), `--release` SIGNOFF PASS (30 each); `make handoff` passes at ss, tt and ff at both grades; insertion at ss and the registers unit bench listed |
 | 1.2 | efdca52 (tag v1.2) | signoff8 ([runs/signoff8.rst](runs/signoff8.rst)) | `signoff/esw.toml` and `signoff/esw_eco.toml`: SIGNOFF PASS (recorded), `--release` SIGNOFF PASS (30 and 31 checks); `make eco-handoff` passes at ss, tt and ff; insertion at ss listed |
 | 1.1 | cd2fffd (tag v1.1) | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)) | SIGNOFF PASS (29 checks, recorded), `--release` SIGNOFF PASS (30); `make handoff` passes; insertion at ss listed |
 | 1.0 | 39aa9d3 (tag v1.0) | signoff6 ([runs/signoff6.rst](runs/signoff6.rst)) | SIGNOFF PASS, `--release` SIGNOFF PASS; insertion at ss listed |
@@ -33,12 +33,13 @@ target is met at both grades.
 
 Figures for 2.0 come from the sign-off trial trial15 of both configurations on the one final database and the
 project's reports on it (run record [runs/grade1.rst](runs/grade1.rst)); the flow of commit f2a5878 made that
-layout, and later commits leave it unchanged. The release run named in the status table repeats them. Figures for
+layout, and later commits leave it unchanged. The release run signoff9 on commit 8029148 built the same layout (its
+final DEF byte for byte) and repeated them. Figures for
 1.2 are those of its release (trial14 and signoff8, ECO layout of a232494).
 
 | target (specification) | limit | 1.2 at 75 MHz | 2.0 at 75 MHz (`signoff/esw.toml`) | 2.0 at 83.3 MHz (`signoff/esw83.toml`) | status 2.0 |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | all checks pass but record (trial15); release run in the status table | all checks pass but record (trial15); release run in the status table | see status |
+| sign-off | SIGNOFF PASS | PASS | SIGNOFF PASS, 29 checks, recorded; `--release` PASS (signoff9) | SIGNOFF PASS, 29 checks, recorded; `--release` PASS (signoff9) | met |
 | setup, ss 1.60 V 100 C with 5% OCV, both modes | no violation | +0.743 ns | +1.955 ns (48 of 48 slack items) | +0.662 ns (48 of 48) | met |
 | hold at ss, tt and ff, both modes | no violation | +0.056 ns (shift, ff) | +0.071 ns (func, ff); shift +0.080 ns at ff | the same layout | met |
 | hold buffers by class (I/O, cross-domain, macro, scan) | under 8% of standard-cell area | 0.79% | 0.83% (scan 0.03, I/O 0.10, macro 0, cross-domain 0, within-domain 0.70) | the same layout | met |
@@ -60,7 +61,7 @@ layout, and later commits leave it unchanged. The release run named in the statu
 | scan shift, reset X | every chain, no unknown control output | pass | 16 chains pass; reset X passes | the same netlist | met |
 | spare-cell grid | 129 groups, all free | 8 cells of 4 groups used by the ECO | 129 groups, all free | the same layout | met |
 | unit benches | pass | pass on 1.1's RTL | all pass but the registers bench, which fails on `IRQ_TEST` (listed) | the same RTL | listed miss |
-| hand-off models against flat timing | no model slack above flat by over 20 ps, every corner, both grades | at most 5 ps above flat | release run in the status table | release run in the status table | see status |
+| hand-off models against flat timing | no model slack above flat by over 20 ps, every corner, both grades | at most 5 ps above flat | at most 4 ps above flat at ss, tt and ff; pessimism up to 0.12 ns (`s_axi_wdata[27]` hold, ss) (signoff9) | the same | met |
 
 ## Release 2.0
 
