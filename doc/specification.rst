@@ -1517,13 +1517,9 @@ The other three survivors change nothing that a port can show, so they have no t
   bits are the same, and the delays stay well inside the 10 us that the interface allows (*AXI4-Lite behaviour*,
   *Reset of one domain alone*). Only a test that fixed a latency the interface leaves free could tell them apart.
 
-The unit benches run in CI, and one failure stands as a listed miss (``tests/cases/unit_misses.txt``). The
-registers bench writes all ones to ``IRQ_ENABLE`` and expects ``00ff7f7f`` back, the register of release 1.1. Since
-``IRQ_TEST`` (bit 31) is in the RTL, the register reads ``80ff7f7f``, as the interface requires (*Register map*).
-That bench is part of the locked testbench and can't be changed here, so the target checks that it fails with this
-one failure and no other; a pass or any other failure fails it. ``IRQ_TEST`` itself, its read-back, its reset and
-its effect on ``irq``, is tested by the top-level testbench's ``registers``, ``reset_core`` and ``reset_axi`` runs. Release 1.2 never ran the
-registers bench on the patched RTL, which is why the miss first showed in release 2.0.
+The unit benches run in CI, and every one must pass. The registers bench checks ``IRQ_TEST`` as the interface gives
+it (*Register map*): its read-back, ``irq`` held high whatever ``IRQ_STATUS`` holds, its release by a write of 0, and
+its clear by an axi reset and by nothing else.
 
 
 The 83.3 MHz speed grade

@@ -123,7 +123,7 @@ Verilator, KLayout and the sky130A PDK under `$PDK_ROOT`. `build/` holds every r
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: unit benches (the registers bench held to its listed miss), the SRAM clock gate, priority and clock-stop benches with their broken copies, the reset X check, the sign-off function checks of both grades (lock, design, bench; coverage and mutants once), the flow through placement at 83.3 MHz with its floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz |
+| `make test` | what CI runs: unit benches, the SRAM clock gate, priority and clock-stop benches with their broken copies, the reset X check, the sign-off function checks of both grades (lock, design, bench; coverage and mutants once), the flow through placement at 83.3 MHz with its floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz |
 | `make place` | synthesis, floorplan with scan swap, chain stitching and placement (about a minute) |
 | `make final gds` | clock trees, routing, the flow's ECO round and the GDS (about 5 minutes) |
 | `make signoff` | the layout and its GDS, the whole sign-off of both grades side by side, recorded in runs/signoff.csv, then the project's clock, hold-buffer, reset X and scan checks (about an hour) |
@@ -132,6 +132,9 @@ Verilator, KLayout and the sky130A PDK under `$PDK_ROOT`. `build/` holds every r
 | `make path-classes` | the worst setup slack at ss of the path classes that the grade moves (`CLASS_STAGE`, `SPEED_GRADE`) |
 | `make risk-report port-report pin-table spare-table` | the known-risk analyses, the margins at the ports at both grades, the pin table and the spare groups of the integration notes |
 | `make power-report` | the sign-off's power run broken down by class, domain and SRAM (`SIGNOFF_CONFIG` names the grade) |
+
+Every unit bench must pass. The registers bench checks `IRQ_TEST` as the interface gives it: its read-back, `irq`
+held high whatever `IRQ_STATUS` holds, its release by a write of 0, and its clear by an axi reset and by nothing else.
 
 Each release rebuilds from its tag in a clean checkout into an empty build folder:
 
