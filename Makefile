@@ -76,11 +76,16 @@ $(BUILD)/stamps/place: $(BUILD)/stitch/$(DESIGN).odb FORCE
 $(BUILD)/stamps/ci: $(BUILD)/stitch/$(DESIGN).odb FORCE
 	@scripts/content_hash.sh $@ $(CI_INPUTS)
 
+# FLOW CONSTRAINTS
+# The layout stages time opposite clock edges at a 50% duty cycle (see the functional constraints); sign-off, the
+# checks and the hand-off read the constraints whole.
+FLOW_ENV := FLOW_DUTY_CYCLE=nominal
+
 # SYNTHESIS
 synth: $(BUILD)/synth/$(DESIGN).v
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 	mkdir -p $(BUILD)/logs $(BUILD)/synth
-	SYNTH_TOP=$(DESIGN) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	$(FLOW_ENV) SYNTH_TOP=$(DESIGN) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_LIBERTY="$(SLOW_LIB) $(MACRO_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_DONT_USE="$(DONT_USE)" \
 	$(SYNTHESIZE) $@.tmp > $(BUILD)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/logs/synth.log; exit 1; }
 	mv $@.tmp $@
@@ -92,17 +97,17 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/stamps/synth
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/stamps/floorplan
 	mkdir -p $(BUILD)/logs
-	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) -log $(BUILD)/logs/floorplan.log flow/floorplan.tcl
 
 stitch: $(BUILD)/stitch/$(DESIGN).odb
 $(BUILD)/stitch/$(DESIGN).odb: $(BUILD)/stamps/stitch
 	mkdir -p $(BUILD)/logs
-	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/stitch.log flow/stitch.tcl
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) -log $(BUILD)/logs/stitch.log flow/stitch.tcl
 
 place: $(BUILD)/place/$(DESIGN).odb
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/stamps/place
 	mkdir -p $(BUILD)/logs
-	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/place.log flow/place.tcl
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) -log $(BUILD)/logs/place.log flow/place.tcl
 
 # CI
 # The flow through global placement and scan stitching, then the checks of constraints, macros, supplies, floorplan

@@ -50,13 +50,13 @@ $(BUILD)/stamps/picture: $(BUILD)/final/$(DESIGN).odb FORCE
 # LAYOUT STAGES
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/stamps/cts
 	mkdir -p $(BUILD)/logs
-	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/cts.log flow/clock_tree.tcl
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) -log $(BUILD)/logs/cts.log flow/clock_tree.tcl
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/stamps/route
-	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) -log $(BUILD)/logs/route.log flow/route.tcl
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/eco
-	$(PLACE_AND_ROUTE) -log $(BUILD)/logs/eco.log flow/eco.tcl
+	$(FLOW_ENV) $(PLACE_AND_ROUTE) -log $(BUILD)/logs/eco.log flow/eco.tcl
 
 # HAND-OFF VIEWS
 # One session a corner; the typical one also writes the abstract, the netlist, the shift constraints and the

@@ -119,6 +119,24 @@ path-classes:
 	    || { grep -v '^\[' $(CLASS_REPORT:.txt=.log) | tail -20; echo "path-classes: failed"; exit 1; }
 	cat $(CLASS_REPORT)
 
+# OPPOSITE-EDGE PATHS
+# Every end timed from one edge of a clock to the other, for each clock and direction, with the worst setup slack at
+# ss of each group of ends and the uncertainty that the constraints give it. Stage and grade as for the path classes.
+DUTY_STAGE ?= final
+DUTY_REPORT = $(CHECK_DIR)/duty_paths_$(DUTY_STAGE)_$(SPEED_GRADE).txt
+.PHONY: duty-paths
+duty-paths:
+	$(call need,PLACE_AND_ROUTE)
+	test -f $(BUILD)/$(DUTY_STAGE)/$(DESIGN).odb || { echo "duty-paths: no $(BUILD)/$(DUTY_STAGE)/$(DESIGN).odb"; exit 1; }
+	mkdir -p $(CHECK_DIR)
+	rm -f $(DUTY_REPORT)
+	DUTY_DB=$(BUILD)/$(DUTY_STAGE)/$(DESIGN).odb DUTY_TREE=$(if $(filter cts route final,$(DUTY_STAGE)),built,ideal) \
+	DUTY_SPEF=$(if $(filter final,$(DUTY_STAGE)),$(BUILD)/final/spef/$(DESIGN)_slow.spef) DUTY_REPORT=$(DUTY_REPORT) \
+	    $(PLACE_AND_ROUTE) scripts/duty_paths.tcl > $(DUTY_REPORT:.txt=.log) 2>&1 \
+	    || { grep -v '^\[' $(DUTY_REPORT:.txt=.log) | tail -20; echo "duty-paths: failed"; exit 1; }
+	test -s $(DUTY_REPORT) || { echo "duty-paths: no report written"; exit 1; }
+	cat $(DUTY_REPORT)
+
 # FLOORPLAN
 floorplan-check: $(BUILD)/place/$(DESIGN).odb
 	$(call need,TECH_LEF)

@@ -38,6 +38,46 @@ create_clock -name aon_clk -period 1000.0 [get_ports aon_clk]
 set_clock_uncertainty -setup 30.0 [get_clocks aon_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks aon_clk]
 
+# DUTY CYCLE
+# The clock unit holds core_clk between 45% and 55% duty cycle at the pin, so a falling edge can come 5% of the
+# period early or late. Paths between opposite edges (the half-cycle SRAM read, the lockup latches) take that on
+# top of the uncertainty. An edge pair's uncertainty replaces the clock's own, so it is given in full. Hold takes
+# the distortion too, because the error shortens the phase that an opposite-edge hold check spans, and that phase
+# leaves several nanoseconds.
+# The layout flow, from synthesis to the ECO round, runs with FLOW_DUTY_CYCLE=nominal and times these paths at
+# 50%. None of them comes near failing (the half-cycle read keeps +1.9 ns at 12 ns with the distortion), while any
+# change of the flow's constraints redraws the netlist, the placement and the trees: with the distortion in the
+# flow, core_clk came out 0.05 to 1.25 ns later than on release 2.0's layout and over its skew limit once (runs
+# r21d and r21e). Sign-off, the checks and the hand-off time the distortion.
+if {![info exists ::env(FLOW_DUTY_CYCLE)] || $::env(FLOW_DUTY_CYCLE) ne "nominal"} {
+    set core_duty_distortion [expr {0.05 * $core_period}]
+    set core_opposite_setup [expr {$core_setup_uncertainty + $core_duty_distortion}]
+    set core_opposite_hold [expr {0.050 + $core_duty_distortion}]
+    set core_clock [get_clocks core_clk]
+    set_clock_uncertainty -setup $core_opposite_setup -rise_from $core_clock -fall_to $core_clock
+    set_clock_uncertainty -setup $core_opposite_setup -fall_from $core_clock -rise_to $core_clock
+    set_clock_uncertainty -hold $core_opposite_hold -rise_from $core_clock -fall_to $core_clock
+    set_clock_uncertainty -hold $core_opposite_hold -fall_from $core_clock -rise_to $core_clock
+
+    # Two lockup latches open on the falling edge of core_clk and feed axi_clk registers, so that edge pair takes
+    # the distortion of core_clk on top of the uncertainty of axi_clk.
+    set core_axi_opposite_setup [expr {$axi_setup_uncertainty + $core_duty_distortion}]
+    set_clock_uncertainty -setup $core_axi_opposite_setup -fall_from $core_clock -rise_to [get_clocks axi_clk]
+    set_clock_uncertainty -hold $core_opposite_hold -fall_from $core_clock -rise_to [get_clocks axi_clk]
+
+    # rmii_ref comes from the board oscillator, which promises only the 35% to 65% duty cycle of the RMII
+    # reference, so a falling edge can come 15% of the period early or late. Only the lockup latches of the scan
+    # chains open on it.
+    set rmii_duty_distortion [expr {0.15 * 20.0}]
+    set rmii_opposite_setup [expr {0.600 + $rmii_duty_distortion}]
+    set rmii_opposite_hold [expr {0.050 + $rmii_duty_distortion}]
+    set rmii_clock [get_clocks rmii_ref]
+    set_clock_uncertainty -setup $rmii_opposite_setup -rise_from $rmii_clock -fall_to $rmii_clock
+    set_clock_uncertainty -setup $rmii_opposite_setup -fall_from $rmii_clock -rise_to $rmii_clock
+    set_clock_uncertainty -hold $rmii_opposite_hold -rise_from $rmii_clock -fall_to $rmii_clock
+    set_clock_uncertainty -hold $rmii_opposite_hold -fall_from $rmii_clock -rise_to $rmii_clock
+}
+
 # MODE
 # Functional mode: every esw_clock_mux passes its domain clock on A0 and the reset synchronizers are in the path.
 set_case_analysis 0 [get_ports test_mode]

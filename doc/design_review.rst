@@ -327,4 +327,5 @@ The review found sound the half-cycle SRAM read at 12 ns (about 2.66 ns left at 
 that do not depend on the period, one layout for both grades with no multicycle path, the lookup latency with a
 cycle added, the buffer and lookup bandwidth, IR drop and scan shift. It did not check the slacks of the
 ``core_clk`` to ``axi_clk`` paths and of the crossing bounds, clock-gate enables other than those of the SRAMs, the
-duty cycle of ``core_clk``, or the timing, area and power of new RTL.
+duty cycle of ``core_clk``, or the timing, area and power of new RTL. The duty cycle has been timed since release
+2.1 (run record ``runs/duty1.rst``).

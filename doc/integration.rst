@@ -242,9 +242,13 @@ Clocks
 - ``core_clk`` runs at 83.3 MHz (12.000 ns) or 75 MHz (13.333 ns) by grade, and ``axi_clk`` at half of it. They
   must reach the block's pins with their rising edges aligned, because paths between them are timed as
   single-cycle paths. Any misalignment at the pins adds to the block's own insertion difference.
-- The half-cycle read of the SRAM macros uses the low phase of ``core_clk``. Its margin assumes a 50% duty cycle.
+- The clock unit must deliver ``core_clk`` to the block's pin with a duty cycle of 45% to 55% at both grades. The
+  half-cycle read of the SRAM macros uses its low phase, and the constraints time every path between its opposite
+  edges with 5% of the period added to the uncertainty (0.60 ns at 83.3 MHz, 0.67 ns at 75 MHz). The falling edge
+  of ``axi_clk`` times nothing.
 - ``rmii_ref`` is the board oscillator shared with the PHYs. RMII is timed against the clock at the block's pin,
-  so the top must bring ``rmii_ref`` to the pin with the edge that the PHYs see.
+  so the top must bring ``rmii_ref`` to the pin with the edge that the PHYs see. Its duty cycle may use the whole
+  35% to 65% of the RMII reference, since only the scan chains' lockup latches open on its falling edge.
 - ``aon_clk`` must run whenever the block is powered. The 8 ms acknowledge and 16 ms request windows are exact
   counts of it (8,000 and 16,000 cycles), so they are the same at both grades, and it must be within 1% of 1 MHz
   for the TC10 timers. The wake filter thresholds hold for 0.68 to 2.3 MHz.
@@ -289,6 +293,26 @@ four. At ss ``core_clk`` (4.76 ns), ``axi_clk`` (4.53 ns) and ``rmii_ref`` (3.79
 ``make clock-report`` fails on these three. They are listed misses of the release, with their figures and causes in
 the pending list. ``rmii_ref`` is new on the list: it is 0.33 ns later than release 1.2's 3.46 ns. The
 specification's clocking section gives the stage-by-stage budget and the trees that were tried.
+
+The distortion of ``core_clk`` that the block tolerates is the setup slack at ss of its worst path between opposite
+edges, timed at a 50% duty cycle. On release 2.0's layout (``make duty-paths``) that path is the half-cycle read of
+buffer bank 2 (``dout1[18]`` of the low macro into its read register) at both grades:
+
+.. list-table:: Duty-cycle distortion of ``core_clk`` at the block's pin
+   :header-rows: 1
+
+   * - grade
+     - required of the clock unit
+     - tolerated at ss
+   * - 83.3 MHz (12.000 ns)
+     - 45% to 55% (0.60 ns)
+     - 2.53 ns, about 29% to 71%
+   * - 75 MHz (13.333 ns)
+     - 45% to 55% (0.67 ns)
+     - 3.15 ns, about 26% to 74%
+
+Hold does not narrow this, because an opposite-edge hold check spans half a period. Before the distortion it keeps
+6.30 ns at ss and 6.05 ns at ff at 83.3 MHz, and 6.97 and 6.72 ns at 75 MHz.
 
 In ``shift`` the four trees run from ``scan_clk``. Its mean insertion into each domain at ss is 4.75 ns
 (``core_clk``), 4.66 (``axi_clk``), 4.59 (``rmii_ref``) and 4.48 (``aon_clk``), within 0.27 ns of each other, and

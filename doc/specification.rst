@@ -874,15 +874,24 @@ so every macro figure below is an estimate (R14).
    * - setup uncertainty
      - -0.40
      - -0.36
+   * - duty-cycle distortion, 45% to 55% at the pin (5% of the period)
+     - -0.67
+     - -0.60
    * - skew between the macro clock pin and the register
      - -0.10
      - -0.10
    * - slack
-     - 5.19
-     - 4.56
+     - 4.52
+     - 3.96
 
 The read fails only if the real macro at ss is about ten times slower after the falling edge than its typical view,
-so we accept the estimate. Any duty-cycle error of ``core_clk`` comes straight off the half period. The plan put the
+so we accept the estimate. The clock unit must hold ``core_clk`` between 45% and 55% duty cycle at the block's pin,
+and the constraints give every pair of opposite edges of ``core_clk`` 5% of the period on top of the setup and hold
+uncertainty, so each path from one edge to the other is timed against the shortest phase. The read is the main such
+path, and the scan chains' lockup latches are the others. On release 2.0's layout, which release 2.1 keeps, the
+read keeps +1.93 ns at 83.3 MHz and +2.49 ns at 75 MHz at ss with it (``make duty-paths``). The layout flow times
+these paths at 50%, since the distortion gains it nothing and any change of its constraints redraws the layout
+(run record ``runs/duty1.rst``). The plan put the
 write steering path (arbiter, bank select, steering, macro setup of 0.11 ns derated) at about 9 of the 12.8 ns at ss
 (11.5 ns at 83.3 MHz). On the layout of release 1.2 it keeps +1.14 ns at 75 MHz, which is not enough at 12 ns.
 Hold at the macro inputs has no fast view at all, and the typical view gives -0.06 ns. We report macro hold at ff
@@ -1653,8 +1662,8 @@ enables keep +0.67, the read address +0.97, the write steering +1.14 and ``host_
 
 The plan gave no figure for the ``core_clk`` to ``axi_clk`` paths at 12 and 24 ns, for the crossing bounds or for
 clock-gate enables other than those of the SRAMs. Sign-off timing at 12 ns meets all of them at every corner (48 of
-48 slack items, trial15). The duty cycle of ``core_clk``, whose error comes straight off the half-cycle read, is
-taken as 50% by the constraints and is not checked.
+48 slack items, trial15). The duty cycle of ``core_clk`` was taken as 50% by the constraints of release 2.0, and
+is now timed as *SRAM read and write margins* describes.
 
 Targets of the grade
 ~~~~~~~~~~~~~~~~~~~~

@@ -396,15 +396,21 @@ set file [open $func_sdc]
 set sdc {}
 set periods {}
 set uncertainties {}
+set edge_pairs {}
+set named {\[get_clocks \{?(\w+)\}?\]}
+set pair "^set_clock_uncertainty -(rise|fall)_from $named -(rise|fall)_to $named +(-setup|-hold) (\\S+)\$"
 foreach line [split [read $file] "\n"] {
     if {[regexp {^create_clock -name (\S+) -period (\S+)(?: -waveform \{([^\}]*)\})? } $line -> clock period waveform]} {
         lappend sdc $line
         dict set periods $clock [list $period $waveform]
     } elseif {[string match "set_clock_uncertainty *" $line]} {
-        if {![regexp {^set_clock_uncertainty (-setup|-hold) (\S+) \{?(\w+)\}?$} $line -> check value clock]} {
+        if {[regexp {^set_clock_uncertainty (-setup|-hold) (\S+) \{?(\w+)\}?$} $line -> check value clock]} {
+            lappend uncertainties $check $value $clock
+        } elseif {[regexp $pair $line -> from_edge from to_edge to check value]} {
+            lappend edge_pairs $from_edge $from $to_edge $to $check $value
+        } else {
             error "$func_sdc: can't read '$line'"
         }
-        lappend uncertainties $check $value $clock
     }
 }
 close $file
@@ -453,6 +459,12 @@ foreach clock $clocks {
 # at every check, the model's included.
 foreach {check value clock} $uncertainties {
     lappend sdc "set_clock_uncertainty $check $value \[get_clocks {$clock ${clock}_top}\]"
+}
+
+# An edge pair's uncertainty (a clock's duty cycle) replaces the clock's own between those edges, on both copies.
+foreach {from_edge from to_edge to check value} $edge_pairs {
+    lappend sdc "set_clock_uncertainty -${from_edge}_from \[get_clocks {$from ${from}_top}\]\
+                 -${to_edge}_to \[get_clocks {$to ${to}_top}\] $check $value"
 }
 lappend sdc "set_propagated_clock \[all_clocks\]"
 
