@@ -1096,9 +1096,12 @@ ss; ``core_clk``, ``axi_clk`` and ``rmii_ref`` miss it, and the miss stands in t
 Since release 2.0 the tree builder is given no skew bound (``-max_skew 0``), which it reads as no skew on purpose;
 with the bound of 0.4 ns that served release 1.1 it now puts skew on purpose into the tree and keeps a reserve for
 it, and ``core_clk`` came out at 5.36 ns with 0.71 ns of skew (run grade1). The skew is bounded after the tree by
-``repair_clock_tree`` as before. ``rmii_ref`` is 0.33 ns later than in release 1.2: its leaves on this placement are
-mostly small buffers of 7 to 10 registers, which puts two more levels into its trunk, and no option of the builder
-that we tried gave larger leaves and an earlier tree. ``rmii_ref`` came down in release 1.1 because its tree no
+``repair_clock_tree`` as before. ``rmii_ref`` is 0.33 ns later than in release 1.2. Its latest sinks are the
+transmit halves of the MACs, which sit between the centre macro column and the buffer stack beside the egress,
+2.2 mm from the pin, and not along the west edge with the receive halves. For release 2.1 we built the ``rmii_ref``
+tree in its own call of the builder, with trees of our own and on placements that hold the MACs near their pins,
+and none beat release 2.0's tree (run record ``runs/tree21.rst``). Bringing it within 3.5 ns needs the transmit
+FIFOs and the egress west of the centre column. ``rmii_ref`` came down in release 1.1 because its tree no
 longer copies the FIFO clock gates to its leaf clusters, and ``aon_clk`` because its shift balance moved to the
 ``scan_clk`` branch. ``core_clk`` holds 3,105 more registers behind clock gates than in 1.0; with the gates copied
 to the leaf clusters as in 1.0 it came out at 5.95 ns (run r19), so the gates are left where placement puts them
@@ -1792,8 +1795,8 @@ mcon, met1, via, met2, via2 and met3 masks changed. The spare flop stayed off th
 the 44 stuck-at faults of the ECO's 22 new pins. The new paths kept at least 17 ns of setup slack at ss and 0.31 ns
 of hold slack at ff, and every figure of *Targets* was the same on the ECO layout as on 1.1's to the digits shown.
 
-The ECO's script, its RTL and bench patches, their make targets and its sign-off configuration are kept at tag
-v1.2, from which release 1.2 rebuilds, as releases 1.0 and 1.1 rebuild from v1.0 and v1.1. Release 2.0 cuts new
+The ECO's script, its RTL and bench patches, their make targets and its sign-off configuration are kept at commit
+efdca52, from which release 1.2 rebuilds, as releases 1.0 and 1.1 rebuild from 39aa9d3 and cd2fffd. Release 2.0 cuts new
 masks, so the change is part of its RTL (``esw_registers``) and its testbench. ``IRQ_TEST`` is an ordinary
 ``axi_clk`` register on the scan chains, and every spare group is free again.
 

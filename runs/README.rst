@@ -368,3 +368,39 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 736,645
      - signoff9.rst
+   * - tree21 (t0 to U7c, p1 to p3)
+     - rmii_ref tree step on release 2.0's placement: the builder alone for rmii_ref, our own trees and three held placements; none beats release 2.0's tree after routing, p2 and p3 overflow in global routing
+     - 
+     - 
+     - 
+     - 7,089 nets over 2,139 tracks (p2)
+     - 
+     - 
+     - tree21.rst
+   * - r21d
+     - ECO round with the duty-cycle distortion in the flow from synthesis on: core_clk 6.003 ns at ss
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - duty1.rst
+   * - r21e
+     - ECO round with the distortion from placement on: core_clk 4.811 ns, skew 0.621 ns at ss
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - duty1.rst
+   * - r21c
+     - ECO round with the flow at a 50% duty cycle: release 2.0's final DEF byte for byte
+     - +0.662 (12 ns), +1.955 (13.333 ns)
+     - 0
+     - +0.071
+     - 
+     - 0
+     - 736,645
+     - duty1.rst
