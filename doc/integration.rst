@@ -2,9 +2,10 @@ Ethernet switch block: integration notes
 ========================================
 
 ``esw`` is the zonal gateway's eight-port Ethernet switch with TC10 sleep and wake control: seven RMII MACs, a
-32-bit host port, an AXI4-Lite slave and the PHY sideband, in sky130, one flat level with nine SRAM macros. Release
-2.0 is an 83.3 MHz part that is also sold at 75 MHz. One layout, built and repaired at 83.3 MHz (``core_clk`` at
+32-bit host port, an AXI4-Lite slave and the PHY sideband, in sky130, one flat level with nine SRAM macros. It is
+an 83.3 MHz part that is also sold at 75 MHz. One layout, built and repaired at 83.3 MHz (``core_clk`` at
 12.000 ns), is signed off at both speed grades, and the hand-off set carries the functional constraints of each.
+Release 2.1 keeps release 2.0's layout byte for byte and adds the clock unit's duty cycle to the constraints.
 These notes are for the top-level owner. The ports and registers are specified in the interface notes (*Ethernet
 switch block: interface*), and the plan with its floorplan, clocking and grades in the specification (*The 83.3 MHz
 speed grade*).

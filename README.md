@@ -5,8 +5,9 @@ valid/ready host port share a store-and-forward buffer of six 512x32 SRAMs; one 
 descriptors for sixteen queues, two more hold a 256-entry learning address table. A sleep and wake unit on the 1 MHz
 always-on clock runs the TC10 sleep handshake with each PHY and forwards wake events through per-source maps. An
 AXI4-Lite slave holds configuration, wake maps and 32 port counters. The block is built flat in sky130 (sky130_fd_sc_hd,
-sky130 SRAM macros), with full scan in 16 chains. Release 2.0 is an 83.3 MHz part (`core_clk` 12.000 ns) that is
-also sold at 75 MHz (13.333 ns): one layout, signed off at both speed grades.
+sky130 SRAM macros), with full scan in 16 chains. It is an 83.3 MHz part (`core_clk` 12.000 ns) that is also sold at
+75 MHz (13.333 ns): one layout, signed off at both speed grades. Release 2.1 keeps release 2.0's layout and RTL, and
+times the duty cycle of the clocks.
 
 ![Routed layout](doc/images/esw_layout.png)
 
@@ -18,50 +19,111 @@ in [runs/](runs/README.rst).
 ## Status
 
 The block is **not signed off**. Clock insertion at ss misses the specification's 3.5 ns in `core_clk` (4.76 ns),
-`axi_clk` (4.53 ns) and `rmii_ref` (3.79 ns), and the locked registers unit bench fails on the `IRQ_TEST` bit that
-the interface requires. Both stand in [signoff/pending](signoff/pending) with their figures and causes. Every other
-target is met at both grades.
+`axi_clk` (4.53 ns) and `rmii_ref` (3.79 ns), and stands in [signoff/pending](signoff/pending) with its figures and
+causes. `rmii_ref` is set by its transmit registers, which sit 2.2 mm from the clock pin east of the centre macro
+column; no tree design tried for release 2.1 beat release 2.0's tree (run tree21), so the tree, the layout and the
+receive pins' hold buffers are release 2.0's. Every other target is met at both grades.
 
 | release | commit | release run | verdict |
 |---|---|---|---|
-| 2.0 | 8029148 (tag v2.0) | signoff9 ([runs/signoff9.rst](runs/signoff9.rst)) | `signoff/esw.toml` and `signoff/esw83.toml` on the one database: SIGNOFF PASS (29 checks each, recorded), `--release` SIGNOFF PASS (30 each); `make handoff` passes at ss, tt and ff at both grades; insertion at ss and the registers unit bench listed |
-| 1.2 | efdca52 (tag v1.2) | signoff8 ([runs/signoff8.rst](runs/signoff8.rst)) | `signoff/esw.toml` and `signoff/esw_eco.toml`: SIGNOFF PASS (recorded), `--release` SIGNOFF PASS (30 and 31 checks); `make eco-handoff` passes at ss, tt and ff; insertion at ss listed |
-| 1.1 | cd2fffd (tag v1.1) | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)) | SIGNOFF PASS (29 checks, recorded), `--release` SIGNOFF PASS (30); `make handoff` passes; insertion at ss listed |
-| 1.0 | 39aa9d3 (tag v1.0) | signoff6 ([runs/signoff6.rst](runs/signoff6.rst)) | SIGNOFF PASS, `--release` SIGNOFF PASS; insertion at ss listed |
+| 2.1 | the release commit, named in the run record | signoff10 ([runs/signoff10.rst](runs/signoff10.rst)) | written there once the release run has ended |
+| 2.0 | 8029148 | signoff9 ([runs/signoff9.rst](runs/signoff9.rst)) | `signoff/esw.toml` and `signoff/esw83.toml` on the one database: SIGNOFF PASS (29 checks each, recorded), `--release` SIGNOFF PASS (30 each); `make handoff` passes at ss, tt and ff at both grades; insertion at ss and the registers unit bench listed |
+| 1.2 | efdca52 | signoff8 ([runs/signoff8.rst](runs/signoff8.rst)) | `signoff/esw.toml` and `signoff/esw_eco.toml`: SIGNOFF PASS (recorded), `--release` SIGNOFF PASS (30 and 31 checks); `make eco-handoff` passes at ss, tt and ff; insertion at ss listed |
+| 1.1 | cd2fffd | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)) | SIGNOFF PASS (29 checks, recorded), `--release` SIGNOFF PASS (30); `make handoff` passes; insertion at ss listed |
+| 1.0 | 39aa9d3 | signoff6 ([runs/signoff6.rst](runs/signoff6.rst)) | SIGNOFF PASS, `--release` SIGNOFF PASS; insertion at ss listed |
 
 ## Targets and results
 
-Figures for 2.0 come from the sign-off trial trial15 of both configurations on the one final database and the
-project's reports on it (run record [runs/grade1.rst](runs/grade1.rst)); the flow of commit f2a5878 made that
-layout, and later commits leave it unchanged. The release run signoff9 on commit 8029148 built the same layout (its
-final DEF byte for byte) and repeated them. Figures for
-1.2 are those of its release (trial14 and signoff8, ECO layout of a232494).
+Release 2.1's layout is release 2.0's byte for byte (run r21c, [runs/duty1.rst](runs/duty1.rst)), so every figure of
+the layout is 2.0's, from its release run signoff9 on commit 8029148 and the project's reports on that build. What
+2.1 changes are the constraints (the duty cycle), the registers unit bench, and the figures that depend on them,
+which come from sign-off of both configurations on 2.0's final database with 2.1's constraints (build duty,
+`--only sdc,slack,constrained,exceptions`, and `make duty-paths`). The release run named in the status table repeats them all.
 
-| target (specification) | limit | 1.2 at 75 MHz | 2.0 at 75 MHz (`signoff/esw.toml`) | 2.0 at 83.3 MHz (`signoff/esw83.toml`) | status 2.0 |
-|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS | PASS | SIGNOFF PASS, 29 checks, recorded; `--release` PASS (signoff9) | SIGNOFF PASS, 29 checks, recorded; `--release` PASS (signoff9) | met |
-| setup, ss 1.60 V 100 C with 5% OCV, both modes | no violation | +0.743 ns | +1.955 ns (48 of 48 slack items) | +0.662 ns (48 of 48) | met |
-| hold at ss, tt and ff, both modes | no violation | +0.056 ns (shift, ff) | +0.071 ns (func, ff); shift +0.080 ns at ff | the same layout | met |
-| hold buffers by class (I/O, cross-domain, macro, scan) | under 8% of standard-cell area | 0.79% | 0.83% (scan 0.03, I/O 0.10, macro 0, cross-domain 0, within-domain 0.70) | the same layout | met |
-| clock skew per domain | 0.6 ns | 0.50 ns (`core_clk`, ss) | 0.47 ns (`core_clk`, ss) | the same layout | met |
-| clock insertion at ss, no worse than 1.2 | 3.5 ns | `core_clk` 4.86, `axi_clk` 4.72, `rmii_ref` 3.46, `aon_clk` 2.34 ns | `core_clk` 4.76, `axi_clk` 4.53, `rmii_ref` 3.79, `aon_clk` 2.32 ns; every domain meets it at tt (2.59 at most) and ff (1.71) | the same layout | missed in three domains (listed); `rmii_ref` 0.33 ns worse than 1.2 |
-| `core_clk` and `axi_clk` insertion | within 0.3 ns | 0.015 / 0.030 / 0.037 ns at ss / tt / ff | 0.087 / 0.038 / 0.024 ns | the same layout | met |
-| clock pin slew at tt (sign-off) | 150 ps | 136 ps | 135 ps | the same layout | met |
-| lookup result enqueued after the second header word | 8 core cycles | 6 | 6 (RTL unchanged) | 6 | met |
-| sustained ingress (bench workload) | 3,000 Mb/s; 3,260 Mb/s at 83.3 MHz (goal) | 3,066.3 Mb/s | 3,066.3 Mb/s | 3,335 Mb/s | met |
-| power on the workload (tt) | at 75 MHz reported beside 1.2; 92.4 mW at 83.3 MHz (goal) | 88.73 mW | 89.17 mW | 92.34 mW (estimate: SRAMs at 5 mW each) | met |
-| static IR drop per rail, 5 mW per active SRAM | 3% | 0.31% | 0.31% (5.6 mV) | 0.32% (5.8 mV) | met |
-| standard-cell area, spares included | at most 765,200 um2 | 728,770 um2 | 736,645 um2 | the same layout | met |
-| utilization at the floorplan, outline | 44%, fixed | 43.9%, die 3,189.18 x 2,135.20 um | 43.8% at the floorplan check (CI of 315ce61), the same outline | the same layout | met |
-| signal routing layers, router violations | met1 to met4 | met1 to met4, 0 | met1 to met4, 0 | the same layout | met |
-| DRC and LVS (sky130A decks) | clean | DRC no marker (density not checked); LVS passes | DRC no marker (density not checked); LVS passes | the same layout | met |
-| crossings, equivalence | as the limits | pass | 10 of 10, 6 of 6 | 10 of 10, 6 of 6 | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 with the priority and clock-stop benches (27 and 18 with the bench alone) | the same RTL | met |
-| coverage | as the limits | pass | lines 98.3%, branches 97.6% | the same RTL | met |
-| scan shift, reset X | every chain, no unknown control output | pass | 16 chains pass; reset X passes | the same netlist | met |
-| spare-cell grid | 129 groups, all free | 8 cells of 4 groups used by the ECO | 129 groups, all free | the same layout | met |
-| unit benches | pass | pass on 1.1's RTL | all pass but the registers bench, which fails on `IRQ_TEST` (listed) | the same RTL | listed miss |
-| hand-off models against flat timing | no model slack above flat by over 20 ps, every corner, both grades | at most 5 ps above flat | at most 4 ps above flat at ss, tt and ff; pessimism up to 0.12 ns (`s_axi_wdata[27]` hold, ss) (signoff9) | the same | met |
+| target (specification) | limit | 2.0 at 75 / 83.3 MHz (signoff9) | 2.1 at 75 / 83.3 MHz | status 2.1 |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks each, recorded; `--release` PASS | the release run (signoff10) | see the status table |
+| setup, ss 1.60 V 100 C with 5% OCV, both modes | no violation | +1.955 / +0.662 ns (48 of 48 slack items) | +1.955 / +0.662 ns, with the duty-cycle distortion | met |
+| opposite-edge paths at ss with a 45% to 55% `core_clk` (half-cycle read) | no violation | not timed (50% duty cycle) | +2.488 / +1.928 ns (`make duty-paths`) | met |
+| hold at ss, tt and ff, both modes | no violation | +0.071 ns (func, ff); shift +0.080 ns at ff | the same | met |
+| hold buffers by class (I/O, cross-domain, macro, scan) | under 8% of standard-cell area | 0.83% (scan 0.03, I/O 0.10, macro 0, cross-domain 0, within-domain 0.70) | the same layout | met |
+| clock skew per domain | 0.6 ns | 0.47 ns (`core_clk`, ss) | the same layout | met |
+| clock insertion at ss | 3.5 ns; 2.1: `rmii_ref` within 3.5, `core_clk` and `axi_clk` no later than 2.0 | `core_clk` 4.76, `axi_clk` 4.53, `rmii_ref` 3.79, `aon_clk` 2.32 ns (1.2: 4.86, 4.72, 3.46, 2.34) | the same layout; no tree design beat 2.0's (tree21) | missed in three domains (listed) |
+| `core_clk` and `axi_clk` insertion | within 0.3 ns | 0.087 / 0.038 / 0.024 ns at ss / tt / ff | the same layout | met |
+| receive hold buffers | fewer than 2.0 | I/O class 0.100%; none or one at each receive pin | the same layout | not met (tree21) |
+| clock pin slew at tt (sign-off) | 150 ps | 135 ps | the same layout | met |
+| lookup result enqueued after the second header word | 8 core cycles | 6 | the same RTL | met |
+| sustained ingress (bench workload) | 3,000 Mb/s; 3,260 Mb/s at 83.3 MHz (goal) | 3,066.3 / 3,335 Mb/s | the same RTL | met |
+| power on the workload (tt) | 92.4 mW at 83.3 MHz (goal) | 89.17 / 92.34 mW (estimate: SRAMs at 5 mW each) | the same layout | met |
+| static IR drop per rail, 5 mW per active SRAM | 3% | 0.31% / 0.32% | the same layout | met |
+| standard-cell area, spares included | at most 765,200 um2 | 736,645 um2 | the same layout | met |
+| utilization at the floorplan, outline | 44%, fixed | 43.8%, die 3,189.18 x 2,135.20 um | the same layout | met |
+| signal routing layers, router violations | met1 to met4 | met1 to met4, 0 | the same layout | met |
+| DRC and LVS (sky130A decks) | clean | DRC no marker (density not checked); LVS passes | the same layout | met |
+| crossings, equivalence | as the limits | 10 of 10, 6 of 6 | the same layout | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the priority and clock-stop benches | the same RTL and benches | met |
+| coverage | as the limits | lines 98.3%, branches 97.6% | the same RTL and benches | met |
+| scan shift, reset X | every chain, no unknown control output | 16 chains pass; reset X passes | the same netlist | met |
+| spare-cell grid | 129 groups, all free | 129 groups, all free | the same layout | met |
+| unit benches | every one passes | the registers bench fails on `IRQ_TEST` (listed) | every one passes, the registers bench corrected to the interface | met |
+| hand-off models against flat timing | no model slack above flat by over 20 ps, every corner, both grades | at most 4 ps above flat at ss, tt and ff | the same, with the edge pairs in both grades' constraints | met |
+
+## Release 2.1
+
+Release 2.1 keeps release 2.0's RTL, grades, limits, outline and layout. What changed:
+
+- Constraints: the chip clock unit's duty cycle at the block's pin is taken as 45% to 55% at both grades, so every
+  path between opposite edges of `core_clk` gets 5% of the period on top of its uncertainty (0.60 ns at 12 ns,
+  0.67 ns at 13.333 ns); `rmii_ref` takes the RMII reference's 35% to 65%, and `axi_clk` has no such path. The
+  hand-off constraints of both grades carry the same, and the integration notes state the requirement on the clock
+  unit with the distortion the block tolerates. `make duty-paths` lists the paths by query (run record
+  [runs/duty1.rst](runs/duty1.rst)).
+- Flow: the layout stages time those paths at 50% (`FLOW_DUTY_CYCLE`). With the distortion in the flow, synthesis
+  and placement changed and the tree builder put `core_clk` 0.05 to 1.25 ns later than 2.0 (runs r21d, r21e), while
+  no opposite-edge path needs anything of the flow. Sign-off, the checks and the hand-off time the distortion.
+- Registers unit bench: corrected to the interface (`IRQ_ENABLE` reads `80ff7f7f` after all ones; `IRQ_TEST` holds
+  `irq` high whatever `IRQ_STATUS` holds, is released by a write of 0 and cleared by an axi reset alone). It fails
+  on a copy of the RTL without `IRQ_TEST` (14 failures), and `make unit` fails on any failure again.
+- `rmii_ref` tree: the builder called for `rmii_ref` alone, trees of our own with a trunk to each half of the MACs,
+  and placements that hold the MACs near their pins were judged at the tree step (run record
+  [runs/tree21.rst](runs/tree21.rst)). The latest sinks are the transmit halves, 2.2 mm from the pin between the
+  centre macro column and the buffer stack, and none of the trees beat 2.0's; the placements that met 3.5 ns at the
+  tree step overflowed in global routing at the column. The tree stays as in 2.0.
+- Release commands name commits, since a clone carries no tags.
+
+| opposite-edge paths, worst setup slack at ss (ns) | 2.0, 75 MHz | 2.1, 75 MHz | 2.0, 83.3 MHz | 2.1, 83.3 MHz |
+|---|---|---|---|---|
+| buffer read, low macros (96 ends, `bank[2].low` `dout1[18]`) | +3.154 | +2.488 | +2.528 | +1.928 |
+| address table read, low macro (32) | +3.168 | +2.501 | +2.542 | +1.942 |
+| buffer read, high macros (96) | +3.515 | +2.849 | +2.889 | +2.289 |
+| link memory read (32) | +4.157 | +3.490 | +3.531 | +2.931 |
+| address table read, high macro (32) | +4.392 | +3.725 | +3.765 | +3.165 |
+| lockup latches of `core_clk`, into `axi_clk` (5) | +3.829 | +3.163 | +3.243 | +2.643 |
+| lockup latches of `rmii_ref` (14) | +8.156 | +5.156 | +8.156 | +5.156 |
+
+The block tolerates a `core_clk` distortion of 3.15 ns at 75 MHz and 2.53 ns at 83.3 MHz at ss, both set by the
+buffer read, so the clock unit's 0.67 and 0.60 ns leave ample room.
+
+| clocks, `make clock-report` (ns): insertion (latest), skew | ss | tt | ff |
+|---|---|---|---|
+| `core_clk` | 4.756, 0.468 | 2.587, 0.238 | 1.709, 0.156 |
+| `axi_clk` | 4.525, 0.065 | 2.470, 0.028 | 1.633, 0.023 |
+| `rmii_ref` | 3.794, 0.464 | 2.028, 0.235 | 1.323, 0.152 |
+| `aon_clk` | 2.315, 0.021 | 1.271, 0.014 | 0.849, 0.012 |
+| receive pins: hold at the register, hold buffers | +0.09, none or one a pin | +1.38 | +1.91 |
+
+The clock figures are those of 2.0 (signoff9) and of 2.1, whose layout is the same; the receive pins' figures come
+from `make risk-report` on run r21c. The clock network takes 16.05 mW of the 92.34 mW at 83.3 MHz in both.
+
+Open in this release: clock insertion at ss in `core_clk`, `axi_clk` and `rmii_ref`, as listed in
+[signoff/pending](signoff/pending), and with it the targets of release 2.1 for `rmii_ref` (3.5 ns) and for fewer
+receive hold buffers. Known weaknesses that no check fails: power at 83.3 MHz meets its goal by 0.06 mW, and rests
+on the SRAMs' fixed 5 mW; the setup slack at 12 ns (+0.66 ns at ss) is smaller than 1.2's at 75 MHz; the layout
+flow times opposite edges at 50%, which holds only while their slack stays far above the distortion; the timer's
+pulse-width check uses a 50% waveform; the SRAMs have typical views only, so every figure through them is an
+estimate; DRC ran without the density rules; three mutants of each draw survive without a test (specification,
+*Test*); the early models' input capacitance is set for a `buf_4` driver, so a stronger top driver on a long input
+should be timed flat.
 
 ## Release 2.0
 
@@ -92,7 +154,7 @@ Release 2.0 is the 83.3 MHz grade on new masks, with release 1.2's `IRQ_TEST` in
 - Hand-off: constraints of both grades, one set of late and early models (their arcs do not depend on the period),
   the integration check at ss, tt and ff at both grades, and a manifest that names the stage that made each file and
   a commit that the work tree matches.
-- Main no longer carries release 1.2's ECO (its patches, scripts and configuration stay at tag v1.2).
+- Main no longer carries release 1.2's ECO (its patches, scripts and configuration stay at commit efdca52).
 
 Cost of the grade against 1.2 at 75 MHz: 7,875 um2 of standard cells (1.1%), and 3.6 mW on the workload at
 83.3 MHz (0.44 mW at 75 MHz).
@@ -106,8 +168,8 @@ Cost of the grade against 1.2 at 75 MHz: 7,875 um2 of standard cells (1.1%), and
 | register data, hold cells, leakage | 1.33 | 1.34 | 1.37 |
 | total | 88.72 | 89.17 | 92.34 |
 
-Open in this release: clock insertion at ss in `core_clk`, `axi_clk` and `rmii_ref`, and the registers unit bench,
-both as listed in [signoff/pending](signoff/pending). Known weaknesses that no check fails: power at 83.3 MHz meets
+Open in release 2.0: clock insertion at ss in `core_clk`, `axi_clk` and `rmii_ref`, and the registers unit bench,
+both as then listed in [signoff/pending](signoff/pending). Known weaknesses that no check fails: power at 83.3 MHz meets
 its goal by 0.06 mW, and rests on the SRAMs' fixed 5 mW; the setup slack at 12 ns (+0.66 ns at ss) is smaller than
 1.2's at 75 MHz; the `core_clk` duty cycle is taken as 50% and not checked, though the half-cycle SRAM read depends
 on it; the SRAMs have typical views only, so every figure through them is an estimate; DRC ran without the density
@@ -130,20 +192,22 @@ Verilator, KLayout and the sky130A PDK under `$PDK_ROOT`. `build/` holds every r
 | `make handoff` | the hand-off set in `build/esw/handoff_set/` with constraints of both grades, its integration check at both grades and its manifest |
 | `make integration-check-bad integration-check-nolatency integration-check-nominal` | the integration check on broken views, which it must reject |
 | `make path-classes` | the worst setup slack at ss of the path classes that the grade moves (`CLASS_STAGE`, `SPEED_GRADE`) |
+| `make duty-paths` | every end timed between opposite edges of a clock, with its slack at ss and its uncertainty (`DUTY_STAGE`, `SPEED_GRADE`) |
 | `make risk-report port-report pin-table spare-table` | the known-risk analyses, the margins at the ports at both grades, the pin table and the spare groups of the integration notes |
 | `make power-report` | the sign-off's power run broken down by class, domain and SRAM (`SIGNOFF_CONFIG` names the grade) |
 
 Every unit bench must pass. The registers bench checks `IRQ_TEST` as the interface gives it: its read-back, `irq`
 held high whatever `IRQ_STATUS` holds, its release by a write of 0, and its clear by an axi reset and by nothing else.
 
-Each release rebuilds from its tag in a clean checkout into an empty build folder:
+Each release rebuilds from its commit in a clean checkout into an empty build folder (a clone carries no tags):
 
 | release | commands |
 |---|---|
-| 2.0 | `git checkout v2.0`, `make signoff`, then `make handoff` |
-| 1.2 | `git checkout v1.2`, `make signoff`, then `make eco-handoff` |
-| 1.1 | `git checkout v1.1`, `make signoff`, then `make handoff` |
-| 1.0 | `git checkout v1.0`, `make signoff`, then `make handoff` |
+| 2.1 | `git checkout` the commit named in runs/signoff10.rst, `make signoff`, then `make handoff` |
+| 2.0 | `git checkout 8029148`, `make signoff`, then `make handoff` |
+| 1.2 | `git checkout efdca52`, `make signoff`, then `make eco-handoff` |
+| 1.1 | `git checkout cd2fffd`, `make signoff`, then `make handoff` |
+| 1.0 | `git checkout 39aa9d3`, `make signoff`, then `make handoff` |
 
 ## Layout of the repository
 
