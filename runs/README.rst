@@ -404,3 +404,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 736,645
      - duty1.rst
+   * - signoff10
+     - release run of 2.1 from a clean checkout of 888bf40: release 2.0's layout byte for byte; both grades SIGNOFF PASS (recorded; the 75 MHz run repeated alone after an out-of-memory kill) and --release SIGNOFF PASS; make handoff passes at both grades; own clock report fails on insertion at ss (core_clk, axi_clk, rmii_ref)
+     - +0.662 (12 ns), +1.955 (13.333 ns)
+     - 0
+     - +0.071
+     - 
+     - 0
+     - 736,645
+     - signoff10.rst

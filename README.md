@@ -26,7 +26,7 @@ receive pins' hold buffers are release 2.0's. Every other target is met at both 
 
 | release | commit | release run | verdict |
 |---|---|---|---|
-| 2.1 | the release commit, named in the run record | signoff10 ([runs/signoff10.rst](runs/signoff10.rst)) | written there once the release run has ended |
+| 2.1 | 888bf40 | signoff10 ([runs/signoff10.rst](runs/signoff10.rst)) | `signoff/esw.toml` and `signoff/esw83.toml` on the one database: SIGNOFF PASS (29 checks each, recorded; the 75 MHz run repeated alone after its routing check was killed for lack of memory), `--release` SIGNOFF PASS (30 each); `make handoff` passes at ss, tt and ff at both grades; insertion at ss listed |
 | 2.0 | 8029148 | signoff9 ([runs/signoff9.rst](runs/signoff9.rst)) | `signoff/esw.toml` and `signoff/esw83.toml` on the one database: SIGNOFF PASS (29 checks each, recorded), `--release` SIGNOFF PASS (30 each); `make handoff` passes at ss, tt and ff at both grades; insertion at ss and the registers unit bench listed |
 | 1.2 | efdca52 | signoff8 ([runs/signoff8.rst](runs/signoff8.rst)) | `signoff/esw.toml` and `signoff/esw_eco.toml`: SIGNOFF PASS (recorded), `--release` SIGNOFF PASS (30 and 31 checks); `make eco-handoff` passes at ss, tt and ff; insertion at ss listed |
 | 1.1 | cd2fffd | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)) | SIGNOFF PASS (29 checks, recorded), `--release` SIGNOFF PASS (30); `make handoff` passes; insertion at ss listed |
@@ -38,11 +38,12 @@ Release 2.1's layout is release 2.0's byte for byte (run r21c, [runs/duty1.rst](
 the layout is 2.0's, from its release run signoff9 on commit 8029148 and the project's reports on that build. What
 2.1 changes are the constraints (the duty cycle), the registers unit bench, and the figures that depend on them,
 which come from sign-off of both configurations on 2.0's final database with 2.1's constraints (build duty,
-`--only sdc,slack,constrained,exceptions`, and `make duty-paths`). The release run named in the status table repeats them all.
+`--only sdc,slack,constrained,exceptions`, and `make duty-paths`). The release run signoff10 on commit 888bf40
+repeated them all on the same layout (its final DEF byte for byte).
 
 | target (specification) | limit | 2.0 at 75 / 83.3 MHz (signoff9) | 2.1 at 75 / 83.3 MHz | status 2.1 |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks each, recorded; `--release` PASS | the release run (signoff10) | see the status table |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks each, recorded; `--release` PASS | SIGNOFF PASS, 29 checks each, recorded; `--release` PASS (signoff10) | met |
 | setup, ss 1.60 V 100 C with 5% OCV, both modes | no violation | +1.955 / +0.662 ns (48 of 48 slack items) | +1.955 / +0.662 ns, with the duty-cycle distortion | met |
 | opposite-edge paths at ss with a 45% to 55% `core_clk` (half-cycle read) | no violation | not timed (50% duty cycle) | +2.488 / +1.928 ns (`make duty-paths`) | met |
 | hold at ss, tt and ff, both modes | no violation | +0.071 ns (func, ff); shift +0.080 ns at ff | the same | met |
@@ -203,7 +204,7 @@ Each release rebuilds from its commit in a clean checkout into an empty build fo
 
 | release | commands |
 |---|---|
-| 2.1 | `git checkout` the commit named in runs/signoff10.rst, `make signoff`, then `make handoff` |
+| 2.1 | `git checkout 888bf40`, `make signoff`, then `make handoff` |
 | 2.0 | `git checkout 8029148`, `make signoff`, then `make handoff` |
 | 1.2 | `git checkout efdca52`, `make signoff`, then `make eco-handoff` |
 | 1.1 | `git checkout cd2fffd`, `make signoff`, then `make handoff` |
