@@ -22,7 +22,8 @@ The block is **not signed off**. Clock insertion at ss misses the specification'
 `axi_clk` (4.53 ns) and `rmii_ref` (3.79 ns), and stands in [signoff/pending](signoff/pending) with its figures and
 causes. `rmii_ref` is set by its transmit registers, which sit 2.2 mm from the clock pin east of the centre macro
 column; no tree design tried for release 2.1 beat release 2.0's tree (run tree21), so the tree, the layout and the
-receive pins' hold buffers are release 2.0's. Every other target is met at both grades.
+receive pins' hold buffers are release 2.0's, and release 2.1's targets of 3.5 ns for `rmii_ref` and of fewer
+receive hold buffers are not met. Every other target is met at both grades.
 
 | release | commit | release run | verdict |
 |---|---|---|---|
@@ -113,8 +114,8 @@ buffer read, so the clock unit's 0.67 and 0.60 ns leave ample room.
 | `aon_clk` | 2.315, 0.021 | 1.271, 0.014 | 0.849, 0.012 |
 | receive pins: hold at the register, hold buffers | +0.09, none or one a pin | +1.38 | +1.91 |
 
-The clock figures are those of 2.0 (signoff9) and of 2.1, whose layout is the same; the receive pins' figures come
-from `make risk-report` on run r21c. The clock network takes 16.05 mW of the 92.34 mW at 83.3 MHz in both.
+The clock figures are those of 2.0 (signoff9) and of 2.1 (signoff10), whose layout is the same; the receive pins'
+figures come from `make risk-report` on the release build of signoff10. The clock network takes 16.05 mW of the 92.34 mW at 83.3 MHz in both.
 
 Open in this release: clock insertion at ss in `core_clk`, `axi_clk` and `rmii_ref`, as listed in
 [signoff/pending](signoff/pending), and with it the targets of release 2.1 for `rmii_ref` (3.5 ns) and for fewer
