@@ -86,4 +86,4 @@ at ss (``rmii_rx_er[3]``), +1.38 ns at tt and +1.91 ns at ff at their registers.
 The CI run of the release commit (``.ci/run`` in a clone, with an empty home folder) passed in 472 s.
 
 What was not run: DRC's density rules (as in every release), and a rebuild of releases 1.0 to 2.0 from their
-commits in this session.
+commits in this release run.
