@@ -1305,8 +1305,8 @@ carries signals.
 IR drop
 ~~~~~~~
 
-The limit is 3% per rail, 54 mV at 1.80 V and 48 mV at the slow corner's 1.60 V, taken separately for VPWR and
-VGND. The analysis counts 5 mW for each active SRAM. We count all nine as active, 45 mW or 25 mA at 1.8 V, because
+The block's limit is 1.5% per rail, 27 mV at 1.80 V and 24 mV at the slow corner's 1.60 V, taken separately for
+VPWR and VGND: half of the 3% per rail that the gateway allows from its supply to every cell. The analysis counts 5 mW for each active SRAM. We count all nine as active, 45 mW or 25 mA at 1.8 V, because
 the banks change every cycle and a static analysis has no time. The standard cells' power comes from the sustained
 workload's activity.
 
@@ -1850,7 +1850,7 @@ in the README. Release 1.2's figures are in the README beside them.
      - the workload run
      - 3,066.3 and 3,335 (bench runs on the RTL)
    * - static IR drop
-     - 3% per rail, 5 mW per active SRAM
+     - 1.5% per rail (the block's half of 3%), 5 mW per active SRAM
      - sign-off power grid
      - 0.32% at 83.3 MHz (5.8 mV), 0.31% at 75 MHz
    * - power on the workload, tt

@@ -57,7 +57,7 @@ repeated them all on the same layout (its final DEF byte for byte).
 | lookup result enqueued after the second header word | 8 core cycles | 6 | the same RTL | met |
 | sustained ingress (bench workload) | 3,000 Mb/s; 3,260 Mb/s at 83.3 MHz (goal) | 3,066.3 / 3,335 Mb/s | the same RTL | met |
 | power on the workload (tt) | 92.4 mW at 83.3 MHz (goal) | 89.17 / 92.34 mW (estimate: SRAMs at 5 mW each) | the same layout | met |
-| static IR drop per rail, 5 mW per active SRAM | 3% | 0.31% / 0.32% | the same layout | met |
+| static IR drop per rail, 5 mW per active SRAM | 1.5% (the block's half of 3%) | 0.31% / 0.32% | the same layout | met |
 | standard-cell area, spares included | at most 765,200 um2 | 736,645 um2 | the same layout | met |
 | utilization at the floorplan, outline | 44%, fixed | 43.8%, die 3,189.18 x 2,135.20 um | the same layout | met |
 | signal routing layers, router violations | met1 to met4 | met1 to met4, 0 | the same layout | met |
