@@ -2,7 +2,20 @@ include tools/tools.mk
 
 # DESIGN
 DESIGN := esw
+
+# OUTLINE
+# Release 2.1's outline, fixed at RTL freeze, is the default; OUTLINE=compact builds the derivative in its own
+# folder, on its own floorplan and with its own sign-off configurations.
+OUTLINE ?= full
+ifeq ($(OUTLINE),compact)
+BUILD ?= build/$(DESIGN)_c
+CONFIG_NAME := $(DESIGN)_c
+else ifeq ($(OUTLINE),full)
 BUILD ?= build/$(DESIGN)
+CONFIG_NAME := $(DESIGN)
+else
+$(error OUTLINE is full or compact, not $(OUTLINE))
+endif
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/esw_func.sdc
 SHIFT_SDC := constraints/esw_shift.sdc
@@ -36,10 +49,31 @@ export DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130
 # FLOORPLAN
 # The core is derived from the netlist at 44% and 1.5:1 until the outline is frozen by CORE_WIDTH and CORE_HEIGHT.
 # The outline is frozen at the RTL freeze (cb94ec5): 44.0% at the floorplan of that netlist.
+ifeq ($(OUTLINE),full)
 export CORE_UTILIZATION := 0.44
 export CORE_ASPECT := 1.5
 export CORE_WIDTH := 3168.94
 export CORE_HEIGHT := 2113.44
+export FLOORPLAN_SCRIPTS := flow
+export GUIDE_REGIONS := kept
+endif
+
+# The compact outline: the core that the floorplan study chose within 5,100,000 um2 of die, the MAC block in the
+# southwest and the table macros in the north-west.
+ifeq ($(OUTLINE),compact)
+export CORE_UTILIZATION ?= 0.586
+export CORE_ASPECT ?= 1.5
+export CORE_WIDTH ?= 2744.36
+export CORE_HEIGHT ?= 1819.68
+export FLOORPLAN_SCRIPTS := flow/compact
+export GUIDE_REGIONS := release_after_placement
+export BUFFER_EAST_CHANNEL ?= 60.0
+export TABLE_ARRANGEMENT ?= corner
+export MAC_BLOCK_WIDTH ?= 900.0
+export MAC_BLOCK_HEIGHT ?= 560.0
+export MAC_BLOCK_MEMBERS ?= all
+export EAST_PIN_SPAN ?= 500.0
+endif
 
 # SCAN
 export SCAN_CHAINS := 16
@@ -60,7 +94,8 @@ $(BUILD)/views/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib scripts/macro_views.py
 # Each stage depends on a stamp of the content of its inputs, rewritten only when that content changes.
 SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl tools/tools.mk $(MACRO_LIBS) Makefile
 FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(COMMON_SDC) $(MACRO_LEFS) flow/setup.tcl flow/floorplan.tcl \
-                   flow/macros.tcl flow/pins.tcl flow/power_grid.tcl flow/scan_swap.tcl flow/regions.tcl Makefile
+                   flow/macro_procs.tcl $(FLOORPLAN_SCRIPTS)/macros.tcl $(FLOORPLAN_SCRIPTS)/pins.tcl \
+                   $(FLOORPLAN_SCRIPTS)/regions.tcl flow/power_grid.tcl flow/scan_swap.tcl Makefile
 STITCH_INPUTS = $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/stitch.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD)/stitch/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/spares.tcl flow/report_timing.tcl
 CI_INPUTS = $(BUILD)/stitch/$(DESIGN).odb $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) flow/setup.tcl flow/checks.tcl scripts/check_log.py
@@ -140,8 +175,8 @@ include handoff.mk
 # What CI runs on every landing: the unit benches, the benches for single faults, the reset X check, the sign-off
 # function checks of both grades (mutants and coverage once, on the RTL they share), the flow through placement with
 # its checks, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz.
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-GRADE_SIGNOFF_CONFIG := signoff/$(DESIGN)83.toml
+SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
+GRADE_SIGNOFF_CONFIG := signoff/$(CONFIG_NAME)83.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 GRADE_FUNCTION_CHECKS ?= lock,design,bench
 

@@ -58,8 +58,8 @@ puts $outline [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_a
 close $outline
 
 # MACROS AND PINS
-source flow/macros.tcl
-source flow/pins.tcl
+source $::env(FLOORPLAN_SCRIPTS)/macros.tcl
+source $::env(FLOORPLAN_SCRIPTS)/pins.tcl
 
 # TAPS
 # The halo keeps rows 10 um off each macro, so pins on every edge of a macro stay free for the router.
@@ -72,6 +72,6 @@ source flow/power_grid.tcl
 source flow/scan_swap.tcl
 
 # REGIONS
-source flow/regions.tcl
+source $::env(FLOORPLAN_SCRIPTS)/regions.tcl
 
 save_stage floorplan

@@ -8,6 +8,18 @@ source flow/spares.tcl
 # Timing-driven from the places of the first placement, with the ports timed against an estimate of the clock tree.
 global_placement -timing_driven -virtual_cts -skip_initial_place -density 0.55
 
+# GUIDE REGIONS
+# Regions that hold whole blocks of logic also keep the port and repair buffers out, so they are released once
+# global placement has spread the cells, where the outline's floorplan asks for it.
+if {$::env(GUIDE_REGIONS) eq "release_after_placement"} {
+    foreach group [[ord::get_db_block] getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    foreach region [[ord::get_db_block] getRegions] {
+        odb::dbRegion_destroy $region
+    }
+}
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, so that the pin's load and the outside driver's slew stop there.
 buffer_ports -inputs -outputs
