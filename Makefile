@@ -7,6 +7,7 @@ DESIGN := esw
 # Release 2.1's outline, fixed at RTL freeze, is the default; OUTLINE=compact builds the derivative in its own
 # folder, on its own floorplan and with its own sign-off configurations.
 OUTLINE ?= full
+export OUTLINE
 ifeq ($(OUTLINE),compact)
 BUILD ?= build/$(DESIGN)_c
 CONFIG_NAME := $(DESIGN)_c
@@ -56,24 +57,32 @@ export CORE_WIDTH := 3168.94
 export CORE_HEIGHT := 2113.44
 export FLOORPLAN_SCRIPTS := flow
 export GUIDE_REGIONS := kept
+export CLOCK_TRUNK_RULE := wide
 endif
 
 # The compact outline: the core that the floorplan study chose within 5,100,000 um2 of die, the MAC block in the
 # southwest and the table macros in the north-west.
 ifeq ($(OUTLINE),compact)
-export CORE_UTILIZATION ?= 0.586
-export CORE_ASPECT ?= 1.5
-export CORE_WIDTH ?= 2744.36
-export CORE_HEIGHT ?= 1819.68
+export CORE_UTILIZATION := 0.587
+export CORE_ASPECT := 1.5
+export CORE_WIDTH := 2744.36
+export CORE_HEIGHT := 1819.68
 export FLOORPLAN_SCRIPTS := flow/compact
 export GUIDE_REGIONS := release_after_placement
-export BUFFER_EAST_CHANNEL ?= 60.0
-export TABLE_ARRANGEMENT ?= corner
-export MAC_BLOCK_WIDTH ?= 900.0
-export MAC_BLOCK_HEIGHT ?= 560.0
-export MAC_BLOCK_MEMBERS ?= all
-export EAST_PIN_SPAN ?= 500.0
+export BUFFER_EAST_CHANNEL := 60.0
+export TABLE_ARRANGEMENT := corner
+export MAC_BLOCK_WIDTH := 900.0
+export MAC_BLOCK_HEIGHT := 560.0
+export MAC_BLOCK_MEMBERS := all
+export EAST_PIN_SPAN := 500.0
+# The trunk rule's doubled width and spacing made the routed core_clk tree 0.19 ns later here (run c1).
+export CLOCK_TRUNK_RULE := none
 endif
+
+# CLOCK TREE
+# Leaves of up to 40 registers within 150 um; CLOCK_TRUNK_RULE of the outline widens the trunk's wires or not.
+export CTS_CLUSTER_SIZE := 40
+export CTS_CLUSTER_DIAMETER := 150
 
 # SCAN
 export SCAN_CHAINS := 16
@@ -98,7 +107,8 @@ FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(FUNC_SDC) $(COMMON_SDC) $(MACRO_
                    $(FLOORPLAN_SCRIPTS)/regions.tcl flow/power_grid.tcl flow/scan_swap.tcl Makefile
 STITCH_INPUTS = $(BUILD)/floorplan/$(DESIGN).odb flow/setup.tcl flow/stitch.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD)/stitch/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/spares.tcl flow/report_timing.tcl
-CI_INPUTS = $(BUILD)/stitch/$(DESIGN).odb $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) flow/setup.tcl flow/checks.tcl scripts/check_log.py
+CI_INPUTS = $(BUILD)/stitch/$(DESIGN).odb $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) flow/setup.tcl flow/checks.tcl scripts/check_log.py \
+            Makefile
 
 $(BUILD)/stamps/synth: FORCE | sram_views
 	@scripts/content_hash.sh $@ $(SYNTH_INPUTS)
@@ -174,14 +184,16 @@ include handoff.mk
 # TEST
 # What CI runs on every landing: the unit benches, the benches for single faults, the reset X check, the sign-off
 # function checks of both grades (mutants and coverage once, on the RTL they share), the flow through placement with
-# its checks, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz.
+# its checks, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz; then the compact
+# outline's flow through placement with its checks and its early sign-off run at 83.3 MHz.
 SIGNOFF_CONFIG := signoff/$(CONFIG_NAME).toml
 GRADE_SIGNOFF_CONFIG := signoff/$(CONFIG_NAME)83.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 GRADE_FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: test signoff-function signoff-early signoff
-test: unit sram-gate sram-gate-mutants priority-test priority-test-mutant clock-stop-test clock-stop-test-mutant xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early
+.PHONY: test signoff-function signoff-early signoff compact-early
+test: unit sram-gate sram-gate-mutants priority-test priority-test-mutant clock-stop-test clock-stop-test-mutant xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early \
+      compact-early
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
@@ -189,6 +201,12 @@ signoff-function:
 
 signoff-early: $(BUILD)/place/$(DESIGN).odb
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
+
+# COMPACT OUTLINE
+# The release outline exports its build folder, so the compact one's is given on the nested make's command line.
+COMPACT_BUILD ?= build/$(DESIGN)_c
+compact-early:
+	$(MAKE) OUTLINE=compact BUILD=$(COMPACT_BUILD) place layout-check floorplan-check signoff-early
 
 # The whole sign-off of the one layout at both grades, side by side on seven cores each, then the project's own
 # checks of what the command does not measure. Every check runs, whatever an earlier one gave; the target fails if

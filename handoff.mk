@@ -138,7 +138,8 @@ $(INTEGRATION_GRADE_CHECKS): integration-check-%: $(addprefix $(HANDOFF_SET)/,$(
 	    $(CHECK_OPENROAD) scripts/integration_check.tcl > $(INTEGRATION_OUT)/$*/compare.log 2>&1 \
 	    || { grep -v '^\[' $(INTEGRATION_OUT)/$*/compare.log | tail -30; exit 1; }
 	grep '^INTEGRATION' $(INTEGRATION_OUT)/$*/compare.log
-	echo "INTEGRATION speed grade $*, build $(BUILD), views $(INTEGRATION_VIEWS), commit $$(git rev-parse --short HEAD)" \
+	echo "INTEGRATION speed grade $*, outline $(OUTLINE), build $(BUILD), views $(INTEGRATION_VIEWS)," \
+	    "commit $$(git rev-parse --short HEAD)" \
 	    > $(INTEGRATION_OUT)/$*/summary.txt
 	cat $(foreach corner,$(INTEGRATION_CORNERS),$(INTEGRATION_OUT)/$*/$(corner).log $(INTEGRATION_OUT)/$*/flat_$(corner).log) \
 	    $(INTEGRATION_OUT)/$*/compare.log | grep '^INTEGRATION' >> $(INTEGRATION_OUT)/$*/summary.txt
@@ -201,15 +202,17 @@ integration-check-nominal: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(NOMINAL_
 	    "as it must"
 
 # MANIFEST
-# It names the commit, so it is written only from a work tree that matches it, runs/ aside.
+# It names the commit, so it is written only from a work tree that matches it, runs/ aside, and only after the
+# integration check has failed on each of the three bad inputs above.
+INTEGRATION_BAD_INPUTS := integration-check-bad integration-check-nolatency integration-check-nominal
 $(HANDOFF_SET)/MANIFEST.txt: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES) $(DESIGN).gds $(DESIGN)_scan_chains.txt) \
-        handoff-hold integration-check scripts/handoff_manifest.py
+        handoff-hold integration-check $(INTEGRATION_BAD_INPUTS) scripts/handoff_manifest.py
 	rm -f $(HANDOFF_SET)/integration_check*.txt $@
 	for grade in $(SPEED_GRADES); do \
 	    cp $(INTEGRATION_OUT)/$$grade/summary.txt $(HANDOFF_SET)/integration_check_$$grade.txt || exit 1; \
 	done
-	python3 scripts/handoff_manifest.py $(HANDOFF_SET) --design $(DESIGN) --build $(BUILD) --grades $(SPEED_GRADES) \
-	    --flow-grade $(SPEED_GRADE)
+	python3 scripts/handoff_manifest.py $(HANDOFF_SET) --design $(DESIGN) --outline $(OUTLINE) --build $(BUILD) \
+	    --grades $(SPEED_GRADES) --flow-grade $(SPEED_GRADE)
 
 # PORT TABLES
 # The pins of the final layout by edge, and the setup and hold slack left at each port group in both modes, one

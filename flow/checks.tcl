@@ -160,13 +160,17 @@ foreach macro $macros {
 verdict macro_orientation $findings
 
 # Pins by edge: clocks, resets and RMII on the west within 700 um of the southwest corner, the sideband north of
-# RMII, test and wake pins on the south, host and AXI on the east below the lowest buffer macro.
+# RMII, test and wake pins on the south, host and AXI on the east below the lowest buffer macro. In the compact
+# outline the host and AXI pins run on north along the buffer's east channel, up to EAST_PIN_SPAN above the core.
 set die [$block getDieArea]
-set buffer_bottom [$die yMax]
+set east_limit [$die yMax]
 foreach macro $macros {
     if {[string match "u_buffer*" [$macro getName]]} {
-        set buffer_bottom [expr {min($buffer_bottom, [[$macro getBBox] yMin])}]
+        set east_limit [expr {min($east_limit, [[$macro getBBox] yMin])}]
     }
+}
+if {$::env(OUTLINE) eq "compact"} {
+    set east_limit [expr {[[$block getCoreArea] yMin] + [dbu $::env(EAST_PIN_SPAN)]}]
 }
 set rmii_top 0
 set findings {}
@@ -195,7 +199,7 @@ foreach bterm [$block getBTerms] {
         set limit [$die xMax]
     } elseif {[regexp {^(host_|s_axi_|irq)} $name]} {
         set wanted east
-        set limit $buffer_bottom
+        set limit $east_limit
     } else {
         lappend findings "$name has no edge in the plan"
         continue

@@ -85,7 +85,7 @@ dict for {clock root} $domain_roots {
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_size 40 -sink_clustering_max_diameter 150 \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -apply_ndr none {*}[hook_options clock_tree_synthesis]
 dict for {clock root} $domain_roots {
     unset_dont_touch [get_cells [[[driver_of $root] getInst] getName]]
@@ -181,7 +181,7 @@ dict for {clock root} $domain_roots {
                 set trunk 0
             }
         }
-        if {$trunk} {
+        if {$trunk && $::env(CLOCK_TRUNK_RULE) eq "wide"} {
             assign_ndr -ndr clock_trunk -net [$net getName]
             incr trunk_nets
         }

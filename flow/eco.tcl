@@ -55,6 +55,32 @@ for {set pad 0} {$pad < $pads} {incr pad} {
         -location [list [microns $mux_x] [microns $mux_y]]
 }
 
+# CORE_CLK SKEW
+# The SRAM clock pins sit on short branches behind their own clock gates and can be the earliest core_clk sinks.
+# Each one whose late arrival at ss lies more than 0.60 ns before the latest sink gets a clock buffer in front of
+# it; the arrivals carry the 5% derate, so that is 0.57 ns at nominal delays, inside the 0.6 ns skew limit.
+set arrivals {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    with_output_to_variable text [list report_arrival -scene func_slow -digits 4 $pin]
+    if {[regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        lappend arrivals [list $pin $late]
+    }
+}
+set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+set sram_pins 0
+foreach entry $arrivals {
+    lassign $entry pin late
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {![[$inst getMaster] isBlock] || $latest - $late <= 0.60} {
+        continue
+    }
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__clkbuf_2 -buffer_name sram_clock_balance \
+        -net_name sram_clock_balanced -location [list [microns [$box xMin]] [microns [$box yMin]]]
+    incr sram_pins
+}
+puts [format "core_clk on the routed wires: latest sink %.3f ns at ss; %d SRAM clock pins delayed" $latest $sram_pins]
+
 # RMII RECEIVE HOLD
 # Hold repair on the global routes pads the receive pins about four times over: 4 to 7 delay cells a pin, 4.9 ns at
 # ss where func at ss needs 1.4 ns. The hold cells between each receive pin and its register are taken out, the

@@ -11,6 +11,7 @@ from pathlib import Path
 CORNERS = {"slow": "ss 1.60 V 100 C", "typical": "tt 1.80 V 25 C", "fast": "ff 1.95 V -40 C"}
 RC = {"slow": "maximum", "typical": "nominal", "fast": "minimum"}
 GRADE_NAMES = {"75": "75 MHz", "83": "83.3 MHz"}
+OUTLINES = {"full": "full, release 2.1's outline", "compact": "compact, the derivative's outline"}
 TYPICAL_SESSION = "views, typical session (flow/views.tcl, logs/views_typical.log)"
 
 # The paths that the work tree may hold apart from the commit: the run table and records, and the build folder.
@@ -132,6 +133,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("--design", required=True)
+    parser.add_argument("--outline", required=True, choices=sorted(OUTLINES))
     parser.add_argument("--build", required=True)
     parser.add_argument("--grades", nargs="+", required=True)
     parser.add_argument("--flow-grade", required=True)
@@ -162,10 +164,15 @@ def main():
     for grade in arguments.grades:
         summary = folder / f"integration_check_{grade}.txt"
         if summary.is_file():
-            match = re.search(r", commit (\w+)$", summary.read_text().split("\n", 1)[0])
+            first = summary.read_text().split("\n", 1)[0]
+            match = re.search(r", commit (\w+)$", first)
             if not match or not head.startswith(match.group(1)):
                 problems.append(f"{summary.name} was written at commit {match.group(1) if match else 'unknown'}, "
                                 f"not {head[:12]}")
+            match = re.search(r", outline (\w+),", first)
+            if not match or match.group(1) != arguments.outline:
+                problems.append(f"{summary.name} was written for the {match.group(1) if match else 'unknown'} outline, "
+                                f"not the {arguments.outline}")
 
     # MODEL GRADE
     # Each model's first line names the grade whose constraints its session read, which the table states.
@@ -185,6 +192,7 @@ def main():
     lines = [
         f"{arguments.design} hand-off set",
         f"commit   {head}",
+        f"outline  {OUTLINES[arguments.outline]}",
         f"build    {arguments.build}",
         f"grades   {', '.join(GRADE_NAMES.get(grade, grade) for grade in arguments.grades)}; models written under "
         f"grade {arguments.flow_grade}",
