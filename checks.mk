@@ -138,11 +138,16 @@ duty-paths:
 	cat $(DUTY_REPORT)
 
 # FLOORPLAN
+# The outline picks the floorplan scripts and the specification's section that the layout is checked against.
+SPECIFICATION ?= doc/specification.rst
 floorplan-check: $(BUILD)/place/$(DESIGN).odb
 	$(call need,TECH_LEF)
+	$(call need,OUTLINE)
+	$(call need,FLOORPLAN_SCRIPTS)
 	mkdir -p $(CHECK_DIR)
-	PLACED_DEF=$(BUILD)/place/$(DESIGN).def FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def FLOW_MAKEFILE=Makefile \
-	SPECIFICATION=doc/specification.rst $(CHECK_OPENROAD) scripts/floorplan_check.tcl > $(CHECK_DIR)/floorplan_check.log 2>&1 \
+	OUTLINE=$(OUTLINE) FLOORPLAN_SCRIPTS=$(FLOORPLAN_SCRIPTS) PLACED_DEF=$(BUILD)/place/$(DESIGN).def \
+	FLOORPLAN_DEF=$(BUILD)/floorplan/$(DESIGN).def FLOW_MAKEFILE=Makefile SPECIFICATION=$(SPECIFICATION) \
+	$(CHECK_OPENROAD) scripts/floorplan_check.tcl > $(CHECK_DIR)/floorplan_check.log 2>&1 \
 	    || { grep -v '^\[' $(CHECK_DIR)/floorplan_check.log | tail -30; exit 1; }
 	grep -v '^\[' $(CHECK_DIR)/floorplan_check.log
 

@@ -1314,6 +1314,452 @@ In a hierarchy the limit is shared out between the levels, because their drops a
 inside the gateway, so we give it half of the 3%, from its power pins to every cell, and leave the other half to
 the top from its supply to the block's pins. The block measures 0.31% at release 1.1's 88.7 mW.
 
+Floorplan of the compact outline
+--------------------------------
+
+Release 3.0's derivative is the same netlist in a smaller outline, built with ``make OUTLINE=compact``. The core is
+2,744.36 x 1,819.68 um and the die 2,764.60 x 1,841.44 um (5,090,845 um2, a quarter less than the full outline),
+1.5 to 1 at 58.7% utilization, counted as for the full outline. The floorplan follows the data flow. The MACs form
+one block in the southwest beside the RMII pins, the three 256x32 macros stand in the north-west corner, and the
+buffer keeps its three rows of two in the north-east. No macro stands between the MAC block and the core logic, and
+none covers the buffer's west face, where the bank rows' channel mouths and the port-0 control pins are.
+
+The floorplan's figures in this section were measured by query on the compact build's placement, whose DEF is
+byte for byte that of the floorplan study's run fpA6. Placement releases the guide regions after global placement,
+so the regions and their groups are read from the floorplan stage's DEF. ``scripts/floorplan_figures.tcl`` prints
+the figures, and the tables below are taken from its report.
+
+..
+   PLACED_DEF=build/esw_c/place/esw.def FLOORPLAN_DEF=build/esw_c/floorplan/esw.def
+   openroad -no_init -no_splash -exit scripts/floorplan_figures.tcl
+   with TECH_LEF, CELL_LEF and MACRO_LEFS as the Makefile exports them for OUTLINE=compact
+
+Regions
+~~~~~~~
+
+.. list-table:: Regions of the compact outline (core coordinates, origin at the southwest corner)
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+     - contents
+   * - MAC block
+     - 0 to 900
+     - 0 to 560
+     - the seven MACs, receive and transmit halves with both sides of their FIFOs, and the logic that only they
+       drive or that only drives them (15,623 instances), in a guide region
+   * - aon band
+     - 0 to 540
+     - 560 to 893
+     - the ``aon_clk`` registers, most of them in the sleep and wake unit, beside the sideband pins (2,034
+       instances), in a guide region
+   * - table macros
+     - 60 to 1,079
+     - 903 to 1,756
+     - the address table pair down the west edge (``table_high`` against the north edge, ``table_low`` below it) and
+       the link and descriptor macro east of ``table_high``, each 480 x 398 um
+   * - core logic
+     - 540 to 1,198
+     - 0 to 1,820
+     - ingress, lookup, queue manager, arbiters, egress and counters, east of the MAC block from x 900 and east of
+       the link macro from x 1,079
+   * - buffer
+     - 1,258 to 2,685
+     - 305 to 1,756
+     - three bank rows of two 512x32 macros, 1,426 x 1,452 um
+   * - southeast block
+     - 1,198 to 2,744
+     - 0 to 205
+     - host port, AXI slave and register file beside the east pins (2,318 instances), in a guide region
+   * - buffer west channel
+     - 1,198 to 1,258
+     - 305 to 1,756
+     - the channel mouths, with the write steering and the read registers
+   * - buffer row channels
+     - 1,258 to 2,685
+     - 721 to 822 and 1,239 to 1,340
+     - 101 um each, under soft blockages from x 1,318 east
+   * - buffer column channel
+     - 1,941 to 2,001
+     - 305 to 1,756
+     - 60 um between the two columns, under a soft blockage
+   * - buffer top channel
+     - 1,258 to 2,685
+     - 1,756 to 1,820
+     - 63 um, under a soft blockage from x 1,318 east
+   * - buffer east channel
+     - 2,685 to 2,744
+     - 305 to 1,820
+     - 60 um (``BUFFER_EAST_CHANNEL``), where the east pins run north past the southeast block
+   * - channel south of the buffer
+     - 1,198 to 2,744
+     - 205 to 305
+     - 100 um between the southeast block and bank row 0
+   * - table channels
+     - 0 to 1,079
+     - 903 to 1,820
+     - 60 um on the west edge (x 0 to 60), 63 um on the north edge (y 1,756 to 1,820), and 58 to 60 um between the
+       macros (x 540 to 599 and y 1,301 to 1,359, under soft blockages)
+
+The three guide regions hold their groups through global placement and are then released, so that the port and
+repair buffers can go where their nets need them. East of the MAC block the core logic has a strip 298 um wide up to
+the buffer's west channel, and east of the link macro a strip 119 um wide.
+
+Channels
+~~~~~~~~
+
+A channel's tracks are those of the signal layers that run along it and that no power strap or rail covers. We give
+met1 apart, because the cells' pins take much of it where there are cells. A channel's nets are those on the macro
+pins that face it and on the block pins beside it. Each of them runs only from its pin to the nearer mouth, so the
+count is an upper bound on the nets at any one cross-section. For the MAC block we count the nets with pins both in
+its group and outside it, by the side on which the outside pins lie.
+
+..
+   NETS LEAVING EACH GUIDE REGION and CHANNELS of scripts/floorplan_figures.tcl (command above).
+
+.. list-table:: Track supply and nets of each channel
+   :header-rows: 1
+
+   * - channel
+     - width (um)
+     - tracks along it
+     - met1 tracks
+     - nets
+   * - MAC block, east face
+     - 560 long
+     - 824 met3
+     - 1,236
+     - 288 (4 of them also north)
+   * - MAC block, north face
+     - 900 long
+     - 1,957 met2, 914 met4
+     -
+     - 399 (4 of them also east)
+   * - buffer row channel, banks 0 and 1
+     - 101
+     - 148 met3
+     - 222
+     - 211
+   * - buffer row channel, banks 1 and 2
+     - 101
+     - 148 met3
+     - 223
+     - 213
+   * - buffer column channel
+     - 60
+     - 131 met2, 62 met4
+     -
+     - 29
+   * - buffer top channel
+     - 63
+     - 93 met3
+     - 139
+     - 142
+   * - buffer east channel
+     - 60
+     - 130 met2, 61 met4
+     -
+     - 78 (69 east pins, 9 on macro pins)
+   * - table west channel
+     - 60
+     - 130 met2, 58 met4
+     -
+     - 11
+   * - table north channel
+     - 63
+     - 93 met3
+     - 139
+     - 148
+   * - between ``table_high`` and the link macro
+     - 60
+     - 130 met2, 62 met4
+     -
+     - 13
+   * - between the table pair
+     - 58
+     - 85 met3
+     - 143
+     - 108
+
+Of the 830 signal nets that cross the MAC block's group, 284 leave through its east face, 395 through its north
+face and 4 through both. The other 147 end at the RMII, clock, reset and scan pins on the west and south edges, or
+at cells that placement put inside the block. The faces therefore need 687 tracks against the plan's estimate of
+about 1,050 FIFO nets, and they give 824 met3 tracks on the east and 2,871 met2 and met4 tracks on the north. The
+58 clock nets that cross the group are left to the tree.
+
+The buffer's row and top channels carry more nets than they have met3 tracks, as in the full outline. Counted the
+same way on release 2.1's placement, its row channels carry 210 and 213 nets and its top channel 143 against 149
+and 89 met3 tracks, and that layout routes. The east channel carries the 69 east pins that lie north of the
+buffer's bottom edge, with 130 met2 tracks for them. Global routing of the compact build leaves no gcell edge short
+of real tracks (93 edges exceed the router's derated capacity by 99 tracks, and all of them have free tracks), and
+detailed routing ends with no violation.
+
+Pin sides
+~~~~~~~~~
+
+The pins keep the full outline's edges. The RMII pins end below the MAC block's north face and the sideband pins
+lie beside the aon band. The pin placer sets neighbouring pins one track apart (0.68 um on met3, 0.46 um on met2)
+in clusters with gaps between them, so the table gives both the nearest and the mean pitch over each group's span.
+
+..
+   PINS BY EDGE of scripts/floorplan_figures.tcl (command above), positions along each edge from the die's south or
+   west end.
+
+.. list-table:: Pin sides of the compact outline
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - count
+     - span (um)
+     - pitch (um), nearest and mean
+   * - west, south part (within 520 um of the corner)
+     - RMII: ``rmii_rxd``, ``rmii_crs_dv``, ``rmii_rx_er``, ``rmii_txd``, ``rmii_tx_en``
+     - 49
+     - 227 to 520
+     - 0.68, 6.09
+   * - west, north part
+     - PHY sideband: ``phy_sleep_req``, ``phy_sleep_abort``, ``phy_wake_fwd``, ``phy_lps_rx``, ``phy_sleep``,
+       ``phy_wake``
+     - 42
+     - 600 to 797
+     - 0.68, 4.81
+   * - east, south of the buffer and along its east channel (up to 510 um from the south edge)
+     - host port (80) and AXI4-Lite with ``irq`` (107)
+     - 187
+     - 20 to 510
+     - 0.68, 2.63
+   * - south
+     - ``wake_in``, ``wake_out``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 36
+     - 20 to 640
+     - 0.46, 17.70
+   * - southwest corner
+     - the five clocks and four resets, on the west edge
+     - 9
+     - 94 to 100
+     - 0.68, 0.68
+
+Along whole edges the west edge holds 100 pins from 94 to 797 um (mean pitch 7.10 um), the east edge 187 pins from
+20 to 510 um (2.63 um) and the south edge 36 pins from 20 to 640 um (17.70 um). The north edge has none. The buffer's
+bottom edge lies 316 um from the die's south edge, so 118 of the east pins lie south of the buffer and 69 beside
+the east channel.
+
+Clock reach
+~~~~~~~~~~~
+
+All clocks still enter at the southwest corner, at 94 to 100 um up the west edge. Distances are Manhattan from each
+clock's pin to the clock pins of the registers, latches and SRAMs that its tree reaches through the clock mux and
+the clock gates.
+
+..
+   FARTHEST CLOCK SINKS of scripts/floorplan_figures.tcl (command above), and for the last column the same on
+   release 2.1's placement (build/esw/place/esw.def and build/esw/floorplan/esw.def).
+
+.. list-table:: Farthest sink of each domain from its clock pin (mm)
+   :header-rows: 1
+
+   * - domain
+     - sink
+     - farthest
+     - where
+     - full outline
+   * - ``core_clk`` (9,485 sinks)
+     - SRAM clock pin behind its clock gate
+     - 3.92
+     - port 1 of ``bank[2].low``, top row, east column
+     - 4.64
+   * - ``core_clk``
+     - register without a gate
+     - 2.85
+     - host port, southeast block
+     - 3.99
+   * - ``core_clk``
+     - register behind a clock gate
+     - 2.72
+     - scan lockup latch, southeast block
+     - 2.86
+   * - ``axi_clk`` (413 sinks)
+     - register
+     - 2.76
+     - AXI slave, southeast block
+     - 3.59
+   * - ``rmii_ref`` (4,918 sinks)
+     - register behind a clock gate
+     - 1.35
+     - scan lockup latch, north-east corner of the MAC block
+     - 1.69
+   * - ``rmii_ref``
+     - register without a gate
+     - 1.32
+     - receive FIFO synchronizer, north-east corner of the MAC block
+     - 2.93
+   * - ``aon_clk`` (559 sinks)
+     - register
+     - 1.36
+     - synchronizer, north-east corner of the aon band
+     - 2.19
+
+Every ``rmii_ref`` sink lies within 1.35 mm of the clock pin. By the same query, release 2.1's farthest ``rmii_ref``
+register, in a transmit half beside the egress, lies 2.93 mm away. The farthest ``core_clk`` registers are now those
+of the host port, and only SRAM clock pins lie farther than 2.9 mm.
+
+The floor below repeats the full outline's stage-by-stage budget (*Clock-tree budget*) on these distances, with the
+same stages, loads and wire. The highest floor is again that of the SRAM clock pins behind their clock gates, with
+the gated registers 0.03 ns below it.
+
+..
+   python3 scripts/clock_budget.py $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+   $FLOW_HOME/platforms/sky130hd/setRC.tcl --sink "core_clk register behind a clock gate:2720:gated"
+   --sink "core_clk SRAM clock pin behind its clock gate:3920:gated_macro" --sink "core_clk register without a gate:2850"
+   --sink "axi_clk register:2760" --sink "rmii_ref register behind a clock gate:1350:gated"
+   --sink "aon_clk register:1360"
+
+.. Generated by scripts/clock_budget.py from sky130_fd_sc_hd__ss_100C_1v60.lib and setRC.tcl; not edited by hand.
+
+.. list-table:: core_clk register behind a clock gate, 2720 um from the corner, stage by stage at ss (ns)
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - wire (um)
+     - fanout
+     - load (pF)
+     - delay
+     - slew
+     - total
+   * - pin buffer
+     - clkbuf_16
+     - 20
+     - 1
+     - 0.005
+     - 0.211
+     - 0.048
+     - 0.211
+   * - clock mux
+     - mux2_2
+     - 30
+     - 2
+     - 0.019
+     - 0.382
+     - 0.195
+     - 0.593
+   * - trunk 1 (1085 um)
+     - clkbuf_16
+     - 1085
+     - 1
+     - 0.168
+     - 0.463
+     - 0.278
+     - 1.056
+   * - trunk 2 (1085 um)
+     - clkbuf_16
+     - 1085
+     - 1
+     - 0.168
+     - 0.498
+     - 0.278
+     - 1.554
+   * - tap, local tree
+     - clkbuf_16
+     - 400
+     - 6
+     - 0.083
+     - 0.394
+     - 0.158
+     - 1.948
+   * - branch to clock gates
+     - clkbuf_8
+     - 150
+     - 4
+     - 0.038
+     - 0.316
+     - 0.130
+     - 2.264
+   * - clock gate, 24 registers
+     - sdlclkp_4
+     - 150
+     - 24
+     - 0.063
+     - 0.520
+     - 0.314
+     - 2.784
+
+.. list-table:: Floor of each domain's farthest sink at ss (ns)
+   :header-rows: 1
+
+   * - sink
+     - distance (um)
+     - stages
+     - insertion
+   * - core_clk register behind a clock gate
+     - 2720
+     - 7
+     - 2.78
+   * - core_clk SRAM clock pin behind its clock gate
+     - 3920
+     - 7
+     - 2.81
+   * - core_clk register without a gate
+     - 2850
+     - 6
+     - 2.37
+   * - axi_clk register
+     - 2760
+     - 6
+     - 2.34
+   * - rmii_ref register behind a clock gate
+     - 1350
+     - 6
+     - 2.21
+   * - aon_clk register
+     - 1360
+     - 5
+     - 1.76
+
+The floor falls most for ``rmii_ref`` (2.21 against 2.91 ns), which loses a trunk stage, and least for
+``core_clk`` (2.81 against 3.01 ns), whose farthest sinks are still the SRAM clock pins of the buffer's top row. The
+branching and routing that the single path leaves out cost what they did in the full outline: 0.45 to 0.8 ns at ss
+for each branching stage, and 0.3 to 0.5 ns of extracted wire on every tree we built.
+
+- ``rmii_ref`` needs about nine taps for its 4,918 sinks, so one branching stage. With the wire this gives 2.96 to
+  3.51 ns at ss, so 3.5 ns is within reach but only just.
+- ``aon_clk`` needs one tap, so it stays below 2.3 ns.
+- ``core_clk`` needs about 17 taps and two branching stages, which bring its floor to about 3.7 ns before routing.
+  The 3.5 ns limit at ss is therefore still out of reach, and ``core_clk`` stays on the pending list with a floor
+  of about 3.7 ns at ss.
+- ``axi_clk`` is built to the ``core_clk`` mean, within 0.3 ns, so it follows ``core_clk`` onto the pending list
+  although its own floor is 2.34 ns.
+
+Power grid and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the full outline's (*Power grid*), with the same straps at the same pitches. Each met5 strap is 13%
+shorter than in the full outline and carries about 15% more of the current, so the drop at the middle of the core
+stays about where it was.
+
+The spare groups keep their 211.3-um pitch, which ``flow/spares.tcl`` rounds to whole columns and rows of the core.
+
+..
+   POWER STRAPS and SPARE GRID of scripts/floorplan_figures.tcl (command above).
+
+.. list-table:: Grid and spare figures of the compact outline
+   :header-rows: 1
+
+   * - item
+     - value
+   * - met4 straps
+     - 1.6 um wide every 55.2 um, 50 for VDD and 50 for VSS
+   * - met5 straps
+     - 3.2 um wide every 68 um, 27 for VDD and 27 for VSS, the block's power pins at both ends
+   * - spare grid
+     - 13 columns by 9 rows, tiles of 211.1 x 202.2 um
+   * - spare groups
+     - 93, since 24 of the 117 tiles, under macros and their halos, have no room for one
+   * - spare cells
+     - 930, 8,029 um2
+
 
 Power
 -----

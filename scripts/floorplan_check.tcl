@@ -38,9 +38,21 @@ proc number {text} {
 }
 
 # SETTINGS AND SPECIFICATION
+# Release 2.1's outline is checked against the specification's floorplan section, the compact outline against the
+# section of its own, each with the floorplan scripts and the Makefile settings that build it.
+foreach name {OUTLINE FLOORPLAN_SCRIPTS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set"
+    }
+}
+set outline $::env(OUTLINE)
+if {$outline ni {full compact}} {
+    error "OUTLINE is full or compact, not $outline"
+}
 set makefile [read_text $::env(FLOW_MAKEFILE)]
 set specification [read_text $::env(SPECIFICATION)]
-set macro_script [read_text flow/macros.tcl]
+set macro_path $::env(FLOORPLAN_SCRIPTS)/macros.tcl
+set macro_script [read_text $macro_path]
 set floorplan_script [read_text flow/floorplan.tcl]
 
 proc setting {text pattern what} {
@@ -50,17 +62,51 @@ proc setting {text pattern what} {
     return $value
 }
 
-set target_utilization [setting $makefile {CORE_UTILIZATION\s*:?=\s*([0-9.]+)} "CORE_UTILIZATION in the Makefile"]
+# The text of a section, from its title to the next title of the same level.
+proc section {text title} {
+    if {![regexp -indices -- "\n$title\n-+\n" $text match]} {
+        error "can't find the section '$title' in the specification"
+    }
+    set start [lindex $match 1]
+    if {[regexp -indices -start $start -- {\n[^\n]+\n-{3,}\n} $text next]} {
+        return [string range $text $start [lindex $next 0]]
+    }
+    return [string range $text $start end]
+}
+
+# The lines that the Makefile sets for one outline, inside its ifeq blocks.
+proc outline_settings {text outline} {
+    set lines ""
+    foreach {match body} [regexp -all -inline -- "\nifeq \\(\\\$\\(OUTLINE\\),$outline\\)\n(.*?)\n(?:else|endif)" $text] {
+        append lines $body "\n"
+    }
+    return $lines
+}
+
 set chain_count [setting $makefile {SCAN_CHAINS\s*:?=\s*(\d+)} "SCAN_CHAINS in the Makefile"]
-set specified_utilization [setting $specification {at (\d+)% utilization} "the utilization in the specification"]
 set specified_chains [setting $specification {the (\d+) chains} "the chain count in the specification"]
-set macro_orientation [setting $macro_script {set macro_orientation (\w+)} "macro_orientation in flow/macros.tcl"]
+set macro_orientation [setting $macro_script {set macro_orientation (\w+)} "macro_orientation in $macro_path"]
 set halo [setting $floorplan_script {-halo_width_x (\d+(?:\.\d+)?)} "the tap halo in flow/floorplan.tcl"]
-set side_channel [setting $macro_script {set side_channel ([0-9.]+)} "side_channel in flow/macros.tcl"]
-set row_channel [setting $macro_script {set row_channel ([0-9.]+)} "row_channel in flow/macros.tcl"]
-set column_channel [setting $macro_script {set column_channel ([0-9.]+)} "column_channel in flow/macros.tcl"]
-if {![regexp {core of about [0-9.]+ mm2,\s+([\d,]+) x ([\d,]+) um} $specification -> planned_width planned_height]} {
-    error "can't find the planned core size in the specification"
+set side_channel [setting $macro_script {set side_channel ([0-9.]+)} "side_channel in $macro_path"]
+set row_channel [setting $macro_script {set row_channel ([0-9.]+)} "row_channel in $macro_path"]
+set column_channel [setting $macro_script {set column_channel ([0-9.]+)} "column_channel in $macro_path"]
+if {$outline eq "full"} {
+    set target_utilization [setting $makefile {CORE_UTILIZATION\s*:?=\s*([0-9.]+)} "CORE_UTILIZATION in the Makefile"]
+    set specified_utilization [setting $specification {at (\d+)% utilization} "the utilization in the specification"]
+    if {![regexp {core of about [0-9.]+ mm2,\s+([\d,]+) x ([\d,]+) um} $specification -> planned_width planned_height]} {
+        error "can't find the planned core size in the specification"
+    }
+    set floorplan_text $specification
+    set column_name {centre column}
+} else {
+    set target_utilization [setting [outline_settings $makefile compact] {CORE_UTILIZATION\s*[:?]?=\s*([0-9.]+)} \
+        "CORE_UTILIZATION in the Makefile's compact settings"]
+    set floorplan_text [section $specification "Floorplan of the compact outline"]
+    set specified_utilization [setting $floorplan_text {at ([0-9.]+)% utilization} "the utilization in the compact floorplan section"]
+    if {![regexp {core is\s+([\d,.]+)\s+x\s+([\d,.]+)\s+um} $floorplan_text -> planned_width planned_height]} {
+        error "can't find the core size in the compact floorplan section"
+    }
+    set column_name {table macros}
 }
 set planned_width [number $planned_width]
 set planned_height [number $planned_height]
@@ -95,14 +141,14 @@ proc table_rows {text caption} {
     return [lrange $rows 1 end]
 }
 
-foreach row [table_rows $specification {list-table:: Regions}] {
+foreach row [table_rows $floorplan_text {list-table:: Regions}] {
     lassign $row name x_range y_range
     if {![regexp {([\d,]+) to ([\d,]+)} $x_range -> x_low x_high] || ![regexp {([\d,]+) to ([\d,]+)} $y_range -> y_low y_high]} {
         error "can't read the region '$name' in the specification"
     }
     set region($name) [list [number $x_low] [number $x_high] [number $y_low] [number $y_high]]
 }
-foreach name {{centre column} buffer} {
+foreach name [list $column_name buffer] {
     if {![info exists region($name)]} {
         error "the specification's floorplan table has no region '$name'"
     }
@@ -167,23 +213,32 @@ if {$components == 0} {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set target [expr {100.0 * $target_utilization}]
-puts [format "utilization at the floorplan %.2f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um), target %.0f%%" \
-    $utilization $cell_area $macro_area $core_width $core_height $target]
+set target_text [format [expr {$outline eq "full" ? "%.0f" : "%.1f"}] $target]
+puts [format "utilization at the floorplan %.2f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um), target %s%%" \
+    $utilization $cell_area $macro_area $core_width $core_height $target_text]
 if {abs($target - $specified_utilization) > 0.01} {
     lappend findings "the flow's CORE_UTILIZATION $target_utilization differs from the specification's $specified_utilization%"
 }
 if {$utilization > $target + 0.05 || $utilization < $target - $utilization_tolerance} {
-    lappend findings [format "%.2f%% is outside %.1f%% to %.0f%%" $utilization [expr {$target - $utilization_tolerance}] $target]
+    lappend findings [format "%.2f%% is outside %.1f%% to %s%%" $utilization [expr {$target - $utilization_tolerance}] $target_text]
 }
 verdict utilization $findings
 
 # MACROS
 # The regions of the table are scaled from the planned core to the built one, which is derived again from
 # synthesis. Each bound may be missed by 1% of the core's size, since the table gives several of them as 'about'.
+# The compact outline's table gives the placed coordinates of its frozen core to the micron, so there a bound may
+# be missed by 1 um.
 set findings {}
 set scale_x [expr {$core_width / $planned_width}]
 set scale_y [expr {$core_height / $planned_height}]
-set region_tolerance 0.01
+if {$outline eq "full"} {
+    set tolerance_x [expr {0.01 * $core_width}]
+    set tolerance_y [expr {0.01 * $core_height}]
+} else {
+    set tolerance_x 1.0
+    set tolerance_y 1.0
+}
 set buffer_macros {}
 set column_macros {}
 foreach macro $macros {
@@ -193,13 +248,13 @@ foreach macro $macros {
         set macro_region($macro) buffer
     } elseif {[string match "*32x256*" $master]} {
         lappend column_macros $macro
-        set macro_region($macro) {centre column}
+        set macro_region($macro) $column_name
     } else {
         lappend findings "[$macro getName] is a $master, which the floorplan has no place for"
     }
 }
 if {[llength $buffer_macros] != 6 || [llength $column_macros] != 3} {
-    lappend findings "expected 6 buffer and 3 centre-column macros, found [llength $buffer_macros] and [llength $column_macros]"
+    lappend findings "expected 6 buffer and 3 [string map {" " -} $column_name] macros, found [llength $buffer_macros] and [llength $column_macros]"
 }
 foreach macro $macros {
     if {![info exists macro_region($macro)]} {
@@ -215,10 +270,10 @@ foreach macro $macros {
     set y1 [expr {$y1 - $core_bottom}]
     set y2 [expr {$y2 - $core_bottom}]
     lassign $region($macro_region($macro)) region_x1 region_x2 region_y1 region_y2
-    set limit_x1 [expr {$region_x1 * $scale_x - $region_tolerance * $core_width}]
-    set limit_x2 [expr {$region_x2 * $scale_x + $region_tolerance * $core_width}]
-    set limit_y1 [expr {$region_y1 * $scale_y - $region_tolerance * $core_height}]
-    set limit_y2 [expr {$region_y2 * $scale_y + $region_tolerance * $core_height}]
+    set limit_x1 [expr {$region_x1 * $scale_x - $tolerance_x}]
+    set limit_x2 [expr {$region_x2 * $scale_x + $tolerance_x}]
+    set limit_y1 [expr {$region_y1 * $scale_y - $tolerance_y}]
+    set limit_y2 [expr {$region_y2 * $scale_y + $tolerance_y}]
     puts [format "%-40s %s  x %7.1f to %7.1f (region %7.1f to %7.1f)  y %7.1f to %7.1f (region %7.1f to %7.1f)" \
         $name [$macro getOrient] $x1 $x2 $limit_x1 $limit_x2 $y1 $y2 $limit_y1 $limit_y2]
     if {$x1 < $limit_x1 || $x2 > $limit_x2 || $y1 < $limit_y1 || $y2 > $limit_y2} {
@@ -299,16 +354,39 @@ foreach blockage [$block getBlockages] {
         lappend soft [box_microns [$blockage getBBox]]
     }
 }
+# Blockages may overlap one another (the compact outline's row-channel and column blockages cross), so the area
+# is that of their union within the box, summed over the cells of a grid cut at every clipped edge.
 proc covered_area {box boxes} {
-    # Blockages of the flow do not overlap one another, so their intersections add.
     lassign $box x1 y1 x2 y2
-    set area 0.0
+    set clipped {}
+    set xs [list $x1 $x2]
+    set ys [list $y1 $y2]
     foreach other $boxes {
         lassign $other ox1 oy1 ox2 oy2
-        set width [expr {min($x2, $ox2) - max($x1, $ox1)}]
-        set height [expr {min($y2, $oy2) - max($y1, $oy1)}]
-        if {$width > 0 && $height > 0} {
-            set area [expr {$area + $width * $height}]
+        set cx1 [expr {max($x1, $ox1)}]
+        set cy1 [expr {max($y1, $oy1)}]
+        set cx2 [expr {min($x2, $ox2)}]
+        set cy2 [expr {min($y2, $oy2)}]
+        if {$cx2 > $cx1 && $cy2 > $cy1} {
+            lappend clipped [list $cx1 $cy1 $cx2 $cy2]
+            lappend xs $cx1 $cx2
+            lappend ys $cy1 $cy2
+        }
+    }
+    set xs [lsort -real -unique $xs]
+    set ys [lsort -real -unique $ys]
+    set area 0.0
+    foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+        foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+            set mid_x [expr {($left + $right) / 2}]
+            set mid_y [expr {($bottom + $top) / 2}]
+            foreach other $clipped {
+                lassign $other cx1 cy1 cx2 cy2
+                if {$mid_x > $cx1 && $mid_x < $cx2 && $mid_y > $cy1 && $mid_y < $cy2} {
+                    set area [expr {$area + ($right - $left) * ($top - $bottom)}]
+                    break
+                }
+            }
         }
     }
     return $area
@@ -343,7 +421,7 @@ verdict soft_blockages $findings
 # PIN SIDES
 # The table of pin sides gives each group's edge and count; the patterns name the ports of each row.
 set findings {}
-set pin_rows [table_rows $specification "Pin sides"]
+set pin_rows [table_rows $floorplan_text "Pin sides"]
 if {![regexp {within ([\d,]+) um of the corner} [join $pin_rows] -> corner_reach]} {
     error "can't find the RMII distance from the corner in the pin table"
 }
@@ -368,6 +446,7 @@ foreach row $pin_rows {
         error "the pin table has a row '$edge' that the check does not know"
     }
     set row_count($key) [number $count]
+    set row_edge($key) $edge
 }
 
 set die_x1 [microns [$die xMin]]
@@ -377,6 +456,18 @@ set die_y2 [microns [$die yMax]]
 set buffer_bottom $die_y2
 foreach macro $buffer_macros {
     set buffer_bottom [expr {min($buffer_bottom, [microns [[$macro getBBox] yMin]])}]
+}
+
+# The compact outline's east pins run on north of the buffer's bottom along its east channel, as far as the pin
+# table gives.
+set east_limit $buffer_bottom
+set east_limit_text "below the buffer"
+if {$outline eq "compact"} {
+    if {![info exists row_edge(east)] || ![regexp {up to ([\d,]+) um from the south edge} $row_edge(east) -> east_reach]} {
+        error "the compact pin table's east row gives no reach from the south edge"
+    }
+    set east_limit [expr {$die_y1 + [number $east_reach]}]
+    set east_limit_text "within [number $east_reach] um of the south edge"
 }
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -420,8 +511,8 @@ foreach bterm [$block getBTerms] {
             }
         }
         east {
-            if {$edge ne "east" || $y2 > $buffer_bottom} {
-                lappend findings [format "%s is on the %s edge at y %.0f um, not east below the buffer (%.0f um)" $name $edge $y $buffer_bottom]
+            if {$edge ne "east" || $y2 > $east_limit} {
+                lappend findings [format "%s is on the %s edge at y %.0f um, not east %s (%.0f um)" $name $edge $y $east_limit_text $east_limit]
             }
         }
         south {
@@ -459,7 +550,7 @@ verdict pin_sides $findings
 # Every routing layer range that the flow sets stays at met4 or below, and no signal wire of the DEF is above it.
 set findings {}
 set ranges 0
-foreach script [glob flow/*.tcl] {
+foreach script [lsort -unique [concat [glob flow/*.tcl] [glob $::env(FLOORPLAN_SCRIPTS)/*.tcl]]] {
     foreach line [regexp -all -inline -line {set_routing_layers.*$} [read_text $script]] {
         foreach {match option low high} [regexp -all -inline -- {-(signal|clock)\s+(\w+)-(\w+)} $line] {
             incr ranges
@@ -476,7 +567,7 @@ foreach script [glob flow/*.tcl] {
     }
 }
 if {$ranges == 0} {
-    lappend findings "no routing layer range is set in flow/"
+    lappend findings "no routing layer range is set in flow/ or $::env(FLOORPLAN_SCRIPTS)/"
 }
 set placed_def [open $::env(PLACED_DEF)]
 set in_nets 0
