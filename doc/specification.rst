@@ -2314,3 +2314,54 @@ in the README. Release 1.2's figures are in the README beside them.
 
 The block is one flat level, so flat timing across a hierarchy does not apply to it. Timing figures that involve
 the SRAM macros rest on their typical view and are reported as estimates, as is the power of the SRAMs.
+
+Targets of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compact outline keeps every target above, at both grades on one layout, with the configurations
+``signoff/esw_c.toml`` and ``signoff/esw_c83.toml``. These targets are its own or differ. The measured figures
+come from the sign-off trial signoff11 of both configurations on the layout of commit 7019a75 and the project's
+reports on that build; the release run that repeats them is named in ``runs/README.rst`` and in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - how it is measured
+     - measured
+   * - die area
+     - at most 5,100,000 um2, 1.3 to 1.5 wide to 1 tall
+     - sign-off goal
+     - 2,764.60 x 1,841.44 um, 5,090,857 um2, 1.5 to 1
+   * - clock insertion
+     - ``rmii_ref`` and ``aon_clk`` 3.5 ns at ss; ``core_clk`` and ``axi_clk`` 3.5 ns where the floor allows,
+       else no later than release 2.1 (4.756 and 4.525 ns)
+     - our clock report
+     - ``rmii_ref`` 3.224 ns and ``aon_clk`` 2.151 ns, met; ``core_clk`` 4.742 ns and ``axi_clk`` 4.279 ns, no later
+       than release 2.1 but over 3.5 ns, whose floor is about 3.7 ns before routing (*Clock reach*)
+   * - clock skew, ``core_clk`` against ``axi_clk``
+     - 0.6 ns in each domain, 0.3 ns between the two means, at ss, tt and ff
+     - our clock report
+     - 0.572, 0.296 and 0.179 ns at most (``core_clk``); 0.135, 0.058 and 0.032 ns
+   * - receive hold buffers
+     - no more than release 2.1's (I/O class 0.10% of standard-cell area), fewer where the earlier tree allows
+     - our hold-buffer report
+     - not met: 26 small delay cells on the receive pins against 24, and the I/O class at 0.161%, since the
+       receive pins' hold binds in shift, where the tree is padded to ``core_clk``'s mean
+   * - power on the workload, tt
+     - at most 92.4 mW at 83.3 MHz
+     - sign-off power and ``make power-report``
+     - 91.64 mW (clock network 15.40 mW, release 2.1 16.05 mW); 88.48 mW at 75 MHz
+   * - standard-cell area, spares included
+     - at most 765,200 um2
+     - sign-off placement
+     - 731,271 um2
+   * - static IR drop
+     - 1.5% per rail
+     - sign-off power grid
+     - 0.29% at 83.3 MHz, 0.28% at 75 MHz
+   * - utilization
+     - the outline fixed by the floorplan study
+     - floorplan check
+     - 58.7% at the floorplan

@@ -413,3 +413,30 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 736,645
      - signoff10.rst
+   * - compact1 (fpA to fpC3)
+     - floorplan study of the compact outline at placement, the tree step and global routing: 1.5:1 with the table macros in the north-west corner and regions that hold their logic cones (fpA6) chosen
+     - -0.217 (fpA6, before repair)
+     - 
+     - 
+     - 99 (fpA6)
+     - 
+     - 
+     - compact1.rst
+   * - compact2 (c1 to c6, cR1)
+     - compact outline's final database: trunk rule off, SRAM clock pins balanced in the ECO round (c6); core_clk 4.742 ns, rmii_ref 3.224 ns at ss
+     - +1.080 (12 ns, flow's extraction)
+     - 0
+     - +0.084
+     - 
+     - 0
+     - 
+     - compact2.rst
+   * - signoff11
+     - sign-off trial of the compact outline on c6: every check of both grades passes, record not yet written; own clock report fails on insertion at ss (core_clk, axi_clk)
+     - +1.109 (12 ns), +1.959 (13.333 ns)
+     - 0
+     - +0.031
+     - 
+     - 0
+     - 731,271
+     - signoff11.rst

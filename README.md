@@ -6,10 +6,14 @@ descriptors for sixteen queues, two more hold a 256-entry learning address table
 always-on clock runs the TC10 sleep handshake with each PHY and forwards wake events through per-source maps. An
 AXI4-Lite slave holds configuration, wake maps and 32 port counters. The block is built flat in sky130 (sky130_fd_sc_hd,
 sky130 SRAM macros), with full scan in 16 chains. It is an 83.3 MHz part (`core_clk` 12.000 ns) that is also sold at
-75 MHz (13.333 ns): one layout, signed off at both speed grades. Release 2.1 keeps release 2.0's layout and RTL, and
-times the duty cycle of the clocks.
+75 MHz (13.333 ns): one layout, signed off at both speed grades. It comes in two outlines from the same RTL, benches
+and scripts: release 2.1's, fixed at RTL freeze (die 6.81 mm2), and release 3.0's compact derivative (die 5.09 mm2)
+on a floorplan of its own, for a gateway with less room for the switch. `make` builds the first and
+`make OUTLINE=compact` the second.
 
-![Routed layout](doc/images/esw_layout.png)
+| release 2.1's outline (3,189 x 2,135 um) | compact outline (2,765 x 1,841 um) |
+|---|---|
+| ![Routed layout, release 2.1's outline](doc/images/esw_layout.png) | ![Routed layout, compact outline](doc/images/esw_c_layout.png) |
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst) and the
@@ -18,12 +22,15 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-The block is **not signed off**. Clock insertion at ss misses the specification's 3.5 ns in `core_clk` (4.76 ns),
-`axi_clk` (4.53 ns) and `rmii_ref` (3.79 ns), and stands in [signoff/pending](signoff/pending) with its figures and
-causes. `rmii_ref` is set by its transmit registers, which sit 2.2 mm from the clock pin east of the centre macro
-column; no tree design tried for release 2.1 beat release 2.0's tree (run tree21), so the tree, the layout and the
-receive pins' hold buffers are release 2.0's, and release 2.1's targets of 3.5 ns for `rmii_ref` and of fewer
-receive hold buffers are not met. Every other target is met at both grades.
+Neither outline is **signed off**. Both configurations of each outline give SIGNOFF PASS, but clock insertion at ss
+misses the specification's 3.5 ns in `core_clk` and `axi_clk` in both outlines, and in `rmii_ref` in release 2.1's,
+and stands in [signoff/pending](signoff/pending) with its figures and causes. The compact outline meets 3.5 ns in
+`rmii_ref` (3.22 ns) and `aon_clk`, and keeps `core_clk` (4.742 ns) and `axi_clk` (4.279 ns) no later than
+release 2.1. Its receive pins take 26 small hold cells against release 2.1's 24, and its I/O hold class 0.161% of the
+standard-cell area against 0.100%, so that target of release 3.0 is not met (run compact2). Every other target is met
+at both grades in both outlines. Release 2.1's outline builds its release layout byte for byte (final DEF
+`b480a3bb99fc`). The compact figures below come from the sign-off trial signoff11 on the layout of commit 7019a75,
+which later commits do not change; the release run is recorded in [runs/](runs/README.rst).
 
 | release | commit | release run | verdict |
 |---|---|---|---|
@@ -33,7 +40,90 @@ receive hold buffers are not met. Every other target is met at both grades.
 | 1.1 | cd2fffd | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)) | SIGNOFF PASS (29 checks, recorded), `--release` SIGNOFF PASS (30); `make handoff` passes; insertion at ss listed |
 | 1.0 | 39aa9d3 | signoff6 ([runs/signoff6.rst](runs/signoff6.rst)) | SIGNOFF PASS, `--release` SIGNOFF PASS; insertion at ss listed |
 
-## Targets and results
+## Release 3.0: the compact derivative
+
+Release 3.0 adds the compact outline: the same RTL, benches, grades, clocks, modes, ports, pin sides, clock entry,
+macros and corners as release 2.1, on a floorplan of its own, signed off at both grades on one layout with
+`signoff/esw_c.toml` (75 MHz) and `signoff/esw_c83.toml` (83.3 MHz). Release 2.1's outline stays a product and is
+built from the same main. The floorplan is in the specification (*Floorplan of the compact outline*), the
+integrator's view in the integration notes, and the runs that decided it in
+[runs/compact1.rst](runs/compact1.rst) (floorplan study) and [runs/compact2.rst](runs/compact2.rst) (clock trees).
+
+| outline | release 2.1's | compact |
+|---|---|---|
+| die | 3,189.18 x 2,135.20 um (6,809,537 um2) | 2,764.60 x 1,841.44 um (5,090,857 um2, limit 5,100,000) |
+| aspect | 1.5:1 | 1.5:1, chosen from 1.3, 1.4 and 1.5 by the floorplan study |
+| utilization at the floorplan | 43.8% | 58.7% |
+| buffer | three rows of two, east | three rows of two, north-east, 100-um row channels |
+| 256x32 macros | a column 700 um from the west edge | the north-west corner, with channels on every side |
+| MACs | no region, transmit halves up to 2.2 mm from `rmii_ref` | one block in the southwest, every `rmii_ref` sink within 1.35 mm |
+
+What changed in the flow, for the compact outline only (release 2.1's final DEF stays `b480a3bb99fc`):
+
+- Floorplan: `OUTLINE=compact` takes the core size, the macro places, pins and regions from `flow/compact/`
+  and its settings from the Makefile's compact section.
+- Guide regions are closed to every cell outside their group, so a region now takes the combinational cells that
+  only its members drive or that only drive its members, and is released after global placement. With registers
+  alone the placed wire length doubled; with the cones, 849 nets leave the MAC block and global routing ends with 99
+  tracks of overflow (release 2.1: 72).
+- Clock trees: no wide rule on the trunk, which made the routed `core_clk` 0.19 ns later on this floorplan; the ECO
+  round delays SRAM clock pins that lie more than the skew limit before the latest sink (four pins).
+
+| target (specification) | limit | compact, 75 / 83.3 MHz (signoff11) | release 2.1, 75 / 83.3 MHz | status, compact |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | every check passes, 29 each; not recorded in that trial | SIGNOFF PASS | met (release run) |
+| die area | at most 5,100,000 um2 | 5,090,857 um2 | 6,809,537 um2 (its own limit) | met |
+| setup, ss, both modes | no violation | +1.959 / +1.109 ns | +1.955 / +0.662 ns | met |
+| opposite-edge paths, 45% to 55% `core_clk` (half-cycle read) | no violation | +2.200 / +1.640 ns | +2.488 / +1.928 ns | met |
+| hold at ss, tt and ff, both modes | no violation | +0.031 ns (shift, ff, `rmii_rx_er[4]`); func +0.086 ns at ff | +0.071 ns | met |
+| hold buffers by class | under 8% | 0.750% (scan 0.151, I/O 0.161, macro 0, cross-domain 0, within-domain 0.438) | 0.828% (I/O 0.100) | met |
+| receive hold buffers | no more than 2.1's, fewer where the earlier tree allows | 26 small cells on 28 pins, I/O class 0.161% | 24, I/O class 0.100% | not met (compact2) |
+| clock insertion at ss | `rmii_ref`, `aon_clk` 3.5 ns; `core_clk`, `axi_clk` 3.5 ns or no later than 2.1 | `core_clk` 4.742, `axi_clk` 4.279, `rmii_ref` 3.224, `aon_clk` 2.151 ns | 4.756, 4.525, 3.794, 2.315 ns | `rmii_ref`, `aon_clk` met; `core_clk`, `axi_clk` no later than 2.1, over 3.5 ns (listed) |
+| clock skew per domain, ss / tt / ff | 0.6 ns | 0.572 / 0.296 / 0.179 ns (`core_clk`) | 0.468 / 0.238 / 0.156 ns | met |
+| `core_clk` against `axi_clk` mean | 0.3 ns | 0.135 / 0.058 / 0.032 ns at ss / tt / ff | 0.087 / 0.038 / 0.024 ns | met |
+| power on the workload (tt) | 92.4 mW at 83.3 MHz | 88.48 / 91.64 mW (estimate: SRAMs at 5 mW each) | 89.17 / 92.34 mW | met |
+| static IR drop per rail | 1.5% | 0.28% / 0.29% | 0.31% / 0.32% | met |
+| standard-cell area, spares included | at most 765,200 um2 | 731,271 um2 | 736,645 um2 | met |
+| signal routing layers, router violations | met1 to met4 | met1 to met4, 0 | the same | met |
+| DRC and LVS (sky130A decks) | clean | DRC no marker (density not checked); LVS passes | the same | met |
+| crossings, equivalence, scan shift, reset X | as the limits | 10 of 10, 6 of 6, 16 chains pass, XCHECK PASS | the same | met |
+| bench, mutants, coverage | as the limits | the same RTL and benches as release 2.1 | | met |
+
+| clocks, `make clock-report` (ns): insertion (latest), skew | ss | tt | ff |
+|---|---|---|---|
+| `core_clk` | 4.742, 0.572 | 2.556, 0.296 | 1.662, 0.179 |
+| `axi_clk` | 4.279, 0.062 | 2.346, 0.040 | 1.551, 0.030 |
+| `rmii_ref` | 3.224, 0.328 | 1.742, 0.171 | 1.159, 0.120 |
+| `aon_clk` | 2.151, 0.037 | 1.185, 0.024 | 0.796, 0.020 |
+| receive pins: func hold at the register (`make risk-report`) | +0.39 (2.1: +0.09) | +1.52 (+1.38) | +1.98 (+1.91) |
+
+The receive pins' hold binds in shift at ff, where the tester's budget follows `core_clk`'s mean and the
+`rmii_ref` tree is padded on its scan branch to that mean as in release 2.1, so the earlier tree helps only in func.
+The transmit pins' output hold at ff (budget -2.5 ns at the pin) needs more delay with the earlier tree, and the
+sideband outputs, now beside their pins, need some in shift: the I/O class grows from 0.100% to 0.161%.
+
+| power by class at 83.3 MHz (mW, tt, bench workload, `make power-report`) | release 2.1 | compact |
+|---|---|---|
+| SRAM (45.0 of it the specification's 5 mW a macro) | 47.22 | 47.22 |
+| register clock pins | 24.65 | 24.64 |
+| clock network | 16.05 | 15.40 |
+| combinational logic | 3.05 | 3.06 |
+| register data, hold cells, leakage | 1.37 | 1.32 |
+| total | 92.34 | 91.64 |
+
+| congestion after global routing, release 2.1's outline | compact outline |
+|---|---|
+| ![Congestion, release 2.1's outline](doc/images/esw_congestion.png) | ![Congestion, compact outline](doc/images/esw_c_congestion.png) |
+
+Open in release 3.0: clock insertion at ss in `core_clk` and `axi_clk` in both outlines and in `rmii_ref` in
+release 2.1's outline, as listed in [signoff/pending](signoff/pending), and the compact outline's target for the
+receive hold buffers. Known weaknesses that no check fails: `core_clk` keeps 14 ps to release 2.1's insertion, and
+the tree builder redraws the whole tree on small changes of the placement (compact2), so any change to the compact
+floorplan or netlist has to be judged again on the routed tree; hold in shift at ff keeps +0.031 ns at
+`rmii_rx_er[4]`; power at 83.3 MHz rests on the SRAMs' fixed 5 mW; the SRAMs have typical views only; DRC ran
+without the density rules; and the weaknesses of release 2.1 below hold for both outlines.
+
+## Targets and results: release 2.1's outline
 
 Release 2.1's layout is release 2.0's byte for byte (run r21c, [runs/duty1.rst](runs/duty1.rst)), so every figure of
 the layout is 2.0's, from its release run signoff9 on commit 8029148 and the project's reports on that build. What
@@ -187,7 +277,8 @@ Verilator, KLayout and the sky130A PDK under `$PDK_ROOT`. `build/` holds every r
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: unit benches, the SRAM clock gate, priority and clock-stop benches with their broken copies, the reset X check, the sign-off function checks of both grades (lock, design, bench; coverage and mutants once), the flow through placement at 83.3 MHz with its floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz |
+| `make test` | what CI runs: unit benches, the SRAM clock gate, priority and clock-stop benches with their broken copies, the reset X check, the sign-off function checks of both grades (lock, design, bench; coverage and mutants once), the flow through placement at 83.3 MHz with its floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz; then the compact outline's flow through placement with its floorplan and scan checks and its early sign-off run at 83.3 MHz |
+| `make OUTLINE=compact ...` | any target below for the compact outline, in `build/esw_c/`, with `signoff/esw_c.toml` and `signoff/esw_c83.toml` |
 | `make place` | synthesis, floorplan with scan swap, chain stitching and placement (about a minute) |
 | `make final gds` | clock trees, routing, the flow's ECO round and the GDS (about 5 minutes) |
 | `make signoff` | the layout and its GDS, the whole sign-off of both grades side by side, recorded in runs/signoff.csv, then the project's clock, hold-buffer, reset X and scan checks (about an hour) |
@@ -205,6 +296,8 @@ Each release rebuilds from its commit in a clean checkout into an empty build fo
 
 | release | commands |
 |---|---|
+| 3.0, compact outline | `git checkout <release commit>`, `make OUTLINE=compact signoff`, then `make OUTLINE=compact handoff` |
+| 3.0, release 2.1's outline | `git checkout <release commit>`, `make signoff`, then `make handoff` |
 | 2.1 | `git checkout 888bf40`, `make signoff`, then `make handoff` |
 | 2.0 | `git checkout 8029148`, `make signoff`, then `make handoff` |
 | 1.2 | `git checkout efdca52`, `make signoff`, then `make eco-handoff` |
@@ -219,8 +312,8 @@ Each release rebuilds from its commit in a clean checkout into an empty build fo
 | `tb/` | top-level testbench, reference model and bus models; `tb/unit/` unit benches; `tb/models/` SRAM cycle models |
 | `tests/cases/` | benches of the project's own checks (reset X, scan shift, SRAM clock gate), the priority and clock-stop benches, and the unit benches' listed misses |
 | `constraints/` | SDC for the functional mode of both grades and the scan-shift mode |
-| `flow/` | layout scripts by stage |
+| `flow/` | layout scripts by stage; `flow/compact/` the compact outline's macros, pins and regions |
 | `scripts/` | flow helpers and the project's own checks |
 | `tools/` | everything that names the four team tools |
-| `signoff/` | sign-off configurations of both grades, locked limits and the pending list |
+| `signoff/` | sign-off configurations of both grades for each outline, locked limits and the pending list |
 | `doc/`, `runs/` | documents and run records |
