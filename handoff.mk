@@ -273,6 +273,6 @@ $(HANDOFF_SET)/MANIFEST.txt: $(HANDOFF_SET)/$(DESIGN)_pins.rst $(HANDOFF_SET)/$(
 # this copies the present ones into doc/generated/, to be committed with the layout that they describe.
 .PHONY: doc-tables
 doc-tables: pin-table port-report spare-table
-	cp $(CHECK_DIR)/pins.rst doc/generated/$(DESIGN)_pins.rst
-	cp $(CHECK_DIR)/port_margins.rst doc/generated/$(DESIGN)_port_margins.rst
-	cp $(CHECK_DIR)/spares.rst doc/generated/$(DESIGN)_spares.rst
+	cp $(CHECK_DIR)/pins.rst doc/generated/$(CONFIG_NAME)_pins.rst
+	cp $(CHECK_DIR)/port_margins.rst doc/generated/$(CONFIG_NAME)_port_margins.rst
+	cp $(CHECK_DIR)/spares.rst doc/generated/$(CONFIG_NAME)_spares.rst
