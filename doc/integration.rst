@@ -745,3 +745,417 @@ The six ``sky130_sram_2kbyte_1rw1r_32x512_8`` and three ``sky130_sram_1kbyte_1rw
 with their typical view and a 10% derate at every corner. The figures under *Known risks* that rest on them are
 estimates, and the Liberty views we hand off carry the same estimate on any arc through them. No functional path
 runs between a block pin and an SRAM.
+
+
+Compact outline (release 3.0)
+-----------------------------
+
+Release 3.0 adds a second outline of the same block. The compact outline has the same RTL, grades, clocks, modes,
+ports, pin sides and clock entry as release 2.1, on a floorplan of its own (specification, *Floorplan of the compact
+outline*). ``make OUTLINE=compact`` builds it into ``build/esw_c/``, and every target of these notes takes the same
+variable. The sections above hold for it as written, except for the figures listed in this section.
+
+The figures come from the compact build's final layout. The clock figures are those of the sign-off trial
+signoff11 (``make OUTLINE=compact clock-report``) on the trees decided in run compact2. The pin, port-margin and
+spare tables were written by
+``make OUTLINE=compact doc-tables`` at commit df979a0. The integration check figures come from
+``make OUTLINE=compact handoff``, and the other layout figures from ``risk-report``, ``hold-report``,
+``duty-paths`` and ``power-report`` on the same build.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - release 2.1's outline
+     - compact outline
+   * - die (um)
+     - 3,189.18 x 2,135.20 (6,809,537 um2)
+     - 2,764.60 x 1,841.44 (5,090,845 um2)
+   * - aspect
+     - 1.5:1
+     - 1.5:1
+   * - utilization at the floorplan
+     - 43.8%
+     - 58.7%
+   * - pin sides
+     - west, south, east and the southwest corner, none on the north edge
+     - the same
+   * - clock entry
+     - southwest corner, beside the clock unit
+     - the same, 94 to 100 um up the west edge
+   * - signal pin layers
+     - met3 on the west and east edges and the corner, met2 on the south edge
+     - the same
+
+Pin positions
+~~~~~~~~~~~~~
+
+Each group keeps its edge but lies nearer the southwest corner. On the west edge the RMII pins of the seven ports
+are interleaved between 227 and 520 um, and the PHY sideband lies at 600 to 797 um. The host port, AXI4-Lite and
+``irq`` occupy the lowest 510 um of the east edge (20 to 510 um), 118 of them south of the buffer and 69 beside its
+east channel. The south edge holds the wake and scan pins at 20 to 640 um. The drivers and loads that the
+constraints assume are those of release 2.1.
+
+.. include:: generated/esw_c_pins.rst
+
+Hand-off set
+~~~~~~~~~~~~
+
+``make OUTLINE=compact handoff`` builds the set into ``build/esw_c/handoff_set/``. It holds the files of the table
+under *Hand-off views* with the same names, so the two outlines' sets are told apart by their folder, by
+``MANIFEST.txt``, which names the outline, and by the integration summaries, whose first line names the outline
+and the build. The top must take every view of one set from one folder. The release run writes the manifest.
+
+The early models give less input capacitance to long inputs in the same way. The largest cut is at
+``host_rx_keep[1]`` (0.138 of 0.175 pF at ss), where the lumped load would otherwise have given up to 0.082 ns more
+hold slack.
+
+The integration check ran at ss, tt and ff at both grades and passed, and it rejected all three broken inputs
+(``integration-check-bad``, ``-nolatency`` and ``-nominal``).
+
+.. list-table:: Integration check of the compact outline, ``make OUTLINE=compact handoff`` (ns)
+   :header-rows: 1
+
+   * - grade
+     - corner
+     - setup, models / flat
+     - hold, models / flat
+     - largest pessimism
+     - largest optimism
+   * - 83.3 MHz
+     - ss
+     - 2.444 / 2.451
+     - 0.630 / 0.630
+     - 0.237 (``host_rx_keep[1]`` hold)
+     - 0.004
+   * - 83.3 MHz
+     - tt
+     - 3.099 / 3.103
+     - 0.270 / 0.271
+     - 0.127 (``host_rx_keep[1]`` hold)
+     - 0.004
+   * - 83.3 MHz
+     - ff
+     - 3.357 / 3.359
+     - 0.127 / 0.127
+     - 0.078 (``host_rx_keep[1]`` hold)
+     - 0.003
+   * - 75 MHz
+     - ss
+     - 7.654 / 7.653
+     - 0.630 / 0.630
+     - 0.237 (``host_rx_keep[1]`` hold)
+     - 0.004
+   * - 75 MHz
+     - tt
+     - 10.243 / 10.243
+     - 0.270 / 0.271
+     - 0.127 (``host_rx_keep[1]`` hold)
+     - 0.004
+   * - 75 MHz
+     - ff
+     - 11.229 / 11.230
+     - 0.127 / 0.127
+     - 0.078 (``host_rx_keep[1]`` hold)
+     - 0.003
+
+At 83.3 MHz the models are pessimistic by more than 14 ps at 51 checks at ss, 32 at tt and 18 at ff. Nearly all of
+them are on the host receive inputs (``host_rx_data``, ``host_rx_keep``), and the rest on AXI write data. The
+largest setup pessimism is 0.187 ns at ``host_rx_data[18]`` at ss.
+
+The check clocks its wrapper registers at the mean insertion below, which the hand-off session writes beside the
+models. That session times the trees under the model constraints, which leave out the driving cells, and its means
+lie 0.06 ns (ss), 0.03 ns (tt) and 0.02 ns (ff) below those of the clock report under *Clock insertion* below.
+
+.. list-table:: Wrapper registers at the mean insertion, integration check (ns)
+   :header-rows: 1
+
+   * - clock
+     - ss
+     - tt
+     - ff
+   * - ``core_clk``
+     - 4.336
+     - 2.358
+     - 1.550
+   * - ``axi_clk``
+     - 4.198
+     - 2.298
+     - 1.517
+   * - ``rmii_ref``
+     - 3.038
+     - 1.657
+     - 1.101
+   * - ``aon_clk``
+     - 2.077
+     - 1.143
+     - 0.768
+
+.. list-table:: The failing runs at 83.3 MHz, compact outline (ns)
+   :header-rows: 1
+
+   * - corner
+     - worst hold without the insertion
+     - models without derate, largest optimism
+   * - ss
+     - -2.767
+     - 0.432 (``rmii_tx_en[6]`` setup)
+   * - tt
+     - -1.627
+     - 0.220 (``rmii_tx_en[6]`` hold)
+   * - ff
+     - -1.130
+     - 0.149 (``rmii_txd[7]`` setup)
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The clock unit's requirements are those of release 2.1. The top balances its own tree to the insertions below,
+which are the same at both grades.
+
+.. list-table:: Clock insertion of the compact outline at the register and SRAM clock pins (ns, least / mean / most, extracted, no derate)
+   :header-rows: 1
+
+   * - clock
+     - ss
+     - tt
+     - ff
+   * - ``core_clk``
+     - 4.17 / 4.40 / 4.74
+     - 2.26 / 2.39 / 2.56
+     - 1.48 / 1.57 / 1.66
+   * - ``axi_clk``
+     - 4.22 / 4.26 / 4.28
+     - 2.31 / 2.33 / 2.35
+     - 1.52 / 1.54 / 1.55
+   * - ``rmii_ref``
+     - 2.90 / 3.10 / 3.22
+     - 1.57 / 1.69 / 1.74
+     - 1.04 / 1.12 / 1.16
+   * - ``aon_clk``
+     - 2.11 / 2.14 / 2.15
+     - 1.16 / 1.18 / 1.19
+     - 0.78 / 0.79 / 0.80
+
+``rmii_ref`` and ``aon_clk`` meet the 3.5 ns limit at ss. ``core_clk`` (4.74 ns) and ``axi_clk`` (4.28 ns) miss it,
+no later than release 2.1, and are listed in the pending list. The worst path between opposite edges of
+``core_clk`` is again the half-cycle read of buffer bank 2 (``dout1[7]`` of the low macro), and its slack sets the
+distortion that the block tolerates. Both grades keep ample room over the clock unit's 45% to 55%.
+
+Port margins
+~~~~~~~~~~~~
+
+The budgets are those of release 2.1. The margins of the compact layout are below.
+
+.. include:: generated/esw_c_port_margins.rst
+
+Hold buffer classes
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Hold buffers of the compact outline (share of 723,242 um2 of standard-cell area without spares; limit 8%)
+   :header-rows: 1
+
+   * - class
+     - buffers
+     - area (um2)
+     - share
+     - needed in func / shift
+   * - scan
+     - 205
+     - 1,091
+     - 0.151%
+     - 198 / 7
+   * - I/O
+     - 126
+     - 1,165
+     - 0.161%
+     - 78 / 48
+   * - macro
+     - 0
+     - 0
+     - 0
+     -
+   * - cross-domain
+     - 0
+     - 0
+     - 0
+     -
+   * - within-domain
+     - 370
+     - 3,167
+     - 0.438%
+     - 86 / 284
+   * - total
+     - 701
+     - 5,423
+     - 0.750%
+     - 362 / 339
+
+Every buffer's least slack lies at ff. The I/O class grows from release 2.1's 0.100% because the transmit pins'
+output hold at ff needs more delay with the earlier ``rmii_ref`` tree and the sideband outputs, now beside their
+pins, need some in shift. The receive pins carry 26 delay cells on 28 pins. Their hold at the register binds in
+shift at ff, so the earlier tree helps them only in ``func``.
+
+Spare groups
+~~~~~~~~~~~~
+
+The compact layout holds 93 spare groups against release 2.1's 129, one to each tile of a 13 x 9 grid that no macro
+covers, with the same cells, ties and names. They take 8,029 um2, and no logic cell lies more than 123 um in x or y
+from a group's centre.
+
+.. include:: generated/esw_c_spares.rst
+
+Power
+~~~~~
+
+.. list-table:: Power by class at 83.3 MHz on the workload at tt (mW, estimates, ``make OUTLINE=compact power-report``)
+   :header-rows: 1
+
+   * - class
+     - release 2.1's outline
+     - compact outline
+   * - SRAM
+     - 47.22
+     - 47.22
+   * - register clock pins
+     - 24.65
+     - 24.64
+   * - clock trees, clock gates and clock muxes
+     - 16.05
+     - 15.40
+   * - combinational logic
+     - 3.05
+     - 3.06
+   * - register data, hold cells, leakage
+     - 1.37
+     - 1.32
+   * - total
+     - 92.34
+     - 91.64
+
+At 75 MHz the compact outline takes 88.48 mW. The static drop is 0.28% at 75 MHz and 0.29% at 83.3 MHz on the worse
+rail.
+
+Figures that differ from release 2.1's outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every other figure of these notes that changes with the layout is listed here. The rest hold for both outlines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - statement
+     - release 2.1's outline
+     - compact outline
+   * - *Timing models*
+     - early input capacitance of the worst long input at ss
+     - ``s_axi_wdata[27]``, 0.133 of 0.151 pF, 0.040 ns
+     - ``host_rx_keep[1]``, 0.138 of 0.175 pF, 0.082 ns
+   * - *Integration check*
+     - checks where the models are pessimistic by more than 14 ps, ss / tt / ff
+     - 8 / 3 / 2
+     - 51 / 32 / 18
+   * - *Timing models*, *Clocks*
+     - mean insertion that the top balances its registers to
+     - the release 2.1 table under *Clocks*
+     - the table under *Clock insertion* above
+   * - *Clocks*
+     - ``core_clk`` against ``axi_clk`` mean, ss / tt / ff
+     - 0.09 / 0.04 / 0.02 ns
+     - 0.14 / 0.06 / 0.03 ns
+   * - *Clocks*
+     - skew at most, ss / tt / ff (``core_clk``)
+     - 0.47 / 0.24 / 0.16 ns
+     - 0.57 / 0.30 / 0.18 ns
+   * - *Clocks*
+     - domains that miss 3.5 ns at ss
+     - ``core_clk``, ``axi_clk``, ``rmii_ref``
+     - ``core_clk``, ``axi_clk``
+   * - *Clocks*
+     - ``core_clk`` distortion tolerated at ss, 83.3 / 75 MHz
+     - 2.53 / 3.15 ns (about 29% to 71% / 26% to 74%)
+     - 2.24 / 2.87 ns (about 31% to 69% / 28% to 72%)
+   * - *Clocks*
+     - ``scan_clk`` mean insertion at ss, ``core_clk`` / ``axi_clk`` / ``rmii_ref`` / ``aon_clk``
+     - 4.75 / 4.66 / 4.59 / 4.48 ns, within 0.27 ns; 1.60 to 1.70 ns at ff
+     - 4.71 / 4.57 / 4.60 / 4.36 ns, within 0.35 ns; 1.56 to 1.67 ns at ff
+   * - *Budgets and port margins*
+     - tightest func holds: RMII transmit at ff, RMII receive at ss, AXI inputs at ff
+     - 0.087, 0.092, 0.104 ns
+     - 0.085, 0.390, 0.110 ns
+   * - *Budgets and port margins*
+     - tightest setup: host inputs at ss at 83.3 / 75 MHz, RMII transmit at ss
+     - 0.992 / 2.285, 2.251 ns
+     - 1.074 / 2.367, 1.972 ns
+   * - *Budgets and port margins*
+     - shift hold at ff: AXI inputs, RMII receive, PHY sideband inputs
+     - 0.115, 0.150, 0.150 ns
+     - 0.170, 0.068, 0.200 ns
+   * - *Scan*
+     - lockup latches
+     - 17 (14 ``rmii_ref`` to ``core_clk``, 2 ``core_clk`` to ``axi_clk``, 1 ``core_clk`` to ``aon_clk``)
+     - 14 (9 ``rmii_ref`` to ``core_clk``, 2 ``core_clk`` to ``axi_clk``, 3 ``core_clk`` to ``aon_clk``)
+   * - *Hold buffers*
+     - total, share of the standard-cell area
+     - 840, 0.83%
+     - 701, 0.750%
+   * - *RMII receive and transmit*
+     - ``rmii_ref`` at the receive pin registers at ss (derated, late)
+     - 3.53 to 3.74 ns
+     - 3.16 to 3.24 ns
+   * - *RMII receive and transmit*
+     - cells between receive pins and registers
+     - 28 ``buf_2``, one ``buf_4``, one ``clkbuf_1``, 23 ``dlygate4sd1_1``
+     - 28 ``buf_2``, 26 ``dlygate4sd1_1``, up to two delay cells a pin
+   * - *RMII receive and transmit*
+     - worst pin's func hold slack less its delay cells at ss
+     - -0.25 ns
+     - +0.07 ns
+   * - *RMII receive and transmit*
+     - receive func hold / setup, ss / tt / ff
+     - 0.09 / 1.38 / 1.91, 12.18 / 11.46 / 11.12 ns
+     - 0.39 / 1.52 / 1.98, 11.65 / 11.23 / 10.98 ns
+   * - *RMII receive and transmit*
+     - receive shift hold, ss / tt / ff
+     - 0.561 / 0.231 / 0.150 ns
+     - 0.441 / 0.183 / 0.068 ns
+   * - *RMII receive and transmit*
+     - transmit setup at ss, hold ss / tt / ff
+     - 2.251, 5.029 / 1.471 / 0.087 ns
+     - 1.972, 5.017 / 1.420 / 0.085 ns
+   * - *Scan across four domains*
+     - tightest hold into a lockup latch at ff
+     - 0.27 ns
+     - 0.25 ns
+   * - *Typical-only SRAM views*
+     - hold into a macro at ff (link memory ``addr1``)
+     - 0.331 ns, a real hold time up to 0.275 ns
+     - 0.254 ns, up to 0.198 ns
+   * - *Typical-only SRAM views*
+     - setup into a macro at ss
+     - 0.971 ns (bank 2 ``addr1[2]``)
+     - 1.505 ns (bank 1 ``addr1[0]``)
+   * - *Typical-only SRAM views*
+     - setup from a macro at ss (bank 2 ``dout1``)
+     - 2.528 ns, 7.5 times typical
+     - 1.640 ns, 5.2 times typical
+   * - *Arbitration, steering and read data*
+     - write, read address, read data: setup at ss, hold at ff
+     - 1.142, 0.971, 2.528; 0.401, 0.527, 6.376 ns
+     - 1.544, 1.505, 1.640; 0.448, 0.486, 5.794 ns
+   * - *Spare cells*
+     - groups, grid, area, farthest logic cell
+     - 129, 15 x 10, 11,137 um2, 128 um
+     - 93, 13 x 9, 8,029 um2, 123 um
+   * - *Power and IR drop*
+     - total at 75 / 83.3 MHz
+     - 89.17 / 92.34 mW
+     - 88.48 / 91.64 mW
+   * - *Power and IR drop*
+     - static drop on the worse rail, 75 / 83.3 MHz
+     - 0.311% / 0.324%
+     - 0.28% / 0.29%

@@ -2333,7 +2333,7 @@ reports on that build; the release run that repeats them is named in ``runs/READ
    * - die area
      - at most 5,100,000 um2, 1.3 to 1.5 wide to 1 tall
      - sign-off goal
-     - 2,764.60 x 1,841.44 um, 5,090,857 um2, 1.5 to 1
+     - 2,764.60 x 1,841.44 um, 5,090,845 um2, 1.5 to 1
    * - clock insertion
      - ``rmii_ref`` and ``aon_clk`` 3.5 ns at ss; ``core_clk`` and ``axi_clk`` 3.5 ns where the floor allows,
        else no later than release 2.1 (4.756 and 4.525 ns)

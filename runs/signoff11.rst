@@ -42,7 +42,7 @@ recorded run has written the configurations' rows into ``runs/signoff.csv``, whi
      - 0.28% / 0.29%
      - 0.31% / 0.32%
    * - die area
-     - 5,090,857 um2
+     - 5,090,845 um2
      - 6,809,537 um2
 
 The project's checks that ``make signoff`` ran after them fail only on the listed insertion:

@@ -51,7 +51,7 @@ integrator's view in the integration notes, and the runs that decided it in
 
 | outline | release 2.1's | compact |
 |---|---|---|
-| die | 3,189.18 x 2,135.20 um (6,809,537 um2) | 2,764.60 x 1,841.44 um (5,090,857 um2, limit 5,100,000) |
+| die | 3,189.18 x 2,135.20 um (6,809,537 um2) | 2,764.60 x 1,841.44 um (5,090,845 um2, limit 5,100,000) |
 | aspect | 1.5:1 | 1.5:1, chosen from 1.3, 1.4 and 1.5 by the floorplan study |
 | utilization at the floorplan | 43.8% | 58.7% |
 | buffer | three rows of two, east | three rows of two, north-east, 100-um row channels |
@@ -72,7 +72,7 @@ What changed in the flow, for the compact outline only (release 2.1's final DEF 
 | target (specification) | limit | compact, 75 / 83.3 MHz (signoff11) | release 2.1, 75 / 83.3 MHz | status, compact |
 |---|---|---|---|---|
 | sign-off | SIGNOFF PASS | every check passes, 29 each; not recorded in that trial | SIGNOFF PASS | met (release run) |
-| die area | at most 5,100,000 um2 | 5,090,857 um2 | 6,809,537 um2 (its own limit) | met |
+| die area | at most 5,100,000 um2 | 5,090,845 um2 | 6,809,537 um2 (its own limit) | met |
 | setup, ss, both modes | no violation | +1.959 / +1.109 ns | +1.955 / +0.662 ns | met |
 | opposite-edge paths, 45% to 55% `core_clk` (half-cycle read) | no violation | +2.200 / +1.640 ns | +2.488 / +1.928 ns | met |
 | hold at ss, tt and ff, both modes | no violation | +0.031 ns (shift, ff, `rmii_rx_er[4]`); func +0.086 ns at ff | +0.071 ns | met |
