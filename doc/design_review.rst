@@ -329,3 +329,72 @@ cycle added, the buffer and lookup bandwidth, IR drop and scan shift. It did not
 ``core_clk`` to ``axi_clk`` paths and of the crossing bounds, clock-gate enables other than those of the SRAMs, the
 duty cycle of ``core_clk``, or the timing, area and power of new RTL. The duty cycle has been timed since release
 2.1 (run record ``runs/duty1.rst``).
+
+The review of the compact derivative had the requirements, the plan with its section on release 3.0, and the
+released figures of release 2.1. Its rows were open until the run named had passed on the compact outline's final
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - C1
+     - Two rows of three buffer macros put 161 to 225 nets into the channel between the rows, against 147 met3
+       tracks in 100 um. Three rows of two take 1,570 of the 1,822 um height, so the three 256x32 macros must go
+       west of the buffer, where a stacked column parts the MACs from the core logic, covers the buffer's channel
+       mouths or splits the logic as in release 2.1.
+     - serious
+     - Three rows of two, the 256x32 macros in the north-west corner clear of the buffer's west face, and the
+       aspect chosen from 1.3, 1.4 and 1.5 to 1 by a floorplan study in the same die area.
+     - the specification's floorplan table of the compact outline, the floorplan study (run compact1: 99 tracks of
+       overflow at 1.5:1), the floorplan check, and the layout and congestion pictures
+     - closed: fixed (compact1, signoff11)
+   * - C2
+     - MACs along the whole west edge put MAC 6 1.8 to 2.05 mm from the corner, so ``rmii_ref`` stays near 3.65 to
+       3.74 ns and the receive registers of ports 4 to 6 get their clock up to 0.45 ns later.
+     - serious
+     - One MAC block in the southwest, every ``rmii_ref`` sink within 1.35 mm, the tracks out of its east and north
+       faces counted against the nets that leave it (830 signal nets).
+     - ``make clock-report`` at ss, tt and ff (``rmii_ref`` 3.224 ns at ss), the risk report's receive pins, and the
+       hold-buffer report by class
+     - closed for ``rmii_ref``; the receive hold buffers stay above release 2.1's (run compact2)
+   * - C3
+     - Building the layout with the duty-cycle distortion moved ``core_clk`` 0.05 to 1.25 ns later in release 2.1's
+       runs, which would break the ceiling of 4.756 ns.
+     - serious
+     - The layout is built at 50% as release 2.1's is, and sign-off, the checks and the hand-off time the
+       distortion.
+     - sign-off of both compact configurations and ``make duty-paths`` on the final layout (+1.640 ns at 83.3 MHz)
+     - closed: fixed (signoff11)
+   * - C4
+     - The plan gave the IR-drop limit as 3%, where the specification gives the block half of it.
+     - minor
+     - The block's 1.5% in the plan and in the locked limits of both outlines.
+     - the sign-off IR-drop check on both outlines (0.29% compact, 0.32% release 2.1's outline)
+     - closed: fixed (signoff11)
+   * - C5
+     - With three rows of two, the band south of the buffer gives about 252 um of east edge, where the 187 east
+       pins need about 468 um at 2.5 um.
+     - minor
+     - East pins run north along the buffer's east channel up to 510 um, counted in the floorplan table (69 of them
+       beside the channel).
+     - the pin table, the CI layout and floorplan checks, and global routing at the east edge
+     - closed: fixed (signoff11)
+   * - C6
+     - The quoted die of 2,766 x 1,844 um is 5,100,504 um2, over its own 5,100,000 um2 limit.
+     - minor
+     - The study's outline at 1.5:1 is 2,764.60 x 1,841.44 um, 5,090,845 um2.
+     - the sign-off's die-area goal
+     - closed: fixed (signoff11)
+
+The review found sound the utilization, the room for cells after macros and channels, the buffer channels with
+three rows of two, the west and south pins, the reach of ``axi_clk`` and ``aon_clk``, the RMII output hold at ff,
+power, the standard-cell area cap and IR drop. It did not check the congestion where the FIFO words leave the MAC
+block, the write-steering timing, scan stitching, the spare grid, the hand-off models, or the met4 straps against
+the macros' met4 edge pins; the runs named above have since covered all but the last, which DRC and LVS pass.
