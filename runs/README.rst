@@ -440,3 +440,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 731,271
      - signoff11.rst
+   * - signoff12
+     - release run of 3.0 from a clean checkout of 5ab23f3: compact layout of signoff11 and release 2.1's layout byte for byte; all four configurations SIGNOFF PASS (recorded) and --release SIGNOFF PASS; make handoff passes for both outlines at both grades; own clock report fails on insertion at ss (compact: core_clk, axi_clk; release 2.1's outline: core_clk, axi_clk, rmii_ref); peak memory 42.3 GB
+     - +1.109 (compact, 12 ns), +0.662 (release 2.1's outline, 12 ns)
+     - 0
+     - +0.031 (compact), +0.071
+     - 
+     - 0
+     - 731,271 (compact), 736,645
+     - signoff12.rst

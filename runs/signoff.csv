@@ -41,3 +41,31 @@ esw83,setup_slack_ns,0.661534
 esw83,synth_cells,44029
 esw83,timed_endpoints,84956
 esw83,wire_length_um,4.02345e+06
+esw_c,bench_ingress_mbps,3066.3
+esw_c,cell_area_um2,731271
+esw_c,core_area_um2,4.99386e+06
+esw_c,die_area_um2,5.09085e+06
+esw_c,excepted_endpoints,3740
+esw_c,exceptions,26
+esw_c,hold_slack_ns,0.031248
+esw_c,max_delays_ns,49.999
+esw_c,period_ns,13.333
+esw_c,power_mw,88.4835
+esw_c,setup_slack_ns,1.95873
+esw_c,synth_cells,44029
+esw_c,timed_endpoints,84940
+esw_c,wire_length_um,3.98061e+06
+esw_c83,bench_ingress_mbps,3335
+esw_c83,cell_area_um2,731271
+esw_c83,core_area_um2,4.99386e+06
+esw_c83,die_area_um2,5.09085e+06
+esw_c83,excepted_endpoints,3740
+esw_c83,exceptions,26
+esw_c83,hold_slack_ns,0.031248
+esw_c83,max_delays_ns,46
+esw_c83,period_ns,12
+esw_c83,power_mw,91.6417
+esw_c83,setup_slack_ns,1.10903
+esw_c83,synth_cells,44029
+esw_c83,timed_endpoints,84940
+esw_c83,wire_length_um,3.98061e+06

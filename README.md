@@ -29,11 +29,14 @@ and stands in [signoff/pending](signoff/pending) with its figures and causes. Th
 release 2.1. Its receive pins take 26 small hold cells against release 2.1's 24, and its I/O hold class 0.161% of the
 standard-cell area against 0.100%, so that target of release 3.0 is not met (run compact2). Every other target is met
 at both grades in both outlines. Release 2.1's outline builds its release layout byte for byte (final DEF
-`b480a3bb99fc`). The compact figures below come from the sign-off trial signoff11 on the layout of commit 7019a75,
-which later commits do not change; the release run is recorded in [runs/](runs/README.rst).
+`b480a3bb99fc`). Release 3.0 is commit 5ab23f3; its release run signoff12 ([runs/signoff12.rst](runs/signoff12.rst))
+built both outlines from a clean checkout and repeated the figures below, which come from the sign-off trial
+signoff11 on the same compact layout (final DEF `c1c2253ae57d`), to every digit written.
 
 | release | commit | release run | verdict |
 |---|---|---|---|
+| 3.0, compact outline | 5ab23f3 | signoff12 ([runs/signoff12.rst](runs/signoff12.rst)) | `signoff/esw_c.toml` and `signoff/esw_c83.toml` on the one database: SIGNOFF PASS (29 checks each, recorded), `--release` SIGNOFF PASS (30 each); `make OUTLINE=compact handoff` passes at ss, tt and ff at both grades; insertion at ss in `core_clk` and `axi_clk` listed; the receive hold-buffer target not met |
+| 3.0, release 2.1's outline | 5ab23f3 | signoff12 | release 2.1's layout byte for byte; `signoff/esw.toml` and `signoff/esw83.toml`: SIGNOFF PASS (29 each, recorded), `--release` SIGNOFF PASS (30 each); `make handoff` passes at ss, tt and ff at both grades; insertion at ss listed |
 | 2.1 | 888bf40 | signoff10 ([runs/signoff10.rst](runs/signoff10.rst)) | `signoff/esw.toml` and `signoff/esw83.toml` on the one database: SIGNOFF PASS (29 checks each, recorded; the 75 MHz run repeated alone after its routing check was killed for lack of memory), `--release` SIGNOFF PASS (30 each); `make handoff` passes at ss, tt and ff at both grades; insertion at ss listed |
 | 2.0 | 8029148 | signoff9 ([runs/signoff9.rst](runs/signoff9.rst)) | `signoff/esw.toml` and `signoff/esw83.toml` on the one database: SIGNOFF PASS (29 checks each, recorded), `--release` SIGNOFF PASS (30 each); `make handoff` passes at ss, tt and ff at both grades; insertion at ss and the registers unit bench listed |
 | 1.2 | efdca52 | signoff8 ([runs/signoff8.rst](runs/signoff8.rst)) | `signoff/esw.toml` and `signoff/esw_eco.toml`: SIGNOFF PASS (recorded), `--release` SIGNOFF PASS (30 and 31 checks); `make eco-handoff` passes at ss, tt and ff; insertion at ss listed |
@@ -71,7 +74,7 @@ What changed in the flow, for the compact outline only (release 2.1's final DEF 
 
 | target (specification) | limit | compact, 75 / 83.3 MHz (signoff11) | release 2.1, 75 / 83.3 MHz | status, compact |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | every check passes, 29 each; not recorded in that trial | SIGNOFF PASS | met (release run) |
+| sign-off | SIGNOFF PASS | every check passes, 29 each (signoff11); SIGNOFF PASS recorded, `--release` PASS, 30 each (signoff12) | SIGNOFF PASS | met |
 | die area | at most 5,100,000 um2 | 5,090,845 um2 | 6,809,537 um2 (its own limit) | met |
 | setup, ss, both modes | no violation | +1.959 / +1.109 ns | +1.955 / +0.662 ns | met |
 | opposite-edge paths, 45% to 55% `core_clk` (half-cycle read) | no violation | +2.200 / +1.640 ns | +2.488 / +1.928 ns | met |
@@ -296,8 +299,8 @@ Each release rebuilds from its commit in a clean checkout into an empty build fo
 
 | release | commands |
 |---|---|
-| 3.0, compact outline | `git checkout <release commit>`, `make OUTLINE=compact signoff`, then `make OUTLINE=compact handoff` |
-| 3.0, release 2.1's outline | `git checkout <release commit>`, `make signoff`, then `make handoff` |
+| 3.0, compact outline | `git checkout 5ab23f3`, `make OUTLINE=compact signoff`, then `make OUTLINE=compact handoff` |
+| 3.0, release 2.1's outline | `git checkout 5ab23f3`, `make signoff`, then `make handoff` |
 | 2.1 | `git checkout 888bf40`, `make signoff`, then `make handoff` |
 | 2.0 | `git checkout 8029148`, `make signoff`, then `make handoff` |
 | 1.2 | `git checkout efdca52`, `make signoff`, then `make eco-handoff` |
