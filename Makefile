@@ -37,8 +37,25 @@ MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
 export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-export SLOW_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
-export FAST_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# CORNERS
+# The temperature range's five corners (specification, section "Temperature range"). A corner's role follows its
+# process: slow corners are extracted at maximum RC, fast ones at minimum RC and the typical one at nominal RC. The
+# flow, the constraints, the project's checks and the hand-off take their corners, libraries and extraction rules
+# from this table and keep no list of their own: CORNER_TABLE gives each corner as NAME:ROLE:LIBERTY.
+CORNERS := ss_100C_1v60 ss_n40C_1v60 tt_025C_1v80 ff_n40C_1v95 ff_100C_1v95
+SLOW_CORNERS := $(filter ss_%,$(CORNERS))
+TYPICAL_CORNERS := $(filter tt_%,$(CORNERS))
+FAST_CORNERS := $(filter ff_%,$(CORNERS))
+corner_role = $(if $(filter $(SLOW_CORNERS),$(1)),slow,$(if $(filter $(FAST_CORNERS),$(1)),fast,typical))
+corner_lib = $(CELL_LIBS)/sky130_fd_sc_hd__$(1).lib
+export CORNER_TABLE := $(foreach corner,$(CORNERS),$(corner):$(call corner_role,$(corner)):$(call corner_lib,$(corner)))
+export RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+# The corners at which the layout stages time and repair: setup at the slow ones, hold at the slow and fast ones.
+export REPAIR_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+# Synthesis maps, and equivalence reads its cells, at the first slow corner.
+SYNTH_CORNER := $(firstword $(SLOW_CORNERS))
+export SLOW_LIB := $(call corner_lib,$(SYNTH_CORNER))
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(BUILD)/views/$(macro).lef)
 export MACRO_LIBS := $(foreach macro,$(MACROS),$(BUILD)/views/$(macro).lib)
 export RC_TCL := $(PLATFORM_DIR)/setRC.tcl

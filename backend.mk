@@ -3,16 +3,13 @@
 # the stage before it and is redone when the content of its inputs changes.
 
 # KIT
-export FAST_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
-export TYPICAL_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
-export RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 export PNR_HOOKS ?= tools/layout_hooks.tcl
 LAYER_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 4 -exit
-CORNER_NAMES := slow typical fast
+CORNER_NAMES := $(CORNERS)
 
 .PHONY: cts route eco final views gds picture backend
 backend: views gds picture
@@ -28,8 +25,8 @@ BACKEND_SETUP = flow/corners.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_
 CTS_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/clock_tree.tcl $(BACKEND_SETUP) Makefile
 ROUTE_INPUTS = $(BUILD)/cts/$(DESIGN).odb flow/route.tcl $(BACKEND_SETUP)
 ECO_INPUTS = $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(BACKEND_SETUP)
-VIEWS_INPUTS = $(BUILD)/final/$(DESIGN).odb flow/views.tcl scripts/view_sdc.py $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
-               $(MACRO_LEFS) $(MACRO_LIBS) backend.mk
+VIEWS_INPUTS = $(BUILD)/final/$(DESIGN).odb flow/views.tcl scripts/view_sdc.py scripts/corner_table.tcl $(FUNC_SDC) \
+               $(SHIFT_SDC) $(COMMON_SDC) $(MACRO_LEFS) $(MACRO_LIBS) backend.mk
 GDS_INPUTS = $(BUILD)/final/$(DESIGN).def scripts/merge_gds.py $(MACRO_LEFS) $(LAYER_TECH) backend.mk
 PICTURE_INPUTS = $(BUILD)/final/$(DESIGN).def $(BUILD)/route/$(DESIGN)_global.def $(BUILD)/reports/congestion.rpt \
                  scripts/layout_picture.tcl $(MACRO_LEFS) backend.mk
@@ -59,8 +56,8 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/stamps/eco
 	$(FLOW_ENV) $(PLACE_AND_ROUTE) -log $(BUILD)/logs/eco.log flow/eco.tcl
 
 # HAND-OFF VIEWS
-# One session a corner; the typical one also writes the abstract, the netlist, the shift constraints and the
-# functional constraints of each grade.
+# One session for each corner of the Makefile's table, named after it; the typical corner's session also writes the
+# abstract, the netlist, the shift constraints and the functional constraints of each grade.
 $(BUILD)/handoff/$(DESIGN)_model.sdc: $(BUILD)/stamps/views
 	python3 scripts/view_sdc.py $(FUNC_SDC) $@
 

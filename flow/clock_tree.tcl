@@ -128,15 +128,16 @@ hook_step tree_built
 
 # CORE AND AXI INSERTION
 # The two clocks share timed paths, so the earlier tree is delayed at its root by clock buffers until the mean
-# arrivals at ss meet within half a buffer; the same cells keep the two within the limit at the other corners.
+# arrivals at the first slow repair corner meet within half a buffer; the same cells keep the two within the limit
+# at the other corners.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FUNC_SDC)
 estimate_parasitics -placement
 set pad_cell sky130_fd_sc_hd__clkbuf_2
 set balanced 0
 for {set pad 0} {$pad < 30} {incr pad} {
-    set core [mean_clock_arrival core_clk func_slow]
-    set axi [mean_clock_arrival axi_clk func_slow]
+    set core [mean_clock_arrival core_clk [balance_scene]]
+    set axi [mean_clock_arrival axi_clk [balance_scene]]
     set earlier [expr {$core > $axi ? "axi_clk" : "core_clk"}]
     puts [format "mean arrival at ss: core_clk %.3f ns, axi_clk %.3f ns" $core $axi]
     if {abs($core - $axi) < 0.08} {
@@ -151,7 +152,7 @@ for {set pad 0} {$pad < 30} {incr pad} {
     dict set domain_roots $earlier [[$buffer findITerm X] getNet]
     detailed_placement
     estimate_parasitics -placement
-    set now [mean_clock_arrival $earlier func_slow]
+    set now [mean_clock_arrival $earlier [balance_scene]]
     set before [expr {$earlier eq "core_clk" ? $core : $axi}]
     if {$now - $before > abs($core - $axi) * 2} {
         error "a balance buffer on $earlier overshoots: [format %.3f [expr {$now - $before}]] ns for a gap of [format %.3f [expr {abs($core - $axi)}]] ns"
@@ -197,8 +198,8 @@ estimate_parasitics -placement
 # SHIFT BALANCE
 # In shift every domain runs from scan_clk, and the tester times every pin against it, so the registers at the ports
 # of all four domains must arrive near one mean. A domain whose tree is shorter than core_clk's is delayed on its
-# own scan_clk branch, between the pin buffer and its clock mux, until its mean arrival in shift at ss lies within
-# 0.15 ns of core_clk's. The functional trees keep only what their own sinks need.
+# own scan_clk branch, between the pin buffer and its clock mux, until its mean arrival in shift at the first slow
+# repair corner lies within 0.15 ns of core_clk's. The functional trees keep only what their own sinks need.
 proc shift_mean {clock} {
     set times {}
     set pins [all_registers -clock $clock -clock_pins]
@@ -208,7 +209,7 @@ proc shift_mean {clock} {
         if {[[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
             continue
         }
-        with_output_to_variable text [list report_arrival -scene shift_slow -digits 4 $pin]
+        with_output_to_variable text [list report_arrival -scene shift_[lindex [repair_corners slow] 0] -digits 4 $pin]
         if {[regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
             lappend times [expr {($early + $late) / 2}]
         }
@@ -279,7 +280,7 @@ proc clock_figures {clock scene macros} {
 
 set report [open $clock_report a]
 puts $report "==== clock arrival at sinks (ns)"
-foreach scene {func_slow func_fast} {
+foreach scene [lmap corner $::repair_corners {string cat func_ $corner}] {
     foreach clock {core_clk axi_clk rmii_ref aon_clk} {
         foreach macros {0 1} {
             set line [clock_figures $clock $scene $macros]

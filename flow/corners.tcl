@@ -6,15 +6,36 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 # CORNERS
-# Setup is repaired at ss and hold at ss and ff, in both modes. The SRAMs have a typical view only, which both
-# corners read under the constraints' derate. The corners defined here belong to the first mode read, func; shift
-# gets scenes of its own on the same libraries.
-define_corners func_slow func_fast
-read_liberty -corner func_slow $::env(SLOW_LIB)
-read_liberty -corner func_fast $::env(FAST_LIB)
-foreach liberty $::env(MACRO_LIBS) {
-    read_liberty -corner func_slow $liberty
-    read_liberty -corner func_fast $liberty
+# The layout stages time and repair at the corners that REPAIR_CORNERS names, out of the Makefile's corner table:
+# setup at the slow ones and hold at the slow and fast ones, in both modes. The SRAMs have a typical view only,
+# which every corner reads under the constraints' derate. The scenes defined here, func_CORNER, belong to the first
+# mode read, func; shift gets scenes of its own, shift_CORNER, on the same libraries.
+source scripts/corner_table.tcl
+set ::repair_corners $::env(REPAIR_CORNERS)
+foreach corner $::repair_corners {
+    corner_role $corner
+}
+
+# The repair corners of one role, in the order given.
+proc repair_corners {role} {
+    return [lmap corner $::repair_corners {expr {[corner_role $corner] eq $role ? $corner : [continue]}}]
+}
+
+# The scene of the first slow repair corner, where the trees' insertion is balanced.
+proc balance_scene {} {
+    return func_[lindex [repair_corners slow] 0]
+}
+
+if {![llength [repair_corners slow]] || ![llength [repair_corners fast]]} {
+    error "REPAIR_CORNERS ($::repair_corners) needs a slow and a fast corner"
+}
+
+define_corners {*}[lmap corner $::repair_corners {string cat func_ $corner}]
+foreach corner $::repair_corners {
+    read_liberty -corner func_$corner [corner_liberty $corner]
+    foreach liberty $::env(MACRO_LIBS) {
+        read_liberty -corner func_$corner $liberty
+    }
 }
 
 # STAGE FILES
@@ -33,10 +54,11 @@ proc save_stage {name} {
 # tester's budget counts from the mean arrival of scan_clk, which is measured in those scenes.
 proc read_modes {} {
     read_sdc -mode func $::env(FUNC_SDC)
-    if {"shift_slow" ni [lmap scene [sta::scenes] {$scene name}]} {
+    if {"shift_[lindex $::repair_corners 0]" ni [lmap scene [sta::scenes] {$scene name}]} {
         set_mode shift
-        define_scene shift_slow -mode shift -liberty [concat $::env(SLOW_LIB) $::env(MACRO_LIBS)]
-        define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIB) $::env(MACRO_LIBS)]
+        foreach corner $::repair_corners {
+            define_scene shift_$corner -mode shift -liberty [concat [corner_liberty $corner] $::env(MACRO_LIBS)]
+        }
     }
     read_sdc -mode shift $::env(SHIFT_SDC)
     set_mode func
@@ -53,8 +75,8 @@ proc open_stage {name} {
 }
 
 # EXTRACTION
-# The kit's rules: maximum RC for the slow corner, minimum for the fast one and nominal for typical. Each corner's
-# SPEF is written to the directory given; slow and fast are read back for the scenes of both modes.
+# The kit's rules: maximum RC for the slow corners, minimum for the fast ones and nominal for typical. Each role's
+# SPEF is written to the directory given; those of the repair corners are read back for the scenes of both modes.
 proc extract_spef {rc file} {
     extract_parasitics -ext_model_file $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
     write_spef $file
@@ -62,12 +84,12 @@ proc extract_spef {rc file} {
 
 proc time_extracted {directory} {
     file mkdir $directory
-    extract_spef max $directory/$::env(DESIGN)_slow.spef
-    extract_spef min $directory/$::env(DESIGN)_fast.spef
-    extract_spef nom $directory/$::env(DESIGN)_typical.spef
-    foreach corner {slow fast} {
+    foreach role {slow fast typical} {
+        extract_spef [dict get {slow max fast min typical nom} $role] $directory/$::env(DESIGN)_$role.spef
+    }
+    foreach corner $::repair_corners {
         foreach mode {func shift} {
-            read_spef -corner ${mode}_$corner $directory/$::env(DESIGN)_$corner.spef
+            read_spef -corner ${mode}_$corner [corner_spef $directory $::env(DESIGN) $corner]
         }
     }
 }

@@ -39,8 +39,9 @@ foreach net [$block getNets] {
 # signoff4, core_clk the later). On the extracted wires the axi_clk tree gets clock buffers after its mux until the
 # mean arrivals at ss lie within about 0.1 ns. A clkbuf_2 there adds about 0.16 ns at ss and 0.06 ns at ff, where
 # the two differ by less to begin with, so the difference stays under the limit at ff and tt as well.
-set core_axi [expr {[mean_clock_arrival core_clk func_slow] - [mean_clock_arrival axi_clk func_slow]}]
-set core_axi_fast [expr {[mean_clock_arrival core_clk func_fast] - [mean_clock_arrival axi_clk func_fast]}]
+set fast_scene func_[lindex [repair_corners fast] 0]
+set core_axi [expr {[mean_clock_arrival core_clk [balance_scene]] - [mean_clock_arrival axi_clk [balance_scene]]}]
+set core_axi_fast [expr {[mean_clock_arrival core_clk $fast_scene] - [mean_clock_arrival axi_clk $fast_scene]}]
 set pads [expr {$core_axi > 0.2 ? round(($core_axi - 0.05) / 0.16) : 0}]
 puts [format "core_clk - axi_clk on the routed wires: %.3f ns at ss, %.3f ns at ff; %d buffers added to axi_clk" \
     $core_axi $core_axi_fast $pads]
@@ -57,13 +58,27 @@ for {set pad 0} {$pad < $pads} {incr pad} {
 
 # CORE_CLK SKEW
 # The SRAM clock pins sit on short branches behind their own clock gates and can be the earliest core_clk sinks.
-# Each one whose late arrival at ss lies more than 0.60 ns before the latest sink gets a clock buffer in front of
-# it; the arrivals carry the 5% derate, so that is 0.57 ns at nominal delays, inside the 0.6 ns skew limit.
-set arrivals {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    with_output_to_variable text [list report_arrival -scene func_slow -digits 4 $pin]
-    if {[regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-        lappend arrivals [list $pin $late]
+# The late arrivals are read at every repair corner, and the threshold is set at the corner where the registers'
+# and SRAMs' arrivals spread the most: each SRAM clock pin whose arrival there lies more than 0.60 ns before the
+# latest sink gets a clock buffer in front of it. The arrivals carry the 5% derate, so that is 0.57 ns at nominal
+# delays, inside the 0.6 ns skew limit.
+set widest_spread -1
+foreach corner $::repair_corners {
+    set corner_arrivals {}
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        with_output_to_variable text [list report_arrival -scene func_$corner -digits 4 $pin]
+        if {[regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+            lappend corner_arrivals [list $pin $late]
+        }
+    }
+    set times [lmap entry $corner_arrivals {lindex $entry 1}]
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    puts [format "core_clk on the routed wires at %s: %d sinks, latest %.3f ns, spread %.3f ns" $corner \
+        [llength $times] [tcl::mathfunc::max {*}$times] $spread]
+    if {$spread > $widest_spread} {
+        set widest_spread $spread
+        set skew_corner $corner
+        set arrivals $corner_arrivals
     }
 }
 set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
@@ -79,7 +94,8 @@ foreach entry $arrivals {
         -net_name sram_clock_balanced -location [list [microns [$box xMin]] [microns [$box yMin]]]
     incr sram_pins
 }
-puts [format "core_clk on the routed wires: latest sink %.3f ns at ss; %d SRAM clock pins delayed" $latest $sram_pins]
+puts [format "core_clk on the routed wires: latest sink %.3f ns at %s, where the spread is widest; %d SRAM clock pins delayed" \
+    $latest $skew_corner $sram_pins]
 
 # RMII RECEIVE HOLD
 # Hold repair on the global routes pads the receive pins about four times over: 4 to 7 delay cells a pin, 4.9 ns at
