@@ -12,7 +12,6 @@ SRAM_MODELS := tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sr
 WRAPPER_MODELS := tb/models/sky130_fd_sc_hd__mux2_2.v tb/models/sky130_fd_sc_hd__sdlclkp_2.v
 CHECK_OPENROAD ?= openroad -no_init -no_splash -threads 2 -exit
 CHECK_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # Stages that each check reads. The hold buffers are told by their names unless a stage before repair is given.
 XCHECK_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
@@ -59,31 +58,37 @@ scan-sim: $(BUILD)/$(SCAN_STAGE)/$(DESIGN).odb
 	grep -q '^SCAN SHIFT PASS' $(CHECK_DIR)/scan_shift.log
 
 # CLOCK TREES
-# One session for each corner, then the figures of all three against the specification's targets.
+# One session for each corner of the Makefile's table, then the figures of every corner against the specification's
+# targets.
 clock-report:
 	$(call need,TECH_LEF)
+	$(call need,CORNERS)
+	$(call need,CORNER_TABLE)
 	mkdir -p $(CHECK_DIR)
+	rm -f $(foreach corner,$(CORNERS),$(CHECK_DIR)/clock_$(corner).txt)
 	test -f $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def || { echo "clock-report: no $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def"; exit 1; }
 	status=0; \
-	for corner in $(CLOCK_CORNERS); do \
+	for corner in $(CORNERS); do \
 	    CHECK_DEF=$(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def CHECK_SPEF_DIR=$(BUILD)/$(CLOCK_STAGE)/spef CORNER=$$corner \
-	    CORNER_LIB=$(CHECK_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib CLOCK_FIGURES=$(CHECK_DIR)/clock_$$corner.txt \
+	    CLOCK_FIGURES=$(CHECK_DIR)/clock_$$corner.txt \
 	    $(CHECK_OPENROAD) scripts/clock_report.tcl > $(CHECK_DIR)/clock_$$corner.log 2>&1 \
 	        || { tail -5 $(CHECK_DIR)/clock_$$corner.log; status=1; }; \
 	done; \
-	python3 scripts/clock_targets.py doc/specification.rst $(foreach corner,$(CLOCK_CORNERS),$(CHECK_DIR)/clock_$(corner).txt) \
+	python3 scripts/clock_targets.py doc/specification.rst $(foreach corner,$(CORNERS),$(CHECK_DIR)/clock_$(corner).txt) \
 	    && exit $$status
 
 # HOLD BUFFERS
-# One session for each corner on its own extraction of the stage, then the buffers' classes over all corners.
-# HOLD_TYPICAL_REQUIRED=0 leaves tt out, for a stage that has no typical extraction.
+# One session for each corner of the table on its role's extraction of the stage, then the buffers' classes over all
+# corners. HOLD_TYPICAL_REQUIRED=0 leaves the typical corner out, for a stage that has no typical extraction.
 HOLD_SPEF_DIR ?= $(BUILD)/$(HOLD_STAGE)/spef
 HOLD_TYPICAL_REQUIRED ?= 1
-HOLD_CORNERS = ss $(if $(filter 1,$(HOLD_TYPICAL_REQUIRED)),tt) ff
+HOLD_CORNERS = $(filter-out $(if $(filter 1,$(HOLD_TYPICAL_REQUIRED)),,$(TYPICAL_CORNERS)),$(CORNERS))
 HOLD_AREA_LIMIT ?=
 hold-report:
 	$(call need,TECH_LEF)
 	$(call need,PLACE_AND_ROUTE)
+	$(call need,HOLD_CORNERS)
+	$(call need,CORNER_TABLE)
 	mkdir -p $(CHECK_DIR)
 	rm -f $(CHECK_DIR)/hold_buffers.txt $(CHECK_DIR)/hold_buffers.csv $(CHECK_DIR)/hold_paths_*.tsv
 	test -f $(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb || { echo "hold-report: no $(BUILD)/$(HOLD_STAGE)/$(DESIGN).odb"; exit 1; }
@@ -103,39 +108,54 @@ hold-report:
 	cat $(CHECK_DIR)/hold_buffers.txt
 
 # PATH CLASSES
-# The worst setup slack at ss of each class of paths that a shorter period moves, at one stage and the grade that
-# SPEED_GRADE names. A placed stage is timed with ideal clocks, the final one on its slow extraction.
+# The worst setup slack of each class of paths that a shorter period moves, at one stage and the grade that
+# SPEED_GRADE names, in one session for each slow corner of the table. A placed stage is timed with ideal clocks, the
+# final one on its slow extraction.
 CLASS_STAGE ?= final
-CLASS_REPORT = $(CHECK_DIR)/path_classes_$(CLASS_STAGE)_$(SPEED_GRADE).txt
+CLASS_REPORT = $(CHECK_DIR)/path_classes_$(CLASS_STAGE)_$(SPEED_GRADE)_$(1).txt
 .PHONY: path-classes
 path-classes:
 	$(call need,PLACE_AND_ROUTE)
+	$(call need,SLOW_CORNERS)
+	$(call need,CORNER_TABLE)
 	test -f $(BUILD)/$(CLASS_STAGE)/$(DESIGN).odb || { echo "path-classes: no $(BUILD)/$(CLASS_STAGE)/$(DESIGN).odb"; exit 1; }
 	mkdir -p $(CHECK_DIR)
-	rm -f $(CLASS_REPORT)
-	CLASS_DB=$(BUILD)/$(CLASS_STAGE)/$(DESIGN).odb CLASS_TREE=$(if $(filter cts route final,$(CLASS_STAGE)),built,ideal) \
-	CLASS_SPEF=$(if $(filter final,$(CLASS_STAGE)),$(BUILD)/final/spef/$(DESIGN)_slow.spef) CLASS_REPORT=$(CLASS_REPORT) \
-	    $(PLACE_AND_ROUTE) scripts/path_classes.tcl > $(CLASS_REPORT:.txt=.log) 2>&1 \
-	    || { grep -v '^\[' $(CLASS_REPORT:.txt=.log) | tail -20; echo "path-classes: failed"; exit 1; }
-	cat $(CLASS_REPORT)
+	rm -f $(foreach corner,$(SLOW_CORNERS),$(call CLASS_REPORT,$(corner)))
+	for corner in $(SLOW_CORNERS); do \
+	    report=$(call CLASS_REPORT,$$corner); \
+	    CLASS_CORNER=$$corner CLASS_DB=$(BUILD)/$(CLASS_STAGE)/$(DESIGN).odb \
+	    CLASS_TREE=$(if $(filter cts route final,$(CLASS_STAGE)),built,ideal) \
+	    CLASS_SPEF_DIR=$(if $(filter final,$(CLASS_STAGE)),$(BUILD)/final/spef) CLASS_REPORT=$$report \
+	        $(PLACE_AND_ROUTE) scripts/path_classes.tcl > $${report%.txt}.log 2>&1 \
+	        || { grep -v '^\[' $${report%.txt}.log | tail -20; echo "path-classes: $$corner failed"; exit 1; }; \
+	    test -s $$report || { echo "path-classes: no report written at $$corner"; exit 1; }; \
+	    cat $$report; \
+	done
 
 # OPPOSITE-EDGE PATHS
-# Every end timed from one edge of a clock to the other, for each clock and direction, with the worst setup slack at
-# ss of each group of ends and the uncertainty that the constraints give it. Stage and grade as for the path classes.
+# Every end timed from one edge of a clock to the other, for each clock and direction, with the worst setup slack of
+# each group of ends and the uncertainty that the constraints give it. Corners, stage and grade as for the path
+# classes.
 DUTY_STAGE ?= final
-DUTY_REPORT = $(CHECK_DIR)/duty_paths_$(DUTY_STAGE)_$(SPEED_GRADE).txt
+DUTY_REPORT = $(CHECK_DIR)/duty_paths_$(DUTY_STAGE)_$(SPEED_GRADE)_$(1).txt
 .PHONY: duty-paths
 duty-paths:
 	$(call need,PLACE_AND_ROUTE)
+	$(call need,SLOW_CORNERS)
+	$(call need,CORNER_TABLE)
 	test -f $(BUILD)/$(DUTY_STAGE)/$(DESIGN).odb || { echo "duty-paths: no $(BUILD)/$(DUTY_STAGE)/$(DESIGN).odb"; exit 1; }
 	mkdir -p $(CHECK_DIR)
-	rm -f $(DUTY_REPORT)
-	DUTY_DB=$(BUILD)/$(DUTY_STAGE)/$(DESIGN).odb DUTY_TREE=$(if $(filter cts route final,$(DUTY_STAGE)),built,ideal) \
-	DUTY_SPEF=$(if $(filter final,$(DUTY_STAGE)),$(BUILD)/final/spef/$(DESIGN)_slow.spef) DUTY_REPORT=$(DUTY_REPORT) \
-	    $(PLACE_AND_ROUTE) scripts/duty_paths.tcl > $(DUTY_REPORT:.txt=.log) 2>&1 \
-	    || { grep -v '^\[' $(DUTY_REPORT:.txt=.log) | tail -20; echo "duty-paths: failed"; exit 1; }
-	test -s $(DUTY_REPORT) || { echo "duty-paths: no report written"; exit 1; }
-	cat $(DUTY_REPORT)
+	rm -f $(foreach corner,$(SLOW_CORNERS),$(call DUTY_REPORT,$(corner)))
+	for corner in $(SLOW_CORNERS); do \
+	    report=$(call DUTY_REPORT,$$corner); \
+	    DUTY_CORNER=$$corner DUTY_DB=$(BUILD)/$(DUTY_STAGE)/$(DESIGN).odb \
+	    DUTY_TREE=$(if $(filter cts route final,$(DUTY_STAGE)),built,ideal) \
+	    DUTY_SPEF_DIR=$(if $(filter final,$(DUTY_STAGE)),$(BUILD)/final/spef) DUTY_REPORT=$$report \
+	        $(PLACE_AND_ROUTE) scripts/duty_paths.tcl > $${report%.txt}.log 2>&1 \
+	        || { grep -v '^\[' $${report%.txt}.log | tail -20; echo "duty-paths: $$corner failed"; exit 1; }; \
+	    test -s $$report || { echo "duty-paths: no report written at $$corner"; exit 1; }; \
+	    cat $$report; \
+	done
 
 # FLOORPLAN
 # The outline picks the floorplan scripts and the specification's section that the layout is checked against.
@@ -315,16 +335,19 @@ clock-stop-test-mutant:
 	echo "clock-stop-test-mutant: rejected"
 
 # KNOWN RISKS
-# One session for each corner on its own extraction of the final layout, then the corners side by side.
+# One session for each corner of the table on its role's extraction of the final layout, then the corners side by
+# side.
 RISK_STAGE ?= final
 RISK_SPEF_DIR ?= $(BUILD)/$(RISK_STAGE)/spef
-RISK_CORNERS = ss tt ff
+RISK_CORNERS = $(CORNERS)
 RISK_SCAN_LOG ?= $(BUILD)/checks/scan_shift.log
 .PHONY: risk-report
 risk-report:
 	$(call need,TECH_LEF)
 	$(call need,PLACE_AND_ROUTE)
 	$(call need,COMMON_SDC)
+	$(call need,RISK_CORNERS)
+	$(call need,CORNER_TABLE)
 	mkdir -p $(CHECK_DIR)
 	rm -f $(CHECK_DIR)/risk_summary.txt $(foreach corner,$(RISK_CORNERS),$(CHECK_DIR)/risk_$(corner).txt)
 	test -f $(BUILD)/$(RISK_STAGE)/$(DESIGN).odb || { echo "risk-report: no $(BUILD)/$(RISK_STAGE)/$(DESIGN).odb"; exit 1; }

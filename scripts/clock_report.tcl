@@ -1,11 +1,15 @@
 # LIBRARIES AND DESIGN
-# One corner per session: the cells' Liberty of the corner, and the SRAMs' typical views, which are all they have.
+# One corner of the table per session: the cells' Liberty of the corner, and the SRAMs' typical views, which are all
+# they have.
+source scripts/corner_table.tcl
+set corner $::env(CORNER)
+set cell_liberty [corner_liberty $corner]
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-read_liberty $::env(CORNER_LIB)
+read_liberty $cell_liberty
 foreach liberty $::env(MACRO_LIBS) {
     read_liberty $liberty
 }
@@ -17,11 +21,9 @@ unset_timing_derate
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The flow's extraction for the corner: maximum RC for the slow one, nominal for typical, minimum for the fast one.
-# A corner without its extraction fails; placement estimates would read some 0.3 ns early at ss.
-set corner $::env(CORNER)
-set extraction [dict get {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast} $corner]
-set spef [file join $::env(CHECK_SPEF_DIR) $::env(DESIGN)_$extraction.spef]
+# The flow's extraction for the corner's role: maximum RC for the slow corners, nominal for typical, minimum for the
+# fast ones. A corner without its extraction fails; placement estimates would read some 0.3 ns early at ss.
+set spef [corner_spef $::env(CHECK_SPEF_DIR) $::env(DESIGN) $corner]
 if {![file exists $spef]} {
     error "no extraction for $corner: $spef"
 }
@@ -31,10 +33,12 @@ set parasitics "extracted ($spef)"
 # INSERTION DELAY
 # A domain's sinks are the clock pins of its registers: flip-flops, latches (lockup latches count with the clock
 # that opens them) and the SRAMs' clock pins. Insertion is the late arrival of the rising edge at the pin.
-set figures [open $::env(CLOCK_FIGURES) w]
+set figures [open $::env(CLOCK_FIGURES).tmp w]
+puts $figures "written by scripts/clock_report.tcl"
 puts $figures "corner $corner"
+puts $figures "liberty $cell_liberty"
 puts $figures "parasitics $parasitics"
-puts "corner $corner, parasitics $parasitics"
+puts "corner $corner ([corner_label $corner]), parasitics $parasitics"
 foreach clock {core_clk axi_clk rmii_ref aon_clk} {
     set sinks [all_registers -clock $clock -clock_pins]
     if {[llength $sinks] == 0} {
@@ -68,3 +72,4 @@ foreach clock {core_clk axi_clk rmii_ref aon_clk} {
     puts "         latest   $latest_pin"
 }
 close $figures
+file rename -force $::env(CLOCK_FIGURES).tmp $::env(CLOCK_FIGURES)

@@ -1,18 +1,22 @@
 # LIBRARIES AND DESIGN
-# One session on the slow corner, functional mode, at the grade that SPEED_GRADE names. A stage after the tree is
-# timed with propagated clocks, on the corner's extraction where one is given; a placed stage with ideal clocks.
+# One session on one corner of the table, functional mode, at the grade that SPEED_GRADE names. A stage after the
+# tree is timed with propagated clocks, on the extraction of the corner's role where a folder is given; a placed
+# stage with ideal clocks.
 if {![file exists $::env(DUTY_DB)]} {
     error "no $::env(DUTY_DB)"
 }
+source scripts/corner_table.tcl
+set corner $::env(DUTY_CORNER)
+set cell_liberty [corner_liberty $corner]
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-define_corners func_slow
-read_liberty -corner func_slow $::env(SLOW_LIB)
+define_corners func_$corner
+read_liberty -corner func_$corner $cell_liberty
 foreach liberty $::env(MACRO_LIBS) {
-    read_liberty -corner func_slow $liberty
+    read_liberty -corner func_$corner $liberty
 }
 read_db $::env(DUTY_DB)
 if {$::env(DUTY_TREE) eq "built"} {
@@ -20,13 +24,16 @@ if {$::env(DUTY_TREE) eq "built"} {
 }
 read_sdc $::env(FUNC_SDC)
 source $::env(RC_TCL)
-if {$::env(DUTY_SPEF) ne ""} {
-    if {![file exists $::env(DUTY_SPEF)]} {
-        error "no $::env(DUTY_SPEF)"
+if {$::env(DUTY_SPEF_DIR) ne ""} {
+    set spef [corner_spef $::env(DUTY_SPEF_DIR) $::env(DESIGN) $corner]
+    if {![file exists $spef]} {
+        error "no extraction for $corner: $spef"
     }
-    read_spef $::env(DUTY_SPEF)
+    read_spef $spef
+    set parasitics "extracted ($spef)"
 } else {
     estimate_parasitics -placement
+    set parasitics "estimated from the placement"
 }
 set_cmd_units -time ns
 
@@ -159,8 +166,9 @@ foreach launch $clocks {
 }
 
 # REPORT
-set report [open $::env(DUTY_REPORT) w]
-puts $report "opposite-edge ends, setup at ss, func, speed grade $::env(SPEED_GRADE), $::env(DUTY_DB)"
+set report [open $::env(DUTY_REPORT).tmp w]
+puts $report "opposite-edge ends, setup at [corner_label $corner] ($corner), func, speed grade $::env(SPEED_GRADE), $::env(DUTY_DB)"
+puts $report "parasitics $parasitics, clocks $::env(DUTY_TREE); written by scripts/duty_paths.tcl"
 puts $report ""
 puts $report [format "%-10s %-14s %-10s %6s" clock edges capture ends]
 foreach launch $clocks {
@@ -198,3 +206,4 @@ dict for {launch count} $bounded {
     puts "duty bounded $line"
 }
 close $report
+file rename -force $::env(DUTY_REPORT).tmp $::env(DUTY_REPORT)

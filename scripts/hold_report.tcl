@@ -1,12 +1,16 @@
+source scripts/corner_table.tcl
+
 if {[info exists ::env(HOLD_CORNER)]} {
     # LIBRARIES AND DESIGN
-    # One corner per session, both modes on it. The SRAMs have a typical view only, which every corner reads.
+    # One corner of the table per session, both modes on it. The SRAMs have a typical view only, which every corner
+    # reads.
     set start_time [clock seconds]
     set corner $::env(HOLD_CORNER)
-    set liberty $::env([dict get {ss SLOW_LIB tt TYPICAL_LIB ff FAST_LIB} $corner])
-    set spef [file join $::env(HOLD_SPEF_DIR) $::env(DESIGN)_[dict get {ss slow tt typical ff fast} $corner].spef]
+    set label [corner_label $corner]
+    set liberty [corner_liberty $corner]
+    set spef [corner_spef $::env(HOLD_SPEF_DIR) $::env(DESIGN) $corner]
     if {![file exists $spef]} {
-        error "no $spef: hold paths are timed on the extracted wires of the corner only"
+        error "no $spef: hold paths at $label are timed on the extracted wires of its role only"
     }
     read_lef $::env(TECH_LEF)
     read_lef $::env(CELL_LEF)
@@ -73,7 +77,7 @@ if {[info exists ::env(HOLD_CORNER)]} {
     if {[llength $hold_buffers] == 0} {
         error "no hold buffer found ($found) in $::env(HOLD_DB)"
     }
-    puts "hold paths $corner: [llength $hold_buffers] buffers $found"
+    puts "hold paths $label: [llength $hold_buffers] buffers $found"
 
     # PARASITICS
     # An extraction of another layout reads with warnings only, so every hold buffer must be in its name map.
@@ -103,7 +107,7 @@ if {[info exists ::env(HOLD_CORNER)]} {
     foreach scene [list func_$corner shift_$corner] {
         read_spef -corner $scene $spef
     }
-    puts "hold paths $corner: parasitics $spef"
+    puts "hold paths $label: parasitics $spef"
 
     # STANDARD-CELL AREA
     # The logic cells, the clock tree and the repair buffers. Macros, taps, fillers, decaps and spare cells are left
@@ -163,6 +167,7 @@ if {[info exists ::env(HOLD_CORNER)]} {
     # WORST HOLD PATH THROUGH EACH BUFFER
     # A search through the buffer's input in each mode; the path with the least slack is the one it repairs.
     set paths [open $::env(HOLD_PATHS).tmp w]
+    puts $paths "written by\tscripts/hold_report.tcl"
     puts $paths "corner\t$corner"
     puts $paths "parasitics\t$spef"
     puts $paths "found\t[llength $hold_buffers] $found"
@@ -200,22 +205,75 @@ if {[info exists ::env(HOLD_CORNER)]} {
         }
         puts $paths [join $fields \t]
     }
+
+    # RECEIVE PINS
+    # The hold path from each RMII receive pin in each mode, with the hold buffers on it. Every pin must have one in
+    # func; in shift a pin may have none.
+    foreach inst $hold_buffers {
+        set is_hold_buffer([$inst getName]) 1
+    }
+    set receive_count 0
+    foreach pattern {rmii_rxd[*] rmii_crs_dv[*] rmii_rx_er[*]} {
+        set ports [get_ports $pattern]
+        if {![llength $ports]} {
+            error "no port $pattern"
+        }
+        foreach port $ports {
+            set pin [get_full_name $port]
+            foreach mode {func shift} {
+                set path_end [lindex [find_timing_paths -from $port -path_delay min -group_path_count 1 -scenes ${mode}_$corner] 0]
+                if {$path_end eq ""} {
+                    if {$mode eq "func"} {
+                        error "no hold path from $pin in func at $label"
+                    }
+                    continue
+                }
+                set slack [get_property $path_end slack]
+                if {![string is double -strict $slack]} {
+                    error "$pin: slack '$slack' in $mode"
+                }
+                set cells {}
+                foreach point [get_property $path_end points] {
+                    set inst [regsub {/[^/]+$} [get_full_name [get_property $point pin]] {}]
+                    if {[info exists is_hold_buffer($inst)] && $inst ni $cells} {
+                        lappend cells $inst
+                    }
+                }
+                puts $paths [join [list receive $pin $mode [format %.4f $slack] [llength $cells] \
+                                       [get_full_name [get_property $path_end endpoint]]] \t]
+            }
+            incr receive_count
+        }
+    }
+    puts "hold paths $label: $receive_count receive pins timed"
+
     puts $paths "end\t[llength $hold_buffers]"
     close $paths
-    puts "hold paths $corner: searched in both modes in [expr {([clock milliseconds] - $search_time) / 1000.0}] s"
-    puts "hold paths $corner: $pathless buffers with no hold path"
+    puts "hold paths $label: searched in both modes in [expr {([clock milliseconds] - $search_time) / 1000.0}] s"
+    puts "hold paths $label: $pathless buffers with no hold path"
     if {$pathless == [llength $hold_buffers]} {
-        error "no hold path through any of the [llength $hold_buffers] buffers at $corner"
+        error "no hold path through any of the [llength $hold_buffers] buffers at $label"
     }
     file rename -force $::env(HOLD_PATHS).tmp $::env(HOLD_PATHS)
-    puts "hold paths $corner: done in [expr {[clock seconds] - $start_time}] s"
+    puts "hold paths $label: done in [expr {[clock seconds] - $start_time}] s"
     exit 0
 }
 
 # GATHER THE CORNERS
-# Each buffer takes the path with the least slack over every mode and corner timed.
+# Each buffer takes the path with the least slack over every mode and corner timed. Every corner of the table is
+# timed but the typical one when HOLD_TYPICAL_REQUIRED=0.
 set class_order {scan I/O macro cross-domain within-domain {no path}}
 set corners $::env(HOLD_CORNERS)
+foreach corner [corner_names] {
+    set wanted [expr {[corner_role $corner] ne "typical" || $::env(HOLD_TYPICAL_REQUIRED) eq "1"}]
+    if {$wanted && $corner ni $corners} {
+        error "HOLD_CORNERS ($corners) leaves out $corner of the corner table"
+    }
+}
+foreach corner $corners {
+    corner_role $corner
+}
+set receive_pins {}
 set timed {}
 set buffers {}
 set parasitics {}
@@ -233,6 +291,8 @@ foreach corner $corners {
                 if {[lindex $fields 1] ne $corner} {
                     error "hold_paths_$corner.tsv: corner [lindex $fields 1]"
                 }
+            }
+            {written by} {
             }
             parasitics {
                 lappend parasitics [lindex $fields 1]
@@ -273,6 +333,25 @@ foreach corner $corners {
                     set worst($name) [list $slack $class $mode $corner $start $start_clock $end $end_clock]
                 }
             }
+            receive {
+                lassign $fields - pin mode slack cells end
+                if {[llength $fields] != 6 || $mode ni {func shift} || ![string is double -strict $slack]
+                    || ![string is integer -strict $cells]} {
+                    error "hold_paths_$corner.tsv: unparsed line: $line"
+                }
+                if {![dict exists $receive_pins $pin]} {
+                    if {[llength $timed]} {
+                        error "receive pin $pin is timed at $corner only"
+                    }
+                    dict set receive_pins $pin $cells
+                } elseif {[dict get $receive_pins $pin] != $cells} {
+                    error "receive pin $pin has $cells hold buffers on its path in $mode at $corner,\
+                           [dict get $receive_pins $pin] elsewhere"
+                }
+                if {![info exists receive($corner,$pin)] || $slack < [lindex $receive($corner,$pin) 0]} {
+                    set receive($corner,$pin) [list $slack $mode]
+                }
+            }
             end {
                 if {[lindex $fields 1] != $count} {
                     error "hold_paths_$corner.tsv: $count buffers, [lindex $fields 1] at the end"
@@ -290,6 +369,14 @@ foreach corner $corners {
     }
     if {[llength $timed] && $count != [llength $buffers]} {
         error "$count hold buffers at $corner, [llength $buffers] before"
+    }
+    foreach pin [dict keys $receive_pins] {
+        if {![info exists receive($corner,$pin)]} {
+            error "hold_paths_$corner.tsv: no hold path from receive pin $pin"
+        }
+    }
+    if {![dict size $receive_pins]} {
+        error "hold_paths_$corner.tsv: no receive pin"
     }
     lappend timed $corner
 }
@@ -345,12 +432,14 @@ close $csv
 
 set report [open $::env(HOLD_REPORT).tmp w]
 puts $report "Hold buffers of $::env(HOLD_DB)"
+puts $report "Written by scripts/hold_report.tcl."
 puts $report ""
 puts $report "Hold buffers: $found."
-puts $report "Corners timed: [join $timed {, }], each in its own session with both modes (func, shift)."
-foreach corner {ss tt ff} {
+puts $report "Corners timed: [join [lmap corner $timed {format "%s (%s)" [corner_label $corner] $corner}] {, }],"
+puts $report "each in its own session with both modes (func, shift)."
+foreach corner [corner_names] {
     if {$corner ni $timed} {
-        puts $report "Corner $corner: not timed (HOLD_TYPICAL_REQUIRED=$::env(HOLD_TYPICAL_REQUIRED))."
+        puts $report "Corner [corner_label $corner] ($corner): not timed (HOLD_TYPICAL_REQUIRED=$::env(HOLD_TYPICAL_REQUIRED))."
     }
 }
 puts $report "Parasitics: [join $parasitics {, }]."
@@ -360,35 +449,65 @@ puts $report "lockup latch, in either mode), then I/O (starts at an input port o
 puts $report "or ends at an SRAM pin), cross-domain (start and end clocks differ), within-domain."
 puts $report "A buffer gets no path when no timed scene constrains a hold path through it, for example when every path"
 puts $report "through it is false for hold. Such buffers are listed below by name."
-puts $report "The SRAMs have typical views only, so the macro class at ss and ff is an estimate."
+puts $report "The SRAMs have typical views only, so the macro class is an estimate at every corner but the typical one."
 puts $report ""
-set scenes {}
-foreach mode {func shift} {
-    foreach corner $timed {
-        lappend scenes "$mode $corner"
-    }
-}
-puts $report "[format {%-14s %8s %12s %8s} class buffers {area um2} share][join [lmap scene $scenes {format %10s $scene}] {}]"
+
+# CLASSES
+puts $report [format {%-14s %8s %12s %8s} class buffers {area um2} share]
 set total_area 0.0
 foreach class $class_order {
-    set line [format "%-14s %8d %12.1f %7.3f%%" $class $class_count($class) $class_area($class) [expr {100.0 * $class_area($class) / $standard_area}]]
-    foreach scene $scenes {
-        append line [format %10d [expr {[info exists scene_count($class,$scene)] ? $scene_count($class,$scene) : 0}]]
-    }
-    puts $report $line
+    puts $report [format "%-14s %8d %12.1f %7.3f%%" $class $class_count($class) $class_area($class) \
+        [expr {100.0 * $class_area($class) / $standard_area}]]
     set total_area [expr {$total_area + $class_area($class)}]
 }
 set share [expr {100.0 * $total_area / $standard_area}]
-set line [format "%-14s %8d %12.1f %7.3f%%" total [llength $buffers] $total_area $share]
-foreach scene $scenes {
-    append line [format %10d [expr {[info exists scene_count($scene)] ? $scene_count($scene) : 0}]]
+puts $report [format "%-14s %8d %12.1f %7.3f%%" total [llength $buffers] $total_area $share]
+puts $report ""
+
+# SCENES
+set scene_classes [lrange $class_order 0 end-1]
+puts $report "Buffers by the scene of the path with the least slack through them"
+puts $report "[format %-16s scene][join [lmap class $scene_classes {format %14s $class}] {}][format {%8s %10s} total {area um2}]"
+foreach mode {func shift} {
+    foreach corner $timed {
+        set scene "$mode $corner"
+        set line [format %-16s "$mode [corner_label $corner]"]
+        foreach class $scene_classes {
+            append line [format %14d [expr {[info exists scene_count($class,$scene)] ? $scene_count($class,$scene) : 0}]]
+        }
+        append line [format "%8d %10.1f" [expr {[info exists scene_count($scene)] ? $scene_count($scene) : 0}] \
+            [expr {[info exists scene_area($scene)] ? $scene_area($scene) : 0.0}]]
+        puts $report $line
+    }
 }
-puts $report $line
-set line [format "%-14s %8s %12s %8s" "area um2" "" "" ""]
-foreach scene $scenes {
-    append line [format %10.1f [expr {[info exists scene_area($scene)] ? $scene_area($scene) : 0.0}]]
+puts $report ""
+
+# RECEIVE PINS
+puts $report "RMII receive pins: hold buffers on the hold path from each pin to its register, and the hold slack of"
+puts $report "that path in ns at each corner, in the mode where it is least"
+puts $report "[format {%-16s %6s} pin buffers][join [lmap corner $timed {format %15s [corner_label $corner]}] {}]"
+foreach pin [lsort -dictionary [dict keys $receive_pins]] {
+    set line [format "%-16s %6d" $pin [dict get $receive_pins $pin]]
+    foreach corner $timed {
+        lassign $receive($corner,$pin) slack mode
+        append line [format "%9.3f %-5s" $slack $mode]
+        if {![info exists receive_worst($corner)] || $slack < [lindex $receive_worst($corner) 0]} {
+            set receive_worst($corner) [list $slack $mode $pin]
+        }
+    }
+    puts $report $line
 }
-puts $report $line
+set buffered [llength [lmap cells [dict values $receive_pins] {expr {$cells ? 1 : [continue]}}]]
+puts $report "[dict size $receive_pins] pins, $buffered of them with hold buffers,\
+              [tcl::mathop::+ {*}[dict values $receive_pins]] hold buffers in all"
+foreach corner $timed {
+    lassign $receive_worst($corner) slack mode pin
+    set violated [llength [lmap other [dict keys $receive_pins] {
+        expr {[lindex $receive($corner,$other) 0] < 0 ? $other : [continue]}
+    }]]
+    puts $report [format "least at %-9s %6.3f ns, %s in %s; %d pins below zero" [corner_label $corner] $slack $pin $mode \
+        $violated]
+}
 puts $report ""
 puts $report [format "Standard-cell area %.1f um2 (logic, clock tree and repair cells, without macros, taps, fillers, decaps and spare cells)." $standard_area]
 puts $report "Buffers with no path: [llength $pathless]"

@@ -1,15 +1,19 @@
 # LIBRARIES AND DESIGN
-# One session on the slow corner, functional mode, at the grade that SPEED_GRADE names. A stage after the tree is
-# timed with propagated clocks, on the corner's extraction where one is given; a placed stage with ideal clocks.
+# One session on one corner of the table, functional mode, at the grade that SPEED_GRADE names. A stage after the
+# tree is timed with propagated clocks, on the extraction of the corner's role where a folder is given; a placed
+# stage with ideal clocks.
+source scripts/corner_table.tcl
+set corner $::env(CLASS_CORNER)
+set cell_liberty [corner_liberty $corner]
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-define_corners func_slow
-read_liberty -corner func_slow $::env(SLOW_LIB)
+define_corners func_$corner
+read_liberty -corner func_$corner $cell_liberty
 foreach liberty $::env(MACRO_LIBS) {
-    read_liberty -corner func_slow $liberty
+    read_liberty -corner func_$corner $liberty
 }
 read_db $::env(CLASS_DB)
 if {$::env(CLASS_TREE) eq "built"} {
@@ -17,13 +21,16 @@ if {$::env(CLASS_TREE) eq "built"} {
 }
 read_sdc $::env(FUNC_SDC)
 source $::env(RC_TCL)
-if {$::env(CLASS_SPEF) ne ""} {
-    if {![file exists $::env(CLASS_SPEF)]} {
-        error "no $::env(CLASS_SPEF)"
+if {$::env(CLASS_SPEF_DIR) ne ""} {
+    set spef [corner_spef $::env(CLASS_SPEF_DIR) $::env(DESIGN) $corner]
+    if {![file exists $spef]} {
+        error "no extraction for $corner: $spef"
     }
-    read_spef $::env(CLASS_SPEF)
+    read_spef $spef
+    set parasitics "extracted ($spef)"
 } else {
     estimate_parasitics -placement
+    set parasitics "estimated from the placement"
 }
 set_cmd_units -time ns
 
@@ -47,7 +54,10 @@ set classes [list \
                                           s_axi_rvalid s_axi_rdata* s_axi_rresp* irq}] \
 ]
 
-set report [open $::env(CLASS_REPORT) w]
+set report [open $::env(CLASS_REPORT).tmp w]
+puts $report "path classes, setup at [corner_label $corner] ($corner), func, speed grade $::env(SPEED_GRADE), $::env(CLASS_DB)"
+puts $report "parasitics $parasitics, clocks $::env(CLASS_TREE); written by scripts/path_classes.tcl"
+puts $report ""
 puts $report [format "%-28s %9s  %s" class slack path]
 foreach {name from to} $classes {
     set options [list -path_delay max -group_path_count 1 -sort_by_slack]
@@ -73,3 +83,4 @@ foreach {name from to} $classes {
     puts "class $line"
 }
 close $report
+file rename -force $::env(CLASS_REPORT).tmp $::env(CLASS_REPORT)

@@ -1,11 +1,14 @@
+source scripts/corner_table.tcl
+
 if {[info exists ::env(RISK_CORNER)]} {
     # LIBRARIES AND DESIGN
-    # One corner per session, both modes on it. The SRAMs have a typical view only, which every corner reads.
+    # One corner of the table per session, both modes on it. The SRAMs have a typical view only, which every corner
+    # reads.
     set corner $::env(RISK_CORNER)
-    set liberty $::env([dict get {ss SLOW_LIB tt TYPICAL_LIB ff FAST_LIB} $corner])
-    set spef [file join $::env(RISK_SPEF_DIR) $::env(DESIGN)_[dict get {ss slow tt typical ff fast} $corner].spef]
+    set liberty [corner_liberty $corner]
+    set spef [corner_spef $::env(RISK_SPEF_DIR) $::env(DESIGN) $corner]
     if {![file exists $spef]} {
-        error "no $spef: the figures are taken on the extracted wires of the corner only"
+        error "no $spef: the figures at [corner_label $corner] are taken on the extracted wires of its role only"
     }
     read_lef $::env(TECH_LEF)
     read_lef $::env(CELL_LEF)
@@ -75,6 +78,7 @@ if {[info exists ::env(RISK_CORNER)]} {
     }
 
     set figures [open $::env(RISK_FIGURES).tmp w]
+    puts $figures "written by\tscripts/risk_report.tcl"
     puts $figures "corner\t$corner"
     puts $figures "layout\t$::env(RISK_DB)\t[clock format [file mtime $::env(RISK_DB)] -format {%Y-%m-%d %H:%M} -gmt 1]"
     puts $figures "parasitics\t$spef"
@@ -394,7 +398,7 @@ if {[info exists ::env(RISK_CORNER)]} {
     puts $figures "end\t$corner"
     close $figures
     file rename -force $::env(RISK_FIGURES).tmp $::env(RISK_FIGURES)
-    puts "risk figures $corner: $rmii_count RMII pins, [llength $latches] lockup latches, [llength $macros] macros,\
+    puts "risk figures [corner_label $corner]: $rmii_count RMII pins, [llength $latches] lockup latches, [llength $macros] macros,\
           $buffer_count bank pins"
     exit 0
 }
@@ -402,6 +406,12 @@ if {[info exists ::env(RISK_CORNER)]} {
 # GATHER THE CORNERS
 # Every section of every corner must be present and whole; the summary quotes them side by side.
 set corners $::env(RISK_CORNERS)
+if {![llength $corners]} {
+    error "RISK_CORNERS names no corner"
+}
+foreach corner $corners {
+    set label($corner) [corner_label $corner]
+}
 set sections {rmii lockup scan_tree macro buffer}
 set fields {rmii 12 lockup 12 tree 10 macro {9 10} buffer 9}
 foreach corner $corners {
@@ -429,6 +439,8 @@ foreach corner $corners {
                 if {[lindex $row 1] ne $corner} {
                     error "$name: corner [lindex $row 1]"
                 }
+            }
+            {written by} {
             }
             layout {
                 set layout($corner) [lrange $row 1 end]
@@ -488,20 +500,22 @@ proc spread {values {digits 2}} {
 set report [open $::env(RISK_SUMMARY).tmp w]
 lassign $layout([lindex $corners 0]) layout_file layout_time
 puts $report "Known risks on $::env(RISK_RUN) ($layout_file, $layout_time UTC)"
-puts $report "corners [join $corners {, }], each on its own extraction: [join [lmap corner $corners {set parasitics($corner)}] {, }]"
+puts $report "Written by scripts/risk_report.tcl."
+puts $report "corners [join [lmap corner $corners {format "%s (%s)" $label($corner) $corner}] {, }]"
+puts $report "extractions [join [lmap corner $corners {set parasitics($corner)}] {, }]"
 lassign $derates macro_early macro_late cell_early cell_late
 puts $report "derates from the constraints: cells and nets $cell_early / $cell_late, SRAM macros $macro_early / $macro_late"
 puts $report ""
 
 # RMII
 puts $report "RMII RECEIVE PINS (func, hold at the pin register; insertion is the derated late rmii_ref arrival there)"
-puts $report [format "%-6s %5s %-26s %-15s %-9s %-15s %-18s %s" corner pins "worst hold slack (pin)" "insertion, ns" \
+puts $report [format "%-9s %5s %-26s %-15s %-9s %-15s %-18s %s" corner pins "worst hold slack (pin)" "insertion, ns" \
     "hold bufs" "their delay, ns" "slack less delay" "worst setup slack"]
 foreach corner $corners {
     set pins $rows($corner,rmii)
     set low [worst $pins 2]
     set bare [lmap pin $pins {expr {[lindex $pin 2] - [lindex $pin 8]}}]
-    puts $report [format "%-6s %5d %-26s %-15s %-9s %-15s %-18s %.2f" $corner [llength $pins] \
+    puts $report [format "%-9s %5d %-26s %-15s %-9s %-15s %-18s %.2f" $label($corner) [llength $pins] \
         "[format %.2f [lindex $low 2]] ([lindex $low 0])" [spread [lmap pin $pins {lindex $pin 5}]] \
         [spread [lmap pin $pins {lindex $pin 7}] 0] [spread [lmap pin $pins {lindex $pin 8}]] [spread $bare] \
         [lindex [worst $pins 3] 3]]
@@ -518,8 +532,9 @@ puts $report ""
 
 # SCAN
 puts $report "LOCKUP LATCHES (shift, hold slack in ns; tree difference is scan_clk at the next flop less at the last one)"
-puts $report [format "%-18s %-11s %-20s %-22s %-22s %-20s %s" latch cell step "into latch ([join $corners /])" \
-    "latch to next ([join $corners /])" "difference ([join $corners /])" "last flop -> next flop"]
+puts $report "each column gives the corners in the order [join [lmap corner $corners {set label($corner)}] { / }]"
+puts $report [format "%-18s %-11s %-20s %-32s %-32s %-32s %s" latch cell step "into latch" "latch to next" "difference" \
+    "last flop -> next flop"]
 foreach row $rows($first,lockup) {
     lassign $row latch cell chain from to last next
     set into {}
@@ -534,7 +549,7 @@ foreach row $rows($first,lockup) {
         lappend out [format %.2f [lindex $match 8]]
         lappend difference [format %+.2f [lindex $match 10]]
     }
-    puts $report [format "%-18s %-11s %-20s %-22s %-22s %-20s %s" $latch [string map {sky130_fd_sc_hd__ ""} $cell] \
+    puts $report [format "%-18s %-11s %-20s %-32s %-32s %-32s %s" $latch [string map {sky130_fd_sc_hd__ ""} $cell] \
         "$from > $to" [join $into /] [join $out /] [join $difference /] "$last -> $next"]
 }
 set chain_report $::env(RISK_SCAN_CHAINS)
@@ -553,16 +568,16 @@ if {$changes != [llength $rows($first,lockup)]} {
 puts $report "[llength $rows($first,lockup)] latches, as many as the clock changes in $chain_report"
 puts $report ""
 puts $report "SCAN_CLK INTO EACH DOMAIN (shift, underated insertion in ns; stages from the scan_clk port)"
-puts $report [format "%-6s %-9s %6s %-22s %-8s %-9s %s" corner domain sinks "min / mean / max" spread stages "latest sink"]
+puts $report [format "%-9s %-9s %6s %-22s %-8s %-9s %s" corner domain sinks "min / mean / max" spread stages "latest sink"]
 foreach corner $corners {
     foreach row $rows($corner,scan_tree) {
         lassign $row domain count low mean high fewest most latest_stages latest
-        puts $report [format "%-6s %-9s %6d %-22s %-8.2f %-9s %s" $corner $domain $count \
+        puts $report [format "%-9s %-9s %6d %-22s %-8.2f %-9s %s" $label($corner) $domain $count \
             [format "%.2f / %.2f / %.2f" $low $mean $high] [expr {$high - $low}] \
             "$fewest-$most" "$latest ($latest_stages stages)"]
     }
     set means [lmap row $rows($corner,scan_tree) {lindex $row 3}]
-    puts $report [format "%-6s domain means within %.2f ns" $corner [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
+    puts $report [format "%-9s domain means within %.2f ns" $label($corner) [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
 }
 if {[file exists $::env(RISK_SCAN_LOG)]} {
     set file [open $::env(RISK_SCAN_LOG)]
@@ -579,7 +594,7 @@ puts $report ""
 # Into a macro the slack is the margin on the typical check. Out of it, hold fails once the real clock-to-output
 # delay is shorter than the typical one less the slack over the derate, and setup once it is longer than that plus.
 puts $report "SRAM MACROS (func; estimates, every macro figure rests on the typical view; derate $macro_early / $macro_late on the macros)"
-puts $report [format "%-6s %-5s %-5s %-9s %-44s %s" corner check side slack "worst pin" "margin"]
+puts $report [format "%-9s %-5s %-5s %-9s %-44s %s" corner check side slack "worst pin" "margin"]
 foreach corner $corners {
     foreach check {hold setup} {
         foreach side {into from} {
@@ -605,7 +620,7 @@ foreach corner $corners {
                     $typical $value [expr {$value + $slack}] [expr {($value + $slack) / $typical}]]
                 set where $start
             }
-            puts $report [format "%-6s %-5s %-5s %-9.3f %-44s %s" $corner $check $side $slack $where $margin]
+            puts $report [format "%-9s %-5s %-5s %-9.3f %-44s %s" $label($corner) $check $side $slack $where $margin]
         }
     }
 }
@@ -613,7 +628,7 @@ puts $report ""
 
 # BUFFER
 puts $report "BUFFER BANKS (func; setup path per pin, with the hold<N> buffers on it)"
-puts $report [format "%-6s %-13s %5s %-13s %-12s %-20s %-10s %-18s %s" corner group pins "worst setup" "worst hold" \
+puts $report [format "%-9s %-13s %5s %-13s %-12s %-20s %-10s %-18s %s" corner group pins "worst setup" "worst hold" \
     "pins with hold bufs" "hold bufs" "most delay on one" "slack of that path"]
 foreach corner $corners {
     foreach group {write read_address read_data} {
@@ -624,7 +639,7 @@ foreach corner $corners {
             lappend names {*}[split [lindex $row 7] ,]
         }
         set most [lindex [lsort -real -decreasing -index 5 $pins] 0]
-        puts $report [format "%-6s %-13s %5d %-13.3f %-12.3f %-20d %-10d %-18s %.3f" $corner $group [llength $pins] \
+        puts $report [format "%-9s %-13s %5d %-13.3f %-12.3f %-20d %-10d %-18s %.3f" $label($corner) $group [llength $pins] \
             [lindex [worst $pins 2] 2] [lindex [worst $pins 3] 3] [llength $buffered] [llength [lsort -unique $names]] \
             [format %.3f [lindex $most 5]] [lindex $most 2]]
     }
