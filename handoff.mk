@@ -3,7 +3,15 @@
 # abstract and the timing models have passed the integration check.
 HANDOFF_SET = $(BUILD)/handoff_set
 INTEGRATION_DIR = $(CHECK_DIR)/integration
-INTEGRATION_CORNERS := slow typical fast
+
+# CORNERS
+# Every corner of the Makefile's table gets its own views session, parasitics and late and early models. The first
+# typical corner's session writes the abstract, the netlist and the constraints.
+INTEGRATION_CORNERS := $(CORNERS)
+VIEWS_TYPICAL := $(firstword $(TYPICAL_CORNERS))
+ifeq ($(VIEWS_TYPICAL),)
+$(error the corner table has no typical corner, whose views session writes the abstract, netlist and constraints)
+endif
 
 # SPEED GRADES
 # The one layout is sold at 75 MHz and 83.3 MHz, so the set carries the functional constraints of each grade, resolved
@@ -42,7 +50,7 @@ $(EARLY_MODELS): $(BUILD)/handoff/$(DESIGN)_%_early.lib: $(BUILD)/handoff/$(DESI
 # The abstract, netlist and constraints come from the typical session, the parasitics from each corner's session
 # and the models from their own.
 $(foreach file,$(DESIGN).v $(DESIGN).lef $(GRADE_SDC_FILES) $(DESIGN)_shift.sdc,$(HANDOFF_SET)/$(file)): \
-        $(BUILD)/handoff/$(DESIGN)_typical.lib
+        $(BUILD)/handoff/$(DESIGN)_$(VIEWS_TYPICAL).lib
 $(foreach corner,$(INTEGRATION_CORNERS),$(HANDOFF_SET)/$(DESIGN)_$(corner).spef): \
         $(HANDOFF_SET)/%.spef: $(BUILD)/handoff/%.lib
 $(addprefix $(HANDOFF_SET)/,$(MODEL_FILES)): $(HANDOFF_SET)/%.lib: $(BUILD)/handoff/%.lib
@@ -88,8 +96,8 @@ handoff-hold: $(BUILD)/final/$(DESIGN).odb
 # Each grade in a folder of its own, and each corner in sessions of its own. A small wrapper with a register at the
 # top before each input and after each output is timed on the late and early models, then flat with its registers in
 # the block's netlist, the corner's parasitics and the block's derates, and the models' setup and hold slack at every
-# boundary pin must not exceed the flat slack by more than the tolerance. Then the pins and arcs of the three corners
-# are compared. The wrapper takes its clocks and uncertainty from the grade's functional constraints, its registers
+# boundary pin must not exceed the flat slack by more than the tolerance. Then the pins and arcs of all corners are
+# compared. The wrapper takes its clocks and uncertainty from the grade's functional constraints, its registers
 # are balanced to the mean clock insertion that each corner's views session writes beside its model, and the top's
 # derate applies to the wrapper alone.
 INTEGRATION_VIEWS ?= $(HANDOFF_SET)
@@ -147,22 +155,24 @@ $(INTEGRATION_GRADE_CHECKS): integration-check-%: $(addprefix $(HANDOFF_SET)/,$(
 # The three targets below run the check at one grade, the flow's by default.
 BAD_GRADE ?= $(SPEED_GRADE)
 
-# A copy of the views with one output pin renamed in the fast late model must fail the check, and fail on that pin.
+# A copy of the views with one output pin renamed in the first fast corner's late model must fail the check, and fail
+# on that pin.
 BAD_PIN ?= host_tx_valid
+BAD_CORNER := $(firstword $(FAST_CORNERS))
 integration-check-bad: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES))
 	rm -rf $(INTEGRATION_DIR)/bad_views
 	mkdir -p $(INTEGRATION_DIR)/bad_views
 	cp $(addprefix $(HANDOFF_SET)/,$(filter-out %.spef,$(VIEW_FILES))) $(INTEGRATION_DIR)/bad_views
-	sed -i '0,/pin *( *"\?$(BAD_PIN)"\? *)/s//pin ($(BAD_PIN)_renamed)/' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_fast_late.lib
-	grep -q '$(BAD_PIN)_renamed' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_fast_late.lib
+	sed -i '0,/pin *( *"\?$(BAD_PIN)"\? *)/s//pin ($(BAD_PIN)_renamed)/' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_$(BAD_CORNER)_late.lib
+	grep -q '$(BAD_PIN)_renamed' $(INTEGRATION_DIR)/bad_views/$(DESIGN)_$(BAD_CORNER)_late.lib
 	if $(MAKE) --no-print-directory $(HANDOFF_MAKE_FLAGS) integration-check-$(BAD_GRADE) \
 	        INTEGRATION_VIEWS=$(INTEGRATION_DIR)/bad_views \
 	        INTEGRATION_OUT=$(INTEGRATION_DIR)/bad INTEGRATION_FLAT=no > $(INTEGRATION_DIR)/bad.log 2>&1; then \
-	    echo "integration-check-bad: the check passed a model with $(BAD_PIN) renamed"; exit 1; \
+	    echo "integration-check-bad: the check passed a $(BAD_CORNER) model with $(BAD_PIN) renamed"; exit 1; \
 	fi
 	grep '^INTEGRATION FAIL' $(INTEGRATION_DIR)/bad.log | head -10
 	grep -q '^INTEGRATION FAIL.*$(BAD_PIN)' $(INTEGRATION_DIR)/bad.log
-	echo "integration-check-bad: at grade $(BAD_GRADE), the check failed on the renamed pin, as it must"
+	echo "integration-check-bad: at grade $(BAD_GRADE), the check failed on the pin renamed at $(BAD_CORNER), as it must"
 
 # Without the block's insertion at the wrapper's registers the check must fail, and fail on hold.
 integration-check-nolatency: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(INSERTION_FILES)
@@ -206,7 +216,7 @@ integration-check-nominal: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES)) $(NOMINAL_
 # integration check has failed on each of the three bad inputs above.
 INTEGRATION_BAD_INPUTS := integration-check-bad integration-check-nolatency integration-check-nominal
 $(HANDOFF_SET)/MANIFEST.txt: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES) $(DESIGN).gds $(DESIGN)_scan_chains.txt) \
-        handoff-hold integration-check $(INTEGRATION_BAD_INPUTS) scripts/handoff_manifest.py
+        handoff-hold integration-check $(INTEGRATION_BAD_INPUTS) scripts/handoff_manifest.py scripts/corner_table.py
 	rm -f $(HANDOFF_SET)/integration_check*.txt $@
 	for grade in $(SPEED_GRADES); do \
 	    cp $(INTEGRATION_OUT)/$$grade/summary.txt $(HANDOFF_SET)/integration_check_$$grade.txt || exit 1; \
@@ -218,7 +228,7 @@ $(HANDOFF_SET)/MANIFEST.txt: $(addprefix $(HANDOFF_SET)/,$(VIEW_FILES) $(DESIGN)
 # The pins of the final layout by edge, and the setup and hold slack left at each port group in both modes, one
 # session for each grade at each corner. Neither target rebuilds the layout it reads.
 PORT_STAGE ?= final
-PORT_CORNERS := ss tt ff
+PORT_CORNERS := $(CORNERS)
 PORT_SPEF_DIR ?= $(BUILD)/$(PORT_STAGE)/spef
 PORT_COMMIT = $(shell git rev-parse --short HEAD)
 .PHONY: pin-table port-report spare-table

@@ -7,8 +7,8 @@ set bound [expr {[info exists ::env(VIEW_BOUND)] ? $::env(VIEW_BOUND) : "nominal
 if {$bound ni {nominal late early}} {
     error "VIEW_BOUND is '$bound', not late or early"
 }
-set liberty [dict get {slow SLOW_LIB typical TYPICAL_LIB fast FAST_LIB} $corner]
-set rc [dict get {slow max typical nom fast min} $corner]
+source scripts/corner_table.tcl
+set liberty [corner_liberty $corner]
 set design $::env(DESIGN)
 set build $::env(BUILD)
 set handoff $build/handoff
@@ -20,7 +20,7 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-read_liberty $::env($liberty)
+read_liberty $liberty
 foreach macro_liberty $::env(MACRO_LIBS) {
     read_liberty $macro_liberty
 }
@@ -39,7 +39,8 @@ source $::env(RC_TCL)
 
 if {$bound eq "nominal"} {
     # PARASITICS
-    extract_parasitics -ext_model_file $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
+    # By the corner's role: maximum RC for a slow corner, minimum for a fast one, nominal for typical.
+    extract_parasitics -ext_model_file $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.[corner_rc $corner].calibre
     write_spef $handoff/${design}_$corner.spef
     read_spef $handoff/${design}_$corner.spef
 
@@ -71,12 +72,12 @@ if {$bound eq "nominal"} {
     # must reject it.
     write_timing_model -library_name ${design}_$corner $handoff/${design}_$corner.lib
 
-    if {$corner eq "typical"} {
+    if {$corner eq [lindex [corner_names typical] 0]} {
         # ABSTRACT, NETLIST AND CONSTRAINTS
-        # Written once, in the typical session. The netlist keeps the antenna diodes and leaves out fill, decap and
-        # taps, which have no logic. The constraints of both modes are written resolved, with the port budgets'
-        # reference pins. Each layer that the block uses is blocked over the whole die, pins aside, so the abstract
-        # stays small and the top routes nothing through the block.
+        # Written once, in the typical corner's session. The netlist keeps the antenna diodes and leaves out fill,
+        # decap and taps, which have no logic. The constraints of both modes are written resolved, with the port
+        # budgets' reference pins. Each layer that the block uses is blocked over the whole die, pins aside, so the
+        # abstract stays small and the top routes nothing through the block.
         write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
         write_verilog -remove_cells {sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__tapvpwrvgnd_1} \
             $handoff/$design.v
@@ -103,7 +104,7 @@ if {$bound eq "nominal"} {
                 error "grades [dict keys $grade_periods] and $grade give core_clk the same $period ns period"
             }
             dict set grade_periods $grade $period
-            puts "views typical: $grade_sdc, core_clk period $period ns"
+            puts "views $corner: $grade_sdc, core_clk period $period ns"
         }
         set ::env(SPEED_GRADE) $flow_grade
     }
@@ -239,7 +240,7 @@ if {$bound eq "nominal"} {
             }
         }
         close $file
-        set file [open $::env($liberty)]
+        set file [open $liberty]
         set text [read $file]
         close $file
         set file [open $handoff/${design}_model_derates.sdc]
@@ -251,7 +252,7 @@ if {$bound eq "nominal"} {
         foreach cell [lsort -unique [lmap driver [dict values $drivers] {lindex $driver 0}]] {
             set start [string first "cell (\"$cell\")" $text]
             if {$start < 0} {
-                error "$::env($liberty) has no cell $cell"
+                error "$liberty has no cell $cell"
             }
             set end [string first "cell (\"" $text $start+1]
             set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]

@@ -8,26 +8,35 @@ import subprocess
 import sys
 from pathlib import Path
 
-CORNERS = {"slow": "ss 1.60 V 100 C", "typical": "tt 1.80 V 25 C", "fast": "ff 1.95 V -40 C"}
-RC = {"slow": "maximum", "typical": "nominal", "fast": "minimum"}
+# The corner table is imported without writing bytecode, which would leave scripts/__pycache__ in the work tree.
+sys.dont_write_bytecode = True
+import corner_table  # noqa: E402
+
 GRADE_NAMES = {"75": "75 MHz", "83": "83.3 MHz"}
 OUTLINES = {"full": "full, release 2.1's outline", "compact": "compact, the derivative's outline"}
-TYPICAL_SESSION = "views, typical session (flow/views.tcl, logs/views_typical.log)"
 
-# The paths that the work tree may hold apart from the commit: the run table and records, and the build folder.
+# The paths that the work tree may hold apart from the commit: the run table and records, the build folder, and the
+# bytecode that the checks' Python scripts leave when they import the corner table.
 MAY_DIFFER = ("runs/",)
-MAY_BE_UNTRACKED = ("build/", "runs/")
+MAY_BE_UNTRACKED = ("build/", "runs/", "scripts/__pycache__/")
 
 
 # Each file of the set: its name, what it is, its corner or mode, the stage that made it, and whether it may be
 # absent. Every file in the folder must match exactly one line, and every line that is not optional a file.
 def contents(design, grades, model_grade):
+    corners = corner_table.names()
+    typical = corner_table.names("typical")
+    if not typical:
+        sys.exit("MANIFEST FAIL: the corner table has no typical corner, whose views session writes the abstract, "
+                 "netlist and constraints")
+    typical_session = f"views, {typical[0]} session (flow/views.tcl, logs/views_{typical[0]}.log)"
+    labels = ", ".join(corner_table.label(corner) for corner in corners)
     rows = [
         (f"{design}.gds", "layout of the routed block, SRAM macros merged", "-",
          "scripts/merge_gds.py (make gds) from final/esw.def, which the final stage writes (flow/eco.tcl, "
          "logs/eco.log)", False),
         (f"{design}.v", "scan-inserted gate-level netlist, chains stitched, without fill, decap and tap cells", "-",
-         TYPICAL_SESSION, False),
+         typical_session, False),
         (f"{design}_scan_chains.txt", "scan chains: ports, order, lockup latches and inversions, traced in the netlist",
          "shift", f"scripts/scan_chains.py on {design}.v of this set, with the stitching stage's "
          "reports/scan_chains.txt (flow/scan_stitch.tcl)", False),
@@ -35,23 +44,25 @@ def contents(design, grades, model_grade):
     for grade in grades:
         rows.append((f"{design}_func_{grade}.sdc", f"constraints of the {GRADE_NAMES.get(grade, grade)} grade, "
                      "resolved as the top reads them", f"functional, speed grade {grade}",
-                     f"views, typical session read with SPEED_GRADE={grade} (flow/views.tcl, logs/views_typical.log)",
+                     f"views, {typical[0]} session read with SPEED_GRADE={grade} (flow/views.tcl, "
+                     f"logs/views_{typical[0]}.log)",
                      False))
     rows += [
         (f"{design}_shift.sdc", "constraints, resolved as the top reads them, the same at every grade", "scan shift",
-         TYPICAL_SESSION, False),
-        (f"{design}.lef", "abstract: outline, pins and obstructions", "-", TYPICAL_SESSION, False),
+         typical_session, False),
+        (f"{design}.lef", "abstract: outline, pins and obstructions", "-", typical_session, False),
     ]
-    for corner, condition in CORNERS.items():
+    for corner in corners:
         for bound, use in (("late", "setup"), ("early", "hold")):
             rows.append((f"{design}_{corner}_{bound}.lib",
                          f"{bound} timing model of the functional mode with the block's derates, for {use} at every "
                          f"grade, written under the constraints of grade {model_grade} (paths through the SRAMs are "
-                         "estimates)", condition,
+                         "estimates)", corner_table.condition(corner),
                          f"views, {corner} {bound} session (flow/views.tcl, logs/views_{corner}_{bound}.log)", False))
-    for corner in CORNERS:
-        rows.append((f"{design}_{corner}.spef", f"parasitics of the routed block, {RC[corner]} RC",
-                     CORNERS[corner].split()[0],
+    for corner in corners:
+        rc = corner_table.RC_WORDS[corner_table.role(corner)]
+        rows.append((f"{design}_{corner}.spef", f"parasitics of the routed block, {rc} RC",
+                     corner_table.condition(corner),
                      f"views, {corner} session (flow/views.tcl, logs/views_{corner}.log)", False))
     every_grade = ", ".join(grades)
     rows += [
@@ -64,12 +75,12 @@ def contents(design, grades, model_grade):
         (f"{design}_pins.rst", "pins by edge with layer and position, as a reStructuredText table", "-",
          "make pin-table on final/esw.def (scripts/pin_table.py)", False),
         (f"{design}_port_margins.rst", "worst setup and hold slack of each port group with its budget",
-         f"ss, tt, ff; functional at grades {every_grade}, shift",
+         f"{labels}; functional at grades {every_grade}, shift",
          "make port-report on the final stage and its extraction (scripts/port_report.tcl)", False),
     ]
     for grade in grades:
         rows.append((f"integration_check_{grade}.txt", "summary of the integration check of the abstract and timing "
-                     f"models against flat timing, with the constraints of grade {grade}", "ss, tt, ff",
+                     f"models against flat timing, with the constraints of grade {grade}", labels,
                      f"make integration-check-{grade} (scripts/integration_check.tcl, scripts/integration_flat.tcl)",
                      False))
     return rows

@@ -4,6 +4,7 @@ set out $::env(INTEGRATION_OUT)
 set grade $::env(INTEGRATION_GRADE)
 set func_sdc $views/${design}_func_$grade.sdc
 set problems 0
+source scripts/corner_table.tcl
 
 proc problem {text} {
     incr ::problems
@@ -36,8 +37,10 @@ proc write_lines {path lines} {
 }
 
 # CORNERS AGAINST EACH OTHER
-# The pins and arcs written by each corner's session must agree, and the latest and earliest clock-to-output of the
-# models must fall from ss to tt to ff. A model written with several corners' Liberty loaded would break the last rule.
+# The pins and arcs written by each corner's session must agree. The latest and earliest clock-to-output of every slow
+# corner's models must lie above those of every typical corner, and those above every fast corner's, which a model
+# written with several corners' Liberty loaded would break. Corners of one role are not ordered, because the kit's
+# slow cells are slower at -40 C than at 100 C and about half of its fast arcs are faster at 100 C.
 if {[info exists ::env(INTEGRATION_COMPARE)]} {
     set corners $::env(INTEGRATION_COMPARE)
     set reference [lindex $corners 0]
@@ -60,24 +63,29 @@ if {[info exists ::env(INTEGRATION_COMPARE)]} {
             }
         }
     }
-    set previous ""
+    set rank {slow 0 typical 1 fast 2}
+    set timings {}
     foreach corner $corners {
         lassign [read_lines $out/clock_to_output_$corner.txt] late early
-        puts [format "INTEGRATION %-8s grade %s, clock to output, latest %.3f ns, earliest %.3f ns" $corner $grade $late $early]
-        if {$previous ne "" && !($late < $previous_late && $early < $previous_early)} {
-            problem "the $corner model's clock to output ($late, $early ns) is not below the $previous model's\
-                     ($previous_late, $previous_early ns)"
-        }
-        set previous $corner
-        set previous_late $late
-        set previous_early $early
+        puts [format "INTEGRATION %-12s grade %s, clock to output, latest %.3f ns, earliest %.3f ns" $corner $grade $late $early]
+        dict set timings $corner [list [dict get $rank [corner_role $corner]] $late $early]
     }
-    finish "grade $grade: pins and arcs agree at $corners, clock to output falls from $reference to $previous"
+    dict for {corner timing} $timings {
+        lassign $timing corner_rank late early
+        dict for {other other_timing} $timings {
+            lassign $other_timing other_rank other_late other_early
+            if {$other_rank > $corner_rank && !($other_late < $late && $other_early < $early)} {
+                problem "the $other model's clock to output ($other_late, $other_early ns) is not below the $corner\
+                         model's ($late, $early ns)"
+            }
+        }
+    }
+    finish "grade $grade: pins and arcs agree at [join $corners {, }], clock to output falls from the slow corners to\
+            the typical and on to the fast ones"
     exit 0
 }
 
 set corner $::env(INTEGRATION_CORNER)
-set cell_liberty [dict get {slow SLOW_LIB typical TYPICAL_LIB fast FAST_LIB} $corner]
 
 # NETLIST PORTS
 # Read from the text, since the block's own model names the same module.
@@ -141,7 +149,7 @@ if {!$power_pins} {
 
 # TIMING MODELS
 # The late library is read for setup and the early one for hold, as the top reads them.
-read_liberty $::env($cell_liberty)
+read_liberty [corner_liberty $corner]
 read_liberty -max $views/${design}_${corner}_late.lib
 read_liberty -min $views/${design}_${corner}_early.lib
 foreach bound {late early} {
@@ -414,7 +422,7 @@ foreach line [split [read $file] "\n"] {
     }
 }
 close $file
-puts [format "INTEGRATION %-8s grade %s, clocks of %s: %s" $corner $grade [file tail $func_sdc] \
+puts [format "INTEGRATION %-12s grade %s, clocks of %s: %s" $corner $grade [file tail $func_sdc] \
     [join [lmap {clock timing} $periods {format "%s %s ns" $clock [lindex $timing 0]}] {, }]]
 set derate $::env(INTEGRATION_DERATE)
 set latency $::env(INTEGRATION_LATENCY)
@@ -534,10 +542,10 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay max -format full_clock_expanded -digits 3
 report_checks -path_delay min -format full_clock_expanded -digits 3
-puts [format "INTEGRATION %-8s grade %s, %d pins, %d arcs, %d inputs and %d outputs timed, worst setup %.3f ns, worst hold %.3f ns" \
+puts [format "INTEGRATION %-12s grade %s, %d pins, %d arcs, %d inputs and %d outputs timed, worst setup %.3f ns, worst hold %.3f ns" \
     $corner $grade [dict size $liberty_bits] [llength $arc_lines] [dict size $launched] [dict size $captured] \
     $setup $hold]
-puts [format "INTEGRATION %-8s late and early models, wrapper registers at %s, top derate %.0f%% on the wrapper only" \
+puts [format "INTEGRATION %-12s late and early models, wrapper registers at %s, top derate %.0f%% on the wrapper only" \
     $corner [expr {$latency eq "balanced" ? "the mean insertion ([join $balance {, }] ns)" : "no latency"}] \
     [expr {100 * $derate}]]
 foreach {check slack} [list setup $setup hold $hold] {

@@ -179,13 +179,13 @@ dict for {name node} $nodes {
 }
 
 # LIBRARIES
-set cell_liberty [dict get {slow SLOW_LIB typical TYPICAL_LIB fast FAST_LIB} $corner]
+source scripts/corner_table.tcl
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-read_liberty $::env($cell_liberty)
+read_liberty [corner_liberty $corner]
 foreach macro_liberty $::env(MACRO_LIBS) {
     read_liberty $macro_liberty
 }
@@ -284,7 +284,7 @@ close $file
 if {!$compared} {
     problem "$corner: no boundary check to compare"
 } else {
-    puts [format "INTEGRATION %-8s grade %s, models against flat at %d checks: worst setup %.3f / %.3f ns, worst hold %.3f / %.3f ns,\
+    puts [format "INTEGRATION %-12s grade %s, models against flat at %d checks: worst setup %.3f / %.3f ns, worst hold %.3f / %.3f ns,\
                   largest pessimism %.3f ns (%s), largest optimism %.3f ns (%s), tolerance %.3f ns" \
         $corner $grade $compared [dict get $worst model,setup] [dict get $worst flat,setup] [dict get $worst model,hold] \
         [dict get $worst flat,hold] $pessimism $pessimism_at $optimism $optimism_at $tolerance]
