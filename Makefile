@@ -51,8 +51,10 @@ corner_role = $(if $(filter $(SLOW_CORNERS),$(1)),slow,$(if $(filter $(FAST_CORN
 corner_lib = $(CELL_LIBS)/sky130_fd_sc_hd__$(1).lib
 export CORNER_TABLE := $(foreach corner,$(CORNERS),$(corner):$(call corner_role,$(corner)):$(call corner_lib,$(corner)))
 export RCX_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
-# The corners at which the layout stages time and repair: setup at the slow ones, hold at the slow and fast ones.
-export REPAIR_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+# The layout stages time and repair at every slow and fast corner: setup at the slow ones, hold at all four. At
+# 1.60 V the slow cells are slower at -40 C than at 100 C, and ss -40 C binds setup on most paths.
+export REPAIR_CORNERS ?= $(SLOW_CORNERS) $(FAST_CORNERS)
+export TREE_REPAIR_CORNERS ?= $(firstword $(SLOW_CORNERS)) $(firstword $(FAST_CORNERS))
 # Synthesis maps, and equivalence reads its cells, at the first slow corner.
 SYNTH_CORNER := $(firstword $(SLOW_CORNERS))
 export SLOW_LIB := $(call corner_lib,$(SYNTH_CORNER))
@@ -74,7 +76,9 @@ export CORE_WIDTH := 3168.94
 export CORE_HEIGHT := 2113.44
 export FLOORPLAN_SCRIPTS := flow
 export GUIDE_REGIONS := kept
-export CLOCK_TRUNK_RULE := wide
+# The trunk rule's doubled width and spacing made every tree later and the cold skew of rmii_ref wider here too
+# (run temp1: core_clk 4.556 against 4.756 ns at ss 100 C, rmii_ref skew 0.548 against 0.887 ns at ss -40 C).
+export CLOCK_TRUNK_RULE := none
 endif
 
 # The compact outline: the core that the floorplan study chose within 5,100,000 um2 of die, the MAC block in the

@@ -21,7 +21,8 @@ gds: $(BUILD)/final/$(DESIGN).gds
 picture: $(BUILD)/pictures/$(DESIGN).png $(BUILD)/pictures/congestion.png
 
 # CONTENT STAMPS
-BACKEND_SETUP = flow/corners.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) $(MACRO_LEFS) $(MACRO_LIBS) backend.mk
+BACKEND_SETUP = flow/corners.tcl scripts/corner_table.tcl $(PNR_HOOKS) $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) \
+                $(MACRO_LEFS) $(MACRO_LIBS) backend.mk
 CTS_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/clock_tree.tcl $(BACKEND_SETUP) Makefile
 ROUTE_INPUTS = $(BUILD)/cts/$(DESIGN).odb flow/route.tcl $(BACKEND_SETUP)
 ECO_INPUTS = $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(BACKEND_SETUP)

@@ -1,3 +1,7 @@
+# The tree step builds and repairs at ss 100 C and ff -40 C alone. Its repair on placement estimates at ss -40 C sized
+# up cells that the routed wires never need and the tree came out heavier, which the 83.3 MHz power goal cannot pay
+# for; routing and the ECO round repair at every slow and fast corner.
+set ::env(REPAIR_CORNERS) $::env(TREE_REPAIR_CORNERS)
 source flow/corners.tcl
 
 # The tree is built under the functional constraints alone: scan_clk reaches the trees only through the clock muxes.
@@ -128,18 +132,19 @@ hook_step tree_built
 
 # CORE AND AXI INSERTION
 # The two clocks share timed paths, so the earlier tree is delayed at its root by clock buffers until the mean
-# arrivals at the first slow repair corner meet within half a buffer; the same cells keep the two within the limit
-# at the other corners.
+# arrivals at ss 100 C meet within half a buffer. The heavier core_clk tree slows more when cold, so the gap opens
+# again at ss -40 C; the ECO round weighs the two corners on the routed wires.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FUNC_SDC)
 estimate_parasitics -placement
 set pad_cell sky130_fd_sc_hd__clkbuf_2
+set scene func_[lindex [repair_corners slow] 0]
 set balanced 0
 for {set pad 0} {$pad < 30} {incr pad} {
-    set core [mean_clock_arrival core_clk [balance_scene]]
-    set axi [mean_clock_arrival axi_clk [balance_scene]]
+    set core [mean_clock_arrival core_clk $scene]
+    set axi [mean_clock_arrival axi_clk $scene]
     set earlier [expr {$core > $axi ? "axi_clk" : "core_clk"}]
-    puts [format "mean arrival at ss: core_clk %.3f ns, axi_clk %.3f ns" $core $axi]
+    puts [format "mean arrival at %s: core_clk %.3f ns, axi_clk %.3f ns" $scene $core $axi]
     if {abs($core - $axi) < 0.08} {
         set balanced 1
         break
@@ -152,7 +157,7 @@ for {set pad 0} {$pad < 30} {incr pad} {
     dict set domain_roots $earlier [[$buffer findITerm X] getNet]
     detailed_placement
     estimate_parasitics -placement
-    set now [mean_clock_arrival $earlier [balance_scene]]
+    set now [mean_clock_arrival $earlier $scene]
     set before [expr {$earlier eq "core_clk" ? $core : $axi}]
     if {$now - $before > abs($core - $axi) * 2} {
         error "a balance buffer on $earlier overshoots: [format %.3f [expr {$now - $before}]] ns for a gap of [format %.3f [expr {abs($core - $axi)}]] ns"
@@ -161,6 +166,7 @@ for {set pad 0} {$pad < 30} {incr pad} {
 if {!$balanced} {
     error "core_clk and axi_clk are still [format %.3f [expr {abs($core - $axi)}]] ns apart after $pad balance buffers"
 }
+puts "core_clk - axi_clk mean arrival at [repair_corners slow]: [lmap gap [core_axi_gaps] {format %.3f $gap}] ns"
 
 # TRUNK RULE
 # Nets of the tree that feed only repeaters and clock gates are the trunk; they take the wide rule on met3 and met4.

@@ -21,9 +21,69 @@ proc repair_corners {role} {
     return [lmap corner $::repair_corners {expr {[corner_role $corner] eq $role ? $corner : [continue]}}]
 }
 
-# The scene of the first slow repair corner, where the trees' insertion is balanced.
-proc balance_scene {} {
-    return func_[lindex [repair_corners slow] 0]
+# The mean arrival of core_clk less that of axi_clk at each slow repair corner, in the order of the corners. The
+# core_clk tree drives heavier loads, so it slows more than axi_clk's when cold and the two differences can part.
+proc core_axi_gaps {} {
+    return [lmap corner [repair_corners slow] {
+        expr {[mean_clock_arrival core_clk func_$corner] - [mean_clock_arrival axi_clk func_$corner]}
+    }]
+}
+
+# Buffers and inverters of the trees that the scan enable and the test mode drive. Both are held by case analysis in
+# every mode, so power recovery would take the trees down to the smallest cells.
+proc test_tree_cells {} {
+    set cells {}
+    set nets [lmap port {scan_en test_mode} {[[ord::get_db_block] findBTerm $port] getNet}]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm getIoType] ne "INPUT" || ![regexp {__(clk)?(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {[lsearch -exact $cells [$inst getName]] < 0} {
+                lappend cells [$inst getName]
+                lappend nets [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+            }
+        }
+    }
+    return $cells
+}
+
+# Cells that drive SRAM inputs. The SRAM pins are held to the constraints' slew limit, which a long net into a macro
+# meets narrowly, so recovery leaves their drivers as they are.
+proc macro_driver_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+                lappend cells [[$driver getInst] getName]
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+# Power recovery at the slow corners, with the test trees and the SRAM drivers left as they are.
+proc recover_power {margin} {
+    set cells [lsort -unique [concat [test_tree_cells] [macro_driver_cells]]]
+    foreach name $cells {
+        [[ord::get_db_block] findInst $name] setDoNotTouch 1
+    }
+    repair_timing -recover_power 100 -setup_margin $margin
+    foreach name $cells {
+        [[ord::get_db_block] findInst $name] setDoNotTouch 0
+    }
+    puts "power recovery: [llength $cells] cells of the test trees and SRAM drivers kept"
 }
 
 if {![llength [repair_corners slow]] || ![llength [repair_corners fast]]} {

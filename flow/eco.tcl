@@ -34,20 +34,179 @@ foreach net [$block getNets] {
     }
 }
 
+# CLOCK SKEW
+# A tree balanced at ss 100 C spreads when cold: stages that drive heavy loads slow by a fifth, light ones by a tenth,
+# so branches of light stages end early. The late arrivals of each domain are read at every repair corner, and the
+# corner where they spread the most decides. Each highest clock buffer or gate whose sinks all arrive there more
+# than 0.60 ns before the domain's latest sink gets clock buffers in front of its input, up to four, as many as it is
+# early and as the other slow corner allows; an SRAM clock pin that early on a mixed net gets one of its own. The
+# arrivals carry the 5% derate, so 0.60 ns is 0.57 ns at nominal delays, inside the 0.6 ns skew limit. Buffers in
+# front of a subtree drive one input each and add little power, where buffers at its leaves would add a leaf's.
+proc late_arrivals {clock scene} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+        if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+            lappend arrivals [list $pin $late]
+        }
+    }
+    return $arrivals
+}
+
+# The clock buffers and gates from a net's driver up to the clock mux, nearest first, with the input pin of each.
+proc tree_nodes_above {net} {
+    global tree_nodes_above_net
+    set name [$net getName]
+    if {[info exists tree_nodes_above_net($name)]} {
+        return $tree_nodes_above_net($name)
+    }
+    set nodes {}
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set input NULL
+        if {[regexp {__clkbuf_\d+$} $master]} {
+            set input [$inst findITerm A]
+        } elseif {[string match "*lclkp*" $master]} {
+            set input [$inst findITerm CLK]
+        }
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            lappend nodes [list [$inst getName] [[$input getMTerm] getName]]
+            lappend nodes {*}[tree_nodes_above [$input getNet]]
+        }
+    }
+    set tree_nodes_above_net($name) $nodes
+    return $nodes
+}
+
+foreach clock {core_clk rmii_ref} {
+    set widest_spread -1
+    array unset arrival_at
+    array unset latest_at
+    foreach corner $::repair_corners {
+        set corner_arrivals [late_arrivals $clock func_$corner]
+        set times [lmap entry $corner_arrivals {lindex $entry 1}]
+        set latest_at($corner) [tcl::mathfunc::max {*}$times]
+        set spread [expr {$latest_at($corner) - [tcl::mathfunc::min {*}$times]}]
+        puts [format "%s on the routed wires at %s: %d sinks, latest %.3f ns, spread %.3f ns" $clock $corner \
+            [llength $times] $latest_at($corner) $spread]
+        foreach entry $corner_arrivals {
+            set arrival_at($corner,[get_full_name [lindex $entry 0]]) [lindex $entry 1]
+        }
+        if {$spread > $widest_spread} {
+            set widest_spread $spread
+            set skew_corner $corner
+            set arrivals $corner_arrivals
+        }
+    }
+    set bound [expr {$latest_at($skew_corner) - 0.60}]
+    array unset latest_below
+    array unset sinks_below
+    array unset parent
+    array unset input_pin
+    set early_srams {}
+    foreach entry $arrivals {
+        lassign $entry pin late
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set nodes [tree_nodes_above [$iterm getNet]]
+        if {[[$inst getMaster] isBlock] && $late < $bound} {
+            lappend early_srams [list $pin $iterm [lindex $nodes 0 0]]
+        }
+        set child ""
+        foreach node $nodes {
+            lassign $node name input
+            set input_pin($name) $input
+            lappend sinks_below($name) [get_full_name $pin]
+            if {![info exists latest_below($name)] || $latest_below($name) < $late} {
+                set latest_below($name) $late
+            }
+            if {$child ne ""} {
+                set parent($child) $name
+            }
+            set child $name
+        }
+    }
+
+    # A buffer adds about 0.18 ns at ss; a subtree is delayed no closer than 0.05 ns to the latest sink at any slow
+    # corner.
+    set early {}
+    set closed 1
+    foreach name [array names latest_below] {
+        if {$latest_below($name) >= $bound} {
+            continue
+        }
+        if {[info exists parent($name)] && $latest_below($parent($name)) < $bound} {
+            continue
+        }
+        set needed [expr {int(ceil(($bound - $latest_below($name)) / 0.18))}]
+        set count [expr {min(4, $needed)}]
+        foreach corner [repair_corners slow] {
+            set below [tcl::mathfunc::max {*}[lmap pin $sinks_below($name) {set arrival_at($corner,$pin)}]]
+            set room [expr {int(floor(($latest_at($corner) - 0.05 - $below) / 0.20))}]
+            set count [expr {min($count, $room)}]
+        }
+        if {$count < $needed} {
+            set closed 0
+        }
+        lappend early [list $name $count]
+    }
+
+    # Buffers that cannot bring the spread within the limit would only cost power, so a domain that the other slow
+    # corner leaves no room for gets none.
+    set subtrees 0
+    set pads 0
+    foreach entry [expr {$closed ? $early : {}}] {
+        lassign $entry name count
+        if {$count < 1} {
+            continue
+        }
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        for {set pad 0} {$pad < $count} {incr pad} {
+            insert_buffer -load_pins [get_pins $name/$input_pin($name)] -buffer_cell sky130_fd_sc_hd__clkbuf_4 \
+                -buffer_name ${clock}_early_balance -net_name ${clock}_early_balanced \
+                -location [list [microns $x] [microns $y]]
+        }
+        incr subtrees
+        incr pads $count
+    }
+    set sram_pins 0
+    foreach entry $early_srams {
+        lassign $entry pin iterm nearest
+        if {$nearest ne "" && $latest_below($nearest) < $bound} {
+            continue
+        }
+        set box [$iterm getBBox]
+        insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__clkbuf_2 -buffer_name sram_clock_balance \
+            -net_name sram_clock_balanced -location [list [microns [$box xMin]] [microns [$box yMin]]]
+        incr sram_pins
+    }
+    puts [format "%s on the routed wires: latest sink %.3f ns at %s, where the spread is widest; %d early subtrees, %s; %d buffers in front of %d, %d SRAM clock pins delayed" \
+        $clock $latest_at($skew_corner) $skew_corner [llength $early] [expr {$closed ? "closable" : "not closable"}] \
+        $pads $subtrees $sram_pins]
+}
+
 # CORE AND AXI INSERTION
 # The two trees are balanced on placement estimates when they are built and drift apart in routing (0.39 ns at ss in
-# signoff4, core_clk the later). On the extracted wires the axi_clk tree gets clock buffers after its mux until the
-# mean arrivals at ss lie within about 0.1 ns. A clkbuf_2 there adds about 0.16 ns at ss and 0.06 ns at ff, where
-# the two differ by less to begin with, so the difference stays under the limit at ff and tt as well.
-set fast_scene func_[lindex [repair_corners fast] 0]
-set core_axi [expr {[mean_clock_arrival core_clk [balance_scene]] - [mean_clock_arrival axi_clk [balance_scene]]}]
-set core_axi_fast [expr {[mean_clock_arrival core_clk $fast_scene] - [mean_clock_arrival axi_clk $fast_scene]}]
-set pads [expr {$core_axi > 0.2 ? round(($core_axi - 0.05) / 0.16) : 0}]
-puts [format "core_clk - axi_clk on the routed wires: %.3f ns at ss, %.3f ns at ff; %d buffers added to axi_clk" \
-    $core_axi $core_axi_fast $pads]
-if {$core_axi < -0.2} {
-    error [format "axi_clk arrives %.3f ns after core_clk at ss" [expr {-$core_axi}]]
+# signoff4, core_clk the later), and the heavier core_clk tree slows more when cold. After the skew buffers above,
+# where the two lie more than 0.31 ns apart at a slow corner (0.3 ns at nominal delays), the axi_clk tree gets as
+# many clock buffers after its mux as bring the mean arrivals closest at both. A clkbuf_2 there adds about 0.16 ns at
+# ss and 0.06 ns at ff, where the two differ by less to begin with. Each buffer makes axi_clk later at ss 100 C, so
+# none goes in below the limit.
+set gaps [core_axi_gaps]
+set pads 0
+set best [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+for {set count 1} {$count <= 6 && $best > 0.31} {incr count} {
+    set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap - 0.16 * $count)}}]]
+    if {$worst < $best - 0.02} {
+        set best $worst
+        set pads $count
+    }
 }
+puts "core_clk - axi_clk on the routed wires at [repair_corners slow]: [lmap gap $gaps {format %.3f $gap}] ns;\
+    $pads buffers added to axi_clk"
 set axi_mux [$block findInst u_axi_clock_mux.mux_cell]
 lassign [$axi_mux getLocation] mux_x mux_y
 for {set pad 0} {$pad < $pads} {incr pad} {
@@ -55,47 +214,6 @@ for {set pad 0} {$pad < $pads} {incr pad} {
         -buffer_name axi_clk_routed_balance -net_name axi_clk_routed_balanced \
         -location [list [microns $mux_x] [microns $mux_y]]
 }
-
-# CORE_CLK SKEW
-# The SRAM clock pins sit on short branches behind their own clock gates and can be the earliest core_clk sinks.
-# The late arrivals are read at every repair corner, and the threshold is set at the corner where the registers'
-# and SRAMs' arrivals spread the most: each SRAM clock pin whose arrival there lies more than 0.60 ns before the
-# latest sink gets a clock buffer in front of it. The arrivals carry the 5% derate, so that is 0.57 ns at nominal
-# delays, inside the 0.6 ns skew limit.
-set widest_spread -1
-foreach corner $::repair_corners {
-    set corner_arrivals {}
-    foreach pin [all_registers -clock core_clk -clock_pins] {
-        with_output_to_variable text [list report_arrival -scene func_$corner -digits 4 $pin]
-        if {[regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-            lappend corner_arrivals [list $pin $late]
-        }
-    }
-    set times [lmap entry $corner_arrivals {lindex $entry 1}]
-    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-    puts [format "core_clk on the routed wires at %s: %d sinks, latest %.3f ns, spread %.3f ns" $corner \
-        [llength $times] [tcl::mathfunc::max {*}$times] $spread]
-    if {$spread > $widest_spread} {
-        set widest_spread $spread
-        set skew_corner $corner
-        set arrivals $corner_arrivals
-    }
-}
-set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
-set sram_pins 0
-foreach entry $arrivals {
-    lassign $entry pin late
-    set inst [$block findInst [get_full_name [$pin instance]]]
-    if {![[$inst getMaster] isBlock] || $latest - $late <= 0.60} {
-        continue
-    }
-    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-    insert_buffer -load_pins $pin -buffer_cell sky130_fd_sc_hd__clkbuf_2 -buffer_name sram_clock_balance \
-        -net_name sram_clock_balanced -location [list [microns [$box xMin]] [microns [$box yMin]]]
-    incr sram_pins
-}
-puts [format "core_clk on the routed wires: latest sink %.3f ns at %s, where the spread is widest; %d SRAM clock pins delayed" \
-    $latest $skew_corner $sram_pins]
 
 # RMII RECEIVE HOLD
 # Hold repair on the global routes pads the receive pins about four times over: 4 to 7 delay cells a pin, 4.9 ns at
@@ -162,13 +280,20 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.05 {*}[hook_options repair_timing]
+repair_timing -setup -setup_margin 0.0 {*}[hook_options repair_timing]
+
+# Repair at ss -40 C sizes up whole cones for a few paths, and the 83.3 MHz power goal has almost nothing to spare,
+# so slack over 0.4 ns at the slow corners is given back as smaller cells before hold is repaired. Below 0.15 ns the
+# repair takes itself back, and passes down to 0.2 ns left the rerouted wires 0.08 ns short at ss -40 C.
+recover_power 0.4
 repair_timing -hold -hold_margin 0.08 {*}[hook_options repair_hold]
 
 # Hold buffers go in last, and a small one can land in front of a long wire (190 fF on one in signoff4), so the
-# design rules are repaired once more after them.
+# design rules are repaired once more after them. The cells' slew and load limits are lower at ss -40 C, and the
+# sign-off extraction reads a long net a few percent heavier than ours (an AXI input buffer at 259.4 fF of 259.1 in
+# run t19), so this last round keeps 10% in hand.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports
+repair_design -case_ports -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Only new and resized cells may move: the rest are locked while the rows are legalized.

@@ -27,7 +27,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.05 {*}[hook_options repair_timing]
+repair_timing -setup -setup_margin 0.0 {*}[hook_options repair_timing]
 repair_timing -hold -hold_margin 0.1 {*}[hook_options repair_hold]
 detailed_placement
 global_route -end_incremental
