@@ -1384,8 +1384,20 @@ outline, +0.071 ns in release 2.1's) can therefore move either way, so ``ff_100C
 Measured at five corners
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures measured on both released layouts at the five corners are in run record meas1, and they
-replace the estimates of this section.
+Both released layouts were timed unchanged at the five corners (run meas1). The estimates held in kind and fell
+short in size. At ss -40 C the worst setup at 83.3 MHz is -1.299 ns in release 2.1's outline and -0.932 ns in the
+compact one, and even 75 MHz misses by 0.006 ns in release 2.1's, because the worst paths are chains of full adders
+in the queue manager's counts and their launching registers sit up to 0.6 ns later on the tree than the capturing
+ones. Release 2.1's receive pins miss hold by 0.246 ns (0.418 ns on the flow's extraction), the compact shift hold
+at ``rmii_rx_er[4]`` misses by 0.003 ns at ff 100 C, and the scan enable trees exceed the 1.5 ns slew limit. The
+trees slow by 13 to 20%, the compact ``rmii_ref`` reaches 3.546 ns, and the skew of release 2.1's ``rmii_ref`` and
+of the compact ``core_clk`` reaches 0.90 and 0.87 ns, since branches of heavily loaded stages slow more than light
+ones. The opposite-edge paths keep more than 1.4 ns.
+
+From release 4.0 the flow's repair runs at both slow and both fast corners from global routing on, and the tree
+step keeps release 2.1's two corners, whose repair on placement estimates at ss -40 C cost power that the 83.3 MHz
+goal cannot pay (run temp1). Sizing closes setup and hold at every corner without an RTL change. What stays
+open is listed under *Targets*.
 
 Floorplan
 ---------
