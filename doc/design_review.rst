@@ -398,3 +398,70 @@ three rows of two, the west and south pins, the reach of ``axi_clk`` and ``aon_c
 power, the standard-cell area cap and IR drop. It did not check the congestion where the FIFO words leave the MAC
 block, the write-steering timing, scan stitching, the spare grid, the hand-off models, or the met4 straps against
 the macros' met4 edge pins; the runs named above have since covered all but the last, which DRC and LVS pass.
+
+The review of the temperature range had the requirements, the whole plan with its section on release 4.0, the
+released design's record and the kit's slow and fast libraries at both temperatures. It ran no timing on the
+databases and compared the libraries' tables at equal slew and load. Its rows were open until the timing of both
+outlines at the five corners (runs meas1 and temp1, and the release run signoff13) had covered them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - TR1
+     - The plan compared the table centres of the two slow libraries, whose load axes differ, and expected paths 5 to
+       8% slower at ss -40 C. At equal slew and load the median arc is 11.6% slower rising and sampled paths 14 to
+       16%, so release 2.1's outline goes to about -0.9 ns at 83.3 MHz and the compact one to about -0.45 ns.
+     - serious
+     - Figures restated at equal slew and load (specification, *Temperature range*); both released databases timed
+       at five corners before any change; repair at both slow corners, the RTL change of the 83.3 MHz grade as the
+       fallback; both outlines get new masks.
+     - meas1 (-1.299 and -0.932 ns measured); temp1; sign-off at five corners in signoff13
+     - closed: fixed without the RTL change
+   * - TR2
+     - Clock buffers slow more at heavier loads, so the compact ``rmii_ref`` goes to 3.51 to 3.59 ns and the compact
+       ``core_clk`` skew to 0.60 to 0.65 ns at ss -40 C; the ECO pads early SRAM pins only against ss 100 C.
+     - serious
+     - The ECO round reads the arrivals at every repair corner and sets its thresholds at the corner where the
+       spread is widest, delaying early subtrees where both slow corners leave room.
+     - make clock-report at five corners on both final layouts (meas1: 3.546 and 0.870 ns; signoff13)
+     - open: compact ``rmii_ref`` insertion and ``core_clk`` skew at ss -40 C listed
+   * - TR3
+     - Release 2.1's receive pins keep +0.092 ns at ss 100 C against a tree of 3.53 to 3.74 ns; at -40 C the tree
+       is 0.19 to 0.45 ns later and hold goes to -0.07 to -0.41 ns.
+     - serious
+     - Receive delay cells sized against every repair corner and counted in the I/O class; release 2.1's outline
+       signed off again at both grades.
+     - meas1 (-0.246 ns); hold report and sign-off hold at ss -40 C in signoff13
+     - closed: fixed
+   * - TR4
+     - About half of the fast rising arcs are faster at ff 100 C than at ff -40 C, so today's thinnest holds can move.
+     - minor
+     - ff 100 C is a repair and sign-off corner for setup and hold.
+     - meas1 (compact shift hold -0.003 ns at ff 100 C); sign-off hold at ff 100 C in signoff13
+     - closed: fixed
+   * - TR5
+     - With both edges at equal load the half-cycle SRAM read gains about 0.1 ns at ss -40 C, not the 0.6 ns loss the
+       plan's falling-edge rate gave.
+     - minor
+     - Stated in the plan.
+     - make duty-paths at both slow corners (meas1: +1.548 and +1.425 ns at ss -40 C, 83.3 MHz)
+     - closed
+   * - TR6
+     - Five corners take each configuration's timing from six sessions to ten, where release 3.0's run peaked at
+       42.3 of 48 GB.
+     - minor
+     - The release run gives the order of its steps and the peak memory of each.
+     - signoff13
+     - closed
+
+The review found sound the five corners and their roles in the limits files, +0.4 ns at 75 MHz at ss -40 C in
+release 2.1's outline, and the receive pins' setup margin for more delay cells. The first of these did not hold:
+release 2.1's outline missed by 0.006 ns at 75 MHz (meas1). Power at 83.3 MHz, which the review left 0.06 mW in
+release 2.1's outline, is the target that the closure did not reach.

@@ -449,3 +449,21 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 731,271 (compact), 736,645
      - signoff12.rst
+   * - meas1
+     - both released layouts timed unchanged at five corners: setup at ss -40 C misses at 83.3 MHz in both outlines and at 75 MHz in release 2.1's, receive hold at ss -40 C (release 2.1's), shift hold at ff 100 C (compact), scan enable slew, cold skew and compact rmii_ref insertion
+     - -1.299 (release 2.1's, 12 ns, ss -40 C), -0.932 (compact)
+     - -73.2, -37.5
+     - -0.246 (ss -40 C), -0.003 (compact, ff 100 C)
+     - 
+     - 
+     - 736,645 (release 2.1's), 731,271
+     - meas1.rst
+   * - temp1 (t1 to t20)
+     - closure at five corners: repair at both slow and both fast corners from global routing on, power recovery, early clock subtrees, no trunk rule in release 2.1's outline; power at 83.3 MHz stays 0.016 to 0.05 mW over 92.4 mW in release 2.1's outline
+     - +0.344 (t20, ss -40 C, 12 ns, sign-off extraction)
+     - 0
+     - +0.094 (t20)
+     - 
+     - 0
+     - 
+     - temp1.rst
