@@ -431,7 +431,8 @@ outlines at the five corners (runs meas1 and temp1, and the release run signoff1
      - The ECO round reads the arrivals at every repair corner and sets its thresholds at the corner where the
        spread is widest, delaying early subtrees where both slow corners leave room.
      - make clock-report at five corners on both final layouts (meas1: 3.546 and 0.870 ns; signoff13)
-     - open: compact ``rmii_ref`` insertion and ``core_clk`` skew at ss -40 C listed
+     - open: compact ``rmii_ref`` insertion and ``core_clk`` skew at ss -40 C listed, and release 2.1's ``rmii_ref``
+       skew at ss -40 C (0.660 ns)
    * - TR3
      - Release 2.1's receive pins keep +0.092 ns at ss 100 C against a tree of 3.53 to 3.74 ns; at -40 C the tree
        is 0.19 to 0.45 ns later and hold goes to -0.07 to -0.41 ns.
@@ -458,8 +459,9 @@ outlines at the five corners (runs meas1 and temp1, and the release run signoff1
        42.3 of 48 GB.
      - minor
      - The release run gives the order of its steps and the peak memory of each.
-     - signoff13
-     - closed
+     - signoff13: both of release 2.1's runs together peaked at 48.1 GB and the 75 MHz routing check was killed for
+       lack of memory; that run was repeated alone and passed
+     - open: ``make signoff`` still starts both runs together
 
 The review found sound the five corners and their roles in the limits files, +0.4 ns at 75 MHz at ss -40 C in
 release 2.1's outline, and the receive pins' setup margin for more delay cells. The first of these did not hold:

@@ -2499,10 +2499,11 @@ masks, so the change is part of its RTL (``esw_registers``) and its testbench. `
 Targets
 -------
 
-The measured figures are those of the final layout of release 2.0, from the sign-off trial trial15 of both
-configurations (``signoff/esw.toml`` at 75 MHz and ``signoff/esw83.toml`` at 83.3 MHz, on the one database) and the
-project's reports on that layout (run grade1). The release run that repeats them is named in ``runs/README.rst`` and
-in the README. Release 1.2's figures are in the README beside them.
+The measured figures are those of release 4.0's layout of release 2.1's outline, from the release run signoff13
+(commit b1b01bb, final DEF ``38bb1c4ea225``) of both configurations (``signoff/esw.toml`` at 75 MHz and
+``signoff/esw83.toml`` at 83.3 MHz, on the one database) and the project's reports on that build, at the five
+corners of *Temperature range* (ss 100 C, ss -40 C, tt 25 C, ff -40 C, ff 100 C). Release 3.0's figures, timed at
+three corners, are in the README beside them.
 
 .. list-table::
    :header-rows: 1
@@ -2512,30 +2513,35 @@ in the README. Release 1.2's figures are in the README beside them.
      - how it is measured
      - measured
    * - setup
-     - no violation, ss 1.60 V 100 C, 5% OCV, ``func`` and ``shift``, at 12 and 13.333 ns
+     - no violation at every corner, 5% OCV, ``func`` and ``shift``, at 12 and 13.333 ns
      - sign-off timing of both configurations
-     - met in both modes at ss, tt and ff; ``func`` +0.66 ns at ss at 83.3 MHz and +1.95 ns at 75 MHz
+     - met in both modes at every corner; least at ss -40 C, +0.344 ns at 83.3 MHz (``func``) and +1.525 ns at
+       75 MHz (an RMII output); at ss 100 C +1.128 and +2.272 ns
    * - hold
-     - no violation at ss, tt and ff, both modes
+     - no violation at every corner, both modes
      - sign-off timing
-     - met in both modes at every corner; +0.071 ns at ff (``func``), +0.080 ns at ff (``shift``)
+     - met in both modes at every corner; +0.094 ns at ff 100 C (``func`` and ``shift``), +0.097 ns at ss -40 C
+       and ff -40 C (``func``)
    * - hold buffers
      - under 8% of standard-cell area, by class (I/O, cross-domain, macro, scan)
      - our hold-buffer report
-     - 0.83% (scan 0.03, I/O 0.10, macro 0, cross-domain 0, within-domain 0.70)
+     - 0.757% (scan 0.027, I/O 0.113, macro 0, cross-domain 0, within-domain 0.618)
    * - clock skew
      - 0.6 ns in each domain, every corner
      - our clock report
-     - 0.47 ns at most (``core_clk`` at ss)
+     - not met at ss -40 C by ``rmii_ref`` (0.660 ns, listed); ``core_clk`` 0.558 ns at ss 100 C and 0.497 ns at
+       ss -40 C; every domain 0.268 ns at most at tt 25 C and the fast corners
    * - clock insertion
      - 3.5 ns at most, every corner
      - our clock report
-     - not met at ss by ``core_clk`` (4.76 ns), ``axi_clk`` (4.53) and ``rmii_ref`` (3.79). Met by ``aon_clk``
-       (2.32) at ss, and by all four at tt (2.59 ns at most) and ff (1.71 ns) (*Measured trees*)
+     - not met at both slow corners by ``core_clk`` (4.582 and 5.205 ns at ss 100 C and ss -40 C), ``axi_clk``
+       (4.283, 4.741) and ``rmii_ref`` (3.518, 4.152), listed. Met by ``aon_clk`` (2.220, 2.505), and by all four
+       at tt 25 C (2.484 ns at most) and the fast corners (1.689 ns) (*Measured trees*)
    * - ``core_clk`` against ``axi_clk`` insertion
      - within 0.3 ns, every corner
      - our clock report
-     - met: 0.09 ns at ss, 0.04 ns at tt, 0.02 ns at ff
+     - met: 0.126 ns at ss 100 C, 0.285 ns at ss -40 C, 0.066 ns at tt 25 C, 0.038 and 0.019 ns at ff -40 C
+       and ff 100 C
    * - lookup latency
      - result enqueued within 8 core cycles of the second header word, without contention
      - RTL assertion and the lookup unit test
@@ -2547,15 +2553,15 @@ in the README. Release 1.2's figures are in the README beside them.
    * - static IR drop
      - 1.5% per rail (the block's half of 3%), 5 mW per active SRAM
      - sign-off power grid
-     - 0.32% at 83.3 MHz (5.8 mV), 0.31% at 75 MHz
+     - 0.32% at 83.3 MHz (5.84 mV), 0.31% at 75 MHz
    * - power on the workload, tt
      - at most 92.4 mW at 83.3 MHz; at 75 MHz, at least 10% below release 1.0's 136.7 mW
      - sign-off power and ``make power-report``
-     - 92.34 mW at 83.3 MHz; 89.17 mW at 75 MHz, 34.8% below (release 1.2: 88.73)
+     - 92.42 mW at 83.3 MHz, not met (listed; release 3.0: 92.34); 89.24 mW at 75 MHz, 34.7% below
    * - standard-cell area, spares included
      - at most 765,200 um2
      - sign-off placement
-     - 736,645 um2 (release 1.2: 728,770)
+     - 755,739 um2 (release 3.0: 736,645)
    * - utilization
      - 44% at the first floorplan, then fixed
      - floorplan check
@@ -2569,8 +2575,8 @@ Targets of the compact outline
 
 The compact outline keeps every target above, at both grades on one layout, with the configurations
 ``signoff/esw_c.toml`` and ``signoff/esw_c83.toml``. These targets are its own or differ. The measured figures
-come from the sign-off trial signoff11 of both configurations on the layout of commit 7019a75 and the project's
-reports on that build; the release run that repeats them is named in ``runs/README.rst`` and in the README.
+come from the release run signoff13 of release 4.0 (commit b1b01bb, final DEF ``9011e989d539``) and the project's
+reports on that build, at the five corners of *Temperature range*.
 
 .. list-table::
    :header-rows: 1
@@ -2584,28 +2590,32 @@ reports on that build; the release run that repeats them is named in ``runs/READ
      - sign-off goal
      - 2,764.60 x 1,841.44 um, 5,090,845 um2, 1.5 to 1
    * - clock insertion
-     - ``rmii_ref`` and ``aon_clk`` 3.5 ns at ss; ``core_clk`` and ``axi_clk`` 3.5 ns where the floor allows,
-       else no later than release 2.1 (4.756 and 4.525 ns)
+     - ``rmii_ref`` and ``aon_clk`` 3.5 ns at every corner; ``core_clk`` and ``axi_clk`` 3.5 ns where the floor
+       allows, else no later at ss 100 C than release 3.0 (4.742 and 4.279 ns)
      - our clock report
-     - ``rmii_ref`` 3.224 ns and ``aon_clk`` 2.151 ns, met; ``core_clk`` 4.742 ns and ``axi_clk`` 4.279 ns, no later
-       than release 2.1 but over 3.5 ns, whose floor is about 3.7 ns before routing (*Clock reach*)
+     - ``aon_clk`` 2.162 ns at ss 100 C and 2.422 ns at ss -40 C, met; ``rmii_ref`` 3.231 ns at ss 100 C, met, and
+       3.560 ns at ss -40 C, not met (listed); ``core_clk`` 4.723 ns, no later than release 3.0, and 5.569 ns at ss
+       -40 C; ``axi_clk`` 4.519 ns, 0.240 ns later than release 3.0 (listed), and 5.070 ns at ss -40 C
    * - clock skew, ``core_clk`` against ``axi_clk``
-     - 0.6 ns in each domain, 0.3 ns between the two means, at ss, tt and ff
+     - 0.6 ns in each domain, 0.3 ns between the two means, at every corner
      - our clock report
-     - 0.572, 0.296 and 0.179 ns at most (``core_clk``); 0.135, 0.058 and 0.032 ns
+     - ``core_clk`` skew 0.487, 0.665, 0.232, 0.148 and 0.198 ns at ss 100 C, ss -40 C, tt, ff -40 C and ff 100 C,
+       not met at ss -40 C (listed); the other domains 0.419 ns at most; ``core_clk`` against ``axi_clk`` 0.148 ns
+       at most (ss -40 C)
    * - receive hold buffers
      - no more than release 2.1's (I/O class 0.10% of standard-cell area), fewer where the earlier tree allows
      - our hold-buffer report
-     - not met: 26 small delay cells on the receive pins against 24, and the I/O class at 0.161%, since the
-       receive pins' hold binds in shift, where the tree is padded to ``core_clk``'s mean
+     - not met: 38 hold buffers on 26 of the 28 receive pins, and the I/O class at 0.199%, since the receive pins'
+       hold binds in shift at ff, where the tree is padded to ``core_clk``'s mean, and the delay cells are now sized
+       at ss -40 C too
    * - power on the workload, tt
      - at most 92.4 mW at 83.3 MHz
      - sign-off power and ``make power-report``
-     - 91.64 mW (clock network 15.40 mW, release 2.1 16.05 mW); 88.48 mW at 75 MHz
+     - 92.09 mW; 88.89 mW at 75 MHz
    * - standard-cell area, spares included
      - at most 765,200 um2
      - sign-off placement
-     - 731,271 um2
+     - 747,971 um2
    * - static IR drop
      - 1.5% per rail
      - sign-off power grid
