@@ -1,18 +1,18 @@
 name,figure,value
 esw,bench_ingress_mbps,3066.3
-esw,cell_area_um2,736645
+esw,cell_area_um2,755739
 esw,core_area_um2,6.69736e+06
 esw,die_area_um2,6.80954e+06
-esw,excepted_endpoints,3766
+esw,excepted_endpoints,3756
 esw,exceptions,26
-esw,hold_slack_ns,0.071036
+esw,hold_slack_ns,0.093625
 esw,max_delays_ns,49.999
 esw,period_ns,13.333
-esw,power_mw,89.1675
-esw,setup_slack_ns,1.95453
+esw,power_mw,89.243
+esw,setup_slack_ns,1.52462
 esw,synth_cells,44029
-esw,timed_endpoints,84956
-esw,wire_length_um,4.02345e+06
+esw,timed_endpoints,84951
+esw,wire_length_um,4.04533e+06
 esw-eco,bench_ingress_mbps,3066.3
 esw-eco,cell_area_um2,728770
 esw-eco,core_area_um2,6.69736e+06
@@ -28,44 +28,44 @@ esw-eco,synth_cells,43781
 esw-eco,timed_endpoints,84954
 esw-eco,wire_length_um,3.93069e+06
 esw83,bench_ingress_mbps,3335
-esw83,cell_area_um2,736645
+esw83,cell_area_um2,755739
 esw83,core_area_um2,6.69736e+06
 esw83,die_area_um2,6.80954e+06
-esw83,excepted_endpoints,3766
+esw83,excepted_endpoints,3756
 esw83,exceptions,26
-esw83,hold_slack_ns,0.071036
+esw83,hold_slack_ns,0.093625
 esw83,max_delays_ns,46
 esw83,period_ns,12
-esw83,power_mw,92.3369
-esw83,setup_slack_ns,0.661534
+esw83,power_mw,92.4164
+esw83,setup_slack_ns,0.343796
 esw83,synth_cells,44029
-esw83,timed_endpoints,84956
-esw83,wire_length_um,4.02345e+06
+esw83,timed_endpoints,84951
+esw83,wire_length_um,4.04533e+06
 esw_c,bench_ingress_mbps,3066.3
-esw_c,cell_area_um2,731271
+esw_c,cell_area_um2,747971
 esw_c,core_area_um2,4.99386e+06
 esw_c,die_area_um2,5.09085e+06
-esw_c,excepted_endpoints,3740
+esw_c,excepted_endpoints,3746
 esw_c,exceptions,26
-esw_c,hold_slack_ns,0.031248
+esw_c,hold_slack_ns,0.028896
 esw_c,max_delays_ns,49.999
 esw_c,period_ns,13.333
-esw_c,power_mw,88.4835
-esw_c,setup_slack_ns,1.95873
+esw_c,power_mw,88.8934
+esw_c,setup_slack_ns,0.94583
 esw_c,synth_cells,44029
-esw_c,timed_endpoints,84940
-esw_c,wire_length_um,3.98061e+06
+esw_c,timed_endpoints,84943
+esw_c,wire_length_um,4.01e+06
 esw_c83,bench_ingress_mbps,3335
-esw_c83,cell_area_um2,731271
+esw_c83,cell_area_um2,747971
 esw_c83,core_area_um2,4.99386e+06
 esw_c83,die_area_um2,5.09085e+06
-esw_c83,excepted_endpoints,3740
+esw_c83,excepted_endpoints,3746
 esw_c83,exceptions,26
-esw_c83,hold_slack_ns,0.031248
+esw_c83,hold_slack_ns,0.028896
 esw_c83,max_delays_ns,46
 esw_c83,period_ns,12
-esw_c83,power_mw,91.6417
-esw_c83,setup_slack_ns,1.10903
+esw_c83,power_mw,92.0904
+esw_c83,setup_slack_ns,0.294438
 esw_c83,synth_cells,44029
-esw_c83,timed_endpoints,84940
-esw_c83,wire_length_um,3.98061e+06
+esw_c83,timed_endpoints,84943
+esw_c83,wire_length_um,4.01e+06
