@@ -452,7 +452,8 @@ outlines at the five corners (runs meas1 and temp1, and the release run signoff1
        plan's falling-edge rate gave.
      - minor
      - Stated in the plan.
-     - make duty-paths at both slow corners (meas1: +1.548 and +1.425 ns at ss -40 C, 83.3 MHz)
+     - make duty-paths at both slow corners (meas1: +1.548 and +1.425 ns at ss -40 C, 83.3 MHz; signoff13: +1.327
+       and +0.742 ns)
      - closed
    * - TR6
      - Five corners take each configuration's timing from six sessions to ten, where release 3.0's run peaked at

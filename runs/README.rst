@@ -467,3 +467,12 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 
      - temp1.rst
+   * - signoff13
+     - release run of 4.0 from a clean checkout of b1b01bb, five corners: compact esw_c and esw_c83 SIGNOFF PASS (recorded) and --release SIGNOFF PASS; release 2.1's outline esw SIGNOFF PASS (recorded, run again alone after its routing check was killed for lack of memory), esw83 SIGNOFF OPEN on power (92.416 mW); --release SIGNOFF PASS for esw, esw_c and esw_c83 and SIGNOFF FAIL for esw83 on that goal; make handoff passes for both outlines at five corners at both grades; own clock report fails on insertion at both slow corners and skew at ss -40 C (rmii_ref in release 2.1's outline, core_clk compact); peak memory 48.1 GB
+     - +0.294 (compact, 12 ns, ss -40 C), +0.344 (release 2.1's outline)
+     - 0
+     - +0.029 (compact, shift, ff -40 C), +0.094
+     - 
+     - 0
+     - 747,971 (compact), 755,739
+     - signoff13.rst

@@ -9,7 +9,8 @@ sky130 SRAM macros), with full scan in 16 chains. It is an 83.3 MHz part (`core_
 75 MHz (13.333 ns): one layout, signed off at both speed grades. It comes in two outlines from the same RTL, benches
 and scripts: release 2.1's, fixed at RTL freeze (die 6.81 mm2), and release 3.0's compact derivative (die 5.09 mm2)
 on a floorplan of its own, for a gateway with less room for the switch. `make` builds the first and
-`make OUTLINE=compact` the second.
+`make OUTLINE=compact` the second. From release 4.0 both are timed, repaired and handed off at five corners, for the vehicle's
+range of -40 C to 100 C.
 
 | release 2.1's outline (3,189 x 2,135 um) | compact outline (2,765 x 1,841 um) |
 |---|---|
@@ -22,19 +23,35 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-Neither outline is **signed off**. Both configurations of each outline give SIGNOFF PASS, but clock insertion at ss
-misses the specification's 3.5 ns in `core_clk` and `axi_clk` in both outlines, and in `rmii_ref` in release 2.1's,
-and stands in [signoff/pending](signoff/pending) with its figures and causes. The compact outline meets 3.5 ns in
-`rmii_ref` (3.22 ns) and `aon_clk`, and keeps `core_clk` (4.742 ns) and `axi_clk` (4.279 ns) no later than
-release 2.1. Its receive pins take 26 small hold cells against release 2.1's 24, and its I/O hold class 0.161% of the
-standard-cell area against 0.100%, so that target of release 3.0 is not met (run compact2). Every other target is met
-at both grades in both outlines. Release 2.1's outline builds its release layout byte for byte (final DEF
-`b480a3bb99fc`). Release 3.0 is commit 5ab23f3; its release run signoff12 ([runs/signoff12.rst](runs/signoff12.rst))
-built both outlines from a clean checkout and repeated the figures below, which come from the sign-off trial
-signoff11 on the same compact layout (final DEF `c1c2253ae57d`), to every digit written.
+Neither outline is **signed off**: the sign-off command passes the compact outline at both grades and release 2.1's
+at 75 MHz, but release 2.1's outline misses its power goal at 83.3 MHz and the project's clock report fails in both
+(table below). Release 4.0 is commit b1b01bb. It times both outlines at five corners from
+-40 C to 100 C (the corner table below) and closes setup and hold at every corner, in both modes and at both
+grades. Its release run signoff13 ([runs/signoff13.rst](runs/signoff13.rst)) built both outlines from a clean
+checkout, and every figure below comes from it.
+
+- Compact outline (final DEF `9011e989d539`): `signoff/esw_c.toml` and `signoff/esw_c83.toml` give SIGNOFF PASS,
+  recorded and with `--release`, and `make OUTLINE=compact handoff` passes at all five corners at both grades and rejects its three broken inputs.
+- Release 2.1's outline (final DEF `38bb1c4ea225`): `signoff/esw.toml` gives SIGNOFF PASS, recorded and with `--release` (its first run's routing check was killed for lack of memory beside the 83.3 MHz run, and it passed run again alone). `signoff/esw83.toml` gives
+  SIGNOFF OPEN, because power on the workload at 83.3 MHz is 92.416 mW against the specification's 92.4 mW, so
+  its `--release` run fails. `make handoff` passes at all five corners at both grades and rejects its three broken inputs.
+
+The misses stand in [signoff/pending](signoff/pending) with their figures and causes:
+
+| item | release 2.1's outline | compact outline |
+|---|---|---|
+| power at 83.3 MHz, goal 92.4 mW | 92.416 mW, over | 92.090 mW, met |
+| clock insertion, 3.5 ns, ss 100 C / ss -40 C | `core_clk` 4.582 / 5.205, `axi_clk` 4.283 / 4.741, `rmii_ref` 3.518 / 4.152 ns | `core_clk` 4.723 / 5.569, `axi_clk` 4.519 / 5.070 ns (0.240 ns later than release 3.0 at ss 100 C), `rmii_ref` 3.231 / 3.560 ns |
+| clock skew, 0.6 ns, at ss -40 C | `rmii_ref` 0.660 ns | `core_clk` 0.665 ns |
+| receive hold buffers, no more than release 2.1's | (the reference) | 38 cells on 26 pins, I/O class 0.199% against 0.113% |
+
+Every other target is met at every corner in both outlines at both grades. The project's clock report fails on
+the insertion and skew above, so `make signoff` ends with an error in both outlines.
 
 | release | commit | release run | verdict |
 |---|---|---|---|
+| 4.0, compact outline | b1b01bb | signoff13 ([runs/signoff13.rst](runs/signoff13.rst)) | five corners; `signoff/esw_c.toml` and `signoff/esw_c83.toml`: SIGNOFF PASS (29 each, recorded), `--release` SIGNOFF PASS (30 each); `make OUTLINE=compact handoff` passes at five corners at both grades; insertion, `core_clk` skew at ss -40 C, `axi_clk` against release 3.0 and the receive hold buffers listed |
+| 4.0, release 2.1's outline | b1b01bb | signoff13 | five corners; `signoff/esw.toml` SIGNOFF PASS (29, recorded, run alone after its routing check ran out of memory), `--release` SIGNOFF PASS (30); `signoff/esw83.toml` SIGNOFF OPEN (power at 83.3 MHz listed), `--release` SIGNOFF FAIL on the listed power goal (29 passed), since the release bar admits nothing open; `make handoff` passes at five corners at both grades; insertion and `rmii_ref` skew at ss -40 C listed |
 | 3.0, compact outline | 5ab23f3 | signoff12 ([runs/signoff12.rst](runs/signoff12.rst)) | `signoff/esw_c.toml` and `signoff/esw_c83.toml` on the one database: SIGNOFF PASS (29 checks each, recorded), `--release` SIGNOFF PASS (30 each); `make OUTLINE=compact handoff` passes at ss, tt and ff at both grades; insertion at ss in `core_clk` and `axi_clk` listed; the receive hold-buffer target not met |
 | 3.0, release 2.1's outline | 5ab23f3 | signoff12 | release 2.1's layout byte for byte; `signoff/esw.toml` and `signoff/esw83.toml`: SIGNOFF PASS (29 each, recorded), `--release` SIGNOFF PASS (30 each); `make handoff` passes at ss, tt and ff at both grades; insertion at ss listed |
 | 2.1 | 888bf40 | signoff10 ([runs/signoff10.rst](runs/signoff10.rst)) | `signoff/esw.toml` and `signoff/esw83.toml` on the one database: SIGNOFF PASS (29 checks each, recorded; the 75 MHz run repeated alone after its routing check was killed for lack of memory), `--release` SIGNOFF PASS (30 each); `make handoff` passes at ss, tt and ff at both grades; insertion at ss listed |
@@ -43,9 +60,168 @@ signoff11 on the same compact layout (final DEF `c1c2253ae57d`), to every digit 
 | 1.1 | cd2fffd | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)) | SIGNOFF PASS (29 checks, recorded), `--release` SIGNOFF PASS (30); `make handoff` passes; insertion at ss listed |
 | 1.0 | 39aa9d3 | signoff6 ([runs/signoff6.rst](runs/signoff6.rst)) | SIGNOFF PASS, `--release` SIGNOFF PASS; insertion at ss listed |
 
+## Release 4.0: the temperature range
+
+The gateway runs in the vehicle from -40 C, and at 1.60 V the kit's slow cells are slower cold than hot. Releases up
+to 3.0 were timed at three corners only (ss 100 C, tt 25 C and ff -40 C). From release 4.0 every configuration of
+both outlines is timed, repaired and handed off at five corners, which the Makefile's corner table (`CORNERS`)
+gives to the flow, the constraints, the checks and the hand-off. The specification derives the budgets at -40 C
+(*Temperature range*).
+
+| corner | cells | extraction | what it is for |
+|---|---|---|---|
+| `ss_100C_1v60` | slow, 1.60 V, 100 C | maximum RC | setup and hold |
+| `ss_n40C_1v60` | slow, 1.60 V, -40 C | maximum RC | setup, where most arcs are slowest, and the receive pins' hold in func |
+| `tt_025C_1v80` | typical, 1.80 V, 25 C | nominal RC | hold, power, IR drop |
+| `ff_n40C_1v95` | fast, 1.95 V, -40 C | minimum RC | hold |
+| `ff_100C_1v95` | fast, 1.95 V, 100 C | minimum RC | hold, where about half of the fast arcs are fastest |
+
+Timed unchanged at the new corners, release 3.0's layouts missed setup at 83.3 MHz at ss -40 C by 1.299 ns
+(release 2.1's outline) and 0.932 ns (compact), release 2.1's receive pins missed hold by 0.246 ns, and the
+compact shift hold missed at ff 100 C by 0.003 ns (run record [runs/meas1.rst](runs/meas1.rst)). What changed
+(run record [runs/temp1.rst](runs/temp1.rst), runs t1 to t20):
+
+- Limits: each of the four configurations lists the five corners; nothing else in them changed.
+- Flow: the repair after global routing, after detailed routing and in the ECO round times both slow and both fast
+  corners, setup with no margin. The tree step keeps ss 100 C and ff -40 C, since its repair at ss -40 C on
+  placement estimates cost power that the 83.3 MHz goal cannot pay. The ECO round sizes the receive delay cells
+  against every corner, gives slack over 0.4 ns at the slow corners back as smaller cells (the test trees and SRAM
+  drivers left alone), delays early clock subtrees only where a domain can be closed at both slow corners, holds
+  `core_clk` against `axi_clk` at both slow corners, and repairs slew and capacitance with 10% in hand.
+- Release 2.1's outline drops the trunk wide rule, as the compact outline did in release 3.0: its routed trees are
+  0.2 to 0.28 ns earlier at ss 100 C.
+- No RTL change: sizing and buffering close setup at ss -40 C at 83.3 MHz in both outlines, so the RTL fallback of
+  the grade was not used.
+- Checks and hand-off: the clock, hold-buffer and risk reports run at every corner, the path classes and
+  opposite-edge paths at each slow corner, and the hand-off set holds late and early models and parasitics of
+  each corner, with its integration check at all five at both grades.
+
+| worst slack, ns, ss 100 C / ss -40 C / tt 25 C / ff -40 C / ff 100 C | release 3.0 unchanged (meas1) | release 4.0 (signoff13) |
+|---|---|---|
+| release 2.1's outline, setup at 83.3 MHz, func | +0.662 / **-1.299** / +3.116 / +3.683 / +3.704 | +1.128 / +0.344 / +3.142 / +3.708 / +3.746 |
+| release 2.1's outline, setup at 75 MHz, func | +1.955 / **-0.006** / +3.676 / +4.243 / +4.264 | +2.272 / +1.525 / +3.702 / +4.268 / +4.306 |
+| release 2.1's outline, hold, func | +0.202 / **-0.246** / +0.199 / +0.071 / +0.095 | +0.432 / +0.097 / +0.194 / +0.097 / +0.094 |
+| release 2.1's outline, hold, shift | +0.400 / +0.296 / +0.199 / +0.080 / +0.088 | +0.393 / +0.337 / +0.194 / +0.094 / +0.094 |
+| compact, setup at 83.3 MHz, func | +1.109 / **-0.932** / +3.105 / +3.635 / +3.632 | +0.961 / +0.294 / +2.809 / +3.464 / +3.450 |
+| compact, setup at 75 MHz, func | +1.959 / +0.361 / +3.665 / +4.195 / +4.191 | +1.613 / +0.946 / +3.369 / +4.024 / +4.010 |
+| compact, hold, func | +0.336 / +0.042 / +0.185 / +0.086 / +0.103 | +0.401 / +0.064 / +0.163 / +0.060 / +0.061 |
+| compact, hold, shift | +0.246 / +0.166 / +0.107 / +0.031 / **-0.003** | +0.370 / +0.149 / +0.109 / +0.029 / +0.036 |
+
+Setup counts register, input, output and recovery checks, hold the hold and removal checks, each with the 5% OCV on
+the corner's own extraction. Shift setup keeps more than 13 ns at every corner in both outlines.
+
+### Targets at five corners
+
+Each row gives ss 100 C, ss -40 C, tt 25 C, ff -40 C and ff 100 C, with both grades where they differ (75 / 83.3 MHz).
+Setup and hold come from the sign-off command, the clock figures from `make clock-report`, on the one database of
+each outline (signoff13).
+
+| release 2.1's outline | limit | ss 100 C | ss -40 C | tt 25 C | ff -40 C | ff 100 C | status |
+|---|---|---|---|---|---|---|---|
+| setup, func, 75 / 83.3 MHz | no violation | +2.272 / +1.128 | +1.525 / +0.344 | +3.702 / +3.142 | +4.268 / +3.708 | +4.306 / +3.746 | met |
+| setup, shift | no violation | +15.590 | +14.855 | +16.978 | +17.523 | +17.540 | met |
+| hold, func (both grades) | no violation | +0.432 | +0.097 | +0.194 | +0.097 | +0.094 | met |
+| hold, shift | no violation | +0.393 | +0.337 | +0.194 | +0.094 | +0.094 | met |
+| receive pins, least hold at the register (`make hold-report`) | no violation | +0.455 | +0.134 | +0.311 | +0.207 | +0.155 | met |
+| `core_clk` insertion (latest sink) | 3.5 ns | 4.582 | 5.205 | 2.484 | 1.644 | 1.689 | over at both slow corners (listed) |
+| `axi_clk` insertion | 3.5 ns | 4.283 | 4.741 | 2.345 | 1.556 | 1.612 | over at both slow corners (listed) |
+| `rmii_ref` insertion | 3.5 ns | 3.518 | 4.152 | 1.926 | 1.262 | 1.299 | over at both slow corners (listed) |
+| `aon_clk` insertion | 3.5 ns | 2.220 | 2.505 | 1.224 | 0.822 | 0.841 | met |
+| skew, `core_clk` / `axi_clk` | 0.6 ns | 0.558 / 0.051 | 0.497 / 0.072 | 0.268 / 0.024 | 0.173 / 0.020 | 0.200 / 0.019 | met |
+| skew, `rmii_ref` / `aon_clk` | 0.6 ns | 0.333 / 0.020 | **0.660** / 0.028 | 0.200 / 0.013 | 0.123 / 0.011 | 0.119 / 0.010 | `rmii_ref` over at ss -40 C (listed) |
+| `core_clk` against `axi_clk`, means | 0.3 ns | 0.126 | 0.285 | 0.066 | 0.038 | 0.019 | met |
+
+| compact outline | limit | ss 100 C | ss -40 C | tt 25 C | ff -40 C | ff 100 C | status |
+|---|---|---|---|---|---|---|---|
+| setup, func, 75 / 83.3 MHz | no violation | +1.613 / +0.961 | +0.946 / +0.294 | +3.369 / +2.809 | +4.024 / +3.464 | +4.010 / +3.450 | met |
+| setup, shift | no violation | +14.969 | +13.373 | +16.664 | +17.288 | +17.252 | met |
+| hold, func (both grades) | no violation | +0.401 | +0.064 | +0.163 | +0.060 | +0.061 | met |
+| hold, shift | no violation | +0.370 | +0.149 | +0.109 | +0.029 | +0.036 | met |
+| receive pins, least hold at the register (`make hold-report`) | no violation | +0.422 | +0.093 | +0.239 | +0.130 | +0.101 | met |
+| `core_clk` insertion (latest sink) | 3.5 ns, or no later than 3.0 (4.742) at ss 100 C | 4.723 | 5.569 | 2.549 | 1.665 | 1.732 | no later than 3.0; over 3.5 ns at both slow corners (listed) |
+| `axi_clk` insertion | 3.5 ns, or no later than 3.0 (4.279) at ss 100 C | 4.519 | 5.070 | 2.468 | 1.628 | 1.681 | later than 3.0 and over 3.5 ns (listed) |
+| `rmii_ref` insertion | 3.5 ns | 3.231 | **3.560** | 1.739 | 1.157 | 1.196 | over at ss -40 C (listed) |
+| `aon_clk` insertion | 3.5 ns | 2.162 | 2.422 | 1.192 | 0.800 | 0.820 | met |
+| skew, `core_clk` / `axi_clk` | 0.6 ns | 0.487 / 0.057 | **0.665** / 0.071 | 0.232 / 0.031 | 0.148 / 0.028 | 0.198 / 0.026 | `core_clk` over at ss -40 C (listed) |
+| skew, `rmii_ref` / `aon_clk` | 0.6 ns | 0.331 / 0.039 | 0.419 / 0.049 | 0.167 / 0.026 | 0.117 / 0.021 | 0.109 / 0.020 | met |
+| `core_clk` against `axi_clk`, means | 0.3 ns | 0.028 | 0.148 | 0.025 | 0.022 | 0.048 | met |
+
+The receive pins' hold is least at ss -40 C in func, where the `rmii_ref` tree slows more than the data path from
+the pin, and at the fast corners in shift, where the tester's budget follows `core_clk`'s mean. The paths between
+opposite edges of `core_clk` (the half-cycle SRAM reads) keep +1.327 ns in release 2.1's outline (address table,
+low macro) and +0.742 ns in the compact one (buffer, high macros) at ss -40 C at 83.3 MHz, with the clock unit's
+45% to 55% duty cycle in their uncertainty (`make duty-paths`; +1.815 and +1.021 ns at ss 100 C).
+
+| other targets (specification) | limit | release 2.1's outline, 75 / 83.3 MHz | compact, 75 / 83.3 MHz | status |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | 75 MHz: SIGNOFF PASS, 29, recorded; `--release` PASS, 30. 83.3 MHz: SIGNOFF OPEN on power | SIGNOFF PASS, 29 each, recorded; `--release` PASS, 30 each | compact met; release 2.1's outline at 83.3 MHz open |
+| power on the workload (tt) | 92.4 mW at 83.3 MHz | 89.24 / 92.42 mW (estimate: SRAMs at 5 mW each) | 88.89 / 92.09 mW | compact met; release 2.1's outline over by 0.016 mW (listed) |
+| static IR drop per rail | 1.5% | 0.31% / 0.32% | 0.28% / 0.29% | met |
+| standard-cell area, spares included | at most 765,200 um2 | 755,739 um2 (3.0: 736,645) | 747,971 um2 (3.0: 731,271) | met |
+| die area | 6,809,537 um2 fixed; compact at most 5,100,000 um2 | 6,809,537 um2 | 5,090,845 um2 | met |
+| hold buffers by class | under 8% | 0.757% (scan 0.027, I/O 0.113, macro 0, cross-domain 0, within-domain 0.618) | 0.904% (scan 0.206, I/O 0.199, macro 0, cross-domain 0.002, within-domain 0.497) | met |
+| receive hold buffers (compact) | no more than release 2.1's | 29 delay cells on 28 pins | 38 cells on 26 of 28 pins | compact not met (listed) |
+| clock pin slew at tt | 150 ps | 137 ps | 144 ps | met |
+| slew, capacitance, fanout at every corner | as the limits | 0 pins over; SRAM address slew 1.03 ns at ss -40 C | 0 pins over; 1.10 ns at ss -40 C | met |
+| signal routing layers, router violations | met1 to met4 | met1 to met4, 0 | met1 to met4, 0 | met |
+| DRC and LVS (sky130A decks) | clean | DRC no marker (density not checked); LVS passes | the same | met |
+| crossings, equivalence, scan shift, reset X | as the limits | pass; 16 chains; XCHECK PASS | the same | met |
+| bench, mutants, coverage | as the limits | ingress 3,066.3 / 3,335 Mb/s; mutants 93.3%, control 95.0%; lines 98.3%, branches 97.6% | the same RTL and benches | met |
+| hand-off models against flat timing | no model slack above flat by over 20 ps, every corner, both grades | at most 4 ps above flat at every corner, both grades | at most 4 ps above flat at every corner, both grades | met |
+
+### Clocks when cold
+
+Every tree is 10 to 20% later at ss -40 C than at ss 100 C, and branches through heavily loaded stages slow by about
+a fifth where light ones slow by a tenth, so a tree balanced hot spreads when cold. Dropping the trunk wide rule
+brings release 2.1's `core_clk`, `axi_clk` and `rmii_ref` 0.17 to 0.28 ns earlier than release 3.0 at ss 100 C (`core_clk` 4.582
+against 4.756 ns, `rmii_ref` 3.518 against 3.793 ns), but no tree of eleven to twelve stages meets 3.5 ns when
+cold. The ECO round's balance buffer on `axi_clk` keeps `core_clk` against `axi_clk` within 0.3 ns at ss -40 C
+(0.285 and 0.148 ns), and costs the compact `axi_clk` 0.24 ns at ss 100 C against release 3.0. The trees of the
+release flow were first read at ss -40 C in this run: run t19 of temp1 had `rmii_ref` skew at 0.537 ns in release
+2.1's outline and `core_clk` skew at 0.625 ns in the compact one, and the release flow (t20's, which repairs setup
+with no margin after the tree step and saved power) redraws both.
+
+| power by class at 83.3 MHz (mW, tt, bench workload, `make power-report`) | release 2.1's outline, 3.0 | 4.0 | compact, 3.0 | 4.0 |
+|---|---|---|---|---|
+| SRAM (45.0 of it the specification's 5 mW a macro) | 47.22 | 47.22 | 47.22 | 47.22 |
+| register clock pins | 24.65 | 24.65 | 24.64 | 24.64 |
+| clock network | 16.05 | 16.07 | 15.40 | 15.72 |
+| combinational logic | 3.05 | 3.13 | 3.06 | 3.18 |
+| register data, hold cells, leakage | 1.37 | 1.34 | 1.32 | 1.33 |
+| total | 92.34 | 92.42 | 91.64 | 92.09 |
+
+Release 4.0 spends 0.08 mW in release 2.1's outline and 0.45 mW in the compact one on closing the cold corner:
+rebuffering and slew repair in the logic, and clock nets routed around the new cells. Release 2.1's outline gets
+back about 0.02 mW from its trunk without the wide rule (temp1, t18), and still ends 0.016 mW over the goal.
+
+### Open in release 4.0 and known weaknesses
+
+Open, as listed in [signoff/pending](signoff/pending): power at 83.3 MHz in release 2.1's outline (92.416 mW against
+92.4; the next step is the RTL change the specification names for the grade), clock insertion at both slow corners,
+`rmii_ref` skew at ss -40 C in release 2.1's outline and `core_clk` skew at ss -40 C in the compact one, the
+compact `axi_clk` against release 3.0, and the compact receive hold buffers.
+
+Known weaknesses that no check fails: the least hold slack is +0.029 ns (compact, shift, ff -40 C) and the
+least func hold +0.060 ns (compact, ff -40 C); setup at 83.3 MHz at ss -40 C keeps +0.294 ns (compact) and
++0.344 ns; maximum RC is paired with -40 C, which is pessimistic for setup; the SRAMs have typical views only, so
+every figure through them is an estimate at every corner; power rests on the SRAMs' fixed 5 mW; the tree builder
+redraws the trees on small changes of the netlist, so any ECO must be judged again at both slow corners; the flow times the opposite-edge paths at 50%, so its power recovery gave back part of their margin, and the compact buffer read keeps 0.742 ns at ss -40 C at 83.3 MHz (1.425 ns in release 3.0's layout, meas1); DRC ran
+without the density rules; the weaknesses of release 2.1 below hold for both outlines.
+
+### Release note
+
+Release 4.0 is the first release timed over the vehicle's range. Releases 1.0 to 3.0 were timed at three corners
+only (ss 100 C, tt 25 C and ff -40 C). Timed at ss -40 C, release 3.0's layouts miss setup at 83.3 MHz in both
+outlines, and release 2.1's outline misses it at 75 MHz and misses receive hold (run meas1); their hand-off sets
+hold no model of ss -40 C or ff 100 C. A top that runs cold should take release 4.0's layouts and hand-off sets.
+Both outlines were laid out again on new masks; the RTL, pins, pin sides, clocks, modes, ports, grades and outlines
+are those of release 3.0, and the hand-off sets now carry late and early models and parasitics of each of the five
+corners (file names by corner, see the integration notes).
+
 ## Release 3.0: the compact derivative
 
-Release 3.0 adds the compact outline: the same RTL, benches, grades, clocks, modes, ports, pin sides, clock entry,
+The figures of this section and the next ones were timed at three corners (ss 100 C, tt 25 C and ff -40 C);
+release 4.0 replaces both layouts. Release 3.0 adds the compact outline: the same RTL, benches, grades, clocks, modes, ports, pin sides, clock entry,
 macros and corners as release 2.1, on a floorplan of its own, signed off at both grades on one layout with
 `signoff/esw_c.toml` (75 MHz) and `signoff/esw_c83.toml` (83.3 MHz). Release 2.1's outline stays a product and is
 built from the same main. The floorplan is in the specification (*Floorplan of the compact outline*), the
@@ -126,7 +302,7 @@ floorplan or netlist has to be judged again on the routed tree; hold in shift at
 `rmii_rx_er[4]`; power at 83.3 MHz rests on the SRAMs' fixed 5 mW; the SRAMs have typical views only; DRC ran
 without the density rules; and the weaknesses of release 2.1 below hold for both outlines.
 
-## Targets and results: release 2.1's outline
+## Targets and results of releases 2.0 and 2.1: release 2.1's outline
 
 Release 2.1's layout is release 2.0's byte for byte (run r21c, [runs/duty1.rst](runs/duty1.rst)), so every figure of
 the layout is 2.0's, from its release run signoff9 on commit 8029148 and the project's reports on that build. What
@@ -284,12 +460,13 @@ Verilator, KLayout and the sky130A PDK under `$PDK_ROOT`. `build/` holds every r
 | `make OUTLINE=compact ...` | any target below for the compact outline, in `build/esw_c/`, with `signoff/esw_c.toml` and `signoff/esw_c83.toml` |
 | `make place` | synthesis, floorplan with scan swap, chain stitching and placement (about a minute) |
 | `make final gds` | clock trees, routing, the flow's ECO round and the GDS (about 5 minutes) |
-| `make signoff` | the layout and its GDS, the whole sign-off of both grades side by side, recorded in runs/signoff.csv, then the project's clock, hold-buffer, reset X and scan checks (about an hour) |
-| `make handoff` | the hand-off set in `build/esw/handoff_set/` with constraints of both grades, its integration check at both grades and its manifest |
+| `make signoff` | the layout and its GDS, the whole sign-off of both grades side by side, recorded in runs/signoff.csv, then the project's clock, hold-buffer, reset X and scan checks (about 40 minutes); on a 48 GB machine the two runs of release 2.1's outline can exhaust memory together, and the 75 MHz run is then repeated alone (signoff13) |
+| `make handoff` | the hand-off set in `build/esw/handoff_set/` with constraints of both grades, late and early models and parasitics of each of the five corners, its integration check at every corner at both grades and its manifest |
 | `make integration-check-bad integration-check-nolatency integration-check-nominal` | the integration check on broken views, which it must reject |
-| `make path-classes` | the worst setup slack at ss of the path classes that the grade moves (`CLASS_STAGE`, `SPEED_GRADE`) |
-| `make duty-paths` | every end timed between opposite edges of a clock, with its slack at ss and its uncertainty (`DUTY_STAGE`, `SPEED_GRADE`) |
-| `make risk-report port-report pin-table spare-table` | the known-risk analyses, the margins at the ports at both grades, the pin table and the spare groups of the integration notes |
+| `make path-classes` | the worst setup slack at each slow corner of the path classes that the grade moves (`CLASS_STAGE`, `SPEED_GRADE`) |
+| `make duty-paths` | every end timed between opposite edges of a clock, with its slack at each slow corner and its uncertainty (`DUTY_STAGE`, `SPEED_GRADE`) |
+| `make clock-report hold-report` | insertion, skew and `core_clk` against `axi_clk` at every corner of the table; the hold buffers by class with the receive pins at every corner |
+| `make risk-report port-report pin-table spare-table` | the known-risk analyses, the margins at the ports at both grades and every corner, the pin table and the spare groups of the integration notes |
 | `make power-report` | the sign-off's power run broken down by class, domain and SRAM (`SIGNOFF_CONFIG` names the grade) |
 
 Every unit bench must pass. The registers bench checks `IRQ_TEST` as the interface gives it: its read-back, `irq`
@@ -299,6 +476,8 @@ Each release rebuilds from its commit in a clean checkout into an empty build fo
 
 | release | commands |
 |---|---|
+| 4.0, compact outline | `git checkout b1b01bb`, `make OUTLINE=compact signoff`, then `make OUTLINE=compact handoff` |
+| 4.0, release 2.1's outline | `git checkout b1b01bb`, `make signoff` (with `signoff run signoff/esw.toml --record` alone if its routing check runs out of memory), then `make handoff` |
 | 3.0, compact outline | `git checkout 5ab23f3`, `make OUTLINE=compact signoff`, then `make OUTLINE=compact handoff` |
 | 3.0, release 2.1's outline | `git checkout 5ab23f3`, `make signoff`, then `make handoff` |
 | 2.1 | `git checkout 888bf40`, `make signoff`, then `make handoff` |
