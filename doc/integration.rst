@@ -5,18 +5,64 @@ Ethernet switch block: integration notes
 32-bit host port, an AXI4-Lite slave and the PHY sideband, in sky130, one flat level with nine SRAM macros. It is
 an 83.3 MHz part that is also sold at 75 MHz. One layout, built and repaired at 83.3 MHz (``core_clk`` at
 12.000 ns), is signed off at both speed grades, and the hand-off set carries the functional constraints of each.
-Release 2.1 keeps release 2.0's layout byte for byte and adds the clock unit's duty cycle to the constraints.
-These notes are for the top-level owner. The ports and registers are specified in the interface notes (*Ethernet
-switch block: interface*), and the plan with its floorplan, clocking and grades in the specification (*The 83.3 MHz
-speed grade*).
+Release 4.0 extends the block's timing to the vehicle's range of -40 C to 100 C. Both outlines were laid out again
+for it on new masks, with the router's repair and the ECO round at both slow and both fast corners. These notes are
+for the top-level owner. The ports and registers are specified in the interface notes (*Ethernet switch block:
+interface*), and the plan with its floorplan, clocking, grades and corners in the specification (*The 83.3 MHz speed
+grade*, *Temperature range*).
 
-The figures are those of the sign-off trial trial15 (layout r2, built by the flow of commit f2a5878, which later
-commits leave unchanged), and the release run repeats that layout. They come from its final database and our
-reports on it (``make clock-report``, ``hold-report``, ``risk-report``, ``port-report``, ``pin-table``,
-``spare-table``, ``scan-sim``, ``power-report`` and ``handoff``), each corner timed in its own session on its own
-extraction, and from the trial's sign-off reports at both grades. The generated tables name the commit at which
-they were written, not f2a5878. Figures that rest on the SRAMs' typical-only views are marked as estimates. Setup
+The figures are those of the release run signoff13 (commit b1b01bb), which built new layouts of both outlines for
+release 4.0 (final DEF ``38bb1c4ea225`` for release 2.1's outline, ``9011e989d539`` for the compact one). They come
+from the run's sign-off reports at both grades and from our reports on its build (``make clock-report``,
+``hold-report``, ``risk-report``, ``port-report``, ``pin-table``, ``spare-table``, ``scan-sim``, ``power-report``
+and ``handoff``), each corner timed in its own session on its corner's extraction. The generated tables name the
+commit at which they were written. Figures that rest on the SRAMs' typical-only views are marked as estimates. Setup
 figures inside the block are given at 83.3 MHz, the tighter grade.
+
+
+Corners
+-------
+
+The block is timed in both modes and at both grades at five corners, and the hand-off set holds views of each. At
+1.60 V the kit's slow cells are slower cold than hot, and at 1.95 V about half of the fast arcs are faster hot than
+cold, so the slow and the fast role each have a corner at both ends of the range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cells
+     - extraction
+     - what it is for
+   * - ``ss_100C_1v60``
+     - slow, 1.60 V, 100 C
+     - maximum RC
+     - setup and hold
+   * - ``ss_n40C_1v60``
+     - slow, 1.60 V, -40 C
+     - maximum RC
+     - setup, since most arcs are slowest here, and hold of the RMII receive pins, whose clock tree slows more than
+       their data path
+   * - ``tt_025C_1v80``
+     - typical, 1.80 V, 25 C
+     - nominal RC
+     - hold, power and IR drop
+   * - ``ff_n40C_1v95``
+     - fast, 1.95 V, -40 C
+     - minimum RC
+     - hold
+   * - ``ff_100C_1v95``
+     - fast, 1.95 V, 100 C
+     - minimum RC
+     - hold, since about half of the arcs are fastest here
+
+Setup and hold are checked at every corner. Wire resistance falls as the metal cools, so maximum RC at -40 C is
+pessimistic, but it is the usual pairing and we keep it. The tables below name the corners short (ss 100 C, ss
+-40 C, tt 25 C, ff -40 C, ff 100 C).
+
+Releases up to 3.0 were timed at three corners only (ss 100 C, tt 25 C and ff -40 C) and were never timed at ss
+-40 C or ff 100 C. Their hand-off sets hold models of those three corners alone. Timed at the new corners
+unchanged, release 3.0's layouts of both outlines miss setup at 83.3 MHz at ss -40 C (run meas1).
 
 
 Hand-off views
@@ -55,19 +101,28 @@ another grade than the flow's.
    * - ``esw.lef``
      - abstract: outline, pins, every layer the block uses blocked over the die, power pins
      - serves every corner
-   * - ``esw_CORNER_late.lib``, ``esw_CORNER_early.lib``
-     - late and early timing models of the functional mode at ``slow`` (ss, 1.60 V, 100 C), ``typical`` (tt,
-       1.80 V, 25 C) and ``fast`` (ff, 1.95 V, -40 C)
-     - each written in a session of its own that loads its corner's cells alone; they serve both grades
-   * - ``esw_slow.spef``, ``esw_typical.spef``, ``esw_fast.spef``
-     - parasitics with maximum, nominal and minimum RC
-     - for flat timing of the netlist
+   * - ``esw_ss_100C_1v60_late.lib``, ``esw_ss_100C_1v60_early.lib``, ``esw_ss_100C_1v60.spef``
+     - late and early timing models of the functional mode at ss 100 C, parasitics with maximum RC
+     - each model is written in a session of its own that loads its corner's cells alone, and serves both grades;
+       the parasitics are for flat timing of the netlist
+   * - ``esw_ss_n40C_1v60_late.lib``, ``esw_ss_n40C_1v60_early.lib``, ``esw_ss_n40C_1v60.spef``
+     - the same at ss -40 C, maximum RC
+     -
+   * - ``esw_tt_025C_1v80_late.lib``, ``esw_tt_025C_1v80_early.lib``, ``esw_tt_025C_1v80.spef``
+     - the same at tt 25 C, nominal RC
+     -
+   * - ``esw_ff_n40C_1v95_late.lib``, ``esw_ff_n40C_1v95_early.lib``, ``esw_ff_n40C_1v95.spef``
+     - the same at ff -40 C, minimum RC
+     -
+   * - ``esw_ff_100C_1v95_late.lib``, ``esw_ff_100C_1v95_early.lib``, ``esw_ff_100C_1v95.spef``
+     - the same at ff 100 C, minimum RC
+     -
    * - ``esw_hold_buffers.txt``, ``.csv``
      - every hold buffer classed by the hold path it repairs
      - see *Hold buffers*
    * - ``esw_pins.rst``, ``esw_port_margins.rst``
      - the two tables under *Pins* and *Port margins*
-     - port margins at both grades
+     - port margins at both grades and every corner
    * - ``integration_check_75.txt``, ``integration_check_83.txt``
      - the check described below at each grade, headed by the grade, build, views and commit it ran on
      -
@@ -86,20 +141,21 @@ model's corner.
 - The late library gives each input its whole capacitance of wire and pins. The early library gives a long input
   less, because a lumped load overstates the delay of the top's driver where the wire's resistance hides part of
   it. The value is the one at which the constraints' ``buf_4``, timed into the lumped load and through the model's
-  hold check, gets no more hold slack than on the extracted wire (``s_axi_wdata[27]`` at ss: 0.133 of 0.151 pF,
-  which would otherwise have given it 0.040 ns more).
+  hold check, gets no more hold slack than on the extracted wire (``s_axi_wdata[27]`` at ss 100 C: 0.056 of
+  0.059 pF, which would otherwise have given it 0.015 ns more).
 - The clock-tree arcs give the nominal insertion, for balancing.
 - There is no clock uncertainty and no driving cell.
 
 One set of models serves both grades. They are written in sessions that read the 83.3 MHz constraints, and the
 first line of each library names that grade. The model writer times each check and each clock-to-output arc from
 the clock edge and takes in no period and no bound of the constraints, so the grade does not enter the arcs. We
-checked this by writing the slow corner's libraries under the 75 MHz constraints as well: the nominal, late and early
-libraries came out the same byte for byte.
+checked this on release 2.0's layout (sign-off trial trial15) by writing the ss 100 C libraries under the 75 MHz
+constraints as well, and the nominal, late and early libraries came out the same byte for byte. The hand-off of
+signoff13 did not repeat that comparison.
 
-The top reads the late library with ``read_liberty -max`` and the early one with ``-min``, and times them with
-propagated clocks, since with ideal clocks the timer takes the models' clock-tree paths off their arcs and the
-block's insertion is lost. It adds no derate to the models' arcs. Its own OCV goes on its own cells, wires and
+At each of the five corners the top reads that corner's late library with ``read_liberty -max`` and its early one
+with ``-min``, and times them with propagated clocks, since with ideal clocks the timer takes the models' clock-tree
+paths off their arcs and the block's insertion is lost. It adds no derate to the models' arcs. Its own OCV goes on its own cells, wires and
 clock latency, its clock uncertainty on every check, and its registers are balanced to the block's mean insertion
 of each domain at each corner (*Clocks*). The early capacitances hold for drivers no stronger than ``buf_4``. A
 stronger driver on a long input is timed flat.
@@ -110,7 +166,7 @@ The models need care in three more points:
 - The model writer leaves out exceptions with ``-to`` or ``-through``. The sideband, wake and ``scan_out`` outputs
   appear as ordinary clock-to-output arcs of their registers, which is tighter than their 10 ns bounds and the
   ``scan_out`` bound of one ``core_clk`` period.
-- The constraints' port budgets resolve their reference pins against tt arrivals in the typical session.
+- The constraints' port budgets resolve their reference pins against tt 25 C arrivals in the typical session.
 
 Five inputs are unloaded and have no arcs: ``host_rx_keep[0]``, ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``.
 Keep is contiguous from byte 0, and the registers are accessed whole.
@@ -120,8 +176,10 @@ Integration check
 
 The check reads the LEF and both libraries of each corner in a fresh session. It compares their pins, directions,
 bus widths and arcs with the netlist's ports, with each other and across the corners, and requires a setup and a
-hold arc on every used input and a clock-to-output arc on every output. Clock-to-output must fall from ss to tt to
-ff, which catches a fast model written with the slow cells loaded.
+hold arc on every used input and a clock-to-output arc on every output. The latest and the earliest clock-to-output
+of both slow corners' models must lie above those of the typical corner, and those above both fast corners', which
+catches a fast model written with the slow cells loaded. The two corners of one role are not ordered against each
+other, because the slow cells are slower cold and about half of the fast arcs are faster hot.
 
 It then builds a small wrapper with a register at the top before each input and after each output, clocked with
 the block's mean insertion of its domain at the corner and the top's 5% derate on that latency and on the
@@ -144,7 +202,8 @@ largest pessimism and optimism of the models.
 periods it read. Three targets show the check failing as designed. They run at 83.3 MHz (``BAD_GRADE``), and each
 passes only if the check fails:
 
-- ``make integration-check-bad`` renames one pin in a copy of the fast late model.
+- ``make integration-check-bad`` renames one pin (``host_tx_valid``) in a copy of the late model of ff -40 C, the
+  first fast corner of the Makefile's corner table (``CORNERS``), and must fail on that pin.
 - ``make integration-check-nolatency`` clocks the wrapper without the block's insertion, and must fail on hold.
 - ``make integration-check-nominal`` takes the models written without derate, as release 1.1 handed them off,
   for both libraries, and must find them optimistic.
@@ -159,47 +218,74 @@ passes only if the check fails:
      - largest pessimism
      - largest optimism
    * - 83.3 MHz
-     - ss
-     - 2.402 / 2.400
-     - 0.701 / 0.699
-     - 0.120 (``s_axi_wdata[27]`` hold)
+     - ss 100 C
+     - 2.329 / 2.328
+     - 0.705 / 0.705
+     - 0.039 (``s_axi_wdata[27]`` hold)
      - 0.004
    * - 83.3 MHz
-     - tt
-     - 3.082 / 3.082
-     - 0.317 / 0.317
-     - 0.080 (``s_axi_wdata[27]`` hold)
+     - ss -40 C
+     - 2.184 / 2.185
+     - 0.790 / 0.791
+     - 0.040 (``scan_in[8]`` setup)
+     - 0.003
+   * - 83.3 MHz
+     - tt 25 C
+     - 3.056 / 3.057
+     - 0.323 / 0.323
+     - 0.019 (``s_axi_wdata[27]`` hold)
      - 0.001
    * - 83.3 MHz
-     - ff
-     - 3.337 / 3.338
-     - 0.156 / 0.156
-     - 0.044 (``s_axi_wdata[27]`` hold)
-     - 0.001
+     - ff -40 C
+     - 3.317 / 3.317
+     - 0.158 / 0.158
+     - 0.011 (``s_axi_wdata[27]`` hold)
+     - 0.000
+   * - 83.3 MHz
+     - ff 100 C
+     - 3.303 / 3.303
+     - 0.151 / 0.152
+     - 0.012 (``s_axi_wdata[27]`` hold)
+     - 0.000
    * - 75 MHz
-     - ss
-     - 7.604 / 7.602
-     - 0.701 / 0.699
-     - 0.120 (``s_axi_wdata[27]`` hold)
+     - ss 100 C
+     - 7.746 / 7.746
+     - 0.705 / 0.705
+     - 0.039 (``s_axi_wdata[27]`` hold)
      - 0.004
    * - 75 MHz
-     - tt
-     - 10.288 / 10.288
-     - 0.317 / 0.317
-     - 0.080 (``s_axi_wdata[27]`` hold)
+     - ss -40 C
+     - 6.888 / 6.888
+     - 0.790 / 0.791
+     - 0.040 (``scan_in[8]`` setup)
+     - 0.003
+   * - 75 MHz
+     - tt 25 C
+     - 10.332 / 10.333
+     - 0.323 / 0.323
+     - 0.019 (``s_axi_wdata[27]`` hold)
      - 0.001
    * - 75 MHz
-     - ff
-     - 11.307 / 11.308
-     - 0.156 / 0.156
-     - 0.044 (``s_axi_wdata[27]`` hold)
-     - 0.001
+     - ff -40 C
+     - 11.354 / 11.354
+     - 0.158 / 0.158
+     - 0.011 (``s_axi_wdata[27]`` hold)
+     - 0.000
+   * - 75 MHz
+     - ff 100 C
+     - 11.324 / 11.325
+     - 0.151 / 0.152
+     - 0.012 (``s_axi_wdata[27]`` hold)
+     - 0.000
 
-The models agree with flat timing within 14 ps at every check but eight at ss, three at tt and two at ff, on the
-AXI write data inputs with long wires, on ``host_rx_data[7]`` and on ``scan_in[8]`` and ``scan_in[12]``, where they
-are pessimistic. The most is at ``s_axi_wdata[27]`` (0.151 pF): 0.12 ns of hold and 0.08 ns of setup at ss. There
-the early capacitance is set for a ``buf_4``, which is stronger than the wrapper's register, and the late one is
-lumped. The grade moves the setup slack of both runs alike and leaves hold as it is.
+The models agree with flat timing within 14 ps at every check but seven at each slow corner and two at tt 25 C, and
+at every check at both fast corners. Those lie on the AXI write data inputs, on ``host_rx_data[5]`` and
+``host_rx_data[7]`` and on ``scan_in[7]`` and ``scan_in[8]``, where the models are pessimistic. The most is 0.039 ns
+of hold at ``s_axi_wdata[27]`` (0.059 pF) at ss 100 C and 0.040 ns of setup at ``scan_in[8]`` at ss -40 C. At
+``s_axi_wdata[27]`` the early capacitance is set for a ``buf_4``, which is stronger than the wrapper's register. The
+grade moves the setup slack of both runs alike and leaves hold as it is. Clock to output falls from both slow
+corners (latest 8.841 and 10.239 ns at ss 100 C and ss -40 C) to tt 25 C (4.603 ns) and on to both fast corners
+(2.972 and 3.050 ns at ff -40 C and ff 100 C).
 
 .. list-table:: The failing runs at 83.3 MHz (ns)
    :header-rows: 1
@@ -207,19 +293,27 @@ lumped. The grade moves the setup slack of both runs alike and leaves hold as it
    * - corner
      - worst hold without the insertion
      - models without derate, largest optimism
-   * - ss
-     - -3.013
-     - 0.423 (``scan_out[13]`` setup)
-   * - tt
-     - -1.768
-     - 0.224 (``scan_out[13]`` setup)
-   * - ff
-     - -1.228
-     - 0.146 (``scan_out[13]`` setup)
+   * - ss 100 C
+     - -2.732
+     - 0.413 (``rmii_tx_en[0]`` setup)
+   * - ss -40 C
+     - -3.266
+     - 0.478 (``scan_out[10]`` setup)
+   * - tt 25 C
+     - -1.612
+     - 0.215 (``scan_out[13]`` setup)
+   * - ff -40 C
+     - -1.128
+     - 0.140 (``scan_out[13]`` setup)
+   * - ff 100 C
+     - -1.173
+     - 0.144 (``rmii_txd[10]`` setup)
 
-The models without derate, written from the same database, read up to 0.39 ns more setup slack
-(``host_rx_valid``) and 0.36 ns more hold slack (``s_axi_araddr[4]``) at the inputs at ss than flat timing, and
-0.42 ns more of each at the outputs (``scan_out[13]`` setup, ``rmii_tx_en[4]`` hold).
+The models without derate, written from the same database, read up to 0.37 ns more setup slack
+(``host_tx_ready``) and 0.34 ns more hold slack (``s_axi_araddr[4]``) at the inputs at ss 100 C than flat timing,
+and 0.41 ns more of each at the outputs (``rmii_tx_en[0]`` setup, ``rmii_tx_en[4]`` hold). At ss -40 C they read up
+to 0.44 and 0.38 ns more at the inputs (``host_tx_ready`` setup, ``s_axi_awaddr[4]`` hold) and 0.48 and 0.45 ns
+more at ``scan_out[10]``.
 
 
 Pins
@@ -267,58 +361,82 @@ mean below.
    :header-rows: 1
 
    * - clock
-     - ss
-     - tt
-     - ff
+     - ss 100 C
+     - ss -40 C
+     - tt 25 C
+     - ff -40 C
+     - ff 100 C
    * - ``core_clk``
-     - 4.29 / 4.58 / 4.76
-     - 2.35 / 2.49 / 2.59
-     - 1.55 / 1.65 / 1.71
+     - 4.02 / 4.38 / 4.58
+     - 4.71 / 4.98 / 5.21
+     - 2.22 / 2.40 / 2.48
+     - 1.47 / 1.59 / 1.64
+     - 1.49 / 1.62 / 1.69
    * - ``axi_clk``
-     - 4.46 / 4.49 / 4.53
-     - 2.44 / 2.46 / 2.47
-     - 1.61 / 1.62 / 1.63
+     - 4.23 / 4.25 / 4.28
+     - 4.67 / 4.70 / 4.74
+     - 2.32 / 2.33 / 2.34
+     - 1.54 / 1.55 / 1.56
+     - 1.59 / 1.60 / 1.61
    * - ``rmii_ref``
-     - 3.33 / 3.57 / 3.79
-     - 1.79 / 1.93 / 2.03
-     - 1.17 / 1.27 / 1.32
+     - 3.19 / 3.42 / 3.52
+     - 3.49 / 3.82 / 4.15
+     - 1.73 / 1.85 / 1.93
+     - 1.14 / 1.22 / 1.26
+     - 1.18 / 1.26 / 1.30
    * - ``aon_clk``
-     - 2.29 / 2.30 / 2.32
-     - 1.26 / 1.26 / 1.27
-     - 0.84 / 0.85 / 0.85
+     - 2.20 / 2.21 / 2.22
+     - 2.48 / 2.49 / 2.51
+     - 1.21 / 1.22 / 1.22
+     - 0.81 / 0.82 / 0.82
+     - 0.83 / 0.84 / 0.84
 
-``core_clk`` and ``axi_clk`` means differ by 0.09 ns at ss, 0.04 ns at tt and 0.02 ns at ff, against the 0.3 ns
-allowed. Skew is 0.47 ns at most (``core_clk`` at ss), and 0.24 ns and 0.16 ns at tt and ff, all within the
-specification's 0.6 ns. The 3.5 ns insertion limit is met at every corner by ``aon_clk`` and at tt and ff by all
-four. At ss ``core_clk`` (4.76 ns), ``axi_clk`` (4.53 ns) and ``rmii_ref`` (3.79 ns) miss it, and
-``make clock-report`` fails on these three. They are listed misses of the release, with their figures and causes in
-the pending list. ``rmii_ref`` is new on the list: it is 0.33 ns later than release 1.2's 3.46 ns. The
-specification's clocking section gives the stage-by-stage budget and the trees that were tried.
+The ``core_clk`` and ``axi_clk`` means differ by 0.126 ns at ss 100 C, 0.285 ns at ss -40 C, 0.066 ns at tt 25 C
+and 0.038 and 0.019 ns at ff -40 C and ff 100 C, against the 0.3 ns allowed. The heavier ``core_clk`` tree slows
+more when cold, so ss -40 C comes closest to the limit. Skew is within the specification's 0.6 ns at every corner
+in every domain but ``rmii_ref`` at ss -40 C, which reaches 0.660 ns (0.333 ns at ss 100 C). ``core_clk`` has
+0.558 ns at ss 100 C and 0.497 ns at ss -40 C, and no domain has more than 0.268 ns at tt 25 C and the fast
+corners.
 
-The distortion of ``core_clk`` that the block tolerates is the setup slack at ss of its worst path between opposite
-edges, timed at a 50% duty cycle. On release 2.0's layout (``make duty-paths``) that path is the half-cycle read of
-buffer bank 2 (``dout1[18]`` of the low macro into its read register) at both grades:
+The 3.5 ns insertion limit is met at every corner by ``aon_clk`` and at tt 25 C and both fast corners by all four.
+At both slow corners ``core_clk`` (4.582 and 5.205 ns at ss 100 C and ss -40 C), ``axi_clk`` (4.283 and 4.741 ns)
+and ``rmii_ref`` (3.518 and 4.152 ns) miss it, and ``make clock-report`` fails on these six figures and on the
+``rmii_ref`` skew. They are listed misses of the release, with their figures and causes in the pending list. Release
+4.0 drops the double width and spacing that release 2.1's outline kept on its trunk nets, as the compact outline did
+in release 3.0, so every domain comes out earlier at ss 100 C than release 3.0's layout (``core_clk`` 4.756,
+``axi_clk`` 4.525, ``rmii_ref`` 3.793 ns, run meas1). The specification's clocking section gives the stage-by-stage
+budget and the trees that were tried.
+
+The distortion of ``core_clk`` that the block tolerates is the setup slack of its worst path between opposite
+edges, timed with the 45% to 55% duty cycle in its uncertainty, plus that 5% of the period. Its worst corner is ss
+-40 C, and on release 4.0's layout (``make duty-paths``) the path is the half-cycle read of the low address-table
+macro (``dout1[25]`` into its read register) at both grades:
 
 .. list-table:: Duty-cycle distortion of ``core_clk`` at the block's pin
    :header-rows: 1
 
    * - grade
      - required of the clock unit
-     - tolerated at ss
+     - slack at ss 100 C / ss -40 C
+     - tolerated at ss -40 C
    * - 83.3 MHz (12.000 ns)
      - 45% to 55% (0.60 ns)
-     - 2.53 ns, about 29% to 71%
+     - +1.815 / +1.327 ns
+     - 1.93 ns, about 34% to 66%
    * - 75 MHz (13.333 ns)
      - 45% to 55% (0.67 ns)
-     - 3.15 ns, about 26% to 74%
+     - +2.375 / +1.887 ns
+     - 2.56 ns, about 31% to 69%
 
-Hold does not narrow this, because an opposite-edge hold check spans half a period. Before the distortion it keeps
-6.30 ns at ss and 6.05 ns at ff at 83.3 MHz, and 6.97 and 6.72 ns at 75 MHz.
+Release 3.0's layout tolerated 2.53 ns at 83.3 MHz at ss 100 C. The flow times these paths at 50%, and its power
+recovery at the slow corners gave part of their slack back as smaller cells. Hold does not narrow the range,
+because an opposite-edge hold check spans half a period.
 
-In ``shift`` the four trees run from ``scan_clk``. Its mean insertion into each domain at ss is 4.75 ns
-(``core_clk``), 4.66 (``axi_clk``), 4.59 (``rmii_ref``) and 4.48 (``aon_clk``), within 0.27 ns of each other, and
-1.60 to 1.70 ns at ff. ``rmii_ref`` and ``aon_clk`` reach that by buffers on their own ``scan_clk`` branch in front
-of their clock muxes, which act in shift only. The tester's budgets count from the mean arrival of ``scan_clk``.
+In ``shift`` the four trees run from ``scan_clk``. Its mean insertion over the scan registers is 4.51 ns at ss
+100 C, 5.15 ns at ss -40 C, 2.48 ns at tt 25 C and 1.64 and 1.68 ns at ff -40 C and ff 100 C, and no port register
+lies more than 0.53 ns from that mean (ss -40 C; 0.35 ns at ss 100 C). ``rmii_ref`` and ``aon_clk`` reach that by
+buffers on their own ``scan_clk`` branch in front of their clock muxes, which act in shift only. The tester's budgets
+count from the mean arrival of ``scan_clk``.
 
 
 Budgets and port margins
@@ -364,11 +482,14 @@ The port budgets are the same in ns at both grades. Only the bounds on the stati
      - 12.0 / 0 each way
 
 The margins that the block leaves at its ports, worst over each group, are below, with the functional mode at each
-grade. Hold is the same at both grades, and the grade moves setup only on the host, AXI, ``irq`` and scan ports. In
-``func`` the tightest holds are RMII transmit at ff (0.087 ns), RMII receive at ss (0.092 ns) and the AXI inputs
-at ff (0.104 ns). At 83.3 MHz the tightest setup is at the host inputs at ss (0.992 ns). At 75 MHz the host inputs
-keep 2.285 ns, and RMII transmit at ss is the tightest with 2.251 ns, the same at either grade. In ``shift`` the AXI
-inputs keep 0.115 ns of hold at ff and the RMII receive and PHY sideband inputs 0.150 ns, the repair's margin less
+grade and every corner. Hold is the same at both grades, and the grade moves setup only on the host, AXI, ``irq``
+and scan ports. Setup is least at ss -40 C in every group but the RMII receive inputs in ``func``, which keep over
+10.9 ns at every corner. In ``func`` the tightest holds are RMII transmit at
+ff -40 C (0.087 ns), the AXI inputs at ff -40 C (0.125 ns) and RMII receive at ss -40 C (0.134 ns, against
+0.455 ns at ss 100 C). At 83.3 MHz the tightest setup is at the host inputs at ss -40 C (0.498 ns, 1.113 ns at
+ss 100 C). At 75 MHz the host inputs keep 1.791 ns, and RMII transmit at ss -40 C is the tightest with 1.506 ns,
+the same at either grade. In ``shift`` the tightest holds lie at ff 100 C: the PHY sideband inputs keep 0.065 ns,
+the scan inputs 0.100 ns, the AXI inputs 0.119 ns and the RMII receive inputs 0.155 ns, the repair's margin less
 what extraction added.
 
 .. include:: generated/esw_port_margins.rst
@@ -423,11 +544,11 @@ mode of the constraints.
 Hold buffers
 ------------
 
-Every hold buffer is classed by the hold path with the least slack through it, over both modes and the three
+Every hold buffer is classed by the hold path with the least slack through it, over both modes and the five
 corners, each timed on its own extraction. Scan comes first, then I/O, macro, cross-domain and within-domain. Hold
 does not depend on the grade, so the one repair serves both.
 
-.. list-table:: Hold buffers, final layout (share of 725,508 um2 of standard-cell area without spares; limit 8%)
+.. list-table:: Hold buffers, final layout (share of 744,602 um2 of standard-cell area without spares; limit 8%)
    :header-rows: 1
 
    * - class
@@ -436,15 +557,15 @@ does not depend on the grade, so the one repair serves both.
      - share
      - needed in func / shift
    * - scan
-     - 52
-     - 239
-     - 0.033%
-     - 50 / 2 (all at ff)
+     - 44
+     - 199
+     - 0.027%
+     - 41 / 3 (all at ff -40 C)
    * - I/O
-     - 86
-     - 725
-     - 0.10%
-     - 62 / 24 (one in func at ss, the rest at ff)
+     - 98
+     - 840
+     - 0.113%
+     - 70 / 28 (four in func at ss -40 C, the rest of func at ff -40 C, shift at ff 100 C)
    * - macro
      - 0
      - 0
@@ -456,99 +577,113 @@ does not depend on the grade, so the one repair serves both.
      - 0
      -
    * - within-domain
-     - 702
-     - 5,041
-     - 0.70%
-     - 29 / 673 (all at ff)
+     - 648
+     - 4,600
+     - 0.618%
+     - 14 / 634 (all at ff -40 C but two in shift at ff 100 C)
    * - total
-     - 840
-     - 6,005
-     - 0.83%
-     - 141 / 699
+     - 790
+     - 5,638
+     - 0.757%
+     - 125 / 665
 
-Every buffer's least slack lies at ff but one, an I/O buffer whose path is tightest in ``func`` at ss. Most
-within-domain buffers sit on paths that are timed only in ``shift``, where all four domains run from one
-``scan_clk``; they also keep the capture cycle safe. The scan class counts functional-mode paths into the flops'
-SCD pins too, because the scan flops check hold on SCD whatever SCE holds.
+Every buffer's least slack lies at a fast corner but four, delay cells on the RMII receive pins whose paths are
+tightest in ``func`` at ss -40 C. The other 25 receive cells and a few AXI input buffers bind in ``shift`` at
+ff 100 C, and everything else at ff -40 C. Most within-domain buffers sit on paths that are timed only in
+``shift``, where all four domains run from one ``scan_clk``; they also keep the capture cycle safe. The scan class
+counts functional-mode paths into the flops' SCD pins too, because the scan flops check hold on SCD whatever SCE
+holds.
 
 
 Known risks, measured
 ---------------------
 
-These figures come from ``make risk-report`` at 83.3 MHz, with the constraints' derates (cells and nets 0.95 and
+These figures come from ``make risk-report`` at 83.3 MHz on signoff13's build, at every corner, with the constraints' derates (cells and nets 0.95 and
 1.05, SRAM macros 0.90 and 1.10).
 
 RMII receive and transmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The 28 receive pins (``rmii_rxd``, ``rmii_crs_dv``, ``rmii_rx_er``) are timed against ``rmii_ref`` at the pin, so
-the tree's insertion comes straight off their 3 ns minimum input delay, and func at ss is their worst corner. The
-tree reaches the pin registers at 3.53 to 3.74 ns at ss (derated, late). Between the pins and their registers lie
-28 ``buf_2``, one ``buf_4``, one ``clkbuf_1`` and 23 ``dlygate4sd1_1``, at most one delay cell to a pin. The worst
-pin's slack less the delay of its cells is -0.25 ns at ss, so the delay cells are needed, and the worst slack left
-is 0.09 ns.
+the tree's insertion comes straight off their 3 ns minimum input delay. Their worst corner is ss -40 C in func,
+where the ``rmii_ref`` tree slows more than the short path from the pin. Between the pins and their registers lie
+28 ``buf_2`` and 29 ``dlygate4sd1_1``, one or two cells to a pin, which the ECO round sizes against both slow and
+both fast corners. Without them the worst pin would miss hold by up to 0.46 ns at ss -40 C.
 
 .. list-table:: RMII receive pins, func (ns)
    :header-rows: 1
 
    * - corner
-     - ``rmii_ref`` at the pin registers
-     - delay cells per pin
+     - ``rmii_ref`` at the pin registers (derated, late)
+     - delay of the cells on a pin
+     - slack less that delay
      - worst hold slack
      - worst setup slack
-   * - ss
-     - 3.53 to 3.74
-     - 0 to 1
-     - 0.09
-     - 12.18
-   * - tt
-     - 1.90 to 2.02
-     - 0 to 1
-     - 1.38
-     - 11.46
-   * - ff
-     - 1.25 to 1.33
-     - 0 to 1
-     - 1.91
-     - 11.12
+   * - ss 100 C
+     - 3.35 to 3.55
+     - 0.40 to 0.69
+     - -0.06 to 0.23
+     - 0.45
+     - 11.77
+   * - ss -40 C
+     - 3.71 to 3.97
+     - 0.44 to 0.72
+     - -0.46 to -0.22
+     - 0.13
+     - 11.90
+   * - tt 25 C
+     - 1.81 to 1.92
+     - 0.20 to 0.35
+     - 1.30 to 1.44
+     - 1.56
+     - 11.26
+   * - ff -40 C
+     - 1.19 to 1.27
+     - 0.12 to 0.23
+     - 1.85 to 1.99
+     - 2.01
+     - 11.00
+   * - ff 100 C
+     - 1.24 to 1.31
+     - 0.13 to 0.24
+     - 1.82 to 1.96
+     - 1.98
+     - 11.04
 
-In ``shift`` the receive pins are timed against ``scan_clk`` and keep 0.561, 0.231 and 0.150 ns of hold at ss, tt
-and ff.
+In ``shift`` the receive pins are timed against ``scan_clk``, and their least hold is at the fast corners (0.155 ns
+at ff 100 C, *Hold buffers*).
 
 The transmit pins carry delay cells after their registers for the PHY's 2.5 ns hold, and the whole ``rmii_ref`` tree
-counts against the PHY's 8 ns setup. Setup at ss keeps 2.251 ns, and hold keeps 5.029, 1.471 and 0.087 ns at ss, tt
-and ff. Neither depends on the grade.
+counts against the PHY's 8 ns setup. Setup keeps 1.506 ns at ss -40 C, and hold 0.087 ns at ff -40 C (*Budgets
+and port margins*). Neither depends on the grade.
 
 Scan across four domains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In shift a lockup latch holds each bit for half a ``scan_clk`` period, so the next domain sees at least 19.96 ns
-of hold slack. The tightest check is the last flop of a domain into its own latch, 0.27 ns at ff. The domain means
-of ``scan_clk`` lie within 0.27 ns of each other at ss, 0.16 ns at tt and 0.10 ns at ff.
+In shift a lockup latch holds each bit for half a ``scan_clk`` period, so the next domain sees at least 19.97 ns
+of hold slack. The tightest check is the last flop of a domain into its own latch, 0.27 ns at ff -40 C. The
+domain means of ``scan_clk`` lie within 0.16 ns of each other at ss 100 C, 0.45 ns at ss -40 C, 0.10 ns at tt
+25 C and 0.07 and 0.04 ns at the fast corners.
 
-.. list-table:: Domain steps in the chains (ns)
+.. list-table:: Domain steps in the chains (ns, ss 100 C / ss -40 C / tt 25 C / ff -40 C / ff 100 C)
    :header-rows: 1
 
    * - step
      - latches
-     - hold into the latch, ss / tt / ff
-     - hold from the latch to the next domain, ss / tt / ff
-     - tree difference at ss
+     - least hold into the latch
+     - least hold from the latch to the next domain
    * - ``rmii_ref`` to ``core_clk``
      - 14
-     - 0.92 / 0.44 / 0.27
-     - 20.14 / 19.97 / 19.96
-     - -0.07 to +0.36
+     - 0.92 / 0.97 / 0.45 / 0.27 / 0.28
+     - 20.24 / 20.00 / 20.01 / 19.98 / 19.97
    * - ``core_clk`` to ``axi_clk``
      - 2
-     - 1.50 / 0.73 / 0.43
-     - 20.20 / 20.03 / 20.01
-     - -0.06 to +0.14
+     - 1.55 / 1.79 / 0.76 / 0.44 / 0.42
+     - 20.30 / 20.24 / 20.09 / 20.04 / 20.01
    * - ``core_clk`` to ``aon_clk``
      - 1
-     - 1.80 / 0.89 / 0.54
-     - 21.26 / 20.61 / 20.37
-     - -0.21
+     - 1.50 / 1.65 / 0.75 / 0.46 / 0.46
+     - 21.19 / 21.12 / 20.57 / 20.35 / 20.34
 
 From ``scan_clk`` the trees take 10 to 14 stages into ``core_clk``, 16 into ``axi_clk``, 13 to 16 into
 ``rmii_ref`` and 18 into ``aon_clk``. The ``axi_clk`` count holds the balance buffers that keep it with
@@ -565,28 +700,29 @@ arc, not their setup and hold checks, so the margin into a macro is the slack on
    :header-rows: 1
 
    * - check
-     - worst pin
+     - worst corner and pin
      - slack
      - what the margin covers
-   * - hold at ff, into a macro
-     - link memory ``addr1[0]``
-     - 0.331
-     - a real hold time up to 0.275 ns (typical -0.056)
-   * - hold at ff, from a macro
-     - address table ``dout1[0]``
-     - 6.300
+   * - hold, into a macro
+     - ff -40 C, link memory ``addr1[0]``
+     - 0.317
+     - a real hold time up to 0.261 ns (typical -0.056)
+   * - hold, from a macro
+     - ff -40 C, address table ``dout1[0]``
+     - 5.742
      - any clock-to-output delay
-   * - setup at ss, into a macro
-     - buffer bank 2 ``addr1[2]``
-     - 0.971
-     - a real setup time up to 1.074 ns (typical 0.103)
-   * - setup at ss, from a macro
-     - buffer bank 2 ``dout1[18]``
-     - 2.528
-     - a clock-to-output up to 2.966 ns, 7.5 times typical
+   * - setup, into a macro
+     - ss -40 C, buffer bank 1 ``din0[25]``
+     - 0.879
+     - a real setup time up to 0.982 ns (typical 0.103)
+   * - setup, from a macro
+     - ss -40 C, address table ``dout1[25]``
+     - 1.327
+     - a clock-to-output up to 1.739 ns, 4.6 times typical
 
-The top should keep the macro derate, treat these figures as estimates, and not count on the 0.28 ns of hold or
-0.97 ns of setup at the macro pins until ss and ff views of the macros exist.
+The top should keep the macro derate, treat these figures as estimates, and not count on the 0.26 ns of hold or
+0.88 ns of setup at the macro pins until slow and fast views of the macros exist. The cold corner is the one to
+watch: a real macro is likely slower at ss -40 C than at ss 100 C, as the cells are.
 
 Arbitration, steering and read data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -599,23 +735,23 @@ the six bank macros or from their read data, so hold delay costs these paths no 
 
    * - group
      - pins
-     - worst setup at ss
-     - worst hold at ff
+     - worst setup, ss 100 C / ss -40 C
+     - worst hold, ff -40 C / ff 100 C
      - hold buffers
    * - write (``csb0``, ``addr0``, ``din0``)
      - 252
-     - 1.142
-     - 0.401
+     - 1.878 / 0.879
+     - 0.418 / 0.419
      - 0
    * - read address (``csb1``, ``addr1``)
      - 60
-     - 0.971
-     - 0.527
+     - 1.970 / 0.906
+     - 0.526 / 0.536
      - 0
    * - read data (``dout1`` to the read registers)
      - 192
-     - 2.528
-     - 6.376
+     - 1.912 / 1.617
+     - 5.793 / 5.808
      - 0
 
 
@@ -631,7 +767,7 @@ them by name: ``spare_<row>_<column>_<function><n>``, the tie ``spare_<row>_<col
 outputs it needs; the flop's clock must then be joined to a clock net of its domain, with the hold and tree
 effects timed again.
 
-Release 2.0 carries ``IRQ_TEST`` in its RTL, so every group of its layout is whole and free. ``make spare-table``
+Every group of release 4.0's layout is whole and free. ``make spare-table``
 writes the table only when every group is whole, fixed and tied off.
 
 .. include:: generated/esw_spares.rst
@@ -650,35 +786,36 @@ Power and IR drop
 - Each SRAM is clocked only in a cycle that reads or writes it, and most ``core_clk`` registers sit behind clock
   gates, so the block's current follows its traffic.
 
-The figures below are those of the sign-off trial's power and IR-drop checks at both grades, on the sustained
-workload's activity at tt, with ``make power-report`` putting the instances in classes and domains. They are
+The figures below are those of the release run's power and IR-drop checks at both grades, on the sustained
+workload's activity at tt 25 C, with ``make power-report`` putting the instances in classes and domains. They are
 estimates. The SRAMs have typical views only, and their share holds the specification's 5 mW for each macro beside
 what their Liberty states (2.2 mW over the nine). The activity comes from a run without cell delays, so glitch power
-is left out. At 83.3 MHz the block takes 92.34 mW against the grade's goal of at most 92.4 mW. At 75 MHz it takes
-89.17 mW, 34.8% below release 1.0's 136.7 mW, where the specification asks for at least 10%. The spare and physical
-cells draw nothing, and the classes add up to the totals to within the rounding.
+is left out. At 83.3 MHz the block takes 92.42 mW, over the grade's goal of at most 92.4 mW (release 3.0: 92.34 mW).
+Closing setup and hold at ss -40 C costs the difference, and the miss is listed in the pending list. At 75 MHz the
+block takes 89.24 mW, 34.7% below release 1.0's 136.7 mW, where the specification asks for at least 10%. The spare
+and physical cells draw nothing, and the classes add up to the totals to within the rounding.
 
-.. list-table:: Power by class on the workload at tt (mW, estimates)
+.. list-table:: Power by class on the workload at tt 25 C (mW, estimates)
    :header-rows: 1
 
    * - class
      - 75 MHz (13.333 ns)
      - 83.3 MHz (12.000 ns)
    * - clock trees, clock gates and clock muxes
-     - 14.85
-     - 16.05
+     - 14.87
+     - 16.07
    * - register clock pins
      - 22.85
      - 24.65
    * - register data
+     - 1.14
      - 1.17
-     - 1.20
    * - SRAM
      - 47.20
      - 47.22
    * - combinational logic
-     - 2.93
-     - 3.05
+     - 3.00
+     - 3.13
    * - hold buffers and delay cells
      - 0.04
      - 0.04
@@ -686,55 +823,55 @@ cells draw nothing, and the classes add up to the totals to within the rounding.
      - 0.14
      - 0.14
    * - total
-     - 89.17
-     - 92.34
+     - 89.24
+     - 92.42
 
-.. list-table:: Clock and register power by domain on the workload at tt (mW, estimates)
+.. list-table:: Clock and register clock-pin power by domain on the workload at tt 25 C (mW, estimates)
    :header-rows: 1
 
    * - domain
      - registers
      - behind a clock gate
      - tree and gates, 75 / 83.3 MHz
-     - registers, 75 / 83.3 MHz
+     - register clock pins, 75 / 83.3 MHz
    * - ``core_clk``
      - 9,465
      - 5,065
-     - 10.28 / 11.41
-     - 15.88 / 17.63
+     - 10.30 / 11.43
+     - 15.46 / 17.18
    * - ``axi_clk``
      - 413
      - 0
-     - 0.58 / 0.64
+     - 0.57 / 0.64
      - 0.73 / 0.81
    * - ``rmii_ref``
      - 4,923
      - 2,021
      - 3.97 / 3.97
-     - 7.38 / 7.38
+     - 6.64 / 6.64
    * - ``aon_clk``
      - 559
      - 0
      - 0.01 / 0.01
      - 0.03 / 0.03
 
-The register figures hold clock-pin and data power. The ``scan_clk`` muxes and balance buffers take 0.02 mW in
-function. The grade moves the ``core_clk`` and ``axi_clk`` shares and the logic, and the SRAM share hardly at all
-(47.20 and 47.22 mW), since most of it is the specification's fixed 5 mW a macro.
+The ``scan_clk`` muxes and balance buffers take 0.02 mW in function. The grade moves the ``core_clk`` and
+``axi_clk`` shares and the logic, and the SRAM share hardly at all (47.20 and 47.22 mW), since most of it is the
+specification's fixed 5 mW a macro.
 
 The static drop, with ideal supplies at the ends of the met5 straps, is within the block's 1.5% on both rails:
 
-.. list-table:: Static IR drop on the workload at tt (estimates)
+.. list-table:: Static IR drop on the workload at tt 25 C (estimates)
    :header-rows: 1
 
    * - rail
      - 75 MHz
      - 83.3 MHz
    * - VDD
-     - 0.311% (5.60 mV, at a buffer bank 1 macro)
-     - 0.324% (5.84 mV, at a clock tree buffer at 1,573, 1,374 um)
+     - 0.311% (5.61 mV, at a buffer bank 1 macro)
+     - 0.325% (5.84 mV, at a clock tree buffer at 1,573, 1,374 um)
    * - VSS
-     - 0.295% (5.32 mV, at a buffer bank 0 macro)
+     - 0.296% (5.32 mV, at a buffer bank 0 macro)
      - 0.303% (5.46 mV, at a buffer bank 0 macro)
 
 
@@ -755,12 +892,10 @@ ports, pin sides and clock entry as release 2.1, on a floorplan of its own (spec
 outline*). ``make OUTLINE=compact`` builds it into ``build/esw_c/``, and every target of these notes takes the same
 variable. The sections above hold for it as written, except for the figures listed in this section.
 
-The figures come from the compact build's final layout. The clock figures are those of the sign-off trial
-signoff11 (``make OUTLINE=compact clock-report``) on the trees decided in run compact2. The pin, port-margin and
-spare tables were written by
-``make OUTLINE=compact doc-tables`` at commit df979a0. The integration check figures come from
-``make OUTLINE=compact handoff``, and the other layout figures from ``risk-report``, ``hold-report``,
-``duty-paths`` and ``power-report`` on the same build.
+The figures come from the compact build of the release run signoff13 (final DEF ``9011e989d539``): the clock
+figures from ``make OUTLINE=compact clock-report``, the integration check figures and the pin and port-margin
+tables from ``make OUTLINE=compact handoff``, and the other layout figures from ``risk-report``, ``hold-report``,
+``duty-paths``, ``spare-table`` and ``power-report`` on the same build.
 
 Outline
 ~~~~~~~
@@ -809,11 +944,11 @@ under *Hand-off views* with the same names, so the two outlines' sets are told a
 ``MANIFEST.txt``, which names the outline, and by the integration summaries, whose first line names the outline
 and the build. The top must take every view of one set from one folder. The release run writes the manifest.
 
-The early models give less input capacitance to long inputs in the same way. The largest cut is at
-``host_rx_keep[1]`` (0.138 of 0.175 pF at ss), where the lumped load would otherwise have given up to 0.082 ns more
-hold slack.
+The early models give less input capacitance to long inputs in the same way. The largest effect is at
+``host_rx_data[27]`` (0.092 of 0.109 pF at ss 100 C, 0.087 of 0.109 pF at ss -40 C), where the lumped load would
+otherwise have given up to 0.039 and 0.042 ns more hold slack.
 
-The integration check ran at ss, tt and ff at both grades and passed, and it rejected all three broken inputs
+The integration check ran at all five corners at both grades and passed, and it rejected all three broken inputs
 (``integration-check-bad``, ``-nolatency`` and ``-nominal``).
 
 .. list-table:: Integration check of the compact outline, ``make OUTLINE=compact handoff`` (ns)
@@ -826,73 +961,111 @@ The integration check ran at ss, tt and ff at both grades and passed, and it rej
      - largest pessimism
      - largest optimism
    * - 83.3 MHz
-     - ss
-     - 2.444 / 2.451
-     - 0.630 / 0.630
-     - 0.237 (``host_rx_keep[1]`` hold)
+     - ss 100 C
+     - 2.698 / 2.709
+     - 0.595 / 0.595
+     - 0.115 (``host_rx_data[27]`` hold)
      - 0.004
    * - 83.3 MHz
-     - tt
-     - 3.099 / 3.103
-     - 0.270 / 0.271
-     - 0.127 (``host_rx_keep[1]`` hold)
-     - 0.004
+     - ss -40 C
+     - 2.496 / 2.506
+     - 0.649 / 0.651
+     - 0.128 (``host_rx_data[27]`` hold)
+     - 0.003
    * - 83.3 MHz
-     - ff
-     - 3.357 / 3.359
-     - 0.127 / 0.127
-     - 0.078 (``host_rx_keep[1]`` hold)
-     - 0.003
+     - tt 25 C
+     - 3.214 / 3.220
+     - 0.254 / 0.255
+     - 0.070 (``host_rx_data[27]`` hold)
+     - 0.001
+   * - 83.3 MHz
+     - ff -40 C
+     - 3.414 / 3.417
+     - 0.114 / 0.114
+     - 0.044 (``host_rx_data[27]`` hold)
+     - 0.001
+   * - 83.3 MHz
+     - ff 100 C
+     - 3.421 / 3.424
+     - 0.107 / 0.107
+     - 0.036 (``host_rx_data[27]`` hold)
+     - 0.001
    * - 75 MHz
-     - ss
-     - 7.654 / 7.653
-     - 0.630 / 0.630
-     - 0.237 (``host_rx_keep[1]`` hold)
+     - ss 100 C
+     - 7.448 / 7.448
+     - 0.595 / 0.595
+     - 0.115 (``host_rx_data[27]`` hold)
      - 0.004
    * - 75 MHz
-     - tt
-     - 10.243 / 10.243
-     - 0.270 / 0.271
-     - 0.127 (``host_rx_keep[1]`` hold)
-     - 0.004
-   * - 75 MHz
-     - ff
-     - 11.229 / 11.230
-     - 0.127 / 0.127
-     - 0.078 (``host_rx_keep[1]`` hold)
+     - ss -40 C
+     - 6.751 / 6.753
+     - 0.649 / 0.651
+     - 0.128 (``host_rx_data[27]`` hold)
      - 0.003
+   * - 75 MHz
+     - tt 25 C
+     - 10.187 / 10.187
+     - 0.254 / 0.255
+     - 0.070 (``host_rx_data[27]`` hold)
+     - 0.001
+   * - 75 MHz
+     - ff -40 C
+     - 11.209 / 11.210
+     - 0.114 / 0.114
+     - 0.044 (``host_rx_data[27]`` hold)
+     - 0.001
+   * - 75 MHz
+     - ff 100 C
+     - 11.176 / 11.176
+     - 0.107 / 0.107
+     - 0.036 (``host_rx_data[27]`` hold)
+     - 0.001
 
-At 83.3 MHz the models are pessimistic by more than 14 ps at 51 checks at ss, 32 at tt and 18 at ff. Nearly all of
-them are on the host receive inputs (``host_rx_data``, ``host_rx_keep``), and the rest on AXI write data. The
-largest setup pessimism is 0.187 ns at ``host_rx_data[18]`` at ss.
+At 83.3 MHz the models are pessimistic by more than 14 ps at 41 checks at ss 100 C, 38 at ss -40 C, 18 at tt 25 C,
+10 at ff -40 C and 7 at ff 100 C, the same at 75 MHz. Nearly all of them are on the host receive inputs
+(``host_rx_data``, ``host_rx_keep``, ``host_rx_last``) and AXI write data, and four at ss 100 C are setup checks on
+RMII transmit outputs. The largest setup pessimism is 0.063 ns at ``host_rx_data[27]`` at ss -40 C. Clock to output
+falls from both slow corners (latest 9.229 and 10.002 ns at ss 100 C and ss -40 C) to tt 25 C (4.745 ns) and on to
+both fast corners (3.130 and 3.224 ns at ff -40 C and ff 100 C), as the cross-corner check requires.
 
 The check clocks its wrapper registers at the mean insertion below, which the hand-off session writes beside the
 models. That session times the trees under the model constraints, which leave out the driving cells, and its means
-lie 0.06 ns (ss), 0.03 ns (tt) and 0.02 ns (ff) below those of the clock report under *Clock insertion* below.
+lie 0.06 ns (ss 100 C), 0.07 ns (ss -40 C), 0.03 ns (tt 25 C) and 0.02 ns (both fast corners) below those of the
+clock report under *Clock insertion* below.
 
 .. list-table:: Wrapper registers at the mean insertion, integration check (ns)
    :header-rows: 1
 
    * - clock
-     - ss
-     - tt
-     - ff
+     - ss 100 C
+     - ss -40 C
+     - tt 25 C
+     - ff -40 C
+     - ff 100 C
    * - ``core_clk``
-     - 4.336
-     - 2.358
-     - 1.550
+     - 4.409
+     - 5.123
+     - 2.399
+     - 1.576
+     - 1.603
    * - ``axi_clk``
-     - 4.198
-     - 2.298
-     - 1.517
+     - 4.436
+     - 4.972
+     - 2.423
+     - 1.597
+     - 1.650
    * - ``rmii_ref``
-     - 3.038
-     - 1.657
-     - 1.101
+     - 3.046
+     - 3.353
+     - 1.662
+     - 1.104
+     - 1.145
    * - ``aon_clk``
-     - 2.077
-     - 1.143
-     - 0.768
+     - 2.088
+     - 2.337
+     - 1.151
+     - 0.772
+     - 0.792
 
 .. list-table:: The failing runs at 83.3 MHz, compact outline (ns)
    :header-rows: 1
@@ -900,15 +1073,21 @@ lie 0.06 ns (ss), 0.03 ns (tt) and 0.02 ns (ff) below those of the clock report 
    * - corner
      - worst hold without the insertion
      - models without derate, largest optimism
-   * - ss
-     - -2.767
-     - 0.432 (``rmii_tx_en[6]`` setup)
-   * - tt
-     - -1.627
-     - 0.220 (``rmii_tx_en[6]`` hold)
-   * - ff
-     - -1.130
-     - 0.149 (``rmii_txd[7]`` setup)
+   * - ss 100 C
+     - -2.951
+     - 0.435 (``rmii_tx_en[0]`` hold)
+   * - ss -40 C
+     - -3.468
+     - 0.467 (``rmii_tx_en[0]`` setup)
+   * - tt 25 C
+     - -1.729
+     - 0.221 (``rmii_txd[6]`` hold)
+   * - ff -40 C
+     - -1.202
+     - 0.149 (``rmii_tx_en[0]`` setup)
+   * - ff 100 C
+     - -1.239
+     - 0.153 (``rmii_txd[3]`` setup)
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -920,30 +1099,47 @@ which are the same at both grades.
    :header-rows: 1
 
    * - clock
-     - ss
-     - tt
-     - ff
+     - ss 100 C
+     - ss -40 C
+     - tt 25 C
+     - ff -40 C
+     - ff 100 C
    * - ``core_clk``
-     - 4.17 / 4.40 / 4.74
-     - 2.26 / 2.39 / 2.56
-     - 1.48 / 1.57 / 1.66
+     - 4.24 / 4.47 / 4.72
+     - 4.90 / 5.19 / 5.57
+     - 2.32 / 2.43 / 2.55
+     - 1.52 / 1.60 / 1.67
+     - 1.53 / 1.62 / 1.73
    * - ``axi_clk``
-     - 4.22 / 4.26 / 4.28
-     - 2.31 / 2.33 / 2.35
-     - 1.52 / 1.54 / 1.55
+     - 4.46 / 4.50 / 4.52
+     - 5.00 / 5.04 / 5.07
+     - 2.44 / 2.46 / 2.47
+     - 1.60 / 1.62 / 1.63
+     - 1.65 / 1.67 / 1.68
    * - ``rmii_ref``
-     - 2.90 / 3.10 / 3.22
+     - 2.90 / 3.11 / 3.23
+     - 3.14 / 3.42 / 3.56
      - 1.57 / 1.69 / 1.74
      - 1.04 / 1.12 / 1.16
+     - 1.09 / 1.17 / 1.20
    * - ``aon_clk``
-     - 2.11 / 2.14 / 2.15
-     - 1.16 / 1.18 / 1.19
+     - 2.12 / 2.15 / 2.16
+     - 2.37 / 2.40 / 2.42
+     - 1.17 / 1.18 / 1.19
      - 0.78 / 0.79 / 0.80
+     - 0.80 / 0.81 / 0.82
 
-``rmii_ref`` and ``aon_clk`` meet the 3.5 ns limit at ss. ``core_clk`` (4.74 ns) and ``axi_clk`` (4.28 ns) miss it,
-no later than release 2.1, and are listed in the pending list. The worst path between opposite edges of
-``core_clk`` is again the half-cycle read of buffer bank 2 (``dout1[7]`` of the low macro), and its slack sets the
-distortion that the block tolerates. Both grades keep ample room over the clock unit's 45% to 55%.
+``aon_clk`` meets the 3.5 ns limit at every corner, and ``rmii_ref`` at every corner but ss -40 C, where it reaches
+3.560 ns. ``core_clk`` and ``axi_clk`` miss it at both slow corners (4.723 and 4.519 ns at ss 100 C, 5.569 and
+5.070 ns at ss -40 C). At ss 100 C ``core_clk`` stays no later than release 3.0's compact layout (4.742 ns), but
+``axi_clk`` is 0.240 ns later than its 4.279 ns, which misses the compact outline's target. The ECO round's balance
+buffer, which keeps ``core_clk`` against ``axi_clk`` within 0.3 ns at ss -40 C, costs that delay at ss 100 C. The
+means differ by 0.148 ns at most (ss -40 C). The ``core_clk`` skew is 0.665 ns at ss -40 C, over the
+specification's 0.6 ns, and 0.487 ns at most at the other corners. ``make clock-report`` fails on the insertion
+misses and the skew, and all of them are listed in the pending list. The worst path between opposite edges of
+``core_clk`` is the half-cycle read of buffer bank 2 (``dout1[16]`` of the high macro), with +0.742 ns at ss -40 C
+at 83.3 MHz after the clock unit's 5%. The block tolerates about 39% to 61% there, less than release 2.1's outline
+but still room over the clock unit's 45% to 55%.
 
 Port margins
 ~~~~~~~~~~~~
@@ -955,7 +1151,7 @@ The budgets are those of release 2.1. The margins of the compact layout are belo
 Hold buffer classes
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Hold buffers of the compact outline (share of 723,242 um2 of standard-cell area without spares; limit 8%)
+.. list-table:: Hold buffers of the compact outline (share of 739,942 um2 of standard-cell area without spares; limit 8%)
    :header-rows: 1
 
    * - class
@@ -964,40 +1160,44 @@ Hold buffer classes
      - share
      - needed in func / shift
    * - scan
-     - 205
-     - 1,091
-     - 0.151%
-     - 198 / 7
+     - 282
+     - 1,522
+     - 0.206%
+     - 264 / 18
    * - I/O
-     - 126
-     - 1,165
-     - 0.161%
-     - 78 / 48
+     - 164
+     - 1,475
+     - 0.199%
+     - 81 / 83
    * - macro
      - 0
      - 0
      - 0
      -
    * - cross-domain
-     - 0
-     - 0
-     - 0
-     -
+     - 3
+     - 16
+     - 0.002%
+     - 3 / 0 (at ff 100 C)
    * - within-domain
-     - 370
-     - 3,167
-     - 0.438%
-     - 86 / 284
+     - 438
+     - 3,676
+     - 0.497%
+     - 82 / 356
    * - total
-     - 701
-     - 5,423
-     - 0.750%
-     - 362 / 339
+     - 887
+     - 6,689
+     - 0.904%
+     - 430 / 457
 
-Every buffer's least slack lies at ff. The I/O class grows from release 2.1's 0.100% because the transmit pins'
-output hold at ff needs more delay with the earlier ``rmii_ref`` tree and the sideband outputs, now beside their
-pins, need some in shift. The receive pins carry 26 delay cells on 28 pins. Their hold at the register binds in
-shift at ff, so the earlier tree helps them only in ``func``.
+Every buffer's least slack lies at a fast corner but one, a delay cell on ``rmii_rxd[9]`` that is tightest in
+``func`` at ss -40 C. The fast corners share the rest: 377 buffers bind in ``func`` and 416 in ``shift`` at
+ff -40 C, 52 in ``func`` and 41 in ``shift`` at ff 100 C. Three buffers are cross-domain, on ``core_clk`` counter
+reads into ``axi_clk`` register reads, and bind at ff 100 C. The receive pins carry 38 hold buffers on 26 of the 28
+pins, against 29 on all 28 in release 2.1's outline. Their hold binds in ``shift`` at ff 100 C, where the tester's
+budget follows ``core_clk``'s mean and the ``rmii_ref`` tree is padded on its ``scan_clk`` branch to that mean, so
+the earlier compact tree helps them only in ``func``. The compact outline's target of no more receive hold buffers
+than release 2.1's is therefore missed, and it is listed in the pending list.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -1011,7 +1211,7 @@ from a group's centre.
 Power
 ~~~~~
 
-.. list-table:: Power by class at 83.3 MHz on the workload at tt (mW, estimates, ``make OUTLINE=compact power-report``)
+.. list-table:: Power by class at 83.3 MHz on the workload at tt 25 C (mW, estimates, ``make OUTLINE=compact power-report``)
    :header-rows: 1
 
    * - class
@@ -1024,25 +1224,26 @@ Power
      - 24.65
      - 24.64
    * - clock trees, clock gates and clock muxes
-     - 16.05
-     - 15.40
+     - 16.07
+     - 15.72
    * - combinational logic
-     - 3.05
-     - 3.06
+     - 3.13
+     - 3.18
    * - register data, hold cells, leakage
-     - 1.37
-     - 1.32
+     - 1.34
+     - 1.33
    * - total
-     - 92.34
-     - 91.64
+     - 92.42
+     - 92.09
 
-At 75 MHz the compact outline takes 88.48 mW. The static drop is 0.28% at 75 MHz and 0.29% at 83.3 MHz on the worse
+At 75 MHz the compact outline takes 88.89 mW. The static drop is 0.28% at 75 MHz and 0.29% at 83.3 MHz on the worse
 rail.
 
 Figures that differ from release 2.1's outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every other figure of these notes that changes with the layout is listed here. The rest hold for both outlines.
+Every other figure of these notes that changes with the layout is listed here, from signoff13's reports on both
+builds. The rest hold for both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -1051,111 +1252,69 @@ Every other figure of these notes that changes with the layout is listed here. T
      - statement
      - release 2.1's outline
      - compact outline
-   * - *Timing models*
-     - early input capacitance of the worst long input at ss
-     - ``s_axi_wdata[27]``, 0.133 of 0.151 pF, 0.040 ns
-     - ``host_rx_keep[1]``, 0.138 of 0.175 pF, 0.082 ns
-   * - *Integration check*
-     - checks where the models are pessimistic by more than 14 ps, ss / tt / ff
-     - 8 / 3 / 2
-     - 51 / 32 / 18
-   * - *Timing models*, *Clocks*
-     - mean insertion that the top balances its registers to
-     - the release 2.1 table under *Clocks*
-     - the table under *Clock insertion* above
    * - *Clocks*
-     - ``core_clk`` against ``axi_clk`` mean, ss / tt / ff
-     - 0.09 / 0.04 / 0.02 ns
-     - 0.14 / 0.06 / 0.03 ns
+     - ``core_clk`` against ``axi_clk`` mean, ss 100 C / ss -40 C / tt 25 C / ff -40 C / ff 100 C
+     - 0.126 / 0.285 / 0.066 / 0.038 / 0.019 ns
+     - 0.028 / 0.148 / 0.025 / 0.022 / 0.048 ns
    * - *Clocks*
-     - skew at most, ss / tt / ff (``core_clk``)
-     - 0.47 / 0.24 / 0.16 ns
-     - 0.57 / 0.30 / 0.18 ns
+     - skew at most, ss 100 C / ss -40 C
+     - 0.558 (``core_clk``) / 0.660 ns (``rmii_ref``)
+     - 0.487 / 0.665 ns (``core_clk``)
    * - *Clocks*
-     - domains that miss 3.5 ns at ss
-     - ``core_clk``, ``axi_clk``, ``rmii_ref``
-     - ``core_clk``, ``axi_clk``
+     - domains that miss 3.5 ns at ss 100 C / ss -40 C
+     - ``core_clk``, ``axi_clk``, ``rmii_ref`` at both
+     - ``core_clk``, ``axi_clk`` / and ``rmii_ref``
    * - *Clocks*
-     - ``core_clk`` distortion tolerated at ss, 83.3 / 75 MHz
-     - 2.53 / 3.15 ns (about 29% to 71% / 26% to 74%)
-     - 2.24 / 2.87 ns (about 31% to 69% / 28% to 72%)
-   * - *Clocks*
-     - ``scan_clk`` mean insertion at ss, ``core_clk`` / ``axi_clk`` / ``rmii_ref`` / ``aon_clk``
-     - 4.75 / 4.66 / 4.59 / 4.48 ns, within 0.27 ns; 1.60 to 1.70 ns at ff
-     - 4.71 / 4.57 / 4.60 / 4.36 ns, within 0.35 ns; 1.56 to 1.67 ns at ff
-   * - *Budgets and port margins*
-     - tightest func holds: RMII transmit at ff, RMII receive at ss, AXI inputs at ff
-     - 0.087, 0.092, 0.104 ns
-     - 0.085, 0.390, 0.110 ns
-   * - *Budgets and port margins*
-     - tightest setup: host inputs at ss at 83.3 / 75 MHz, RMII transmit at ss
-     - 0.992 / 2.285, 2.251 ns
-     - 1.074 / 2.367, 1.972 ns
-   * - *Budgets and port margins*
-     - shift hold at ff: AXI inputs, RMII receive, PHY sideband inputs
-     - 0.115, 0.150, 0.150 ns
-     - 0.170, 0.068, 0.200 ns
+     - worst opposite-edge path at ss -40 C, 83.3 / 75 MHz, and the distortion tolerated
+     - address table, +1.327 / +1.887 ns; 1.93 / 2.56 ns
+     - buffer bank 2, high macro, +0.742 / +1.302 ns; 1.34 / 1.97 ns (about 39% to 61% / 35% to 65%)
+   * - *Clocks*, *Scan*
+     - ``scan_clk`` domain means within, ss 100 C / ss -40 C / tt 25 C / ff -40 C / ff 100 C
+     - 0.16 / 0.45 / 0.10 / 0.07 / 0.04 ns
+     - 0.44 / 0.87 / 0.25 / 0.15 / 0.13 ns
    * - *Scan*
      - lockup latches
      - 17 (14 ``rmii_ref`` to ``core_clk``, 2 ``core_clk`` to ``axi_clk``, 1 ``core_clk`` to ``aon_clk``)
-     - 14 (9 ``rmii_ref`` to ``core_clk``, 2 ``core_clk`` to ``axi_clk``, 3 ``core_clk`` to ``aon_clk``)
+     - 14
    * - *Hold buffers*
-     - total, share of the standard-cell area
-     - 840, 0.83%
-     - 701, 0.750%
+     - share of the standard-cell area
+     - 0.757%
+     - 0.904%
    * - *RMII receive and transmit*
-     - ``rmii_ref`` at the receive pin registers at ss (derated, late)
-     - 3.53 to 3.74 ns
-     - 3.16 to 3.24 ns
+     - ``rmii_ref`` at the receive pin registers, ss 100 C / ss -40 C (derated, late)
+     - 3.35 to 3.55 / 3.71 to 3.97 ns
+     - 3.17 to 3.24 / 3.45 to 3.66 ns
    * - *RMII receive and transmit*
      - cells between receive pins and registers
-     - 28 ``buf_2``, one ``buf_4``, one ``clkbuf_1``, 23 ``dlygate4sd1_1``
-     - 28 ``buf_2``, 26 ``dlygate4sd1_1``, up to two delay cells a pin
+     - 28 ``buf_2``, 29 ``dlygate4sd1_1``
+     - 15 ``buf_2``, 13 ``clkbuf_1``, 38 ``dlygate4sd1_1``, up to two delay cells a pin
    * - *RMII receive and transmit*
-     - worst pin's func hold slack less its delay cells at ss
-     - -0.25 ns
-     - +0.07 ns
-   * - *RMII receive and transmit*
-     - receive func hold / setup, ss / tt / ff
-     - 0.09 / 1.38 / 1.91, 12.18 / 11.46 / 11.12 ns
-     - 0.39 / 1.52 / 1.98, 11.65 / 11.23 / 10.98 ns
-   * - *RMII receive and transmit*
-     - receive shift hold, ss / tt / ff
-     - 0.561 / 0.231 / 0.150 ns
-     - 0.441 / 0.183 / 0.068 ns
-   * - *RMII receive and transmit*
-     - transmit setup at ss, hold ss / tt / ff
-     - 2.251, 5.029 / 1.471 / 0.087 ns
-     - 1.972, 5.017 / 1.420 / 0.085 ns
-   * - *Scan across four domains*
-     - tightest hold into a lockup latch at ff
-     - 0.27 ns
-     - 0.25 ns
+     - receive func hold, ss 100 C / ss -40 C / tt 25 C / ff -40 C / ff 100 C
+     - 0.45 / 0.13 / 1.56 / 2.01 / 1.98 ns
+     - 0.42 / 0.09 / 1.53 / 2.00 / 1.97 ns
    * - *Typical-only SRAM views*
-     - hold into a macro at ff (link memory ``addr1``)
-     - 0.331 ns, a real hold time up to 0.275 ns
-     - 0.254 ns, up to 0.198 ns
+     - hold into a macro at ff -40 C (link memory ``addr1``)
+     - 0.317 ns, a real hold time up to 0.261 ns
+     - 0.167 ns, up to 0.111 ns
    * - *Typical-only SRAM views*
-     - setup into a macro at ss
-     - 0.971 ns (bank 2 ``addr1[2]``)
-     - 1.505 ns (bank 1 ``addr1[0]``)
-   * - *Typical-only SRAM views*
-     - setup from a macro at ss (bank 2 ``dout1``)
-     - 2.528 ns, 7.5 times typical
-     - 1.640 ns, 5.2 times typical
+     - setup into / from a macro at ss -40 C
+     - 0.879 / 1.327 ns
+     - 0.461 / 0.742 ns (3.0 times typical)
    * - *Arbitration, steering and read data*
-     - write, read address, read data: setup at ss, hold at ff
-     - 1.142, 0.971, 2.528; 0.401, 0.527, 6.376 ns
-     - 1.544, 1.505, 1.640; 0.448, 0.486, 5.794 ns
+     - write, read address, read data: setup at ss -40 C, hold at ff -40 C
+     - 0.879, 0.906, 1.617; 0.418, 0.526, 5.793 ns
+     - 0.461, 0.472, 0.742; 0.485, 0.550, 5.810 ns
    * - *Spare cells*
-     - groups, grid, area, farthest logic cell
-     - 129, 15 x 10, 11,137 um2, 128 um
-     - 93, 13 x 9, 8,029 um2, 123 um
+     - groups, area
+     - 129, 11,137 um2
+     - 93, 8,029 um2
    * - *Power and IR drop*
      - total at 75 / 83.3 MHz
-     - 89.17 / 92.34 mW
-     - 88.48 / 91.64 mW
+     - 89.24 / 92.42 mW
+     - 88.89 / 92.09 mW
    * - *Power and IR drop*
      - static drop on the worse rail, 75 / 83.3 MHz
-     - 0.311% / 0.324%
+     - 0.311% / 0.325%
      - 0.28% / 0.29%
+
+The port margins of both outlines at every corner are in their generated tables.

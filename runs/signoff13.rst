@@ -204,4 +204,4 @@ beyond the 0.60 ns of distortion that its uncertainty carries. The pin, port-mar
 
 What was not run: DRC's density rules (as in every release), and a rebuild of releases 1.0 to 3.0 from their own
 commits. CI ran on the documentation commit that follows the release commit, whose flow, constraints and RTL are
-the release commit's (@@CI@@).
+the release commit's: ``.ci/run`` in a fresh clone with an empty home folder passed in 494 s on commit 693a985, with the early sign-off of both outlines on the configurations of five corners.
