@@ -155,10 +155,10 @@ signoff13 did not repeat that comparison.
 
 At each of the five corners the top reads that corner's late library with ``read_liberty -max`` and its early one
 with ``-min``, and times them with propagated clocks, since with ideal clocks the timer takes the models' clock-tree
-paths off their arcs and the block's insertion is lost. It adds no derate to the models' arcs. Its own OCV goes on its own cells, wires and
-clock latency, its clock uncertainty on every check, and its registers are balanced to the block's mean insertion
-of each domain at each corner (*Clocks*). The early capacitances hold for drivers no stronger than ``buf_4``. A
-stronger driver on a long input is timed flat.
+paths off their arcs and the block's insertion is lost. It adds no derate to the models' arcs. Its own OCV goes on
+its own cells, wires and clock latency, its clock uncertainty on every check, and its registers are balanced to the
+block's mean insertion of each domain at each corner (*Clocks*). The early capacitances hold for drivers no stronger
+than ``buf_4``. A stronger driver on a long input is timed flat.
 
 The models need care in three more points:
 
@@ -426,7 +426,7 @@ macro (``dout1[25]`` into its read register) at both grades:
    * - 75 MHz (13.333 ns)
      - 45% to 55% (0.67 ns)
      - +2.375 / +1.887 ns
-     - 2.56 ns, about 31% to 69%
+     - 2.55 ns, about 31% to 69%
 
 Release 3.0's layout tolerated 2.53 ns at 83.3 MHz at ss 100 C. The flow times these paths at 50%, and its power
 recovery at the slow corners gave part of their slack back as smaller cells. Hold does not narrow the range,
@@ -484,13 +484,12 @@ The port budgets are the same in ns at both grades. Only the bounds on the stati
 The margins that the block leaves at its ports, worst over each group, are below, with the functional mode at each
 grade and every corner. Hold is the same at both grades, and the grade moves setup only on the host, AXI, ``irq``
 and scan ports. Setup is least at ss -40 C in every group but the RMII receive inputs in ``func``, which keep over
-10.9 ns at every corner. In ``func`` the tightest holds are RMII transmit at
-ff -40 C (0.087 ns), the AXI inputs at ff -40 C (0.125 ns) and RMII receive at ss -40 C (0.134 ns, against
-0.455 ns at ss 100 C). At 83.3 MHz the tightest setup is at the host inputs at ss -40 C (0.498 ns, 1.113 ns at
-ss 100 C). At 75 MHz the host inputs keep 1.791 ns, and RMII transmit at ss -40 C is the tightest with 1.506 ns,
-the same at either grade. In ``shift`` the tightest holds lie at ff 100 C: the PHY sideband inputs keep 0.065 ns,
-the scan inputs 0.100 ns, the AXI inputs 0.119 ns and the RMII receive inputs 0.155 ns, the repair's margin less
-what extraction added.
+10.9 ns at every corner. In ``func`` the tightest holds are RMII transmit at ff -40 C (0.087 ns), the AXI inputs at
+ff -40 C (0.125 ns) and RMII receive at ss -40 C (0.134 ns, against 0.455 ns at ss 100 C). At 83.3 MHz the tightest
+setup is at the host inputs at ss -40 C (0.498 ns, 1.113 ns at ss 100 C). At 75 MHz the host inputs keep 1.791 ns,
+and RMII transmit at ss -40 C is the tightest with 1.506 ns, the same at either grade. In ``shift`` the tightest
+holds lie at ff 100 C: the PHY sideband inputs keep 0.065 ns, the scan inputs 0.100 ns, the AXI inputs 0.119 ns and
+the RMII receive inputs 0.155 ns, the repair's margin less what extraction added.
 
 .. include:: generated/esw_port_margins.rst
 
@@ -588,18 +587,18 @@ does not depend on the grade, so the one repair serves both.
      - 125 / 665
 
 Every buffer's least slack lies at a fast corner but four, delay cells on the RMII receive pins whose paths are
-tightest in ``func`` at ss -40 C. The other 25 receive cells and a few AXI input buffers bind in ``shift`` at
-ff 100 C, and everything else at ff -40 C. Most within-domain buffers sit on paths that are timed only in
-``shift``, where all four domains run from one ``scan_clk``; they also keep the capture cycle safe. The scan class
-counts functional-mode paths into the flops' SCD pins too, because the scan flops check hold on SCD whatever SCE
-holds.
+tightest in ``func`` at ss -40 C. The other 25 receive cells, three AXI input buffers and two within-domain buffers
+bind in ``shift`` at ff 100 C, and the rest at ff -40 C. Most within-domain buffers sit on paths that are timed only
+in ``shift``, where all four domains run from one ``scan_clk``; they also keep the capture cycle safe. The scan
+class counts functional-mode paths into the flops' SCD pins too, because the scan flops check hold on SCD whatever
+SCE holds.
 
 
 Known risks, measured
 ---------------------
 
-These figures come from ``make risk-report`` at 83.3 MHz on signoff13's build, at every corner, with the constraints' derates (cells and nets 0.95 and
-1.05, SRAM macros 0.90 and 1.10).
+These figures come from ``make risk-report`` at 83.3 MHz on signoff13's build, at every corner, with the
+constraints' derates (cells and nets 0.95 and 1.05, SRAM macros 0.90 and 1.10).
 
 RMII receive and transmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1133,13 +1132,13 @@ which are the same at both grades.
 3.560 ns. ``core_clk`` and ``axi_clk`` miss it at both slow corners (4.723 and 4.519 ns at ss 100 C, 5.569 and
 5.070 ns at ss -40 C). At ss 100 C ``core_clk`` stays no later than release 3.0's compact layout (4.742 ns), but
 ``axi_clk`` is 0.240 ns later than its 4.279 ns, which misses the compact outline's target. The ECO round's balance
-buffer, which keeps ``core_clk`` against ``axi_clk`` within 0.3 ns at ss -40 C, costs that delay at ss 100 C. The
-means differ by 0.148 ns at most (ss -40 C). The ``core_clk`` skew is 0.665 ns at ss -40 C, over the
-specification's 0.6 ns, and 0.487 ns at most at the other corners. ``make clock-report`` fails on the insertion
-misses and the skew, and all of them are listed in the pending list. The worst path between opposite edges of
-``core_clk`` is the half-cycle read of buffer bank 2 (``dout1[16]`` of the high macro), with +0.742 ns at ss -40 C
-at 83.3 MHz after the clock unit's 5%. The block tolerates about 39% to 61% there, less than release 2.1's outline
-but still room over the clock unit's 45% to 55%.
+buffer, which keeps ``core_clk`` against ``axi_clk`` within 0.3 ns at ss -40 C, makes ``axi_clk`` about 0.16 ns
+later at ss 100 C. The means differ by 0.148 ns at most (ss -40 C). The ``core_clk`` skew is 0.665 ns at ss -40 C,
+over the specification's 0.6 ns, and 0.487 ns at most at the other corners. ``make clock-report`` fails on the
+insertion misses and the skew, and all of them are listed in the pending list. The worst path between opposite edges
+of ``core_clk`` is the half-cycle read of buffer bank 2 (``dout1[16]`` of the high macro), with +0.742 ns at
+ss -40 C at 83.3 MHz after the clock unit's 5%. The block tolerates about 39% to 61% there, less than release 2.1's
+outline but still room over the clock unit's 45% to 55%.
 
 Port margins
 ~~~~~~~~~~~~
@@ -1266,7 +1265,7 @@ builds. The rest hold for both outlines.
      - ``core_clk``, ``axi_clk`` / and ``rmii_ref``
    * - *Clocks*
      - worst opposite-edge path at ss -40 C, 83.3 / 75 MHz, and the distortion tolerated
-     - address table, +1.327 / +1.887 ns; 1.93 / 2.56 ns
+     - address table, +1.327 / +1.887 ns; 1.93 / 2.55 ns
      - buffer bank 2, high macro, +0.742 / +1.302 ns; 1.34 / 1.97 ns (about 39% to 61% / 35% to 65%)
    * - *Clocks*, *Scan*
      - ``scan_clk`` domain means within, ss 100 C / ss -40 C / tt 25 C / ff -40 C / ff 100 C
