@@ -77,6 +77,28 @@ clock-report:
 	python3 scripts/clock_targets.py doc/specification.rst $(foreach corner,$(CORNERS),$(CHECK_DIR)/clock_$(corner).txt) \
 	    && exit $$status
 
+# CLOCK TREE STAGES
+# Each tree stage by stage at the two slow corners of the table (the hot one first), in one session each, and the
+# cold-to-hot ratio of each stage on the earliest and latest paths of every domain.
+STAGE_CORNERS = $(SLOW_CORNERS)
+.PHONY: clock-stages
+clock-stages:
+	$(call need,TECH_LEF)
+	$(call need,STAGE_CORNERS)
+	$(call need,CORNER_TABLE)
+	mkdir -p $(CHECK_DIR)
+	rm -f $(foreach corner,$(STAGE_CORNERS),$(CHECK_DIR)/stages_$(corner).tsv) $(CHECK_DIR)/clock_stages.txt
+	test -f $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def || { echo "clock-stages: no $(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def"; exit 1; }
+	for corner in $(STAGE_CORNERS); do \
+	    CHECK_DEF=$(BUILD)/$(CLOCK_STAGE)/$(DESIGN).def CHECK_SPEF_DIR=$(BUILD)/$(CLOCK_STAGE)/spef CORNER=$$corner \
+	    STAGE_FIGURES=$(CHECK_DIR)/stages_$$corner.tsv \
+	    $(CHECK_OPENROAD) scripts/clock_stages.tcl > $(CHECK_DIR)/stages_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECK_DIR)/stages_$$corner.log; echo "clock-stages: $$corner failed"; exit 1; }; \
+	done
+	python3 scripts/clock_stages.py $(foreach corner,$(STAGE_CORNERS),$(CHECK_DIR)/stages_$(corner).tsv) \
+	    --title "$(CONFIG_NAME) $(CLOCK_STAGE)" > $(CHECK_DIR)/clock_stages.txt
+	cat $(CHECK_DIR)/clock_stages.txt
+
 # HOLD BUFFERS
 # One session for each corner of the table on its role's extraction of the stage, then the buffers' classes over all
 # corners. HOLD_TYPICAL_REQUIRED=0 leaves the typical corner out, for a stage that has no typical extraction.
@@ -377,7 +399,8 @@ power-report:
 	$(call need,SIGNOFF_CONFIG)
 	$(call need,MACROS)
 	$(if $(POWER_RUN),,signoff run $(SIGNOFF_CONFIG) --only power -j 4 -D build=$(BUILD) --out $(POWER_DIR))
-	$(POWER_REPORT) --run $(POWER_DIR) --work $(CHECK_DIR)/power --out $(BUILD)/reports
+	$(POWER_REPORT) --run $(POWER_DIR) --work $(CHECK_DIR)/power --out $(BUILD)/reports \
+	    --registers-out $(BUILD)/reports/power_registers.tsv
 
 # The same run with its instances.tsv cut short must fail.
 POWER_BAD_DIR = $(CHECK_DIR)/power_bad

@@ -353,6 +353,43 @@ def split_registers(arguments, registers, corner):
     return split
 
 
+# REGISTERS ONE BY ONE
+def write_registers(path, instances, cells, registers, register_domain, split, activity):
+    """Each register's clock-pin power with its toggle densities. The load rate is the share of cycles in which a
+    multiplexer that feeds the register's D from its own Q selects the new value; a register without one loads on
+    every cycle, and '-' marks one whose D comes from other logic."""
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        if master not in cells:
+            continue
+        for pin, net in pins.items():
+            if pin_info(cells, master, pin)["direction"] == "output":
+                drivers[net] = (name, master, pins)
+    with open(path, "w") as file:
+        file.write("register\tmaster\tdomain\tbehind_gate\tclock_pin_w\tclock_density\td_density\tq_density\tload_rate\n")
+        for name, clock_pin in sorted(registers.items()):
+            master, pins = instances[name]
+            domain, structural = register_domain[name]
+            clock_w = split[name][2] + split[name][3]
+            clock_density = pin_activity(activity, f"{name}.{clock_pin}")[0]
+            q_pin = "Q" if "Q" in pins else ("Q_N" if "Q_N" in pins else None)
+            q_density = pin_activity(activity, f"{name}.{q_pin}")[0] if q_pin and f"{name}.{q_pin}" in activity else -1.0
+            d_density = pin_activity(activity, f"{name}.D")[0] if f"{name}.D" in activity else -1.0
+            load = "-"
+            if "D" in pins and "$_DFF_" in name:
+                load = "1.000000"
+            elif "D" in pins and q_pin and pins["D"] in drivers:
+                driver, driver_master, driver_pins = drivers[pins["D"]]
+                if MUX_CELL.search(driver_master) and "S" in driver_pins:
+                    duty = pin_activity(activity, f"{driver}.S")[1]
+                    if driver_pins.get("A0") == pins[q_pin]:
+                        load = f"{duty:.6f}"
+                    elif driver_pins.get("A1") == pins[q_pin]:
+                        load = f"{1.0 - duty:.6f}"
+            file.write(f"{name}\t{master}\t{domain}\t{int(bool(structural))}\t{clock_w:.6e}\t{clock_density:.6g}\t"
+                       f"{d_density:.6g}\t{q_density:.6g}\t{load}\n")
+
+
 # TABLES
 def simple_table(header, rows, right):
     texts = [[str(value) for value in line] for line in rows]
@@ -383,6 +420,8 @@ def main():
     parser.add_argument("--openroad", required=True, help="command that runs a Tcl file in OpenROAD")
     parser.add_argument("--work", required=True, help="folder for the register session")
     parser.add_argument("--out", required=True, help="folder for power_breakdown.*")
+    parser.add_argument("--registers-out", help="file for one line a register: its domain, gating, clock-pin power, "
+                        "clock, D and Q toggle densities and, where a feedback multiplexer holds it, its load rate")
     arguments = parser.parse_args()
     run = Path(arguments.run)
 
@@ -493,6 +532,9 @@ def main():
             add(("combinational logic", "buffers and inverters"), dynamic)
         else:
             add(("combinational logic", "gates"), dynamic)
+
+    if arguments.registers_out:
+        write_registers(arguments.registers_out, instances, cells, registers, register_domain, split, activity)
 
     order = [("clock network", f"{clock} {ROLES[role]}") for clock, _ in clocks for role in ROLES]
     order += [("register clock pins", clock) for clock, _ in clocks] + [("register data", "all domains")]
