@@ -215,6 +215,47 @@ esw_host_port_tb_FILES := rtl/esw_pkg.sv rtl/esw_host_port.sv
 esw_registers_tb_FILES := rtl/esw_sync.sv rtl/esw_axi_slave.sv rtl/esw_registers.sv rtl/esw_aon_bridge.sv rtl/esw_counters.sv \
                           rtl/esw_clock_gate.sv $(UNIT_WRAPPERS)
 
+# QUEUE MANAGER GATES
+# A gate enable held open changes no value that the function shows, so a checker bound into the queue manager
+# compares each enable with the queue manager's events while the frame-path bench runs (the bench itself is locked
+# and unchanged). The bench must pass and the checker must find no error; each mutant opens one kind of gate on every
+# cycle and must be rejected by the checker on it.
+QUEUE_GATE_DIR = $(CHECK_DIR)/queue_gate
+QUEUE_GATE_CHECKER := tb/unit/esw_queue_gate_check.sv
+QUEUE_GATE_MUTANTS := queue reference
+queue_gate_queue_SED := -e 's/^\(      queue_load\[q\] = \)/\11'"'"'b1 || /'
+queue_gate_queue_CHECK := queue [0-9]* gate open on a cycle without a load
+queue_gate_reference_SED := -e 's/^\(      reference_load\[g\] = \)/\11'"'"'b1 || /'
+queue_gate_reference_CHECK := reference group [0-9]* gate open on a cycle without a load
+.PHONY: queue-gate-check queue-gate-mutants $(addprefix queue-gate-,$(QUEUE_GATE_MUTANTS))
+queue-gate-check:
+	$(call need,SIMULATE)
+	mkdir -p $(QUEUE_GATE_DIR)
+	$(CHECK_SIMULATE) esw_frame_path_tb $(esw_frame_path_tb_FILES) $(QUEUE_GATE_CHECKER) tb/unit/esw_frame_path_tb.sv \
+	    > $(QUEUE_GATE_DIR)/check.log 2>&1 || { grep -v warning $(QUEUE_GATE_DIR)/check.log | tail -20; exit 1; }
+	grep '^QUEUE GATE' $(QUEUE_GATE_DIR)/check.log
+	grep -q '^QUEUE GATE PASS' $(QUEUE_GATE_DIR)/check.log
+	grep -qx 'UNIT PASS' $(QUEUE_GATE_DIR)/check.log \
+	    || { tail -5 $(QUEUE_GATE_DIR)/check.log; echo "queue-gate-check: the bench did not pass"; exit 1; }
+	echo "queue-gate-check: every gate enable follows its loads"
+queue-gate-mutants: $(addprefix queue-gate-,$(QUEUE_GATE_MUTANTS))
+$(addprefix queue-gate-,$(QUEUE_GATE_MUTANTS)): queue-gate-%:
+	$(call need,SIMULATE)
+	mkdir -p $(QUEUE_GATE_DIR)/$*
+	sed $(queue_gate_$*_SED) rtl/esw_queue_manager.sv > $(QUEUE_GATE_DIR)/$*/esw_queue_manager.sv
+	if cmp -s rtl/esw_queue_manager.sv $(QUEUE_GATE_DIR)/$*/esw_queue_manager.sv; then \
+	    echo "queue-gate-$*: the queue manager was not changed"; exit 1; \
+	fi
+	$(CHECK_SIMULATE) esw_frame_path_tb $(subst rtl/esw_queue_manager.sv,$(QUEUE_GATE_DIR)/$*/esw_queue_manager.sv,\
+	    $(esw_frame_path_tb_FILES)) $(QUEUE_GATE_CHECKER) tb/unit/esw_frame_path_tb.sv > $(QUEUE_GATE_DIR)/$*.log 2>&1 || true
+	if grep -q '^QUEUE GATE PASS' $(QUEUE_GATE_DIR)/$*.log; then echo "queue-gate-$*: the checker passed a gate held open"; exit 1; fi
+	grep -q '^QUEUE GATE FAIL' $(QUEUE_GATE_DIR)/$*.log \
+	    || { grep -v warning $(QUEUE_GATE_DIR)/$*.log | tail -20; echo "queue-gate-$*: no verdict"; exit 1; }
+	grep -Eq '$(queue_gate_$*_CHECK)' $(QUEUE_GATE_DIR)/$*.log \
+	    || { grep -v warning $(QUEUE_GATE_DIR)/$*.log | tail -20; echo "queue-gate-$*: not rejected on its gate"; exit 1; }
+	grep -Em 2 '$(queue_gate_$*_CHECK)' $(QUEUE_GATE_DIR)/$*.log
+	echo "queue-gate-$*: rejected"
+
 .PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
 unit: $(addprefix unit-,$(UNIT_BENCHES))
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:

@@ -8,8 +8,8 @@ holds the configuration, the wake maps and the port counters.
 
 We build it in sky130 with the sky130_fd_sc_hd cells and nine sky130 SRAM macros. Releases 1.0 to 1.2 are a
 75 MHz part. Release 2.0 cuts new masks, and one layout is signed off at two speed grades, 75 MHz and 83.3 MHz of
-``core_clk`` (*The 83.3 MHz speed grade*). The plan counted about 38,000 standard cells; synthesis gives 44,029. It
-is one level, ``esw``, placed flat.
+``core_clk`` (*The 83.3 MHz speed grade*). The plan counted about 38,000 standard cells; synthesis gives 44,473
+(44,029 before the clock gates of release 4.1). It is one level, ``esw``, placed flat.
 
 The RTL is frozen at commit cb94ec5, after the first whole sign-off run. A later change of the RTL needs a reason
 from a report, a review or a failing test, and is recorded in the commit that makes it. Release 2.0 changes it only
@@ -746,14 +746,30 @@ whose test enable is ``scan_en``:
      - an end grant
      - 1
      - 25
+   * - queue manager, each of 16 queues
+     - the queue's cell count, descriptor count, head and tail
+     - an event of that queue: an admission, a joined cell, a completion, an abort, an enqueue or a dequeue
+     - 16
+     - 30 each
+   * - queue manager, each group of eight cells
+     - the reference counts of the eight cells
+     - the end of a frame whose first cell is in the group, or a release of a cell of the group
+     - 24
+     - 24 each
    * - SRAM wrappers
      - the macro's clock pins
      - a read or write of that macro
      - 9
      - 9 macros
 
-Of the 9,465 ``core_clk`` registers of the final netlist, 5,065 are behind a gate, against 1,961 in release 1.0;
-of the 4,922 ``rmii_ref`` registers, 2,021 as before. ``axi_clk`` and ``aon_clk`` registers load often or are few, and have none.
+Of the 9,465 ``core_clk`` registers of the final netlist, 6,121 are behind a gate (5,065 in release 4.0 and 1,961
+in release 1.0); of the 4,922 ``rmii_ref`` registers, 2,021 as before. The 40 gates of the queue manager's queue
+records and reference counts came in release 4.1, where the register clock pins were the largest class of power
+after the SRAMs: these 1,056 registers loaded on every cycle and changed on about one in a hundred (run meas2). On a
+cycle without an event of its own a gated group's next value equals its present one, so a gate changes no value
+that the function can show; a checker bound into the queue manager in the frame-path unit bench (``make
+queue-gate-check``) compares each enable with the queue manager's events on every cycle and is seen to reject an
+enable held open (``make queue-gate-mutants``). ``axi_clk`` and ``aon_clk`` registers load often or are few, and have none.
 
 ``core_clk`` and ``axi_clk`` are synchronous, and paths between them are timed single-cycle paths in both
 directions. An axi signal that must act once in ``core_clk`` is a toggle, because an axi level lasts two core

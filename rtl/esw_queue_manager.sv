@@ -445,19 +445,48 @@ module esw_queue_manager
     release_done = release_valid && (!release_last || release_push);
   end
 
+  // The counts of each group of eight cells load behind a gate of their own: its enable is the end of a frame
+  // whose first cell is in the group, or a release of a cell of the group (a superset of the cycles that write it).
+  localparam int REFERENCE_GROUPS = CELLS / 8;
+  logic [REFERENCE_GROUPS-1:0] reference_load;
+  logic [REFERENCE_GROUPS-1:0] reference_clock;
+
+  always_comb begin
+    for (int g = 0; g < REFERENCE_GROUPS; g++) begin
+      reference_load[g] = (reference_set && end_first[7:3] == 5'(g)) || (release_valid && release_cell[7:3] == 5'(g));
+    end
+  end
+
+  for (genvar g = 0; g < REFERENCE_GROUPS; g++) begin : gen_reference_gate
+    esw_clock_gate gate (
+      .clock       (clock),
+      .enable      (reference_load[g]),
+      .test_enable (scan_en),
+      .gated_clock (reference_clock[g])
+    );
+
+    always_ff @(posedge reference_clock[g] or negedge reset_n) begin
+      if (!reset_n) begin
+        reference[8*g +: 8] <= '0;
+      end else begin
+        for (int c = 8 * g; c < 8 * g + 8; c++) begin
+          if (reference_set && end_first == 8'(c)) begin
+            reference[c] <= 3'(popcount8(end_targets) - 4'd1);
+          end
+          if (release_valid && !release_last && release_cell == 8'(c)) begin
+            reference[c] <= release_reference - 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      reference <= '0;
       release_valid <= 1'b0;
       release_cell <= '0;
       release_count <= '0;
     end else begin
-      if (reference_set) begin
-        reference[end_first] <= 3'(popcount8(end_targets) - 4'd1);
-      end
-      if (release_valid && !release_last) begin
-        reference[release_cell] <= release_reference - 1'b1;
-      end
       if (release_grant != '0) begin
         release_valid <= 1'b1;
         release_cell <= release_first_cell[release_index];
@@ -710,14 +739,37 @@ module esw_queue_manager
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      head <= '0;
-      tail <= '0;
-      list_count <= '0;
-      cell_count <= '0;
-    end else begin
-      for (int q = 0; q < 16; q++) begin
+  // Each queue's counts, head and tail load behind a gate of their own, whose enable is any event of that queue:
+  // an admission, a joined cell, a completion or an abort, an enqueue or a dequeue. On any other cycle the counts'
+  // next values equal their present ones and head and tail hold, so the gate changes no value.
+  logic [15:0] queue_load;
+  logic [15:0] queue_clock;
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      queue_load[q] = (apply_valid && apply_queues[q]) || join_queues[q]
+                      || (completion_descriptor && completion_queue == 4'(q))
+                      || (!completion_descriptor && abort_apply && abort_queues[q])
+                      || (enqueue_commit && enqueue_queue == 4'(q))
+                      || (dequeue_grant && select_queue == 4'(q));
+    end
+  end
+
+  for (genvar q = 0; q < 16; q++) begin : gen_queue_gate
+    esw_clock_gate gate (
+      .clock       (clock),
+      .enable      (queue_load[q]),
+      .test_enable (scan_en),
+      .gated_clock (queue_clock[q])
+    );
+
+    always_ff @(posedge queue_clock[q] or negedge reset_n) begin
+      if (!reset_n) begin
+        head[q] <= '0;
+        tail[q] <= '0;
+        list_count[q] <= '0;
+        cell_count[q] <= '0;
+      end else begin
         cell_count[q] <= cell_count_next[q];
         list_count[q] <= list_count_next[q];
         if (head_from_enqueue[q]) begin
