@@ -229,20 +229,29 @@ COMPACT_BUILD ?= build/$(DESIGN)_c
 compact-early:
 	$(MAKE) OUTLINE=compact BUILD=$(COMPACT_BUILD) place layout-check floorplan-check signoff-early
 
-# The whole sign-off of the one layout at both grades, side by side on seven cores each, then the project's own
-# checks of what the command does not measure. Every check runs, whatever an earlier one gave; the target fails if
-# any of them failed. Both runs are recorded in runs/signoff.csv unless SIGNOFF_RECORD is emptied.
+# The whole sign-off of the one layout at both grades, then the project's own checks of what the command does not
+# measure. Every check runs, whatever an earlier one gave; the target fails if any of them failed. Both runs are
+# recorded in runs/signoff.csv unless SIGNOFF_RECORD is emptied. One configuration of release 2.1's outline peaks
+# near 27 GB and the two side by side reached 48.1 GB in release 4.0's run, where the kernel killed a routing check
+# on the 48 GB machine; so that outline runs its two configurations one after the other on fourteen cores, and the
+# compact one (37.2 GB for both) side by side on seven cores each. SIGNOFF_SIDE_BY_SIDE overrides the choice.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_CORES ?= 7
+ifeq ($(OUTLINE),full)
+SIGNOFF_SIDE_BY_SIDE ?= 0
+else
+SIGNOFF_SIDE_BY_SIDE ?= 1
+endif
+SIGNOFF_CORES ?= $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),7,14)
 PROJECT_CHECKS := clock-report hold-report xcheck-netlist scan-sim
 signoff: final gds
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full \
 	    > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" != 1 ]; then wait $$base || status=1; fi; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full83 \
 	    > $(BUILD)/signoff/full83.log 2>&1 & grade=$$!; \
-	wait $$base || status=1; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then wait $$base || status=1; fi; \
 	wait $$grade || status=1; \
 	cat $(BUILD)/signoff/full.log $(BUILD)/signoff/full83.log; \
 	$(MAKE) -k $(PROJECT_CHECKS) SCAN_STAGE=final XCHECK_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
