@@ -8,7 +8,9 @@ proc hook_options {step} {
             # The slew aim at ss stays under the 150 ps clock pin limit at tt. Clock gates are not copied to the
             # leaf clusters: with 142 gates in core_clk the copies (860 of them) sat below a trunk slowed to match
             # them, 5.95 ns at ss against 4.84 ns without copies.
-            return {-max_skew 0 -max_slew 0.21}
+            # CTS_MAX_SLEW, where the Makefile sets it, takes the place of the 0.21 ns aim.
+            set slew [expr {[info exists ::env(CTS_MAX_SLEW)] && $::env(CTS_MAX_SLEW) ne "" ? $::env(CTS_MAX_SLEW) : 0.21}]
+            return [list -max_skew 0 -max_slew $slew]
         }
         repair_hold {
             # The repair keeps extra hold slack in hand at ends that already meet the margin unless told not to;
