@@ -79,6 +79,10 @@ export GUIDE_REGIONS := kept
 # The trunk rule's doubled width and spacing made every tree later and the cold skew of rmii_ref wider here too
 # (run temp1: core_clk 4.556 against 4.756 ns at ss 100 C, rmii_ref skew 0.548 against 0.887 ns at ss -40 C).
 export CLOCK_TRUNK_RULE := none
+# With the queue manager's gates the tree builder left clkbuf_4 and clkbuf_8 stages on loads up to 0.17 pF, whose slow
+# edges made rmii_ref 0.51 ns wide at ss -40 C; those stages take the size for their load (run clk1, attempt C:
+# rmii_ref skew 0.369 ns and core_clk to axi_clk 0.243 ns at ss -40 C).
+export CLOCK_STAGE_SIZING := on
 endif
 
 # The compact outline: the core that the floorplan study chose within 5,100,000 um2 of die, the MAC block in the
@@ -98,11 +102,18 @@ export MAC_BLOCK_MEMBERS := all
 export EAST_PIN_SPAN := 500.0
 # The trunk rule's doubled width and spacing made the routed core_clk tree 0.19 ns later here (run c1).
 export CLOCK_TRUNK_RULE := none
+# The tree is built of clkbuf_8 and clkbuf_16 only: with clkbuf_4 the heavy branches of core_clk spread to 0.68 to
+# 0.73 ns at ss -40 C (run clk1, attempt A: 0.563 ns, and core_clk to axi_clk 0.130 ns).
+export CTS_BUF_LIST := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 endif
 
 # CLOCK TREE
 # Leaves of up to 40 registers within 150 um; CLOCK_TRUNK_RULE of the outline widens the trunk's wires or not.
 export CTS_CLUSTER_SIZE := 40
+# The clock buffers the tree builder may use, and whether the tree step resizes stages for their loads (flow/
+# clock_tree.tcl); each outline may set its own above.
+export CTS_BUF_LIST ?= sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CLOCK_STAGE_SIZING ?= off
 export CTS_CLUSTER_DIAMETER := 150
 
 # SCAN

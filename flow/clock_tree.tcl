@@ -88,7 +88,7 @@ dict for {clock root} $domain_roots {
 # rule goes on the trunk after the tree is built, since timing repair has been seen to stop on a tree built under it.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -buf_list $::env(CTS_BUF_LIST) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -apply_ndr none {*}[hook_options clock_tree_synthesis]
 dict for {clock root} $domain_roots {
@@ -129,6 +129,40 @@ detailed_placement
 
 estimate_parasitics -placement
 hook_step tree_built
+
+# TREE STAGE SIZES
+# A stage whose clock buffer is small for its load passes a slow edge on, and stages with slow edges slow by a
+# fifth when cold where fast ones slow by a tenth (run meas2), so a branch of such stages ends late at ss -40 C.
+# Each clkbuf_4 that drives more than 0.05 pF and each clkbuf_8 that drives more than 0.12 pF on placement estimates
+# takes the next size that drives it within those loads.
+if {$::env(CLOCK_STAGE_SIZING) eq "on"} {
+    set resized 0
+    set scene [sta::cmd_scene]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {__clkbuf_(4|8)$} $master -> size]} {
+            continue
+        }
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set load [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e12}]
+        set target ""
+        if {$size == 4 && $load > 0.05} {
+            set target [expr {$load > 0.12 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+        } elseif {$size == 8 && $load > 0.12} {
+            set target sky130_fd_sc_hd__clkbuf_16
+        }
+        if {$target ne ""} {
+            replace_cell [get_cells [$inst getName]] $target
+            incr resized
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "tree stage sizes: $resized clock buffers resized for their loads"
+}
 
 # CORE AND AXI INSERTION
 # The two clocks share timed paths, so the earlier tree is delayed at its root by clock buffers until the mean
