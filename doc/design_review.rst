@@ -468,3 +468,56 @@ The review found sound the five corners and their roles in the limits files, +0.
 release 2.1's outline, and the receive pins' setup margin for more delay cells. The first of these did not hold:
 release 2.1's outline missed by 0.006 ns at 75 MHz (meas1). Power at 83.3 MHz, which the review left 0.06 mW in
 release 2.1's outline, is the target that the closure did not reach.
+
+The review of release 4.1 had the requirements, the whole plan with its section on release 4.1, release 4.0's
+records (signoff13, temp1, meas1), the constraints, the RTL and the kit's libraries. It ran no flow, so its figures
+are estimates from the records and the Liberty tables. Its rows are covered by the measurement meas2, the tree runs
+of clk1 and the release run signoff14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - M1
+     - Stages that all slow by one ratio scale skew by it: release 2.1's ``core_clk`` passes cold only because its
+       early sinks slow more, and a compact tree of 0.57 ns hot would reach about 0.67 ns cold; the compact
+       ``core_clk`` to ``axi_clk`` gap lands at 0.24 to 0.31 ns cold with ``axi_clk`` at 4.279 ns.
+     - serious
+     - A hot budget for each tree (skew within 0.50 ns, mean gap within 0.25 ns at ss 100 C), read with the tree
+       stages at both slow corners (``make clock-stages``); the trees of the gated RTL rebuilt so that no stage is
+       small for its load (clk1).
+     - meas2 (the stages that spread each tree when cold); clk1; ``make clock-report`` at five corners in signoff14
+     - closed for skew and the gap: 0.570 and 0.563 ns at ss -40 C, gap 0.243 and 0.130 ns; release 2.1's
+       ``core_clk`` at 0.502 ns hot, 2 ps over the hot budget, and 0.570 ns cold
+   * - M2
+     - The compact ``axi_clk`` needs about 1.5 ns of padding to reach a 4.25 ns mean; light padding slows 3 to 5%
+       when cold and reopens the gap, heavy padding tracks but costs about 0.05 mW.
+     - minor
+     - The padding stages are named with their cells and loads in the specification (*Clocks when cold*) and their
+       power is in the power report.
+     - clock report at both slow corners and the power report (clk1, signoff14)
+     - open: with the gated RTL ``core_clk`` is about 0.35 ns later and ``axi_clk`` follows it, 4.986 ns at
+       ss 100 C against release 3.0's 4.279 ns (listed)
+   * - M3
+     - The plan put an added ``core_clk`` register at about 2 uW; Liberty and release 1.1's gating give 4 uW at
+       83.3 MHz, so fifty added registers take the whole 0.2 mW.
+     - minor
+     - About 4 uW a register (meas2 measured 3.94 uW for the clock pin alone); the registered grant stays out.
+     - power report of the RTL change (53731af: 86.773 and 86.848 mW)
+     - closed: the registered grant was not needed
+   * - M4
+     - The shift-mode receive hold is timed against the mean of all ``scan_clk`` registers, a third of them
+       ``rmii_ref``, so moving the ``rmii_ref`` scan branch gains two thirds of the move and takes the rest from
+       every other tester input; func at ss -40 C needs a cell on every compact pin anyway.
+     - minor
+     - The shift reference stated as the constraints define it (specification, *Clocks when cold*); the branch not
+       moved.
+     - ``make hold-report`` of the receive pins at five corners in both modes (signoff14)
+     - open: the ECO round's one-cell-at-a-time rule was not changed in this release; 48 cells on 28 compact pins
+       against 42 in release 2.1's outline (listed)

@@ -1415,6 +1415,39 @@ step keeps release 2.1's two corners, whose repair on placement estimates at ss 
 goal cannot pay (run temp1). Sizing closes setup and hold at every corner without an RTL change. What stays
 open is listed under *Targets*.
 
+Clocks when cold
+~~~~~~~~~~~~~~~~
+
+Release 4.1 reads each tree stage by stage at both slow corners (``make clock-stages``, run meas2). A stage's
+cold-to-hot delay ratio follows its edges: stages that drive more than 0.2 pF, or take a slow edge from such a stage,
+slow by 1.21 to 1.31 from ss 100 C to ss -40 C, and stages under 0.02 pF with fast edges by 1.00 to 1.10. A tree
+whose branches differ in this spreads when cold, so each tree is built to a hot budget, skew within 0.50 ns and the
+``core_clk`` to ``axi_clk`` mean gap within 0.25 ns at ss 100 C, and no stage is left small for its load:
+
+- Release 2.1's outline resizes, after the tree is built, each clkbuf_4 that drives more than 0.05 pF and each
+  clkbuf_8 over 0.12 pF on placement estimates (44 buffers in the release flow). Its ``core_clk`` skew is 0.502 ns
+  hot and 0.570 ns cold: 2 ps over the hot budget and within 0.6 ns at every corner; ``rmii_ref`` 0.357 and
+  0.369 ns.
+- The compact outline builds its trees of clkbuf_8 and clkbuf_16 only: ``core_clk`` 0.417 ns hot and 0.563 ns
+  cold.
+
+``axi_clk`` reaches ``core_clk``'s mean through padding stages between its clock mux and its tree. In release 2.1's
+outline these are the tree step's seven clkbuf_2 balance buffers: six at 0.002 pF (0.15 ns each at ss 100 C, ratio
+0.98 to 0.99) and the last at 0.032 pF (0.33 ns, ratio 1.16). In the compact outline they are the ECO round's two
+clkbuf_2 (0.004 and 0.008 pF, 0.18 and 0.22 ns, ratio 1.04 and 1.06) and the tree step's seven clkbuf_2: six at
+0.003 pF (0.15 to 0.16 ns, ratio 0.99 to 1.01) and the last at 0.043 pF (0.47 ns, ratio 1.20). Light padding slows
+less than the tree it follows, which is why the gap opens from 0.122 to 0.243 ns (release 2.1's outline) and from
+0.091 to 0.130 ns (compact) between ss 100 C and ss -40 C; both stay within 0.3 ns. The padding's power is in the
+power report's class of clock muxes and balance buffers.
+
+Receive pins. In ``shift`` the constraints time the tester's inputs against the mean arrival of every ``scan_clk``
+register (``at_mean_arrival scan_clk``), of which the ``rmii_ref`` registers are about a third; in ``func`` the
+receive pins are timed against ``rmii_ref`` itself. The ECO round puts delay cells in front of each receive
+register, one at a time (a large one while more than 0.6 ns is missing, else a small one), until every scene keeps
+0.08 ns. In release 2.1's outline every pin binds in ``func`` at ss -40 C (0.078 ns least, the release flow); in
+the compact outline the pins bind in ``func`` at ss -40 C or in ``shift`` at ff 100 C (0.050 ns least). The
+``rmii_ref`` scan branch was not moved.
+
 Floorplan
 ---------
 
@@ -2591,7 +2624,7 @@ Targets of the compact outline
 
 The compact outline keeps every target above, at both grades on one layout, with the configurations
 ``signoff/esw_c.toml`` and ``signoff/esw_c83.toml``. These targets are its own or differ. The measured figures
-come from the release run signoff13 of release 4.0 (commit b1b01bb, final DEF ``9011e989d539``) and the project's
+come from the release run signoff14 of release 4.1 (commit 69ab55b, final DEF ``a71591e82044``) and the project's
 reports on that build, at the five corners of *Temperature range*.
 
 .. list-table::
@@ -2609,33 +2642,31 @@ reports on that build, at the five corners of *Temperature range*.
      - ``rmii_ref`` and ``aon_clk`` 3.5 ns at every corner; ``core_clk`` and ``axi_clk`` 3.5 ns where the floor
        allows, else no later at ss 100 C than release 3.0 (4.742 and 4.279 ns)
      - our clock report
-     - ``aon_clk`` 2.162 ns at ss 100 C and 2.422 ns at ss -40 C, met; ``rmii_ref`` 3.231 ns at ss 100 C, met, and
-       3.560 ns at ss -40 C, not met (listed); ``core_clk`` 4.723 ns, no later than release 3.0, and 5.569 ns at ss
-       -40 C; ``axi_clk`` 4.519 ns, 0.240 ns later than release 3.0 (listed), and 5.070 ns at ss -40 C
+     - ``aon_clk`` 2.401 ns at ss 100 C and 2.759 ns at ss -40 C, met; ``rmii_ref`` 3.302 ns at ss 100 C, met, and
+       3.751 ns at ss -40 C, not met (listed); ``core_clk`` 5.075 ns and ``axi_clk`` 4.986 ns at ss 100 C, later
+       than release 3.0 (listed), and 6.077 and 5.647 ns at ss -40 C; every domain later than release 4.0
    * - clock skew, ``core_clk`` against ``axi_clk``
      - 0.6 ns in each domain, 0.3 ns between the two means, at every corner
      - our clock report
-     - ``core_clk`` skew 0.487, 0.665, 0.232, 0.148 and 0.198 ns at ss 100 C, ss -40 C, tt, ff -40 C and ff 100 C,
-       not met at ss -40 C (listed); the other domains 0.419 ns at most; ``core_clk`` against ``axi_clk`` 0.148 ns
-       at most (ss -40 C)
+     - met: ``core_clk`` skew 0.417, 0.563, 0.214, 0.142 and 0.172 ns at ss 100 C, ss -40 C, tt, ff -40 C and
+       ff 100 C; the other domains 0.330 ns at most; ``core_clk`` against ``axi_clk`` 0.130 ns at most (ss -40 C)
    * - receive hold buffers
-     - no more than release 2.1's (I/O class 0.10% of standard-cell area), fewer where the earlier tree allows
+     - no more cells than release 2.1's outline of the same run, aiming at one on each of the 28 receive pins
      - our hold-buffer report
-     - not met: 38 hold buffers on 26 of the 28 receive pins, and the I/O class at 0.199%, since the receive pins'
-       hold binds in shift at ff, where the tree is padded to ``core_clk``'s mean, and the delay cells are now sized
-       at ss -40 C too
+     - not met: 48 delay cells on the 28 receive pins against 42 in release 2.1's outline, I/O class 0.192%
+       (listed); the pins bind in ``func`` at ss -40 C or in ``shift`` at ff 100 C (*Clocks when cold*)
    * - power on the workload, tt
      - at most 92.4 mW at 83.3 MHz
      - sign-off power and ``make power-report``
-     - 92.09 mW; 88.89 mW at 75 MHz
+     - 86.48 mW; 83.86 mW at 75 MHz
    * - standard-cell area, spares included
      - at most 765,200 um2
      - sign-off placement
-     - 747,971 um2
+     - 756,357 um2
    * - static IR drop
      - 1.5% per rail
      - sign-off power grid
-     - 0.29% at 83.3 MHz, 0.28% at 75 MHz
+     - 0.28% at 83.3 MHz, 0.27% at 75 MHz
    * - utilization
      - the outline fixed by the floorplan study
      - floorplan check

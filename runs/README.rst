@@ -476,3 +476,21 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 747,971 (compact), 755,739
      - signoff13.rst
+   * - meas2
+     - release 4.0's two databases rebuilt unchanged and read before any change: register clock-pin power by unit and group at 83.3 MHz (the queue manager's queue records and reference counts the largest ungated groups), each clock tree stage by stage at both slow corners (heavy, slow-edged stages on one side of a tree spread it when cold)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 755,739 (release 2.1's), 747,971
+     - meas2.rst
+   * - clk1 (A, B, C)
+     - clock trees of the gated RTL: the first build later than release 4.0 in every domain, compact core_clk skew 0.728 ns at ss -40 C; A, clkbuf_8 and clkbuf_16 only (taken for the compact outline, 0.563 ns); B, slew aim 0.15 ns (every tree 0.6 to 0.9 ns later, dropped); C, stages resized for their load (taken for release 2.1's outline, rmii_ref skew 0.369 ns)
+     - +0.240 (C, release 2.1's, flow, ss -40 C, 12 ns), +0.191 (A, compact)
+     - 0
+     - +0.078 (C), +0.083 (A, flow)
+     - 
+     - 0
+     - 
+     - clk1.rst
