@@ -1,23 +1,29 @@
 Ethernet switch block: integration notes
 ========================================
 
-``esw`` is the zonal gateway's eight-port Ethernet switch with TC10 sleep and wake control: seven RMII MACs, a
-32-bit host port, an AXI4-Lite slave and the PHY sideband, in sky130, one flat level with nine SRAM macros. It is
-an 83.3 MHz part that is also sold at 75 MHz. One layout, built and repaired at 83.3 MHz (``core_clk`` at
-12.000 ns), is signed off at both speed grades, and the hand-off set carries the functional constraints of each.
-Release 4.0 extends the block's timing to the vehicle's range of -40 C to 100 C. Both outlines were laid out again
-for it on new masks, with the router's repair and the ECO round at both slow and both fast corners. These notes are
-for the top-level owner. The ports and registers are specified in the interface notes (*Ethernet switch block:
-interface*), and the plan with its floorplan, clocking, grades and corners in the specification (*The 83.3 MHz speed
-grade*, *Temperature range*).
+``esw`` is the zonal gateway's eight-port Ethernet switch with TC10 sleep and wake control: seven RMII MACs, a 32-bit
+host port, an AXI4-Lite slave and the PHY sideband, in sky130, one flat level with nine SRAM macros. It is an 83.3 MHz
+part that is also sold at 75 MHz. One layout, built and repaired at 83.3 MHz (``core_clk`` at 12.000 ns), is signed
+off at both speed grades, and the hand-off set carries the functional constraints of each. Release 4.0 extends the
+block's timing to the vehicle's range of -40 C to 100 C. Both outlines were laid out again for it on new masks, with
+the router's repair and the ECO round at both slow and both fast corners. Release 4.1 puts the queue manager's
+per-queue counts, heads and tails (16 clock gates) and its reference counts (24 gates) behind clock gates to save
+power, and both outlines were laid out again with rebuilt clock trees. Their clocks arrive later than release 4.0's in
+every domain (*Clocks*), so a top balanced to release 4.0's trees must be balanced again. These notes are for the
+top-level owner. The ports and registers are specified in the interface notes (*Ethernet switch block: interface*),
+and the plan with its floorplan, clocking, grades and corners in the specification (*The 83.3 MHz speed grade*,
+*Temperature range*).
 
-The figures are those of the release run signoff13 (commit b1b01bb), which built new layouts of both outlines for
-release 4.0 (final DEF ``38bb1c4ea225`` for release 2.1's outline, ``9011e989d539`` for the compact one). They come
-from the run's sign-off reports at both grades and from our reports on its build (``make clock-report``,
-``hold-report``, ``risk-report``, ``port-report``, ``pin-table``, ``spare-table``, ``scan-sim``, ``power-report``
-and ``handoff``), each corner timed in its own session on its corner's extraction. The generated tables name the
-commit at which they were written. Figures that rest on the SRAMs' typical-only views are marked as estimates. Setup
-figures inside the block are given at 83.3 MHz, the tighter grade.
+The figures are those of release 4.1's release run signoff14 (commit 69ab55b), with final DEF ``e57ae5141281`` for
+release 2.1's outline and ``a71591e82044`` for the compact one. We read them with our reports on builds of that commit
+whose final DEFs are the release run's byte for byte (``make clock-report``, ``hold-report``, ``risk-report``,
+``duty-paths``, ``port-report``, ``pin-table`` and ``spare-table``), each corner timed in its own session on its
+corner's extraction. Some figures have not been read again for release 4.1 and still stand from release 4.0's release
+run signoff13 (commit b1b01bb, final DEF ``38bb1c4ea225`` and ``9011e989d539``): the integration check and the
+hand-off models, the scan shift simulation of release 2.1's outline, and power at 83.3 MHz and IR drop. Each of them
+is marked as release 4.0's where it appears. The generated tables name the commit at which they were written. Figures
+that rest on the SRAMs' typical-only views are marked as estimates. Setup figures inside the block are given at 83.3
+MHz, the tighter grade.
 
 
 Corners
@@ -141,8 +147,8 @@ model's corner.
 - The late library gives each input its whole capacitance of wire and pins. The early library gives a long input
   less, because a lumped load overstates the delay of the top's driver where the wire's resistance hides part of
   it. The value is the one at which the constraints' ``buf_4``, timed into the lumped load and through the model's
-  hold check, gets no more hold slack than on the extracted wire (``s_axi_wdata[27]`` at ss 100 C: 0.056 of
-  0.059 pF, which would otherwise have given it 0.015 ns more).
+  hold check, gets no more hold slack than on the extracted wire. In release 4.0's hand-off ``s_axi_wdata[27]`` at
+  ss 100 C got 0.056 of 0.059 pF, which would otherwise have given it 0.015 ns more.
 - The clock-tree arcs give the nominal insertion, for balancing.
 - There is no clock uncertainty and no driving cell.
 
@@ -208,7 +214,11 @@ passes only if the check fails:
 - ``make integration-check-nominal`` takes the models written without derate, as release 1.1 handed them off,
   for both libraries, and must find them optimistic.
 
-.. list-table:: Integration check by ``make handoff`` (ns)
+The figures below are release 4.0's, from the hand-off of signoff13. We have not yet read the check on release 4.1's
+hand-off set. Its wrapper registers are clocked at release 4.1's later means, so every figure of this section must
+be read again before the top relies on it.
+
+.. list-table:: Integration check by ``make handoff``, release 4.0 (signoff13, ns)
    :header-rows: 1
 
    * - grade
@@ -287,7 +297,7 @@ grade moves the setup slack of both runs alike and leaves hold as it is. Clock t
 corners (latest 8.841 and 10.239 ns at ss 100 C and ss -40 C) to tt 25 C (4.603 ns) and on to both fast corners
 (2.972 and 3.050 ns at ff -40 C and ff 100 C).
 
-.. list-table:: The failing runs at 83.3 MHz (ns)
+.. list-table:: The failing runs at 83.3 MHz, release 4.0 (signoff13, ns)
    :header-rows: 1
 
    * - corner
@@ -320,9 +330,11 @@ Pins
 ----
 
 The pins lie on the west, south and east edges and the southwest corner. The north edge has none. The RMII pins
-of the seven ports are interleaved between 227 and 699 um on the west edge, the sideband at 760 to 1,099 um, and the
+of the seven ports are interleaved between 178 and 699 um on the west edge, the sideband at 760 to 990 um, and the
 host port, AXI4-Lite and ``irq`` in the lowest 612 um of the east edge, south of the buffer array. The clocks and
 resets are at the southwest corner. All signal pins are on met3 (west, east and the corner) or met2 (south).
+Release 4.1's layout places the signal pins afresh within these ranges, so most positions differ from release
+4.0's, and the top must take them from the table below or from this release's LEF.
 
 .. include:: generated/esw_pins.rst
 
@@ -355,7 +367,8 @@ Clocks
 
 The top's clock unit has to balance its own tree against these insertions, which are the same at both grades. The
 host and AXI budgets count from the mean arrival at the block's registers, so the top sees the block's ports at the
-mean below.
+mean below. Release 4.1's insertions are later than release 4.0's, so a top balanced to release 4.0's table must be
+balanced again to this one.
 
 .. list-table:: Clock insertion at the register and SRAM clock pins (ns, least / mean / most, extracted, no derate)
    :header-rows: 1
@@ -367,50 +380,57 @@ mean below.
      - ff -40 C
      - ff 100 C
    * - ``core_clk``
-     - 4.02 / 4.38 / 4.58
-     - 4.71 / 4.98 / 5.21
-     - 2.22 / 2.40 / 2.48
-     - 1.47 / 1.59 / 1.64
-     - 1.49 / 1.62 / 1.69
+     - 4.54 / 4.78 / 5.04
+     - 5.34 / 5.58 / 5.91
+     - 2.50 / 2.62 / 2.74
+     - 1.65 / 1.73 / 1.81
+     - 1.67 / 1.75 / 1.83
    * - ``axi_clk``
-     - 4.23 / 4.25 / 4.28
-     - 4.67 / 4.70 / 4.74
-     - 2.32 / 2.33 / 2.34
-     - 1.54 / 1.55 / 1.56
-     - 1.59 / 1.60 / 1.61
+     - 4.58 / 4.66 / 4.68
+     - 5.24 / 5.34 / 5.37
+     - 2.51 / 2.55 / 2.57
+     - 1.65 / 1.68 / 1.69
+     - 1.68 / 1.72 / 1.73
    * - ``rmii_ref``
-     - 3.19 / 3.42 / 3.52
-     - 3.49 / 3.82 / 4.15
-     - 1.73 / 1.85 / 1.93
-     - 1.14 / 1.22 / 1.26
-     - 1.18 / 1.26 / 1.30
+     - 3.63 / 3.83 / 3.99
+     - 4.31 / 4.54 / 4.68
+     - 1.98 / 2.08 / 2.16
+     - 1.30 / 1.37 / 1.42
+     - 1.31 / 1.38 / 1.43
    * - ``aon_clk``
-     - 2.20 / 2.21 / 2.22
-     - 2.48 / 2.49 / 2.51
-     - 1.21 / 1.22 / 1.22
-     - 0.81 / 0.82 / 0.82
-     - 0.83 / 0.84 / 0.84
+     - 2.22 / 2.23 / 2.24
+     - 2.51 / 2.52 / 2.53
+     - 1.23 / 1.24 / 1.24
+     - 0.83 / 0.83 / 0.84
+     - 0.84 / 0.85 / 0.86
 
-The ``core_clk`` and ``axi_clk`` means differ by 0.126 ns at ss 100 C, 0.285 ns at ss -40 C, 0.066 ns at tt 25 C
-and 0.038 and 0.019 ns at ff -40 C and ff 100 C, against the 0.3 ns allowed. The heavier ``core_clk`` tree slows
+The ``core_clk`` and ``axi_clk`` means differ by 0.122 ns at ss 100 C, 0.243 ns at ss -40 C, 0.067 ns at tt 25 C
+and 0.051 and 0.036 ns at ff -40 C and ff 100 C, against the 0.3 ns allowed. The heavier ``core_clk`` tree slows
 more when cold, so ss -40 C comes closest to the limit. Skew is within the specification's 0.6 ns at every corner
-in every domain but ``rmii_ref`` at ss -40 C, which reaches 0.660 ns (0.333 ns at ss 100 C). ``core_clk`` has
-0.558 ns at ss 100 C and 0.497 ns at ss -40 C, and no domain has more than 0.268 ns at tt 25 C and the fast
-corners.
+in every domain of both outlines. ``core_clk`` has the most, 0.502 ns at ss 100 C and 0.570 ns at ss -40 C,
+``rmii_ref`` has 0.357 and 0.369 ns, and no domain has more than 0.246 ns at tt 25 C and the fast corners.
 
-The 3.5 ns insertion limit is met at every corner by ``aon_clk`` and at tt 25 C and both fast corners by all four.
-At both slow corners ``core_clk`` (4.582 and 5.205 ns at ss 100 C and ss -40 C), ``axi_clk`` (4.283 and 4.741 ns)
-and ``rmii_ref`` (3.518 and 4.152 ns) miss it, and ``make clock-report`` fails on these six figures and on the
-``rmii_ref`` skew. They are listed misses of the release, with their figures and causes in the pending list. Release
-4.0 drops the double width and spacing that release 2.1's outline kept on its trunk nets, as the compact outline did
-in release 3.0, so every domain comes out earlier at ss 100 C than release 3.0's layout (``core_clk`` 4.756,
+The 3.5 ns insertion limit is met at every corner by ``aon_clk`` and at tt 25 C and both fast corners by all four
+(2.744 ns at most). At both slow corners ``core_clk`` (5.039 and 5.907 ns at ss 100 C and ss -40 C), ``axi_clk``
+(4.680 and 5.368 ns) and ``rmii_ref`` (3.986 and 4.678 ns) miss it, and ``make clock-report`` fails on these six
+figures. They are listed misses of the release, with their figures and causes in the pending list.
+
+Release 4.1's clock gates in the queue manager put the gated counts, heads, tails and reference counts one stage
+deeper in ``core_clk``, and the tree builder balances the rest of the tree to them. Both outlines' trees were rebuilt
+with the gates. Release 2.1's outline resizes, after the tree is built, each clock buffer that is small for its load,
+and the compact outline builds its trees of ``clkbuf_8`` and ``clkbuf_16`` only (run clk1). The latest sink of every
+domain comes later than in release 4.0 at every corner. The ``core_clk`` mean is later by 0.40 ns at ss 100 C, 0.60 ns
+at ss -40 C, 0.22 ns at tt 25 C and 0.13 to 0.14 ns at the fast corners, and its latest sink by 0.457 ns at ss 100 C
+and 0.702 ns at ss -40 C (release 4.0: 4.582 and 5.205 ns). ``axi_clk`` follows ``core_clk``. ``core_clk``,
+``axi_clk`` and ``rmii_ref`` are now also later at ss 100 C than in release 3.0's layout (``core_clk`` 4.756,
 ``axi_clk`` 4.525, ``rmii_ref`` 3.793 ns, run meas1). The specification's clocking section gives the stage-by-stage
 budget and the trees that were tried.
 
 The distortion of ``core_clk`` that the block tolerates is the setup slack of its worst path between opposite
 edges, timed with the 45% to 55% duty cycle in its uncertainty, plus that 5% of the period. Its worst corner is ss
--40 C, and on release 4.0's layout (``make duty-paths``) the path is the half-cycle read of the low address-table
-macro (``dout1[25]`` into its read register) at both grades:
+-40 C, and on release 4.1's layout (``make duty-paths``) the path is the half-cycle read of buffer bank 2's low
+macro (``dout1[18]`` into its read register) at both grades. At ss 100 C the worst is the read of bank 1's high
+macro (``dout1[17]``).
 
 .. list-table:: Duty-cycle distortion of ``core_clk`` at the block's pin
    :header-rows: 1
@@ -421,20 +441,20 @@ macro (``dout1[25]`` into its read register) at both grades:
      - tolerated at ss -40 C
    * - 83.3 MHz (12.000 ns)
      - 45% to 55% (0.60 ns)
-     - +1.815 / +1.327 ns
-     - 1.93 ns, about 34% to 66%
+     - +1.799 / +1.637 ns
+     - 2.24 ns, about 31% to 69%
    * - 75 MHz (13.333 ns)
      - 45% to 55% (0.67 ns)
-     - +2.375 / +1.887 ns
-     - 2.55 ns, about 31% to 69%
+     - +2.359 / +2.197 ns
+     - 2.86 ns, about 29% to 71%
 
-Release 3.0's layout tolerated 2.53 ns at 83.3 MHz at ss 100 C. The flow times these paths at 50%, and its power
-recovery at the slow corners gave part of their slack back as smaller cells. Hold does not narrow the range,
-because an opposite-edge hold check spans half a period.
+Release 4.0's layout tolerated 1.93 ns at 83.3 MHz at ss -40 C, and release 3.0's 2.53 ns at ss 100 C. The flow times
+these paths at 50%, and its power recovery at the slow corners gave part of their slack back as smaller cells. Hold
+does not narrow the range, because an opposite-edge hold check spans half a period.
 
-In ``shift`` the four trees run from ``scan_clk``. Its mean insertion over the scan registers is 4.51 ns at ss
-100 C, 5.15 ns at ss -40 C, 2.48 ns at tt 25 C and 1.64 and 1.68 ns at ff -40 C and ff 100 C, and no port register
-lies more than 0.53 ns from that mean (ss -40 C; 0.35 ns at ss 100 C). ``rmii_ref`` and ``aon_clk`` reach that by
+In ``shift`` the four trees run from ``scan_clk``. The means of its four domains lie between 4.60 and 4.95 ns at ss
+100 C, 5.00 and 5.86 ns at ss -40 C, 2.51 and 2.71 ns at tt 25 C, 1.67 and 1.79 ns at ff -40 C and 1.74 and 1.80 ns at
+ff 100 C, with ``core_clk`` the latest at every corner. ``rmii_ref`` and ``aon_clk`` approach the ``core_clk`` mean by
 buffers on their own ``scan_clk`` branch in front of their clock muxes, which act in shift only. The tester's budgets
 count from the mean arrival of ``scan_clk``.
 
@@ -483,13 +503,16 @@ The port budgets are the same in ns at both grades. Only the bounds on the stati
 
 The margins that the block leaves at its ports, worst over each group, are below, with the functional mode at each
 grade and every corner. Hold is the same at both grades, and the grade moves setup only on the host, AXI, ``irq``
-and scan ports. Setup is least at ss -40 C in every group but the RMII receive inputs in ``func``, which keep over
-10.9 ns at every corner. In ``func`` the tightest holds are RMII transmit at ff -40 C (0.087 ns), the AXI inputs at
-ff -40 C (0.125 ns) and RMII receive at ss -40 C (0.134 ns, against 0.455 ns at ss 100 C). At 83.3 MHz the tightest
-setup is at the host inputs at ss -40 C (0.498 ns, 1.113 ns at ss 100 C). At 75 MHz the host inputs keep 1.791 ns,
-and RMII transmit at ss -40 C is the tightest with 1.506 ns, the same at either grade. In ``shift`` the tightest
-holds lie at ff 100 C: the PHY sideband inputs keep 0.065 ns, the scan inputs 0.100 ns, the AXI inputs 0.119 ns and
-the RMII receive inputs 0.155 ns, the repair's margin less what extraction added.
+and scan ports. Setup is least at ss -40 C in every group but three. The RMII receive inputs in ``func`` keep over
+10.7 ns at every corner, and the PHY sideband outputs and ``wake_out`` in ``shift`` are least at ss 100 C. In
+``func`` the tightest holds are RMII receive at ss -40 C (0.078 ns, against 0.808 ns at ss 100 C), RMII transmit at
+ff -40 C (0.086 ns) and the AXI inputs at ff -40 C (0.178 ns). At 83.3 MHz the tightest setup is at the host inputs
+at ss -40 C (0.320 ns, 0.944 ns at ss 100 C). At 75 MHz the host inputs keep 1.613 ns, and RMII transmit at ss
+-40 C is the tightest with 0.950 ns, the same at either grade. In ``shift`` the tightest hold is at the AXI outputs
+at ss -40 C, where ``s_axi_rvalid`` keeps 0.014 ns (0.043 ns at ff -40 C), and the PHY sideband outputs are least
+there too (0.177 ns). The other groups are least at the fast corners. At ff 100 C the PHY sideband inputs keep
+0.086 ns, the scan inputs 0.181 ns, the host inputs and resets 0.200 ns, the AXI inputs 0.215 ns and the RMII
+receive inputs 0.477 ns.
 
 .. include:: generated/esw_port_margins.rst
 
@@ -531,13 +554,14 @@ Scan
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - 16 chains, 12 ns budgets each way against ``scan_clk``
 
-The chains are stitched by location: 15,343 flops in 16 chains of 958 and 959, with 17 ``dlxtn`` lockup latches
-where a chain changes domain. Fourteen chains have one at their step from ``rmii_ref`` to ``core_clk``, and of these
-one steps on to ``axi_clk`` and one to ``aon_clk``. One more chain steps from ``core_clk`` to ``axi_clk``, and one
-stays in a single domain. The spare flip-flops are on no chain. The SRAM arrays are not in the chains and are not
-tested by scan. The shift simulation of the final netlist (``make scan-sim SCAN_STAGE=final``) shifts 2,925 cycles
-through all 16 chains with no wrong bit. Only shift is signed off. The capture cycle with ``scan_en`` low is not a
-mode of the constraints.
+The chains are stitched by location: 15,343 flops in 16 chains of 958 and 959, with 17 ``dlxtn`` lockup latches where
+a chain changes domain. Fourteen chains have one at their step from ``rmii_ref`` to ``core_clk``, and of these one
+steps on to ``axi_clk`` and one to ``aon_clk``. One more chain steps from ``core_clk`` to ``axi_clk``, and one stays
+in a single domain. The spare flip-flops are on no chain. The SRAM arrays are not in the chains and are not tested by
+scan. The shift simulation of the final netlist (``make scan-sim SCAN_STAGE=final``) shifted 2,925 cycles through all
+16 chains with no wrong bit in release 4.0. In signoff14 it did the same on release 4.1's compact netlist. Its result
+on release 4.1's netlist of release 2.1's outline has not been read yet. Only shift is signed off. The capture cycle
+with ``scan_en`` low is not a mode of the constraints.
 
 
 Hold buffers
@@ -547,7 +571,7 @@ Every hold buffer is classed by the hold path with the least slack through it, o
 corners, each timed on its own extraction. Scan comes first, then I/O, macro, cross-domain and within-domain. Hold
 does not depend on the grade, so the one repair serves both.
 
-.. list-table:: Hold buffers, final layout (share of 744,602 um2 of standard-cell area without spares; limit 8%)
+.. list-table:: Hold buffers, final layout (share of 747,633 um2 of standard-cell area without spares; limit 8%)
    :header-rows: 1
 
    * - class
@@ -556,15 +580,15 @@ does not depend on the grade, so the one repair serves both.
      - share
      - needed in func / shift
    * - scan
-     - 44
-     - 199
-     - 0.027%
-     - 41 / 3 (all at ff -40 C)
+     - 119
+     - 482
+     - 0.064%
+     - 118 / 1 (func at ff -40 C, shift at ff 100 C)
    * - I/O
-     - 98
-     - 840
-     - 0.113%
-     - 70 / 28 (four in func at ss -40 C, the rest of func at ff -40 C, shift at ff 100 C)
+     - 114
+     - 1,041
+     - 0.139%
+     - 105 / 9 (42 in func at ss -40 C, the rest of func at ff -40 C, shift 6 at ff -40 C and 3 at ff 100 C)
    * - macro
      - 0
      - 0
@@ -576,29 +600,29 @@ does not depend on the grade, so the one repair serves both.
      - 0
      -
    * - within-domain
-     - 648
-     - 4,600
-     - 0.618%
-     - 14 / 634 (all at ff -40 C but two in shift at ff 100 C)
+     - 633
+     - 5,140
+     - 0.687%
+     - 91 / 542 (all at ff -40 C but five in shift at ff 100 C)
    * - total
-     - 790
-     - 5,638
-     - 0.757%
-     - 125 / 665
+     - 866
+     - 6,663
+     - 0.891%
+     - 314 / 552
 
-Every buffer's least slack lies at a fast corner but four, delay cells on the RMII receive pins whose paths are
-tightest in ``func`` at ss -40 C. The other 25 receive cells, three AXI input buffers and two within-domain buffers
-bind in ``shift`` at ff 100 C, and the rest at ff -40 C. Most within-domain buffers sit on paths that are timed only
-in ``shift``, where all four domains run from one ``scan_clk``; they also keep the capture cycle safe. The scan
-class counts functional-mode paths into the flops' SCD pins too, because the scan flops check hold on SCD whatever
-SCE holds.
+Every buffer's least slack lies at a fast corner but 42, the delay cells on the RMII receive pins, whose paths are
+tightest in ``func`` at ss -40 C. Release 4.0 had 29 delay cells on these pins. Three I/O buffers (on
+``host_tx_ready``, ``phy_sleep`` and ``rmii_rst_n``), one scan buffer and five within-domain buffers bind in ``shift``
+at ff 100 C, and the rest at ff -40 C. Most within-domain buffers sit on paths that are timed only in ``shift``, where
+all four domains run from one ``scan_clk``; they also keep the capture cycle safe. The scan class counts
+functional-mode paths into the flops' SCD pins too, because the scan flops check hold on SCD whatever SCE holds.
 
 
 Known risks, measured
 ---------------------
 
-These figures come from ``make risk-report`` at 83.3 MHz on signoff13's build, at every corner, with the
-constraints' derates (cells and nets 0.95 and 1.05, SRAM macros 0.90 and 1.10).
+These figures come from ``make risk-report`` at 83.3 MHz on release 4.1's layout (signoff14), at every corner, with
+the constraints' derates (cells and nets 0.95 and 1.05, SRAM macros 0.90 and 1.10).
 
 RMII receive and transmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -606,8 +630,9 @@ RMII receive and transmit
 The 28 receive pins (``rmii_rxd``, ``rmii_crs_dv``, ``rmii_rx_er``) are timed against ``rmii_ref`` at the pin, so
 the tree's insertion comes straight off their 3 ns minimum input delay. Their worst corner is ss -40 C in func,
 where the ``rmii_ref`` tree slows more than the short path from the pin. Between the pins and their registers lie
-28 ``buf_2`` and 29 ``dlygate4sd1_1``, one or two cells to a pin, which the ECO round sizes against both slow and
-both fast corners. Without them the worst pin would miss hold by up to 0.46 ns at ss -40 C.
+28 ``buf_2``, 28 ``dlygate4sd3_1`` and 14 ``dlygate4sd1_1``, one to three delay cells to a pin, which the ECO round
+sizes against both slow and both fast corners. Without them the worst pin would miss hold by up to 1.31 ns at
+ss -40 C, against 0.46 ns in release 4.0, since release 4.1's ``rmii_ref`` tree is later.
 
 .. list-table:: RMII receive pins, func (ns)
    :header-rows: 1
@@ -619,50 +644,50 @@ both fast corners. Without them the worst pin would miss hold by up to 0.46 ns a
      - worst hold slack
      - worst setup slack
    * - ss 100 C
-     - 3.35 to 3.55
-     - 0.40 to 0.69
-     - -0.06 to 0.23
-     - 0.45
-     - 11.77
-   * - ss -40 C
-     - 3.71 to 3.97
-     - 0.44 to 0.72
-     - -0.46 to -0.22
-     - 0.13
-     - 11.90
-   * - tt 25 C
-     - 1.81 to 1.92
-     - 0.20 to 0.35
-     - 1.30 to 1.44
-     - 1.56
-     - 11.26
-   * - ff -40 C
-     - 1.19 to 1.27
-     - 0.12 to 0.23
-     - 1.85 to 1.99
-     - 2.01
+     - 3.83 to 3.96
+     - 1.09 to 1.69
+     - -0.53 to -0.21
+     - 0.81
      - 11.00
+   * - ss -40 C
+     - 4.57 to 4.72
+     - 1.09 to 1.70
+     - -1.31 to -0.96
+     - 0.08
+     - 11.50
+   * - tt 25 C
+     - 2.09 to 2.17
+     - 0.54 to 0.86
+     - 1.03 to 1.21
+     - 1.72
+     - 10.93
+   * - ff -40 C
+     - 1.38 to 1.43
+     - 0.35 to 0.58
+     - 1.67 to 1.81
+     - 2.15
+     - 10.78
    * - ff 100 C
-     - 1.24 to 1.31
-     - 0.13 to 0.24
-     - 1.82 to 1.96
-     - 1.98
-     - 11.04
+     - 1.38 to 1.44
+     - 0.37 to 0.60
+     - 1.68 to 1.81
+     - 2.15
+     - 10.77
 
-In ``shift`` the receive pins are timed against ``scan_clk``, and their least hold is at the fast corners (0.155 ns
-at ff 100 C, *Hold buffers*).
+In ``shift`` the receive pins are timed against ``scan_clk``, and their least hold is at the fast corners (0.477 ns
+at ff 100 C, *Budgets and port margins*).
 
 The transmit pins carry delay cells after their registers for the PHY's 2.5 ns hold, and the whole ``rmii_ref`` tree
-counts against the PHY's 8 ns setup. Setup keeps 1.506 ns at ss -40 C, and hold 0.087 ns at ff -40 C (*Budgets
+counts against the PHY's 8 ns setup. Setup keeps 0.950 ns at ss -40 C, and hold 0.086 ns at ff -40 C (*Budgets
 and port margins*). Neither depends on the grade.
 
 Scan across four domains
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In shift a lockup latch holds each bit for half a ``scan_clk`` period, so the next domain sees at least 19.97 ns
-of hold slack. The tightest check is the last flop of a domain into its own latch, 0.27 ns at ff -40 C. The
-domain means of ``scan_clk`` lie within 0.16 ns of each other at ss 100 C, 0.45 ns at ss -40 C, 0.10 ns at tt
-25 C and 0.07 and 0.04 ns at the fast corners.
+In shift a lockup latch holds each bit for half a ``scan_clk`` period, so the next domain sees at least 19.56 ns
+of hold slack. The tightest check is the last flop of a domain into its own latch, 0.22 ns at ff -40 C. The
+domain means of ``scan_clk`` lie within 0.35 ns of each other at ss 100 C, 0.86 ns at ss -40 C, 0.20 ns at tt
+25 C and 0.12 and 0.06 ns at the fast corners.
 
 .. list-table:: Domain steps in the chains (ns, ss 100 C / ss -40 C / tt 25 C / ff -40 C / ff 100 C)
    :header-rows: 1
@@ -673,19 +698,19 @@ domain means of ``scan_clk`` lie within 0.16 ns of each other at ss 100 C, 0.45 
      - least hold from the latch to the next domain
    * - ``rmii_ref`` to ``core_clk``
      - 14
-     - 0.92 / 0.97 / 0.45 / 0.27 / 0.28
-     - 20.24 / 20.00 / 20.01 / 19.98 / 19.97
+     - 0.78 / 0.80 / 0.37 / 0.22 / 0.24
+     - 20.13 / 19.56 / 19.97 / 19.97 / 20.00
    * - ``core_clk`` to ``axi_clk``
      - 2
-     - 1.55 / 1.79 / 0.76 / 0.44 / 0.42
-     - 20.30 / 20.24 / 20.09 / 20.04 / 20.01
+     - 1.23 / 1.34 / 0.62 / 0.37 / 0.38
+     - 20.28 / 19.96 / 20.08 / 20.05 / 20.06
    * - ``core_clk`` to ``aon_clk``
      - 1
-     - 1.50 / 1.65 / 0.75 / 0.46 / 0.46
-     - 21.19 / 21.12 / 20.57 / 20.35 / 20.34
+     - 1.75 / 2.00 / 0.87 / 0.53 / 0.54
+     - 20.88 / 20.87 / 20.38 / 20.22 / 20.19
 
-From ``scan_clk`` the trees take 10 to 14 stages into ``core_clk``, 16 into ``axi_clk``, 13 to 16 into
-``rmii_ref`` and 18 into ``aon_clk``. The ``axi_clk`` count holds the balance buffers that keep it with
+From ``scan_clk`` the trees take 11 to 13 stages into ``core_clk``, 15 into ``axi_clk``, 13 to 14 into
+``rmii_ref`` and 20 into ``aon_clk``. The ``axi_clk`` count holds the balance buffers that keep it with
 ``core_clk`` in function; those of ``rmii_ref`` and ``aon_clk`` sit on their ``scan_clk`` branches and make up for
 their shorter trees in shift only.
 
@@ -703,24 +728,24 @@ arc, not their setup and hold checks, so the margin into a macro is the slack on
      - slack
      - what the margin covers
    * - hold, into a macro
-     - ff -40 C, link memory ``addr1[0]``
-     - 0.317
-     - a real hold time up to 0.261 ns (typical -0.056)
+     - ff -40 C, link memory ``addr1[2]``
+     - 0.266
+     - a real hold time up to 0.210 ns (typical -0.056)
    * - hold, from a macro
-     - ff -40 C, address table ``dout1[0]``
-     - 5.742
+     - ss -40 C, address table ``dout1[0]``
+     - 5.587
      - any clock-to-output delay
    * - setup, into a macro
-     - ss -40 C, buffer bank 1 ``din0[25]``
-     - 0.879
-     - a real setup time up to 0.982 ns (typical 0.103)
+     - ss -40 C, buffer bank 2 ``din0[28]``
+     - 0.625
+     - a real setup time up to 0.728 ns (typical 0.103)
    * - setup, from a macro
-     - ss -40 C, address table ``dout1[25]``
-     - 1.327
-     - a clock-to-output up to 1.739 ns, 4.6 times typical
+     - ss -40 C, buffer bank 2 ``dout1[18]``
+     - 1.637
+     - a clock-to-output up to 2.090 ns, 5.1 times typical
 
-The top should keep the macro derate, treat these figures as estimates, and not count on the 0.26 ns of hold or
-0.88 ns of setup at the macro pins until slow and fast views of the macros exist. The cold corner is the one to
+The top should keep the macro derate, treat these figures as estimates, and not count on the 0.21 ns of hold or
+0.63 ns of setup at the macro pins until slow and fast views of the macros exist. The cold corner is the one to
 watch: a real macro is likely slower at ss -40 C than at ss 100 C, as the cells are.
 
 Arbitration, steering and read data
@@ -739,18 +764,18 @@ the six bank macros or from their read data, so hold delay costs these paths no 
      - hold buffers
    * - write (``csb0``, ``addr0``, ``din0``)
      - 252
-     - 1.878 / 0.879
-     - 0.418 / 0.419
+     - 1.802 / 0.625
+     - 0.395 / 0.413
      - 0
    * - read address (``csb1``, ``addr1``)
      - 60
-     - 1.970 / 0.906
-     - 0.526 / 0.536
+     - 2.047 / 0.642
+     - 0.442 / 0.422
      - 0
    * - read data (``dout1`` to the read registers)
      - 192
-     - 1.912 / 1.617
-     - 5.793 / 5.808
+     - 1.799 / 1.637
+     - 5.737 / 5.764
      - 0
 
 
@@ -766,7 +791,7 @@ them by name: ``spare_<row>_<column>_<function><n>``, the tie ``spare_<row>_<col
 outputs it needs; the flop's clock must then be joined to a clock net of its domain, with the hold and tree
 effects timed again.
 
-Every group of release 4.0's layout is whole and free. ``make spare-table``
+Every group of release 4.1's layout is whole and free. ``make spare-table``
 writes the table only when every group is whole, fixed and tied off.
 
 .. include:: generated/esw_spares.rst
@@ -783,18 +808,22 @@ Power and IR drop
   levels add, so the limit is shared out. We give the block 1.5% and leave 1.5% to the top, from its supply to the
   ends of the block's met5 straps.
 - Each SRAM is clocked only in a cycle that reads or writes it, and most ``core_clk`` registers sit behind clock
-  gates, so the block's current follows its traffic.
+  gates, so the block's current follows its traffic. Release 4.1 adds 40 gates in the queue manager: one for each
+  queue's counts, head and tail (16) and one for each group of eight reference counts (24). They cover 1,056
+  registers that were clocked on every cycle and change on well under one cycle in a hundred (run meas2).
 
-The figures below are those of the release run's power and IR-drop checks at both grades, on the sustained
-workload's activity at tt 25 C, with ``make power-report`` putting the instances in classes and domains. They are
-estimates. The SRAMs have typical views only, and their share holds the specification's 5 mW for each macro beside
-what their Liberty states (2.2 mW over the nine). The activity comes from a run without cell delays, so glitch power
-is left out. At 83.3 MHz the block takes 92.42 mW, over the grade's goal of at most 92.4 mW (release 3.0: 92.34 mW).
-Closing setup and hold at ss -40 C costs the difference, and the miss is listed in the pending list. At 75 MHz the
-block takes 89.24 mW, 34.7% below release 1.0's 136.7 mW, where the specification asks for at least 10%. The spare
-and physical cells draw nothing, and the classes add up to the totals to within the rounding.
+The figures below are release 4.0's, from the power and IR-drop checks of signoff13 at both grades, and were taken
+before release 4.1's queue manager gates. Of release 4.1's power we have read only the 75 MHz figures, given after the
+tables. They come from the sustained workload's activity at tt 25 C, with ``make power-report`` putting the instances
+in classes and domains, and they are estimates. The SRAMs have typical views only, and their share holds the
+specification's 5 mW for each macro beside what their Liberty states (2.2 mW over the nine). The activity comes from a
+run without cell delays, so glitch power is left out. At 83.3 MHz release 4.0 took 92.42 mW, over the grade's goal of
+at most 92.4 mW (release 3.0: 92.34 mW), because closing setup and hold at ss -40 C cost the difference. Release 4.1's
+gates were added to meet that goal. At 75 MHz release 4.0 took 89.24 mW, 34.7% below release 1.0's 136.7 mW, where the
+specification asks for at least 10%. The spare and physical cells draw nothing, and the classes add up to the totals
+to within the rounding.
 
-.. list-table:: Power by class on the workload at tt 25 C (mW, estimates)
+.. list-table:: Power by class on the workload at tt 25 C, release 4.0 (signoff13, mW, estimates)
    :header-rows: 1
 
    * - class
@@ -825,7 +854,7 @@ and physical cells draw nothing, and the classes add up to the totals to within 
      - 89.24
      - 92.42
 
-.. list-table:: Clock and register clock-pin power by domain on the workload at tt 25 C (mW, estimates)
+.. list-table:: Clock and register clock-pin power by domain on the workload at tt 25 C, release 4.0 (signoff13, mW, estimates)
    :header-rows: 1
 
    * - domain
@@ -858,9 +887,12 @@ The ``scan_clk`` muxes and balance buffers take 0.02 mW in function. The grade m
 ``axi_clk`` shares and the logic, and the SRAM share hardly at all (47.20 and 47.22 mW), since most of it is the
 specification's fixed 5 mW a macro.
 
-The static drop, with ideal supplies at the ends of the met5 straps, is within the block's 1.5% on both rails:
+At 75 MHz release 4.1 takes 84.37 mW on the workload in signoff14, 38.3% below release 1.0. Of this the clock
+network takes 13.61 mW and the register clock pins 19.11 mW, and 6,121 of the 9,465 ``core_clk`` registers now sit
+behind a clock gate, the queue manager's 1,056 more than in release 4.0. The static drop, with ideal supplies at the
+ends of the met5 straps, was within the block's 1.5% on both rails in release 4.0:
 
-.. list-table:: Static IR drop on the workload at tt 25 C (estimates)
+.. list-table:: Static IR drop on the workload at tt 25 C, release 4.0 (signoff13, estimates)
    :header-rows: 1
 
    * - rail
@@ -891,10 +923,11 @@ ports, pin sides and clock entry as release 2.1, on a floorplan of its own (spec
 outline*). ``make OUTLINE=compact`` builds it into ``build/esw_c/``, and every target of these notes takes the same
 variable. The sections above hold for it as written, except for the figures listed in this section.
 
-The figures come from the compact build of the release run signoff13 (final DEF ``9011e989d539``): the clock
-figures from ``make OUTLINE=compact clock-report``, the integration check figures and the pin and port-margin
-tables from ``make OUTLINE=compact handoff``, and the other layout figures from ``risk-report``, ``hold-report``,
-``duty-paths``, ``spare-table`` and ``power-report`` on the same build.
+The figures come from the compact layout of release 4.1's release run signoff14 (final DEF ``a71591e82044``): the
+clock figures from ``make OUTLINE=compact clock-report``, the pin and port-margin tables from ``pin-table`` and
+``port-report``, and the other layout figures from ``risk-report``, ``hold-report``, ``duty-paths`` and
+``spare-table``. The hand-off figures and the integration check, power and IR drop are still release 4.0's, from the
+compact layout of signoff13 (final DEF ``9011e989d539``), and are marked so.
 
 Outline
 ~~~~~~~
@@ -913,7 +946,7 @@ Outline
      - 1.5:1
    * - utilization at the floorplan
      - 43.8%
-     - 58.7%
+     - 58.8%
    * - pin sides
      - west, south, east and the southwest corner, none on the north edge
      - the same
@@ -928,10 +961,10 @@ Pin positions
 ~~~~~~~~~~~~~
 
 Each group keeps its edge but lies nearer the southwest corner. On the west edge the RMII pins of the seven ports
-are interleaved between 227 and 520 um, and the PHY sideband lies at 600 to 797 um. The host port, AXI4-Lite and
-``irq`` occupy the lowest 510 um of the east edge (20 to 510 um), 118 of them south of the buffer and 69 beside its
-east channel. The south edge holds the wake and scan pins at 20 to 640 um. The drivers and loads that the
-constraints assume are those of release 2.1.
+are interleaved between 121 and 520 um, and the PHY sideband lies at 600 to 793 um. The host port, AXI4-Lite and
+``irq`` occupy the lowest 510 um of the east edge (20 to 510 um). The south edge holds the wake and scan pins at
+20 to 640 um. As in release 2.1's outline, release 4.1 places the pins afresh within these ranges, so most positions
+differ from release 4.0's. The drivers and loads that the constraints assume are those of release 2.1.
 
 .. include:: generated/esw_c_pins.rst
 
@@ -943,14 +976,16 @@ under *Hand-off views* with the same names, so the two outlines' sets are told a
 ``MANIFEST.txt``, which names the outline, and by the integration summaries, whose first line names the outline
 and the build. The top must take every view of one set from one folder. The release run writes the manifest.
 
-The early models give less input capacitance to long inputs in the same way. The largest effect is at
-``host_rx_data[27]`` (0.092 of 0.109 pF at ss 100 C, 0.087 of 0.109 pF at ss -40 C), where the lumped load would
-otherwise have given up to 0.039 and 0.042 ns more hold slack.
+The early models give less input capacitance to long inputs in the same way. In release 4.0's hand-off the largest
+effect was at ``host_rx_data[27]`` (0.092 of 0.109 pF at ss 100 C, 0.087 of 0.109 pF at ss -40 C), where the lumped
+load would otherwise have given up to 0.039 and 0.042 ns more hold slack.
 
-The integration check ran at all five corners at both grades and passed, and it rejected all three broken inputs
-(``integration-check-bad``, ``-nolatency`` and ``-nominal``).
+In release 4.0 the integration check ran at all five corners at both grades and passed, and it rejected all three
+broken inputs (``integration-check-bad``, ``-nolatency`` and ``-nominal``). The figures below are those of
+signoff13. We have not yet read the check on release 4.1's compact set, whose wrapper registers are clocked at the
+later means of release 4.1.
 
-.. list-table:: Integration check of the compact outline, ``make OUTLINE=compact handoff`` (ns)
+.. list-table:: Integration check of the compact outline, ``make OUTLINE=compact handoff``, release 4.0 (signoff13, ns)
    :header-rows: 1
 
    * - grade
@@ -1020,19 +1055,20 @@ The integration check ran at all five corners at both grades and passed, and it 
      - 0.036 (``host_rx_data[27]`` hold)
      - 0.001
 
-At 83.3 MHz the models are pessimistic by more than 14 ps at 41 checks at ss 100 C, 38 at ss -40 C, 18 at tt 25 C,
-10 at ff -40 C and 7 at ff 100 C, the same at 75 MHz. Nearly all of them are on the host receive inputs
-(``host_rx_data``, ``host_rx_keep``, ``host_rx_last``) and AXI write data, and four at ss 100 C are setup checks on
-RMII transmit outputs. The largest setup pessimism is 0.063 ns at ``host_rx_data[27]`` at ss -40 C. Clock to output
-falls from both slow corners (latest 9.229 and 10.002 ns at ss 100 C and ss -40 C) to tt 25 C (4.745 ns) and on to
-both fast corners (3.130 and 3.224 ns at ff -40 C and ff 100 C), as the cross-corner check requires.
+In release 4.0, at 83.3 MHz the models were pessimistic by more than 14 ps at 41 checks at ss 100 C, 38 at ss -40 C,
+18 at tt 25 C, 10 at ff -40 C and 7 at ff 100 C, the same at 75 MHz. Nearly all of them were on the host receive
+inputs (``host_rx_data``, ``host_rx_keep``, ``host_rx_last``) and AXI write data, and four at ss 100 C were setup
+checks on RMII transmit outputs. The largest setup pessimism was 0.063 ns at ``host_rx_data[27]`` at ss -40 C. Clock
+to output fell from both slow corners (latest 9.229 and 10.002 ns at ss 100 C and ss -40 C) to tt 25 C (4.745 ns) and
+on to both fast corners (3.130 and 3.224 ns at ff -40 C and ff 100 C), as the cross-corner check requires.
 
-The check clocks its wrapper registers at the mean insertion below, which the hand-off session writes beside the
-models. That session times the trees under the model constraints, which leave out the driving cells, and its means
-lie 0.06 ns (ss 100 C), 0.07 ns (ss -40 C), 0.03 ns (tt 25 C) and 0.02 ns (both fast corners) below those of the
-clock report under *Clock insertion* below.
+The check clocks its wrapper registers at the mean insertion that the hand-off session writes beside the models.
+That session times the trees under the model constraints, which leave out the driving cells. In release 4.0 its
+means, below, lay 0.06 ns (ss 100 C), 0.07 ns (ss -40 C), 0.03 ns (tt 25 C) and 0.02 ns (both fast corners) below
+those of that release's clock report. Release 4.1's means under *Clock insertion* are later, so these values must
+not be used to balance the top.
 
-.. list-table:: Wrapper registers at the mean insertion, integration check (ns)
+.. list-table:: Wrapper registers at the mean insertion, integration check, release 4.0 (signoff13, ns)
    :header-rows: 1
 
    * - clock
@@ -1066,7 +1102,7 @@ clock report under *Clock insertion* below.
      - 0.772
      - 0.792
 
-.. list-table:: The failing runs at 83.3 MHz, compact outline (ns)
+.. list-table:: The failing runs at 83.3 MHz, compact outline, release 4.0 (signoff13, ns)
    :header-rows: 1
 
    * - corner
@@ -1092,7 +1128,8 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The clock unit's requirements are those of release 2.1. The top balances its own tree to the insertions below,
-which are the same at both grades.
+which are the same at both grades. They are later than release 4.0's in every domain, so a top balanced to release
+4.0's compact trees must be balanced again.
 
 .. list-table:: Clock insertion of the compact outline at the register and SRAM clock pins (ns, least / mean / most, extracted, no derate)
    :header-rows: 1
@@ -1104,53 +1141,62 @@ which are the same at both grades.
      - ff -40 C
      - ff 100 C
    * - ``core_clk``
-     - 4.24 / 4.47 / 4.72
-     - 4.90 / 5.19 / 5.57
-     - 2.32 / 2.43 / 2.55
-     - 1.52 / 1.60 / 1.67
-     - 1.53 / 1.62 / 1.73
+     - 4.66 / 4.87 / 5.08
+     - 5.51 / 5.75 / 6.08
+     - 2.55 / 2.65 / 2.76
+     - 1.68 / 1.74 / 1.82
+     - 1.69 / 1.75 / 1.86
    * - ``axi_clk``
-     - 4.46 / 4.50 / 4.52
-     - 5.00 / 5.04 / 5.07
-     - 2.44 / 2.46 / 2.47
-     - 1.60 / 1.62 / 1.63
-     - 1.65 / 1.67 / 1.68
+     - 4.92 / 4.96 / 4.99
+     - 5.56 / 5.62 / 5.65
+     - 2.67 / 2.70 / 2.72
+     - 1.76 / 1.78 / 1.79
+     - 1.80 / 1.83 / 1.84
    * - ``rmii_ref``
-     - 2.90 / 3.11 / 3.23
-     - 3.14 / 3.42 / 3.56
-     - 1.57 / 1.69 / 1.74
-     - 1.04 / 1.12 / 1.16
-     - 1.09 / 1.17 / 1.20
+     - 3.01 / 3.18 / 3.30
+     - 3.42 / 3.63 / 3.75
+     - 1.64 / 1.74 / 1.79
+     - 1.08 / 1.15 / 1.18
+     - 1.10 / 1.17 / 1.22
    * - ``aon_clk``
-     - 2.12 / 2.15 / 2.16
-     - 2.37 / 2.40 / 2.42
-     - 1.17 / 1.18 / 1.19
-     - 0.78 / 0.79 / 0.80
-     - 0.80 / 0.81 / 0.82
+     - 2.33 / 2.38 / 2.40
+     - 2.67 / 2.73 / 2.76
+     - 1.27 / 1.30 / 1.32
+     - 0.84 / 0.87 / 0.88
+     - 0.86 / 0.89 / 0.90
 
 ``aon_clk`` meets the 3.5 ns limit at every corner, and ``rmii_ref`` at every corner but ss -40 C, where it reaches
-3.560 ns. ``core_clk`` and ``axi_clk`` miss it at both slow corners (4.723 and 4.519 ns at ss 100 C, 5.569 and
-5.070 ns at ss -40 C). At ss 100 C ``core_clk`` stays no later than release 3.0's compact layout (4.742 ns), but
-``axi_clk`` is 0.240 ns later than its 4.279 ns, which misses the compact outline's target. The ECO round's balance
-buffer, which keeps ``core_clk`` against ``axi_clk`` within 0.3 ns at ss -40 C, makes ``axi_clk`` about 0.16 ns
-later at ss 100 C. The means differ by 0.148 ns at most (ss -40 C). The ``core_clk`` skew is 0.665 ns at ss -40 C,
-over the specification's 0.6 ns, and 0.487 ns at most at the other corners. ``make clock-report`` fails on the
-insertion misses and the skew, and all of them are listed in the pending list. The worst path between opposite edges
-of ``core_clk`` is the half-cycle read of buffer bank 2 (``dout1[16]`` of the high macro), with +0.742 ns at
-ss -40 C at 83.3 MHz after the clock unit's 5%. The block tolerates about 39% to 61% there, less than release 2.1's
-outline but still room over the clock unit's 45% to 55%.
+3.751 ns. ``core_clk`` and ``axi_clk`` miss it at both slow corners (5.075 and 4.986 ns at ss 100 C, 6.077 and
+5.647 ns at ss -40 C). The latest sink of every domain comes later than in release 4.0's compact layout at every
+corner. The ``core_clk`` mean is later by 0.40 ns at ss 100 C, 0.56 ns at ss -40 C, 0.22 ns at tt 25 C and 0.13 to
+0.14 ns at the fast corners, and its latest sink by 0.352 ns at ss 100 C and 0.508 ns at ss -40 C (release 4.0:
+4.723 and 5.569 ns). ``axi_clk`` follows ``core_clk`` and is 0.707 ns later at ss 100 C than release 3.0's 4.279 ns,
+which misses the compact outline's target. The means differ by 0.130 ns at most (ss -40 C), and ``axi_clk`` has the
+later mean at every other corner. The ``core_clk`` skew is 0.563 ns at ss -40 C and 0.417 ns at ss 100 C, within the
+specification's 0.6 ns, as every domain is at every corner. ``make clock-report`` fails on the five insertion
+misses, and they are listed in the pending list. The worst path between opposite edges of ``core_clk`` is the
+half-cycle read of buffer bank 1 (``dout1[3]`` of the low macro), with +0.958 ns at ss -40 C at 83.3 MHz after the
+clock unit's 5%. The block tolerates about 37% to 63% there, less than release 2.1's outline but still room over the
+clock unit's 45% to 55%.
 
 Port margins
 ~~~~~~~~~~~~
 
 The budgets are those of release 2.1. The margins of the compact layout are below.
 
+The sign-off of the compact layout in the first step of signoff14 (``make OUTLINE=compact signoff``) misses hold in
+``shift`` at both fast corners on the path from ``s_axi_awaddr[11]`` into ``u_axi_slave.bus_address[11]``, by
+0.025 ns at ff -40 C and 0.022 ns at ff 100 C (5 and 6 of 31,958 endpoints), so that step ends in SIGNOFF FAIL at
+both grades. The table, timed by ``make port-report`` on the same layout, gives these inputs 0.038 and 0.026 ns, and
+we have not yet found the cause of the difference. Until it is settled, the tester must not count on hold at the
+AXI write address inputs in shift. The miss is listed in the pending list.
+
 .. include:: generated/esw_c_port_margins.rst
 
 Hold buffer classes
 ~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Hold buffers of the compact outline (share of 739,942 um2 of standard-cell area without spares; limit 8%)
+.. list-table:: Hold buffers of the compact outline (share of 748,328 um2 of standard-cell area without spares; limit 8%)
    :header-rows: 1
 
    * - class
@@ -1159,44 +1205,43 @@ Hold buffer classes
      - share
      - needed in func / shift
    * - scan
-     - 282
-     - 1,522
-     - 0.206%
-     - 264 / 18
+     - 66
+     - 335
+     - 0.045%
+     - 57 / 9
    * - I/O
-     - 164
-     - 1,475
-     - 0.199%
-     - 81 / 83
+     - 171
+     - 1,438
+     - 0.192%
+     - 90 / 81
    * - macro
      - 0
      - 0
      - 0
      -
    * - cross-domain
-     - 3
-     - 16
-     - 0.002%
-     - 3 / 0 (at ff 100 C)
+     - 0
+     - 0
+     - 0
+     -
    * - within-domain
-     - 438
-     - 3,676
-     - 0.497%
-     - 82 / 356
+     - 518
+     - 4,064
+     - 0.543%
+     - 57 / 461
    * - total
-     - 887
-     - 6,689
-     - 0.904%
-     - 430 / 457
+     - 755
+     - 5,837
+     - 0.780%
+     - 204 / 551
 
-Every buffer's least slack lies at a fast corner but one, a delay cell on ``rmii_rxd[9]`` that is tightest in
-``func`` at ss -40 C. The fast corners share the rest: 377 buffers bind in ``func`` and 416 in ``shift`` at
-ff -40 C, 52 in ``func`` and 41 in ``shift`` at ff 100 C. Three buffers are cross-domain, on ``core_clk`` counter
-reads into ``axi_clk`` register reads, and bind at ff 100 C. The receive pins carry 38 hold buffers on 26 of the 28
-pins, against 29 on all 28 in release 2.1's outline. Their hold binds in ``shift`` at ff 100 C, where the tester's
-budget follows ``core_clk``'s mean and the ``rmii_ref`` tree is padded on its ``scan_clk`` branch to that mean, so
-the earlier compact tree helps them only in ``func``. The compact outline's target of no more receive hold buffers
-than release 2.1's is therefore missed, and it is listed in the pending list.
+Every buffer's least slack lies at a fast corner: 204 buffers bind in ``func`` at ff -40 C, 436 in ``shift`` at
+ff -40 C and 115 in ``shift`` at ff 100 C. No buffer is cross-domain, against three in release 4.0. The receive
+pins carry 48 delay cells (44 ``dlygate4sd1_1`` and 4 ``dlygate4sd3_1``, one or two to a pin) on all 28 pins,
+against 42 in release 2.1's outline. All 48 bind in ``shift`` at ff 100 C, where the tester's budget counts from the
+mean arrival of ``scan_clk``, so the earlier compact ``rmii_ref`` tree helps them only in ``func``. Their least hold
+is 0.050 ns there (``rmii_rx_er[6]``) and 0.121 ns in ``func`` at ss -40 C. The compact outline's target of no more
+receive hold buffers than release 2.1's is therefore missed, and it is listed in the pending list.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -1210,7 +1255,10 @@ from a group's centre.
 Power
 ~~~~~
 
-.. list-table:: Power by class at 83.3 MHz on the workload at tt 25 C (mW, estimates, ``make OUTLINE=compact power-report``)
+The table gives release 4.0's figures (signoff13) for both outlines, taken before release 4.1's queue manager gates.
+We have not yet read power at 83.3 MHz on release 4.1's layouts.
+
+.. list-table:: Power by class at 83.3 MHz on the workload at tt 25 C, release 4.0 (mW, estimates, ``make OUTLINE=compact power-report``)
    :header-rows: 1
 
    * - class
@@ -1235,14 +1283,17 @@ Power
      - 92.42
      - 92.09
 
-At 75 MHz the compact outline takes 88.89 mW. The static drop is 0.28% at 75 MHz and 0.29% at 83.3 MHz on the worse
-rail.
+At 75 MHz release 4.1's compact layout takes 83.86 mW on the workload in signoff14 (release 4.0: 88.89 mW). Of this
+the clock network takes 13.25 mW and the register clock pins 19.11 mW, and 6,122 of its 9,466 ``core_clk`` registers
+sit behind a clock gate. In release 4.0 the static drop of the compact outline was 0.28% at 75 MHz and 0.29% at
+83.3 MHz on the worse rail.
 
 Figures that differ from release 2.1's outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every other figure of these notes that changes with the layout is listed here, from signoff13's reports on both
-builds. The rest hold for both outlines.
+Every other figure of these notes that changes with the layout is listed here, from release 4.1's reports (signoff14)
+on both layouts, but for the power rows, which are release 4.0's (signoff13) apart from the figures marked release
+4.1. The rest hold for both outlines.
 
 .. list-table::
    :header-rows: 1
@@ -1253,66 +1304,66 @@ builds. The rest hold for both outlines.
      - compact outline
    * - *Clocks*
      - ``core_clk`` against ``axi_clk`` mean, ss 100 C / ss -40 C / tt 25 C / ff -40 C / ff 100 C
-     - 0.126 / 0.285 / 0.066 / 0.038 / 0.019 ns
-     - 0.028 / 0.148 / 0.025 / 0.022 / 0.048 ns
+     - 0.122 / 0.243 / 0.067 / 0.051 / 0.036 ns
+     - 0.091 / 0.130 / 0.052 / 0.043 / 0.074 ns (``axi_clk`` the later but at ss -40 C)
    * - *Clocks*
      - skew at most, ss 100 C / ss -40 C
-     - 0.558 (``core_clk``) / 0.660 ns (``rmii_ref``)
-     - 0.487 / 0.665 ns (``core_clk``)
+     - 0.502 / 0.570 ns (``core_clk``)
+     - 0.417 / 0.563 ns (``core_clk``)
    * - *Clocks*
      - domains that miss 3.5 ns at ss 100 C / ss -40 C
      - ``core_clk``, ``axi_clk``, ``rmii_ref`` at both
      - ``core_clk``, ``axi_clk`` / and ``rmii_ref``
    * - *Clocks*
      - worst opposite-edge path at ss -40 C, 83.3 / 75 MHz, and the distortion tolerated
-     - address table, +1.327 / +1.887 ns; 1.93 / 2.55 ns
-     - buffer bank 2, high macro, +0.742 / +1.302 ns; 1.34 / 1.97 ns (about 39% to 61% / 35% to 65%)
+     - buffer bank 2, low macro, +1.637 / +2.197 ns; 2.24 / 2.86 ns (about 31% to 69% / 29% to 71%)
+     - buffer bank 1, low macro, +0.958 / +1.518 ns; 1.56 / 2.18 ns (about 37% to 63% / 34% to 66%)
    * - *Clocks*, *Scan*
      - ``scan_clk`` domain means within, ss 100 C / ss -40 C / tt 25 C / ff -40 C / ff 100 C
-     - 0.16 / 0.45 / 0.10 / 0.07 / 0.04 ns
-     - 0.44 / 0.87 / 0.25 / 0.15 / 0.13 ns
+     - 0.35 / 0.86 / 0.20 / 0.12 / 0.06 ns
+     - 0.53 / 0.90 / 0.30 / 0.19 / 0.16 ns
    * - *Scan*
      - lockup latches
      - 17 (14 ``rmii_ref`` to ``core_clk``, 2 ``core_clk`` to ``axi_clk``, 1 ``core_clk`` to ``aon_clk``)
-     - 14
+     - 13 (9 ``rmii_ref`` to ``core_clk``, 1 ``core_clk`` to ``axi_clk``, 3 ``core_clk`` to ``aon_clk``)
    * - *Hold buffers*
      - share of the standard-cell area
-     - 0.757%
-     - 0.904%
+     - 0.891%
+     - 0.780%
    * - *RMII receive and transmit*
      - ``rmii_ref`` at the receive pin registers, ss 100 C / ss -40 C (derated, late)
-     - 3.35 to 3.55 / 3.71 to 3.97 ns
-     - 3.17 to 3.24 / 3.45 to 3.66 ns
+     - 3.83 to 3.96 / 4.57 to 4.72 ns
+     - 3.23 to 3.28 / 3.71 to 3.77 ns
    * - *RMII receive and transmit*
      - cells between receive pins and registers
-     - 28 ``buf_2``, 29 ``dlygate4sd1_1``
-     - 15 ``buf_2``, 13 ``clkbuf_1``, 38 ``dlygate4sd1_1``, up to two delay cells a pin
+     - 28 ``buf_2``, 28 ``dlygate4sd3_1``, 14 ``dlygate4sd1_1``, up to three delay cells a pin
+     - 28 ``buf_2``, 44 ``dlygate4sd1_1``, 4 ``dlygate4sd3_1``, up to two delay cells a pin
    * - *RMII receive and transmit*
      - receive func hold, ss 100 C / ss -40 C / tt 25 C / ff -40 C / ff 100 C
-     - 0.45 / 0.13 / 1.56 / 2.01 / 1.98 ns
-     - 0.42 / 0.09 / 1.53 / 2.00 / 1.97 ns
+     - 0.81 / 0.08 / 1.72 / 2.15 / 2.15 ns
+     - 0.57 / 0.12 / 1.59 / 2.03 / 2.02 ns
    * - *Typical-only SRAM views*
-     - hold into a macro at ff -40 C (link memory ``addr1``)
-     - 0.317 ns, a real hold time up to 0.261 ns
-     - 0.167 ns, up to 0.111 ns
+     - hold into a macro, worst corner
+     - 0.266 ns at ff -40 C (link memory ``addr1``), a real hold time up to 0.210 ns
+     - 0.320 ns at ff 100 C (address table ``din0``), up to 0.264 ns
    * - *Typical-only SRAM views*
      - setup into / from a macro at ss -40 C
-     - 0.879 / 1.327 ns
-     - 0.461 / 0.742 ns (3.0 times typical)
+     - 0.625 / 1.637 ns (5.1 times typical)
+     - 0.927 / 0.958 ns (3.4 times typical)
    * - *Arbitration, steering and read data*
      - write, read address, read data: setup at ss -40 C, hold at ff -40 C
-     - 0.879, 0.906, 1.617; 0.418, 0.526, 5.793 ns
-     - 0.461, 0.472, 0.742; 0.485, 0.550, 5.810 ns
+     - 0.625, 0.642, 1.637; 0.395, 0.442, 5.737 ns
+     - 0.927, 1.027, 0.958; 0.351, 0.401, 5.782 ns
    * - *Spare cells*
      - groups, area
      - 129, 11,137 um2
      - 93, 8,029 um2
    * - *Power and IR drop*
-     - total at 75 / 83.3 MHz
-     - 89.24 / 92.42 mW
-     - 88.89 / 92.09 mW
+     - total at 75 / 83.3 MHz, release 4.0
+     - 89.24 / 92.42 mW (release 4.1 at 75 MHz: 84.37 mW)
+     - 88.89 / 92.09 mW (release 4.1 at 75 MHz: 83.86 mW)
    * - *Power and IR drop*
-     - static drop on the worse rail, 75 / 83.3 MHz
+     - static drop on the worse rail, 75 / 83.3 MHz, release 4.0
      - 0.311% / 0.325%
      - 0.28% / 0.29%
 
