@@ -2548,11 +2548,11 @@ masks, so the change is part of its RTL (``esw_registers``) and its testbench. `
 Targets
 -------
 
-The measured figures are those of release 4.0's layout of release 2.1's outline, from the release run signoff13
-(commit b1b01bb, final DEF ``38bb1c4ea225``) of both configurations (``signoff/esw.toml`` at 75 MHz and
+The measured figures are those of release 4.1's layout of release 2.1's outline, from the release run signoff14
+(commit 69ab55b, final DEF ``e57ae5141281``) of both configurations (``signoff/esw.toml`` at 75 MHz and
 ``signoff/esw83.toml`` at 83.3 MHz, on the one database) and the project's reports on that build, at the five
-corners of *Temperature range* (ss 100 C, ss -40 C, tt 25 C, ff -40 C, ff 100 C). Release 3.0's figures, timed at
-three corners, are in the README beside them.
+corners of *Temperature range* (ss 100 C, ss -40 C, tt 25 C, ff -40 C, ff 100 C). Release 4.0's figures are in the README
+beside them.
 
 .. list-table::
    :header-rows: 1
@@ -2564,32 +2564,32 @@ three corners, are in the README beside them.
    * - setup
      - no violation at every corner, 5% OCV, ``func`` and ``shift``, at 12 and 13.333 ns
      - sign-off timing of both configurations
-     - met in both modes at every corner; least at ss -40 C, +0.344 ns at 83.3 MHz (``func``) and +1.525 ns at
-       75 MHz (an RMII output); at ss 100 C +1.128 and +2.272 ns
+     - met in both modes at every corner; least at ss -40 C, +0.372 ns at 83.3 MHz (``func``) and +1.047 ns at
+       75 MHz; at ss 100 C +1.122 and +2.294 ns
    * - hold
      - no violation at every corner, both modes
      - sign-off timing
-     - met in both modes at every corner; +0.094 ns at ff 100 C (``func`` and ``shift``), +0.097 ns at ss -40 C
-       and ff -40 C (``func``)
+     - met in both modes at every corner; least +0.059 ns (``func`` at ss -40 C and ``shift`` at ff -40 C); the
+       compact outline misses ``shift`` at the fast corners (*Targets of the compact outline*)
    * - hold buffers
      - under 8% of standard-cell area, by class (I/O, cross-domain, macro, scan)
      - our hold-buffer report
-     - 0.757% (scan 0.027, I/O 0.113, macro 0, cross-domain 0, within-domain 0.618)
+     - 0.891% (scan 0.064, I/O 0.139, macro 0, cross-domain 0, within-domain 0.687)
    * - clock skew
      - 0.6 ns in each domain, every corner
      - our clock report
-     - not met at ss -40 C by ``rmii_ref`` (0.660 ns, listed); ``core_clk`` 0.558 ns at ss 100 C and 0.497 ns at
-       ss -40 C; every domain 0.268 ns at most at tt 25 C and the fast corners
+     - met: ``core_clk`` 0.502 ns at ss 100 C and 0.570 ns at ss -40 C, ``rmii_ref`` 0.357 and 0.369 ns; every
+       domain 0.246 ns at most at tt 25 C and the fast corners (*Clocks when cold*)
    * - clock insertion
      - 3.5 ns at most, every corner
      - our clock report
-     - not met at both slow corners by ``core_clk`` (4.582 and 5.205 ns at ss 100 C and ss -40 C), ``axi_clk``
-       (4.283, 4.741) and ``rmii_ref`` (3.518, 4.152), listed. Met by ``aon_clk`` (2.220, 2.505), and by all four
-       at tt 25 C (2.484 ns at most) and the fast corners (1.689 ns) (*Measured trees*)
+     - not met at both slow corners by ``core_clk`` (5.039 and 5.907 ns at ss 100 C and ss -40 C), ``axi_clk``
+       (4.680, 5.368) and ``rmii_ref`` (3.986, 4.678), listed, and later than release 4.0 in every domain. Met by
+       ``aon_clk`` (2.242, 2.534), and by all four at tt 25 C (2.744 ns at most) and the fast corners (1.832 ns)
    * - ``core_clk`` against ``axi_clk`` insertion
      - within 0.3 ns, every corner
      - our clock report
-     - met: 0.126 ns at ss 100 C, 0.285 ns at ss -40 C, 0.066 ns at tt 25 C, 0.038 and 0.019 ns at ff -40 C
+     - met: 0.122 ns at ss 100 C, 0.243 ns at ss -40 C, 0.067 ns at tt 25 C, 0.051 and 0.036 ns at ff -40 C
        and ff 100 C
    * - lookup latency
      - result enqueued within 8 core cycles of the second header word, without contention
@@ -2602,15 +2602,15 @@ three corners, are in the README beside them.
    * - static IR drop
      - 1.5% per rail (the block's half of 3%), 5 mW per active SRAM
      - sign-off power grid
-     - 0.32% at 83.3 MHz (5.84 mV), 0.31% at 75 MHz
+     - 0.30% at 83.3 MHz, 0.29% at 75 MHz
    * - power on the workload, tt
      - at most 92.4 mW at 83.3 MHz; at 75 MHz, at least 10% below release 1.0's 136.7 mW
      - sign-off power and ``make power-report``
-     - 92.42 mW at 83.3 MHz, not met (listed; release 3.0: 92.34); 89.24 mW at 75 MHz, 34.7% below
+     - 87.01 mW at 83.3 MHz, met (release 4.0: 92.42); 84.37 mW at 75 MHz, 38.3% below
    * - standard-cell area, spares included
      - at most 765,200 um2
      - sign-off placement
-     - 755,739 um2 (release 3.0: 736,645)
+     - 758,770 um2 (release 4.0: 755,739)
    * - utilization
      - 44% at the first floorplan, then fixed
      - floorplan check
