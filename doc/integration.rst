@@ -20,8 +20,7 @@ whose final DEFs are the release run's byte for byte (``make clock-report``, ``h
 ``duty-paths``, ``port-report``, ``pin-table`` and ``spare-table``), each corner timed in its own session on its
 corner's extraction. Some figures have not been read again for release 4.1 and still stand from release 4.0's release
 run signoff13 (commit b1b01bb, final DEF ``38bb1c4ea225`` and ``9011e989d539``): the integration check and the
-hand-off models, the scan shift simulation of release 2.1's outline, and power at 83.3 MHz and IR drop. Each of them
-is marked as release 4.0's where it appears. The generated tables name the commit at which they were written. Figures
+hand-off models. They are marked as release 4.0's where they appear. The generated tables name the commit at which they were written. Figures
 that rest on the SRAMs' typical-only views are marked as estimates. Setup figures inside the block are given at 83.3
 MHz, the tighter grade.
 
@@ -559,8 +558,7 @@ a chain changes domain. Fourteen chains have one at their step from ``rmii_ref``
 steps on to ``axi_clk`` and one to ``aon_clk``. One more chain steps from ``core_clk`` to ``axi_clk``, and one stays
 in a single domain. The spare flip-flops are on no chain. The SRAM arrays are not in the chains and are not tested by
 scan. The shift simulation of the final netlist (``make scan-sim SCAN_STAGE=final``) shifted 2,925 cycles through all
-16 chains with no wrong bit in release 4.0. In signoff14 it did the same on release 4.1's compact netlist. Its result
-on release 4.1's netlist of release 2.1's outline has not been read yet. Only shift is signed off. The capture cycle
+16 chains with no wrong bit in release 4.0. In signoff14 it did the same on release 4.1's netlists of both outlines. Only shift is signed off. The capture cycle
 with ``scan_en`` low is not a mode of the constraints.
 
 
@@ -812,49 +810,47 @@ Power and IR drop
   queue's counts, head and tail (16) and one for each group of eight reference counts (24). They cover 1,056
   registers that were clocked on every cycle and change on well under one cycle in a hundred (run meas2).
 
-The figures below are release 4.0's, from the power and IR-drop checks of signoff13 at both grades, and were taken
-before release 4.1's queue manager gates. Of release 4.1's power we have read only the 75 MHz figures, given after the
-tables. They come from the sustained workload's activity at tt 25 C, with ``make power-report`` putting the instances
-in classes and domains, and they are estimates. The SRAMs have typical views only, and their share holds the
-specification's 5 mW for each macro beside what their Liberty states (2.2 mW over the nine). The activity comes from a
-run without cell delays, so glitch power is left out. At 83.3 MHz release 4.0 took 92.42 mW, over the grade's goal of
-at most 92.4 mW (release 3.0: 92.34 mW), because closing setup and hold at ss -40 C cost the difference. Release 4.1's
-gates were added to meet that goal. At 75 MHz release 4.0 took 89.24 mW, 34.7% below release 1.0's 136.7 mW, where the
-specification asks for at least 10%. The spare and physical cells draw nothing, and the classes add up to the totals
-to within the rounding.
+The figures below are release 4.1's, from the power and IR-drop checks of signoff14 at both grades on release 2.1's
+outline. They come from the sustained workload's activity at tt 25 C, with ``make power-report`` putting the
+instances in classes and domains, and they are estimates. The SRAMs have typical views only, and their share holds
+the specification's 5 mW for each macro beside what their Liberty states (2.2 mW over the nine). The activity comes
+from a run without cell delays, so glitch power is left out. At 83.3 MHz the block takes 87.01 mW, under the grade's
+goal of 92.4 mW (release 4.0: 92.42 mW), and at 75 MHz 84.37 mW, 38.3% below release 1.0's 136.7 mW, where the
+specification asks for at least 10%. The compact outline takes 86.48 and 83.86 mW. The spare and physical cells
+draw nothing, and the classes add up to the totals to within the rounding.
 
-.. list-table:: Power by class on the workload at tt 25 C, release 4.0 (signoff13, mW, estimates)
+.. list-table:: Power by class on the workload at tt 25 C, release 4.1 (signoff14, mW, estimates; release 4.0 in brackets)
    :header-rows: 1
 
    * - class
      - 75 MHz (13.333 ns)
      - 83.3 MHz (12.000 ns)
    * - clock trees, clock gates and clock muxes
-     - 14.87
-     - 16.07
+     - 13.61 (14.87)
+     - 14.68 (16.07)
    * - register clock pins
-     - 22.85
-     - 24.65
+     - 19.11 (22.85)
+     - 20.49 (24.65)
    * - register data
-     - 1.14
-     - 1.17
+     - 1.15 (1.14)
+     - 1.19 (1.17)
    * - SRAM
-     - 47.20
-     - 47.22
+     - 47.20 (47.20)
+     - 47.22 (47.22)
    * - combinational logic
-     - 3.00
-     - 3.13
+     - 3.12 (3.00)
+     - 3.26 (3.13)
    * - hold buffers and delay cells
-     - 0.04
-     - 0.04
+     - 0.04 (0.04)
+     - 0.04 (0.04)
    * - leakage
-     - 0.14
-     - 0.14
+     - 0.14 (0.14)
+     - 0.14 (0.14)
    * - total
-     - 89.24
-     - 92.42
+     - 84.37 (89.24)
+     - 87.01 (92.42)
 
-.. list-table:: Clock and register clock-pin power by domain on the workload at tt 25 C, release 4.0 (signoff13, mW, estimates)
+.. list-table:: Clock and register clock-pin power by domain on the workload at tt 25 C, release 4.1 (signoff14, mW, estimates)
    :header-rows: 1
 
    * - domain
@@ -864,18 +860,18 @@ to within the rounding.
      - register clock pins, 75 / 83.3 MHz
    * - ``core_clk``
      - 9,465
-     - 5,065
-     - 10.30 / 11.43
-     - 15.46 / 17.18
+     - 6,121
+     - 9.08 / 10.09
+     - 11.72 / 13.02
    * - ``axi_clk``
      - 413
      - 0
-     - 0.57 / 0.64
-     - 0.73 / 0.81
+     - 0.62 / 0.68
+     - 0.72 / 0.81
    * - ``rmii_ref``
      - 4,923
-     - 2,021
-     - 3.97 / 3.97
+     - 2,022
+     - 3.88 / 3.88
      - 6.64 / 6.64
    * - ``aon_clk``
      - 559
@@ -883,27 +879,22 @@ to within the rounding.
      - 0.01 / 0.01
      - 0.03 / 0.03
 
-The ``scan_clk`` muxes and balance buffers take 0.02 mW in function. The grade moves the ``core_clk`` and
-``axi_clk`` shares and the logic, and the SRAM share hardly at all (47.20 and 47.22 mW), since most of it is the
-specification's fixed 5 mW a macro.
+The ``scan_clk`` muxes and balance buffers take 0.02 mW in function. The ``axi_clk`` padding stages (its clock mux
+and balance buffers) take 0.015 mW at 83.3 MHz. The static drop, with ideal supplies at the ends of the met5 straps,
+is within the block's 1.5% on both rails:
 
-At 75 MHz release 4.1 takes 84.37 mW on the workload in signoff14, 38.3% below release 1.0. Of this the clock
-network takes 13.61 mW and the register clock pins 19.11 mW, and 6,121 of the 9,465 ``core_clk`` registers now sit
-behind a clock gate, the queue manager's 1,056 more than in release 4.0. The static drop, with ideal supplies at the
-ends of the met5 straps, was within the block's 1.5% on both rails in release 4.0:
-
-.. list-table:: Static IR drop on the workload at tt 25 C, release 4.0 (signoff13, estimates)
+.. list-table:: Static IR drop on the workload at tt 25 C, release 4.1 (signoff14, estimates)
    :header-rows: 1
 
    * - rail
      - 75 MHz
      - 83.3 MHz
    * - VDD
-     - 0.311% (5.61 mV, at a buffer bank 1 macro)
-     - 0.325% (5.84 mV, at a clock tree buffer at 1,573, 1,374 um)
+     - 0.295% (5.31 mV, at a buffer bank 1 macro)
+     - 0.302% (5.44 mV, at a buffer bank 1 macro)
    * - VSS
-     - 0.296% (5.32 mV, at a buffer bank 0 macro)
-     - 0.303% (5.46 mV, at a buffer bank 0 macro)
+     - 0.289% (5.20 mV, at a buffer bank 0 macro)
+     - 0.296% (5.33 mV, at a buffer bank 0 macro)
 
 
 SRAM macros
