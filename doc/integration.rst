@@ -19,8 +19,8 @@ release 2.1's outline and ``a71591e82044`` for the compact one. We read them wit
 whose final DEFs are the release run's byte for byte (``make clock-report``, ``hold-report``, ``risk-report``,
 ``duty-paths``, ``port-report``, ``pin-table`` and ``spare-table``), each corner timed in its own session on its
 corner's extraction. Some figures have not been read again for release 4.1 and still stand from release 4.0's release
-run signoff13 (commit b1b01bb, final DEF ``38bb1c4ea225`` and ``9011e989d539``): the integration check and the
-hand-off models. They are marked as release 4.0's where they appear. The generated tables name the commit at which they were written. Figures
+run signoff13 (commit b1b01bb, final DEF ``38bb1c4ea225`` and ``9011e989d539``): among them the failing runs of the
+integration check and details of the hand-off models. They are marked as release 4.0's where they appear. The generated tables name the commit at which they were written. Figures
 that rest on the SRAMs' typical-only views are marked as estimates. Setup figures inside the block are given at 83.3
 MHz, the tighter grade.
 
@@ -213,11 +213,12 @@ passes only if the check fails:
 - ``make integration-check-nominal`` takes the models written without derate, as release 1.1 handed them off,
   for both libraries, and must find them optimistic.
 
-The figures below are release 4.0's, from the hand-off of signoff13. We have not yet read the check on release 4.1's
-hand-off set. Its wrapper registers are clocked at release 4.1's later means, so every figure of this section must
-be read again before the top relies on it.
+The figures below are release 4.1's, from the hand-off of release 2.1's outline in signoff14. The compact
+outline's hand-off passed the same check at every corner at both grades, with at most 0.005 ns of optimism. The
+paragraph after the table describes release 4.0's check and has not been read again for release 4.1, whose largest
+pessimism, up to 0.089 ns, lies on ``host_rx_data[0]`` hold.
 
-.. list-table:: Integration check by ``make handoff``, release 4.0 (signoff13, ns)
+.. list-table:: Integration check by ``make handoff``, release 4.1 (signoff14, ns)
    :header-rows: 1
 
    * - grade
@@ -228,64 +229,64 @@ be read again before the top relies on it.
      - largest optimism
    * - 83.3 MHz
      - ss 100 C
-     - 2.329 / 2.328
-     - 0.705 / 0.705
-     - 0.039 (``s_axi_wdata[27]`` hold)
+     - 2.683 / 2.684
+     - 0.587 / 0.586
+     - 0.076 (``host_rx_data[0]`` hold)
      - 0.004
    * - 83.3 MHz
      - ss -40 C
-     - 2.184 / 2.185
-     - 0.790 / 0.791
-     - 0.040 (``scan_in[8]`` setup)
-     - 0.003
+     - 2.530 / 2.550
+     - 0.592 / 0.591
+     - 0.089 (``host_rx_data[0]`` hold)
+     - 0.004
    * - 83.3 MHz
      - tt 25 C
-     - 3.056 / 3.057
-     - 0.323 / 0.323
-     - 0.019 (``s_axi_wdata[27]`` hold)
+     - 3.237 / 3.237
+     - 0.243 / 0.243
+     - 0.046 (``host_rx_data[0]`` hold)
      - 0.001
    * - 83.3 MHz
      - ff -40 C
-     - 3.317 / 3.317
-     - 0.158 / 0.158
-     - 0.011 (``s_axi_wdata[27]`` hold)
-     - 0.000
+     - 3.410 / 3.411
+     - 0.110 / 0.111
+     - 0.030 (``host_rx_data[0]`` hold)
+     - 0.001
    * - 83.3 MHz
      - ff 100 C
-     - 3.303 / 3.303
-     - 0.151 / 0.152
-     - 0.012 (``s_axi_wdata[27]`` hold)
-     - 0.000
+     - 3.389 / 3.389
+     - 0.116 / 0.117
+     - 0.027 (``host_rx_data[0]`` hold)
+     - 0.001
    * - 75 MHz
      - ss 100 C
-     - 7.746 / 7.746
-     - 0.705 / 0.705
-     - 0.039 (``s_axi_wdata[27]`` hold)
+     - 7.732 / 7.731
+     - 0.587 / 0.586
+     - 0.076 (``host_rx_data[0]`` hold)
      - 0.004
    * - 75 MHz
      - ss -40 C
-     - 6.888 / 6.888
-     - 0.790 / 0.791
-     - 0.040 (``scan_in[8]`` setup)
-     - 0.003
+     - 6.882 / 6.882
+     - 0.592 / 0.591
+     - 0.089 (``host_rx_data[0]`` hold)
+     - 0.004
    * - 75 MHz
      - tt 25 C
-     - 10.332 / 10.333
-     - 0.323 / 0.323
-     - 0.019 (``s_axi_wdata[27]`` hold)
+     - 10.314 / 10.314
+     - 0.243 / 0.243
+     - 0.046 (``host_rx_data[0]`` hold)
      - 0.001
    * - 75 MHz
      - ff -40 C
-     - 11.354 / 11.354
-     - 0.158 / 0.158
-     - 0.011 (``s_axi_wdata[27]`` hold)
-     - 0.000
+     - 11.300 / 11.301
+     - 0.110 / 0.111
+     - 0.030 (``host_rx_data[0]`` hold)
+     - 0.001
    * - 75 MHz
      - ff 100 C
-     - 11.324 / 11.325
-     - 0.151 / 0.152
-     - 0.012 (``s_axi_wdata[27]`` hold)
-     - 0.000
+     - 11.287 / 11.288
+     - 0.116 / 0.117
+     - 0.027 (``host_rx_data[0]`` hold)
+     - 0.001
 
 The models agree with flat timing within 14 ps at every check but seven at each slow corner and two at tt 25 C, and
 at every check at both fast corners. Those lie on the AXI write data inputs, on ``host_rx_data[5]`` and
