@@ -495,7 +495,7 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 
      - clk1.rst
    * - signoff14
-     - release run of 4.1 from a clean checkout of 69ab55b, five corners: compact esw_c and esw_c83 SIGNOFF FAIL (recorded) on hold in shift at ff (-0.025 ns, AXI inputs), listed after the run; release 2.1's outline esw SIGNOFF PASS (recorded), esw83 SIGNOFF FAIL (recorded) only on release 4.0's power row left in the pending list (87.011 mW), esw83 --release @REL83@ from 36ec394 on the same build; --release of esw, esw_c and esw_c83 not run; make handoff passes for both outlines at five corners at both grades and rejects its three broken inputs; own clock report fails on insertion at both slow corners, skew met everywhere; no process killed, peak memory 39.0 GB
+     - release run of 4.1 from a clean checkout of 69ab55b, five corners: compact esw_c and esw_c83 SIGNOFF FAIL (recorded) on hold in shift at ff (-0.025 ns, AXI inputs), listed after the run; release 2.1's outline esw SIGNOFF PASS (recorded), esw83 SIGNOFF FAIL (recorded) only on release 4.0's power row left in the pending list (87.011 mW), esw83 --release SIGNOFF PASS (30) from 36ec394 on the same build; --release of esw, esw_c and esw_c83 not run; make handoff passes for both outlines at five corners at both grades and rejects its three broken inputs; own clock report fails on insertion at both slow corners, skew met everywhere; no process killed, peak memory 39.0 GB
      - +0.287 (compact, 12 ns, ss -40 C), +0.372 (release 2.1's outline)
      - 0
      - -0.025 (compact, shift, ff -40 C), +0.059

@@ -23,33 +23,40 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-Neither outline is **signed off**: the sign-off command passes the compact outline at both grades and release 2.1's
-at 75 MHz, but release 2.1's outline misses its power goal at 83.3 MHz and the project's clock report fails in both
-(table below). Release 4.0 is commit b1b01bb. It times both outlines at five corners from
--40 C to 100 C (the corner table below) and closes setup and hold at every corner, in both modes and at both
-grades. Its release run signoff13 ([runs/signoff13.rst](runs/signoff13.rst)) built both outlines from a clean
-checkout, and every figure below comes from it.
+Release 2.1's outline has **SIGNOFF PASS** at both grades: at 75 MHz in its recorded run, at 83.3 MHz with
+`--release` (below); the compact outline is **not signed off**. Release 4.1 is commit 69ab55b: it puts the queue manager's queue records and
+reference counts behind 40 clock gates, which brings power at 83.3 MHz from 92.4 to about 86.5 mW in both outlines,
+and rebuilds the clock trees so that skew is within 0.6 ns at every corner. Its release run signoff14
+([runs/signoff14.rst](runs/signoff14.rst)) built both outlines from a clean checkout, and every figure of release 4.1 below
+comes from it.
 
-- Compact outline (final DEF `9011e989d539`): `signoff/esw_c.toml` and `signoff/esw_c83.toml` give SIGNOFF PASS,
-  recorded and with `--release`, and `make OUTLINE=compact handoff` passes at all five corners at both grades and rejects its three broken inputs.
-- Release 2.1's outline (final DEF `38bb1c4ea225`): `signoff/esw.toml` gives SIGNOFF PASS, recorded and with `--release` (its first run's routing check was killed for lack of memory beside the 83.3 MHz run, and it passed run again alone). `signoff/esw83.toml` gives
-  SIGNOFF OPEN, because power on the workload at 83.3 MHz is 92.416 mW against the specification's 92.4 mW, so
-  its `--release` run fails. `make handoff` passes at all five corners at both grades and rejects its three broken inputs.
+- Compact outline (final DEF `a71591e82044`): `signoff/esw_c.toml` and `signoff/esw_c83.toml` give **SIGNOFF FAIL**
+  on hold in `shift` at both fast corners (-0.025 ns at ff -40 C, -0.022 ns at ff 100 C, 5 and 6 endpoints, all from
+  AXI inputs of the tester to `axi_clk` registers); every other check passes. The miss is now listed in
+  [signoff/pending](signoff/pending).
+- Release 2.1's outline (final DEF `e57ae5141281`): `signoff/esw.toml` gives SIGNOFF PASS (29, recorded). `signoff/esw83.toml`
+  gave SIGNOFF FAIL in its recorded run only because the release commit's pending list still held release 4.0's
+  power row, under which nothing failed any more (87.011 mW against 92.4 mW), and the sign-off command fails such a
+  row. The row was removed after the run, and `signoff run signoff/esw83.toml --release` ran on the same build from
+  a checkout of commit 36ec394 (documents and pending list only): SIGNOFF PASS (30). `make handoff` passes at five corners at both grades (at most 4 ps optimistic) and rejects its three broken inputs.
 
 The misses stand in [signoff/pending](signoff/pending) with their figures and causes:
 
 | item | release 2.1's outline | compact outline |
 |---|---|---|
-| power at 83.3 MHz, goal 92.4 mW | 92.416 mW, over | 92.090 mW, met |
-| clock insertion, 3.5 ns, ss 100 C / ss -40 C | `core_clk` 4.582 / 5.205, `axi_clk` 4.283 / 4.741, `rmii_ref` 3.518 / 4.152 ns | `core_clk` 4.723 / 5.569, `axi_clk` 4.519 / 5.070 ns (0.240 ns later than release 3.0 at ss 100 C), `rmii_ref` 3.231 / 3.560 ns |
-| clock skew, 0.6 ns, at ss -40 C | `rmii_ref` 0.660 ns | `core_clk` 0.665 ns |
-| receive hold buffers, no more than release 2.1's | (the reference) | 38 cells on 26 pins, I/O class 0.199% against 0.113% |
+| hold in `shift` at ff | met (+0.059 ns at ff -40 C, +0.082 ns at ff 100 C) | -0.025 ns at ff -40 C, -0.022 ns at ff 100 C |
+| clock insertion, 3.5 ns, ss 100 C / ss -40 C | `core_clk` 5.039 / 5.907, `axi_clk` 4.680 / 5.368, `rmii_ref` 3.986 / 4.678 ns | `core_clk` 5.075 / 6.077, `axi_clk` 4.986 / 5.647, `rmii_ref` 3.302 / 3.751 ns |
+| insertion no later than release 4.0's | later in every domain at every corner | later in every domain at every corner; `axi_clk` 4.986 ns against release 3.0's 4.279 at ss 100 C |
+| receive hold buffers, compact no more than release 2.1's | 42 delay cells on 28 pins (the reference) | 48 cells on 28 pins |
 
-Every other target is met at every corner in both outlines at both grades. The project's clock report fails on
-the insertion and skew above, so `make signoff` ends with an error in both outlines.
+Met now and no longer listed: power at 83.3 MHz (92.416 mW in release 4.0) and clock skew at ss -40 C (0.660 and
+0.665 ns in release 4.0). The project's clock report fails on the insertion above, so `make signoff` ends with an
+error in both outlines.
 
 | release | commit | release run | verdict |
 |---|---|---|---|
+| 4.1, compact outline | 69ab55b | signoff14 ([runs/signoff14.rst](runs/signoff14.rst)) | five corners; `signoff/esw_c.toml` and `signoff/esw_c83.toml`: SIGNOFF FAIL (28 of 29 each, recorded) on hold in `shift` at ff, listed after the run; `--release` not run; `make OUTLINE=compact handoff` passes at five corners at both grades and rejects its three broken inputs; insertion and the receive hold buffers listed |
+| 4.1, release 2.1's outline | 69ab55b | signoff14 | five corners; `signoff/esw.toml` SIGNOFF PASS (29, recorded); `signoff/esw83.toml` SIGNOFF FAIL (28 of 29, recorded) on the stale power row alone, `--release` SIGNOFF PASS (30) from 36ec394 on the same build; `--release` of `signoff/esw.toml` not run; `make handoff` passes at five corners at both grades (at most 4 ps optimistic) and rejects its three broken inputs; insertion listed |
 | 4.0, compact outline | b1b01bb | signoff13 ([runs/signoff13.rst](runs/signoff13.rst)) | five corners; `signoff/esw_c.toml` and `signoff/esw_c83.toml`: SIGNOFF PASS (29 each, recorded), `--release` SIGNOFF PASS (30 each); `make OUTLINE=compact handoff` passes at five corners at both grades; insertion, `core_clk` skew at ss -40 C, `axi_clk` against release 3.0 and the receive hold buffers listed |
 | 4.0, release 2.1's outline | b1b01bb | signoff13 | five corners; `signoff/esw.toml` SIGNOFF PASS (29, recorded, run alone after its routing check ran out of memory), `--release` SIGNOFF PASS (30); `signoff/esw83.toml` SIGNOFF OPEN (power at 83.3 MHz listed), `--release` SIGNOFF FAIL on the listed power goal (29 passed), since the release bar admits nothing open; `make handoff` passes at five corners at both grades; insertion and `rmii_ref` skew at ss -40 C listed |
 | 3.0, compact outline | 5ab23f3 | signoff12 ([runs/signoff12.rst](runs/signoff12.rst)) | `signoff/esw_c.toml` and `signoff/esw_c83.toml` on the one database: SIGNOFF PASS (29 checks each, recorded), `--release` SIGNOFF PASS (30 each); `make OUTLINE=compact handoff` passes at ss, tt and ff at both grades; insertion at ss in `core_clk` and `axi_clk` listed; the receive hold-buffer target not met |
@@ -59,6 +66,111 @@ the insertion and skew above, so `make signoff` ends with an error in both outli
 | 1.2 | efdca52 | signoff8 ([runs/signoff8.rst](runs/signoff8.rst)) | `signoff/esw.toml` and `signoff/esw_eco.toml`: SIGNOFF PASS (recorded), `--release` SIGNOFF PASS (30 and 31 checks); `make eco-handoff` passes at ss, tt and ff; insertion at ss listed |
 | 1.1 | cd2fffd | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)) | SIGNOFF PASS (29 checks, recorded), `--release` SIGNOFF PASS (30); `make handoff` passes; insertion at ss listed |
 | 1.0 | 39aa9d3 | signoff6 ([runs/signoff6.rst](runs/signoff6.rst)) | SIGNOFF PASS, `--release` SIGNOFF PASS; insertion at ss listed |
+
+## Release 4.1: power and clock margins at five corners
+
+Release 4.0 closed setup and hold at five corners but left release 2.1's outline over its power goal at 83.3 MHz,
+two trees over 0.6 ns of skew at ss -40 C, and a `make signoff` that ran out of memory on the 48 GB machine. Release
+4.1 took these back at their causes (run records [runs/meas2.rst](runs/meas2.rst), [runs/clk1.rst](runs/clk1.rst)).
+
+- Measurement first (meas2): the register clock pins and the clock network were 40.7 of the 45.2 mW outside the SRAMs.
+  By register group, the queue manager's per-queue counts, heads and tails (480 registers) and its reference counts
+  (576 registers) loaded on every cycle and changed on about one cycle in a hundred. Stage by stage, the cold skew
+  came from heavily loaded, slow-edged stages (ratio 1.21 to 1.31 from ss 100 C to ss -40 C) on the late side of a
+  tree against light stages (1.00 to 1.10) on the early side.
+- RTL: 16 clock gates, one for each queue's records, and 24, one for each group of eight cells' reference counts,
+  with exact enables from the queue's and the cell's events (specification, *Clocks and resets*). Equivalence of the
+  RTL with both final netlists passes; the locked benches pass unchanged; a checker bound into the frame-path unit
+  bench compares every enable with the events and rejects an enable held open (`make queue-gate-check
+  queue-gate-mutants`). Synthesis gives 44,473 cells (44,029). The registered grant of the grade stays out.
+- Clock trees (clk1): with the gated RTL the tree builder left clkbuf_4 and clkbuf_8 stages on loads up to 0.17 pF.
+  Release 2.1's outline now resizes such stages after the tree is built, and the compact outline builds its trees
+  of clkbuf_8 and clkbuf_16 only. A tighter slew aim for the builder made every tree later and was dropped.
+- `make signoff` runs release 2.1's two configurations one after the other, and the compact pair side by side.
+
+| power at 83.3 MHz by class (mW, tt, bench workload, `make power-report`) | release 2.1's outline, 4.0 | 4.1 | compact, 4.0 | 4.1 |
+|---|---|---|---|---|
+| SRAM (45.0 of it the specification's 5 mW a macro) | 47.22 | 47.22 | 47.22 | 47.22 |
+| register clock pins | 24.65 | 20.49 | 24.64 | 20.49 |
+| clock network | 16.07 | 14.68 | 15.72 | 14.32 |
+| combinational logic | 3.13 | 3.26 | 3.18 | 3.13 |
+| register data, hold cells, leakage | 1.34 | 1.36 | 1.33 | 1.32 |
+| total | 92.42 | 87.01 | 92.09 | 86.48 |
+
+| release 2.1's outline, 4.1 (4.0 in brackets) | limit | ss 100 C | ss -40 C | tt 25 C | ff -40 C | ff 100 C | status |
+|---|---|---|---|---|---|---|---|
+| setup, func, 75 / 83.3 MHz | no violation | +2.294 / +1.122 (+2.272 / +1.128) | +1.047 / +0.372 (+1.525 / +0.344) | +3.752 / +3.193 (+3.702 / +3.142) | +4.258 / +3.699 (+4.268 / +3.708) | +4.247 / +3.687 (+4.306 / +3.746) | met |
+| setup, shift | no violation | +15.634 (+15.590) | +15.168 (+14.855) | +17.029 (+16.978) | +17.512 (+17.523) | +17.481 (+17.540) | met |
+| hold, func (both grades) | no violation | +0.416 (+0.432) | +0.059 (+0.097) | +0.186 (+0.194) | +0.088 (+0.097) | +0.106 (+0.094) | met |
+| hold, shift | no violation | +0.357 (+0.393) | +0.336 (+0.337) | +0.152 (+0.194) | +0.059 (+0.094) | +0.082 (+0.094) | met |
+| receive pins, least hold at the register (`make hold-report`) | no violation | +0.808 (+0.455) | +0.078 (+0.134) | +0.710 (+0.311) | +0.525 (+0.207) | +0.477 (+0.155) | met |
+| `core_clk` insertion (latest sink) | 3.5 ns | 5.039 (4.582) | 5.907 (5.205) | 2.744 (2.484) | 1.809 (1.644) | 1.832 (1.689) | over at both slow corners, later than 4.0 (listed) |
+| `axi_clk` insertion | 3.5 ns | 4.680 (4.283) | 5.368 (4.741) | 2.566 (2.345) | 1.693 (1.556) | 1.729 (1.612) | over at both slow corners, later than 4.0 (listed) |
+| `rmii_ref` insertion | 3.5 ns | 3.986 (3.518) | 4.678 (4.152) | 2.161 (1.926) | 1.419 (1.262) | 1.433 (1.299) | over at both slow corners, later than 4.0 (listed) |
+| `aon_clk` insertion | 3.5 ns | 2.242 (2.220) | 2.534 (2.505) | 1.244 (1.224) | 0.839 (0.822) | 0.856 (0.841) | met; later than 4.0 |
+| skew, `core_clk` / `axi_clk` | 0.6 ns | 0.502 / 0.102 | 0.570 / 0.130 | 0.246 / 0.060 | 0.155 / 0.046 | 0.164 / 0.044 | met |
+| skew, `rmii_ref` / `aon_clk` | 0.6 ns | 0.357 / 0.020 | 0.369 (0.660) / 0.025 | 0.181 / 0.016 | 0.118 / 0.013 | 0.124 / 0.012 | met |
+| `core_clk` against `axi_clk`, means | 0.3 ns | 0.122 (0.126) | 0.243 (0.285) | 0.067 | 0.051 | 0.036 | met |
+
+| compact outline, 4.1 (4.0 in brackets) | limit | ss 100 C | ss -40 C | tt 25 C | ff -40 C | ff 100 C | status |
+|---|---|---|---|---|---|---|---|
+| setup, func, 75 / 83.3 MHz | no violation | +1.819 / +1.268 | +1.403 / +0.287 (+0.294) | +3.460 / +2.900 | +4.079 / +3.519 | +4.092 / +3.532 | met |
+| setup, shift | no violation | +15.237 | +15.169 | +16.786 | +17.359 | +17.344 | met |
+| hold, func (both grades) | no violation | +0.469 | +0.085 (+0.064) | +0.185 | +0.090 (+0.060) | +0.100 (+0.061) | met |
+| hold, shift | no violation | +0.195 | +0.128 | +0.012 (+0.109) | **-0.025** (+0.029) | **-0.022** (+0.036) | not met at both fast corners (listed) |
+| receive pins, least hold at the register (`make hold-report`) | no violation | +0.441 | +0.121 | +0.175 | +0.079 | +0.050 | met |
+| `core_clk` insertion (latest sink) | 3.5 ns | 5.075 (4.723) | 6.077 (5.569) | 2.760 (2.549) | 1.818 (1.665) | 1.861 (1.732) | over at both slow corners, later than 4.0 and 3.0 (listed) |
+| `axi_clk` insertion | 3.5 ns, no later than 3.0 (4.279) at ss 100 C | 4.986 (4.519) | 5.647 (5.070) | 2.718 (2.468) | 1.793 (1.628) | 1.840 (1.681) | later than 3.0 and 4.0 (listed) |
+| `rmii_ref` insertion | 3.5 ns | 3.302 (3.231) | 3.751 (3.560) | 1.794 (1.739) | 1.184 (1.157) | 1.216 (1.196) | over at ss -40 C, later than 4.0 (listed) |
+| `aon_clk` insertion | 3.5 ns | 2.401 (2.162) | 2.759 (2.422) | 1.320 (1.192) | 0.883 (0.800) | 0.897 (0.820) | met; later than 4.0 |
+| skew, `core_clk` / `axi_clk` | 0.6 ns | 0.417 / 0.069 | 0.563 (0.665) / 0.089 | 0.214 / 0.046 | 0.142 / 0.037 | 0.172 / 0.036 | met |
+| skew, `rmii_ref` / `aon_clk` | 0.6 ns | 0.297 / 0.074 | 0.330 / 0.089 | 0.153 / 0.054 | 0.103 / 0.043 | 0.113 / 0.041 | met |
+| `core_clk` against `axi_clk`, means | 0.3 ns | 0.091 | 0.130 (0.148) | 0.052 | 0.043 | 0.074 | met |
+
+| other targets | limit | release 2.1's outline, 75 / 83.3 MHz | compact, 75 / 83.3 MHz | status |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | 75 MHz: SIGNOFF PASS, 29, recorded. 83.3 MHz: SIGNOFF FAIL, 28 of 29, recorded, on release 4.0's pending power row with nothing under it; `--release` SIGNOFF PASS (30) | SIGNOFF FAIL, 28 of 29 each (slack: hold in `shift` at ff), recorded | release 2.1's outline 75 MHz met, 83.3 MHz signed off with `--release` (the recorded run failed on the stale row alone); compact not met (listed) |
+| power on the workload (tt) | 92.4 mW at 83.3 MHz, aim 92.2 | 84.37 / 87.01 mW (4.0: 89.24 / 92.42) | 83.86 / 86.48 mW (4.0: 88.89 / 92.09) | met in both |
+| static IR drop per rail | 1.5% | 0.29% / 0.30% | 0.27% / 0.28% | met |
+| standard-cell area, spares included | at most 765,200 um2 | 758,770 um2 (4.0: 755,739) | 756,357 um2 (4.0: 747,971) | met |
+| hold buffers by class | under 8% | 0.891% (scan 0.064, I/O 0.139, macro 0, cross-domain 0, within-domain 0.687) | 0.780% (scan 0.045, I/O 0.192, macro 0, cross-domain 0, within-domain 0.543) | met |
+| receive hold buffers (compact) | no more cells than release 2.1's outline | 42 delay cells on 28 pins (4.0: 29) | 48 on 28 pins (4.0: 38 on 26) | compact not met (listed) |
+| router violations, DRC and LVS (sky130A decks) | clean | 0; DRC no marker (density not checked); LVS passes | the same | met |
+| crossings, equivalence, scan shift, reset X | as the limits | pass; 16 chains; XCHECK PASS | the same | met |
+| bench, mutants, coverage | as the limits | ingress 3,066.3 / 3,335 Mb/s; mutants 93.3%, control 95.0%; lines 98.3%, branches 97.6% | the same RTL and benches | met |
+| hand-off sets and integration check | five corners, both grades; rejects its three broken inputs | passes at five corners at both grades, at most 4 ps optimistic; rejects the three | passes at five corners at both grades, at most 5 ps optimistic; rejects the three | met |
+
+The opposite-edge paths (the half-cycle SRAM reads, `make duty-paths` with the duty-cycle budget in their
+uncertainty) keep +1.637 ns in release 2.1's outline and +0.958 ns in the compact one at ss -40 C at 83.3 MHz
+(+1.799 and +1.329 ns at ss 100 C; +2.197 and +1.518 ns at ss -40 C at 75 MHz).
+
+What moved, and why: both layouts are new, since the RTL changed. Every clock tree is later than release 4.0's,
+`core_clk` by 0.35 to 0.5 ns at the slow corners, because the gated queue records and reference counts sit one stage
+deeper and the builder balances the rest of the tree to them; `axi_clk` follows `core_clk`. A top balanced to
+release 4.0's trees must be balanced again to the insertion figures above (integration notes).
+
+### Open in release 4.1 and known weaknesses
+
+Open, as listed in [signoff/pending](signoff/pending): compact hold in `shift` at both fast corners (the flow's
+ECO round read +0.08 ns on these AXI inputs where sign-off reads -0.025 ns, and the cause of the difference was not
+found in this release), clock insertion at both slow corners and against release 4.0's in every domain, the compact
+`axi_clk` against release 3.0, and the compact receive hold buffers (48 cells against 42; the one-cell-per-pin sizing
+and a move of the `rmii_ref` scan branch were not attempted in this release).
+
+Known weaknesses that no check fails: compact hold in `shift` at tt keeps +0.012 ns; the least func hold is +0.085 ns
+(compact, ss -40 C); release 2.1's `core_clk` skew at ss 100 C is 0.502 ns, 2 ps over the tree's hot budget; the
+compact opposite-edge buffer read keeps +0.958 ns at ss -40 C at 83.3 MHz; the SRAMs have typical views only, so
+every figure through them is an estimate at every corner; power rests on the SRAMs' fixed 5 mW; the tree builder
+redraws the trees on small changes of the netlist; DRC ran without the density rules; the weaknesses of the earlier
+releases below hold for both outlines.
+
+### Release note
+
+Release 4.1 changes the RTL (40 clock gates in the queue manager) and lays out both outlines again on new masks. The
+pins, pin sides, clocks, modes, ports, grades, outlines and corners are those of release 4.0. Power at 83.3 MHz falls
+by about 6 mW, and skew is within 0.6 ns at every corner, but every clock tree is later than release 4.0's, so the
+hand-off sets' insertion figures change and a top must rebalance to them. The compact outline fails hold in `shift`
+at the fast corners by 25 ps on the tester's AXI inputs, and the miss is listed.
 
 ## Release 4.0: the temperature range
 
@@ -456,18 +568,19 @@ Verilator, KLayout and the sky130A PDK under `$PDK_ROOT`. `build/` holds every r
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: unit benches, the SRAM clock gate, priority and clock-stop benches with their broken copies, the reset X check, the sign-off function checks of both grades (lock, design, bench; coverage and mutants once), the flow through placement at 83.3 MHz with its floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz; then the compact outline's flow through placement with its floorplan and scan checks and its early sign-off run at 83.3 MHz |
+| `make test` | what CI runs: unit benches, the queue manager's gate checker with its two broken copies, the SRAM clock gate, priority and clock-stop benches with their broken copies, the reset X check, the sign-off function checks of both grades (lock, design, bench; coverage and mutants once), the flow through placement at 83.3 MHz with its floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz; then the compact outline's flow through placement with its floorplan and scan checks and its early sign-off run at 83.3 MHz |
 | `make OUTLINE=compact ...` | any target below for the compact outline, in `build/esw_c/`, with `signoff/esw_c.toml` and `signoff/esw_c83.toml` |
 | `make place` | synthesis, floorplan with scan swap, chain stitching and placement (about a minute) |
 | `make final gds` | clock trees, routing, the flow's ECO round and the GDS (about 5 minutes) |
-| `make signoff` | the layout and its GDS, the whole sign-off of both grades side by side, recorded in runs/signoff.csv, then the project's clock, hold-buffer, reset X and scan checks (about 40 minutes); on a 48 GB machine the two runs of release 2.1's outline can exhaust memory together, and the 75 MHz run is then repeated alone (signoff13) |
+| `make signoff` | the layout and its GDS, the whole sign-off of both grades, recorded in runs/signoff.csv, then the project's clock, hold-buffer, reset X and scan checks; release 2.1's outline runs its two grades one after the other (about 27 GB each) and the compact outline side by side (about 39 GB together), so that a 48 GB machine holds either (`SIGNOFF_SIDE_BY_SIDE` overrides) |
 | `make handoff` | the hand-off set in `build/esw/handoff_set/` with constraints of both grades, late and early models and parasitics of each of the five corners, its integration check at every corner at both grades and its manifest |
 | `make integration-check-bad integration-check-nolatency integration-check-nominal` | the integration check on broken views, which it must reject |
 | `make path-classes` | the worst setup slack at each slow corner of the path classes that the grade moves (`CLASS_STAGE`, `SPEED_GRADE`) |
 | `make duty-paths` | every end timed between opposite edges of a clock, with its slack at each slow corner and its uncertainty (`DUTY_STAGE`, `SPEED_GRADE`) |
 | `make clock-report hold-report` | insertion, skew and `core_clk` against `axi_clk` at every corner of the table; the hold buffers by class with the receive pins at every corner |
+| `make clock-stages` | each tree stage by stage at both slow corners: cell, load, delay and cold-to-hot ratio on the earliest and latest paths of every domain |
 | `make risk-report port-report pin-table spare-table` | the known-risk analyses, the margins at the ports at both grades and every corner, the pin table and the spare groups of the integration notes |
-| `make power-report` | the sign-off's power run broken down by class, domain and SRAM (`SIGNOFF_CONFIG` names the grade) |
+| `make power-report` | the sign-off's power run broken down by class, domain and SRAM (`SIGNOFF_CONFIG` names the grade), with each register's clock-pin power in `power_registers.tsv`, which `scripts/register_groups.py` groups by unit |
 
 Every unit bench must pass. The registers bench checks `IRQ_TEST` as the interface gives it: its read-back, `irq`
 held high whatever `IRQ_STATUS` holds, its release by a write of 0, and its clear by an axi reset and by nothing else.
@@ -476,6 +589,8 @@ Each release rebuilds from its commit in a clean checkout into an empty build fo
 
 | release | commands |
 |---|---|
+| 4.1, compact outline | `git checkout 69ab55b`, `make OUTLINE=compact signoff`, then `make OUTLINE=compact handoff` |
+| 4.1, release 2.1's outline | `git checkout 69ab55b`, `make signoff`, then `make handoff` |
 | 4.0, compact outline | `git checkout b1b01bb`, `make OUTLINE=compact signoff`, then `make OUTLINE=compact handoff` |
 | 4.0, release 2.1's outline | `git checkout b1b01bb`, `make signoff` (with `signoff run signoff/esw.toml --record` alone if its routing check runs out of memory), then `make handoff` |
 | 3.0, compact outline | `git checkout 5ab23f3`, `make OUTLINE=compact signoff`, then `make OUTLINE=compact handoff` |
