@@ -88,7 +88,9 @@ endif
 # The compact outline: the core that the floorplan study chose within 5,100,000 um2 of die, the MAC block in the
 # southwest and the table macros in the north-west.
 ifeq ($(OUTLINE),compact)
-export CORE_UTILIZATION := 0.587
+# The outline is frozen by CORE_WIDTH and CORE_HEIGHT, so CORE_UTILIZATION only states what the netlist fills at the
+# floorplan: 58.7% in release 3.0, 58.8% with release 4.1's queue manager gates (44,473 cells).
+export CORE_UTILIZATION := 0.588
 export CORE_ASPECT := 1.5
 export CORE_WIDTH := 2744.36
 export CORE_HEIGHT := 1819.68

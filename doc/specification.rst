@@ -1617,7 +1617,7 @@ Floorplan of the compact outline
 
 Release 3.0's derivative is the same netlist in a smaller outline, built with ``make OUTLINE=compact``. The core is
 2,744.36 x 1,819.68 um and the die 2,764.60 x 1,841.44 um (5,090,845 um2, a quarter less than the full outline),
-1.5 to 1 at 58.7% utilization, counted as for the full outline. The floorplan follows the data flow. The MACs form
+1.5 to 1 at 58.8% utilization, counted as for the full outline (58.7% before release 4.1's clock gates). The floorplan follows the data flow. The MACs form
 one block in the southwest beside the RMII pins, the three 256x32 macros stand in the north-west corner, and the
 buffer keeps its three rows of two in the north-east. No macro stands between the MAC block and the core logic, and
 none covers the buffer's west face, where the bank rows' channel mouths and the port-0 control pins are.
@@ -2670,4 +2670,4 @@ reports on that build, at the five corners of *Temperature range*.
    * - utilization
      - the outline fixed by the floorplan study
      - floorplan check
-     - 58.7% at the floorplan
+     - 58.75% at the floorplan (release 4.1's netlist in the frozen outline)
