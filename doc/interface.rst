@@ -87,7 +87,7 @@ The block is made at two speed grades from one layout. They differ only in the r
      - 8 ``axi_clk``
      - 213.3 ns
      - 192.0 ns
-   * - ``TABLE_COMMAND`` entry written, at most
+   * - ``TABLE_COMMAND`` entry written outside a table clear, at most
      - 16 ``core_clk``
      - 213.3 ns
      - 192.0 ns
@@ -422,8 +422,8 @@ Receive:
 - A frame starts at the SFD, the dibit 11 that follows one or more preamble dibits 01 while ``crs_dv`` is high. It
   ends when ``crs_dv`` falls. A trailing dibit that does not complete a byte is dropped.
 - The CRC-32 of IEEE 802.3 is checked over the whole frame including its FCS, and the FCS is not stored.
-- A frame is forwarded only if its length is 64 to 1,522 bytes, its CRC is good and ``rx_er`` stayed low. Any other
-  frame is discarded and counted once in ``RX_DISCARDS``.
+- A frame is forwarded only if its length is 64 to 1,522 bytes, its CRC is good and ``rx_er`` stayed low while
+  ``crs_dv`` was high, preamble included. Any other frame is discarded and counted once in ``RX_DISCARDS``.
 - After 1,522 bytes the frame is ended with a length error, and the line is ignored until ``crs_dv`` falls.
 - Frames separated by the standard gap of 96 bit times (48 cycles with ``crs_dv`` low) are all received.
 
@@ -431,7 +431,7 @@ Transmit:
 
 - ``tx_en`` and ``txd`` change only after rising edges of ``rmii_ref``, and are low between frames.
 - A frame is sent as 7 bytes of 0x55, the SFD 0xD5, the frame bytes and the FCS, followed by at least 48 cycles
-  with ``tx_en`` low.
+  with ``tx_en`` low. When the next frame is already queued, ``tx_en`` stays low for 48 to 52 cycles between frames.
 - A frame that the switch abandons (see *Reset of one domain alone*) ends at once after the byte in progress with
   the bitwise complement of the correct FCS of the bytes sent, so the partner drops it. The gap follows.
 - The transmitter never pads. Every frame it is given is at least 60 bytes, because MAC frames arrive with at least
@@ -459,7 +459,8 @@ Receive, from the processor (``host_rx_*``):
    * - length
      - outcome
    * - 1 to 13
-     - discarded, counted in ``RX_DISCARDS``
+     - discarded, counted in ``RX_DISCARDS``. A runt with a second 64-bit word (9 bytes or more) may be looked up
+       first, and each target then refused counts one ``TX_DROPS``.
    * - 14 to 59
      - padded with zero bytes to 60, then forwarded like any frame
    * - 60 to 1,518
@@ -468,11 +469,11 @@ Receive, from the processor (``host_rx_*``):
      - ended with a length error at byte 1,518, the rest is taken and discarded up to ``host_rx_last``, and the frame
        is counted once in ``RX_DISCARDS``
 
-``host_rx_ready`` is low while the core domain is in reset, while no cell above the MAC reserve is free (the host
-needs more than 32 free cells, not counting the spares the ports hold), and while the port's two-word buffer can't
-drain. Otherwise it stays high at one word per cycle (2,400 Mb/s at 75 MHz, 2,666.7 Mb/s at 83.3 MHz). A frame
-refused at admission is still taken at full rate and discarded. The switch does not check the EtherType or the tag,
-so a 1,518-byte host frame leaves a MAC as 1,522 bytes.
+``host_rx_ready`` is low while the core domain is in reset, while it needs a new cell and none above the MAC reserve
+is free (the host needs more than 32 free cells, not counting the spares the ports hold), and while the port's
+two-word buffer can't drain. Otherwise it stays high at one word per cycle (2,400 Mb/s at 75 MHz, 2,666.7 Mb/s at
+83.3 MHz). A frame refused at admission is still taken at full rate and discarded. The switch does not check the
+EtherType or the tag, so a 1,518-byte host frame leaves a MAC as 1,522 bytes.
 
 Transmit, to the processor (``host_tx_*``):
 
@@ -509,9 +510,10 @@ high queue before its low queue. Frames from one source to one target in one que
 Admission and drops, for each target of a frame, at its lookup result:
 
 - A target whose PHY sleeps (``SLEEP_REQUEST[8+t]``) is refused.
-- A target is accepted only while its queue holds fewer than 48 cells, fewer than a quarter of the free cells (free
-  cells counted without the ports' spares, one cycle before) and fewer than 32 frames. A queue's cells are those of
-  its admitted frames, including frames still in reception.
+- A target is accepted only while its queue holds fewer than 48 cells, fewer than a quarter of the free cells,
+  rounded down (free cells counted without the ports' spares, one cycle before), and fewer than 32 frames. A queue's
+  cells are those of its admitted frames, including frames still in reception. A frame leaves its queue's counts,
+  and its descriptor is free again, when egress takes it.
 - The frame is taken for its accepted targets only while all admitted frames hold fewer than 160 cells and at least
   as many descriptors are free as it has accepted targets. Otherwise every target is refused.
 - Each refused target counts one ``TX_DROPS``. A frame with no accepted target counts one ``RX_DISCARDS`` and is
@@ -615,8 +617,9 @@ AXI4-Lite behaviour
 - When a read and a write are offered in the same cycle, the order is free. Each gets its own response.
 - Address bits 1:0 are ignored. ``wstrb`` is ignored except that 4'b0000 writes nothing, and such a write gets the
   response it would otherwise get.
-- Responses are given within 8 ``axi_clk`` cycles for axi and core registers, and within 10 us at both grades for aon
-  registers, whose accesses cross to ``aon_clk`` and back.
+- For axi and core registers, responses are given within 8 ``axi_clk`` cycles of the request being offered while no
+  other transaction is open. For aon registers, whose accesses cross to ``aon_clk`` and back, they are given within
+  10 us at both grades.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -746,8 +749,9 @@ Field notes:
   02:00:5E:10:20:30 is written as ``TABLE_MAC_LOW`` = 0x105E_0002 and ``TABLE_MAC_HIGH[15:0]`` = 0x3020, and its
   entry is 0x5C.
 - ``TABLE_COMMAND``. A write with bit 0 = 1 while not busy starts a command, and busy (also ``STATUS[3]``) stays 1
-  until the entry is written. A write while busy is ignored. The table is written within 16 core cycles of the
-  command.
+  until the entry is written. A write while busy is ignored. Outside a table clear the table is written within 16
+  core cycles of the command. A command given while the table clears (``STATUS[2]`` = 1) is written when the clear
+  ends.
 - ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE[23:0]`` and ``IRQ_ENABLE[31]`` (``IRQ_TEST``), registered, so it
   follows a change of either register one ``axi_clk`` cycle later. A write to ``IRQ_ENABLE`` takes effect one cycle
   before its ``bvalid`` rises, so ``irq`` shows a written ``IRQ_TEST`` on the edge on which ``bvalid`` rises. With
@@ -760,7 +764,8 @@ Field notes:
 - A write to an aon register has taken effect in the aon domain when its OKAY response is given. Reads of
   ``SLEEP_REQUEST`` and ``STATUS[1]`` return values carried from ``aon_clk``, at most 3 us old.
 - The configuration is applied per frame. Receive enable is sampled at a frame's first word, transmit enable and
-  ``PORT_PRIORITY`` at its lookup, and learning enable at its end.
+  ``PORT_PRIORITY`` at its lookup, and learning enable at its end. For a host frame these are the moments its words
+  leave the host port, which can be long after ``host_rx`` took them while the port is held at the MAC reserve.
 
 
 Sleep and wake
@@ -841,11 +846,14 @@ domains running. No port accepts a transfer while the logic behind it is in rese
        held by the processor until taken, and its frame is forwarded (flooded while the table clears). The processor
        restarts any cut frame with ``host_rx_first``.
    * - RMII receive
-     - the frame in progress and any frame that starts are lost
-     - a frame whose ``crs_dv`` rises in the first cycle after the reset or later is received. A frame already on the
-       line is not forwarded and may count one ``RX_DISCARDS``.
+     - the frame in progress and any frame that starts are lost. A frame whose ``crs_dv`` fell less than 0.6 us before
+       the domain entered reset may also be lost, and counted once.
+     - a frame whose ``crs_dv`` is first sampled high after the core domain has left reset is received. A frame whose
+       SFD came before then is not forwarded and may count one ``RX_DISCARDS``. One whose ``crs_dv`` rose in the reset
+       but whose SFD comes later is either received whole or lost.
    * - RMII transmit
-     - the frame in progress ends at once with the complemented FCS, then ``tx_en`` stays low
+     - the frame in progress ends at once with the complemented FCS, then ``tx_en`` stays low. ``tx_en`` falls within
+       28 ``rmii_ref`` cycles of the core domain entering reset.
      - idle until a frame is queued
    * - AXI
      - works, ``STATUS[0]`` = 1, core registers answer SLVERR, ``STATUS`` counts read 0
@@ -891,10 +899,12 @@ domains running. No port accepts a transfer while the logic behind it is in rese
      - after it
    * - RMII transmit
      - ``rmii_tx_en`` and ``rmii_txd`` low. A frame in progress is cut and fails its FCS at the partner.
-     - idle. The first frame sent starts with its preamble and is whole.
+     - idle. The first frame sent starts with its preamble and is whole. The first frame may follow the cut one after
+       fewer than 48 cycles.
    * - RMII receive
      - pins sampled but ignored, the frame in progress is lost. A partial frame that had reached the core counts one
-       ``RX_DISCARDS``.
+       ``RX_DISCARDS``. A frame whose ``crs_dv`` fell less than 0.6 us before the domain entered reset may also be
+       lost, and counted once.
      - the receiver waits for ``crs_dv`` low. A frame already on the line when the domain leaves reset is ignored and
        not counted. A frame whose ``crs_dv`` rises in the first cycle after the reset or later is received.
    * - core side

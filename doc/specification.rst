@@ -298,7 +298,7 @@ within 8 cycles of the second word when no other request waits. The frame is adm
 
 - A target whose PHY is asleep is refused.
 - A target is accepted only while its queue holds fewer than ``QUEUE_CELL_LIMIT`` cells, fewer than a quarter of
-  the free cells and fewer than ``QUEUE_DESC_LIMIT`` descriptors. All targets are checked at once.
+  the free cells, rounded down, and fewer than ``QUEUE_DESC_LIMIT`` descriptors. All targets are checked at once.
 - The frame is taken for the accepted targets only while all admitted frames together hold fewer than
   ``TOTAL_CELL_LIMIT`` cells and a free descriptor remains for each of them. Otherwise it is refused for all.
 - Each refused target counts one transmit drop.
@@ -511,11 +511,12 @@ The write and read ports are therefore busy at most 65% of cycles (63% at 83.3 M
 cycle) is needed for 0.08 cells a cycle, and the link and descriptor macro sees about 0.1 writes and 0.2 reads a
 cycle, at either grade.
 
-The lookup resolves one frame every 4 cycles, 0.25 a cycle. The most it can be asked is 0.14 a cycle: the host port
-at one minimum frame every 8 cycles (a frame of 14 bytes padded to 60 is 8 words, and its ingress writes at most one
-word per cycle) and seven MACs at 148,800 minimum frames a second each (0.014 a cycle together at 75 MHz, 0.0125 at
-83.3 MHz). Frames under 60 bytes from the host cost ingress cycles for their padding, so ``host_rx_ready`` is low
-about half the time when the host sends only such frames.
+The lookup resolves one frame every 4 cycles, 0.25 a cycle. The most it can be asked is 0.11 a cycle: the host port
+at one minimum frame every 10 cycles and seven MACs at 148,800 minimum frames a second each (0.014 a cycle together
+at 75 MHz, 0.0125 at 83.3 MHz). The host port takes a 14-byte frame's 4 words at one a cycle and then writes its 6
+padding words one a cycle, so ``host_rx_ready`` is low 6 of every 10 cycles when the host sends only such frames. A
+flooded frame's end also waits while the queue manager enqueues the one before, one or two cycles per target, which
+gives 11 to 12.5 cycles a frame.
 
 The sustained workload (the bench's ``+test=workload``) offers all eight ports at full rate:
 
@@ -591,7 +592,8 @@ While a frame is in reception its ingress also holds the spare, so a port holds 
 Admission decides at the lookup result, once for every target of the frame, as the queue manager does it:
 
 - A target is accepted only if its PHY is awake and its queue holds fewer than 48 cells (``QUEUE_CELL_LIMIT``),
-  fewer than a quarter of the free cells (its share) and fewer than 32 descriptors (``QUEUE_DESC_LIMIT``).
+  fewer than a quarter of the free cells, rounded down (its share), and fewer than 32 descriptors
+  (``QUEUE_DESC_LIMIT``).
 - The frame as a whole goes ahead only while admitted frames hold fewer than 160 cells (``TOTAL_CELL_LIMIT``) and
   at least as many descriptors are free as targets were accepted. Otherwise every target is refused. This is all or
   nothing per frame: we never take a frame for some targets because descriptors ran out for the others.
@@ -606,7 +608,7 @@ What these limits guarantee:
 - A congested queue stops admitting at 48 cells, at a quarter of the free cells or at 32 descriptors. It can pass
   that point only by the frames admitted below it that are still arriving, at most 23 more cells each.
 - The share binds before the 48-cell limit. A queue holding c cells leaves at most 184 - c cells free while the
-  eight ports hold their spares, so it admits only while c is under 37 (under 39 with no spare held). With one
+  eight ports hold their spares, so it admits only while c is under 37 (under 38 with no spare held). With one
   source overloading one output, the queue holds at most about 36 + 24 = 60 cells, and about 124 stay for the other
   ports. Several congested queues share what is left: k equal queues stop admitting at 184k / (k + 4) cells
   together, 92 for four and 117 for seven. This answers the review's first case (R1), where one congested queue
