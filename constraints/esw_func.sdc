@@ -164,7 +164,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rmii_ref]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks aon_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks aon_clk]
 
-# Queue status acknowledges, aon_clk to core_clk.
+# Queue status acknowledges and the supervisors' SLEEP states, aon_clk to core_clk.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks aon_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks aon_clk] -to [get_clocks core_clk]
 

@@ -378,13 +378,6 @@ module esw
   logic [PORTS-1:0]                 count_tx_drop;
   logic [PORTS-1:0]                 count_tx_frame;
 
-  esw_sync #(.WIDTH(MACS)) u_phy_sleep_sync (
-    .clock   (core_clock),
-    .reset_n (core_reset_n),
-    .d       (phy_sleep),
-    .q       (phy_asleep)
-  );
-
   esw_queue_manager u_queue_manager (
     .clock              (core_clock),
     .reset_n            (core_reset_n),
@@ -532,6 +525,15 @@ module esw
     .sleep_fail_event    (sleep_fail_event),
     .sleep_entered_event (sleep_entered_event),
     .wake_event          (wake_event)
+  );
+
+  // Admission follows the supervisors' SLEEP state rather than the phy_sleep pins, which a PHY may raise outside a
+  // request window or during an aon reset.
+  esw_sync #(.WIDTH(MACS)) u_phy_sleep_sync (
+    .clock   (core_clock),
+    .reset_n (core_reset_n),
+    .d       (sleeping),
+    .q       (phy_asleep)
   );
 
   // REGISTER ACCESS

@@ -71,8 +71,14 @@ reason = "each domain's reset pin is synchronized in that domain, for assertion 
 [[crossing]]
 scheme = "synchroniser"
 from = ["phy_lps_rx", "phy_sleep", "phy_wake", "wake_in"]
-to = ["u_sleep_wake.supervisor[*].u_supervisor.line_sync.stage", "u_sleep_wake.filter[*].u_filter.wake_sync.stage", "u_phy_sleep_sync.stage"]
+to = ["u_sleep_wake.supervisor[*].u_supervisor.line_sync.stage", "u_sleep_wake.filter[*].u_filter.wake_sync.stage"]
 reason = "PHY sideband and wake pins are asynchronous levels, sampled by two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sleep_wake.supervisor[*].u_supervisor.sleeping"]
+to = ["u_phy_sleep_sync.stage"]
+reason = "each supervisor's SLEEP state, an aon_clk register level, read by admission in the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
