@@ -77,23 +77,32 @@ module esw_axi_slave (
         end
 
         // ADDRESS AND DATA HANDSHAKE
+        // A master that is reset drops its valids without a handshake, and the offer is then forgotten.
         WRITE_ACCEPT: begin
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
-          bus_request <= 1'b1;
-          bus_write <= 1'b1;
-          bus_address <= s_axi_awaddr;
-          bus_write_data <= s_axi_wdata;
-          bus_write_enable <= s_axi_wstrb != 4'b0000;
-          state <= BUS_WAIT;
+          if (s_axi_awvalid && s_axi_wvalid) begin
+            bus_request <= 1'b1;
+            bus_write <= 1'b1;
+            bus_address <= s_axi_awaddr;
+            bus_write_data <= s_axi_wdata;
+            bus_write_enable <= s_axi_wstrb != 4'b0000;
+            state <= BUS_WAIT;
+          end else begin
+            state <= IDLE;
+          end
         end
         READ_ACCEPT: begin
           s_axi_arready <= 1'b0;
-          bus_request <= 1'b1;
-          bus_write <= 1'b0;
-          bus_address <= s_axi_araddr;
-          bus_write_enable <= 1'b0;
-          state <= BUS_WAIT;
+          if (s_axi_arvalid) begin
+            bus_request <= 1'b1;
+            bus_write <= 1'b0;
+            bus_address <= s_axi_araddr;
+            bus_write_enable <= 1'b0;
+            state <= BUS_WAIT;
+          end else begin
+            state <= IDLE;
+          end
         end
 
         // REGISTER ACCESS
@@ -133,9 +142,14 @@ module esw_axi_slave (
     end
   end
 
-  // Address and data are taken in the cycle after the valids were seen, which AXI allows because a valid
-  // stays asserted until its handshake.
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) state == WRITE_ACCEPT |-> s_axi_awvalid && s_axi_wvalid);
-  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) state == READ_ACCEPT |-> s_axi_arvalid);
+  // A valid stays high until its handshake, so the valids seen in IDLE are still high when ready is, unless the
+  // master was reset in between and dropped them all.
+  assert property (@(posedge clock) disable iff (reset_n !== 1'b1) state == WRITE_ACCEPT |-> s_axi_awvalid == s_axi_wvalid);
+
+  // Register accesses start only from a handshake. These checks have no disable, because the slave's own reset
+  // takes effect one edge after a reset master's valids are seen low, and would hide the access they look for.
+  assert property (@(posedge clock)
+    reset_n === 1'b1 && state == WRITE_ACCEPT && !(s_axi_awvalid && s_axi_wvalid) |=> !bus_request);
+  assert property (@(posedge clock) reset_n === 1'b1 && state == READ_ACCEPT && !s_axi_arvalid |=> !bus_request);
 
 endmodule
