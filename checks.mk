@@ -397,6 +397,115 @@ clock-stop-test-mutant:
 	    || { echo "clock-stop-test-mutant: rejected, but not for a frame started with none queued"; exit 1; }
 	echo "clock-stop-test-mutant: rejected"
 
+# SLEEP ADMISSION
+# The bench runs on the RTL, then on a copy whose core-side sleep synchronizer samples the phy_sleep pins instead of
+# the supervisors' SLEEP state. The copy passes here only when every case of the bench rejects it, the first on a
+# frame refused at a PHY whose supervisor is in IDLE.
+SLEEP_ADMISSION_DIR = $(CHECK_DIR)/sleep_admission
+SLEEP_ADMISSION_BENCH = tb/esw_model_pkg.sv tb/esw_rmii_phy.sv tb/esw_host_bfm.sv tb/esw_axi_master.sv \
+                        tests/cases/esw_sleep_admission_tb.sv
+SLEEP_ADMISSION_MUTANT_SED := -e 's/^    \.d       (sleeping),$$/    .d       (phy_sleep),/'
+
+.PHONY: sleep-admission-test sleep-admission-test-mutant
+sleep-admission-test:
+	$(call need,SIMULATE)
+	mkdir -p $(SLEEP_ADMISSION_DIR)
+	$(CHECK_SIMULATE) esw_sleep_admission_tb $(CHECK_RTL) $(WRAPPER_MODELS) $(SRAM_MODELS) $(SLEEP_ADMISSION_BENCH) \
+	    > $(SLEEP_ADMISSION_DIR)/rtl.log 2>&1 || { grep -v warning $(SLEEP_ADMISSION_DIR)/rtl.log | tail -30; exit 1; }
+	grep '^TEST ' $(SLEEP_ADMISSION_DIR)/rtl.log
+	test "$$(grep -c '^TEST PASS' $(SLEEP_ADMISSION_DIR)/rtl.log)" = 3 || { tail -20 $(SLEEP_ADMISSION_DIR)/rtl.log; exit 1; }
+	test "$$(tail -1 $(SLEEP_ADMISSION_DIR)/rtl.log)" = "BENCH PASS" || { tail -20 $(SLEEP_ADMISSION_DIR)/rtl.log; exit 1; }
+	echo "sleep-admission-test: TEST PASS"
+
+sleep-admission-test-mutant:
+	$(call need,SIMULATE)
+	rm -rf $(SLEEP_ADMISSION_DIR)/mutant
+	mkdir -p $(SLEEP_ADMISSION_DIR)/mutant
+	cp $(CHECK_RTL) $(SLEEP_ADMISSION_DIR)/mutant/
+	sed $(SLEEP_ADMISSION_MUTANT_SED) rtl/esw.sv > $(SLEEP_ADMISSION_DIR)/mutant/esw.sv
+	if cmp -s rtl/esw.sv $(SLEEP_ADMISSION_DIR)/mutant/esw.sv; then \
+	    echo "sleep-admission-test-mutant: the top level was not changed"; exit 1; \
+	fi
+	if $(CHECK_SIMULATE) esw_sleep_admission_tb $(addprefix $(SLEEP_ADMISSION_DIR)/mutant/,$(notdir $(CHECK_RTL))) \
+	    $(WRAPPER_MODELS) $(SRAM_MODELS) $(SLEEP_ADMISSION_BENCH) > $(SLEEP_ADMISSION_DIR)/mutant.log 2>&1; then \
+	    echo "sleep-admission-test-mutant: the bench passed the mutated top level"; exit 1; \
+	fi
+	grep -q '^BENCH FAIL' $(SLEEP_ADMISSION_DIR)/mutant.log \
+	    || { grep -v warning $(SLEEP_ADMISSION_DIR)/mutant.log | tail -30; echo "sleep-admission-test-mutant: no verdict"; exit 1; }
+	grep '^TEST ' $(SLEEP_ADMISSION_DIR)/mutant.log
+	grep ' ns FAIL ' $(SLEEP_ADMISSION_DIR)/mutant.log | head -5
+	test "$$(grep -c '^TEST FAIL' $(SLEEP_ADMISSION_DIR)/mutant.log)" = 3 \
+	    || { echo "sleep-admission-test-mutant: a case passed the mutated top level"; exit 1; }
+	grep -q ' ns FAIL phy_sleep high with the supervisor in IDLE: TX_DROPS of port 2 rose by 1, expected 0' \
+	    $(SLEEP_ADMISSION_DIR)/mutant.log \
+	    || { echo "sleep-admission-test-mutant: rejected, but not for a frame refused at a PHY in IDLE"; exit 1; }
+	echo "sleep-admission-test-mutant: rejected"
+
+# AXI HANDSHAKE UNDER RESET
+# The bench drives the AXI pins itself: an axi reset falls after the edge on which the slave raised ready, and the
+# master drops its valids with it. The slave's register-access strobe is watched inside the design, and any access
+# without a handshake fails the bench, as does the design's own assertion. The bench then runs on a copy whose
+# accept states start the access whether or not the valids are still high, and the copy passes here only when the
+# bench rejects it for a write and for a read without a handshake.
+AXI_HANDSHAKE_DIR = $(CHECK_DIR)/axi_handshake
+AXI_HANDSHAKE_BENCH = tb/esw_model_pkg.sv tests/cases/esw_axi_handshake_tb.sv
+AXI_HANDSHAKE_MUTANT_SED := -e "s/^          if (s_axi_awvalid \&\& s_axi_wvalid) begin$$/          if (1'b1) begin/" \
+                            -e "s/^          if (s_axi_arvalid) begin$$/          if (1'b1) begin/"
+
+.PHONY: axi-handshake-test axi-handshake-test-mutant
+axi-handshake-test:
+	$(call need,SIMULATE)
+	mkdir -p $(AXI_HANDSHAKE_DIR)
+	$(CHECK_SIMULATE) esw_axi_handshake_tb $(CHECK_RTL) $(WRAPPER_MODELS) $(SRAM_MODELS) $(AXI_HANDSHAKE_BENCH) \
+	    > $(AXI_HANDSHAKE_DIR)/rtl.log 2>&1 || { grep -v warning $(AXI_HANDSHAKE_DIR)/rtl.log | tail -30; exit 1; }
+	grep '^TEST \| answered in ' $(AXI_HANDSHAKE_DIR)/rtl.log
+	test "$$(grep -c '^TEST PASS' $(AXI_HANDSHAKE_DIR)/rtl.log)" = 4 || { tail -20 $(AXI_HANDSHAKE_DIR)/rtl.log; exit 1; }
+	test "$$(tail -1 $(AXI_HANDSHAKE_DIR)/rtl.log)" = "BENCH PASS" || { tail -20 $(AXI_HANDSHAKE_DIR)/rtl.log; exit 1; }
+	echo "axi-handshake-test: TEST PASS"
+
+axi-handshake-test-mutant:
+	$(call need,SIMULATE)
+	rm -rf $(AXI_HANDSHAKE_DIR)/mutant
+	mkdir -p $(AXI_HANDSHAKE_DIR)/mutant
+	cp $(CHECK_RTL) $(AXI_HANDSHAKE_DIR)/mutant/
+	sed $(AXI_HANDSHAKE_MUTANT_SED) rtl/esw_axi_slave.sv > $(AXI_HANDSHAKE_DIR)/mutant/esw_axi_slave.sv
+	if cmp -s rtl/esw_axi_slave.sv $(AXI_HANDSHAKE_DIR)/mutant/esw_axi_slave.sv; then \
+	    echo "axi-handshake-test-mutant: the slave was not changed"; exit 1; \
+	fi
+	if $(CHECK_SIMULATE) esw_axi_handshake_tb $(addprefix $(AXI_HANDSHAKE_DIR)/mutant/,$(notdir $(CHECK_RTL))) \
+	    $(WRAPPER_MODELS) $(SRAM_MODELS) $(AXI_HANDSHAKE_BENCH) > $(AXI_HANDSHAKE_DIR)/mutant.log 2>&1; then \
+	    echo "axi-handshake-test-mutant: the bench passed the mutated slave"; exit 1; \
+	fi
+	grep -q '^BENCH FAIL' $(AXI_HANDSHAKE_DIR)/mutant.log \
+	    || { grep -v warning $(AXI_HANDSHAKE_DIR)/mutant.log | tail -30; echo "axi-handshake-test-mutant: no verdict"; exit 1; }
+	grep '^TEST ' $(AXI_HANDSHAKE_DIR)/mutant.log
+	grep ' ns FAIL ' $(AXI_HANDSHAKE_DIR)/mutant.log | head -6
+	grep -q ' ns FAIL register write to 0x[0-9a-f]* issued without a write handshake' $(AXI_HANDSHAKE_DIR)/mutant.log \
+	    || { echo "axi-handshake-test-mutant: rejected, but not for a write without a handshake"; exit 1; }
+	grep -q ' ns FAIL register read of 0x[0-9a-f]* issued without a read handshake' $(AXI_HANDSHAKE_DIR)/mutant.log \
+	    || { echo "axi-handshake-test-mutant: rejected, but not for a read without a handshake"; exit 1; }
+	echo "axi-handshake-test-mutant: rejected"
+
+# CORE RESET DURING A LOOKUP
+# The core reset pin falls 0 to 8 cycles after the ingress took a frame's second word, from the host and from a
+# MAC. Nothing shows at the ports, so the design's assertions are the check: the run must end without one failing,
+# and a frame sent after each reset must be forwarded.
+RESET_LOOKUP_DIR = $(CHECK_DIR)/reset_lookup
+RESET_LOOKUP_BENCH = tb/esw_model_pkg.sv tb/esw_rmii_phy.sv tb/esw_host_bfm.sv tb/esw_axi_master.sv \
+                     tests/cases/esw_reset_lookup_tb.sv
+
+.PHONY: reset-lookup-test
+reset-lookup-test:
+	$(call need,SIMULATE)
+	mkdir -p $(RESET_LOOKUP_DIR)
+	$(CHECK_SIMULATE) esw_reset_lookup_tb $(CHECK_RTL) $(WRAPPER_MODELS) $(SRAM_MODELS) $(RESET_LOOKUP_BENCH) \
+	    > $(RESET_LOOKUP_DIR)/rtl.log 2>&1 || { grep -v warning $(RESET_LOOKUP_DIR)/rtl.log | tail -30; exit 1; }
+	grep '^TEST ' $(RESET_LOOKUP_DIR)/rtl.log
+	test "$$(grep -c '^TEST PASS' $(RESET_LOOKUP_DIR)/rtl.log)" = 3 || { tail -20 $(RESET_LOOKUP_DIR)/rtl.log; exit 1; }
+	test "$$(tail -1 $(RESET_LOOKUP_DIR)/rtl.log)" = "BENCH PASS" || { tail -20 $(RESET_LOOKUP_DIR)/rtl.log; exit 1; }
+	grep ' frames sent, ' $(RESET_LOOKUP_DIR)/rtl.log | tail -1
+	echo "reset-lookup-test: TEST PASS"
+
 # KNOWN RISKS
 # One session for each corner of the table on its role's extraction of the final layout, then the corners side by
 # side.
