@@ -382,13 +382,16 @@ module esw_lookup (
     !(table_read_enable && table_write_enable && table_read_index == table_write_index));
 
   // Uncontended latency: a request that rises while no other request waits has its result within 7 cycles.
+  // A reset cancels the requests in flight, so the window must lie wholly after the end of the last reset.
   logic [7:0] answered;
 
   assign answered = result_valid ? 8'd1 << result_port : 8'd0;
 
   assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
-    ($past(lookup_request & ~$past(lookup_request) & {8{$onehot(lookup_request)}}, 7)
-      & ~(answered | $past(answered) | $past(answered, 2) | $past(answered, 3) | $past(answered, 4)
-          | $past(answered, 5) | $past(answered, 6))) == 8'd0);
+    $past(reset_n) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4) && $past(reset_n, 5)
+      && $past(reset_n, 6) && $past(reset_n, 7) && $past(reset_n, 8)
+      |-> ($past(lookup_request & ~$past(lookup_request) & {8{$onehot(lookup_request)}}, 7)
+           & ~(answered | $past(answered) | $past(answered, 2) | $past(answered, 3) | $past(answered, 4)
+               | $past(answered, 5) | $past(answered, 6))) == 8'd0);
 
 endmodule

@@ -839,7 +839,7 @@ module esw_queue_manager
     (cell_join & (cell_join - 1'b1)) == '0);
   // Admission reads counts that the previous admission updates one cycle after its result.
   lookup_spacing: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
-    result_valid |-> !$past(result_valid));
+    result_valid && $past(reset_n) |-> !$past(result_valid));
   end_without_join: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
     (end_grant & cell_join) == '0);
   end_after_admission: assert property (@(posedge clock) disable iff (reset_n !== 1'b1)
