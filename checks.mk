@@ -489,22 +489,47 @@ axi-handshake-test-mutant:
 # CORE RESET DURING A LOOKUP
 # The core reset pin falls 0 to 8 cycles after the ingress took a frame's second word, from the host and from a
 # MAC. Nothing shows at the ports, so the design's assertions are the check: the run must end without one failing,
-# and a frame sent after each reset must be forwarded.
+# and a frame sent after each reset must be forwarded. A failure is shown with the bench's note of the reset before
+# it. The bench then runs on a copy whose lookup latency assertion looks back across the reset, and the copy
+# passes here only when the run fails on that assertion while the bench's own checks pass.
 RESET_LOOKUP_DIR = $(CHECK_DIR)/reset_lookup
 RESET_LOOKUP_BENCH = tb/esw_model_pkg.sv tb/esw_rmii_phy.sv tb/esw_host_bfm.sv tb/esw_axi_master.sv \
                      tests/cases/esw_reset_lookup_tb.sv
+RESET_LOOKUP_MUTANT_SED := -e 's/^    \$$past(reset_n) && /    1 || /'
 
-.PHONY: reset-lookup-test
+.PHONY: reset-lookup-test reset-lookup-test-mutant
 reset-lookup-test:
 	$(call need,SIMULATE)
 	mkdir -p $(RESET_LOOKUP_DIR)
 	$(CHECK_SIMULATE) esw_reset_lookup_tb $(CHECK_RTL) $(WRAPPER_MODELS) $(SRAM_MODELS) $(RESET_LOOKUP_BENCH) \
-	    > $(RESET_LOOKUP_DIR)/rtl.log 2>&1 || { grep -v warning $(RESET_LOOKUP_DIR)/rtl.log | tail -30; exit 1; }
+	    > $(RESET_LOOKUP_DIR)/rtl.log 2>&1 \
+	    || { grep -v warning $(RESET_LOOKUP_DIR)/rtl.log | grep -B1 '\.sv:[0-9]' | head -30; tail -3 $(RESET_LOOKUP_DIR)/rtl.log; \
+	         exit 1; }
 	grep '^TEST ' $(RESET_LOOKUP_DIR)/rtl.log
 	test "$$(grep -c '^TEST PASS' $(RESET_LOOKUP_DIR)/rtl.log)" = 3 || { tail -20 $(RESET_LOOKUP_DIR)/rtl.log; exit 1; }
 	test "$$(tail -1 $(RESET_LOOKUP_DIR)/rtl.log)" = "BENCH PASS" || { tail -20 $(RESET_LOOKUP_DIR)/rtl.log; exit 1; }
 	grep ' frames sent, ' $(RESET_LOOKUP_DIR)/rtl.log | tail -1
 	echo "reset-lookup-test: TEST PASS"
+
+reset-lookup-test-mutant:
+	$(call need,SIMULATE)
+	rm -rf $(RESET_LOOKUP_DIR)/mutant
+	mkdir -p $(RESET_LOOKUP_DIR)/mutant
+	cp $(CHECK_RTL) $(RESET_LOOKUP_DIR)/mutant/
+	sed $(RESET_LOOKUP_MUTANT_SED) rtl/esw_lookup.sv > $(RESET_LOOKUP_DIR)/mutant/esw_lookup.sv
+	if cmp -s rtl/esw_lookup.sv $(RESET_LOOKUP_DIR)/mutant/esw_lookup.sv; then \
+	    echo "reset-lookup-test-mutant: the lookup unit was not changed"; exit 1; \
+	fi
+	if $(CHECK_SIMULATE) esw_reset_lookup_tb $(addprefix $(RESET_LOOKUP_DIR)/mutant/,$(notdir $(CHECK_RTL))) \
+	    $(WRAPPER_MODELS) $(SRAM_MODELS) $(RESET_LOOKUP_BENCH) > $(RESET_LOOKUP_DIR)/mutant.log 2>&1; then \
+	    echo "reset-lookup-test-mutant: the run passed the mutated lookup unit"; exit 1; \
+	fi
+	grep -q '^BENCH PASS' $(RESET_LOOKUP_DIR)/mutant.log \
+	    || { grep -v warning $(RESET_LOOKUP_DIR)/mutant.log | tail -30; echo "reset-lookup-test-mutant: the bench's own checks failed"; exit 1; }
+	grep -v warning $(RESET_LOOKUP_DIR)/mutant.log | grep -B1 'esw_lookup\.sv:[0-9]' | grep -v '^--' | head -12
+	grep -q 'esw_lookup\.sv:[0-9]' $(RESET_LOOKUP_DIR)/mutant.log \
+	    || { echo "reset-lookup-test-mutant: rejected, but not by the lookup unit's assertion"; exit 1; }
+	echo "reset-lookup-test-mutant: rejected"
 
 # KNOWN RISKS
 # One session for each corner of the table on its role's extraction of the final layout, then the corners side by

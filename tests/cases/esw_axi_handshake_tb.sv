@@ -447,6 +447,14 @@ module esw_axi_handshake_tb;
     case_end(name);
   endtask
 
+  // A string from a conditional of two literals is padded to the longer one in Verilator.
+  function automatic string access_kind(bit write);
+    if (write) begin
+      return "write";
+    end
+    return "read";
+  endfunction
+
   // ============================================================================================================
   // ACCESS CUT BY AN AXI RESET
   // Edge n sees the valids and the slave raises ready. After delay the pin falls, and the master, reset by the
@@ -457,7 +465,7 @@ module esw_axi_handshake_tb;
     int edges;
     bit taken;
     int responses;
-    name = $sformatf("%s taken back %0.1f ns after the edge that raised ready", write ? "write" : "read", delay);
+    name = $sformatf("%s taken back %0.1f ns after the edge that raised ready", access_kind(write), delay);
     responses = write ? write_responses : read_responses;
     @(posedge axi_clk);
     #(SKEW);

@@ -503,6 +503,14 @@ module esw_reset_lookup_tb;
     note(board.phase_summary());
   endtask
 
+  // A string from a conditional of two literals is padded to the longer one in Verilator.
+  static function automatic string source_kind(int source);
+    if (source == HOST_PORT) begin
+      return "host";
+    end
+    return "MAC";
+  endfunction
+
   // ============================================================================================================
   // CORE RESET DURING A LOOKUP
   // The pin falls offset cycles after the edge on which the ingress took the second word, half a cycle after an
@@ -516,8 +524,7 @@ module esw_reset_lookup_tb;
     esw_frame frame;
     int target;
     target = (source == HOST_PORT) ? HOST_TARGET : MAC_TARGET;
-    name = $sformatf("%s frame, core reset %0d cycles after its second word", (source == HOST_PORT) ? "host" : "MAC",
-                     offset);
+    name = $sformatf("%s frame, core reset %0d cycles after its second word", source_kind(source), offset);
     board.phase_begin(name, 1);
     board.aborts_allowed = 1;
     seen = second_words[source];
@@ -575,7 +582,7 @@ module esw_reset_lookup_tb;
 
   static task automatic test_sweep(int source);
     string name;
-    name = $sformatf("core reset during the lookup of a %s frame", (source == HOST_PORT) ? "host" : "MAC");
+    name = $sformatf("core reset during the lookup of a %s frame", source_kind(source));
     case_begin(name);
     for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
       cut_lookup(source, offset);
