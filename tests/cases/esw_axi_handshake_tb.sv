@@ -575,7 +575,8 @@ module esw_axi_handshake_tb;
     case_begin("write cut by an axi reset");
     reg_write(KEPT_MAP, KEPT_VALUE);
     reg_write(OTHER_MAP, OTHER_VALUE);
-    delays = '{SKEW, 13.0, 25.0};
+    // early, mid-cycle and late between edges n and n+1, at either grade
+    delays = '{SKEW, core_period, 2.0 * core_period - 1.5};
     foreach (delays[i]) begin
       cut_access(1, delays[i], 32'h0000_005A + i, 32'h0000_0066 + i);
     end
