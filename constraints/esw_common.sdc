@@ -7,7 +7,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X $clock_ports
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $data_inputs
 set_load 0.020 [all_outputs]
 
-# The SRAM views carry a 0.04 ns limit on their input pins that no cell meets, so the design gets its own.
+# The cells' own limit. The SRAMs' address and mask pins keep the 0.5 ns of their library's copy, where the
+# pins' 0.04 ns is met by no cell.
 set_max_transition 1.5 [current_design]
 
 # DERATES

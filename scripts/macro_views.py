@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Run-time copies of the SRAM views for the flow: LEF with a gate area on each input pin, Liberty without the pin slew limit."""
+"""Run-time copies of the SRAM views for the flow and sign-off: LEF with a gate area on each input pin, Liberty with the library's default slew limit on the address and mask pins."""
 import re
 import sys
 from pathlib import Path
 
 GATE_AREA = "ANTENNAGATEAREA 0.06 ;"
-PIN_SLEW_LIMIT = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", re.M)
+PIN_SLEW_LIMIT = re.compile(r"^(\s*max_transition\s*:\s*)0\.04(\s*;)", re.M)
+DEFAULT_SLEW_LIMIT = re.compile(r"^\s*default_max_transition\s*:\s*([0-9.]+)\s*;", re.M)
 
 
 def copy_lef(source, target):
@@ -26,11 +27,17 @@ def copy_lef(source, target):
 
 
 def copy_liberty(source, target):
-    text, limits = PIN_SLEW_LIMIT.subn("", source.read_text())
+    # The pins' own 0.04 ns is the first point of the tables and no cell drives it over a macro's pin field; the
+    # library's default of 0.5 ns takes its place.
+    text = source.read_text()
+    default = DEFAULT_SLEW_LIMIT.search(text)
+    if not default:
+        sys.exit(f"{source}: no default_max_transition found")
+    text, limits = PIN_SLEW_LIMIT.subn(lambda match: match.group(1) + default.group(1) + match.group(2), text)
     if limits == 0:
         sys.exit(f"{source}: no 0.04 ns pin slew limit found")
     target.write_text(text)
-    print(f"{target}: {limits} pin slew limits removed")
+    print(f"{target}: {limits} pin slew limits of 0.04 ns set to the library's {default.group(1)} ns")
 
 
 def main():

@@ -25,12 +25,17 @@ name = "shift"
 sdc = ["constraints/esw_shift.sdc"]
 
 # MACROS
+# The SRAMs' typical view as the flow reads it: the address and mask pins' 0.04 ns slew limit is the first point of
+# the tables and no cell drives it over a macro's pin field, so those pins are held to the library's default of
+# 0.5 ns (scripts/macro_views.py). Their setup and hold are constants, so figures through them stay estimates.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lib = { typical = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lib = { typical = "$build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # BENCHES
@@ -126,14 +131,3 @@ reason = "registers are 32 bits wide and accessed whole, so the byte offset with
 what = "unread_input"
 names = ["host_rx_keep[0]"]
 reason = "keep is contiguous from byte 0 and a last word holds at least one byte, so the count comes from the highest set bit"
-
-# SRAM PINS
-# The SRAMs' Liberty sets 0.04 ns on the address and mask pins, which no cell of the kit drives over the wires of a
-# macro's pin field; these pins are held to the constraints' 1.5 ns instead.
-[[timing.macro_pin]]
-name = ["u_buffer.bank[*].*.macro/addr0[*]", "u_buffer.bank[*].*.macro/addr1[*]", "u_buffer.bank[*].*.macro/wmask0[*]"]
-reason = "the 512x32 SRAMs' 0.04 ns limit on address and mask pins is met by no cell; held to the constraints' limit"
-
-[[timing.macro_pin]]
-name = ["u_lookup.table_*.macro/addr0[*]", "u_lookup.table_*.macro/addr1[*]", "u_lookup.table_*.macro/wmask0[*]", "u_queue_manager.link_memory.macro/addr0[*]", "u_queue_manager.link_memory.macro/addr1[*]", "u_queue_manager.link_memory.macro/wmask0[*]"]
-reason = "the 256x32 SRAMs' 0.04 ns limit on address and mask pins is met by no cell; held to the constraints' limit"
