@@ -165,9 +165,10 @@ if {$::env(CLOCK_STAGE_SIZING) eq "on"} {
 }
 
 # CORE AND AXI INSERTION
-# The two clocks share timed paths, so the earlier tree is delayed at its root by clock buffers until the mean
-# arrivals at ss 100 C meet within half a buffer. The heavier core_clk tree slows more when cold, so the gap opens
-# again at ss -40 C; the ECO round weighs the two corners on the routed wires.
+# The two clocks share timed paths and the specification holds their latest sinks within 0.3 ns of each other. The
+# earlier tree is delayed by clock buffers in front of its mux's functional input, so that scan_clk keeps its own
+# balance, until the latest sinks at ss 100 C meet within half a buffer. The heavier core_clk tree slows more when
+# cold, so the gap opens again at ss -40 C; the ECO round weighs every corner on the routed wires.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FUNC_SDC)
 estimate_parasitics -placement
@@ -175,32 +176,30 @@ set pad_cell sky130_fd_sc_hd__clkbuf_2
 set scene func_[lindex [repair_corners slow] 0]
 set balanced 0
 for {set pad 0} {$pad < 30} {incr pad} {
-    set core [mean_clock_arrival core_clk $scene]
-    set axi [mean_clock_arrival axi_clk $scene]
+    set core [latest_clock_arrival core_clk $scene]
+    set axi [latest_clock_arrival axi_clk $scene]
     set earlier [expr {$core > $axi ? "axi_clk" : "core_clk"}]
-    puts [format "mean arrival at %s: core_clk %.3f ns, axi_clk %.3f ns" $scene $core $axi]
+    puts [format "latest sink at %s: core_clk %.3f ns, axi_clk %.3f ns" $scene $core $axi]
     if {abs($core - $axi) < 0.08} {
         set balanced 1
         break
     }
-    set root [dict get $domain_roots $earlier]
-    set driver [[driver_of $root] getInst]
-    lassign [$driver getLocation] x y
-    set buffer [insert_buffer -net [$root getName] -buffer_cell $pad_cell -buffer_name ${earlier}_balance \
-        -net_name ${earlier}_balanced -location [list [microns $x] [microns $y]]]
-    dict set domain_roots $earlier [[$buffer findITerm X] getNet]
+    set mux [[driver_of [dict get $domain_roots $earlier]] getInst]
+    lassign [$mux getLocation] x y
+    insert_buffer -load_pins [get_pins [$mux getName]/A0] -buffer_cell $pad_cell -buffer_name ${earlier}_balance \
+        -net_name ${earlier}_balanced -location [list [microns $x] [microns $y]]
     detailed_placement
     estimate_parasitics -placement
-    set now [mean_clock_arrival $earlier $scene]
+    set now [latest_clock_arrival $earlier $scene]
     set before [expr {$earlier eq "core_clk" ? $core : $axi}]
     if {$now - $before > abs($core - $axi) * 2} {
         error "a balance buffer on $earlier overshoots: [format %.3f [expr {$now - $before}]] ns for a gap of [format %.3f [expr {abs($core - $axi)}]] ns"
     }
 }
 if {!$balanced} {
-    error "core_clk and axi_clk are still [format %.3f [expr {abs($core - $axi)}]] ns apart after $pad balance buffers"
+    error "core_clk and axi_clk latest sinks are still [format %.3f [expr {abs($core - $axi)}]] ns apart after $pad balance buffers"
 }
-puts "core_clk - axi_clk mean arrival at [repair_corners slow]: [lmap gap [core_axi_gaps] {format %.3f $gap}] ns"
+puts "core_clk - axi_clk latest sinks at [repair_corners slow]: [lmap gap [core_axi_gaps slow] {format %.3f $gap}] ns"
 
 # TRUNK RULE
 # Nets of the tree that feed only repeaters and clock gates are the trunk; they take the wide rule on met3 and met4.
@@ -330,8 +329,8 @@ foreach scene [lmap corner $::repair_corners {string cat func_ $corner}] {
             }
         }
     }
-    puts $report [format "core_clk - axi_clk mean at %s: %.3f ns" $scene \
-        [expr {[mean_clock_arrival core_clk $scene] - [mean_clock_arrival axi_clk $scene]}]]
+    puts $report [format "core_clk - axi_clk latest sinks at %s: %.3f ns" $scene \
+        [expr {[latest_clock_arrival core_clk $scene] - [latest_clock_arrival axi_clk $scene]}]]
 }
 close $report
 report_clock_latency -digits 3 >> $clock_report

@@ -21,11 +21,21 @@ proc repair_corners {role} {
     return [lmap corner $::repair_corners {expr {[corner_role $corner] eq $role ? $corner : [continue]}}]
 }
 
-# The mean arrival of core_clk less that of axi_clk at each slow repair corner, in the order of the corners. The
-# core_clk tree drives heavier loads, so it slows more than axi_clk's when cold and the two differences can part.
-proc core_axi_gaps {} {
-    return [lmap corner [repair_corners slow] {
-        expr {[mean_clock_arrival core_clk func_$corner] - [mean_clock_arrival axi_clk func_$corner]}
+# Insertion is the latest rising arrival at a register or SRAM clock pin. The timer's latency report gives it for one
+# clock in one scene, derates included.
+proc latest_clock_arrival {clock scene} {
+    with_output_to_variable text [list report_clock_latency -scenes $scene -clocks $clock -digits 4]
+    if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n} $text -> early late]} {
+        error "no rising latency of $clock in $scene:\n$text"
+    }
+    return $late
+}
+
+# The latest core_clk sink less the latest axi_clk sink at each repair corner of a role, in the order of the corners.
+# The core_clk tree drives heavier loads, so it slows more than axi_clk's when cold and the differences part.
+proc core_axi_gaps {role} {
+    return [lmap corner [repair_corners $role] {
+        expr {[latest_clock_arrival core_clk func_$corner] - [latest_clock_arrival axi_clk func_$corner]}
     }]
 }
 
@@ -152,6 +162,11 @@ proc time_extracted {directory} {
             read_spef -corner ${mode}_$corner [corner_spef $directory $::env(DESIGN) $corner]
         }
     }
+
+    # Port budgets take their reference register when the constraints are read, so they are read again on the
+    # extracted wires. Chosen on the estimates, the tester's reference in shift lay 0.07 ns later at ff than on the
+    # wires, which hid a hold miss at the AXI inputs that sign-off found.
+    read_modes
 }
 
 # Violations that the router's report lists.

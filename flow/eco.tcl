@@ -189,31 +189,35 @@ foreach clock {core_clk rmii_ref} {
 }
 
 # CORE AND AXI INSERTION
-# The two trees are balanced on placement estimates when they are built and drift apart in routing (0.39 ns at ss in
-# signoff4, core_clk the later), and the heavier core_clk tree slows more when cold. After the skew buffers above,
-# where the two lie more than 0.31 ns apart at a slow corner (0.3 ns at nominal delays), the axi_clk tree gets as
-# many clock buffers after its mux as bring the mean arrivals closest at both. A clkbuf_2 there adds about 0.16 ns at
-# ss and 0.06 ns at ff, where the two differ by less to begin with. Each buffer makes axi_clk later at ss 100 C, so
-# none goes in below the limit.
-set gaps [core_axi_gaps]
-set pads 0
-set best [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
-for {set count 1} {$count <= 6 && $best > 0.31} {incr count} {
-    set worst [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap - 0.16 * $count)}}]]
-    if {$worst < $best - 0.02} {
-        set best $worst
-        set pads $count
-    }
+# The two trees are balanced on placement estimates at ss 100 C when they are built and drift apart in routing, and
+# the heavier core_clk tree slows more when cold, so core_clk's latest sink runs later than axi_clk's by up to
+# 0.54 ns at ss -40 C. While the widest gap over every repair corner is above 0.2 ns with core_clk the later, the
+# axi_clk tree gets one more clock buffer in front of its mux's functional input, where scan_clk does not pass. A
+# clkbuf_2 there adds about 0.16 ns at ss and 0.06 ns at ff, where the two differ by less to begin with, so no
+# buffer goes in that would leave axi_clk more than 0.2 ns the later at any corner.
+set balance_corners [concat [repair_corners slow] [repair_corners fast]]
+proc routed_gaps {corners} {
+    return [lmap corner $corners {
+        expr {[latest_clock_arrival core_clk func_$corner] - [latest_clock_arrival axi_clk func_$corner]}
+    }]
 }
-puts "core_clk - axi_clk on the routed wires at [repair_corners slow]: [lmap gap $gaps {format %.3f $gap}] ns;\
-    $pads buffers added to axi_clk"
+set gaps [routed_gaps $balance_corners]
 set axi_mux [$block findInst u_axi_clock_mux.mux_cell]
 lassign [$axi_mux getLocation] mux_x mux_y
-for {set pad 0} {$pad < $pads} {incr pad} {
-    insert_buffer -net [[[$axi_mux findITerm X] getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
+set pads 0
+while {$pads < 8 && [tcl::mathfunc::max {*}$gaps] > 0.2} {
+    set step [lmap gap $gaps corner $balance_corners {expr {[corner_role $corner] eq "slow" ? 0.16 : 0.06}}]
+    if {[tcl::mathfunc::min {*}[lmap gap $gaps delay $step {expr {$gap - $delay}}]] < -0.2} {
+        break
+    }
+    insert_buffer -load_pins [get_pins u_axi_clock_mux.mux_cell/A0] -buffer_cell sky130_fd_sc_hd__clkbuf_2 \
         -buffer_name axi_clk_routed_balance -net_name axi_clk_routed_balanced \
         -location [list [microns $mux_x] [microns $mux_y]]
+    incr pads
+    set gaps [routed_gaps $balance_corners]
 }
+puts "core_clk - axi_clk latest sinks on the routed wires at $balance_corners: [lmap gap $gaps {format %.3f $gap}] ns\
+    after $pads buffers in front of axi_clk's mux"
 
 # RMII RECEIVE HOLD
 # Hold repair on the global routes pads the receive pins about four times over: 4 to 7 delay cells a pin, 4.9 ns at

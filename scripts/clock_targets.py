@@ -61,11 +61,11 @@ def main():
             if latest > insertion_limit:
                 misses.append(f"{label}: {domain} insertion {latest:.3f} ns is over {insertion_limit} ns")
         if "core_clk" in figures and "axi_clk" in figures:
-            difference = abs(figures["core_clk"][3] - figures["axi_clk"][3])
+            difference = abs(figures["core_clk"][2] - figures["axi_clk"][2])
             timed[corner]["pair"] = difference
-            print(f"{label:<10} core_clk against axi_clk mean insertion: {difference:.3f} ns")
+            print(f"{label:<10} core_clk against axi_clk insertion, latest sinks: {difference:.3f} ns")
             if difference > pair_limit:
-                misses.append(f"{label}: core_clk and axi_clk mean insertion differ by {difference:.3f} ns, over {pair_limit} ns")
+                misses.append(f"{label}: core_clk and axi_clk insertion differ by {difference:.3f} ns at their latest sinks, over {pair_limit} ns")
         if parasitics:
             print(f"{label:<10} parasitics {parasitics.group(1)}")
         if not parasitics or not parasitics.group(1).startswith("extracted"):
@@ -86,7 +86,7 @@ def main():
             cells.append(f"{figures[domain][index]:>10.3f}" if domain in figures else f"{'-':>10}")
         print(f"{title:<32}" + "".join(cells))
     cells = [f"{timed[corner]['pair']:>10.3f}" if "pair" in timed.get(corner, {}) else f"{'-':>10}" for corner in corners]
-    print(f"{'core_clk against axi_clk, mean':<32}" + "".join(cells))
+    print(f"{'core_clk against axi_clk, latest':<32}" + "".join(cells))
     print()
 
     for miss in misses:
