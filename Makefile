@@ -229,7 +229,7 @@ GRADE_FUNCTION_CHECKS ?= lock,design,bench
 test: unit queue-gate-check queue-gate-mutants sram-gate sram-gate-mutants priority-test priority-test-mutant clock-stop-test clock-stop-test-mutant sleep-admission-test sleep-admission-test-mutant axi-handshake-test axi-handshake-test-mutant reset-lookup-test reset-lookup-test-mutant xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early \
       compact-early
 
-signoff-function:
+signoff-function: | sram_views
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only $(GRADE_FUNCTION_CHECKS) --out $(BUILD)/signoff/function83
 
@@ -249,6 +249,8 @@ compact-early:
 # on the 48 GB machine; so that outline runs its two configurations one after the other on fourteen cores, and the
 # compact one (37.2 GB for both) side by side on seven cores each. SIGNOFF_SIDE_BY_SIDE overrides the choice.
 SIGNOFF_RECORD ?= --record
+# SIGNOFF_RELEASE=--release applies the release bars in the same runs.
+SIGNOFF_RELEASE ?=
 ifeq ($(OUTLINE),full)
 SIGNOFF_SIDE_BY_SIDE ?= 0
 else
@@ -259,10 +261,10 @@ PROJECT_CHECKS := clock-report hold-report xcheck-netlist scan-sim
 signoff: final gds
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/full \
 	    > $(BUILD)/signoff/full.log 2>&1 & base=$$!; \
 	if [ "$(SIGNOFF_SIDE_BY_SIDE)" != 1 ]; then wait $$base || status=1; fi; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/full83 \
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(BUILD)/signoff/full83 \
 	    > $(BUILD)/signoff/full83.log 2>&1 & grade=$$!; \
 	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then wait $$base || status=1; fi; \
 	wait $$grade || status=1; \
