@@ -509,7 +509,8 @@ high queue before its low queue. Frames from one source to one target in one que
 
 Admission and drops, for each target of a frame, at its lookup result:
 
-- A target whose PHY sleeps (``SLEEP_REQUEST[8+t]``) is refused.
+- A target whose PHY sleeps (``SLEEP_REQUEST[8+t]``, its supervisor in SLEEP) is refused. The ``phy_sleep`` pin
+  alone, an acknowledge or request window and an aon reset refuse nothing.
 - A target is accepted only while its queue holds fewer than 48 cells, fewer than a quarter of the free cells,
   rounded down (free cells counted without the ports' spares, one cycle before), and fewer than 32 frames. A queue's
   cells are those of its admitted frames, including frames still in reception. A frame leaves its queue's counts,
@@ -610,10 +611,12 @@ A read returns one whole 32-bit value taken in one core cycle.
 AXI4-Lite behaviour
 -------------------
 
-- The slave handles one transaction at a time. A write is taken when ``awvalid`` and ``wvalid`` are both high:
+- The slave handles one transaction at a time. A write is offered when ``awvalid`` and ``wvalid`` are both high:
   ``awready`` and ``wready`` rise together for one cycle, and ``bvalid`` follows and stays until ``bready``. A read
-  is taken on ``arvalid``, and ``rvalid`` follows and stays until ``rready``. No new transaction is taken until the
-  response of the last one has been accepted.
+  is offered on ``arvalid``, and ``rvalid`` follows and stays until ``rready``. A transfer is taken only at the edge
+  that ends the ready cycle, and only if the valids are still high there. If they have fallen (a master in reset),
+  nothing is taken and no response is given. No new transaction is taken until the response of the last one has
+  been accepted.
 - When a read and a write are offered in the same cycle, the order is free. Each gets its own response.
 - Address bits 1:0 are ignored. ``wstrb`` is ignored except that 4'b0000 writes nothing, and such a write gets the
   response it would otherwise get.
@@ -807,7 +810,8 @@ Each PHY i has its own supervisor:
   window ends therefore aborts that window. One enqueued later aborts the request window that follows an
   acknowledge window, but a frame enqueued less than about 3 us before the unit sees ``phy_sleep`` is sent to the
   sleeping PHY and lost.
-- While a PHY sleeps, frames for its port are refused at admission (``TX_DROPS``). Frames queued before are sent.
+- While a PHY's supervisor is in SLEEP, frames for its port are refused at admission (``TX_DROPS``), from 2 to 3
+  ``core_clk`` cycles after the supervisor enters SLEEP until as long after it leaves. Frames queued before are sent.
 - With ``core_clk`` stopped the pending flags keep their last values. The supervisors, filters and pulses run on
   ``aon_clk`` alone, and events wait in the aon domain until ``axi_clk`` runs.
 

@@ -296,7 +296,7 @@ the entry's port, unless that is the source or its transmit is disabled, in whic
 The lookup takes one request every 4 cycles, round-robin over the ports, and its result reaches the queue manager
 within 8 cycles of the second word when no other request waits. The frame is admitted then, target by target:
 
-- A target whose PHY is asleep is refused.
+- A target whose PHY is asleep (its supervisor in SLEEP) is refused.
 - A target is accepted only while its queue holds fewer than ``QUEUE_CELL_LIMIT`` cells, fewer than a quarter of
   the free cells, rounded down, and fewer than ``QUEUE_DESC_LIMIT`` descriptors. All targets are checked at once.
 - The frame is taken for the accepted targets only while all admitted frames together hold fewer than
@@ -401,7 +401,8 @@ Limits of the sleep handshake
 
 - A frame enqueued less than about 3 us before the sleep unit sees ``phy_sleep`` is not seen in time. The PHY
   sleeps and the frame is sent to it and lost. The crossing takes that long, and the higher layer retries.
-- Frames for a port whose PHY sleeps are refused at admission and counted as transmit drops. Frames already queued
+- Frames for a port whose supervisor is in SLEEP are refused at admission and counted as transmit drops. The
+  core reads the supervisors' SLEEP states through a two-flop synchronizer. Frames already queued
   when the PHY goes to sleep are sent to it.
 - Window lengths and filter thresholds are exact counts of ``aon_clk``, so their accuracy is the oscillator's (see
   *Sleep and wake timing margins* below).
