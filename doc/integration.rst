@@ -14,13 +14,14 @@ top-level owner. The ports and registers are specified in the interface notes (*
 and the plan with its floorplan, clocking, grades and corners in the specification (*The 83.3 MHz speed grade*,
 *Temperature range*).
 
-The figures are those of release 4.1's release run signoff14 (commit 69ab55b), with final DEF ``e57ae5141281`` for
-release 2.1's outline and ``a71591e82044`` for the compact one. We read them with our reports on builds of that commit
-whose final DEFs are the release run's byte for byte (``make clock-report``, ``hold-report``, ``risk-report``,
-``duty-paths``, ``port-report``, ``pin-table`` and ``spare-table``), each corner timed in its own session on its
-corner's extraction. Some figures have not been read again for release 4.1 and still stand from release 4.0's release
-run signoff13 (commit b1b01bb, final DEF ``38bb1c4ea225`` and ``9011e989d539``): among them the failing runs of the
-integration check and details of the hand-off models. They are marked as release 4.0's where they appear. The generated tables name the commit at which they were written. Figures
+Release 4.2's release run signoff15 (commit dabd110, final DEF ``e057eaf5183e`` for release 2.1's outline and
+``f0ea0c3a39af`` for the compact one) gives the clock insertion tables and the paragraphs on them, the generated
+pin, port-margin and spare tables, the worst opposite-edge read and the hand-off check's pass at five corners at
+both grades (at most 3 ps optimistic). Every other figure below is release 4.1's, from its release run signoff14
+(commit 69ab55b, final DEF ``e57ae5141281`` and ``a71591e82044``), and was not read again for release 4.2: among
+them power by class, the static IR drop, the hold-buffer classes and the integration check's table. Some figures
+still stand from release 4.0's release run signoff13 (commit b1b01bb) and are marked as release 4.0's where they
+appear. The generated tables name the commit at which they were written. Figures
 that rest on the SRAMs' typical-only views are marked as estimates. Setup figures inside the block are given at 83.3
 MHz, the tighter grade.
 
@@ -367,8 +368,8 @@ Clocks
 
 The top's clock unit has to balance its own tree against these insertions, which are the same at both grades. The
 host and AXI budgets count from the mean arrival at the block's registers, so the top sees the block's ports at the
-mean below. Release 4.1's insertions are later than release 4.0's, so a top balanced to release 4.0's table must be
-balanced again to this one.
+mean below. Release 4.2 moves ``axi_clk`` later and ``core_clk`` earlier than release 4.1 (the pair is now
+balanced on its latest sinks), so a top balanced to an earlier table must be balanced again to this one.
 
 .. list-table:: Clock insertion at the register and SRAM clock pins (ns, least / mean / most, extracted, no derate)
    :header-rows: 1
@@ -380,39 +381,42 @@ balanced again to this one.
      - ff -40 C
      - ff 100 C
    * - ``core_clk``
-     - 4.54 / 4.78 / 5.04
-     - 5.34 / 5.58 / 5.91
-     - 2.50 / 2.62 / 2.74
-     - 1.65 / 1.73 / 1.81
-     - 1.67 / 1.75 / 1.83
+     - 4.33 / 4.62 / 4.83
+     - 5.09 / 5.38 / 5.65
+     - 2.38 / 2.52 / 2.64
+     - 1.56 / 1.66 / 1.73
+     - 1.57 / 1.68 / 1.76
    * - ``axi_clk``
-     - 4.58 / 4.66 / 4.68
-     - 5.24 / 5.34 / 5.37
-     - 2.51 / 2.55 / 2.57
-     - 1.65 / 1.68 / 1.69
-     - 1.68 / 1.72 / 1.73
+     - 4.96 / 5.04 / 5.06
+     - 5.46 / 5.56 / 5.59
+     - 2.70 / 2.74 / 2.75
+     - 1.78 / 1.81 / 1.82
+     - 1.85 / 1.88 / 1.89
    * - ``rmii_ref``
-     - 3.63 / 3.83 / 3.99
-     - 4.31 / 4.54 / 4.68
-     - 1.98 / 2.08 / 2.16
-     - 1.30 / 1.37 / 1.42
-     - 1.31 / 1.38 / 1.43
+     - 3.71 / 3.98 / 4.14
+     - 4.36 / 4.66 / 4.91
+     - 2.02 / 2.17 / 2.24
+     - 1.34 / 1.43 / 1.47
+     - 1.35 / 1.45 / 1.49
    * - ``aon_clk``
-     - 2.22 / 2.23 / 2.24
-     - 2.51 / 2.52 / 2.53
-     - 1.23 / 1.24 / 1.24
-     - 0.83 / 0.83 / 0.84
-     - 0.84 / 0.85 / 0.86
+     - 2.18 / 2.19 / 2.20
+     - 2.45 / 2.47 / 2.48
+     - 1.21 / 1.22 / 1.23
+     - 0.82 / 0.82 / 0.83
+     - 0.83 / 0.84 / 0.84
 
-The ``core_clk`` and ``axi_clk`` means differ by 0.122 ns at ss 100 C, 0.243 ns at ss -40 C, 0.067 ns at tt 25 C
-and 0.051 and 0.036 ns at ff -40 C and ff 100 C, against the 0.3 ns allowed. The heavier ``core_clk`` tree slows
-more when cold, so ss -40 C comes closest to the limit. Skew is within the specification's 0.6 ns at every corner
-in every domain of both outlines. ``core_clk`` has the most, 0.502 ns at ss 100 C and 0.570 ns at ss -40 C,
-``rmii_ref`` has 0.357 and 0.369 ns, and no domain has more than 0.246 ns at tt 25 C and the fast corners.
+The latest sinks of ``core_clk`` and ``axi_clk`` lie within 0.3 ns of each other at every corner: 0.230 ns at
+ss 100 C, 0.056 ns at ss -40 C, 0.113 ns at tt 25 C and 0.086 and 0.130 ns at ff -40 C and ff 100 C, ``axi_clk`` the
+later but at ss -40 C. The ``axi_clk`` tree is padded in front of its clock mux until its latest sink meets
+``core_clk``'s, and its registers spread little, so its mean lies after ``core_clk``'s by 0.416 ns at ss 100 C,
+0.180 ns at ss -40 C, 0.219 ns at tt 25 C and 0.154 and 0.200 ns at the fast corners. A top that times its own
+registers against the block's ``axi_clk`` ports takes these means. Skew is within the specification's 0.6 ns at
+every corner in every domain of this outline: ``core_clk`` has 0.499 ns at ss 100 C and 0.558 ns at ss -40 C,
+``rmii_ref`` 0.436 and 0.553 ns, and no domain has more than 0.257 ns at tt 25 C and the fast corners.
 
 The 3.5 ns insertion limit is met at every corner by ``aon_clk`` and at tt 25 C and both fast corners by all four
-(2.744 ns at most). At both slow corners ``core_clk`` (5.039 and 5.907 ns at ss 100 C and ss -40 C), ``axi_clk``
-(4.680 and 5.368 ns) and ``rmii_ref`` (3.986 and 4.678 ns) miss it, and ``make clock-report`` fails on these six
+(2.753 ns at most). At both slow corners ``core_clk`` (4.830 and 5.646 ns at ss 100 C and ss -40 C), ``axi_clk``
+(5.060 and 5.590 ns) and ``rmii_ref`` (4.141 and 4.909 ns) miss it, and ``make clock-report`` fails on these six
 figures. They are listed misses of the release, with their figures and causes in the pending list.
 
 Release 4.1's clock gates in the queue manager put the gated counts, heads, tails and reference counts one stage
@@ -1133,43 +1137,44 @@ which are the same at both grades. They are later than release 4.0's in every do
      - ff -40 C
      - ff 100 C
    * - ``core_clk``
-     - 4.66 / 4.87 / 5.08
-     - 5.51 / 5.75 / 6.08
-     - 2.55 / 2.65 / 2.76
-     - 1.68 / 1.74 / 1.82
-     - 1.69 / 1.75 / 1.86
+     - 4.36 / 4.60 / 4.89
+     - 5.16 / 5.43 / 5.79
+     - 2.40 / 2.50 / 2.63
+     - 1.58 / 1.64 / 1.72
+     - 1.59 / 1.66 / 1.75
    * - ``axi_clk``
-     - 4.92 / 4.96 / 4.99
-     - 5.56 / 5.62 / 5.65
-     - 2.67 / 2.70 / 2.72
-     - 1.76 / 1.78 / 1.79
-     - 1.80 / 1.83 / 1.84
+     - 5.05 / 5.09 / 5.12
+     - 5.66 / 5.70 / 5.75
+     - 2.73 / 2.75 / 2.76
+     - 1.78 / 1.79 / 1.80
+     - 1.84 / 1.85 / 1.86
    * - ``rmii_ref``
-     - 3.01 / 3.18 / 3.30
-     - 3.42 / 3.63 / 3.75
-     - 1.64 / 1.74 / 1.79
-     - 1.08 / 1.15 / 1.18
-     - 1.10 / 1.17 / 1.22
+     - 3.19 / 3.35 / 3.48
+     - 3.71 / 3.87 / 3.96
+     - 1.72 / 1.82 / 1.87
+     - 1.13 / 1.20 / 1.22
+     - 1.14 / 1.22 / 1.25
    * - ``aon_clk``
-     - 2.33 / 2.38 / 2.40
-     - 2.67 / 2.73 / 2.76
-     - 1.27 / 1.30 / 1.32
+     - 2.35 / 2.40 / 2.42
+     - 2.71 / 2.77 / 2.80
+     - 1.28 / 1.31 / 1.33
      - 0.84 / 0.87 / 0.88
-     - 0.86 / 0.89 / 0.90
+     - 0.86 / 0.89 / 0.89
 
 ``aon_clk`` meets the 3.5 ns limit at every corner, and ``rmii_ref`` at every corner but ss -40 C, where it reaches
-3.751 ns. ``core_clk`` and ``axi_clk`` miss it at both slow corners (5.075 and 4.986 ns at ss 100 C, 6.077 and
-5.647 ns at ss -40 C). The latest sink of every domain comes later than in release 4.0's compact layout at every
-corner. The ``core_clk`` mean is later by 0.40 ns at ss 100 C, 0.56 ns at ss -40 C, 0.22 ns at tt 25 C and 0.13 to
-0.14 ns at the fast corners, and its latest sink by 0.352 ns at ss 100 C and 0.508 ns at ss -40 C (release 4.0:
-4.723 and 5.569 ns). ``axi_clk`` follows ``core_clk`` and is 0.707 ns later at ss 100 C than release 3.0's 4.279 ns,
-which misses the compact outline's target. The means differ by 0.130 ns at most (ss -40 C), and ``axi_clk`` has the
-later mean at every other corner. The ``core_clk`` skew is 0.563 ns at ss -40 C and 0.417 ns at ss 100 C, within the
-specification's 0.6 ns, as every domain is at every corner. ``make clock-report`` fails on the five insertion
-misses, and they are listed in the pending list. The worst path between opposite edges of ``core_clk`` is the
-half-cycle read of buffer bank 1 (``dout1[3]`` of the low macro), with +0.958 ns at ss -40 C at 83.3 MHz after the
-clock unit's 5%. The block tolerates about 37% to 63% there, less than release 2.1's outline but still room over the
-clock unit's 45% to 55%.
+3.958 ns. ``core_clk`` and ``axi_clk`` miss it at both slow corners (4.890 and 5.119 ns at ss 100 C, 5.787 and
+5.750 ns at ss -40 C), and ``axi_clk`` is 0.840 ns later at ss 100 C than release 3.0's 4.279 ns, which misses the
+compact outline's target. The latest sinks of the pair lie within 0.3 ns of each other at every corner (0.230 ns at
+ss 100 C, 0.037 ns at ss -40 C, 0.135 ns at tt 25 C, 0.083 and 0.116 ns at the fast corners), ``axi_clk`` the later
+but at ss -40 C, and the ``axi_clk`` mean lies after ``core_clk``'s by 0.485 ns at ss 100 C and 0.148 to 0.272 ns
+at the other corners. The ``core_clk`` skew is 0.626 ns at ss -40 C, over the specification's 0.6 ns and listed
+(run r42), and 0.525 ns at ss 100 C; every other domain is within 0.29 ns at every corner. ``make clock-report``
+fails on the skew and the five insertion misses, and they are listed in the pending list.
+
+The worst path between opposite edges of ``core_clk`` is the half-cycle read of buffer bank 2 (``dout1[30]`` of the
+high macro), with +0.251 ns at ss -40 C at 83.3 MHz after the clock unit's 5% (release 4.1: +0.958 ns). The duty
+cycle that the block tolerates there was not read again in release 4.2; the margin is an estimate on the macros'
+typical view.
 
 Port margins
 ~~~~~~~~~~~~

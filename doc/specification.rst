@@ -863,14 +863,25 @@ Host and AXI inputs have a minimum delay of 0 ns. A register whose clock arrives
 not ff, because the 3 ns outside is fixed while the tree is slowest at ss.
 
 Paths between ``core_clk`` and ``axi_clk`` get one core period (13.333 ns, or 12.000 ns at 83.3 MHz), less the
-uncertainty and the insertion difference of at most 0.3 ns. For hold, that difference plus 0.05 ns must be covered
-by the data path, and short flop-to-flop paths will take cross-domain hold buffers.
+uncertainty and the insertion difference. The two trees are balanced on their latest sinks, which the layouts hold
+within 0.230 ns of each other at every corner (0.3 ns allowed, ``axi_clk`` the later at ss 100 C). Between a
+register of one domain and one of the other the clocks can differ by more, by up to the difference of the latest
+sinks plus the early domain's skew: 0.230 + 0.558 = 0.79 ns in release 2.1's outline and 0.230 + 0.626 = 0.86 ns in
+the compact one, at ss. The sign-off timing takes each register's own arrival, so these budgets are
+checked path by path. For hold, the difference plus 0.05 ns must be covered by the data path, and short
+flop-to-flop paths take cross-domain hold buffers (8 cells in the compact outline, 1 in release 2.1's).
 
 SRAM read and write margins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The macros have typical Liberty only (1.8 V, 25 C). We time them at every corner with that view and a 10% derate,
 so every macro figure below is an estimate (R14).
+
+The view's delay and constraint tables end at an input slew of 0.04 ns, and its address and mask pins carry a limit
+of 0.04 ns that no cell of the kit drives over a macro's pin field. The run-time copy that the flow and sign-off
+read holds those pins to the library's own default of 0.5 ns instead, and the flow repairs the address and mask
+nets to it at every corner. Beyond 0.04 ns the view's setup and hold are constants, so these figures stay estimates
+however fast the edge.
 
 .. list-table:: Half-cycle read at ss (estimate, ns)
    :header-rows: 1
@@ -2551,10 +2562,10 @@ masks, so the change is part of its RTL (``esw_registers``) and its testbench. `
 Targets
 -------
 
-The measured figures are those of release 4.1's layout of release 2.1's outline, from the release run signoff14
-(commit 69ab55b, final DEF ``e57ae5141281``) of both configurations (``signoff/esw.toml`` at 75 MHz and
+The measured figures are those of release 4.2's layout of release 2.1's outline, from the release run signoff15
+(commit dabd110, final DEF ``e057eaf5183e``) of both configurations (``signoff/esw.toml`` at 75 MHz and
 ``signoff/esw83.toml`` at 83.3 MHz, on the one database) and the project's reports on that build, at the five
-corners of *Temperature range* (ss 100 C, ss -40 C, tt 25 C, ff -40 C, ff 100 C). Release 4.0's figures are in the README
+corners of *Temperature range* (ss 100 C, ss -40 C, tt 25 C, ff -40 C, ff 100 C). Release 4.1's figures are in the README
 beside them.
 
 .. list-table::
@@ -2567,33 +2578,33 @@ beside them.
    * - setup
      - no violation at every corner, 5% OCV, ``func`` and ``shift``, at 12 and 13.333 ns
      - sign-off timing of both configurations
-     - met in both modes at every corner; least at ss -40 C, +0.372 ns at 83.3 MHz (``func``) and +1.047 ns at
-       75 MHz; at ss 100 C +1.122 and +2.294 ns
+     - met in both modes at every corner; least at ss -40 C, +0.252 ns at 83.3 MHz (``func``) and +1.197 ns at
+       75 MHz; at ss 100 C +0.917 and +2.099 ns
    * - hold
      - no violation at every corner, both modes
      - sign-off timing
-     - met in both modes at every corner; least +0.059 ns (``func`` at ss -40 C and ``shift`` at ff -40 C); the
-       compact outline misses ``shift`` at the fast corners (*Targets of the compact outline*)
+     - met in both modes at every corner; least +0.039 ns (``shift`` at ff -40 C), ``func`` +0.078 ns (ff 100 C)
    * - hold buffers
      - under 8% of standard-cell area, by class (I/O, cross-domain, macro, scan)
      - our hold-buffer report
-     - 0.891% (scan 0.064, I/O 0.139, macro 0, cross-domain 0, within-domain 0.687)
+     - 1.006% (scan 0.197, I/O 0.152, macro 0, cross-domain 0.001, within-domain 0.656)
    * - clock skew
      - 0.6 ns in each domain, every corner
      - our clock report
-     - met: ``core_clk`` 0.502 ns at ss 100 C and 0.570 ns at ss -40 C, ``rmii_ref`` 0.357 and 0.369 ns; every
-       domain 0.246 ns at most at tt 25 C and the fast corners (*Clocks when cold*)
+     - met: ``core_clk`` 0.499 ns at ss 100 C and 0.558 ns at ss -40 C, ``rmii_ref`` 0.436 and 0.553 ns; every
+       domain 0.257 ns at most at tt 25 C and the fast corners (*Clocks when cold*)
    * - clock insertion
      - 3.5 ns at most, every corner
      - our clock report
-     - not met at both slow corners by ``core_clk`` (5.039 and 5.907 ns at ss 100 C and ss -40 C), ``axi_clk``
-       (4.680, 5.368) and ``rmii_ref`` (3.986, 4.678), listed, and later than release 4.0 in every domain. Met by
-       ``aon_clk`` (2.242, 2.534), and by all four at tt 25 C (2.744 ns at most) and the fast corners (1.832 ns)
+     - not met at both slow corners by ``core_clk`` (4.830 and 5.646 ns at ss 100 C and ss -40 C), ``axi_clk``
+       (5.060, 5.590) and ``rmii_ref`` (4.141, 4.909), listed, and later than release 4.0 in every domain. Met by
+       ``aon_clk`` (2.200, 2.483), and by all four at tt 25 C (2.753 ns at most) and the fast corners (1.892 ns)
    * - ``core_clk`` against ``axi_clk`` insertion
      - within 0.3 ns, every corner
      - our clock report
-     - met: 0.122 ns at ss 100 C, 0.243 ns at ss -40 C, 0.067 ns at tt 25 C, 0.051 and 0.036 ns at ff -40 C
-       and ff 100 C
+     - met on the latest sinks: 0.230 ns at ss 100 C, 0.056 ns at ss -40 C, 0.113 ns at tt 25 C, 0.086 and
+       0.130 ns at ff -40 C and ff 100 C (``axi_clk`` the later but at ss -40 C; its mean lies 0.15 to 0.42 ns after
+       ``core_clk``'s)
    * - lookup latency
      - result enqueued within 8 core cycles of the second header word, without contention
      - RTL assertion and the lookup unit test
@@ -2609,11 +2620,15 @@ beside them.
    * - power on the workload, tt
      - at most 92.4 mW at 83.3 MHz; at 75 MHz, at least 10% below release 1.0's 136.7 mW
      - sign-off power and ``make power-report``
-     - 87.01 mW at 83.3 MHz, met (release 4.0: 92.42); 84.37 mW at 75 MHz, 38.3% below
+     - 87.42 mW at 83.3 MHz, met (release 4.1: 87.01); 84.74 mW at 75 MHz, 38.0% below
    * - standard-cell area, spares included
      - at most 765,200 um2
      - sign-off placement
-     - 758,770 um2 (release 4.0: 755,739)
+     - 759,356 um2 (release 4.1: 758,770)
+   * - SRAM address and mask pin slew
+     - 0.5 ns, the macro library's default (the pins' own 0.04 ns is met by no cell), every corner
+     - sign-off electrical, on the flow's copy of the macro view
+     - 0.347 ns at most (ss -40 C, ``u_lookup.table_high`` ``addr1[0]``)
    * - utilization
      - 44% at the first floorplan, then fixed
      - floorplan check
@@ -2627,7 +2642,7 @@ Targets of the compact outline
 
 The compact outline keeps every target above, at both grades on one layout, with the configurations
 ``signoff/esw_c.toml`` and ``signoff/esw_c83.toml``. These targets are its own or differ. The measured figures
-come from the release run signoff14 of release 4.1 (commit 69ab55b, final DEF ``a71591e82044``) and the project's
+come from the release run signoff15 of release 4.2 (commit dabd110, final DEF ``f0ea0c3a39af``) and the project's
 reports on that build, at the five corners of *Temperature range*.
 
 .. list-table::
@@ -2645,27 +2660,27 @@ reports on that build, at the five corners of *Temperature range*.
      - ``rmii_ref`` and ``aon_clk`` 3.5 ns at every corner; ``core_clk`` and ``axi_clk`` 3.5 ns where the floor
        allows, else no later at ss 100 C than release 3.0 (4.742 and 4.279 ns)
      - our clock report
-     - ``aon_clk`` 2.401 ns at ss 100 C and 2.759 ns at ss -40 C, met; ``rmii_ref`` 3.302 ns at ss 100 C, met, and
-       3.751 ns at ss -40 C, not met (listed); ``core_clk`` 5.075 ns and ``axi_clk`` 4.986 ns at ss 100 C, later
-       than release 3.0 (listed), and 6.077 and 5.647 ns at ss -40 C; every domain later than release 4.0
+     - ``aon_clk`` 2.424 ns at ss 100 C and 2.796 ns at ss -40 C, met; ``rmii_ref`` 3.475 ns at ss 100 C, met, and
+       3.958 ns at ss -40 C, not met (listed); ``core_clk`` 4.890 ns and ``axi_clk`` 5.119 ns at ss 100 C, later
+       than release 3.0 (listed), and 5.787 and 5.750 ns at ss -40 C; every domain later than release 4.0
    * - clock skew, ``core_clk`` against ``axi_clk``
-     - 0.6 ns in each domain, 0.3 ns between the two means, at every corner
+     - 0.6 ns in each domain, 0.3 ns between the two latest sinks, at every corner
      - our clock report
-     - met: ``core_clk`` skew 0.417, 0.563, 0.214, 0.142 and 0.172 ns at ss 100 C, ss -40 C, tt, ff -40 C and
-       ff 100 C; the other domains 0.330 ns at most; ``core_clk`` against ``axi_clk`` 0.130 ns at most (ss -40 C)
+     - ``core_clk`` skew 0.525, 0.626, 0.228, 0.139 and 0.161 ns at ss 100 C, ss -40 C, tt, ff -40 C and
+       ff 100 C, not met at ss -40 C (listed, run r42); the other domains 0.289 ns at most; ``core_clk`` against
+       ``axi_clk`` 0.230 ns at most on the latest sinks (ss 100 C), met
    * - receive hold buffers
      - no more cells than release 2.1's outline of the same run, aiming at one on each of the 28 receive pins
      - our hold-buffer report
-     - not met: 48 delay cells on the 28 receive pins against 42 in release 2.1's outline, I/O class 0.192%
-       (listed); the pins bind in ``func`` at ss -40 C or in ``shift`` at ff 100 C (*Clocks when cold*)
+     - met: 30 hold buffers on 27 of the 28 receive pins against 57 in release 2.1's outline, I/O class 0.195%
    * - power on the workload, tt
      - at most 92.4 mW at 83.3 MHz
      - sign-off power and ``make power-report``
-     - 86.48 mW; 83.86 mW at 75 MHz
+     - 86.05 mW; 83.45 mW at 75 MHz
    * - standard-cell area, spares included
      - at most 765,200 um2
      - sign-off placement
-     - 756,357 um2
+     - 757,917 um2
    * - static IR drop
      - 1.5% per rail
      - sign-off power grid
@@ -2673,4 +2688,4 @@ reports on that build, at the five corners of *Temperature range*.
    * - utilization
      - the outline fixed by the floorplan study
      - floorplan check
-     - 58.75% at the floorplan (release 4.1's netlist in the frozen outline)
+     - passes on release 4.2's netlist in the frozen outline (CI on bf68522)

@@ -503,3 +503,21 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 0
      - 756,357 (compact), 758,770
      - signoff14.rst
+   * - r42 (A, B, C)
+     - compact ECO round on one routed database, core_clk skew at ss -40 C: A, the round as it is (0.626 ns); B, bound 0.55 ns (0.621 ns); C, subtrees lifted by their earliest sink (0.626 ns); none taken, the miss listed
+     - +0.012 (A, flow, ss -40 C, 12 ns)
+     - 0
+     - +0.050 (A, flow, shift, ff -40 C)
+     - 
+     - 0
+     - 
+     - r42.rst
+   * - signoff15
+     - release run of 4.2 from a clean checkout of dabd110, five corners: esw, esw83, esw_c and esw_c83 SIGNOFF PASS (29 each, recorded); --release not run (it can't be combined with --record); make handoff passes for both outlines at five corners at both grades (at most 3 ps optimistic) and rejects its three broken inputs; own clock report fails on insertion at both slow corners and the compact core_clk skew at ss -40 C (0.626 ns), core_clk against axi_clk 0.230 ns on the latest sinks
+     - +0.159 (compact, 12 ns, ss -40 C), +0.252 (release 2.1's outline)
+     - 0
+     - +0.012 (compact, shift, ff -40 C), +0.039
+     - 
+     - 0
+     - 757,917 (compact), 759,356
+     - signoff15.rst

@@ -23,38 +23,38 @@ in [runs/](runs/README.rst).
 
 ## Status
 
-Release 2.1's outline has **SIGNOFF PASS** at both grades: at 75 MHz in its recorded run, at 83.3 MHz with
-`--release` (below); the compact outline is **not signed off**. Release 4.1 is commit 69ab55b: it puts the queue manager's queue records and
-reference counts behind 40 clock gates, which brings power at 83.3 MHz from 92.4 to about 86.5 mW in both outlines,
-and rebuilds the clock trees so that skew is within 0.6 ns at every corner. Its release run signoff14
-([runs/signoff14.rst](runs/signoff14.rst)) built both outlines from a clean checkout, and every figure of release 4.1 below
-comes from it.
+Release 4.2 is commit dabd110. It mends three RTL faults (admission that followed the `phy_sleep` pin rather than
+the supervisor's SLEEP state, an AXI access taken without a handshake when the master is reset, and a lookup
+assertion that looked back across a core reset), holds the SRAM address and mask pins to 0.5 ns of slew, and judges
+and balances `core_clk` against `axi_clk` on their latest sinks, as insertion is defined. Both outlines were laid out
+again. The release run signoff15 ([runs/signoff15.rst](runs/signoff15.rst)) built both from a clean checkout of
+dabd110, and every figure of release 4.2 below comes from it.
 
-- Compact outline (final DEF `a71591e82044`): `signoff/esw_c.toml` and `signoff/esw_c83.toml` give **SIGNOFF FAIL**
-  on hold in `shift` at both fast corners (-0.025 ns at ff -40 C, -0.022 ns at ff 100 C, 5 and 6 endpoints, all from
-  AXI inputs of the tester to `axi_clk` registers); every other check passes. The miss is now listed in
-  [signoff/pending](signoff/pending).
-- Release 2.1's outline (final DEF `e57ae5141281`): `signoff/esw.toml` gives SIGNOFF PASS (29, recorded). `signoff/esw83.toml`
-  gave SIGNOFF FAIL in its recorded run only because the release commit's pending list still held release 4.0's
-  power row, under which nothing failed any more (87.011 mW against 92.4 mW), and the sign-off command fails such a
-  row. The row was removed after the run, and `signoff run signoff/esw83.toml --release` ran on the same build from
-  a checkout of commit 36ec394 (documents and pending list only): SIGNOFF PASS (30). `make handoff` passes at five corners at both grades (at most 4 ps optimistic) and rejects its three broken inputs.
+- Release 2.1's outline (final DEF `e057eaf5183e`): `signoff/esw.toml` and `signoff/esw83.toml` give **SIGNOFF PASS**
+  (29 checks each, recorded).
+- Compact outline (final DEF `f0ea0c3a39af`): `signoff/esw_c.toml` and `signoff/esw_c83.toml` give **SIGNOFF PASS**
+  (29 checks each, recorded).
+- `--release` was not run on any configuration: the sign-off command writes the record and applies the release bars
+  only in separate runs, and the four recorded runs took the time of this release run.
 
-The misses stand in [signoff/pending](signoff/pending) with their figures and causes:
+The misses stand in [signoff/pending](signoff/pending) with their figures and causes. They are the project's own
+targets, which the sign-off command does not judge:
 
 | item | release 2.1's outline | compact outline |
 |---|---|---|
-| hold in `shift` at ff | met (+0.059 ns at ff -40 C, +0.082 ns at ff 100 C) | -0.025 ns at ff -40 C, -0.022 ns at ff 100 C |
-| clock insertion, 3.5 ns, ss 100 C / ss -40 C | `core_clk` 5.039 / 5.907, `axi_clk` 4.680 / 5.368, `rmii_ref` 3.986 / 4.678 ns | `core_clk` 5.075 / 6.077, `axi_clk` 4.986 / 5.647, `rmii_ref` 3.302 / 3.751 ns |
-| insertion no later than release 4.0's | later in every domain at every corner | later in every domain at every corner; `axi_clk` 4.986 ns against release 3.0's 4.279 at ss 100 C |
-| receive hold buffers, compact no more than release 2.1's | 42 delay cells on 28 pins (the reference) | 48 cells on 28 pins |
+| clock insertion, 3.5 ns, ss 100 C / ss -40 C | `core_clk` 4.830 / 5.646, `axi_clk` 5.060 / 5.590, `rmii_ref` 4.141 / 4.909 ns | `core_clk` 4.890 / 5.787, `axi_clk` 5.119 / 5.750, `rmii_ref` 3.475 / 3.958 ns |
+| insertion no later than release 4.0's, compact `axi_clk` no later than release 3.0's 4.279 ns | later in every domain at both slow corners | later in every domain at both slow corners; `axi_clk` 5.119 ns |
+| skew, 0.6 ns in each domain at every corner | met (`core_clk` 0.558 ns at ss -40 C) | `core_clk` **0.626 ns** at ss -40 C (three attempts in run r42) |
 
-Met now and no longer listed: power at 83.3 MHz (92.416 mW in release 4.0) and clock skew at ss -40 C (0.660 and
-0.665 ns in release 4.0). The project's clock report fails on the insertion above, so `make signoff` ends with an
-error in both outlines.
+Met now and no longer listed: the compact hold in `shift` at ff (release 4.1: -0.025 ns) and the compact receive
+hold buffers (30 cells on 27 of 28 pins against 57 in release 2.1's outline). The project's clock report fails on
+the misses above, so `make signoff` ends with an error in both outlines, and the block is not signed off until
+those pass: every sign-off configuration passes, and the listed misses are the project's own clock targets.
 
 | release | commit | release run | verdict |
 |---|---|---|---|
+| 4.2, compact outline | dabd110 | signoff15 ([runs/signoff15.rst](runs/signoff15.rst)) | five corners; `signoff/esw_c.toml` and `signoff/esw_c83.toml` SIGNOFF PASS (29 each, recorded); `--release` not run; `make OUTLINE=compact handoff` passes at five corners at both grades (at most 3 ps optimistic) and rejects its three broken inputs; insertion and `core_clk` skew at ss -40 C listed |
+| 4.2, release 2.1's outline | dabd110 | signoff15 | five corners; `signoff/esw.toml` and `signoff/esw83.toml` SIGNOFF PASS (29 each, recorded); `--release` not run; `make handoff` passes at five corners at both grades (at most 3 ps optimistic) and rejects its three broken inputs; insertion listed |
 | 4.1, compact outline | 69ab55b | signoff14 ([runs/signoff14.rst](runs/signoff14.rst)) | five corners; `signoff/esw_c.toml` and `signoff/esw_c83.toml`: SIGNOFF FAIL (28 of 29 each, recorded) on hold in `shift` at ff, listed after the run; `--release` not run; `make OUTLINE=compact handoff` passes at five corners at both grades and rejects its three broken inputs; insertion and the receive hold buffers listed |
 | 4.1, release 2.1's outline | 69ab55b | signoff14 | five corners; `signoff/esw.toml` SIGNOFF PASS (29, recorded); `signoff/esw83.toml` SIGNOFF FAIL (28 of 29, recorded) on the stale power row alone, `--release` SIGNOFF PASS (30) from 36ec394 on the same build; `--release` of `signoff/esw.toml` not run; `make handoff` passes at five corners at both grades (at most 4 ps optimistic) and rejects its three broken inputs; insertion listed |
 | 4.0, compact outline | b1b01bb | signoff13 ([runs/signoff13.rst](runs/signoff13.rst)) | five corners; `signoff/esw_c.toml` and `signoff/esw_c83.toml`: SIGNOFF PASS (29 each, recorded), `--release` SIGNOFF PASS (30 each); `make OUTLINE=compact handoff` passes at five corners at both grades; insertion, `core_clk` skew at ss -40 C, `axi_clk` against release 3.0 and the receive hold buffers listed |
@@ -66,6 +66,120 @@ error in both outlines.
 | 1.2 | efdca52 | signoff8 ([runs/signoff8.rst](runs/signoff8.rst)) | `signoff/esw.toml` and `signoff/esw_eco.toml`: SIGNOFF PASS (recorded), `--release` SIGNOFF PASS (30 and 31 checks); `make eco-handoff` passes at ss, tt and ff; insertion at ss listed |
 | 1.1 | cd2fffd | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)) | SIGNOFF PASS (29 checks, recorded), `--release` SIGNOFF PASS (30); `make handoff` passes; insertion at ss listed |
 | 1.0 | 39aa9d3 | signoff6 ([runs/signoff6.rst](runs/signoff6.rst)) | SIGNOFF PASS, `--release` SIGNOFF PASS; insertion at ss listed |
+
+## Release 4.2: three RTL mends, the SRAM pin slew and the core/axi pair on latest sinks
+
+Release 4.2 changes the RTL, the constraints' reading in the flow and two clock and slew rules, and lays out both
+outlines again on new masks. The pins, pin sides, clocks, modes, ports, grades, outlines and corners are those of
+release 4.1.
+
+- Sleep admission: the core's synchronizer `u_phy_sleep_sync` took the `phy_sleep` pins, so a frame was refused
+  whenever the pin was high, even with the supervisor in IDLE, during an acknowledge window (which then ran on to
+  SLEEP instead of being aborted) and during an aon reset. It now takes the supervisors' SLEEP registers (aon_clk,
+  low in an aon reset), under the bound of the other aon-to-core levels. `make sleep-admission-test` runs the three
+  cases and rejects a copy with the old input.
+- AXI handshake: the slave raised ready in IDLE and took address and data at the next edge whether or not the
+  valids were still high, so a master reset between the two edges gave a register access without a handshake and
+  tripped the slave's own assertion. It now takes a transfer only at an edge with valid and ready both high, and its
+  assertions hold for a master in reset. `make axi-handshake-test` cuts writes and reads at three points of the
+  cycle at either grade and rejects the old slave.
+- Lookup assertion: the latency assertion of `esw_lookup` looked seven cycles back with `$past` across a core reset,
+  and failed after a reset 0 to 2 cycles after a frame's second word. It and the queue manager's spacing assertion
+  now count from the end of the reset; `make reset-lookup-test` sweeps the reset from 0 to 8 cycles for a host and
+  a MAC frame and rejects the old assertion.
+- SRAM address and mask pins: held to the constraints' 1.5 ns until now (1.03 and 1.10 ns reached at ss -40 C), where
+  the macros' tables end at 0.04 ns. The run-time copy of their Liberty now keeps the library's default of 0.5 ns on
+  those pins, the flow repairs the nets to it, and sign-off reads the same copy, so its electrical check holds them
+  there at every corner (it failed 103 pins on release 4.1's flow). Figures through the macros stay estimates.
+- `core_clk` against `axi_clk`: judged on the means until now, where the specification defines insertion as the
+  latest sink (on latest sinks release 4.1 had 0.359 and 0.539 ns, and 0.430 ns compact). The clock report now
+  compares the latest sinks, and the tree step and the ECO round pad `axi_clk` in front of its clock mux's
+  functional input until its latest sink lies within 0.2 ns of `core_clk`'s at every repair corner. `scan_clk` no
+  longer passes that padding.
+- Constraints on extracted wires: the port budgets pick their reference register when the constraints are read, and
+  the flow read them before the SPEF, so in `shift` it timed the tester's AXI inputs 0.07 ns too kindly at ff. The
+  flow now reads both modes again after each extraction, and the compact hold in `shift` is met.
+
+| | release 4.1 (signoff14) | release 4.2 (signoff15) |
+|---|---|---|
+| `core_clk` against `axi_clk`, latest sinks, worst corner | 0.539 ns (release 2.1's, ss -40 C), 0.430 ns (compact) | 0.230 ns (both, ss 100 C) |
+| SRAM address and mask slew at ss -40 C, worst pin | 1.03 ns, 1.10 ns (held to 1.5) | 0.347 ns, 0.389 ns (held to 0.5) |
+| compact hold in `shift` at ff -40 C | -0.025 ns | +0.012 ns |
+| compact receive hold buffers | 48 cells on 28 pins | 30 on 27 pins |
+| setup at 83.3 MHz, ss -40 C | +0.372, +0.287 ns (compact) | +0.252, +0.159 ns (compact) |
+
+| release 2.1's outline, 4.2 (4.1 in brackets) | limit | ss 100 C | ss -40 C | tt 25 C | ff -40 C | ff 100 C | status |
+|---|---|---|---|---|---|---|---|
+| setup, func, 75 / 83.3 MHz | no violation | +2.099 / +0.917 (+2.294 / +1.122) | +1.197 / +0.252 (+1.047 / +0.372) | +3.641 / +3.081 | +4.200 / +3.641 | +4.188 / +3.628 | met |
+| setup, shift | no violation | +15.449 | +14.290 | +16.933 | +17.462 | +17.430 | met |
+| hold, func (both grades) | no violation | +0.361 | +0.083 (+0.059) | +0.155 | +0.080 | +0.078 | met |
+| hold, shift | no violation | +0.361 | +0.167 | +0.139 | +0.039 (+0.059) | +0.062 | met |
+| receive pins, least hold at the register (`make hold-report`) | no violation | +0.845 | +0.172 | +0.904 | +0.607 | +0.620 | met |
+| `core_clk` insertion (latest sink) | 3.5 ns | 4.830 (5.039) | 5.646 (5.907) | 2.640 | 1.735 | 1.762 | over at both slow corners (listed) |
+| `axi_clk` insertion | 3.5 ns | 5.060 (4.680) | 5.590 (5.368) | 2.753 | 1.821 | 1.892 | over at both slow corners (listed) |
+| `rmii_ref` insertion | 3.5 ns | 4.141 (3.986) | 4.909 (4.678) | 2.241 | 1.474 | 1.495 | over at both slow corners (listed) |
+| `aon_clk` insertion | 3.5 ns | 2.200 | 2.483 | 1.226 | 0.827 | 0.845 | met |
+| skew, `core_clk` / `axi_clk` | 0.6 ns | 0.499 / 0.097 | 0.558 / 0.134 | 0.257 / 0.056 | 0.174 / 0.044 | 0.188 / 0.042 | met |
+| skew, `rmii_ref` / `aon_clk` | 0.6 ns | 0.436 / 0.021 | 0.553 (0.369) / 0.028 | 0.216 / 0.013 | 0.137 / 0.011 | 0.143 / 0.010 | met |
+| `core_clk` against `axi_clk`, latest sinks | 0.3 ns | 0.230 (0.359) | 0.056 (0.539) | 0.113 | 0.086 | 0.130 | met |
+
+| compact outline, 4.2 (4.1 in brackets) | limit | ss 100 C | ss -40 C | tt 25 C | ff -40 C | ff 100 C | status |
+|---|---|---|---|---|---|---|---|
+| setup, func, 75 / 83.3 MHz | no violation | +0.910 / +0.350 (+1.268) | +0.916 / +0.159 (+0.287) | +2.983 / +2.423 | +3.763 / +3.203 | +3.713 / +3.153 | met |
+| setup, shift | no violation | +14.246 | +14.423 | +16.267 | +17.022 | +16.952 | met |
+| hold, func (both grades) | no violation | +0.450 | +0.127 | +0.162 | +0.075 | +0.086 | met |
+| hold, shift | no violation | +0.311 | +0.231 | +0.066 | +0.012 (-0.025) | +0.025 (-0.022) | met |
+| receive pins, least hold at the register (`make hold-report`) | no violation | +0.825 | +0.180 | +0.456 | +0.262 | +0.272 | met |
+| `core_clk` insertion (latest sink) | 3.5 ns | 4.890 (5.075) | 5.787 (6.077) | 2.628 | 1.715 | 1.746 | over at both slow corners (listed) |
+| `axi_clk` insertion | 3.5 ns, no later than 3.0 (4.279) at ss 100 C | 5.119 (4.986) | 5.750 (5.647) | 2.763 | 1.799 | 1.862 | later than 3.0, over 3.5 ns (listed) |
+| `rmii_ref` insertion | 3.5 ns | 3.475 | 3.958 | 1.869 | 1.225 | 1.252 | over at ss -40 C (listed) |
+| `aon_clk` insertion | 3.5 ns | 2.424 | 2.796 | 1.325 | 0.881 | 0.894 | met |
+| skew, `core_clk` / `axi_clk` | 0.6 ns | 0.525 / 0.067 | **0.626** (0.563) / 0.094 | 0.228 / 0.033 | 0.139 / 0.023 | 0.161 / 0.021 | `core_clk` over at ss -40 C (listed) |
+| skew, `rmii_ref` / `aon_clk` | 0.6 ns | 0.289 / 0.071 | 0.250 / 0.082 | 0.148 / 0.049 | 0.099 / 0.038 | 0.108 / 0.037 | met |
+| `core_clk` against `axi_clk`, latest sinks | 0.3 ns | 0.230 | 0.037 (0.430) | 0.135 | 0.083 | 0.116 | met |
+
+| other targets | limit | release 2.1's outline, 75 / 83.3 MHz | compact, 75 / 83.3 MHz | status |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 each, recorded | SIGNOFF PASS, 29 each, recorded | met in both outlines (recorded runs; `--release` not run) |
+| power on the workload (tt) | 92.4 mW at 83.3 MHz | 84.74 / 87.42 mW (4.1: 84.37 / 87.01) | 83.45 / 86.05 mW (4.1: 83.86 / 86.48) | met |
+| static IR drop per rail | 1.5% | 0.29% / 0.30% | 0.27% / 0.28% | met |
+| standard-cell area, spares included | at most 765,200 um2 | 759,356 um2 (4.1: 758,770) | 757,917 um2 (4.1: 756,357) | met |
+| hold buffers by class | under 8% | 1.006% (scan 0.197, I/O 0.152, macro 0, cross-domain 0.001, within-domain 0.656) | 1.208% (scan 0.034, I/O 0.195, macro 0, cross-domain 0.009, within-domain 0.969) | met |
+| receive hold buffers (compact) | no more cells than release 2.1's outline | 57 on 28 pins | 30 on 27 of 28 pins (4.1: 48 on 28) | met |
+| SRAM address and mask slew | 0.5 ns (the macro library's default) | 0.347 ns at ss -40 C at most | 0.389 ns at ss -40 C at most | met |
+| router violations, DRC and LVS (sky130A decks) | clean | 0; DRC no marker (density not checked); LVS passes | the same | met |
+| crossings, equivalence, scan shift, reset X | as the limits | pass; 16 chains; XCHECK PASS | the same | met |
+| bench, mutants, coverage | as the limits | ingress 3,066.3 / 3,335 Mb/s; mutants 93.3%, control 95.0%; lines 98.1%, branches 97.4% | the same RTL and benches | met |
+| hand-off sets and integration check | five corners, both grades; rejects its three broken inputs | passes at five corners at both grades, at most 3 ps optimistic; rejects the three | the same | met |
+
+The opposite-edge paths (the half-cycle SRAM reads, `make duty-paths` at 83.3 MHz with the clock unit's duty cycle
+in their uncertainty) keep +1.333 ns in release 2.1's outline and **+0.251 ns** in the compact one at ss -40 C
+(+1.514 and +0.291 ns at ss 100 C; release 4.1: +1.637 and +0.958 ns at ss -40 C). The compact figure is the read of
+buffer bank 2's high macro (`dout1[30]`), and the margin lost there was not traced in this release; like every
+figure through the macros it rests on their typical view. The 75 MHz grade's opposite-edge paths were not run.
+
+### Open in release 4.2 and known weaknesses
+
+Open, as listed in [signoff/pending](signoff/pending): clock insertion at both slow corners in both outlines and
+against releases 4.0 and 3.0, and the compact `core_clk` skew at ss -40 C (0.626 ns). Not run: `--release` on every
+configuration.
+
+Known weaknesses that no check fails: the compact opposite-edge read keeps +0.251 ns at ss -40 C at 83.3 MHz and
+the compact setup at 83.3 MHz +0.159 ns; the least hold slack is +0.012 ns (compact, `shift`, ff -40 C); the
+`axi_clk` mean now lies 0.15 to 0.49 ns after `core_clk`'s (the pair is balanced on its latest sinks), so paths
+between the two see up to about 0.8 ns of clock difference, which the sign-off timing checks path by path; the three
+new benches run with one seed, the reset-during-lookup bench sees the fault only through the design's own assertion,
+and the AXI bench watches the slave through hierarchical names; none of the three is a sign-off extra bench, since
+the netlist runs would not find those names; the SRAMs have typical views only, so every figure through them is an
+estimate at every corner; DRC ran without the density rules; the weaknesses of the earlier releases below hold.
+
+### Release note
+
+Release 4.2 changes the RTL (three mends) and lays out both outlines again on new masks. The pins, pin sides,
+clocks, modes, ports, grades, outlines and corners are those of release 4.1. `axi_clk`'s insertion moves later and
+`core_clk`'s earlier, so a top must balance to the integration notes' new table. A frame for a port whose PHY raises
+`phy_sleep` outside the supervisor's SLEEP state is now admitted, and an AXI master reset in the middle of an offer
+no longer reaches a register.
 
 ## Release 4.1: power and clock margins at five corners
 
@@ -568,7 +682,7 @@ Verilator, KLayout and the sky130A PDK under `$PDK_ROOT`. `build/` holds every r
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: unit benches, the queue manager's gate checker with its two broken copies, the SRAM clock gate, priority and clock-stop benches with their broken copies, the reset X check, the sign-off function checks of both grades (lock, design, bench; coverage and mutants once), the flow through placement at 83.3 MHz with its floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz; then the compact outline's flow through placement with its floorplan and scan checks and its early sign-off run at 83.3 MHz |
+| `make test` | what CI runs: unit benches, the queue manager's gate checker with its two broken copies, the SRAM clock gate, priority, clock-stop, sleep-admission, AXI-handshake and reset-during-lookup benches with their broken copies, the reset X check, the sign-off function checks of both grades (lock, design, bench; coverage and mutants once), the flow through placement at 83.3 MHz with its floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz; then the compact outline's flow through placement with its floorplan and scan checks and its early sign-off run at 83.3 MHz |
 | `make OUTLINE=compact ...` | any target below for the compact outline, in `build/esw_c/`, with `signoff/esw_c.toml` and `signoff/esw_c83.toml` |
 | `make place` | synthesis, floorplan with scan swap, chain stitching and placement (about a minute) |
 | `make final gds` | clock trees, routing, the flow's ECO round and the GDS (about 5 minutes) |
@@ -589,6 +703,7 @@ Each release rebuilds from its commit in a clean checkout into an empty build fo
 
 | release | commands |
 |---|---|
+| 4.2, both outlines | `git checkout dabd110`, `make signoff` and `make OUTLINE=compact signoff`, then `make handoff` and `make OUTLINE=compact handoff` |
 | 4.1, compact outline | `git checkout 69ab55b`, `make OUTLINE=compact signoff`, then `make OUTLINE=compact handoff` |
 | 4.1, release 2.1's outline | `git checkout 69ab55b`, `make signoff`, then `make handoff` |
 | 4.0, compact outline | `git checkout b1b01bb`, `make OUTLINE=compact signoff`, then `make OUTLINE=compact handoff` |
@@ -607,7 +722,7 @@ Each release rebuilds from its commit in a clean checkout into an empty build fo
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `esw.sv` is the top |
 | `tb/` | top-level testbench, reference model and bus models; `tb/unit/` unit benches; `tb/models/` SRAM cycle models |
-| `tests/cases/` | benches of the project's own checks (reset X, scan shift, SRAM clock gate), the priority and clock-stop benches, and the unit benches' listed misses |
+| `tests/cases/` | benches of the project's own checks (reset X, scan shift, SRAM clock gate), the priority, clock-stop, sleep-admission, AXI-handshake and reset-during-lookup benches, and the unit benches' listed misses |
 | `constraints/` | SDC for the functional mode of both grades and the scan-shift mode |
 | `flow/` | layout scripts by stage; `flow/compact/` the compact outline's macros, pins and regions |
 | `scripts/` | flow helpers and the project's own checks |
