@@ -248,9 +248,10 @@ compact-early:
 # near 27 GB and the two side by side reached 48.1 GB in release 4.0's run, where the kernel killed a routing check
 # on the 48 GB machine; so that outline runs its two configurations one after the other on fourteen cores, and the
 # compact one (37.2 GB for both) side by side on seven cores each. SIGNOFF_SIDE_BY_SIDE overrides the choice.
-SIGNOFF_RECORD ?= --record
-# SIGNOFF_RELEASE=--release applies the release bars in the same runs.
+# SIGNOFF_RELEASE=--release applies the release bars instead of recording: the command does not record and apply
+# them in one run, so a release takes recorded runs first.
 SIGNOFF_RELEASE ?=
+SIGNOFF_RECORD ?= $(if $(SIGNOFF_RELEASE),,--record)
 ifeq ($(OUTLINE),full)
 SIGNOFF_SIDE_BY_SIDE ?= 0
 else
