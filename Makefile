@@ -226,7 +226,7 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 GRADE_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: test signoff-function signoff-early signoff compact-early
-test: unit queue-gate-check queue-gate-mutants sram-gate sram-gate-mutants priority-test priority-test-mutant clock-stop-test clock-stop-test-mutant sleep-admission-test sleep-admission-test-mutant axi-handshake-test axi-handshake-test-mutant reset-lookup-test reset-lookup-test-mutant xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early \
+test: unit queue-gate-check queue-gate-mutants sram-gate sram-gate-mutants priority-test priority-test-mutant clock-stop-test clock-stop-test-mutant sleep-admission-test sleep-admission-test-mutant axi-handshake-test axi-handshake-test-mutant reset-lookup-test reset-lookup-test-mutant pending-reset-test pending-reset-test-mutant xcheck signoff-function place layout-check floorplan-check scan-sim equiv signoff-early \
       compact-early
 
 signoff-function: | sram_views

@@ -531,6 +531,48 @@ reset-lookup-test-mutant:
 	    || { echo "reset-lookup-test-mutant: rejected, but not by the lookup unit's assertion"; exit 1; }
 	echo "reset-lookup-test-mutant: rejected"
 
+# PENDING FLAGS IN A CORE RESET
+# Host broadcasts queue for every MAC and abort the request windows opened while they wait. A core reset then falls
+# with frames still queued, and request windows opened during it must end in SLEEP with no abort; after the reset a
+# frame in an open window aborts it again. The bench then runs on a copy whose pending-flag requests keep their value
+# through a core reset, and the copy passes here only when the bench rejects it for an abort in the reset.
+PENDING_RESET_DIR = $(CHECK_DIR)/pending_reset
+PENDING_RESET_BENCH = tb/esw_model_pkg.sv tb/esw_host_bfm.sv tb/esw_axi_master.sv tb/esw_phy_sideband.sv \
+                      tests/cases/esw_pending_reset_tb.sv
+PENDING_RESET_MUTANT_SED := -e "/^      request <= '0;$$/d"
+
+.PHONY: pending-reset-test pending-reset-test-mutant
+pending-reset-test:
+	$(call need,SIMULATE)
+	mkdir -p $(PENDING_RESET_DIR)
+	$(CHECK_SIMULATE) esw_pending_reset_tb $(CHECK_RTL) $(WRAPPER_MODELS) $(SRAM_MODELS) $(PENDING_RESET_BENCH) \
+	    > $(PENDING_RESET_DIR)/rtl.log 2>&1 || { grep -v warning $(PENDING_RESET_DIR)/rtl.log | tail -30; exit 1; }
+	grep -q ' ns core reset with frames queued for every MAC$$' $(PENDING_RESET_DIR)/rtl.log \
+	    || { tail -20 $(PENDING_RESET_DIR)/rtl.log; echo "pending-reset-test: the core reset was not reached"; exit 1; }
+	test "$$(tail -1 $(PENDING_RESET_DIR)/rtl.log)" = "BENCH PASS" || { tail -20 $(PENDING_RESET_DIR)/rtl.log; exit 1; }
+	grep ' frames sent, ' $(PENDING_RESET_DIR)/rtl.log
+	echo "pending-reset-test: TEST PASS"
+
+pending-reset-test-mutant:
+	$(call need,SIMULATE)
+	rm -rf $(PENDING_RESET_DIR)/mutant
+	mkdir -p $(PENDING_RESET_DIR)/mutant
+	cp $(CHECK_RTL) $(PENDING_RESET_DIR)/mutant/
+	sed $(PENDING_RESET_MUTANT_SED) rtl/esw_queue_status.sv > $(PENDING_RESET_DIR)/mutant/esw_queue_status.sv
+	if cmp -s rtl/esw_queue_status.sv $(PENDING_RESET_DIR)/mutant/esw_queue_status.sv; then \
+	    echo "pending-reset-test-mutant: the pending flags were not changed"; exit 1; \
+	fi
+	if $(CHECK_SIMULATE) esw_pending_reset_tb $(addprefix $(PENDING_RESET_DIR)/mutant/,$(notdir $(CHECK_RTL))) \
+	    $(WRAPPER_MODELS) $(SRAM_MODELS) $(PENDING_RESET_BENCH) > $(PENDING_RESET_DIR)/mutant.log 2>&1; then \
+	    echo "pending-reset-test-mutant: the bench passed the mutated pending flags"; exit 1; \
+	fi
+	grep -q '^BENCH FAIL' $(PENDING_RESET_DIR)/mutant.log \
+	    || { grep -v warning $(PENDING_RESET_DIR)/mutant.log | tail -30; echo "pending-reset-test-mutant: no verdict"; exit 1; }
+	grep ' ns FAIL ' $(PENDING_RESET_DIR)/mutant.log | head -3
+	grep -q ' ns FAIL request windows opened in the core reset: phy_sleep_abort\[[0-6]\] rose ' $(PENDING_RESET_DIR)/mutant.log \
+	    || { echo "pending-reset-test-mutant: rejected, but not for an abort in the core reset"; exit 1; }
+	echo "pending-reset-test-mutant: rejected"
+
 # KNOWN RISKS
 # One session for each corner of the table on its role's extraction of the final layout, then the corners side by
 # side.

@@ -51,6 +51,13 @@ top = "esw_clock_stop_tb"
 files = ["tb/esw_model_pkg.sv", "tb/esw_host_bfm.sv", "tb/esw_axi_master.sv", "tb/esw_phy_sideband.sv", "tests/cases/esw_clock_stop_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Frames queued for every MAC abort request windows; a core reset then falls while they wait, and windows opened in
+# the reset end in SLEEP with no abort.
+[[extra_bench]]
+top = "esw_pending_reset_tb"
+files = ["tb/esw_model_pkg.sv", "tb/esw_host_bfm.sv", "tb/esw_axi_master.sv", "tb/esw_phy_sideband.sv", "tests/cases/esw_pending_reset_tb.sv"]
+plusargs = ["+seed=1"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
