@@ -2254,9 +2254,10 @@ Test
 
 A simulation of our own shifts a pattern through every chain of the final netlist and checks it at the outputs.
 
-The sign-off draws 30 mutants over all modules and 20 more in control logic. The top-level testbench and two extra
+The sign-off draws 30 mutants over all modules and 20 more in control logic. The top-level testbench and three extra
 benches of the sign-off catch 28 and 19 of them, against bars of 26 and 14, and the top-level testbench alone
-catches 27 and 18. Each extra bench was written for a survivor:
+catches 26 and 18 (run pending1). The priority and clock-stop benches were each written for a survivor, and the
+pending-reset bench for a fault outside the draw:
 
 - The priority bench answers a survivor of the first draw on the clock-gated RTL: the low-queue bit of an admitted
   frame's queue set stuck on, which charges port 3's low queue for every high frame until its share limit refuses
@@ -2267,6 +2268,11 @@ catches 27 and 18. Each extra bench was written for a survivor:
   to the fifth. When the clock stops right after the acknowledge the old write pointer stays, the read side leaves
   its hold, and MAC 0 starts a stale frame with nothing queued. The interface allows none (*Reset of one domain
   alone*: idle until a frame is queued).
+- The pending-reset bench answers a lost reset of the pending flags' request registers in ``esw_queue_status``.
+  Flags set before a core reset then stay set through it, and a request window opened during the reset is aborted,
+  where the interface allows none (*Reset of one domain alone*: no frame is pending for any port). The bench queues
+  frames for every MAC, checks that they abort a request window, drops the core reset while they wait, and opens
+  request windows in the reset, which must end in SLEEP. It catches none of the drawn mutants that the others miss.
 
 The other three survivors change nothing that a port can show, so they have no test:
 

@@ -37,6 +37,11 @@ dabd110, and every figure of release 4.2 below comes from it.
 - `--release` was not run on any configuration: the sign-off command writes the record and applies the release bars
   only in separate runs, and the four recorded runs took the time of this release run.
 
+Since release 4.2 the block has one bench more and nothing else: the pending-reset bench (commit 1616655, see
+[After release 4.2](#after-release-42-the-pending-reset-bench)). The RTL, constraints and layouts are release 4.2's,
+so its figures stand; the sign-off function checks at 75 MHz were run again with the new bench in run pending1
+([runs/pending1.rst](runs/pending1.rst)).
+
 The misses stand in [signoff/pending](signoff/pending) with their figures and causes. They are the project's own
 targets, which the sign-off command does not judge:
 
@@ -66,6 +71,35 @@ those pass: every sign-off configuration passes, and the listed misses are the p
 | 1.2 | efdca52 | signoff8 ([runs/signoff8.rst](runs/signoff8.rst)) | `signoff/esw.toml` and `signoff/esw_eco.toml`: SIGNOFF PASS (recorded), `--release` SIGNOFF PASS (30 and 31 checks); `make eco-handoff` passes at ss, tt and ff; insertion at ss listed |
 | 1.1 | cd2fffd | signoff7 ([runs/signoff7.rst](runs/signoff7.rst)) | SIGNOFF PASS (29 checks, recorded), `--release` SIGNOFF PASS (30); `make handoff` passes; insertion at ss listed |
 | 1.0 | 39aa9d3 | signoff6 ([runs/signoff6.rst](runs/signoff6.rst)) | SIGNOFF PASS, `--release` SIGNOFF PASS; insertion at ss listed |
+
+## After release 4.2: the pending-reset bench
+
+A copy of `esw_queue_status` whose request registers lose their reset passed every test. Those registers are the
+pending flags that the sleep unit reads through a synchronizer; without the reset, flags set before a core reset
+stay set through it, and a request window opened during the reset is aborted, where the interface allows none
+(*Reset of one domain alone*, `core_rst_n`: no frame is pending for any port, so windows are not aborted). The
+top-level testbench never opens a sleep window while the core domain is in reset, so no output showed it.
+
+- `tests/cases/esw_pending_reset_tb.sv` queues three host broadcasts of 1,000 bytes for every MAC, checks that a
+  request window opened while they wait is aborted on all seven PHYs and that no frame was refused, drops
+  `core_rst_n` while every MAC sends its first frame with the other two still queued, and opens request windows in
+  the reset: each must end in SLEEP with no abort. After the reset a frame in an open window must abort it again. It
+  reads only pins and registers.
+- `make pending-reset-test` runs it on the RTL, and `make pending-reset-test-mutant` on the copy without the reset,
+  which it rejects for an abort on each PHY 4.3 us after the request. Both are in `make test`. Given a copy of the
+  bench without the windows in the reset, the mutant target fails ("the bench passed the mutated pending flags").
+- It is a sign-off extra bench in all four configurations, so coverage and mutants count it. With it, run pending1
+  gives mutants 28 of 30 and 19 of 20 in control, as before: it catches none of the drawn mutants that the other
+  benches miss. Lines 98.1%, branches 97.4%.
+
+Weaknesses: the bench runs with one seed and has not run on a netlist (the sign-off's gate-level check was not run
+again). A probe of random start states found that from some starts the design is not reset in simulation: where the
+synchronized core reset starts low, registers with an asynchronous reset behind a clock gate see no reset edge, and
+a queue keeps a count it started with (the new bench failed from 2 of 10 starts in the simulator's two-state mode,
+the top-level testbench's `registers` run from 2 of 8, the clock-stop bench from 1 of 10). Silicon's reset acts on
+the level, so this is a start-state effect of simulation. The benches run four-state in the simulator and from zeros
+in the sign-off's RTL runs, and pass there. From a random start the design's own assertions also fire before the
+first reset has acted, where the synchronized reset starts high.
 
 ## Release 4.2: three RTL mends, the SRAM pin slew and the core/axi pair on latest sinks
 
@@ -682,7 +716,7 @@ Verilator, KLayout and the sky130A PDK under `$PDK_ROOT`. `build/` holds every r
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: unit benches, the queue manager's gate checker with its two broken copies, the SRAM clock gate, priority, clock-stop, sleep-admission, AXI-handshake and reset-during-lookup benches with their broken copies, the reset X check, the sign-off function checks of both grades (lock, design, bench; coverage and mutants once), the flow through placement at 83.3 MHz with its floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz; then the compact outline's flow through placement with its floorplan and scan checks and its early sign-off run at 83.3 MHz |
+| `make test` | what CI runs: unit benches, the queue manager's gate checker with its two broken copies, the SRAM clock gate, priority, clock-stop, sleep-admission, AXI-handshake, reset-during-lookup and pending-reset benches with their broken copies, the reset X check, the sign-off function checks of both grades (lock, design, bench; coverage and mutants once), the flow through placement at 83.3 MHz with its floorplan and scan checks, the scan shift simulation, equivalence of the placed netlist with the RTL, and the early sign-off run at 83.3 MHz; then the compact outline's flow through placement with its floorplan and scan checks and its early sign-off run at 83.3 MHz |
 | `make OUTLINE=compact ...` | any target below for the compact outline, in `build/esw_c/`, with `signoff/esw_c.toml` and `signoff/esw_c83.toml` |
 | `make place` | synthesis, floorplan with scan swap, chain stitching and placement (about a minute) |
 | `make final gds` | clock trees, routing, the flow's ECO round and the GDS (about 5 minutes) |
@@ -722,7 +756,7 @@ Each release rebuilds from its commit in a clean checkout into an empty build fo
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `esw.sv` is the top |
 | `tb/` | top-level testbench, reference model and bus models; `tb/unit/` unit benches; `tb/models/` SRAM cycle models |
-| `tests/cases/` | benches of the project's own checks (reset X, scan shift, SRAM clock gate), the priority, clock-stop, sleep-admission, AXI-handshake and reset-during-lookup benches, and the unit benches' listed misses |
+| `tests/cases/` | benches of the project's own checks (reset X, scan shift, SRAM clock gate), the priority, clock-stop, sleep-admission, AXI-handshake, reset-during-lookup and pending-reset benches, and the unit benches' listed misses |
 | `constraints/` | SDC for the functional mode of both grades and the scan-shift mode |
 | `flow/` | layout scripts by stage; `flow/compact/` the compact outline's macros, pins and regions |
 | `scripts/` | flow helpers and the project's own checks |
