@@ -522,7 +522,7 @@ with the count over the real capacity in brackets. Area is the standard-cell are
      - 757,917 (compact), 759,356
      - signoff15.rst
    * - pending1
-     - the pending-reset bench on release 4.2's RTL (commit 1616655): passes, rejects the pending flags without their reset, and fails as a check should on two broken inputs; sign-off lock, design, bench, coverage and mutants pass at 75 MHz (mutants 28 of 30 and 19 of 20, lines 98.06%, branches 97.35%); a random-start probe shows registers behind a shut clock gate unreset in simulation where the synchronized reset starts low
+     - the pending-reset bench on release 4.2's RTL (commit 1616655): passes, rejects the pending flags without their reset, and fails as a check should on two broken inputs; sign-off lock, design, bench, coverage and mutants pass at 75 MHz (mutants 28 of 30 and 19 of 20, lines 98.06%, branches 97.35%); passes on the synthesized and placed netlists; CI passed in 1,212 s on 3cc87e8; a random-start probe shows registers behind a clock gate unreset in simulation where the synchronized reset starts low
      - 
      - 
      - 

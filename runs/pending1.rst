@@ -56,5 +56,11 @@ start. What was run, in order:
    an asynchronous reset, see no edge that resets them: queue 14 kept a count of 60 after the reset, and the
    host port sent frames that were never queued. In a passing start the same reset starts high and falls. The
    sign-off's RTL runs start from zeros, and Verilator from a random start (``+verilator+rand+reset+2``) stops on the
-   design's own assertions 8 ns in, before the first reset has acted. Not run: the sign-off's gate-level check with
-   the new bench.
+   design's own assertions 8 ns in, before the first reset has acted.
+
+5. CI as ``.ci/run`` runs it, on a fresh clone of 3cc87e8 with an empty HOME: passed in 1,212 s. Its sign-off
+   function run gave the same mutant and coverage figures as step 3 (28 of 30, 19 of 20, the same three survivors).
+
+6. The bench, four-state, on that CI build's synthesized netlist and on its placed, scan-stitched netlist, with the
+   kit's cell models and no timing: BENCH PASS on both, with the same phase lines as on the RTL. Not run: the
+   sign-off's gate-level check, which needs the routed layout.

@@ -92,8 +92,8 @@ top-level testbench never opens a sleep window while the core domain is in reset
   gives mutants 28 of 30 and 19 of 20 in control, as before: it catches none of the drawn mutants that the other
   benches miss. Lines 98.1%, branches 97.4%.
 
-Weaknesses: the bench runs with one seed and has not run on a netlist (the sign-off's gate-level check was not run
-again). A probe of random start states found that from some starts the design is not reset in simulation: where the
+Weaknesses: the bench runs with one seed; it passed four-state on the synthesized and placed netlists of the CI
+flow, but the sign-off's gate-level check, which needs the routed layout, was not run again. A probe of random start states found that from some starts the design is not reset in simulation: where the
 synchronized core reset starts low, registers with an asynchronous reset behind a clock gate see no reset edge, and
 a queue keeps a count it started with (the new bench failed from 2 of 10 starts in the simulator's two-state mode,
 the top-level testbench's `registers` run from 2 of 8, the clock-stop bench from 1 of 10). Silicon's reset acts on
